@@ -1,0 +1,23 @@
+// Single-port 256x128 SRAM model: a write replaces the word and a read returns the old word.
+module fakeram_256x128 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [7:0]        addr_in,
+  input  logic [127:0]      wd_in,
+  output logic [127:0]      rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // The output holds its last value while ce_in is low
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
