@@ -1,0 +1,1020 @@
+==========================
+Lurio-L2 specification
+==========================
+
+Lurio-L2 is the private L2 cluster of our server processor. Each of the
+cluster's eight cores owns a 64 KB, four-way L2 slice, and the processor
+carries eight clusters. The slices share their capacity by adaptive
+spill-receive: a slice that needs more room spills its victims into
+slices that can spare some, and set dueling inside every slice decides
+which role it takes. A miss in one slice probes the other seven before
+the cluster asks the mesh.
+
+The cluster is built in ASAP7 for 1.1 GHz as two hardened levels. The
+slice is hardened once and placed eight times. The cluster top holds the
+crossbar, the ordering point, receiver selection, the mesh port and the
+register port, and is the level that is handed to chip integration.
+
+What is visible at the ports and registers, including every message
+encoding and the outcome wherever two requests meet, is defined in the
+interface note *Lurio-L2 interfaces*. This document gives the
+implementation behind it and does not repeat the encodings.
+
+Levels and hierarchy
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Macros
+   * - slice
+     - ``l2_slice``
+     - 8 (``u_slice0`` to ``u_slice7``)
+     - 24,000
+     - 16 ``fakeram_256x128``, 2 ``fakeram_256x64``
+   * - cluster top
+     - ``l2_cluster``
+     - 1
+     - 16,000 of its own
+     - the eight slices
+
+The cluster places about 208,000 cells and 144 SRAMs in all. Both levels
+are signed off under their module names. The slice is instantiated with
+no parameter override, so every copy is the same hardened block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``l2_core_port``
+     - slice
+     - Core request queue, response queue and load line buffers
+   * - ``l2_lookup``
+     - slice
+     - Lookup pipeline with its miss table
+   * - ``l2_spill_queue``
+     - slice
+     - Three victims waiting for the top to order their spill
+   * - ``l2_receive_buffer``
+     - slice
+     - ``RECV_LINES`` entries for lines arriving from the crossbar
+   * - ``l2_policy``
+     - slice
+     - Set dueling and the slice's spill and receive modes
+   * - ``l2_slice_regs``
+     - slice
+     - ``CTRL`` and ``STATUS`` on the ``cfg_`` bus
+   * - ``l2_data_ram``, ``l2_tag_ram``
+     - slice
+     - Wrappers of the two SRAM macros
+   * - ``cl_order``
+     - top
+     - Ordering point and transaction table
+   * - ``cl_xbar``, ``cl_out_arbiter``
+     - top
+     - Crossbar data paths, one output arbiter and fill-credit counter
+       per slice
+   * - ``cl_receiver``
+     - top
+     - Receiver selection for spills
+   * - ``cl_mesh_port``
+     - top
+     - Mesh credit links
+   * - ``cl_reg_port``
+     - top
+     - Register port and its clock crossing
+   * - ``cl_reset``
+     - top
+     - Reset synchronizers and the crossing of each reset into the
+       other domain
+   * - ``l2_clock_gate``, ``l2_sync``, ``l2_reset_sync``
+     - both
+     - Clock-gate, synchronizer and reset-synchronizer wrappers
+   * - ``l2_leader_pkg``
+     - both
+     - Leader-set function shared by the policy units and receiver
+       selection
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - everything but the register port
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - register port, top only
+
+There are two modes. In ``func`` both clocks run at their own periods.
+In ``shift`` both run at 10 ns and ``scan_en`` is 1. Setup is closed at
+SS, 0.63 V, 100 C with 5% OCV and hold also at FF, with 27 ps of
+uncertainty for setup and 8 ps for hold.
+
+Reset synchronization
+---------------------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the
+cluster pins. Each passes through an ``l2_reset_sync`` in ``cl_reset``
+(asynchronous assertion, synchronous release). These two synchronizers
+hold the only flops of the design with an asynchronous reset, because no
+ASAP7 scan flop has one. Every other flop is reset synchronously from the
+synchronizer's output, and ``test_mode`` bypasses the synchronizers in
+scan test. Each slice receives its own registered copy of the core reset
+(one flop per slice in the top) and has no other reset.
+
+Each reset is also passed into the other clock domain, so that each side
+knows when its partner is in reset. The indication goes through a
+synchronizer with asynchronous assertion and then two further plain flops
+without any asynchronous reset. Logic that keeps running in the receiving
+domain uses only the output of those two flops, so an asynchronous edge
+never reaches a running register directly. A reset pulse that is shorter
+than a cycle of the receiving clock is stretched by the synchronizer
+until the receiving domain has seen it.
+
+Reset of one domain alone
+-------------------------
+
+Either domain can be reset while the other runs. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What the other side sees
+   * - ``rst_n`` alone
+     - Every core-domain register, both tag macros (by the sweep), all
+       queues, buffers, credits and open transactions. The data in the
+       data macros is lost with the tags. ``CTRL`` returns to its reset
+       value.
+     - ``core_ready``, ``xbar_ready`` and ``mesh_ready`` fall. The
+       register side ends a pending access with ``rp_error`` and answers
+       any new one at once with ``rp_error``.
+   * - ``reg_rst_n`` alone
+     - The register-port handshake only.
+     - After the reset, the core side ignores a request until it has seen
+       ``rp_req`` low, so a held request is never served twice.
+
+After ``rst_n`` rises, each slice writes every tag word of both tag
+macros to invalid, one set a cycle, for 256 cycles. During the sweep and
+the reset no credit is granted and every ready output stays low. The
+partner of a credit link sends nothing and holds its credit count at zero
+while the link's ready is low. When ready rises, credits are granted
+afresh from zero, one a cycle, so neither side keeps a count from before
+the reset.
+
+A core-domain reset alone also ends every open request of the cores and
+every response the mesh still owes. The partners' duties for that case
+are part of the interface note (section Clocks and resets). A core
+invalidates its L1 and abandons its open requests when ``core_ready``
+falls, and the mesh discards everything it owed from before
+``mesh_ready`` fell.
+
+The slice
+=========
+
+Arrays
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - sets, ways, line
+     - 256, 4, 64 bytes
+   * - physical address
+     - 41 bits (tag 27, index 8, offset 6)
+   * - tag macros
+     - two ``fakeram_256x64``, ``u_tag0`` for ways 0 and 1 and ``u_tag1``
+       for ways 2 and 3, the even way in bits [31:0] of a word
+   * - data macros
+     - sixteen ``fakeram_256x128``, ``u_data_q<q>_w<w>`` holding 16-byte
+       quarter q of way w
+
+A line of one way is spread over four macros, one per quarter, so a
+lookup reads all four ways of a set in one cycle and the way mux selects
+512 bits. The macros are single-port and have no write mask. Every tag
+change is therefore a read-modify-write of a two-way word, and a partial
+store is a read-modify-write of a 128-bit word. The read data of a macro
+is valid only in the cycle after the read. The kit's behavioural model
+ORs the write data into the array, so the project uses its own SRAM
+models behind ``l2_data_ram`` and ``l2_tag_ram``.
+
+Tag entry
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 26:0
+     - tag (address bits [40:14])
+   * - 28:27
+     - MESI state (I 0, S 1, E 2, M 3)
+   * - 29
+     - spilled-in (the line arrived as a spill)
+   * - 31:30
+     - re-reference priority (0 near, 3 distant)
+
+The priority rules follow a two-bit re-reference scheme:
+
+* A local hit sets the priority to 0 and clears spilled-in. The tag word
+  is written only if one of them changes.
+* The slice's own fill installs at priority 2 with spilled-in clear.
+* A spilled line installs at priority 3 with spilled-in set, so a
+  receiver gives up foreign lines first.
+* The victim is the lowest invalid way, or else the lowest way with the
+  highest priority. When that priority is below 3, the other valid ways
+  of the set are aged by the difference. Both tag words are then written,
+  since they are separate macros.
+
+Lookup pipeline
+---------------
+
+``l2_lookup`` serves core requests, events from the top (probes, notices
+and snoops) and installs from the receive buffer. It has three stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - Arbitration among registered sources. The chosen op drives the
+       address and chip enables of all 18 macros from a mux of registered
+       values, and the macros capture them at the end of the cycle. This
+       edge is the array read. The op's fields move into the L2 register
+       at the same edge.
+   * - L2
+     - The macros' read data is valid. Tag compare, hit way, victim
+       choice, and the 512-bit way mux into the line register. The line
+       is compared with the spill queue, the receive buffer and the miss
+       table. The outcome, the new tag words and any merged store chunk
+       go into the L3 registers.
+   * - L3
+     - Tag and data writes, driven from the L3 registers. Answers,
+       responses to the core and pushes into the queues.
+
+L0 picks one op a cycle in this order: the tag sweep (alone, after
+reset), the head of the event queue, an install from a full
+receive-buffer entry, and the head of the core request queue. An event
+captured in the crossbar input register can enter L0 in the next cycle
+when no older event waits, which the probe round trip needs.
+
+The stalls are the ones that keep the single-port macros and the
+read-modify-writes correct:
+
+* L0 issues no op to a set that is held in L2 or L3. A second op to the
+  same set therefore reads the tags that the first has written.
+* L0 issues nothing in a cycle in which L3 writes. The L3 register
+  carries a registered write flag, so this decision comes from registers.
+* L0 issues an op only when the core port can take every response it may
+  produce, and an install only when the spill queue has a free entry for
+  its possible victim.
+
+There are no bypasses around the arrays. The compare with the spill
+queue, the receive buffer and the miss table in L2 is the only place
+where state outside the arrays is read.
+
+The way mux is the slice's critical path: SRAM clock-to-out (218 ps at
+SS), tag compare, select fan-out to 512 bits and two mux levels into the
+line register. The hit-way select is one-hot and registered-source, and
+the spilled-in and priority updates are computed off this path. The path
+takes low-threshold cells. Beat 0 of a line leaving the slice goes to the
+output register one cycle after the line register, not in the same
+cycle.
+
+Outcomes
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op and result
+     - Action
+   * - LOAD hit
+     - The line goes to a core-port line buffer and leaves as four
+       LOAD_DATA beats.
+   * - STORE hit on E or M
+     - The masked chunk is merged into the old 128-bit word and written,
+       the state becomes M, and STORE_ACK is sent.
+   * - STORE hit on S
+     - The shared copy is given up (tag invalid, INVAL to the core), a
+       miss is allocated and PROBE goes out with unique and upgrade set.
+   * - LOAD or STORE miss
+     - A miss is allocated and PROBE goes out, unique for a STORE.
+   * - core request matching the spill queue, receive buffer or miss
+       table
+     - The request waits and is retried. It is never served from the
+       spill queue or the receive buffer.
+   * - remote PROBE hit
+     - Answer hit with the state and data following, invalidate the tag,
+       send INVAL to the core, and send the line to the requester.
+   * - unique PROBE hit on S
+     - Invalidate, send INVAL, answer miss with the shared-dropped bit.
+   * - SNOOP_INV hit
+     - Invalidate, send INVAL, send the data to the mesh if the line is M.
+   * - SNOOP_SHARE hit in the arrays
+     - M or E becomes S, the data goes to the mesh if it was M, no INVAL.
+   * - NOTICE
+     - The requester's self-check, described under Miss table.
+   * - install
+     - The line is written into the four quarter macros of its way, its
+       victim leaves (see Spill queue), and a waiting miss is served.
+
+A core request stays at the head of the queue, and its credit is held,
+until it completes in L3 as a hit or as a newly allocated miss. One core
+request is in the pipeline at a time, which is enough for one line every
+four cycles.
+
+Miss table
+----------
+
+The miss table has four entries. Each holds the whole request (op, id,
+address, mask and 128-bit store data), the transaction of its NOTICE and
+the receive-buffer entry that the NOTICE reserved. A full table makes the
+next missing request wait. At most one PROBE is sent and not yet noticed.
+
+The NOTICE goes through the pipeline and reads the tags only. It is the
+requester's answer for itself:
+
+* A hit in the arrays or in a full receive-buffer entry means that a
+  spill ordered to this slice earlier has arrived. The slice answers hit
+  (source arrays or receive buffer) without data, frees the entry that
+  the NOTICE reserved without returning a fill credit (the top returns
+  that credit), and the miss retries as an ordinary request.
+* A hit in a spill-queue entry not yet ordered means that the line is
+  still here. The slice answers hit from the spill queue, which withdraws
+  the spill at the top, and moves the line into the reserved entry. That
+  entry's credit is returned when the line is installed.
+* Otherwise the entry waits for the four beats of its line.
+
+The install of a returned line serves its miss. A LOAD gets its data from
+the new line, a STORE is merged into the line before it is written and
+leaves it in M. The miss entry then frees and LOAD_DATA or STORE_ACK
+goes out.
+
+Spill queue
+-----------
+
+The spill queue holds three lines, each with its state, dirty,
+write-back-only, requested and ordered flags. A victim of an install is
+queued as follows:
+
+* It is spilled when the policy unit puts its set in spill mode,
+  ``CTRL.spill_en`` is 1 and its spilled-in bit is clear.
+* Otherwise a dirty victim is queued with write-back only set.
+* Otherwise the victim is dropped without a request.
+
+Every victim sends INVAL to the core. The queue sends one SPILL request
+at a time and answers probes and snoops for entries that are not yet
+ordered. A probe hit sends the line to the requester and frees the entry,
+and the answer withdraws the spill at the top. A snoop hit sends the data
+to the mesh if the line is dirty and drops it. On SPILL_GO the entry
+either frees at once (destination 15) or sends its four beats to the
+receiver or the mesh and then frees.
+
+Receive buffer
+--------------
+
+The receive buffer holds ``RECV_LINES`` lines (a parameter of
+``l2_slice``, default 2, range 1 to 3) for every line that arrives from
+the crossbar, both returning lines and incoming spills. An entry is
+allocated by a NOTICE for the slice's own miss or by an INSTALL, and is
+filled by the beats on ``xbar_din`` whose transaction matches. A full
+entry is installed through the pipeline.
+
+A probe or snoop that finds the line in a full entry is answered from it.
+A probe sends the line to the requester and cancels the install. A snoop
+drops the entry and sends the data to the mesh if it is M. A cancelled
+entry frees, and returns its fill credit, after its data has left. An
+entry still waiting for the data of its own miss answers miss, because
+the line is not here yet.
+
+This is the one-cycle ordering loop of the design. A probe and a
+same-line install meet in L0, where the event has priority. The probe
+reaches L2 first, compares with the full entry and takes the line, and
+the install is cancelled before it can be issued. An install that was
+issued a cycle earlier holds the probe at L0 by the set interlock, so the
+probe then finds the line in the arrays.
+
+``RECV_LINES`` is the sizing parameter. It is set after the first
+synthesis to come nearest 24,000 cells, and it moves slice size more than
+anything else.
+
+Policy unit
+-----------
+
+Set dueling in ``l2_policy`` follows the in-cache set sampling of
+Qureshi et al., *Retrospective: Adaptive Insertion Policies for
+High-Performance Caching*, section III, in its spill-receive form, with
+no auxiliary tag directory. Each set index is a leader set of exactly one
+slice:
+
+* ``leader_slice(set) = set[2:0] ^ set[5:3]``
+* ``leader_receives(set) = set[7] ^ set[3]`` (0 a spill-leader set, 1 a
+  receive-leader set)
+
+This gives every slice 16 spill-leader and 16 receive-leader sets, and
+the 256 leader sets of the eight slices are all different.
+
+The top broadcasts the set index of every cluster miss (a read from the
+mesh) to every slice, whichever slice missed. A cluster miss in one of the
+slice's spill-leader sets counts its 10-bit saturating counter up, one in
+a receive-leader set counts it down. The counter resets to 0x1FF. Its top
+bit set means that the follower sets receive. Counting the misses of all
+slices lets a receiver see the hits that it gives the others, which a
+count of local misses alone would not (local misses always rise in a
+receiving slice, so every counter drifts to spill).
+
+* ``spill_mode(set)`` is true for the slice's own spill-leader sets, false
+  for its receive-leader sets, and ``!counter[9]`` for the others.
+* ``xbar_rx_mode`` is ``{1, counter[9]}``. Bit 1 enables the slice's
+  receive-leader sets and bit 0 puts its followers in receive mode.
+
+Slice registers
+---------------
+
+``l2_slice_regs`` answers the top two cycles after ``cfg_valid`` with
+``cfg_ack`` and, for a read, ``cfg_rdata``. The bits are defined in the
+interface note (section Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stored
+     - Source
+   * - ``CTRL``
+     - bit 0 (``spill_en``)
+     - one flop, reset to 1
+   * - ``STATUS``
+     - nothing
+     - policy counter, ``xbar_rx_mode`` and the ready state, read live
+
+Unused bits read as 0 and are not stored. The request is captured in an
+input register that keeps bit 0 of ``cfg_wdata`` only.
+
+Core port
+---------
+
+``l2_core_port`` holds a four-entry request queue (header and store
+data) and an in-order response queue of STORE_ACK, INVAL and LOAD_DATA
+with two 512-bit line buffers. A LOAD streams its four beats in
+consecutive cycles. Responses leave in the order in which the slice
+produced them, so an INVAL never passes load data queued ahead of it.
+After ``core_ready`` rises the port returns four request credits, one a
+cycle.
+
+Outbound credits
+----------------
+
+Every data beat that leaves the slice needs a data credit (the top grants
+four after ``xbar_ready``). The slice queues four events and returns an
+event credit as each is taken. Fill credits, ``RECV_LINES`` of them, are
+granted after the sweep and returned at most one a cycle.
+
+The cluster top
+===============
+
+Crossbar and output arbiters
+----------------------------
+
+``cl_xbar`` registers every crossbar signal on both sides at the spine
+centre, so the wires between a slice pin and the top registers have a
+whole cycle. Each slice's outbound beats enter a four-beat data input
+FIFO, granted by ``xbar_dout_credit``. A head beat whose destination is
+busy waits. Head-of-line blocking is accepted because every destination
+drains. Beats for the mesh go to the mesh port's outbound data path.
+
+Each destination slice has an output arbiter (``cl_out_arbiter``) that
+chooses among the eight slice FIFOs and the mesh fill queue whose head is
+for that slice. It sees two classes, returning lines (probe hits and
+fills) and incoming spills. One registered net, ``return_turn``, decides
+both grants:
+
+* when only one class waits, that class is granted
+* when both wait, the class is ``return_turn ? return : spill`` and the
+  turn alternates each beat
+
+The net keeps its name through synthesis, because stepping B adds one OR
+term to it in every arbiter.
+
+Each destination also has a 2-bit fill-credit counter of unreserved
+receive-buffer entries. It starts at zero, counts up on each
+``xbar_fill_credit`` pulse and when a probe closes that the requester
+settled from its own arrays or receive buffer, and counts down for each
+probe or spill ordered to the slice. Its bit 1 is a register output.
+
+Ordering point
+--------------
+
+``cl_order`` serializes every cluster event on a line. It orders one
+request a cycle among 17 candidates (one unordered PROBE slot and one
+SPILL slot per slice, and the head of the mesh snoop queue), snoops
+first and then round robin. Only the chosen candidate is compared with
+the open transactions, so the decision fits the one cycle between the
+top input register and the event output registers.
+
+The transaction table has 16 entries, indexed by the transaction number
+that travels with every event, answer and beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - kind
+     - probe, spill to a slice, write-back or snoop
+   * - line
+     - line address
+   * - requester, receiver
+     - the requesting or spilling slice and the receiving slice
+   * - answers pending
+     - one bit per slice
+   * - hit seen, shared dropped, unique
+     - collected from the answers and the request
+   * - phase
+     - collecting answers, waiting for the mesh fill, or moving data
+   * - snoop id
+     - the mesh's id for a snoop
+
+A request is ordered only when all of these hold:
+
+* a table entry is free
+* its line has no open transaction, except that a snoop is never held
+  behind a transaction that is waiting for its mesh fill
+* every slice that gets an event has an event credit
+* for a probe, the requester has an unreserved fill credit, which is
+  reserved at the order
+* for a spill, the chosen receiver has an unreserved fill credit, which is
+  taken at the order
+* the mesh port has a header slot for whatever the transaction may send
+
+Ordering a PROBE sends PROBE to the seven others and NOTICE to the
+requester in the same cycle. When all answers are in:
+
+* A hit with data closes when beat 3 has left the top toward the
+  requester.
+* When all miss, the mesh port sends READ_SHARED, UPGRADE or READ_UNIQUE,
+  the set is broadcast on ``xbar_miss_*``, and the fill's beats go to the
+  requester with the fill's state.
+* A requester that hit itself in its arrays or receive buffer closes the
+  transaction without data, and the top returns the reserved credit.
+* A hit from any spill queue clears that slice's SPILL slot in the cycle
+  in which the answer is taken.
+
+Ordering a SPILL sends INSTALL to the receiver and SPILL_GO to the
+spiller in the same cycle. Install headers travel on the ordered event
+channel with the probes, so no later probe can pass an install. A dirty
+spill without a receiver gets SPILL_GO to the mesh and a WRITEBACK,
+which stays open until its last beat has left the mesh port. A clean one
+gets SPILL_GO with destination 15 and no transaction. A mesh snoop sends
+SNOOP_INV or SNOOP_SHARE to all eight slices and one SNOOP_ANSWER once
+all eight have answered.
+
+Receiver selection
+------------------
+
+``cl_receiver`` picks, for each spill, the next slice after the previous
+receiver in round robin, other than the spiller, that receives the set
+and has an unreserved fill credit. Slice r receives set s when
+``leader_slice(s) == r ? leader_receives(s) & rx_mode_r[1] :
+rx_mode_r[0]``. Write-back only skips the search. With no receiver a
+dirty spill becomes a mesh write-back and a clean one is dropped.
+
+Mesh port
+---------
+
+``cl_mesh_port`` has an outbound header queue and data path whose credits
+the mesh grants, starting from zero, and an inbound header FIFO of four
+and data FIFO of eight beats, whose credits the cluster grants one a
+cycle after ``mesh_ready`` rises. ``mesh_ready`` is high when the cluster
+is out of reset and all eight slices are ready. Credit pulses that arrive
+while it is low are ignored. Snoops go to the ordering point. A FILL
+header records its state against its transaction and releases the fill
+beats toward the requester.
+
+Register port
+-------------
+
+``cl_reg_port`` runs the four-phase handshake on ``reg_clk`` and crosses
+into ``clk`` by a synchronized request and acknowledge, with address and
+data held stable across the crossing. On the ``clk`` side it makes one
+``cfg_`` access at a time, to a slice or to the top's own registers, and
+returns ``rp_error`` for targets 9 to 15 and during a core reset.
+
+Protocol
+========
+
+The cluster holds at most one copy of a line, and that copy's MESI state
+is the cluster's state toward the mesh. The messages, the transactions,
+the fill-credit table and the outcome of every meeting of two requests
+are given in the interface note (sections Coherence protocol, Ordering
+rules, Fill credits and Where requests meet). The decisions behind them
+are these:
+
+* The requester gets a NOTICE in the cycle of the broadcast and answers
+  for itself, so a spill ordered to it earlier serves its own miss.
+* A core request is never served from a spill-queue or receive-buffer
+  entry. It waits until the entry has been installed, has left or was
+  withdrawn, and then looks up again. Serving a store from a spill-queue
+  entry would lose it when the top drops the line as clean.
+* A hit from a spill-queue entry withdraws that spill in the same update
+  that closes the probe or snoop.
+* Install headers are ordered events, so only data beats wait for an
+  output arbiter, and stepping B's priority cannot let a probe pass an
+  install.
+* A probe reserves a fill credit of its requester at its order, and a
+  spill takes only unreserved credits. Every reservation has exactly one
+  return. Dirty victims that cannot be spilled go to the mesh, which
+  always accepts write-backs, so no message class waits on itself across
+  two slices.
+* A mesh snoop is never held behind the cluster's own mesh request, to
+  avoid a deadlock with a home that serves one transaction per line. A
+  pending upgrade whose copy was invalidated completes as a read for
+  ownership.
+* A write-back stays open until its last beat has left the mesh port, and
+  the mesh keeps the order of one line's messages, so a snoop answer
+  never overtakes the write-back of the same dirty line.
+
+Probe round trip
+----------------
+
+The cycle numbers below are the clock edges at which each register
+captures, for a remote probe without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - requester slice
+     - probe in the crossbar output register
+   * - 1
+     - spine centre
+     - top input register
+   * - 2
+     - spine centre
+     - ordered, in the event output register
+   * - 3
+     - remote slice
+     - crossbar input register
+   * - 4
+     - remote slice
+     - L0 drives the macros, which capture the address (array read)
+   * - 5
+     - remote slice
+     - hit resolved, way mux into the line register, answer in the output
+       register
+   * - 6
+     - remote slice
+     - beat 0 in the data output register
+   * - 7
+     - spine centre
+     - top input register
+   * - 8
+     - spine centre
+     - answers merged, beat 0 in the return register
+   * - 9
+     - requester slice
+     - beat 0 in the crossbar input register
+
+The round trip is 9 cycles against the limit of 10, counted to the first
+data beat. The testbench prints ``FIGURE probe_round_trip_cycles N``
+from an uncontended probe.
+
+Throughput
+----------
+
+A slice returns one line to its core every four cycles when the core
+streams hits, since four 128-bit beats make a line. The lookup pipeline
+is not the limit. A hit with no tag change takes one L0 slot, and even a
+stream of same-set hits that write their tags issues one op every three
+cycles. The sustained workload has all eight cores streaming local hits
+and prints ``FIGURE line_return_cycles N`` (4.0 is the target).
+
+Remote hits are limited by three things:
+
+* The ordering point orders one request a cycle, so eight cores that all
+  miss get one remote line every 8 cycles each at best.
+* Each probe is read by seven slices. Eight cores missing every four
+  cycles would ask 1.75 probe reads a cycle of every pipeline, which
+  cannot be served.
+* A fill credit is reserved at the order (cycle 2) and comes back when
+  the line has been written into the arrays and the credit pulse has
+  reached the top, about 15 cycles later. With two entries a requester
+  gets at most one line every 7.5 cycles. This is an estimate until the
+  bench measures it.
+
+The bench reports remote hits as ``FIGURE remote_return_cycles N``
+alongside the depth of ``RECV_LINES``.
+
+Floorplan
+=========
+
+The figures in this section are planning estimates from the macro LEFs
+and the expected cell area. Cell area and utilization are measured after
+the first placement and entered here.
+
+Slice
+-----
+
+The slice is a wide rectangle at 52% starting utilization, with its core
+port on the outer long edge and its crossbar port on the spine edge. The
+macros form one row through the middle, and the standard cells sit in a
+north band (core port) and a south band (crossbar registers, queues,
+buffers, policy and pipeline control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macro columns
+     - 16 data macros and one column of two stacked tag macros
+     - 17
+   * - macro width
+     - ``fakeram_256x128`` and ``fakeram_256x64`` LEF
+     - 16.72 um
+   * - macro heights
+     - data 84 um, tag 42 um, two tags stacked
+     - 84 um row
+   * - macro area
+     - 16 x 1,404.5 + 2 x 702.2 um²
+     - 23,876 um²
+   * - cell area (estimate)
+     - 24,000 cells x about 0.145 um²
+     - 3,480 um²
+   * - core area at 52%
+     - (23,876 + 3,480) / 0.52
+     - 52,600 um²
+   * - width
+     - 17 x 16.72 um of macros, nine pin channels of 8 um, two 2 um
+       edge halos
+     - 360 um
+   * - height
+     - 52,600 um² / 360 um
+     - 146 um
+   * - bands
+     - 146 - 84 um, shared by cell area
+     - north 22 um, south 40 um
+
+The data macros are ordered by quarter, so the four ways of a quarter are
+side by side and their way mux stays local. The tag column stands in the
+centre, so the hit-way select fans out evenly to both halves. The macro
+pins are on one long edge on M4, so macros face in pairs, each pair
+sharing a pin channel that holds cell rows for the first mux level, the
+write-data drivers and hold buffers. The north row of the cluster is
+unmirrored and the south row is mirrored about x.
+
+The slice routes on M1 to M6. M6 is horizontal with a 64 nm pitch, so
+146 um holds 2,281 tracks. A third of them, 760 tracks or 48.7 um, are
+left to the top as horizontal bands that the slice's LEF shows free. The
+slice's own M6 wiring (the hit-way select and the write data running
+along the row) and its power straps use the rest, and the way mux closes
+on M1 to M5 and that remainder.
+
+Cluster
+-------
+
+The eight slices sit in two rows of four around a central spine. The
+north row faces its core ports north and the south row, mirrored, faces
+them south. The mesh port is on the east edge and the register port on
+the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - row width
+     - 4 x 360 um of slices and three 10 um channels
+     - 1,470 um
+   * - channels
+     - limit 12 um, they hold no logic of their own
+     - 10 um
+   * - core-port buffer strips
+     - 20 cell rows of 0.27 um north and south of the rows
+     - 5.4 um each
+   * - spine
+     - wire count below
+     - 110 um
+   * - die (estimate)
+     - 1,470 um + 5 um each end, 2 x 146 + 110 + 2 x 5.4 um
+     - 1,480 x 413 um
+
+The spine is sized by its wires. A slice has 509 crossbar and ``cfg_``
+signal wires (``xbar_slice_id`` is tied at the slice), and about 45 of
+them (the ``cfg_`` write bus, the miss broadcast and ``scan_en``) can be
+shared along a side. Four slices meet each face of the centre block, so
+about 1,940 wires cross it. On the east face the nets between the centre
+and the mesh port at the east end add about 410, for 2,350. M4 (48 nm)
+and M6 (64 nm) give 36.5 horizontal tracks per micron, and at 60% use
+2,350 wires need 107 um. The spine is therefore 110 um. The register
+port's ``reg_clk`` half stands at the west end and its ``clk`` half at
+the centre, so only about 80 held crossing nets run west.
+
+The top's cells stand in defined places: the centre block (crossbar,
+ordering point, port registers), the mesh port logic at the east end, the
+register port at the west end, repeater bays along the spine, and the
+core-port buffer strips. The top places no cell over a slice. A wire that
+crosses a whole slice unbuffered, about 370 um of M6, reaches 327 to
+346 ps of slew at SS against the 320 ps limit. The mesh nets and the
+event channels therefore run in the spine, where repeaters can be placed,
+and not over the slices. The M6 bands and M7 over the slices stay free
+for the top, which may use them for stretches short enough to meet the
+slew limit between repeaters in the spine.
+
+Every cluster port has a top-level buffer. The slices stand 5.4 um
+inside the north and south edges, and the core-port buffers sit in that
+strip, next to the slice pins they drive.
+
+Power grid and IR drop
+======================
+
+The static drop limit of 3% per rail is shared between the levels,
+because their drops add along the path from the bumps to a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Limit
+   * - slice
+     - from its M6 pins to every cell and macro pin
+     - 1.0%
+   * - cluster
+     - from the bump sites to the slice pins and the top's own cells
+     - 2.0%
+
+The slice grid is M1 and M2 rails, M5 straps over the macros' M4 rails,
+and M6 straps that are also the slice's supply pins. The cluster grid is
+an M8 and M9 mesh fed at the bump sites of the integration notes, with
+stacked vias through M7 to the slices' M6 pins and down to the top's own
+rails.
+
+The macro powers are the requirements' estimates, 2.0 mW per
+``fakeram_256x128`` and 1.2 mW per ``fakeram_256x64``, which rest on
+abstract models. A slice's macros draw 34.4 mW. The logic's power comes
+from the sustained workload run and is still to be measured, so every
+IR-drop figure is an estimate until then.
+
+Clocking
+========
+
+``clk`` enters at the west end of the spine. A trunk runs to the centre,
+where it feeds the top's registers and branches east and west to the
+eight slice clock pins, which sit in the middle of each slice's spine
+edge. The branches are balanced against the slices' own insertion delay,
+so that the crossbar registers on both sides of each wire see the same
+clock within the skew that the port timing allows. ``reg_clk`` feeds only
+the register port at the west end.
+
+Wide data register banks (the line register, queue and buffer lines, the
+core line buffers and the top's FIFOs) are clocked through
+``l2_clock_gate``, a wrapper of the kit's ``ICGx1`` with its test enable
+on ``scan_en``.
+
+Test
+====
+
+Every functional flop is a scan flop. The reset synchronizer flops are
+the only exception, and ``test_mode`` bypasses them. Chains are built by
+clock domain and balanced within it, with lockup latches where a chain
+changes clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+   * - 0 to 31
+     - ``clk``, four per slice (slice n on 4n to 4n+3)
+     - to be measured
+   * - 32 to 35
+     - ``clk``, the top's own registers
+     - to be measured
+   * - 36
+     - ``reg_clk``, the register port
+     - to be measured
+
+Scan shift runs at 100 MHz. The chain lengths are entered here once the
+chains are stitched.
+
+Spare cells
+===========
+
+Spare groups hold an inverter, a NAND2, a NOR2, an AOI22, an XOR2 and a
+scan flop, about 0.90 um² with x1 cells. They make up about 2% of each
+level's cell area, and every cell lies within 20 um of a complete group.
+A square grid of groups at a 28 um pitch meets the distance rule, since
+half its diagonal is 19.8 um. In the slice that is about 80 groups, which
+is also about 2% of the estimated cell area. Groups that would fall on a
+macro move into the nearest pin channel. The top's cells are in a few
+defined places, so its groups follow them: about 9 per slice length in
+each buffer strip and a handful in each of the other places.
+
+The spare flops sit on ungated clock leaves and on the scan chains from
+stepping A on, with their inputs tied.
+
+Stepping B
+==========
+
+Stepping B changes only metal and vias. Each change is a script on
+stepping A's routed database, proved equal to the patched RTL, and signed
+off again as a variant of the same level with a frozen table on the base
+layers. No cell is added or moved and the clock tree stays as in A. Each
+change may use at most 30 placed spare gates.
+
+Return priority at the top
+   Each slice's output arbiter gives returning lines priority whenever
+   that slice's unreserved fill credits fall below two. The counter holds
+   at most 3, so below two means that its bit 1 is 0. The change is one OR
+   term on ``return_turn`` per arbiter, taken from the inverted output of
+   bit 1. With a NOR2 and an inverter from the spares it is two gates per
+   arbiter and 16 for all eight, within the 30. An arbiter with separate
+   grants would have needed five gates each, 40 in all, which is why A's
+   arbiter is written around one net.
+
+Receive disable in the slice
+   Bit 1 of ``CTRL``, unused in A, keeps the slice out of receive mode by
+   clearing both bits of ``xbar_rx_mode``. It needs a spare flop for the
+   bit, a load mux (about two gates), read-back onto bit 1 of the
+   response register (about two gates), and two gates to clear the mode
+   bits. Because the input register keeps only bit 0 of ``cfg_wdata``, a
+   second spare flop captures bit 1. That is two flops and about six
+   gates, within the 30. Note that ``xbar_rx_mode[1]`` is a constant 1 in
+   A, so the change reconnects that port from its tie cell.
+
+The gate counts are taken from A's netlist before tape-out.
+
+Verification
+============
+
+The self-checking cluster testbench is written from this specification
+and the interface note. It tests all eight slices in place, and its runs
+are chosen by plusarg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - all cores streaming local hits, ``line_return_cycles``, activity
+       for power
+   * - ``+test=probe``
+     - uncontended remote probes, ``probe_round_trip_cycles``, remote
+       hits
+   * - ``+test=mesh``
+     - misses everywhere, fills, upgrades and write-backs
+   * - ``+test=spill``
+     - spills, receiver selection, the set dueling counters and modes
+   * - ``+test=races``
+     - same-line and same-set meetings of probes, spills, installs and
+       core requests
+   * - ``+test=snoop``
+     - mesh snoops against every place a line can be
+   * - ``+test=regs``
+     - the register port and every register
+   * - ``+test=reset``
+     - each reset alone in mid-traffic, and an access in the first cycle
+       after each reset ends
+   * - ``+test=stress +seed=N``
+     - random traffic with ``RECV_LINES`` at its limits
+
+Two Murphi models check the protocol before the RTL of the lookup
+pipeline and the top: a model of the messages, in which an unexpected
+message is an error, and a model of the slice pipeline cycle by cycle
+with its tag read-modify-write, miss table, spill queue and receive
+buffer. Both check ownership, data, order and deadlock, and ``make
+model`` runs them outside CI.
+
+Status
+======
+
+No RTL freeze has been declared. The outline, the chain lengths, the
+cell areas and every power and IR-drop figure above are still to be
+measured.
