@@ -1,0 +1,229 @@
+==============================
+Lurio-L2 integration notes
+==============================
+
+``l2_cluster`` is one Lurio-L2 cluster: eight private 64 KB L2 slices
+with their crossbar, ordering point, mesh port and register port, hardened
+as one block in ASAP7 for 1.1 GHz. The processor places eight of them.
+Each cluster abuts its eight cores on its north and south edges and talks
+to the mesh stop over its east edge. The planned outline is about
+1,480 x 413 um, with the slices in two rows of four around a central
+spine (see the specification, section Floorplan). It is an estimate until
+the first placement.
+
+These notes give what chip integration needs. Port meanings, encodings
+and protocol rules are in the interface note *Lurio-L2 interfaces*.
+
+Pins
+====
+
+Slices 0 to 3 form the north row and slices 4 to 7 the south row, each
+numbered from west to east. A core's port pins lie on the cluster edge
+directly outside its slice, in the slice's bit order of the packed
+``core_*`` buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``core_*`` of slices 0 to 3
+     - 1,552
+   * - south
+     - ``core_*`` of slices 4 to 7
+     - 1,552
+   * - east
+     - ``mesh_*``
+     - 407
+   * - west
+     - ``rp_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[36:0]``, ``scan_out[36:0]``
+     - 156
+
+Each slice's core port has 388 pins. Every cluster pin has a buffer in
+the top next to it, so the partner sees one cell's input or output. The
+pin layers and exact positions are those of the cluster's LEF.
+
+Clocks and resets
+=================
+
+``clk`` enters on the west edge at the height of the spine, and a trunk
+in the spine carries it to the centre and the eight slices. ``reg_clk``
+enters beside it and feeds only the register port at the west end.
+The clock insertion delay from each clock pin to the port registers is
+measured after clock tree synthesis and is carried in the Liberty views.
+The cores' and the mesh stop's clocks must be balanced against it.
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
+synchronized inside the cluster, so either can be asserted at any time
+and for any length, and either can be asserted alone.
+
+Reset sequence
+--------------
+
+#. Run ``clk`` and ``reg_clk``, with ``test_mode`` and ``scan_en`` at 0.
+#. Assert ``rst_n`` and ``reg_rst_n``, in either order.
+#. Release them. The core domain leaves reset three ``clk`` cycles after
+   the release of ``rst_n`` (two synchronizer flops and the slices'
+   registered copy).
+#. Each slice sweeps its tags for 256 cycles. ``core_ready`` of each
+   slice then rises, followed by ``mesh_ready`` once all eight are ready.
+#. The cluster then grants its credits one a cycle: four request credits
+   to each core, and four header and eight data credits to the mesh.
+
+``core_ready`` therefore rises about 260 ``clk`` cycles after the release
+of ``rst_n``. The exact count is measured by the reset run of the
+testbench. While the core domain is in reset, every register access ends
+with ``rp_error``. Software can poll the top's ``STATUS`` register until
+it reads all eight slices and the mesh port ready.
+
+When a ready output falls
+-------------------------
+
+A ready output falls when the cluster's core domain is reset, and the
+logic behind the port then forgets everything in flight. The partners
+must do the following:
+
+* A core sends nothing and holds its request credits at zero while its
+  ``core_ready`` is low. When ``core_ready`` falls, the core invalidates
+  its whole L1 and abandons every open request, since those responses
+  never come.
+* The mesh sends nothing and holds its credits at zero while
+  ``mesh_ready`` is low. It discards every fill and snoop that it owed
+  the cluster from before ``mesh_ready`` fell, and never sends them after
+  it rises again. Credit pulses that it sends while ready is low are
+  ignored.
+* After ready rises, both start from zero credits and use only the
+  credits granted afresh.
+* The register requester sees ``rp_error`` for every access during a
+  core-domain reset. After a reset of ``reg_rst_n`` alone it must lower
+  ``rp_req`` before the next access, because the cluster ignores a
+  request until it has seen ``rp_req`` low.
+
+Port timing
+===========
+
+The external delays are the requirements' figures. The share inside the
+cluster is what remains of the period after the external delay and the
+27 ps setup uncertainty, and it holds the cluster's port buffer, the wire
+and the first or last register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External input and output delay
+     - Inside the cluster
+   * - ``core_*``
+     - ``clk``, 0.909 ns
+     - 360 ps
+     - 522 ps, of which about 43 ps is the top buffer and strip wire
+   * - ``mesh_*``
+     - ``clk``, 0.909 ns
+     - 500 ps
+     - 382 ps
+   * - ``rp_*``
+     - ``reg_clk``, 10 ns
+     - 4.5 ns
+     - 5.47 ns
+
+Hold is checked with a minimum external delay of 0 ps at the fast corner.
+Every core and mesh port is registered inside the cluster, so no path
+runs from an input pin to an output pin.
+
+Scan
+====
+
+Scan test sets ``test_mode`` to 1, which bypasses the reset synchronizers
+so that ``rst_n`` and ``reg_rst_n`` act directly, and shifts with
+``scan_en`` at 1 and both clocks at 10 ns (100 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+     - Length
+   * - ``scan_in[4n+3:4n]`` to ``scan_out[4n+3:4n]``, n = 0 to 7
+     - ``clk``
+     - slice n
+     - to be measured
+   * - 32 to 35
+     - ``clk``
+     - the top's core-domain registers
+     - to be measured
+   * - 36
+     - ``reg_clk``
+     - the register port
+     - to be measured
+
+Lockup latches sit where a chain passes from one clock tree to another.
+The lengths are entered here once the chains are stitched.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the cluster with the eight slices merged, for stepping A and for
+       stepping B
+   * - LEF
+     - abstract of the cluster, signal pins on its edges, supply pins at
+       the M9 bump sites
+   * - Liberty
+     - timing model of the cluster for each corner: SS 0.63 V 100 C for
+       setup, FF for hold, and TT for power
+   * - netlist
+     - Verilog netlist of the cluster and of ``l2_slice``
+   * - SPEF
+     - parasitics of each level, per corner
+   * - SDC
+     - one per mode, ``func`` and ``shift``
+
+The Makefile builds every view from a clean checkout. The stepping B
+scripts and the spare map are handed over with the views.
+
+Power feed
+==========
+
+The cluster's grid is a mesh on M8 and M9. It is fed from the chip at
+bump sites on M9, placed on a regular 100 um square grid centred on the
+die. VDD and VSS alternate in a checkerboard, so each net has a site
+every 200 um along a row or column and a neighbour 141 um away on the
+diagonal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch
+     - 100 um in x and y
+   * - columns
+     - x = 40 + 100k um, k = 0 to 14
+   * - rows
+     - y = 56.5 + 100m um, m = 0 to 3
+   * - net
+     - VDD where k + m is even, VSS where it is odd
+   * - sites
+     - 60, of which 30 VDD and 30 VSS
+
+The coordinates are for the planned die of 1,480 x 413 um and move with
+it. From the M8 and M9 mesh, stacked vias run down to the slices' M6
+supply pins and to the top's own rails. The static drop is held to 2.0%
+from these sites to the slice pins, and each slice holds another 1.0%
+inside.
+
+The eight slices' macros draw 275 mW (estimated from the macro figures
+of the requirements). With the logic, still to be measured, we expect
+the cluster to stay below 450 mW, which is about 21 mA per VDD site at
+0.70 V. Static IR analysis of the cluster feeds VDD and VSS at these
+sites.
