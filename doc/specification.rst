@@ -214,6 +214,11 @@ is valid only in the cycle after the read. The kit's behavioural model
 ORs the write data into the array, so the project uses its own SRAM
 models behind ``l2_data_ram`` and ``l2_tag_ram``.
 
+The macros come with one Liberty file, typical only (0.7 V, 25 C), which
+is used at every corner. Every figure that rests on it is an estimate:
+the 218 ps clock-to-out and 50 ps setup used below, the macros' timing at
+SS and FF, and their power.
+
 Tag entry
 ---------
 
@@ -247,7 +252,10 @@ Lookup pipeline
 ---------------
 
 ``l2_lookup`` serves core requests, events from the top (probes, notices
-and snoops) and installs from the receive buffer. It has three stages.
+and snoops) and installs from the receive buffer. The plan's array-read
+stage L1 is the clock edge at the end of L0, at which the macros capture
+their address, so the pipeline has three stages and keeps the names L0,
+L2 and L3.
 
 .. list-table::
    :header-rows: 1
@@ -287,14 +295,17 @@ read-modify-writes correct:
   produce, and an install only when the spill queue has a free entry for
   its possible victim.
 
-There are no bypasses around the arrays. The compare with the spill
-queue, the receive buffer and the miss table in L2 is the only place
-where state outside the arrays is read.
+No tag or data is forwarded from L3 back to L2, because the set interlock
+makes it unnecessary. The compare with the spill queue, the receive
+buffer and the miss table in L2 is the only place where state outside
+the arrays is read. The one bypass is from the crossbar input register
+into L0, past an empty event queue.
 
-The way mux is the slice's critical path: SRAM clock-to-out (218 ps at
-SS), tag compare, select fan-out to 512 bits and two mux levels into the
-line register. The hit-way select is one-hot and registered-source, and
-the spilled-in and priority updates are computed off this path. The path
+The way mux is the slice's critical path: SRAM clock-to-out (218 ps, an
+estimate from the typical model), tag compare, select fan-out to 512 bits
+and two mux levels into the line register. The hit-way select is one-hot,
+and the spilled-in and priority updates are computed from data that is
+already compared, off this path. The path
 takes low-threshold cells. Beat 0 of a line leaving the slice goes to the
 output register one cycle after the line register, not in the same
 cycle.
