@@ -288,6 +288,9 @@ Request ``xbar_req`` (slice to top):
    * - 56:55
      - 0
      - MESI state of the line
+   * - 54
+     - 0
+     - 0
    * - 53:52
      - miss table entry
      - 0
@@ -435,7 +438,7 @@ Outbound header ``mesh_out_hdr``:
        beats follow, [34:0] line
 
 Outbound data tag ``mesh_out_data_tag``: [7] 0 for a write-back, 1 for a
-snoop answer, [6:3] 0, [5:2] transaction or snoop id, [1:0] beat.
+snoop answer, [6] 0, [5:2] transaction or snoop id, [1:0] beat.
 
 Inbound header ``mesh_in_hdr``:
 
@@ -538,8 +541,9 @@ Registers
    * - slice n, 1
      - ``STATUS``
      - [9:0] policy counter, [11:10] ``xbar_rx_mode``, [12] ready
-     - 0
-     - Read only. Writes are ignored.
+     - 0x9FF
+     - Read only, live values. Writes are ignored. The counter resets to
+       0x1FF and ``xbar_rx_mode`` to 2, and ready rises after the sweep.
    * - top, 0
      - ``ID``
      - [31:0]
@@ -602,7 +606,8 @@ SPILL (a victim leaving a slice)
   the slice's core.
 
   The top orders a spill by picking a receiver: the next slice after the
-  previous receiver, round robin, other than the spiller, that receives
+  previous receiver (slice 7 after reset, so the search starts at slice
+  0), round robin, other than the spiller, that receives
   the set and has an unreserved fill credit. It takes that credit, sends
   INSTALL to the receiver and SPILL_GO with the receiver's number to the
   spiller, in the same cycle. With no receiver (or write-back only), a
