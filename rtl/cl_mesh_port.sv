@@ -1,0 +1,324 @@
+// Mesh port with its credit links, inbound queues and outbound registers.
+module cl_mesh_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         all_ready,         // every slice has swept
+
+  // MESH PINS
+  output logic         mesh_ready,
+  output logic         mesh_out_hdr_valid,
+  output logic [63:0]  mesh_out_hdr,
+  input  logic         mesh_out_hdr_credit,
+  output logic         mesh_out_data_valid,
+  output logic [127:0] mesh_out_data,
+  output logic [7:0]   mesh_out_data_tag,
+  input  logic         mesh_out_data_credit,
+  input  logic         mesh_in_hdr_valid,
+  input  logic [63:0]  mesh_in_hdr,
+  output logic         mesh_in_hdr_credit,
+  input  logic         mesh_in_data_valid,
+  input  logic [127:0] mesh_in_data,
+  input  logic [5:0]   mesh_in_data_tag,
+  output logic         mesh_in_data_credit,
+
+  // ORDERING POINT
+  output logic         snoop_valid,
+  output logic         snoop_share,
+  output logic [3:0]   snoop_id,
+  output logic [34:0]  snoop_line,
+  input  logic         snoop_pop,
+  output logic         fill_valid,
+  output logic [3:0]   fill_txn,
+  output logic [1:0]   fill_state,
+  input  logic         header_valid,
+  input  logic [63:0]  header,
+  output logic         header_ready,
+
+  // CROSSBAR
+  output logic         fill_data_valid,
+  output logic [127:0] fill_data,
+  output logic [3:0]   fill_data_txn,
+  output logic [1:0]   fill_data_beat,
+  input  logic         fill_data_pop,
+  input  logic         mesh_data_valid,
+  input  logic [127:0] mesh_data,
+  input  logic [7:0]   mesh_data_tag,
+  output logic         mesh_data_ready
+);
+
+  localparam logic [2:0] HdrFill       = 3'd1;
+  localparam logic [2:0] HdrSnoopInv   = 3'd2;
+  localparam logic [2:0] HdrSnoopShare = 3'd3;
+
+  // READY
+  logic ready;
+  logic was_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready     <= 1'b0;
+      was_ready <= 1'b0;
+    end else begin
+      ready     <= all_ready;
+      was_ready <= ready;
+    end
+  end
+
+  assign mesh_ready = ready;
+
+  // OUTBOUND HEADERS
+  // Credits come from the mesh and count from zero once ready is high.
+  logic       header_credit;
+  logic [4:0] header_credits;
+  logic       header_send;
+  logic       header_clk;
+
+  assign header_ready = header_credits != 5'd0;
+  assign header_send  = header_valid && header_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_credit      <= 1'b0;
+      header_credits     <= 5'd0;
+      mesh_out_hdr_valid <= 1'b0;
+    end else begin
+      header_credit      <= mesh_out_hdr_credit;
+      mesh_out_hdr_valid <= header_send;
+      if (!ready) begin
+        header_credits <= 5'd0;
+      end else begin
+        header_credits <= header_credits + 5'(header_credit) - 5'(header_send);
+      end
+    end
+  end
+
+  l2_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_send),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    mesh_out_hdr <= header;
+  end
+
+  // OUTBOUND DATA
+  logic       data_credit;
+  logic [4:0] data_credits;
+  logic       data_clk;
+
+  assign mesh_data_ready = data_credits != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_credit         <= 1'b0;
+      data_credits        <= 5'd0;
+      mesh_out_data_valid <= 1'b0;
+    end else begin
+      data_credit         <= mesh_out_data_credit;
+      mesh_out_data_valid <= mesh_data_valid;
+      if (!ready) begin
+        data_credits <= 5'd0;
+      end else begin
+        data_credits <= data_credits + 5'(data_credit) - 5'(mesh_data_valid);
+      end
+    end
+  end
+
+  l2_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (mesh_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    mesh_out_data     <= mesh_data;
+    mesh_out_data_tag <= mesh_data_tag;
+  end
+
+  // INBOUND HEADER REGISTER
+  logic        in_header_valid;
+  logic [43:0] in_header;       // type, id, state and line
+  logic [2:0]  in_type;
+  logic        snoop_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_header_valid <= 1'b0;
+    end else begin
+      in_header_valid <= mesh_in_hdr_valid && ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_header <= {mesh_in_hdr[63:61], mesh_in_hdr[59:54], mesh_in_hdr[34:0]};
+  end
+
+  assign in_type    = in_header[43:41];
+  assign fill_valid = in_header_valid && (in_type == HdrFill);
+  assign fill_txn   = in_header[40:37];
+  assign fill_state = in_header[36:35];
+  assign snoop_push = in_header_valid && ((in_type == HdrSnoopInv) || (in_type == HdrSnoopShare));
+
+  // Header bits [60] and [53:35] carry nothing inbound
+  logic unused_header;
+
+  assign unused_header = ^{mesh_in_hdr[60], mesh_in_hdr[53:35]};
+
+  // SNOOP QUEUE
+  // A FILL is taken in the cycle it arrives, so only snoops wait here and a
+  // fill never queues behind a held snoop.
+  logic [3:0][39:0] snoops;
+  logic [1:0]       snoop_write;
+  logic [1:0]       snoop_read;
+  logic [2:0]       snoop_count;
+
+  for (genvar i = 0; i < 4; i++) begin : g_snoop
+    logic        snoop_clk;
+    logic [39:0] word;
+
+    l2_clock_gate u_snoop_gate (
+      .clk         (clk),
+      .enable      (snoop_push && (snoop_write == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (snoop_clk)
+    );
+
+    always_ff @(posedge snoop_clk) begin
+      word <= {in_type == HdrSnoopShare, in_header[40:37], in_header[34:0]};
+    end
+
+    assign snoops[i] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready) begin
+      snoop_write <= 2'd0;
+      snoop_read  <= 2'd0;
+      snoop_count <= 3'd0;
+    end else begin
+      if (snoop_push) begin
+        snoop_write <= snoop_write + 2'd1;
+      end
+      if (snoop_pop) begin
+        snoop_read <= snoop_read + 2'd1;
+      end
+      snoop_count <= snoop_count + 3'(snoop_push) - 3'(snoop_pop);
+    end
+  end
+
+  assign snoop_valid = snoop_count != 3'd0;
+  assign snoop_share = snoops[snoop_read][39];
+  assign snoop_id    = snoops[snoop_read][38:35];
+  assign snoop_line  = snoops[snoop_read][34:0];
+
+  // Header credits: four after ready rises, then one per FILL taken or snoop ordered
+  logic [2:0] header_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_owed        <= 3'd0;
+      mesh_in_hdr_credit <= 1'b0;
+    end else begin
+      mesh_in_hdr_credit <= header_owed != 3'd0;
+      if (!ready) begin
+        header_owed <= 3'd0;
+      end else begin
+        header_owed <= header_owed + (was_ready ? 3'd0 : 3'd4) + 3'(fill_valid) + 3'(snoop_pop) -
+                       3'(header_owed != 3'd0);
+      end
+    end
+  end
+
+  // INBOUND DATA REGISTER
+  logic         in_data_valid;
+  logic [133:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_data_valid <= 1'b0;
+    end else begin
+      in_data_valid <= mesh_in_data_valid && ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= {mesh_in_data_tag, mesh_in_data};
+  end
+
+  // FILL DATA QUEUE
+  logic [7:0][133:0] beats;
+  logic [2:0]        beat_write;
+  logic [2:0]        beat_read;
+  logic [3:0]        beat_count;
+
+  for (genvar i = 0; i < 8; i++) begin : g_fill
+    logic         beat_clk;
+    logic [133:0] word;
+
+    l2_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (in_data_valid && (beat_write == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      word <= in_data;
+    end
+
+    assign beats[i] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready) begin
+      beat_write <= 3'd0;
+      beat_read  <= 3'd0;
+      beat_count <= 4'd0;
+    end else begin
+      if (in_data_valid) begin
+        beat_write <= beat_write + 3'd1;
+      end
+      if (fill_data_pop) begin
+        beat_read <= beat_read + 3'd1;
+      end
+      beat_count <= beat_count + 4'(in_data_valid) - 4'(fill_data_pop);
+    end
+  end
+
+  assign fill_data_valid = beat_count != 4'd0;
+  assign fill_data       = beats[beat_read][127:0];
+  assign fill_data_txn   = beats[beat_read][133:130];
+  assign fill_data_beat  = beats[beat_read][129:128];
+
+  // Data credits: eight after ready rises, then one per beat sent on
+  logic [3:0] data_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_owed           <= 4'd0;
+      mesh_in_data_credit <= 1'b0;
+    end else begin
+      mesh_in_data_credit <= data_owed != 4'd0;
+      if (!ready) begin
+        data_owed <= 4'd0;
+      end else begin
+        data_owed <= data_owed + (was_ready ? 4'd0 : 4'd8) + 4'(fill_data_pop) - 4'(data_owed != 4'd0);
+      end
+    end
+  end
+
+  // ASSERTIONS
+  a_snoop_room: assert property (@(posedge clk) disable iff (!rst_n)
+    snoop_push |-> (snoop_count < 3'd4));
+  a_fill_room: assert property (@(posedge clk) disable iff (!rst_n)
+    in_data_valid |-> (beat_count < 4'd8));
+  a_header_type: assert property (@(posedge clk) disable iff (!rst_n)
+    in_header_valid |-> (fill_valid || snoop_push));
+  a_out_credits: assert property (@(posedge clk) disable iff (!rst_n)
+    (header_credits != 5'd31) && (data_credits != 5'd31));
+
+endmodule

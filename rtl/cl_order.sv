@@ -1,0 +1,802 @@
+// Ordering point of the cluster with its table of open transactions.
+module cl_order (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0]       slice_ready,     // registered xbar_ready
+  input  logic [7:0][1:0]  rx_mode,         // registered xbar_rx_mode
+
+  // SLICE REQUESTS, ANSWERS AND EVENTS
+  input  logic [7:0]       xbar_req_valid,
+  input  logic [7:0][63:0] xbar_req,
+  input  logic [7:0]       xbar_ans_valid,
+  input  logic [7:0][15:0] xbar_ans,
+  input  logic [7:0]       xbar_evt_credit,
+  output logic [7:0]       xbar_evt_valid,
+  output logic [7:0][63:0] xbar_evt,
+  output logic             xbar_miss_valid,
+  output logic [7:0]       xbar_miss_set,
+
+  // FILL CREDITS
+  input  logic [7:0]       fill_free,       // unreserved fill credit per slice
+  output logic [7:0]       fill_take,
+  output logic [7:0][1:0]  fill_return,
+
+  // MESH PORT
+  input  logic             snoop_valid,
+  input  logic             snoop_share,
+  input  logic [3:0]       snoop_id,
+  input  logic [34:0]      snoop_line,
+  output logic             snoop_pop,
+  input  logic             fill_valid,
+  input  logic [3:0]       fill_txn,
+  input  logic [1:0]       fill_state,
+  output logic             header_valid,
+  output logic [63:0]      header,
+  input  logic             header_ready,
+
+  // CROSSBAR
+  input  logic [8:0]       last_beat_valid, // beat 3 has left toward a slice or the mesh
+  input  logic [8:0][3:0]  last_beat_txn,
+  output logic [15:0]      txn_spill,       // transaction is a spill to a slice
+  output logic [15:0]      txn_snoop,
+  output logic [15:0][3:0] txn_snoop_id,
+  output logic [15:0][2:0] txn_requester,
+  output logic [15:0]      txn_fill_seen,
+  output logic [15:0][1:0] txn_fill_state
+);
+
+  localparam logic [2:0] ReqProbe = 3'd1;
+  localparam logic [2:0] ReqSpill = 3'd2;
+
+  localparam logic [2:0] EvtProbe      = 3'd1;
+  localparam logic [2:0] EvtNotice     = 3'd2;
+  localparam logic [2:0] EvtSnoopInv   = 3'd3;
+  localparam logic [2:0] EvtSnoopShare = 3'd4;
+  localparam logic [2:0] EvtInstall    = 3'd5;
+  localparam logic [2:0] EvtSpillGo    = 3'd6;
+
+  localparam logic [2:0] HdrReadShared = 3'd1;
+  localparam logic [2:0] HdrReadUnique = 3'd2;
+  localparam logic [2:0] HdrUpgrade    = 3'd3;
+  localparam logic [2:0] HdrWriteback  = 3'd4;
+  localparam logic [2:0] HdrSnoopAnswr = 3'd5;
+
+  localparam logic [1:0] KindProbe     = 2'd0;
+  localparam logic [1:0] KindSpill     = 2'd1;
+  localparam logic [1:0] KindWriteback = 2'd2;
+  localparam logic [1:0] KindSnoop     = 2'd3;
+
+  localparam logic [1:0] PhaseCollect  = 2'd0;
+  localparam logic [1:0] PhaseMesh     = 2'd1;
+  localparam logic [1:0] PhaseData     = 2'd2;
+
+  localparam int SnoopSlot = 16; // candidate index of the mesh snoop
+
+  // REQUEST SLOTS
+  // A slice has at most one unordered PROBE and one unordered SPILL, so each
+  // slot captures straight from the input pins.
+  logic [7:0]       probe_valid;
+  logic [7:0]       probe_capture;
+  logic [7:0]       probe_unique;
+  logic [7:0]       probe_upgrade;
+  logic [7:0][1:0]  probe_miss;
+  logic [7:0][34:0] probe_line;
+  logic [7:0]       spill_valid;
+  logic [7:0]       spill_aged;      // in the slot for a cycle, receiver mask ready
+  logic [7:0]       spill_capture;
+  logic [7:0]       spill_dirty;
+  logic [7:0]       spill_wb_only;
+  logic [7:0][1:0]  spill_entry;
+  logic [7:0][1:0]  spill_state;
+  logic [7:0][34:0] spill_line;
+  logic [7:0][7:0]  spill_set;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic        probe_clk;
+    logic        spill_clk;
+    logic [38:0] probe_fields;
+    logic [40:0] spill_fields;
+
+    assign probe_capture[s] = xbar_req_valid[s] && (xbar_req[s][63:61] == ReqProbe);
+    assign spill_capture[s] = xbar_req_valid[s] && (xbar_req[s][63:61] == ReqSpill);
+
+    l2_clock_gate u_probe_gate (
+      .clk         (clk),
+      .enable      (probe_capture[s]),
+      .test_enable (scan_en),
+      .gated_clk   (probe_clk)
+    );
+
+    l2_clock_gate u_spill_gate (
+      .clk         (clk),
+      .enable      (spill_capture[s]),
+      .test_enable (scan_en),
+      .gated_clk   (spill_clk)
+    );
+
+    always_ff @(posedge probe_clk) begin
+      probe_fields <= {xbar_req[s][60:59], xbar_req[s][53:52], xbar_req[s][34:0]};
+    end
+
+    always_ff @(posedge spill_clk) begin
+      spill_fields <= {xbar_req[s][60:55], xbar_req[s][34:0]};
+    end
+
+    assign probe_unique[s]  = probe_fields[38];
+    assign probe_upgrade[s] = probe_fields[37];
+    assign probe_miss[s]    = probe_fields[36:35];
+    assign probe_line[s]    = probe_fields[34:0];
+    assign spill_dirty[s]   = spill_fields[40];
+    assign spill_wb_only[s] = spill_fields[39];
+    assign spill_entry[s]   = spill_fields[38:37];
+    assign spill_state[s]   = spill_fields[36:35];
+    assign spill_line[s]    = spill_fields[34:0];
+    assign spill_set[s]     = spill_fields[7:0];
+  end
+
+  // ANSWER INPUT REGISTERS
+  logic [7:0]       answer_valid;
+  logic [7:0][15:0] answer;
+  logic [7:0][3:0]  answer_txn;
+  logic [7:0]       answer_hit;
+  logic [7:0]       answer_data;
+  logic [7:0]       answer_dropped;
+  logic [7:0]       answer_in_queue;  // found in the spill queue
+  logic [7:0][1:0]  answer_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 8'd0;
+    end else begin
+      answer_valid <= xbar_ans_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer <= xbar_ans;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_answer
+    assign answer_txn[s]      = answer[s][15:12];
+    assign answer_hit[s]      = answer[s][11];
+    assign answer_data[s]     = answer[s][8];
+    assign answer_in_queue[s] = answer[s][7:6] == 2'd2;
+    assign answer_entry[s]    = answer[s][5:4];
+    assign answer_dropped[s]  = answer[s][3];
+  end
+
+  // EVENT CREDITS
+  logic [7:0]      event_credit;
+  logic [7:0][2:0] event_count;
+  logic [7:0]      event_free;
+  logic [7:0]      event_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_credit <= 8'd0;
+      event_count  <= '0;
+    end else begin
+      event_credit <= xbar_evt_credit;
+      for (int s = 0; s < 8; s++) begin
+        if (!slice_ready[s]) begin
+          event_count[s] <= 3'd0;
+        end else begin
+          event_count[s] <= event_count[s] + 3'(event_credit[s]) - 3'(event_fire[s]);
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_event_free
+    assign event_free[s] = event_count[s] != 3'd0;
+  end
+
+  // TABLE STATE SEEN BY THE ORDERING DECISION
+  logic [15:0]       entry_valid;
+  logic [15:0]       entry_passable; // probe waiting for its mesh fill
+  logic [15:0][34:0] entry_line;
+
+  // CANDIDATES
+  logic [16:0]      sleeping;
+  logic [16:0][3:0] blocked_by;
+  logic             table_free;
+  logic             all_events_free;
+  logic [7:0]       probe_ready;
+  logic [7:0]       spill_ready;
+  logic             snoop_ready;
+  logic [15:0]      request;
+
+  assign table_free      = entry_valid != 16'hFFFF;
+  assign all_events_free = &event_free;
+  assign snoop_ready     = snoop_valid && !sleeping[SnoopSlot] && all_events_free && table_free;
+
+  for (genvar s = 0; s < 8; s++) begin : g_ready
+    assign probe_ready[s]     = probe_valid[s] && !sleeping[s] && all_events_free && fill_free[s] && table_free;
+    assign spill_ready[s]     = spill_valid[s] && spill_aged[s] && !sleeping[8 + s] && event_free[s] && table_free;
+    assign request[2 * s]     = probe_ready[s];
+    assign request[2 * s + 1] = spill_ready[s];
+  end
+
+  // PICK
+  // Snoops go first, then the slices' requests in round robin.
+  logic [3:0]  round_robin;
+  logic [15:0] above;
+  logic [15:0] pick;
+  logic        pick_any;
+  logic        pick_snoop;
+  logic        pick_probe;
+  logic        pick_spill;
+  logic [7:0]  probe_pick;
+  logic [7:0]  spill_pick;
+  logic [7:0]  own;          // the requesting or spilling slice, one-hot
+  logic [3:0]  pick_index;
+
+  assign above      = request & ~((16'd1 << round_robin) - 16'd1);
+  assign pick       = snoop_ready ? 16'd0 :
+                      (above != 16'd0) ? (above & (~above + 16'd1)) : (request & (~request + 16'd1));
+  assign pick_snoop = snoop_ready;
+  assign pick_any   = snoop_ready || (request != 16'd0);
+
+  for (genvar s = 0; s < 8; s++) begin : g_pick
+    assign probe_pick[s] = pick[2 * s];
+    assign spill_pick[s] = pick[2 * s + 1];
+    assign own[s]        = probe_pick[s] || spill_pick[s];
+  end
+
+  assign pick_probe = probe_pick != 8'd0;
+  assign pick_spill = spill_pick != 8'd0;
+
+  always_comb begin
+    pick_index = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (pick[i]) begin
+        pick_index = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin <= 4'd0;
+    end else if (pick_any && !pick_snoop) begin
+      round_robin <= pick_index + 4'd1;
+    end
+  end
+
+  // CHOSEN REQUEST
+  logic [34:0] chosen_line;
+  logic [2:0]  chosen_slice;
+  logic        chosen_unique;
+  logic        chosen_upgrade;
+  logic [1:0]  chosen_entry;   // miss table entry of a probe, spill queue entry of a spill
+  logic        chosen_dirty;
+  logic        chosen_wb_only;
+  logic [1:0]  chosen_state;
+
+  always_comb begin
+    chosen_line    = pick_snoop ? snoop_line : 35'd0;
+    chosen_slice   = 3'd0;
+    chosen_unique  = 1'b0;
+    chosen_upgrade = 1'b0;
+    chosen_entry   = 2'd0;
+    chosen_dirty   = 1'b0;
+    chosen_wb_only = 1'b0;
+    chosen_state   = 2'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (probe_pick[s]) begin
+        chosen_line    = chosen_line | probe_line[s];
+        chosen_unique  = chosen_unique | probe_unique[s];
+        chosen_upgrade = chosen_upgrade | probe_upgrade[s];
+        chosen_entry   = chosen_entry | probe_miss[s];
+      end
+      if (spill_pick[s]) begin
+        chosen_line    = chosen_line | spill_line[s];
+        chosen_entry   = chosen_entry | spill_entry[s];
+        chosen_dirty   = chosen_dirty | spill_dirty[s];
+        chosen_wb_only = chosen_wb_only | spill_wb_only[s];
+        chosen_state   = chosen_state | spill_state[s];
+      end
+      if (own[s]) begin
+        chosen_slice = chosen_slice | 3'(s);
+      end
+    end
+  end
+
+  // LINE CONFLICT
+  // Only the chosen request is compared with the open transactions. A request
+  // that meets one sleeps until that transaction closes, so it does not take
+  // the ordering slot again in the meantime.
+  logic [15:0] conflict_with;
+  logic        conflict;
+  logic [3:0]  conflict_index;
+
+  for (genvar e = 0; e < 16; e++) begin : g_conflict
+    assign conflict_with[e] = entry_valid[e] && (entry_line[e] == chosen_line) &&
+                              !(pick_snoop && entry_passable[e]);
+  end
+
+  assign conflict = conflict_with != 16'd0;
+
+  always_comb begin
+    conflict_index = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (conflict_with[e]) begin
+        conflict_index = 4'(e);
+      end
+    end
+  end
+
+  // RECEIVER
+  logic       receiver_found;
+  logic [2:0] receiver;
+  logic [7:0] receiver_select;
+  logic       to_receiver;
+  logic       receiver_ready;
+  logic       fire;
+
+  cl_receiver u_receiver (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_mode         (rx_mode),
+    .spill_set       (spill_set),
+    .spill_pick      (spill_pick),
+    .credit_free     (fill_free),
+    .take            (fire && to_receiver),
+    .found           (receiver_found),
+    .receiver        (receiver),
+    .receiver_select (receiver_select)
+  );
+
+  assign to_receiver    = pick_spill && receiver_found && !chosen_wb_only;
+  assign receiver_ready = !to_receiver || event_free[receiver];
+
+  // ORDER
+  logic        allocate;
+  logic [1:0]  allocate_kind;
+  logic [15:0] free_select;
+  logic [3:0]  free_index;
+  logic [3:0]  spill_destination;
+
+  assign fire     = pick_any && !conflict && receiver_ready;
+  assign allocate = fire && !(pick_spill && !to_receiver && !chosen_dirty);
+
+  always_comb begin
+    if (pick_snoop) begin
+      allocate_kind = KindSnoop;
+    end else if (pick_probe) begin
+      allocate_kind = KindProbe;
+    end else if (to_receiver) begin
+      allocate_kind = KindSpill;
+    end else begin
+      allocate_kind = KindWriteback;
+    end
+  end
+
+  assign free_select = ~entry_valid & (entry_valid + 16'd1);
+
+  always_comb begin
+    free_index = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (free_select[e]) begin
+        free_index = 4'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    if (to_receiver) begin
+      spill_destination = {1'b0, receiver};
+    end else if (chosen_dirty) begin
+      spill_destination = 4'd8;
+    end else begin
+      spill_destination = 4'd15;
+    end
+  end
+
+  assign snoop_pop = fire && pick_snoop;
+
+  // SLOT AND SLEEP UPDATE
+  logic [7:0] withdraw;
+
+  for (genvar s = 0; s < 8; s++) begin : g_withdraw
+    assign withdraw[s] = answer_valid[s] && answer_hit[s] && answer_in_queue[s] &&
+                         spill_valid[s] && (answer_entry[s] == spill_entry[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 8'd0;
+      spill_valid <= 8'd0;
+      spill_aged  <= 8'd0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (probe_capture[s]) begin
+          probe_valid[s] <= 1'b1;
+        end else if (fire && probe_pick[s]) begin
+          probe_valid[s] <= 1'b0;
+        end
+        if (spill_capture[s]) begin
+          spill_valid[s] <= 1'b1;
+          spill_aged[s]  <= 1'b0;
+        end else if ((fire && spill_pick[s]) || withdraw[s]) begin
+          spill_valid[s] <= 1'b0;
+          spill_aged[s]  <= 1'b0;
+        end else begin
+          spill_aged[s]  <= spill_valid[s];
+        end
+      end
+    end
+  end
+
+  logic [16:0] candidate_pick;
+  logic [16:0] candidate_new;
+
+  assign candidate_pick = {pick_snoop, spill_pick, probe_pick};
+  assign candidate_new  = {snoop_pop, spill_capture | withdraw, probe_capture};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleeping <= 17'd0;
+    end else begin
+      for (int c = 0; c < 17; c++) begin
+        if (candidate_new[c]) begin
+          sleeping[c] <= 1'b0;
+        end else if (candidate_pick[c] && conflict) begin
+          sleeping[c] <= 1'b1;
+        end else if (!entry_valid[blocked_by[c]] ||
+                     ((c == SnoopSlot) && entry_passable[blocked_by[c]])) begin
+          sleeping[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 17; c++) begin
+      if (candidate_pick[c] && conflict) begin
+        blocked_by[c] <= conflict_index;
+      end
+    end
+  end
+
+  // EVENT OUTPUT REGISTERS
+  // The fields are the same for every slice, only the type and valid differ.
+  logic [7:0]       event_valid;
+  logic [7:0][2:0]  event_type;
+  logic [60:0]      event_fields;
+  logic             event_clk;
+  logic [7:0][2:0]  event_type_next;
+
+  for (genvar s = 0; s < 8; s++) begin : g_event
+    assign event_fire[s] = fire && (pick_snoop || pick_probe || own[s] || (to_receiver && receiver_select[s]));
+
+    always_comb begin
+      if (pick_snoop) begin
+        event_type_next[s] = snoop_share ? EvtSnoopShare : EvtSnoopInv;
+      end else if (pick_probe) begin
+        event_type_next[s] = own[s] ? EvtNotice : EvtProbe;
+      end else begin
+        event_type_next[s] = own[s] ? EvtSpillGo : EvtInstall;
+      end
+    end
+
+    assign xbar_evt_valid[s] = event_valid[s];
+    assign xbar_evt[s]       = {event_type[s], event_fields};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 8'd0;
+    end else begin
+      event_valid <= event_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_type <= event_type_next;
+  end
+
+  l2_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (pick_any),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_fields <= {free_index,
+                     pick_spill ? spill_destination : {1'b0, chosen_slice},
+                     chosen_unique,
+                     chosen_entry,
+                     chosen_state,
+                     13'd0,
+                     chosen_line};
+  end
+
+  // FILL CREDITS TAKEN
+  for (genvar s = 0; s < 8; s++) begin : g_take
+    assign fill_take[s] = fire && ((pick_probe && own[s]) || (to_receiver && receiver_select[s]));
+  end
+
+  // TRANSACTION TABLE
+  logic [15:0]       close_return;   // closes settled by the requester, credit back
+  logic [15:0]       header_request;
+  logic [15:0]       header_take;
+  logic [15:0][63:0] entry_header;
+  logic [15:0]       entry_read;     // header is a mesh read
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic        valid;
+    logic [1:0]  kind;
+    logic [1:0]  phase;
+    logic [2:0]  requester;
+    logic [7:0]  pending;
+    logic        hit_seen;
+    logic        data_seen;
+    logic        dropped;
+    logic        self_return;  // requester hit in its arrays or receive buffer
+    logic        unique_probe;
+    logic        upgrade;
+    logic        header_wait;
+    logic        header_sent;
+    logic        last_beat;
+    logic        fill_seen;
+    logic [1:0]  fill_mesi;
+    logic [3:0]  mesh_id;
+    logic [34:0] line;
+    logic        line_clk;
+    logic        write;
+    logic        allocate_here;
+
+    // Allocation
+    // Fields are written into the free entry whenever a request is picked,
+    // and valid is set only if it is ordered.
+    assign write         = pick_any && free_select[e];
+    assign allocate_here = allocate && free_select[e];
+
+    l2_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line         <= chosen_line;
+      kind         <= allocate_kind;
+      requester    <= chosen_slice;
+      unique_probe <= chosen_unique;
+      upgrade      <= chosen_upgrade;
+      mesh_id      <= snoop_id;
+    end
+
+    // Answers
+    logic [7:0] answered;
+    logic [7:0] requester_select;
+    logic       hit_now;
+    logic       data_now;
+    logic       dropped_now;
+    logic       self_return_now;
+
+    assign requester_select = 8'd1 << requester;
+
+    for (genvar s = 0; s < 8; s++) begin : g_match
+      assign answered[s] = answer_valid[s] && (answer_txn[s] == 4'(e));
+    end
+
+    assign hit_now         = (answered & answer_hit) != 8'd0;
+    assign data_now        = (answered & answer_data) != 8'd0;
+    assign dropped_now     = (answered & answer_dropped) != 8'd0;
+    assign self_return_now = (answered & answer_hit & ~answer_in_queue & requester_select) != 8'd0;
+
+    // Last beat and fill header
+    logic last_beat_now;
+    logic fill_now;
+
+    always_comb begin
+      last_beat_now = 1'b0;
+      for (int i = 0; i < 9; i++) begin
+        if (last_beat_valid[i] && (last_beat_txn[i] == 4'(e))) begin
+          last_beat_now = 1'b1;
+        end
+      end
+    end
+
+    assign fill_now = fill_valid && (fill_txn == 4'(e));
+
+    // The cluster holds one copy of a line, so one slice at most answers hit
+    a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(answered & answer_hit) && !(hit_seen && hit_now));
+
+    // Progress
+    logic collected;
+    logic decide;
+    logic close;
+
+    assign collected = pending == 8'd0;
+    assign decide    = valid && (phase == PhaseCollect) && collected;
+
+    always_comb begin
+      close = 1'b0;
+      if (valid) begin
+        case (kind)
+          KindProbe:     close = (phase == PhaseCollect) ? (decide && !data_seen && hit_seen) : last_beat;
+          KindSpill:     close = last_beat;
+          KindWriteback: close = last_beat && header_sent;
+          default:       close = (phase == PhaseData) && header_sent && (!data_seen || last_beat);
+        endcase
+      end
+    end
+
+    assign close_return[e] = close && (kind == KindProbe) && (phase == PhaseCollect) && self_return;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid       <= 1'b0;
+        phase       <= PhaseCollect;
+        pending     <= 8'd0;
+        hit_seen    <= 1'b0;
+        data_seen   <= 1'b0;
+        dropped     <= 1'b0;
+        self_return <= 1'b0;
+        header_wait <= 1'b0;
+        header_sent <= 1'b0;
+        last_beat   <= 1'b0;
+        fill_seen   <= 1'b0;
+        fill_mesi   <= 2'd0;
+      end else if (allocate_here) begin
+        valid       <= 1'b1;
+        phase       <= ((allocate_kind == KindProbe) || (allocate_kind == KindSnoop)) ? PhaseCollect : PhaseData;
+        pending     <= ((allocate_kind == KindProbe) || (allocate_kind == KindSnoop)) ? 8'hFF : 8'h00;
+        hit_seen    <= 1'b0;
+        data_seen   <= 1'b0;
+        dropped     <= 1'b0;
+        self_return <= 1'b0;
+        header_wait <= allocate_kind == KindWriteback;
+        header_sent <= 1'b0;
+        last_beat   <= 1'b0;
+        fill_seen   <= 1'b0;
+      end else if (valid) begin
+        pending     <= pending & ~answered;
+        hit_seen    <= hit_seen | hit_now;
+        data_seen   <= data_seen | data_now;
+        dropped     <= dropped | dropped_now;
+        self_return <= self_return | self_return_now;
+        if (last_beat_now) begin
+          last_beat <= 1'b1;
+        end
+        if (fill_now) begin
+          fill_seen <= 1'b1;
+          fill_mesi <= fill_state;
+        end
+        if (header_take[e]) begin
+          header_wait <= 1'b0;
+          header_sent <= 1'b1;
+        end
+        if (decide) begin
+          if (kind == KindSnoop) begin
+            phase       <= PhaseData;
+            header_wait <= 1'b1;
+          end else if (data_seen) begin
+            phase       <= PhaseData;
+          end else if (!hit_seen) begin
+            phase       <= PhaseMesh;
+            header_wait <= 1'b1;
+          end
+        end
+        if (close) begin
+          valid <= 1'b0;
+        end
+      end
+    end
+
+    // Mesh header of this entry
+    logic [2:0] header_type;
+
+    always_comb begin
+      case (kind)
+        KindProbe:     header_type = !unique_probe ? HdrReadShared :
+                                     (dropped || upgrade) ? HdrUpgrade : HdrReadUnique;
+        KindWriteback: header_type = HdrWriteback;
+        default:       header_type = HdrSnoopAnswr;
+      endcase
+    end
+
+    assign header_request[e] = valid && header_wait;
+    assign entry_read[e]     = kind == KindProbe;
+    assign entry_header[e]   = {header_type,
+                                1'b0,
+                                (kind == KindSnoop) ? mesh_id : 4'(e),
+                                (kind == KindSnoop) && hit_seen,
+                                (kind == KindSnoop) && data_seen,
+                                19'd0,
+                                line};
+
+    // Views for the ordering decision and the crossbar
+    assign entry_valid[e]    = valid;
+    assign entry_passable[e] = valid && (kind == KindProbe) && (phase == PhaseMesh);
+    assign entry_line[e]     = line;
+    assign txn_spill[e]      = kind == KindSpill;
+    assign txn_snoop[e]      = kind == KindSnoop;
+    assign txn_snoop_id[e]   = mesh_id;
+    assign txn_requester[e]  = requester;
+    assign txn_fill_seen[e]  = fill_seen;
+    assign txn_fill_state[e] = fill_mesi;
+  end
+
+  // FILL CREDITS RETURNED BY THE TOP
+  always_comb begin
+    fill_return = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (close_return[e]) begin
+        fill_return[txn_requester[e]] = fill_return[txn_requester[e]] + 2'd1;
+      end
+    end
+  end
+
+  // MESH HEADERS
+  // Every transaction sends at most one header, so the pending headers wait
+  // in the table and one is handed to the mesh port each cycle.
+  logic [3:0]  header_next;
+  logic [15:0] header_above;
+  logic [15:0] header_pick;
+  logic [3:0]  header_index;
+
+  assign header_above = header_request & ~((16'd1 << header_next) - 16'd1);
+  assign header_pick  = (header_above != 16'd0) ? (header_above & (~header_above + 16'd1)) :
+                        (header_request & (~header_request + 16'd1));
+  assign header_valid = header_request != 16'd0;
+  assign header_take  = header_ready ? header_pick : 16'd0;
+
+  always_comb begin
+    header       = 64'd0;
+    header_index = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (header_pick[e]) begin
+        header       = header | entry_header[e];
+        header_index = 4'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_next <= 4'd0;
+    end else if (header_valid && header_ready) begin
+      header_next <= header_index + 4'd1;
+    end
+  end
+
+  // CLUSTER MISS BROADCAST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_miss_valid <= 1'b0;
+    end else begin
+      xbar_miss_valid <= (header_take & entry_read) != 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xbar_miss_set <= header[7:0];
+  end
+
+  // ASSERTIONS
+  for (genvar s = 0; s < 8; s++) begin : g_check_slice
+    a_event_credit: assert property (@(posedge clk) disable iff (!rst_n)
+      event_fire[s] |-> event_free[s]);
+    a_event_count: assert property (@(posedge clk) disable iff (!rst_n)
+      event_count[s] <= 3'd4);
+    a_answer_open: assert property (@(posedge clk) disable iff (!rst_n)
+      answer_valid[s] |-> entry_valid[answer_txn[s]]);
+    a_probe_slot: assert property (@(posedge clk) disable iff (!rst_n)
+      probe_capture[s] |-> !probe_valid[s]);
+  end
+
+  a_own_spill: assert property (@(posedge clk) disable iff (!rst_n)
+    (fire && to_receiver) |-> ((receiver_select & own) == 8'd0));
+
+  a_fill_open: assert property (@(posedge clk) disable iff (!rst_n)
+    fill_valid |-> entry_passable[fill_txn]);
+
+endmodule

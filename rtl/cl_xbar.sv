@@ -1,0 +1,315 @@
+// Crossbar data paths with the output arbiters and fill-credit counters of the eight slices.
+module cl_xbar (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [7:0]        slice_ready,    // registered xbar_ready
+
+  // SLICE DATA
+  input  logic [7:0]        xbar_dout_valid,
+  input  logic [7:0][127:0] xbar_dout,
+  input  logic [7:0][11:0]  xbar_dout_tag,
+  output logic [7:0]        xbar_dout_credit,
+  output logic [7:0]        xbar_din_valid,
+  output logic [7:0][127:0] xbar_din,
+  output logic [7:0][7:0]   xbar_din_tag,
+  input  logic [7:0]        xbar_fill_credit,
+
+  // FILL CREDITS
+  output logic [7:0]        fill_free,
+  input  logic [7:0]        fill_take,
+  input  logic [7:0][1:0]   fill_return,
+
+  // TRANSACTIONS
+  input  logic [15:0]       txn_spill,
+  input  logic [15:0]       txn_snoop,
+  input  logic [15:0][3:0]  txn_snoop_id,
+  input  logic [15:0][2:0]  txn_requester,
+  input  logic [15:0]       txn_fill_seen,
+  input  logic [15:0][1:0]  txn_fill_state,
+  output logic [8:0]        last_beat_valid, // slices 0 to 7, then the mesh
+  output logic [8:0][3:0]   last_beat_txn,
+
+  // MESH PORT
+  input  logic              fill_data_valid,
+  input  logic [127:0]      fill_data,
+  input  logic [3:0]        fill_data_txn,
+  input  logic [1:0]        fill_data_beat,
+  output logic              fill_data_pop,
+  output logic              mesh_data_valid,
+  output logic [127:0]      mesh_data,
+  output logic [7:0]        mesh_data_tag,
+  input  logic              mesh_data_ready
+);
+
+  // DATA INPUT FIFOS
+  // Each FIFO entry is written straight from the slice pins, so a beat that
+  // finds its destination free leaves one cycle after it arrives.
+  logic [7:0]             head_valid;
+  logic [7:0][127:0]      head_data;
+  logic [7:0][11:0]       head_tag;
+  logic [7:0]             pop;
+
+  for (genvar s = 0; s < 8; s++) begin : g_source
+    logic [3:0][139:0] beats;
+    logic [1:0]        write_at;
+    logic [1:0]        read_at;
+    logic [2:0]        count;
+
+    for (genvar i = 0; i < 4; i++) begin : g_beat
+      logic         beat_clk;
+      logic [139:0] word;
+
+      l2_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (xbar_dout_valid[s] && (write_at == 2'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        word <= {xbar_dout_tag[s], xbar_dout[s]};
+      end
+
+      assign beats[i] = word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !slice_ready[s]) begin
+        write_at <= 2'd0;
+        read_at  <= 2'd0;
+        count    <= 3'd0;
+      end else begin
+        if (xbar_dout_valid[s]) begin
+          write_at <= write_at + 2'd1;
+        end
+        if (pop[s]) begin
+          read_at <= read_at + 2'd1;
+        end
+        count <= count + 3'(xbar_dout_valid[s]) - 3'(pop[s]);
+      end
+    end
+
+    assign head_valid[s] = count != 3'd0;
+    assign head_data[s]  = beats[read_at][127:0];
+    assign head_tag[s]   = beats[read_at][139:128];
+
+    // Data credits: four after ready rises, then one for each beat taken
+    logic       was_ready;
+    logic [2:0] owed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        was_ready           <= 1'b0;
+        owed                <= 3'd0;
+        xbar_dout_credit[s] <= 1'b0;
+      end else begin
+        was_ready           <= slice_ready[s];
+        xbar_dout_credit[s] <= owed != 3'd0;
+        if (!slice_ready[s]) begin
+          owed <= 3'd0;
+        end else begin
+          owed <= owed + (was_ready ? 3'd0 : 3'd4) + 3'(pop[s]) - 3'(owed != 3'd0);
+        end
+      end
+    end
+
+    a_fifo_room: assert property (@(posedge clk) disable iff (!rst_n)
+      xbar_dout_valid[s] |-> (count < 3'd4));
+    a_destination: assert property (@(posedge clk) disable iff (!rst_n)
+      head_valid[s] |-> (head_tag[s][11:8] <= 4'd8));
+  end
+
+  // REQUESTS PER DESTINATION
+  // A beat of a spill transaction is an incoming spill, every other beat to a
+  // slice is a returning line.
+  logic [7:0][8:0] return_wait;
+  logic [7:0][8:0] spill_wait;
+  logic [7:0]      mesh_wait;
+  logic            fill_ready;
+  logic [2:0]      fill_destination;
+
+  assign fill_ready       = fill_data_valid && txn_fill_seen[fill_data_txn];
+  assign fill_destination = txn_requester[fill_data_txn];
+
+  always_comb begin
+    return_wait = '0;
+    spill_wait  = '0;
+    mesh_wait   = 8'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (head_valid[s]) begin
+        if (head_tag[s][11:8] == 4'd8) begin
+          mesh_wait[s] = 1'b1;
+        end else if (txn_spill[head_tag[s][7:4]]) begin
+          spill_wait[head_tag[s][10:8]][s] = 1'b1;
+        end else begin
+          return_wait[head_tag[s][10:8]][s] = 1'b1;
+        end
+      end
+    end
+    if (fill_ready) begin
+      return_wait[fill_destination][8] = 1'b1;
+    end
+  end
+
+  // OUTPUT ARBITERS AND RETURN REGISTERS
+  logic [7:0][8:0] grant;
+  logic [7:0]      mesh_grant;
+  logic [7:0]      din_valid;
+  logic [7:0][7:0] din_tag;
+  logic [7:0][7:0] source_tag;  // the return tag of every slice head
+
+  for (genvar s = 0; s < 8; s++) begin : g_source_tag
+    assign source_tag[s] = head_tag[s][7:0];
+  end
+
+  for (genvar d = 0; d < 8; d++) begin : g_destination
+    logic         granted;
+    logic [127:0] data_next;
+    logic [7:0]   tag_next;
+    logic         data_clk;
+    logic [127:0] data;
+    logic [7:0]   tag;
+
+    cl_out_arbiter u_arbiter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .return_wait (return_wait[d]),
+      .spill_wait  (spill_wait[d]),
+      .grant       (grant[d])
+    );
+
+    assign granted = grant[d] != 9'd0;
+
+    always_comb begin
+      data_next = grant[d][8] ? fill_data : 128'd0;
+      tag_next  = grant[d][8] ? {fill_data_txn, fill_data_beat, txn_fill_state[fill_data_txn]} : 8'd0;
+      for (int s = 0; s < 8; s++) begin
+        if (grant[d][s]) begin
+          data_next = data_next | head_data[s];
+          tag_next  = tag_next | source_tag[s];
+        end
+      end
+    end
+
+    l2_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (granted),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= data_next;
+      tag  <= tag_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        din_valid[d] <= 1'b0;
+      end else begin
+        din_valid[d] <= granted;
+      end
+    end
+
+    assign din_tag[d]         = tag;
+    assign xbar_din_valid[d]  = din_valid[d];
+    assign xbar_din[d]        = data;
+    assign xbar_din_tag[d]    = din_tag[d];
+    assign last_beat_valid[d] = din_valid[d] && (din_tag[d][3:2] == 2'd3);
+    assign last_beat_txn[d]   = din_tag[d][7:4];
+  end
+
+  always_comb begin
+    pop = mesh_grant;
+    for (int d = 0; d < 8; d++) begin
+      pop = pop | grant[d][7:0];
+    end
+  end
+
+  always_comb begin
+    fill_data_pop = 1'b0;
+    for (int d = 0; d < 8; d++) begin
+      fill_data_pop = fill_data_pop | grant[d][8];
+    end
+  end
+
+  // MESH OUTBOUND DATA
+  // Write-backs and snoop answers, round robin over the slices.
+  logic [2:0] mesh_next;
+  logic [7:0] mesh_above;
+  logic [3:0] mesh_txn;
+  logic [1:0] mesh_beat;
+  logic [2:0] mesh_index;
+
+  assign mesh_above = mesh_wait & ~((8'd1 << mesh_next) - 8'd1);
+  assign mesh_grant = !mesh_data_ready ? 8'd0 :
+                      (mesh_above != 8'd0) ? (mesh_above & (~mesh_above + 8'd1)) : (mesh_wait & (~mesh_wait + 8'd1));
+
+  always_comb begin
+    mesh_data  = 128'd0;
+    mesh_txn   = 4'd0;
+    mesh_beat  = 2'd0;
+    mesh_index = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (mesh_grant[s]) begin
+        mesh_data  = mesh_data | head_data[s];
+        mesh_txn   = mesh_txn | head_tag[s][7:4];
+        mesh_beat  = mesh_beat | head_tag[s][3:2];
+        mesh_index = 3'(s);
+      end
+    end
+  end
+
+  assign mesh_data_valid = mesh_grant != 8'd0;
+  assign mesh_data_tag   = {txn_snoop[mesh_txn], 1'b0, txn_snoop[mesh_txn] ? txn_snoop_id[mesh_txn] : mesh_txn, mesh_beat};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_next          <= 3'd0;
+      last_beat_valid[8] <= 1'b0;
+    end else begin
+      if (mesh_data_valid) begin
+        mesh_next <= mesh_index + 3'd1;
+      end
+      last_beat_valid[8] <= mesh_data_valid && (mesh_beat == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_beat_txn[8] <= mesh_txn;
+  end
+
+  // FILL CREDIT COUNTERS
+  // Unreserved receive-buffer entries of each slice. Bit 1 stays a register
+  // output because stepping B gives returning lines priority below two.
+  logic [7:0]      fill_credit;
+  logic [7:0][1:0] fill_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credit <= 8'd0;
+      fill_count  <= '0;
+    end else begin
+      fill_credit <= xbar_fill_credit;
+      for (int s = 0; s < 8; s++) begin
+        if (!slice_ready[s]) begin
+          fill_count[s] <= 2'd0;
+        end else begin
+          fill_count[s] <= fill_count[s] + 2'(fill_credit[s]) + fill_return[s] - 2'(fill_take[s]);
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_fill_free
+    logic [3:0] count_next;
+
+    assign fill_free[s] = fill_count[s] != 2'd0;
+    assign count_next   = {2'd0, fill_count[s]} + {3'd0, fill_credit[s]} + {2'd0, fill_return[s]};
+
+    a_fill_count: assert property (@(posedge clk) disable iff (!rst_n || !slice_ready[s])
+      (count_next <= 4'd3) && (!fill_take[s] || (count_next != 4'd0)));
+  end
+
+endmodule
