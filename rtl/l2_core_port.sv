@@ -259,13 +259,14 @@ module l2_core_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_rsp_valid <= 1'b0;
-      core_rsp       <= 64'd0;
     end else begin
       core_rsp_valid <= sending;
-      core_rsp       <= sending ? {head_response.kind, head_response.id,
-                                   (head_response.kind == RspLoadData) ? beat : 2'd0,
-                                   15'd0, head_response.line, 6'd0} : 64'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    core_rsp <= sending ? {head_response.kind, head_response.id, (head_response.kind == RspLoadData) ? beat : 2'd0,
+                           15'd0, head_response.line, 6'd0} : 64'd0;
   end
 
   logic rdata_clk;

@@ -227,23 +227,30 @@ module l2_lookup (
 
   logic        event_ok;
   logic        install_ok;
-  logic        install_load;
-  logic [1:0]  install_miss;
   logic        retry_valid;
   logic [1:0]  retry_entry;
   logic        retry_ok;
   logic        core_ok;
   logic        issue_open;
 
-  assign issue_open      = ready && !l3_write;
-  assign event_ok = issue_open && event_valid && !(l2_valid && l2_event) && rsp_room
-                    && !set_held(event_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
-
-  assign install_miss = recv_miss[install_entry];
-  assign install_load = !recv_spill[install_entry] && !miss_store[install_miss];
-  assign install_ok   = issue_open && install_valid && !(l2_valid && l2_install) && !(l3_valid && l3_install)
-                        && spill_has_free && rsp_room && (!install_load || buffer_room)
-                        && !set_held(recv_line[install_entry][7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
+  // REGISTERED CANDIDATES
+  // The install and retry candidates are picked a cycle ahead, to keep their
+  // priority encoders off the macro address path. A pick goes stale for one
+  // cycle after its op leaves L2, and the L3 set interlock holds it off then.
+  logic        install_pick;
+  logic [1:0]  install_pick_entry;
+  logic [34:0] install_pick_line;
+  logic [1:0]  install_pick_state;
+  logic        install_pick_spill;
+  logic [1:0]  install_pick_miss;
+  logic        install_pick_load;
+  logic        retry_pick;
+  logic [1:0]  retry_pick_entry;
+  logic [34:0] retry_pick_line;
+  logic        retry_pick_store;
+  logic [3:0]  retry_pick_id;
+  logic [1:0]  retry_pick_chunk;
+  logic [15:0] retry_pick_mask;
 
   always_comb begin
     retry_valid = 1'b0;
@@ -256,9 +263,42 @@ module l2_lookup (
     end
   end
 
-  assign retry_ok = issue_open && retry_valid && !(l2_valid && l2_request) && rsp_room
-                    && (miss_store[retry_entry] || buffer_room)
-                    && !set_held(miss_line[retry_entry][7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_pick <= 1'b0;
+      retry_pick   <= 1'b0;
+    end else begin
+      install_pick <= install_valid;
+      retry_pick   <= retry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    install_pick_entry <= install_entry;
+    install_pick_line  <= recv_line[install_entry];
+    install_pick_state <= recv_state[install_entry];
+    install_pick_spill <= recv_spill[install_entry];
+    install_pick_miss  <= recv_miss[install_entry];
+    install_pick_load  <= !recv_spill[install_entry] && !miss_store[recv_miss[install_entry]];
+    retry_pick_entry   <= retry_entry;
+    retry_pick_line    <= miss_line[retry_entry];
+    retry_pick_store   <= miss_store[retry_entry];
+    retry_pick_id      <= miss_id[retry_entry];
+    retry_pick_chunk   <= miss_chunk[retry_entry];
+    retry_pick_mask    <= miss_mask[retry_entry];
+  end
+
+  assign issue_open      = ready && !l3_write;
+  assign event_ok = issue_open && event_valid && !(l2_valid && l2_event) && rsp_room
+                    && !set_held(event_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
+
+  assign install_ok = issue_open && install_pick && !(l2_valid && l2_install) && !(l3_valid && l3_install)
+                      && spill_has_free && rsp_room && (!install_pick_load || buffer_room)
+                      && !set_held(install_pick_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
+
+  assign retry_ok = issue_open && retry_pick && !(l2_valid && l2_request) && rsp_room
+                    && (retry_pick_store || buffer_room)
+                    && !set_held(retry_pick_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
 
   assign core_ok = issue_open && core_valid && !(l2_valid && l2_request) && rsp_room
                    && (core_store || buffer_room)
@@ -284,7 +324,7 @@ module l2_lookup (
     l0_id       = core_id;
     l0_chunk    = core_chunk;
     l0_mask     = core_mask;
-    l0_miss     = retry_entry;
+    l0_miss     = retry_pick_entry;
     l0_has_miss = 1'b0;
     if (event_ok) begin
       l0_kind  = event_type + 3'd2;
@@ -293,20 +333,20 @@ module l2_lookup (
       l0_miss  = event_miss;
     end else if (install_ok) begin
       l0_kind     = KindInstall;
-      l0_line     = recv_line[install_entry];
-      l0_store    = !recv_spill[install_entry] && miss_store[install_miss];
-      l0_id       = miss_id[install_miss];
-      l0_chunk    = miss_chunk[install_miss];
-      l0_mask     = miss_mask[install_miss];
-      l0_miss     = install_miss;
-      l0_has_miss = !recv_spill[install_entry];
+      l0_line     = install_pick_line;
+      l0_store    = !install_pick_spill && !install_pick_load;
+      l0_id       = miss_id[install_pick_miss];
+      l0_chunk    = miss_chunk[install_pick_miss];
+      l0_mask     = miss_mask[install_pick_miss];
+      l0_miss     = install_pick_miss;
+      l0_has_miss = !install_pick_spill;
     end else if (retry_ok) begin
       l0_kind     = KindRetry;
-      l0_line     = miss_line[retry_entry];
-      l0_store    = miss_store[retry_entry];
-      l0_id       = miss_id[retry_entry];
-      l0_chunk    = miss_chunk[retry_entry];
-      l0_mask     = miss_mask[retry_entry];
+      l0_line     = retry_pick_line;
+      l0_store    = retry_pick_store;
+      l0_id       = retry_pick_id;
+      l0_chunk    = retry_pick_chunk;
+      l0_mask     = retry_pick_mask;
       l0_has_miss = 1'b1;
     end else if (!core_ok) begin
       issue = 1'b0;
@@ -349,28 +389,27 @@ module l2_lookup (
     end
   end
 
+  // The fields load every cycle and count only while l2_valid is set
   always_ff @(posedge clk) begin
-    if (issue) begin
-      l2_kind        <= l0_kind;
-      l2_line        <= l0_line;
-      l2_store       <= l0_store;
-      l2_id          <= l0_id;
-      l2_chunk       <= l0_chunk;
-      l2_mask        <= l0_mask;
-      l2_miss        <= l0_miss;
-      l2_has_miss    <= l0_has_miss;
-      l2_entry       <= event_ok ? event_entry : install_entry;
-      l2_trans       <= event_trans;
-      l2_requester   <= event_requester;
-      l2_unique      <= event_unique;
-      l2_fill_state  <= recv_state[install_entry];
-      l2_spill       <= recv_spill[install_entry];
-      l2_reads_line  <= (l0_kind != KindNotice) && !((l0_kind <= KindRetry) && l0_store);
-      l2_uses_buffer <= (l0_kind <= KindRetry || l0_has_miss) && !l0_store;
-      l2_request     <= l0_kind <= KindRetry;
-      l2_event       <= l0_kind >= KindProbe;
-      l2_install     <= l0_kind == KindInstall;
-    end
+    l2_kind        <= l0_kind;
+    l2_line        <= l0_line;
+    l2_store       <= l0_store;
+    l2_id          <= l0_id;
+    l2_chunk       <= l0_chunk;
+    l2_mask        <= l0_mask;
+    l2_miss        <= l0_miss;
+    l2_has_miss    <= l0_has_miss;
+    l2_entry       <= event_ok ? event_entry : install_pick_entry;
+    l2_trans       <= event_trans;
+    l2_requester   <= event_requester;
+    l2_unique      <= event_unique;
+    l2_fill_state  <= install_pick_state;
+    l2_spill       <= install_pick_spill;
+    l2_reads_line  <= (l0_kind != KindNotice) && !((l0_kind <= KindRetry) && l0_store);
+    l2_uses_buffer <= (l0_kind <= KindRetry || l0_has_miss) && !l0_store;
+    l2_request     <= l0_kind <= KindRetry;
+    l2_event       <= l0_kind >= KindProbe;
+    l2_install     <= l0_kind == KindInstall;
   end
 
   // TAG COMPARE
@@ -849,7 +888,7 @@ module l2_lookup (
   // L2 COMMIT
   assign core_pop          = l2_valid && (l2_kind == KindCore) && done;
   assign event_pop         = l2_valid && l2_event && done;
-  assign spill_hold        = l2_valid && l2_event && (|spill_hit);
+  assign spill_hold        = l2_valid && l2_event;
   assign spill_entry       = spill_hit_entry;
   assign spill_trans       = l2_trans;
   assign spill_move_target = l2_entry;
@@ -866,12 +905,14 @@ module l2_lookup (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ans_valid <= 1'b0;
-      ans       <= 16'd0;
     end else begin
       ans_valid <= answer;
-      ans       <= answer ? {l2_trans, answer_hit, answer_state, answer_data, answer_source, answer_entry,
-                             answer_dropped, 3'b000} : 16'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ans <= answer ? {l2_trans, answer_hit, answer_state, answer_data, answer_source, answer_entry,
+                     answer_dropped, 3'b000} : 16'd0;
   end
 
   // L3 REGISTER

@@ -731,14 +731,16 @@ module l2_slice #(
     if (!rst_n) begin
       spill_turn     <= 1'b0;
       xbar_req_valid <= 1'b0;
-      xbar_req       <= 64'd0;
     end else begin
       if (spill_taken || probe_taken) begin
         spill_turn <= probe_taken;
       end
       xbar_req_valid <= spill_taken || probe_taken;
-      xbar_req       <= spill_taken ? spill_req : (probe_taken ? probe_req : 64'd0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    xbar_req <= spill_taken ? spill_req : (probe_taken ? probe_req : 64'd0);
   end
 
 endmodule

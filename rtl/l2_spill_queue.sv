@@ -30,7 +30,7 @@ module l2_spill_queue (
   input  logic [1:0]          in_index,
 
   // PIPELINE ACTIONS
-  input  logic                hold,           // an event in L2 matches act_entry
+  input  logic                hold,           // an event is in L2
   input  logic                act_drop,
   input  logic                act_send,
   input  logic                act_move,
@@ -111,8 +111,8 @@ module l2_spill_queue (
     req_valid     = 1'b0;
     request_entry = 2'd0;
     for (int s = 2; s >= 0; s--) begin
-      if ((status[s] == Waiting) && !(hold && (act_entry == 2'(s)))) begin
-        req_valid     = !outstanding;
+      if (status[s] == Waiting) begin
+        req_valid     = !outstanding && !hold;
         request_entry = 2'(s);
       end
     end
@@ -263,14 +263,18 @@ module l2_spill_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dout_valid <= 1'b0;
-      dout_tag   <= 12'd0;
     end else begin
       dout_valid <= (beat_out && !job_move) || bypass;
-      if (bypass) begin
-        dout_tag <= {outbound_dest, outbound_trans, 2'd0, outbound_state};
-      end else begin
-        dout_tag <= {job_dest, job_trans, job_beat, job_state};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      dout_tag <= {outbound_dest, outbound_trans, 2'd0, outbound_state};
+    end else if (beat_out && !job_move) begin
+      dout_tag <= {job_dest, job_trans, job_beat, job_state};
+    end else begin
+      dout_tag <= 12'd0;
     end
   end
 
