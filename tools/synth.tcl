@@ -1,0 +1,51 @@
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILES..
+lassign $argv top out_dir sdc
+set rtl_files [lrange $argv 3 end]
+set platform $::env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+
+# LIBRARIES
+# Slow corner only. The first file sets the time unit (ps), so the SRAM views,
+# which are in ns, come last.
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
+                   SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
+        read_liberty [string map [list * $vt] $libs/asap7sc7p5t_$group]
+    }
+}
+read_liberty $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
+flow_source $platform/setRC.tcl
+
+# CELLS
+# DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has an asynchronous
+# reset, so every register must map to DFFHQN for the later swap to SDFH.
+# The smallest drive strengths are barred as in the kit's own flow, because
+# they crowd the pins of M1 and M2.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF* ICGx*DC*}
+
+# REGISTERS
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SOURCES
+read_rtl -top $top {*}$rtl_files
+set_thread_count 6
+read_sdc -read_dir /opt/signoff $sdc
+
+# Instantiated clock gates stay as written, including any that are always on.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
+    set_dont_touch $gate
+}
+
+synthesize -stages $out_dir/stages
+report_results
+write_netlist $out_dir/synth.v
+report_cell_usage -flat > $out_dir/synth_cells.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt

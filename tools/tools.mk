@@ -1,0 +1,21 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG); the stage scripts read their folders from the environment.
+# Under --no-guess a constraint that matches nothing or an unconstrained
+# endpoint ends the run. Expected and let pass: STA-9719 (the FF libraries
+# repeat the SS cells, and each scene takes its own), STA-1122 (two XOR arcs
+# that the FF libraries lack) and STA-1556 (the end checks time the first
+# scene, which is the slow one).
+layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556 -exit tools/layout.tcl > $(2) 2>&1
+
+# EQUIVALENCE
+# $(call equivalence,JOB,LOG), run in the job's own folder.
+equivalence = cd $(dir $(1)) && $(EQCHECK) --config $(notdir $(1)) > $(notdir $(2)) 2>&1
