@@ -6,7 +6,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # PORT GROUPS
 set core_inputs   [get_ports -filter "direction == input" core_*]
 set core_outputs  [get_ports -filter "direction == output" core_*]
-set spine_inputs  [get_ports -filter "direction == input" {rst_n xbar_dout_credit xbar_evt* xbar_din* xbar_miss* cfg_*}]
+# The slice number is tied at the top and never changes, but the slice takes
+# it into a register like every spine input, so it keeps their budget and
+# needs no exception.
+set spine_inputs  [get_ports -filter "direction == input" {rst_n xbar_* cfg_*}]
 set spine_outputs [get_ports -filter "direction == output" {xbar_* cfg_*}]
 set scan_inputs   [get_ports {scan_en scan_in*}]
 set scan_outputs  [get_ports scan_out*]
@@ -14,7 +17,7 @@ set scan_outputs  [get_ports scan_out*]
 # DRIVERS AND LOADS
 # Core ports face the top's port buffers a few microns away in the edge strip.
 # Spine ports face the top's first repeater, up to 20 um of wire away.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $spine_inputs $scan_inputs [get_ports xbar_slice_id*]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $spine_inputs $scan_inputs]
 set_driving_cell -lib_cell BUFx12_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 2 $core_outputs
 set_load 5 [concat $spine_outputs $scan_outputs]
@@ -47,11 +50,3 @@ set_input_delay {*}$outside -max 545 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 545 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-
-# STATIC INPUTS
-# The slice number is tied to constants at the top and never changes while
-# the slice runs, so no cycle timing applies to it. The bound of two cycles
-# only keeps its wires from growing without limit.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports xbar_slice_id*]
-# For the same reason there is no hold check on it.
-set_false_path -hold -from [get_ports xbar_slice_id*]
