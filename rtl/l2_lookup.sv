@@ -100,6 +100,7 @@ module l2_lookup (
   input  logic                         outbound_free,
   output logic                         spill_hold,
   output logic                         spill_drop,
+  output logic                         spill_forget,
   output logic                         spill_send,
   output logic                         spill_move,
   output logic [1:0]                   spill_entry,
@@ -584,12 +585,12 @@ module l2_lookup (
     recv_spill_hit = 1'b0;
     recv_spill_state = StateI;
     for (int r = 0; r < 3; r++) begin
-      recv_hit[r] = (recv_status[r] == RecvFull) && (recv_line[r] == l2_line);
+      recv_hit[r] = (recv_status[r] == RecvFull) && (recv_state[r] != StateI) && (recv_line[r] == l2_line);
       if ((recv_status[r] != 2'd0) && (recv_line[r] == l2_line)) begin
         recv_block = 1'b1;
       end
       if (recv_spill[r] && ((recv_status[r] == RecvWait) || (recv_status[r] == RecvFull))
-          && (recv_line[r] == l2_line)) begin
+          && (recv_state[r] != StateI) && (recv_line[r] == l2_line)) begin
         recv_spill_hit   = 1'b1;
         recv_spill_state = recv_state[r];
       end
@@ -600,7 +601,7 @@ module l2_lookup (
     spill_block = 1'b0;
     for (int s = 0; s < 3; s++) begin
       spill_hit[s] = ((spill_status[s] == SpillWaiting) || (spill_status[s] == SpillRequested))
-                     && (spill_line[s] == l2_line);
+                     && (spill_state[s] != StateI) && (spill_line[s] == l2_line);
       if ((spill_status[s] != 2'd0) && (spill_line[s] == l2_line)) begin
         spill_block = 1'b1;
       end
@@ -700,6 +701,7 @@ module l2_lookup (
     recv_entry       = recv_hit_entry;
     recv_dest        = l2_requester;
     spill_drop       = 1'b0;
+    spill_forget     = 1'b0;
     spill_send       = 1'b0;
     spill_move       = 1'b0;
     spill_dest       = l2_requester;
@@ -751,22 +753,25 @@ module l2_lookup (
           done             = 1'b1;
           recv_free_credit = 1'b1;
           recv_entry       = l2_entry;
-          write_way        = victim;
-          for (int w = 0; w < 4; w++) begin
-            if (victim[w]) begin
-              new_entry[w]     = {l2_spill ? 2'd3 : 2'd2, l2_spill,
-                                  (l2_has_miss && l2_store) ? StateM : l2_fill_state, l2_line[34:8]};
-              write_quarter[w] = 4'b1111;
-            end else if (age && way_valid[w]) begin
-              new_entry[w][31:30] = way_entry[w][31:30] + age_step;
-              write_way[w]        = 1'b1;
+          // A spill that arrives in state I was dropped on its way and installs nothing
+          if (!(l2_spill && (l2_fill_state == StateI))) begin
+            write_way = victim;
+            for (int w = 0; w < 4; w++) begin
+              if (victim[w]) begin
+                new_entry[w]     = {l2_spill ? 2'd3 : 2'd2, l2_spill,
+                                    (l2_has_miss && l2_store) ? StateM : l2_fill_state, l2_line[34:8]};
+                write_quarter[w] = 4'b1111;
+              end else if (age && way_valid[w]) begin
+                new_entry[w][31:30] = way_entry[w][31:30] + age_step;
+                write_way[w]        = 1'b1;
+              end
             end
-          end
-          if (!any_invalid) begin
-            inval          = 1'b1;
-            inval_line     = {victim_entry[26:0], l2_line[7:0]};
-            push_victim    = spill_victim || (victim_entry[28:27] == StateM);
-            push_writeback = !spill_victim;
+            if (!any_invalid) begin
+              inval          = 1'b1;
+              inval_line     = {victim_entry[26:0], l2_line[7:0]};
+              push_victim    = spill_victim || (victim_entry[28:27] == StateM);
+              push_writeback = !spill_victim;
+            end
           end
           if (l2_has_miss) begin
             finish           = 1'b1;
@@ -864,7 +869,7 @@ module l2_lookup (
             answer_entry  = spill_hit_entry;
             if ((l2_kind == KindProbe) && l2_unique && (spill_hit_state == StateS)) begin
               answer_dropped = 1'b1;
-              spill_drop     = 1'b1;
+              spill_forget   = 1'b1;
             end else begin
               answer_hit = 1'b1;
               if ((l2_kind == KindProbe) || (spill_hit_state == StateM)) begin

@@ -500,6 +500,7 @@ module l2_slice #(
   logic             spill_taken;
   logic             spill_hold;
   logic             spill_drop;
+  logic             spill_forget;
   logic             spill_send;
   logic             spill_move;
   logic [1:0]       spill_entry;
@@ -540,6 +541,7 @@ module l2_slice #(
     .in_index        (in_index),
     .hold            (spill_hold),
     .act_drop        (spill_drop),
+    .act_forget      (spill_forget),
     .act_send        (spill_send),
     .act_move        (spill_move),
     .act_entry       (spill_entry),
@@ -698,6 +700,7 @@ module l2_slice #(
     .outbound_free        (outbound_free),
     .spill_hold           (spill_hold),
     .spill_drop           (spill_drop),
+    .spill_forget         (spill_forget),
     .spill_send           (spill_send),
     .spill_move           (spill_move),
     .spill_entry          (spill_entry),

@@ -31,7 +31,8 @@ module l2_spill_queue (
 
   // PIPELINE ACTIONS
   input  logic                hold,           // an event is in L2
-  input  logic                act_drop,
+  input  logic                act_drop,       // the answer hit and withdraws the spill
+  input  logic                act_forget,     // a unique probe dropped a shared copy
   input  logic                act_send,
   input  logic                act_move,
   input  logic [1:0]          act_entry,
@@ -77,6 +78,7 @@ module l2_spill_queue (
   localparam logic [1:0] Requested = 2'd2;
   localparam logic [1:0] Leaving   = 2'd3;
 
+  localparam logic [1:0] StateI    = 2'd0;
   localparam logic [1:0] StateM    = 2'd3;
 
   localparam logic [1:0] SourceOutbound = 2'd0;
@@ -363,7 +365,7 @@ module l2_spill_queue (
           if (entry_go) begin
             entry_status <= (in_target == 4'd15) ? Free : Leaving;
           end
-          if (entry_act && act_drop) begin
+          if (entry_act && (act_drop || (act_forget && (entry_status == Waiting)))) begin
             entry_status <= Free;
           end
           if (entry_act && (act_send || act_move)) begin
@@ -375,11 +377,17 @@ module l2_spill_queue (
         end
       end
 
+      // A dropped copy whose SPILL is already at the top keeps its slot in
+      // state I. The top withdraws a spill only on a hit answer, so its
+      // SPILL_GO still comes, and the beats then carry state I.
       always_ff @(posedge clk) begin
         if (entry_take) begin
           entry_line   <= push_line;
           entry_state  <= push_state;
           writeback[s] <= push_writeback;
+        end
+        if (entry_act && act_forget) begin
+          entry_state <= StateI;
         end
         if (entry_go) begin
           dest[s]   <= in_target;
