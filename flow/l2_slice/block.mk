@@ -1,0 +1,29 @@
+SLICE := $(BUILD)/l2_slice
+SLICE_SDC := constraints/l2_slice.func.sdc constraints/l2_slice.shift.sdc constraints/l2_slice.interfaces.sdc
+SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_slice.json"))["files"]))'))
+SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
+SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
+
+.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place
+l2_slice-synth: $(SLICE)/synth.v
+l2_slice-floorplan: $(SLICE)/floorplan.odb
+l2_slice-place: $(SLICE)/place.odb
+
+# SYNTHESIS
+$(SLICE)/synth.sum: SUM_INPUTS = $(SLICE_RTL) tools/synth.tcl $(SLICE_SDC)
+$(SLICE)/synth.v: $(SLICE)/synth.sum
+	rm -rf $(SLICE)/stages
+	$(call synthesize,l2_slice,$(SLICE),constraints/l2_slice.func.sdc,$(SLICE_RTL))
+	grep -E '^(cells|registers|area|worst slack)' $(SLICE)/synth.log
+
+# FLOORPLAN
+$(SLICE)/floorplan.sum: SUM_INPUTS = $(SLICE)/synth.v $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/floorplan.tcl flow/l2_slice/pdn.tcl
+$(SLICE)/floorplan.sum: $(SLICE)/synth.v
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.sum
+	$(SLICE_ENV) $(call layout,flow/l2_slice/floorplan.tcl,$(SLICE)/floorplan.log)
+
+# PLACEMENT
+$(SLICE)/place.sum: SUM_INPUTS = $(SLICE)/floorplan.odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/place.tcl
+$(SLICE)/place.sum: $(SLICE)/floorplan.odb
+$(SLICE)/place.odb: $(SLICE)/place.sum
+	$(SLICE_ENV) $(call layout,flow/l2_slice/place.tcl,$(SLICE)/place.log)
