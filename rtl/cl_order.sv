@@ -167,29 +167,32 @@ module cl_order (
   end
 
   // EVENT CREDITS
+  // The order decision arrives late, so both outcomes of each counter are
+  // prepared and the decision only selects one.
   logic [7:0]      event_credit;
   logic [7:0][2:0] event_count;
-  logic [7:0]      event_free;
+  logic [7:0]      event_free;    // event_count is not zero
   logic [7:0]      event_fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_credit <= 8'd0;
       event_count  <= '0;
+      event_free   <= 8'd0;
     end else begin
       event_credit <= xbar_evt_credit;
       for (int s = 0; s < 8; s++) begin
         if (!slice_ready[s]) begin
           event_count[s] <= 3'd0;
+          event_free[s]  <= 1'b0;
         end else begin
-          event_count[s] <= event_count[s] + 3'(event_credit[s]) - 3'(event_fire[s]);
+          event_count[s] <= event_fire[s] ? event_count[s] + 3'(event_credit[s]) - 3'd1 :
+                                            event_count[s] + 3'(event_credit[s]);
+          event_free[s]  <= event_credit[s] || (event_count[s] >= 3'd2) ||
+                            ((event_count[s] == 3'd1) && !event_fire[s]);
         end
       end
     end
-  end
-
-  for (genvar s = 0; s < 8; s++) begin : g_event_free
-    assign event_free[s] = event_count[s] != 3'd0;
   end
 
   // TABLE STATE SEEN BY THE ORDERING DECISION
@@ -220,7 +223,7 @@ module cl_order (
 
   // PICK
   // Snoops go first, then the slices' requests in round robin.
-  logic [3:0]  round_robin;
+  logic [15:0] round_robin; // requests at or after the next in turn
   logic [15:0] above;
   logic [15:0] pick;
   logic        pick_any;
@@ -230,9 +233,8 @@ module cl_order (
   logic [7:0]  probe_pick;
   logic [7:0]  spill_pick;
   logic [7:0]  own;          // the requesting or spilling slice, one-hot
-  logic [3:0]  pick_index;
 
-  assign above      = request & ~((16'd1 << round_robin) - 16'd1);
+  assign above      = request & round_robin;
   assign pick       = snoop_ready ? 16'd0 :
                       (above != 16'd0) ? (above & (~above + 16'd1)) : (request & (~request + 16'd1));
   assign pick_snoop = snoop_ready;
@@ -247,20 +249,11 @@ module cl_order (
   assign pick_probe = probe_pick != 8'd0;
   assign pick_spill = spill_pick != 8'd0;
 
-  always_comb begin
-    pick_index = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (pick[i]) begin
-        pick_index = 4'(i);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= 4'd0;
+      round_robin <= 16'hFFFF;
     end else if (pick_any && !pick_snoop) begin
-      round_robin <= pick_index + 4'd1;
+      round_robin <= ~(pick | (pick - 16'd1));
     end
   end
 
@@ -633,20 +626,18 @@ module cl_order (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid       <= 1'b0;
-        phase       <= PhaseCollect;
-        pending     <= 8'd0;
-        hit_seen    <= 1'b0;
-        data_seen   <= 1'b0;
-        dropped     <= 1'b0;
-        self_return <= 1'b0;
-        header_wait <= 1'b0;
-        header_sent <= 1'b0;
-        last_beat   <= 1'b0;
-        fill_seen   <= 1'b0;
-        fill_mesi   <= 2'd0;
+        valid <= 1'b0;
       end else if (allocate_here) begin
-        valid       <= 1'b1;
+        valid <= 1'b1;
+      end else if (close) begin
+        valid <= 1'b0;
+      end
+    end
+
+    // The flags of a free entry mean nothing, so they are initialized with
+    // the fields and only valid waits for the line compare.
+    always_ff @(posedge clk) begin
+      if (write) begin
         phase       <= ((allocate_kind == KindProbe) || (allocate_kind == KindSnoop)) ? PhaseCollect : PhaseData;
         pending     <= ((allocate_kind == KindProbe) || (allocate_kind == KindSnoop)) ? 8'hFF : 8'h00;
         hit_seen    <= 1'b0;
@@ -684,9 +675,6 @@ module cl_order (
             phase       <= PhaseMesh;
             header_wait <= 1'b1;
           end
-        end
-        if (close) begin
-          valid <= 1'b0;
         end
       end
     end
@@ -726,45 +714,53 @@ module cl_order (
   end
 
   // FILL CREDITS RETURNED BY THE TOP
+  // Registered, so the close decision does not reach the counters in one cycle
+  logic [7:0][1:0] return_count;
+
   always_comb begin
-    fill_return = '0;
+    return_count = '0;
     for (int e = 0; e < 16; e++) begin
       if (close_return[e]) begin
-        fill_return[txn_requester[e]] = fill_return[txn_requester[e]] + 2'd1;
-      end
-    end
-  end
-
-  // MESH HEADERS
-  // Every transaction sends at most one header, so the pending headers wait
-  // in the table and one is handed to the mesh port each cycle.
-  logic [3:0]  header_next;
-  logic [15:0] header_above;
-  logic [15:0] header_pick;
-  logic [3:0]  header_index;
-
-  assign header_above = header_request & ~((16'd1 << header_next) - 16'd1);
-  assign header_pick  = (header_above != 16'd0) ? (header_above & (~header_above + 16'd1)) :
-                        (header_request & (~header_request + 16'd1));
-  assign header_valid = header_request != 16'd0;
-  assign header_take  = header_ready ? header_pick : 16'd0;
-
-  always_comb begin
-    header       = 64'd0;
-    header_index = 4'd0;
-    for (int e = 0; e < 16; e++) begin
-      if (header_pick[e]) begin
-        header       = header | entry_header[e];
-        header_index = 4'(e);
+        return_count[txn_requester[e]] = return_count[txn_requester[e]] + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_next <= 4'd0;
+      fill_return <= '0;
+    end else begin
+      fill_return <= return_count;
+    end
+  end
+
+  // MESH HEADERS
+  // Every transaction sends at most one header, so the pending headers wait
+  // in the table and one is handed to the mesh port each cycle.
+  logic [15:0] header_turn;
+  logic [15:0] header_above;
+  logic [15:0] header_pick;
+
+  assign header_above = header_request & header_turn;
+  assign header_pick  = (header_above != 16'd0) ? (header_above & (~header_above + 16'd1)) :
+                        (header_request & (~header_request + 16'd1));
+  assign header_valid = header_request != 16'd0;
+  assign header_take  = header_ready ? header_pick : 16'd0;
+
+  always_comb begin
+    header = 64'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (header_pick[e]) begin
+        header = header | entry_header[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_turn <= 16'hFFFF;
     end else if (header_valid && header_ready) begin
-      header_next <= header_index + 4'd1;
+      header_turn <= ~(header_pick | (header_pick - 16'd1));
     end
   end
 
@@ -786,7 +782,7 @@ module cl_order (
     a_event_credit: assert property (@(posedge clk) disable iff (!rst_n)
       event_fire[s] |-> event_free[s]);
     a_event_count: assert property (@(posedge clk) disable iff (!rst_n)
-      event_count[s] <= 3'd4);
+      (event_count[s] <= 3'd4) && (event_free[s] == (event_count[s] != 3'd0)));
     a_answer_open: assert property (@(posedge clk) disable iff (!rst_n)
       answer_valid[s] |-> entry_valid[answer_txn[s]]);
     a_probe_slot: assert property (@(posedge clk) disable iff (!rst_n)

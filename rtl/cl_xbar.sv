@@ -179,7 +179,12 @@ module cl_xbar (
       .grant       (grant[d])
     );
 
-    assign granted = grant[d] != 9'd0;
+    // The arbiter grants whenever a beat waits, so the clock gate takes the
+    // early request instead of the late grant.
+    assign granted = (return_wait[d] | spill_wait[d]) != 9'd0;
+
+    a_granted: assert property (@(posedge clk) disable iff (!rst_n)
+      granted == (grant[d] != 9'd0));
 
     always_comb begin
       data_next = grant[d][8] ? fill_data : 128'd0;
@@ -282,34 +287,39 @@ module cl_xbar (
 
   // FILL CREDIT COUNTERS
   // Unreserved receive-buffer entries of each slice. Bit 1 stays a register
-  // output because stepping B gives returning lines priority below two.
+  // output because stepping B gives returning lines priority below two. The
+  // take from the ordering point arrives late, so it only selects the result.
   logic [7:0]      fill_credit;
   logic [7:0][1:0] fill_count;
+  logic [7:0][2:0] fill_sum;
+
+  for (genvar s = 0; s < 8; s++) begin : g_fill_sum
+    assign fill_sum[s] = {1'b0, fill_count[s]} + {2'd0, fill_credit[s]} + {1'b0, fill_return[s]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_credit <= 8'd0;
       fill_count  <= '0;
+      fill_free   <= 8'd0;
     end else begin
       fill_credit <= xbar_fill_credit;
       for (int s = 0; s < 8; s++) begin
         if (!slice_ready[s]) begin
           fill_count[s] <= 2'd0;
+          fill_free[s]  <= 1'b0;
         end else begin
-          fill_count[s] <= fill_count[s] + 2'(fill_credit[s]) + fill_return[s] - 2'(fill_take[s]);
+          fill_count[s] <= fill_take[s] ? 2'(fill_sum[s] - 3'd1) : 2'(fill_sum[s]);
+          fill_free[s]  <= (fill_sum[s] >= 3'd2) || ((fill_sum[s] == 3'd1) && !fill_take[s]);
         end
       end
     end
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_fill_free
-    logic [3:0] count_next;
-
-    assign fill_free[s] = fill_count[s] != 2'd0;
-    assign count_next   = {2'd0, fill_count[s]} + {3'd0, fill_credit[s]} + {2'd0, fill_return[s]};
-
+  for (genvar s = 0; s < 8; s++) begin : g_fill_check
     a_fill_count: assert property (@(posedge clk) disable iff (!rst_n || !slice_ready[s])
-      (count_next <= 4'd3) && (!fill_take[s] || (count_next != 4'd0)));
+      (fill_sum[s] <= 3'd3) && (!fill_take[s] || (fill_sum[s] != 3'd0)) &&
+      (fill_free[s] == (fill_count[s] != 2'd0)));
   end
 
 endmodule
