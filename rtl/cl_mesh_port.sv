@@ -135,8 +135,16 @@ module cl_mesh_port (
   );
 
   always_ff @(posedge data_clk) begin
-    mesh_out_data     <= mesh_data;
-    mesh_out_data_tag <= mesh_data_tag;
+    mesh_out_data <= mesh_data;
+  end
+
+  // The tag is reset so that it is never unknown at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_out_data_tag <= 8'd0;
+    end else if (mesh_data_valid) begin
+      mesh_out_data_tag <= mesh_data_tag;
+    end
   end
 
   // INBOUND HEADER REGISTER
