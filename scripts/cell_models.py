@@ -3,7 +3,12 @@
 
 The kit ships models of its RVT cells only. The LVT and SLVT copies differ in
 the name suffix alone, so they are written from the RVT text. The UDPs in
-each file sit behind include guards, so the copies can be read together."""
+each file sit behind include guards, so the copies can be read together.
+
+Flop and latch outputs get a 50 ps delay in every copy. Without specify
+paths the clock tree and clock gates switch in zero time, and a flop behind
+one more buffer than its predecessor in a chain would otherwise take the new
+value in the same edge."""
 
 import argparse
 import glob
@@ -28,14 +33,17 @@ def rvt_models(platform):
 
 
 def write_models(platform, out_dir):
-    """File list of the RVT models and their LVT and SLVT copies."""
+    """File list of the models at the three thresholds."""
     os.makedirs(out_dir, exist_ok=True)
-    files = rvt_models(platform)
-    listed = list(files)
-    for source in files:
+    listed = []
+    for source in rvt_models(platform):
         with open(source) as handle:
             text = handle.read()
-        for suffix in ("L", "SL"):
+        text, outputs = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.05) (\2, \3);", text,
+                                flags=re.M)
+        if "_SEQ_" in source and outputs == 0:
+            raise OSError(f"{source}: no flop outputs found to delay")
+        for suffix in ("R", "L", "SL"):
             target = os.path.join(out_dir, os.path.basename(source).replace("_RVT_", f"_{suffix}VT_"))
             copy = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
             if not os.path.exists(target) or open(target).read() != copy:
