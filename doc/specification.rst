@@ -57,10 +57,18 @@ no parameter override, so every copy is the same hardened block.
      - Core request queue, response queue and load line buffers
    * - ``l2_lookup``
      - slice
-     - Lookup pipeline with its miss table
+     - Lookup pipeline
+   * - ``l2_miss_table``
+     - slice
+     - Four open misses and their PROBE requests
+   * - ``l2_event_queue``
+     - slice
+     - Crossbar event input register and the queue of events for the
+       pipeline
    * - ``l2_spill_queue``
      - slice
-     - Three victims waiting for the top to order their spill
+     - Three victims waiting for the top to order their spill, and the
+       sender of every data beat that leaves the slice
    * - ``l2_receive_buffer``
      - slice
      - ``RECV_LINES`` entries for lines arriving from the crossbar
@@ -280,20 +288,35 @@ L2 and L3.
 
 L0 picks one op a cycle in this order: the tag sweep (alone, after
 reset), the head of the event queue, an install from a full
-receive-buffer entry, and the head of the core request queue. An event
-captured in the crossbar input register can enter L0 in the next cycle
-when no older event waits, which the probe round trip needs.
+receive-buffer entry, a miss that must retry, and the head of the core
+request queue. An event captured in the crossbar input register can
+enter L0 in the next cycle when no older event waits, which the probe
+round trip needs. The install and retry candidates are chosen a cycle
+ahead into registers, so their priority encoders stay off the macro
+address path. A choice that has gone stale for that one cycle is held
+off by the set interlock.
 
-The stalls are the ones that keep the single-port macros and the
-read-modify-writes correct:
+L0 drives the macro pins from three sources: the L3 write when there is
+one, the sweep counter during the sweep, and otherwise the chosen op. A
+data macro is enabled only for the quarters that the op can use. A
+NOTICE reads no data macro, and a store reads only the quarter of its
+chunk.
 
-* L0 issues no op to a set that is held in L2 or L3. A second op to the
+L0 holds an op back in these cases:
+
+* L0 starts no op on a set that is held in L2 or L3. A second op to the
   same set therefore reads the tags that the first has written.
-* L0 issues nothing in a cycle in which L3 writes. The L3 register
+* L0 starts nothing in a cycle in which L3 writes. The L3 register
   carries a registered write flag, so this decision comes from registers.
-* L0 issues an op only when the core port can take every response it may
-  produce, and an install only when the spill queue has a free entry for
+* At most one event, one install and one core request or retry are in
+  L2 at a time.
+* L0 starts an op only when the core response queue has room for two
+  responses for it and for every op ahead of it, and a load only when a
+  line buffer is free. An install waits for a free spill-queue entry for
   its possible victim.
+* A probe or snoop that must send a line from the arrays while the
+  outbound line slot is still sending is not taken. It stays at the head
+  of the event queue and is started again.
 
 No tag or data is forwarded from L3 back to L2, because the set interlock
 makes it unnecessary. The compare with the spill queue, the receive
@@ -305,10 +328,9 @@ The way mux is the slice's critical path: SRAM clock-to-out (218 ps, an
 estimate from the typical model), tag compare, select fan-out to 512 bits
 and two mux levels into the line register. The hit-way select is one-hot,
 and the spilled-in and priority updates are computed from data that is
-already compared, off this path. The path
-takes low-threshold cells. Beat 0 of a line leaving the slice goes to the
-output register one cycle after the line register, not in the same
-cycle.
+already compared, off this path. The path takes low-threshold cells.
+Beat 0 of a line leaving the slice goes to the output register one cycle
+after the line register, not in the same cycle.
 
 Outcomes
 --------
@@ -342,6 +364,9 @@ Outcomes
      - Invalidate, send INVAL, send the data to the mesh if the line is M.
    * - SNOOP_SHARE hit in the arrays
      - M or E becomes S, the data goes to the mesh if it was M, no INVAL.
+   * - probe or snoop hit in the receive buffer or spill queue
+     - Answered from there, as described under Receive buffer and Spill
+       queue.
    * - NOTICE
      - The requester's self-check, described under Miss table.
    * - install
@@ -349,26 +374,33 @@ Outcomes
        victim leaves (see Spill queue), and a waiting miss is served.
 
 A core request stays at the head of the queue, and its credit is held,
-until it completes in L3 as a hit or as a newly allocated miss. One core
+until it completes in L2 as a hit or as a newly allocated miss. A request
+that is blocked is started again from the head of the queue. One core
 request is in the pipeline at a time, which is enough for one line every
 four cycles.
 
 Miss table
 ----------
 
-The miss table has four entries. Each holds the whole request (op, id,
-address, mask and 128-bit store data), the transaction of its NOTICE and
-the receive-buffer entry that the NOTICE reserved. A full table makes the
-next missing request wait. At most one PROBE is sent and not yet noticed.
+The miss table (``l2_miss_table``) has four entries. Each holds the whole
+request (op, id, address, mask and 128-bit store data), the transaction
+of its NOTICE and the receive-buffer entry that the NOTICE reserved. A
+full table makes the next missing request wait. The table sends one
+PROBE at a time and the next only after the NOTICE of the previous one
+has been captured. An entry that must look up again (after its NOTICE
+found the line in the slice) becomes a retry candidate for L0, and an
+entry whose line was taken away before it was installed sends its PROBE
+again.
 
 The NOTICE goes through the pipeline and reads the tags only. It is the
 requester's answer for itself:
 
-* A hit in the arrays or in a full receive-buffer entry means that a
-  spill ordered to this slice earlier has arrived. The slice answers hit
-  (source arrays or receive buffer) without data, frees the entry that
-  the NOTICE reserved without returning a fill credit (the top returns
-  that credit), and the miss retries as an ordinary request.
+* A hit in the arrays, or in a receive-buffer entry of an incoming spill
+  (full or still filling), means that a spill ordered to this slice
+  earlier has arrived. The slice answers hit (source arrays or receive
+  buffer) without data, frees the entry that the NOTICE reserved without
+  returning a fill credit (the top returns that credit), and the miss
+  retries.
 * A hit in a spill-queue entry not yet ordered means that the line is
   still here. The slice answers hit from the spill queue, which withdraws
   the spill at the top, and moves the line into the reserved entry. That
@@ -378,7 +410,15 @@ requester's answer for itself:
 The install of a returned line serves its miss. A LOAD gets its data from
 the new line, a STORE is merged into the line before it is written and
 leaves it in M. The miss entry then frees and LOAD_DATA or STORE_ACK
-goes out.
+goes out. A returned line is installed only after its NOTICE has been
+answered. A NOTICE that came later would find the line in the arrays and
+answer hit, and the top would return a credit that the slice still
+holds.
+
+A probe of another slice, or a mesh snoop, can reach the slice's own
+returned line while it waits in the receive buffer. It takes the line like any
+other copy, and the miss sends its PROBE again. Without the resend the
+miss would wait for ever.
 
 Spill queue
 -----------
@@ -393,12 +433,31 @@ queued as follows:
 * Otherwise the victim is dropped without a request.
 
 Every victim sends INVAL to the core. The queue sends one SPILL request
-at a time and answers probes and snoops for entries that are not yet
-ordered. A probe hit sends the line to the requester and frees the entry,
-and the answer withdraws the spill at the top. A snoop hit sends the data
-to the mesh if the line is dirty and drops it. On SPILL_GO the entry
-either frees at once (destination 15) or sends its four beats to the
-receiver or the mesh and then frees.
+at a time, until its SPILL_GO or an answer that withdrew it, and answers
+probes and snoops for entries that are not yet ordered. A probe hit sends
+the line to the requester and frees the entry, and the answer withdraws
+the spill at the top. A snoop hit sends the data to the mesh if the line
+is dirty and drops it. On SPILL_GO the entry either frees at once
+(destination 15) or sends its four beats to the receiver or the mesh and
+then frees.
+
+A unique probe that finds a shared copy in the queue drops it and answers
+miss with the shared-dropped bit. The top does not take that answer as a
+withdrawal, so a copy whose SPILL is already at the top keeps its entry
+in state I. Its SPILL_GO then frees the entry, or sends beats tagged I,
+which the receiver frees without an install.
+
+The spill queue module is also the slice's only sender on ``xbar_dout``.
+It sends, one line at a time, the spill-queue entries on their way out,
+receive-buffer entries handed on to a probe or snoop, and the outbound
+line slot, which holds a line read from the arrays for a probe or snoop.
+Beat 0 of such a line goes from the line register straight into the
+output register when the sender is idle and holds a data credit. A line
+moved into the slice's own receive buffer (after its NOTICE hit the spill
+queue) uses the same sender in cycles without a crossbar beat.
+
+PROBE and SPILL requests share the crossbar request register and take
+turns when both wait.
 
 Receive buffer
 --------------
@@ -406,13 +465,22 @@ Receive buffer
 The receive buffer holds ``RECV_LINES`` lines (a parameter of
 ``l2_slice``, default 2, range 1 to 3) for every line that arrives from
 the crossbar, both returning lines and incoming spills. An entry is
-allocated by a NOTICE for the slice's own miss or by an INSTALL, and is
-filled by the beats on ``xbar_din`` whose transaction matches. A full
-entry is installed through the pipeline.
+allocated by a NOTICE for the slice's own miss or by an INSTALL, in the
+cycle in which the event is captured, and is filled by the beats on
+``xbar_din`` whose transaction matches. Allocation at capture is needed
+because the data can overtake its NOTICE while the NOTICE waits in the
+event queue. A full entry is installed through the pipeline.
+
+The event queue (``l2_event_queue``) holds four PROBE, NOTICE and snoop
+events for the pipeline. INSTALL and SPILL_GO act in the cycle of their
+capture and never wait in the queue, and their event credits are
+returned at once.
 
 A probe or snoop that finds the line in a full entry is answered from it.
 A probe sends the line to the requester and cancels the install. A snoop
-drops the entry and sends the data to the mesh if it is M. A cancelled
+drops the entry and sends the data to the mesh if it is M. A unique probe
+that finds a shared copy drops it and answers miss with the
+shared-dropped bit. A cancelled
 entry frees, and returns its fill credit, after its data has left. An
 entry still waiting for the data of its own miss answers miss, because
 the line is not here yet.
@@ -420,13 +488,43 @@ the line is not here yet.
 This is the one-cycle ordering loop of the design. A probe and a
 same-line install meet in L0, where the event has priority. The probe
 reaches L2 first, compares with the full entry and takes the line, and
-the install is cancelled before it can be issued. An install that was
-issued a cycle earlier holds the probe at L0 by the set interlock, so the
-probe then finds the line in the arrays.
+the install is cancelled before it can start. An install that started a
+cycle earlier holds the probe at L0 by the set interlock, so the probe
+then finds the line in the arrays.
 
 ``RECV_LINES`` is the sizing parameter. It is set after the first
 synthesis to come nearest 24,000 cells, and it moves slice size more than
-anything else.
+anything else. The first synthesis of the current RTL at each depth gives
+these sizes (cells and area include the 18 macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RECV_LINES``
+     - Cells
+     - Registers
+     - Area
+     - Estimated slack at 909 ps
+   * - 1
+     - 21,103
+     - 8,269
+     - 27,117 um²
+     - +1 ps
+   * - 2
+     - 22,840
+     - 8,835
+     - 27,399 um²
+     - +4 ps
+   * - 3
+     - 24,265
+     - 9,401
+     - 27,677 um²
+     - +3 ps
+
+Three lines come nearest 24,000 cells, so the sizing rule gives
+``RECV_LINES`` = 3. The RTL and the interface note still use two, and the
+floorplan and the first placement above are of that version. With three
+lines the slice grows by about 2 um in height.
 
 Policy unit
 -----------
@@ -478,15 +576,16 @@ interface note (section Registers).
      - nothing
      - policy counter, ``xbar_rx_mode`` and the ready state, read live
 
-Unused bits read as 0 and are not stored. The request is captured in an
-input register that keeps bit 0 of ``cfg_wdata`` only.
+Unused bits read as 0 and are not stored. ``STATUS`` reads 0x9FF after
+reset (counter 0x1FF, ``xbar_rx_mode`` 2, not yet ready). The request is
+captured in an input register that keeps bit 0 of ``cfg_wdata`` only.
 
 Core port
 ---------
 
-``l2_core_port`` holds a four-entry request queue (header and store
-data) and an in-order response queue of STORE_ACK, INVAL and LOAD_DATA
-with two 512-bit line buffers. A LOAD streams its four beats in
+``l2_core_port`` registers the core's inputs and holds a four-entry
+request queue (header and store data) and an in-order response queue of
+STORE_ACK, INVAL and LOAD_DATA with two 512-bit line buffers. A LOAD streams its four beats in
 consecutive cycles. Responses leave in the order in which the slice
 produced them, so an INVAL never passes load data queued ahead of it.
 After ``core_ready`` rises the port returns four request credits, one a
@@ -508,10 +607,14 @@ Crossbar and output arbiters
 
 ``cl_xbar`` registers every crossbar signal on both sides at the spine
 centre, so the wires between a slice pin and the top registers have a
-whole cycle. Each slice's outbound beats enter a four-beat data input
-FIFO, granted by ``xbar_dout_credit``. A head beat whose destination is
-busy waits. Head-of-line blocking is accepted because every destination
-drains. Beats for the mesh go to the mesh port's outbound data path.
+whole cycle. Each slice's outbound beats are written straight from the
+pins into a four-beat data input FIFO, granted by ``xbar_dout_credit``,
+so a beat whose destination is free leaves one cycle after it arrives. A
+head beat whose destination is busy waits. Head-of-line blocking is
+accepted because every destination drains. Beats for the mesh go to the
+mesh port's outbound data path, which serves the slices round robin. A
+beat of a spill transaction counts as an incoming spill, and every other
+beat to a slice as a returning line.
 
 Each destination slice has an output arbiter (``cl_out_arbiter``) that
 chooses among the eight slice FIFOs and the mesh fill queue whose head is
@@ -522,6 +625,9 @@ both grants:
 * when only one class waits, that class is granted
 * when both wait, the class is ``return_turn ? return : spill`` and the
   turn alternates each beat
+* within a class the nine sources are served round robin
+
+The turn starts with returning lines after reset.
 
 The net keeps its name through synthesis, because stepping B adds one OR
 term to it in every arbiter.
@@ -538,9 +644,20 @@ Ordering point
 ``cl_order`` serializes every cluster event on a line. It orders one
 request a cycle among 17 candidates (one unordered PROBE slot and one
 SPILL slot per slice, and the head of the mesh snoop queue), snoops
-first and then round robin. Only the chosen candidate is compared with
-the open transactions, so the decision fits the one cycle between the
-top input register and the event output registers.
+first and then round robin over the 16 slots. Each slot captures
+straight from the slice's request pins. Only the chosen candidate is
+compared with the open transactions, so the decision fits the one cycle
+between the top input register and the event output registers. A
+candidate that meets an open transaction on its line sleeps until that
+transaction closes, so it does not take the ordering slot again in the
+meantime. A SPILL slot becomes eligible in its second cycle, when its
+registered receiver mask is ready.
+
+The counters of event and fill credits keep their non-zero flags in
+registers, with both outcomes of each update prepared, so the late order
+decision only selects one. The first synthesis puts the order decision at
+about 650 ps of the 909 ps cycle. The top's own fill-credit returns are
+registered, so they reach the counters one cycle after the close.
 
 The transaction table has 16 entries, indexed by the transaction number
 that travels with every event, answer and beat.
@@ -569,13 +686,17 @@ A request is ordered only when all of these hold:
 
 * a table entry is free
 * its line has no open transaction, except that a snoop is never held
-  behind a transaction that is waiting for its mesh fill
-* every slice that gets an event has an event credit
+  behind a probe that is waiting for its mesh fill
+* for a probe or snoop, every slice has an event credit, and for a spill
+  the spiller and the chosen receiver have one
 * for a probe, the requester has an unreserved fill credit, which is
   reserved at the order
 * for a spill, the chosen receiver has an unreserved fill credit, which is
   taken at the order
-* the mesh port has a header slot for whatever the transaction may send
+
+Every transaction sends at most one mesh header, so the headers wait in
+the table and the mesh port takes one a cycle, round robin. The cluster
+miss is broadcast on ``xbar_miss_*`` when a read header is taken.
 
 Ordering a PROBE sends PROBE to the seven others and NOTICE to the
 requester in the same cycle. When all answers are in:
@@ -586,9 +707,15 @@ requester in the same cycle. When all answers are in:
   the set is broadcast on ``xbar_miss_*``, and the fill's beats go to the
   requester with the fill's state.
 * A requester that hit itself in its arrays or receive buffer closes the
-  transaction without data, and the top returns the reserved credit.
+  transaction without data, and the top returns the reserved credit. A
+  requester that hit itself in its spill queue also closes it without
+  data, and the slice returns that credit later.
 * A hit from any spill queue clears that slice's SPILL slot in the cycle
   in which the answer is taken.
+
+The table asserts that at most one slice answers hit for a transaction,
+that no event is sent without a credit, that every answer names an open
+transaction, and that a spill is never ordered to its own spiller.
 
 Ordering a SPILL sends INSTALL to the receiver and SPILL_GO to the
 spiller in the same cycle. Install headers travel on the ordered event
@@ -612,23 +739,37 @@ dirty spill becomes a mesh write-back and a clean one is dropped.
 Mesh port
 ---------
 
-``cl_mesh_port`` has an outbound header queue and data path whose credits
-the mesh grants, starting from zero, and an inbound header FIFO of four
-and data FIFO of eight beats, whose credits the cluster grants one a
-cycle after ``mesh_ready`` rises. ``mesh_ready`` is high when the cluster
-is out of reset and all eight slices are ready. Credit pulses that arrive
-while it is low are ignored. Snoops go to the ordering point. A FILL
-header records its state against its transaction and releases the fill
-beats toward the requester.
+``cl_mesh_port`` has outbound header and data registers whose credits the
+mesh grants, counted from zero once ``mesh_ready`` is high, and inbound
+queues whose credits the cluster grants one a cycle after ``mesh_ready``
+rises: four headers and eight data beats. ``mesh_ready`` is high when the
+cluster is out of reset and all eight slices are ready. Credit pulses
+that arrive while it is low are ignored.
+
+A FILL header is taken in the cycle it arrives. It records its state
+against its transaction and releases the fill beats toward the
+requester. Only snoops wait in the inbound header queue, so a fill never
+queues behind a held snoop. A header credit goes back for each FILL taken
+and each snoop ordered, and a data credit for each beat sent on.
 
 Register port
 -------------
 
 ``cl_reg_port`` runs the four-phase handshake on ``reg_clk`` and crosses
-into ``clk`` by a synchronized request and acknowledge, with address and
-data held stable across the crossing. On the ``clk`` side it makes one
-``cfg_`` access at a time, to a slice or to the top's own registers, and
-returns ``rp_error`` for targets 9 to 15 and during a core reset.
+into ``clk`` by a synchronized request level and acknowledge level. The
+address, write data and read data stay still while the level that guards
+them is high, so they cross without synchronizers. On the ``clk`` side it
+makes one ``cfg_`` access at a time, to a slice or to the top's own
+registers, and keeps ``cfg_wdata`` until the next access. It returns
+``rp_error`` for targets 9 to 15 and during a core reset. The slice
+number of an access is kept on the ``clk`` side, because a reset of the
+register domain alone can change the held address while a slice access
+is in flight.
+
+``cl_reset`` holds the two reset synchronizers and the two crossings. The
+top gives each slice its own reset flop at the spine centre, and
+registers the ``cfg_`` signals on both sides of the slice wires like the
+other crossbar signals.
 
 Protocol
 ========
@@ -663,6 +804,13 @@ are these:
 * A write-back stays open until its last beat has left the mesh port, and
   the mesh keeps the order of one line's messages, so a snoop answer
   never overtakes the write-back of the same dirty line.
+
+Three rules of the slice came out of the message model, which fails its
+checks when any one of them is turned off: the receive-buffer entry is
+assigned when its event is captured (see Receive buffer), a returned line
+is installed only after its NOTICE has been answered, and a miss whose
+line was taken before the install sends its PROBE again (see Miss
+table).
 
 Probe round trip
 ----------------
@@ -718,7 +866,7 @@ Throughput
 A slice returns one line to its core every four cycles when the core
 streams hits, since four 128-bit beats make a line. The lookup pipeline
 is not the limit. A hit with no tag change takes one L0 slot, and even a
-stream of same-set hits that write their tags issues one op every three
+stream of same-set hits that write their tags starts one op every three
 cycles. The sustained workload has all eight cores streaming local hits
 and prints ``FIGURE line_return_cycles N`` (4.0 is the target).
 
@@ -732,18 +880,14 @@ Remote hits are limited by three things:
 * A fill credit is reserved at the order (cycle 2) and comes back when
   the line has been written into the arrays and the credit pulse has
   reached the top, about 15 cycles later. With two entries a requester
-  gets at most one line every 7.5 cycles. This is an estimate until the
-  bench measures it.
+  gets at most one line every 7.5 cycles, and with three every 5. These
+  are estimates until the bench measures them.
 
 The bench reports remote hits as ``FIGURE remote_return_cycles N``
 alongside the depth of ``RECV_LINES``.
 
 Floorplan
 =========
-
-The figures in this section are planning estimates from the macro LEFs
-and the expected cell area. Cell area and utilization are measured after
-the first placement and entered here.
 
 Slice
 -----
@@ -752,7 +896,9 @@ The slice is a wide rectangle at 52% starting utilization, with its core
 port on the outer long edge and its crossbar port on the spine edge. The
 macros form one row through the middle, and the standard cells sit in a
 north band (core port) and a south band (crossbar registers, queues,
-buffers, policy and pipeline control).
+buffers, policy and pipeline control). The floorplan script derives the
+outline from the synthesized netlist, so the figures below follow the
+RTL. They are those of the first synthesis and placement.
 
 .. list-table::
    :header-rows: 1
@@ -772,45 +918,58 @@ buffers, policy and pipeline control).
    * - macro area
      - 16 x 1,404.5 + 2 x 702.2 um²
      - 23,876 um²
-   * - cell area (estimate)
-     - 24,000 cells x about 0.145 um²
-     - 3,480 um²
-   * - core area at 52%
-     - (23,876 + 3,480) / 0.52
-     - 52,600 um²
+   * - cell area
+     - first synthesis, 22,822 standard cells with the scan flops
+       swapped in (0.176 um² on average)
+     - 4,008 um²
    * - width
-     - 17 x 16.72 um of macros, nine pin channels of 8 um, two 2 um
-       edge halos
-     - 360 um
+     - 17 x 16.72 um of macros, nine pin channels of 8 um, two 2 um end
+       margins, on a 0.432 um grid
+     - 360.288 um
    * - height
-     - 52,600 um² / 360 um
-     - 146 um
-   * - bands
-     - 146 - 84 um, shared by cell area
-     - north 22 um, south 40 um
+     - (23,876 + 4,008) um² / 0.52 / width, on a 2.16 um grid
+     - 149.04 um
+   * - cell bands
+     - 149.04 - 84 um, split 40 to 22 by the cell area of their units
+     - south 41.04 um, north 24.00 um
+   * - utilization
+     - effective at the floorplan, and after placement with spares, taps
+       and repair buffers
+     - 51.9%, 54.5%
+
+Our first estimate, with 0.145 um² per cell, gave 146 um. The cells came
+out larger on average, mostly because 8,835 of the 22,822 are flops.
 
 The data macros are ordered by quarter, so the four ways of a quarter are
-side by side and their way mux stays local. The tag column stands in the
-centre, so the hit-way select fans out evenly to both halves. The macro
-pins are on one long edge on M4, so macros face in pairs, each pair
-sharing a pin channel that holds cell rows for the first mux level, the
-write-data drivers and hold buffers. The north row of the cluster is
-unmirrored and the south row is mirrored about x.
+side by side and their way mux stays local. From west to east the columns
+are quarters 0 and 1, the tag column, and quarters 2 and 3. The tag
+column stands in the centre, so the hit-way select fans out evenly to
+both halves. The macro pins are on the west edge on M4, so the first
+macro of each pair is mirrored and the pair faces a shared 8 um pin
+channel, which holds cell rows for the first mux level, the write-data
+drivers and hold buffers. The tag column faces west into its own channel.
+A 1 um halo surrounds the macro row, and the 2 um end margins hold no
+cells because their rows are too short for taps.
 
 The slice routes on M1 to M6. M6 is horizontal with a 64 nm pitch, so
-146 um holds 2,281 tracks. A third of them, 760 tracks or 48.7 um, are
-left to the top as horizontal bands that the slice's LEF shows free. The
-slice's own M6 wiring (the hit-way select and the write data running
-along the row) and its power straps use the rest, and the way mux closes
-on M1 to M5 and that remainder.
+149.04 um holds 2,329 tracks. A third of them, 777 tracks or 49.7 um,
+are left to the top as two bands that the slice's LEF shows blocked for
+its own wiring. They lie against the two long edges, split by the height
+of the cell bands: 31.4 um at the spine edge and 18.4 um at the core
+edge. The slice thus keeps M6 over its macro row and beside it, where the
+hit-way select and the write data run along the row, and the way mux
+closes on M1 to M5 and that remainder. The core pins are on the north
+edge and the crossbar, ``cfg_`` and scan pins on the south edge, all on
+M5. The clock pin is in the middle of the south edge.
 
 Cluster
 -------
 
-The eight slices sit in two rows of four around a central spine. The
-north row faces its core ports north and the south row, mirrored, faces
-them south. The mesh port is on the east edge and the register port on
-the west edge.
+The eight slices sit in two rows of four around a central spine. Slices 0
+to 3 form the north row from west to east, unmirrored, and slices 4 to 7
+the south row, mirrored about x, so that every core port faces the edge
+of the cluster. The mesh port is on the east end of the spine and the
+register port, clocks, resets and scan pins on its west end.
 
 .. list-table::
    :header-rows: 1
@@ -818,47 +977,61 @@ the west edge.
    * - Quantity
      - Derivation
      - Value
-   * - row width
-     - 4 x 360 um of slices and three 10 um channels
-     - 1,470 um
+   * - slice pitch
+     - slice width and a 10 um channel, on a 0.432 um grid
+     - 370.656 um
    * - channels
-     - limit 12 um, they hold no logic of their own
-     - 10 um
+     - limit 12 um, they hold no cells
+     - 10.368 um
+   * - row ends
+     - 5 um on the 0.432 um grid, no cells
+     - 5.184 um
    * - core-port buffer strips
      - 20 cell rows of 0.27 um north and south of the rows
      - 5.4 um each
    * - spine
-     - wire count below
-     - 110 um
-   * - die (estimate)
-     - 1,470 um + 5 um each end, 2 x 146 + 110 + 2 x 5.4 um
-     - 1,480 x 413 um
+     - 2,443 wires, derived below
+     - 111.78 um
+   * - die
+     - 2 x 5.184 + 3 x 370.656 + 360.288 um, 2 x 5.4 + 2 x 149.04 +
+       111.78 um
+     - 1,482.6 x 420.7 um
+
+The slice corners sit on a 0.432 um grid, the least common multiple of
+the site and the M3 and M5 pitches, so that the slices' pins fall on the
+top's tracks.
 
 The spine is sized by its wires. A slice has 509 crossbar and ``cfg_``
-signal wires (``xbar_slice_id`` is tied at the slice), and about 45 of
-them (the ``cfg_`` write bus, the miss broadcast and ``scan_en``) can be
-shared along a side. Four slices meet each face of the centre block, so
-about 1,940 wires cross it. On the east face the nets between the centre
-and the mesh port at the east end add about 410, for 2,350. M4 (48 nm)
-and M6 (64 nm) give 36.5 horizontal tracks per micron, and at 60% use
-2,350 wires need 107 um. The spine is therefore 110 um. The register
-port's ``reg_clk`` half stands at the west end and its ``clk`` half at
-the centre, so only about 80 held crossing nets run west.
+signal pins, not counting ``xbar_slice_id``, and every one is a wire
+along the spine to the centre block. Four slices meet each face of it,
+and the east face also carries about as many nets between the centre and
+the mesh port as the mesh port has pins (407). That is 2,443 wires. M4
+(48 nm) and M6 (64 nm) give 36.5 horizontal tracks per micron, M2 being
+left to the cells, and the spine gets 60% of them, the rest going to
+repeater pins, vias and the supply stacks. The wires then need 111.7 um,
+which becomes 111.78 um on the row grid. The slices' spine-side M6 bands
+add another 31.4 um of M6 on each side of the spine, which we keep as
+margin.
 
 The top's cells stand in defined places: the centre block (crossbar,
 ordering point, port registers), the mesh port logic at the east end, the
 register port at the west end, repeater bays along the spine, and the
-core-port buffer strips. The top places no cell over a slice. A wire that
-crosses a whole slice unbuffered, about 370 um of M6, reaches 327 to
-346 ps of slew at SS against the 320 ps limit. The mesh nets and the
-event channels therefore run in the spine, where repeaters can be placed,
-and not over the slices. The M6 bands and M7 over the slices stay free
-for the top, which may use them for stretches short enough to meet the
-slew limit between repeaters in the spine.
+core-port buffer strips. The top places no cell over a slice or in a
+channel. A wire that crosses a whole slice unbuffered, about 370 um of
+M6, reaches 327 to 346 ps of slew at SS against the 320 ps limit. The
+mesh nets and the event channels therefore run in the spine, where
+repeaters can be placed, and not across the slices. The bands against
+the spine lie within reach of the spine's repeaters.
 
-Every cluster port has a top-level buffer. The slices stand 5.4 um
-inside the north and south edges, and the core-port buffers sit in that
-strip, next to the slice pins they drive.
+Every cluster port has a top-level buffer. Each cluster core pin stands
+on the die edge straight outside its slice pin, on the same M5 track, so
+the port buffer between them sits in the strip with no detour. The
+other pins are on M4 at the two ends of the spine, with ``clk`` at the
+middle of the west end, where the trunk starts.
+
+The cluster has not yet been floorplanned with the slice's own abstract.
+The figures above follow the floorplan script's rules for the current
+slice size, and are measured again when it runs.
 
 Power grid and IR drop
 ======================
@@ -879,11 +1052,41 @@ because their drops add along the path from the bumps to a cell.
      - from the bump sites to the slice pins and the top's own cells
      - 2.0%
 
-The slice grid is M1 and M2 rails, M5 straps over the macros' M4 rails,
-and M6 straps that are also the slice's supply pins. The cluster grid is
-an M8 and M9 mesh fed at the bump sites of the integration notes, with
-stacked vias through M7 to the slices' M6 pins and down to the top's own
-rails.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - slice
+     - M1, M2
+     - rails on every row
+   * - slice
+     - M5
+     - 0.12 um at a 5.4 um pitch, across the whole slice and joined to
+       the macros' M4 rails
+   * - slice
+     - M6
+     - 0.288 um at a 5.4 um pitch outside the top's bands, the slice's
+       supply pins
+   * - cluster
+     - M1, M2
+     - rails on every row of the spine and strips
+   * - cluster
+     - M5
+     - 0.12 um at a 10.8 um pitch in the spine and strips
+   * - cluster
+     - M7
+     - 0.544 um at a 10.8 um pitch over the whole die, joined to the
+       slices' M6 pins
+   * - cluster
+     - M8, M9
+     - VDD and VSS pairs of 1.6 um straps at about 10 um, M9 north-south
+       and M8 east-west with one pair in each core-port strip
+
+The cluster is fed at the bump sites of the integration notes, on a
+100 um checkerboard, and every site column has an M9 pair centred on it.
+The top leaves M6 to the signals, because the spine wires need it.
 
 The macro powers are the requirements' estimates, 2.0 mW per
 ``fakeram_256x128`` and 1.2 mW per ``fakeram_256x64``, which rest on
@@ -907,13 +1110,74 @@ core line buffers and the top's FIFOs) are clocked through
 ``l2_clock_gate``, a wrapper of the kit's ``ICGx1`` with its test enable
 on ``scan_en``.
 
+Timing budgets
+==============
+
+Every slice port is registered, and the top registers every crossbar
+signal at the spine centre. The budgets split each cycle between the
+levels as follows (909 ps period, 27 ps setup uncertainty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice
+     - Inside the slice
+   * - ``core_*``
+     - 405 ps (the cluster pin's 360 ps and 45 ps for the top's port
+       buffer and strip wire)
+     - 477 ps
+   * - ``xbar_*``, ``cfg_*``, ``rst_n``, scan
+     - 545 ps
+     - 337 ps
+
+The spine budget comes from the top's wire. The farthest slice pin lies
+about 700 um from the port registers at the spine centre. Repeated every
+100 um at SS, that wire takes 0.49 ps/um on LVT cells and 0.64 ps/um on
+RVT, so about 0.55 ps/um. With the 5% derate and a top register (110 ps
+clock to output, or 20 ps setup) that is 514 ps, and the top gets 545 ps.
+The slice keeps 337 ps for its own register and pin buffer.
+
+``xbar_slice_id`` is tied at the top and never changes, but the slice
+registers it like every spine input, so it needs no exception. In the
+layout ``scan_en`` gets ten shift cycles for its own setup, so that its
+tree stays free for hold repair of the shift paths. The SRAM delays carry
+a 10% derate instead of 5%, because their only view is typical.
+
+The figures so far are those of the current RTL, before clock tree and
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice stage
+     - Cells
+     - SLVT
+     - Worst setup slack at SS
+   * - synthesis (estimate of the layout)
+     - 22,822
+     - 3.8%
+     - +4 ps
+   * - first placement, with taps, spares and repair buffers
+     - 27,295
+     - 8.5%
+     - -42 ps
+
 Test
 ====
 
 Every functional flop is a scan flop. The reset synchronizer flops are
-the only exception, and ``test_mode`` bypasses them. Chains are built by
-clock domain and balanced within it, with lockup latches where a chain
-changes clock tree.
+the only exception, and ``test_mode`` bypasses them. Synthesis keeps each
+register under its RTL name and polarity and uses only flops that have a
+scan twin, and the layout swaps every flop for the scan flop after the
+floorplan. Chains are built by clock domain and balanced within it, with
+lockup latches where a chain changes clock tree.
+
+The chains are stitched by location after the first global placement.
+The die is cut into vertical strips of equal flop count, one a chain, and
+each chain runs up and down its strip from its scan input to its scan
+output, both on the spine edge. A chain never ends on the first stage of
+a synchronizer, which would make that stage a crossing.
 
 .. list-table::
    :header-rows: 1
@@ -923,7 +1187,7 @@ changes clock tree.
      - Flops
    * - 0 to 31
      - ``clk``, four per slice (slice n on 4n to 4n+3)
-     - to be measured
+     - 2,225 each (8,835 functional and 65 spare flops per slice)
    * - 32 to 35
      - ``clk``, the top's own registers
      - to be measured
@@ -931,21 +1195,25 @@ changes clock tree.
      - ``reg_clk``, the register port
      - to be measured
 
-Scan shift runs at 100 MHz. The chain lengths are entered here once the
-chains are stitched.
+The slice has one clock, so its chains need no lockup latch. Scan shift
+runs at 100 MHz, so a slice chain loads in 22.3 us. The top's chains are
+stitched after its synthesis and are entered here when they exist. The
+scan-shift simulation through every chain has not been run yet.
 
 Spare cells
 ===========
 
 Spare groups hold an inverter, a NAND2, a NOR2, an AOI22, an XOR2 and a
-scan flop, about 0.90 um² with x1 cells. They make up about 2% of each
+scan flop (x1 cells), each with its own tie cell so that no tie net needs
+buffers. A group takes 1.17 um². The groups make up about 2% of each
 level's cell area, and every cell lies within 20 um of a complete group.
 A square grid of groups at a 28 um pitch meets the distance rule, since
-half its diagonal is 19.8 um. In the slice that is about 80 groups, which
-is also about 2% of the estimated cell area. Groups that would fall on a
-macro move into the nearest pin channel. The top's cells are in a few
-defined places, so its groups follow them: about 9 per slice length in
-each buffer strip and a handful in each of the other places.
+half its diagonal is 19.8 um. The slice gets 65 groups (13 by 5), 1.9%
+of its synthesized cell area. A group that would fall on a macro moves to
+the middle of the nearest pin channel at the same height. The top's
+cells are in a few defined places, so its groups follow them: about 9
+per slice length in each buffer strip and a handful in each of the other
+places.
 
 The spare flops sit on ungated clock leaves and on the scan chains from
 stepping A on, with their inputs tied.
@@ -973,11 +1241,12 @@ Receive disable in the slice
    Bit 1 of ``CTRL``, unused in A, keeps the slice out of receive mode by
    clearing both bits of ``xbar_rx_mode``. It needs a spare flop for the
    bit, a load mux (about two gates), read-back onto bit 1 of the
-   response register (about two gates), and two gates to clear the mode
-   bits. Because the input register keeps only bit 0 of ``cfg_wdata``, a
-   second spare flop captures bit 1. That is two flops and about six
-   gates, within the 30. Note that ``xbar_rx_mode[1]`` is a constant 1 in
-   A, so the change reconnects that port from its tie cell.
+   response register (about two gates), and two gates in front of the
+   ``xbar_rx_mode`` output register to clear the mode bits. The response
+   register's bit 1 is a constant 0 in A but is kept by synthesis under
+   its name, so the read-back needs gates only. Because the slice's input
+   register keeps only bit 0 of ``cfg_wdata``, a second spare flop
+   captures bit 1. That is two flops and about six gates, within the 30.
 
 The gate counts are taken from A's netlist before tape-out.
 
@@ -1016,16 +1285,27 @@ are chosen by plusarg:
    * - ``+test=stress +seed=N``
      - random traffic with ``RECV_LINES`` at its limits
 
-Two Murphi models check the protocol before the RTL of the lookup
-pipeline and the top: a model of the messages, in which an unexpected
-message is an error, and a model of the slice pipeline cycle by cycle
-with its tag read-modify-write, miss table, spill queue and receive
-buffer. Both check ownership, data, order and deadlock, and ``make
-model`` runs them outside CI.
+The testbench checks every core response against its own memory image,
+the order of responses on each core channel, the credits and ready
+outputs of every link, and the mesh messages. Its partner models of the
+cores and the mesh obey the rules for a falling ready output. The
+ordering point carries its own assertions (see Ordering point).
+
+Two Murphi models check the protocol: a model of the messages, in which a
+message that a state does not expect is an error, and a model of the
+slice pipeline cycle by cycle with its tag read-modify-write, set
+interlock, miss table, spill queue and receive buffer. Both check
+ownership, data, order and deadlock at the smallest size at which
+requests collide, and ``make model`` runs them outside CI. A short
+four-state simulation checks that no control output is unknown after
+reset, from an all-ones and a random start.
 
 Status
 ======
 
-No RTL freeze has been declared. The outline, the chain lengths, the
-cell areas and every power and IR-drop figure above are still to be
-measured.
+No RTL freeze has been declared. The figures of the slice above are
+those of its first synthesis and placement. Still to be measured are the
+cluster floorplan with the slice's own abstract, the clock trees and
+routing of both levels, the top's chain lengths, power and IR drop, and
+the throughput and round-trip figures of the testbench. The scan-shift
+simulation and the stepping B scripts have not been written yet.
