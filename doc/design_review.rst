@@ -35,7 +35,7 @@ First review
        apart lose the first store's bytes. The single-port macros also
        cannot read while L3 writes.
      - serious
-     - L0 issues no op to a set held in L2 or L3, and issues nothing in a
+     - L0 starts no op on a set held in L2 or L3, and starts nothing in a
        cycle in which L3 writes.
      - pipeline model, ``+test=races`` (back-to-back same-set load,
        store and probe)
@@ -193,8 +193,8 @@ First review
        just meets 360 ps in the slice misses the cluster pin by about
        43 ps.
      - minor
-     - The slice's core-port budget is 360 ps plus the top buffer and
-       strip wire.
+     - The slice's core-port budget is 360 ps plus 45 ps for the top
+       buffer and strip wire, 405 ps in the slice's constraints.
      - cluster timing at the core ports, flat timing across both levels
    * - B5
      - With the grants built separately, stepping B's first change needs
@@ -282,8 +282,9 @@ Later changes
      - minor
      - The slice has no ``ft_`` pins. The mesh nets and the event
        channels run in the spine with repeaters there, and the spine
-       grows from about 100 to 110 um to hold them. The M6 bands stay
-       free for the top as the requirements ask.
+       grows from about 100 to 112 um to hold them (2,443 wires). The
+       M6 bands stay free for the top as the requirements ask, laid
+       against the slice's long edges.
      - the top's slew check and its longest unbuffered segment after
        placement, flat timing across both levels
    * - C2
