@@ -6,10 +6,11 @@ Lurio-L2 integration notes
 with their crossbar, ordering point, mesh port and register port, hardened
 as one block in ASAP7 for 1.1 GHz. The processor places eight of them.
 Each cluster abuts its eight cores on its north and south edges and talks
-to the mesh stop over its east edge. The planned outline is about
-1,480 x 413 um, with the slices in two rows of four around a central
-spine (see the specification, section Floorplan). It is an estimate until
-the first placement.
+to the mesh stop over its east edge. The outline is 1,482.6 x 420.7 um,
+with the slices in two rows of four around a central spine (see the
+specification, section Floorplan). It follows from the current slice
+size and is measured again when the cluster is floorplanned with the
+slice's own abstract.
 
 These notes give what chip integration needs. Port meanings, encodings
 and protocol rules are in the interface note *Lurio-L2 interfaces*.
@@ -18,9 +19,12 @@ Pins
 ====
 
 Slices 0 to 3 form the north row and slices 4 to 7 the south row, each
-numbered from west to east. A core's port pins lie on the cluster edge
-directly outside its slice, in the slice's bit order of the packed
-``core_*`` buses.
+numbered from west to east. Each cluster core pin stands on the edge
+straight outside the slice pin that it feeds, on the same M5 track. Bit b
+of a slice signal that is w bits wide is bit w x n + b of the packed
+``core_*`` bus for slice n. The mesh pins stand on the east edge and the
+other pins on the west edge, both on M4 and within the height of the
+spine (y = 156.4 to 264.2 um). ``clk`` is at the middle of the west end.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +48,7 @@ directly outside its slice, in the slice's bit order of the packed
 
 Each slice's core port has 388 pins. Every cluster pin has a buffer in
 the top next to it, so the partner sees one cell's input or output. The
-pin layers and exact positions are those of the cluster's LEF.
+exact positions are those of the cluster's LEF.
 
 Clocks and resets
 =================
@@ -120,7 +124,7 @@ and the first or last register.
    * - ``core_*``
      - ``clk``, 0.909 ns
      - 360 ps
-     - 522 ps, of which about 43 ps is the top buffer and strip wire
+     - 522 ps, of which 45 ps is the top buffer and strip wire
    * - ``mesh_*``
      - ``clk``, 0.909 ns
      - 500 ps
@@ -208,17 +212,19 @@ diagonal.
    * - pitch
      - 100 um in x and y
    * - columns
-     - x = 40 + 100k um, k = 0 to 14
+     - x = (W - 1,400) / 2 + 100k um, k = 0 to 14
    * - rows
-     - y = 56.5 + 100m um, m = 0 to 3
+     - y = (H - 300) / 2 + 100m um, m = 0 to 3
    * - net
      - VDD where k + m is even, VSS where it is odd
    * - sites
      - 60, of which 30 VDD and 30 VSS
 
-The coordinates are for the planned die of 1,480 x 413 um and move with
-it. From the M8 and M9 mesh, stacked vias run down to the slices' M6
-supply pins and to the top's own rails. The static drop is held to 2.0%
+W and H are the die's width and height, so for the current outline the
+first site is at (41.3, 60.3) um. Each site column has a VDD and VSS pair
+of 1.6 um M9 straps centred on it, so both nets have a strap under every
+site. From the M8 and M9 mesh, vias run down to M7 straps that join the
+slices' M6 supply pins, and to the top's own rails. The static drop is held to 2.0%
 from these sites to the slice pins, and each slice holds another 1.0%
 inside.
 
