@@ -856,9 +856,13 @@ captures, for a remote probe without contention.
      - requester slice
      - beat 0 in the crossbar input register
 
-The round trip is 9 cycles against the limit of 10, counted to the first
-data beat. The testbench prints ``FIGURE probe_round_trip_cycles N``
-from an uncontended probe.
+The round trip is 9 cycles against the limit of 10, counted at the
+requester's crossbar port from the PROBE in its output register to the
+first data beat in its input register. The testbench prints ``FIGURE
+probe_round_trip_cycles N`` from an uncontended probe, counted between
+those two registers. A difference of latencies seen at the core also
+holds the miss allocation before the PROBE, the other three beats and the
+install, about six cycles more, and is not this figure.
 
 Throughput
 ----------
