@@ -179,23 +179,33 @@ module l2_cluster (
     cfg_wdata <= port_cfg_wdata;
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_cfg_rdata
-    logic        rdata_clk;
-    logic [31:0] rdata;
+  // Only one access is open at a time, so the answering slice's data is
+  // selected by its ack and one register serves all eight.
+  logic [31:0] answer_rdata;
+  logic [31:0] rdata;
+  logic        rdata_clk;
 
-    l2_clock_gate u_rdata_gate (
-      .clk         (clk),
-      .enable      (cfg_ack[s]),
-      .test_enable (scan_en),
-      .gated_clk   (rdata_clk)
-    );
-
-    always_ff @(posedge rdata_clk) begin
-      rdata <= cfg_rdata[s];
+  always_comb begin
+    answer_rdata = 32'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (cfg_ack[s]) begin
+        answer_rdata = answer_rdata | cfg_rdata[s];
+      end
     end
-
-    assign port_cfg_rdata[s] = rdata;
   end
+
+  l2_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (cfg_ack != 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= answer_rdata;
+  end
+
+  assign port_cfg_rdata = {8{rdata}};
 
   // ORDERING POINT
   logic [7:0]       fill_free;
