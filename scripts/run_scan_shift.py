@@ -144,6 +144,24 @@ def expected_chains(modules, cells, top, chains):
     return results, tracer.scan_flops(top)
 
 
+def read_flow_log(path, chains):
+    """Chain lengths that the flow reports: every chain of the slice, the top's own chains of the cluster."""
+    text = open(path).read()
+    slice_line = re.findall(r"^SCAN chains of ([\d, ]+) flops$", text, flags=re.M)
+    cluster_line = re.findall(r"^SCAN chains 32 to 35 of ([\d, ]+) flops, chain 36 of (\d+)$", text, flags=re.M)
+    if slice_line and chains == 4:
+        lengths = [int(value) for value in slice_line[-1].split(",")]
+        first = 0
+    elif cluster_line and chains == 37:
+        lengths = [int(value) for value in cluster_line[-1][0].split(",")] + [int(cluster_line[-1][1])]
+        first = 32
+    else:
+        raise ParseError(f"{path}: no SCAN chains line for {chains} chains")
+    if first + len(lengths) != chains:
+        raise ParseError(f"{path}: {len(lengths)} chain lengths, expected {chains - first}")
+    return {first + index: length for index, length in enumerate(lengths)}
+
+
 # SIMULATION
 
 def measure(inputs, samples, chain, longest):
@@ -188,14 +206,7 @@ def main():
         if args.top not in modules:
             raise ParseError(f"no module {args.top} in {' '.join(args.netlist)}")
         expected, scan_flops = expected_chains(modules, cells, args.top, chains)
-        flow_lengths = None
-        if args.flow_log:
-            found = re.findall(r"^SCAN chains of ([\d, ]+) flops", open(args.flow_log).read(), flags=re.M)
-            if not found:
-                raise ParseError(f"{args.flow_log}: no SCAN chains line")
-            flow_lengths = [int(value) for value in found[-1].split(",")]
-            if len(flow_lengths) != chains:
-                raise ParseError(f"{args.flow_log}: {len(flow_lengths)} chains, expected {chains}")
+        flow_lengths = read_flow_log(args.flow_log, chains) if args.flow_log else {}
     except (ParseError, OSError) as error:
         print(f"FAIL scan_shift {args.top}: cannot read the netlist: {error}")
         return 2
@@ -237,7 +248,7 @@ def main():
     faults = 0
     for chain, (flops, inversion, fault) in enumerate(expected):
         seen = measure(inputs, samples, chain, cycles)
-        flow = flow_lengths[chain] if flow_lengths else None
+        flow = flow_lengths.get(chain)
         problems = []
         if fault:
             problems.append(f"netlist: {fault}")
