@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/l2_slice/block.mk
 -include flow/l2_cluster/block.mk
+include scripts/checks.mk
 
 synth: l2_slice-synth
 floorplan: l2_slice-floorplan
