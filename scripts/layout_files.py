@@ -316,7 +316,6 @@ def _routing(path, number, statement, design, special):
                 index = 2
             points = []
             via = None
-            extension = 0
             while index < len(words):
                 word = words[index]
                 if word == "(":
@@ -335,15 +334,18 @@ def _routing(path, number, statement, design, special):
                               "PADRING", "BLOCKRING", "IOWIRE", "FILLWIRE", "DRCFILL", "TAPER",
                               "TAPERRULE", "STYLE", "MASK", "RECT", "VIRTUAL") or word.isdigit():
                     if word == "RECT":
-                        # a rectangle relative to the last point
-                        numbers = [int(value) for value in re.findall(r"-?\d+", " ".join(words[index:index + 11]))[:4]]
-                        if points and len(numbers) == 4:
+                        # a patch relative to the last point: RECT ( dx0 dy0 dx1 dy1 )
+                        try:
+                            numbers = [int(value) for value in words[index + 2:index + 6]]
+                        except ValueError:
+                            raise ParseError(f"{path}:{number}: unreadable RECT in a route")
+                        if points:
                             base_x, base_y = points[-1]
                             design.wires.append((layer, base_x + min(numbers[0], numbers[2]),
                                                  base_y + min(numbers[1], numbers[3]),
                                                  base_x + max(numbers[0], numbers[2]),
                                                  base_y + max(numbers[1], numbers[3])))
-                        index += 11
+                        index += 7
                         continue
                     index += 1
                 else:
@@ -358,8 +360,6 @@ def _routing(path, number, statement, design, special):
                 for (x0, y0), (x1, y1) in zip(points, points[1:]):
                     design.wires.append((layer, min(x0, x1) - half, min(y0, y1) - half,
                                          max(x0, x1) + half, max(y0, y1) + half))
-            elif len(points) == 1 and via is None and extension:
-                pass
 
 
 def component_box(component, macros, units):
