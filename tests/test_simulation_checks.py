@@ -80,3 +80,20 @@ def test_scan_shift_flow_log_without_chains(tmp_path):
                          "--flow-log", str(log))
     assert status == 2
     assert "no SCAN chains line" in output
+
+
+def test_scan_shift_cluster_through_slices(tmp_path):
+    status, output = run("run_scan_shift.py", "--top", "l2_cluster", os.path.join(CASES, "scan_cluster_top.v"),
+                         os.path.join(CASES, "scan_slice_good.v"), "--out", str(tmp_path))
+    assert status == 0, output
+    assert "chain 29: 4 flops, shift length 4 inverted: ok" in output
+    assert "PASS scan_shift l2_cluster: 37 chains, 122 of 122 scan flops on them" in output
+
+
+def test_scan_shift_cluster_with_a_broken_slice(tmp_path):
+    status, output = run("run_scan_shift.py", "--top", "l2_cluster", os.path.join(CASES, "scan_cluster_top.v"),
+                         os.path.join(CASES, "scan_slice_rewired.v"), "--out", str(tmp_path))
+    assert status == 1
+    assert "chain 5: 3 flops, shift length none: netlist: starts at scan_in[6]" in output
+    assert "8 of 122 scan flops are on no chain" in output
+    assert "FAIL scan_shift l2_cluster" in output
