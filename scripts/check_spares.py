@@ -33,6 +33,8 @@ def main():
     units = design.units
 
     # AREAS
+    # Cell area counts every standard cell, spares and ties included, but no
+    # tap, filler or decap cell and no macro.
     cell_area = 0.0
     spare_area = 0.0
     tie_area = 0.0
@@ -80,8 +82,9 @@ def main():
     share = 100.0 * spare_area / cell_area
 
     # REACH
-    # Spares of each kind in square bins of the reach, so that each cell looks
-    # at its own bin and the eight around it.
+    # Straight-line distance between cell centres. Spares of each kind sit in
+    # square bins of the reach, so that each cell looks at its own bin and the
+    # eight around it.
     bins = {kind: {} for kind in KINDS}
     for members in groups.values():
         for kind, (x, y) in members.items():
