@@ -769,7 +769,9 @@ is in flight.
 ``cl_reset`` holds the two reset synchronizers and the two crossings. The
 top gives each slice its own reset flop at the spine centre, and
 registers the ``cfg_`` signals on both sides of the slice wires like the
-other crossbar signals.
+other crossbar signals. Only one register access is open at a time, so
+the read data of the eight slices is ORed under their acknowledges into
+one 32-bit register at the spine centre.
 
 Protocol
 ========
@@ -805,12 +807,13 @@ are these:
   the mesh keeps the order of one line's messages, so a snoop answer
   never overtakes the write-back of the same dirty line.
 
-Three rules of the slice came out of the message model, which fails its
-checks when any one of them is turned off: the receive-buffer entry is
-assigned when its event is captured (see Receive buffer), a returned line
-is installed only after its NOTICE has been answered, and a miss whose
-line was taken before the install sends its PROBE again (see Miss
-table).
+Four rules of the slice came out of the protocol models, which fail
+their checks when any one of them is turned off. From the message model:
+the receive-buffer entry is assigned when its event is captured (see
+Receive buffer), a returned line is installed only after its NOTICE has
+been answered, and a miss whose line was taken before the install sends
+its PROBE again (see Miss table). From the pipeline model: the set
+interlock of L0.
 
 Probe round trip
 ----------------
@@ -1295,14 +1298,22 @@ outputs of every link, and the mesh messages. Its partner models of the
 cores and the mesh obey the rules for a falling ready output. The
 ordering point carries its own assertions (see Ordering point).
 
-Two Murphi models check the protocol: a model of the messages, in which a
-message that a state does not expect is an error, and a model of the
-slice pipeline cycle by cycle with its tag read-modify-write, set
-interlock, miss table, spill queue and receive buffer. Both check
-ownership, data, order and deadlock at the smallest size at which
-requests collide, and ``make model`` runs them outside CI. A short
-four-state simulation checks that no control output is unknown after
-reset, from an all-ones and a random start.
+Two Murphi models check the protocol, and the note *Protocol models*
+describes them with what they leave out:
+
+* The message model has three slices, one line, two open transactions and
+  a remote agent behind a mesh home. A message that a state does not
+  expect is an error. It runs with ``RECV_LINES`` at 2 and at 1.
+* The pipeline model has one slice's lookup pipeline cycle by cycle, on
+  one set of two ways with three lines, with its tag read-modify-write,
+  set interlock, miss table, spill queue and receive buffer.
+
+Both check ownership, data, order and deadlock, pass, and must finish
+within five minutes. ``make model`` runs them outside CI, and the
+counterexamples behind the four rules above stay reproducible by
+switching each rule off. A short four-state simulation checks that no
+control output is unknown after reset, from an all-ones and a random
+start.
 
 Status
 ======
