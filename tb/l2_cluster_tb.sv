@@ -1,0 +1,911 @@
+// Self-checking top-level testbench of the L2 cluster.
+module l2_cluster_tb;
+
+  import l2_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real clk_period = 0.909;
+  real reg_clk_period = 10.0;
+
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) begin end
+    forever begin
+      #(clk_period / 2.0) clk = 1;
+      #(clk_period / 2.0) clk = 0;
+    end
+  end
+
+  // The register clock starts out of phase with clk and drifts against it
+  initial begin
+    #0.3;
+    forever begin
+      #(reg_clk_period / 2.0) reg_clk = 1;
+      #(reg_clk_period / 2.0) reg_clk = 0;
+    end
+  end
+
+  // PORTS
+  logic          test_mode = 0;
+  logic          scan_en = 0;
+  logic [36:0]   scan_in = '0;
+  logic [36:0]   scan_out;
+
+  logic [7:0]    core_ready;
+  logic [7:0]    core_req_valid;
+  logic [511:0]  core_req;
+  logic [1023:0] core_wdata;
+  logic [7:0]    core_req_credit;
+  logic [7:0]    core_rsp_valid;
+  logic [511:0]  core_rsp;
+  logic [1023:0] core_rdata;
+
+  logic          mesh_ready;
+  logic          mesh_out_hdr_valid;
+  logic [63:0]   mesh_out_hdr;
+  logic          mesh_out_hdr_credit;
+  logic          mesh_out_data_valid;
+  logic [127:0]  mesh_out_data;
+  logic [7:0]    mesh_out_data_tag;
+  logic          mesh_out_data_credit;
+  logic          mesh_in_hdr_valid;
+  logic [63:0]   mesh_in_hdr;
+  logic          mesh_in_hdr_credit;
+  logic          mesh_in_data_valid;
+  logic [127:0]  mesh_in_data;
+  logic [5:0]    mesh_in_data_tag;
+  logic          mesh_in_data_credit;
+
+  logic          rp_req;
+  logic          rp_write;
+  logic [7:0]    rp_addr;
+  logic [31:0]   rp_wdata;
+  logic          rp_ack;
+  logic [31:0]   rp_rdata;
+  logic          rp_error;
+
+  l2_cluster dut (
+    .clk                  (clk),
+    .reg_clk              (reg_clk),
+    .rst_n                (rst_n),
+    .reg_rst_n            (reg_rst_n),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .core_ready           (core_ready),
+    .core_req_valid       (core_req_valid),
+    .core_req             (core_req),
+    .core_wdata           (core_wdata),
+    .core_req_credit      (core_req_credit),
+    .core_rsp_valid       (core_rsp_valid),
+    .core_rsp             (core_rsp),
+    .core_rdata           (core_rdata),
+    .mesh_ready           (mesh_ready),
+    .mesh_out_hdr_valid   (mesh_out_hdr_valid),
+    .mesh_out_hdr         (mesh_out_hdr),
+    .mesh_out_hdr_credit  (mesh_out_hdr_credit),
+    .mesh_out_data_valid  (mesh_out_data_valid),
+    .mesh_out_data        (mesh_out_data),
+    .mesh_out_data_tag    (mesh_out_data_tag),
+    .mesh_out_data_credit (mesh_out_data_credit),
+    .mesh_in_hdr_valid    (mesh_in_hdr_valid),
+    .mesh_in_hdr          (mesh_in_hdr),
+    .mesh_in_hdr_credit   (mesh_in_hdr_credit),
+    .mesh_in_data_valid   (mesh_in_data_valid),
+    .mesh_in_data         (mesh_in_data),
+    .mesh_in_data_tag     (mesh_in_data_tag),
+    .mesh_in_data_credit  (mesh_in_data_credit),
+    .rp_req               (rp_req),
+    .rp_write             (rp_write),
+    .rp_addr              (rp_addr),
+    .rp_wdata             (rp_wdata),
+    .rp_ack               (rp_ack),
+    .rp_rdata             (rp_rdata),
+    .rp_error             (rp_error)
+  );
+
+  // CORES
+  for (genvar core = 0; core < 8; core++) begin : g_core
+    l2_tb_core #(.INDEX(core)) u_core (
+      .clk             (clk),
+      .core_ready      (core_ready[core]),
+      .core_req_valid  (core_req_valid[core]),
+      .core_req        (core_req[64 * core +: 64]),
+      .core_wdata      (core_wdata[128 * core +: 128]),
+      .core_req_credit (core_req_credit[core]),
+      .core_rsp_valid  (core_rsp_valid[core]),
+      .core_rsp        (core_rsp[64 * core +: 64]),
+      .core_rdata      (core_rdata[128 * core +: 128])
+    );
+  end
+
+  // MESH AND REMOTE CLUSTER
+  logic        snoop_request_valid;
+  logic        snoop_request_share;
+  logic [31:0] snoop_request_line;
+  logic        snoop_request_taken;
+  logic        snoop_done_valid;
+  logic        snoop_done_share;
+  logic [31:0] snoop_done_line;
+  logic [31:0] snoop_done_start;
+  logic        read_seen_valid;
+  logic        read_seen_upgrade;
+  logic [31:0] read_seen_line;
+  logic        writeback_seen_valid;
+  logic [31:0] writeback_seen_line;
+
+  l2_tb_mesh u_mesh (
+    .clk                  (clk),
+    .mesh_ready           (mesh_ready),
+    .mesh_out_hdr_valid   (mesh_out_hdr_valid),
+    .mesh_out_hdr         (mesh_out_hdr),
+    .mesh_out_hdr_credit  (mesh_out_hdr_credit),
+    .mesh_out_data_valid  (mesh_out_data_valid),
+    .mesh_out_data        (mesh_out_data),
+    .mesh_out_data_tag    (mesh_out_data_tag),
+    .mesh_out_data_credit (mesh_out_data_credit),
+    .mesh_in_hdr_valid    (mesh_in_hdr_valid),
+    .mesh_in_hdr          (mesh_in_hdr),
+    .mesh_in_hdr_credit   (mesh_in_hdr_credit),
+    .mesh_in_data_valid   (mesh_in_data_valid),
+    .mesh_in_data         (mesh_in_data),
+    .mesh_in_data_tag     (mesh_in_data_tag),
+    .mesh_in_data_credit  (mesh_in_data_credit),
+    .snoop_request_valid  (snoop_request_valid),
+    .snoop_request_share  (snoop_request_share),
+    .snoop_request_line   (snoop_request_line),
+    .snoop_request_taken  (snoop_request_taken),
+    .snoop_done_valid     (snoop_done_valid),
+    .snoop_done_share     (snoop_done_share),
+    .snoop_done_line      (snoop_done_line),
+    .snoop_done_start     (snoop_done_start),
+    .read_seen_valid      (read_seen_valid),
+    .read_seen_upgrade    (read_seen_upgrade),
+    .read_seen_line       (read_seen_line),
+    .writeback_seen_valid (writeback_seen_valid),
+    .writeback_seen_line  (writeback_seen_line)
+  );
+
+  l2_tb_remote u_remote (
+    .clk                  (clk),
+    .snoop_request_valid  (snoop_request_valid),
+    .snoop_request_share  (snoop_request_share),
+    .snoop_request_line   (snoop_request_line),
+    .snoop_request_taken  (snoop_request_taken),
+    .snoop_done_valid     (snoop_done_valid),
+    .snoop_done_share     (snoop_done_share),
+    .snoop_done_line      (snoop_done_line),
+    .snoop_done_start     (snoop_done_start),
+    .read_seen_valid      (read_seen_valid),
+    .read_seen_upgrade    (read_seen_upgrade),
+    .read_seen_line       (read_seen_line),
+    .writeback_seen_valid (writeback_seen_valid),
+    .writeback_seen_line  (writeback_seen_line)
+  );
+
+  // REGISTER PORT AND PORT RULES
+  l2_tb_regs u_regs (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rp_req    (rp_req),
+    .rp_write  (rp_write),
+    .rp_addr   (rp_addr),
+    .rp_wdata  (rp_wdata),
+    .rp_ack    (rp_ack),
+    .rp_rdata  (rp_rdata),
+    .rp_error  (rp_error)
+  );
+
+  l2_tb_port_check u_check (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .core_ready          (core_ready),
+    .core_req_valid      (core_req_valid),
+    .core_req_credit     (core_req_credit),
+    .core_rsp_valid      (core_rsp_valid),
+    .mesh_ready          (mesh_ready),
+    .mesh_out_hdr_valid  (mesh_out_hdr_valid),
+    .mesh_out_data_valid (mesh_out_data_valid),
+    .mesh_in_hdr_valid   (mesh_in_hdr_valid),
+    .mesh_in_hdr_credit  (mesh_in_hdr_credit),
+    .mesh_in_data_valid  (mesh_in_data_valid),
+    .mesh_in_data_credit (mesh_in_data_credit)
+  );
+
+  // CYCLE COUNT
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // HELPERS
+  int watchdog_cycles = 200000;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready(string what);
+    int waited;
+    waited = 0;
+    while (!(core_ready == 8'hff && mesh_ready) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 2000) fail($sformatf("%s: the cluster did not become ready within 2000 cycles", what));
+  endtask
+
+  // Stops random and streaming traffic. Directed commands still issue.
+  function automatic void set_idle();
+    for (int core = 0; core < 8; core++) core_mode[core] = MODE_DIRECTED;
+    remote_count = 0;
+    remote_read_cross_pct = 0;
+    remote_writeback_cross_pct = 0;
+  endfunction
+
+  function automatic bit quiet();
+    for (int core = 0; core < 8; core++)
+      if (core_open[core] != 0 || core_commands[core].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  // Waits until every core has no open request and no directed command left
+  task automatic drain(string what, int limit = 20000);
+    int waited;
+    set_idle();
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet()) fail($sformatf("%s: requests still open after %0d cycles", what, limit));
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_commands(int core, string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((core_open[core] != 0 || core_commands[core].size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == limit) fail($sformatf("%s: core %0d still busy after %0d cycles", what, core, limit));
+  endtask
+
+  function automatic void load(int core, int line, bit wait_idle = 0);
+    core_command_t command;
+    command = '0;
+    command.line = line;
+    command.wait_idle = wait_idle;
+    core_commands[core].push_back(command);
+    core_mode[core] = MODE_DIRECTED;
+  endfunction
+
+  function automatic void store(int core, int line, int chunk, logic [15:0] mask, bit wait_idle = 0);
+    core_command_t command;
+    command = '0;
+    command.store = 1;
+    command.line = line;
+    command.chunk = 2'(chunk);
+    command.mask = mask;
+    command.data = {$urandom, $urandom, $urandom, $urandom};
+    command.wait_idle = wait_idle;
+    core_commands[core].push_back(command);
+    core_mode[core] = MODE_DIRECTED;
+  endfunction
+
+  function automatic void random_traffic(int core, int base, int count, int stride, int store_pct, int l1_pct,
+                                         int rate_pct, int max_open);
+    core_base[core] = base;
+    core_count[core] = count;
+    core_stride[core] = stride;
+    core_store_pct[core] = store_pct;
+    core_l1_pct[core] = l1_pct;
+    core_rate_pct[core] = rate_pct;
+    core_max_open[core] = max_open;
+    core_full_mask_pct[core] = 30;
+    core_mode[core] = MODE_RANDOM;
+  endfunction
+
+  function automatic void remote_snoops(int base, int count, int rate_permille, int share_pct);
+    remote_base = base;
+    remote_count = count;
+    remote_rate_permille = rate_permille;
+    remote_share_pct = share_pct;
+  endfunction
+
+  // Register access with an expected value under a mask
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, bit error_expected, string what);
+    logic [31:0] data;
+    bit error;
+    u_regs.read(address, data, error);
+    if (error != error_expected)
+      fail($sformatf("register %02x (%s): rp_error is %0d, expected %0d", address, what, error, error_expected));
+    else if (!error && (data & mask) != (expected & mask))
+      fail($sformatf("register %02x (%s): read %08x, expected %08x under mask %08x", address, what, data, expected, mask));
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data, bit error_expected, string what);
+    bit error;
+    u_regs.write(address, data, error);
+    if (error != error_expected)
+      fail($sformatf("register %02x (%s): write rp_error is %0d, expected %0d", address, what, error, error_expected));
+  endtask
+
+  task automatic set_spill(int slice, bit enable);
+    write_register(8'(slice * 16), {31'h0, enable}, 0, "CTRL");
+  endtask
+
+  // Reads a slice's STATUS and checks that the receive mode follows the counter
+  task automatic slice_status(int slice, output int counter, output int mode);
+    logic [31:0] data;
+    bit error;
+    u_regs.read(8'(slice * 16 + 1), data, error);
+    counter = int'(data[9:0]);
+    mode = int'(data[11:10]);
+    if (error) fail($sformatf("slice %0d STATUS read ended with rp_error", slice));
+    else begin
+      if (data[31:13] != 0) fail($sformatf("slice %0d STATUS %08x has unused bits set", slice, data));
+      if (!data[12]) fail($sformatf("slice %0d STATUS shows the slice not ready", slice));
+      if (data[10] != data[9]) fail($sformatf("slice %0d STATUS %08x: follower receive mode differs from the counter's top bit", slice, data));
+      if (!data[11]) fail($sformatf("slice %0d STATUS %08x: receive-leader sets are disabled", slice, data));
+    end
+  endtask
+
+  // Expected policy counter from the cluster misses seen at the mesh port
+  function automatic int expected_counter(int slice);
+    int counter;
+    counter = 'h1ff;
+    foreach (miss_sets[entry]) begin
+      if (leader_kind[slice][miss_sets[entry]] == 2'd1 && counter < 1023) counter++;
+      if (leader_kind[slice][miss_sets[entry]] == 2'd2 && counter > 0) counter--;
+    end
+    return counter;
+  endfunction
+
+  task automatic check_policy(string what);
+    int counter;
+    int mode;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_status(slice, counter, mode);
+      $display("INFO %s: slice %0d policy counter %0d, rx_mode %0d", what, slice, counter, mode);
+      if (leader_known && counter != expected_counter(slice))
+        fail($sformatf("%s: slice %0d policy counter %0d, expected %0d from %0d cluster misses",
+                       what, slice, counter, expected_counter(slice), miss_sets.size()));
+    end
+  endtask
+
+  // Power-on reset of both domains
+  task automatic power_on();
+    armed = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    wait_cycles(12);
+    memory_reset();
+    miss_sets.delete();
+    armed = 1;
+    wait_cycles(4);
+    #0.2 reg_rst_n = 1;
+    wait_cycles(3);
+    #0.3 rst_n = 1;
+    wait_ready("power-on reset");
+  endtask
+
+  // Core-domain reset alone. The scoreboard falls back to the home memory,
+  // since the cluster's data is lost with its tags.
+  task automatic core_reset(int length);
+    #0.37 rst_n = 0;
+    wait_cycles(length);
+    score_reset(cycle);
+    miss_sets.delete();
+    #0.21 rst_n = 1;
+  endtask
+
+  // WORKLOAD
+  // Every core streams local hits over its own 256 lines, one in each set.
+  task automatic test_workload();
+    int earlier [8];
+    int after [8];
+    int reads;
+    int slowest;
+    int window;
+    power_on();
+    for (int core = 0; core < 8; core++)
+      for (int line = 0; line < 256; line++) load(core, core * 256 + line);
+    drain("workload warm-up");
+
+    for (int core = 0; core < 8; core++) begin
+      core_base[core] = core * 256;
+      core_count[core] = 256;
+      core_stride[core] = 1;
+      core_max_open[core] = 16;
+      core_mode[core] = MODE_STREAM;
+    end
+    wait_cycles(200);
+    window = 2000;
+    reads = mesh_reads;
+    for (int core = 0; core < 8; core++) earlier[core] = core_lines[core];
+    wait_cycles(window);
+    slowest = 0;
+    for (int core = 0; core < 8; core++) begin
+      after[core] = core_lines[core] - earlier[core];
+      if (after[core] == 0) fail($sformatf("workload: core %0d returned no line in %0d cycles", core, window));
+      else if (window * 100 / after[core] > slowest) slowest = window * 100 / after[core];
+    end
+    if (mesh_reads != reads) fail($sformatf("workload: %0d reads went to the mesh while the cores streamed local hits", mesh_reads - reads));
+    $display("FIGURE line_return_cycles %0d.%02d", slowest / 100, slowest % 100);
+    drain("workload");
+  endtask
+
+  // PROBE ROUND TRIP AND REMOTE-HIT RETURN
+  // The round trip cannot be seen at the pins. Both latencies below run from
+  // the core request to the first LOAD_DATA beat of the same line. A local
+  // hit and a remote hit share the path to the end of L3 and from there to
+  // the core, so their difference is the round trip plus what the requester
+  // adds between beat 0 in its crossbar input register and the end of the
+  // install's L3: three cycles for beats 1 to 3, one to write the last beat
+  // into the receive-buffer entry, one for the install to win L0 and two
+  // from L0 to the end of L3.
+  localparam int INSTALL_CYCLES = 7;
+
+  task automatic test_probe();
+    int local_hit;
+    int remote_hit;
+    int mesh_miss;
+    int lines;
+    int start;
+    int invals;
+    int reads;
+    int earlier;
+    power_on();
+    for (int line = 0; line < 220; line++) load(1, 256 + line);
+    drain("probe warm-up");
+
+    load(1, 256 + 5, 1);
+    drain("local hit");
+    local_hit = core_last_latency[1];
+
+    reads = mesh_reads;
+    invals = core_invals[1];
+    load(0, 256 + 5, 1);
+    drain("remote hit");
+    remote_hit = core_last_latency[0];
+    if (mesh_reads != reads) fail("probe: a remote hit went to the mesh");
+    if (core_invals[1] == invals) fail("probe: the slice that gave up the line sent its core no INVAL");
+
+    load(0, 7 * 256 + 3, 1);
+    drain("mesh miss");
+    mesh_miss = core_last_latency[0];
+    $display("INFO probe: local hit %0d, remote hit %0d, mesh miss %0d cycles to the first beat", local_hit, remote_hit, mesh_miss);
+    $display("FIGURE probe_round_trip_cycles %0d", remote_hit - local_hit - INSTALL_CYCLES);
+
+    // Remote-hit stream from slice 1 to core 0
+    lines = 200;
+    reads = mesh_reads;
+    invals = core_invals[1];
+    core_max_open[0] = 16;
+    earlier = core_lines[0];
+    for (int line = 0; line < lines; line++) load(0, 256 + 10 + line);
+    while (core_lines[0] < earlier + 10) @(posedge clk);
+    start = cycle;
+    wait_commands(0, "remote stream");
+    $display("FIGURE remote_return_cycles %0d.%02d", (cycle - start) / (lines - 10), ((cycle - start) * 100 / (lines - 10)) % 100);
+    if (mesh_reads != reads) fail($sformatf("probe: %0d remote hits of the stream went to the mesh", mesh_reads - reads));
+    if (core_invals[1] - invals < lines) fail($sformatf("probe: slice 1 gave up %0d lines but sent %0d INVALs", lines, core_invals[1] - invals));
+    drain("probe");
+  endtask
+
+  // MISSES, FILLS, WRITE-BACKS, PARTIAL STORES AND UPGRADES
+  task automatic test_mesh();
+    int upgrades;
+    power_on();
+    for (int slice = 0; slice < 8; slice++) set_spill(slice, 0);
+
+    // Store to a shared line asks for ownership
+    mesh_shared_pct = 100;
+    upgrades = mesh_upgrades;
+    for (int line = 0; line < 8; line++) begin
+      load(2, 3000 + line, 1);
+      store(2, 3000 + line, line % 4, 16'h00f0 << (line % 8), 1);
+      load(2, 3000 + line, 1);
+    end
+    drain("upgrade");
+    if (mesh_upgrades - upgrades != 8) fail($sformatf("mesh: 8 stores to shared lines gave %0d UPGRADEs", mesh_upgrades - upgrades));
+
+    // Partial stores over shared lines, and twelve lines in one set for
+    // each of cores 4 to 7, whose dirty victims are written back
+    mesh_shared_pct = 40;
+    mesh_modified_pct = 20;
+    mesh_fill_jitter = 8;
+    for (int core = 0; core < 4; core++) random_traffic(core, 0, 1024, 1, 50, 30, 50, 8);
+    for (int core = 4; core < 8; core++) random_traffic(core, 1024 + 8 * core, 12, 256, 50, 30, 50, 8);
+    wait_cycles(5000);
+    drain("misses without spills");
+    if (mesh_writebacks == 0) fail("mesh: no victim was written back");
+
+    // The same with spills
+    for (int slice = 0; slice < 8; slice++) set_spill(slice, 1);
+    for (int core = 0; core < 8; core++)
+      random_traffic(core, 0, 2048, 1, 40, 30, 50, 8);
+    wait_cycles(4000);
+    drain("misses with spills");
+  endtask
+
+  // SPILL AND RECEIVE
+  // Core 0 works on 96 KB and the others on 2 KB each. Spilling must bring
+  // down the share of core 0's requests that go to the mesh.
+  task automatic spill_phase(string what, int length, output int requests, output int reads);
+    int first_requests;
+    int first_reads;
+    random_traffic(0, 0, 1536, 1, 20, 0, 100, 8);
+    for (int core = 1; core < 8; core++) random_traffic(core, 2048 + core * 32, 32, 1, 20, 0, 30, 4);
+    wait_cycles(length / 2);
+    first_requests = core_lines[0] + core_stores[0];
+    first_reads = 0;
+    for (int line = 0; line < 1536; line++) first_reads += mesh_reads_of_line[line];
+    wait_cycles(length / 2);
+    requests = core_lines[0] + core_stores[0] - first_requests;
+    reads = -first_reads;
+    for (int line = 0; line < 1536; line++) reads += mesh_reads_of_line[line];
+    drain(what);
+    $display("INFO %s: core 0 made %0d requests and %0d reads reached the mesh", what, requests, reads);
+  endtask
+
+  // The reference model's short case: 48 cluster misses at given set
+  // indices, one at a time from reset, then every slice's STATUS
+  task automatic policy_case();
+    logic [7:0] sets [48];
+    logic [11:0] expected [8];
+    int next_select [256];
+    logic [31:0] data;
+    bit error;
+    $readmemh("tests/cases/policy_short_sets.memh", sets);
+    $readmemh("tests/cases/policy_short_expect.memh", expected);
+    for (int set = 0; set < 256; set++) next_select[set] = 15;
+    for (int miss = 0; miss < 48; miss++) begin
+      load(1, next_select[sets[miss]] * 256 + sets[miss], 1);
+      next_select[sets[miss]]--;
+    end
+    drain("policy case");
+    if (miss_sets.size() != 48) fail($sformatf("spill: the policy case made %0d cluster misses, not 48", miss_sets.size()));
+    for (int slice = 0; slice < 8; slice++) begin
+      u_regs.read(8'(slice * 16 + 1), data, error);
+      if (error || data[11:0] != expected[slice])
+        fail($sformatf("spill: after the policy case slice %0d STATUS is %03x, the reference model gives %03x", slice, data[11:0], expected[slice]));
+    end
+  endtask
+
+  task automatic test_spill();
+    int requests_on;
+    int reads_on;
+    int requests_off;
+    int reads_off;
+    power_on();
+    check_policy("after reset");
+    policy_case();
+    spill_phase("spill enabled", 16000, requests_on, reads_on);
+    check_policy("spill enabled");
+
+    power_on();
+    set_spill(0, 0);
+    spill_phase("spill disabled in slice 0", 16000, requests_off, reads_off);
+    check_policy("spill disabled in slice 0");
+    if (requests_on == 0 || requests_off == 0) fail("spill: core 0 made no requests");
+    else if (reads_on * requests_off >= reads_off * requests_on)
+      fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
+                     reads_on, requests_on, reads_off, requests_off));
+  endtask
+
+  // PIPELINE AND ORDERING HAZARDS
+  // Exact cycle alignment inside the cluster cannot be forced from the pins,
+  // so every case is swept over request offsets.
+  task automatic test_races();
+    int set;
+    power_on();
+
+    // Probe against the spill and install of a victim, idle and with busy arbiters
+    for (int trial = 0; trial < 24; trial++) begin
+      set = 16 + trial;
+      if (trial == 12)
+        for (int core = 4; core < 8; core++) random_traffic(core, 2048 + (core - 4) * 512, 512, 1, 30, 0, 80, 8);
+      for (int way = 0; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      wait_commands(0, "race set-up");
+      load(0, set + 256 * 4);
+      wait_cycles(trial % 12);
+      load(2, set + 256 * (trial % 4));
+      wait_cycles(1);
+      load(3, set + 256 * ((trial + 1) % 4));
+      store(3, set + 256 * ((trial + 2) % 4), 1, 16'h0ff0);
+      wait_commands(0, "race");
+      wait_commands(2, "race");
+      wait_commands(3, "race");
+    end
+    drain("spill and probe");
+
+    // Back-to-back LOAD, STORE and LOAD to one set, with a probe from another core
+    for (int trial = 0; trial < 16; trial++) begin
+      set = 64 + trial;
+      load(0, set, 1);
+      load(0, set + 256);
+      store(0, set, trial % 4, 16'h3c3c);
+      load(0, set + 512);
+      store(0, set + 256, (trial + 1) % 4, 16'hc3c3);
+      load(0, set);
+      wait_cycles(trial % 8);
+      load(1, set);
+      store(1, set + 256, 2, 16'h0001);
+      wait_commands(0, "same set");
+      wait_commands(1, "same set");
+    end
+    drain("same set");
+  endtask
+
+  // MESH SNOOPS
+  task automatic test_snoop();
+    int line;
+    power_on();
+
+    // Random snoops under core traffic
+    mesh_shared_pct = 30;
+    for (int core = 0; core < 8; core++) random_traffic(core, 0, 512, 1, 40, 30, 40, 8);
+    remote_snoops(0, 512, 30, 50);
+    wait_cycles(5000);
+    drain("random snoops");
+
+    // Crossing upgrade and snoop: the home orders the snoop first
+    mesh_shared_pct = 100;
+    for (int trial = 0; trial < 8; trial++) begin
+      line = 1024 + trial;
+      load(3, line, 1);
+      wait_commands(3, "crossing set-up");
+      remote_read_cross_pct = 100;
+      store(3, line, trial % 4, 16'h5555, 1);
+      wait_commands(3, "crossing upgrade");
+      remote_read_cross_pct = 0;
+      load(3, line, 1);
+      wait_commands(3, "crossing check");
+    end
+
+    // Snoop while the store to a shared line is on its way
+    for (int trial = 0; trial < 12; trial++) begin
+      line = 1100 + trial;
+      load(4, line, 1);
+      wait_commands(4, "snoop set-up");
+      store(4, line, 0, 16'hff00, 1);
+      wait_cycles(trial);
+      remote_commands.push_back('{share: 0, line: line});
+      wait_commands(4, "snoop against upgrade");
+      wait_cycles(40);
+      load(4, line, 1);
+      wait_commands(4, "snoop check");
+    end
+
+    // Snoop against the cluster's own write-back of the line
+    mesh_shared_pct = 0;
+    for (int slice = 0; slice < 8; slice++) set_spill(slice, 0);
+    for (int trial = 0; trial < 12; trial++) begin
+      line = 128 + trial;
+      for (int way = 0; way < 4; way++) store(5, line + 256 * way, way, 16'hffff, 1);
+      wait_commands(5, "write-back set-up");
+      remote_writeback_cross_pct = (trial % 2 == 0) ? 100 : 0;
+      load(5, line + 256 * 4);
+      wait_cycles(trial);
+      for (int way = 0; way < 4; way++) remote_commands.push_back('{share: trial % 3 == 0, line: line + 256 * way});
+      wait_commands(5, "write-back");
+      wait_cycles(60);
+      for (int way = 0; way < 5; way++) load(6, line + 256 * way);
+      wait_commands(6, "write-back check");
+    end
+    drain("snoop and write-back");
+  endtask
+
+  // REGISTER PORT
+  task automatic test_regs();
+    power_on();
+    for (int core = 0; core < 8; core++) random_traffic(core, core * 128, 128, 1, 30, 20, 30, 4);
+
+    // Every register of every target
+    for (int slice = 0; slice < 8; slice++) begin
+      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL after reset");
+      expect_register(8'(slice * 16 + 1), 32'h1000, 32'hffff_f000, 0, "STATUS");
+      for (int register = 2; register < 16; register++)
+        expect_register(8'(slice * 16 + register), 32'h0, 32'hffff_ffff, 0, "unused slice register");
+    end
+    expect_register(8'h80, 32'h4C32_0001, 32'hffff_ffff, 0, "ID");
+    expect_register(8'h81, 32'h0000_01ff, 32'hffff_ffff, 0, "top STATUS");
+    for (int register = 2; register < 16; register++)
+      expect_register(8'(8'h80 + register), 32'h0, 32'hffff_ffff, 0, "unused top register");
+
+    // Writes: CTRL keeps bit 0 only, read-only and unused registers ignore writes
+    for (int slice = 0; slice < 8; slice++) begin
+      write_register(8'(slice * 16), 32'hffff_ffff, 0, "CTRL");
+      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL keeps bit 0 only");
+      write_register(8'(slice * 16), 32'hffff_fffe, 0, "CTRL");
+      expect_register(8'(slice * 16), 32'h0, 32'hffff_ffff, 0, "CTRL cleared");
+      write_register(8'(slice * 16), 32'h1, 0, "CTRL");
+      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL set");
+      write_register(8'(slice * 16 + 1), 32'hffff_ffff, 0, "STATUS");
+      expect_register(8'(slice * 16 + 1), 32'h1000, 32'hffff_f000, 0, "STATUS ignores writes");
+      write_register(8'(slice * 16 + 7), 32'hffff_ffff, 0, "unused slice register");
+      expect_register(8'(slice * 16 + 7), 32'h0, 32'hffff_ffff, 0, "unused slice register ignores writes");
+    end
+    write_register(8'h80, 32'h0, 0, "ID");
+    expect_register(8'h80, 32'h4C32_0001, 32'hffff_ffff, 0, "ID ignores writes");
+    write_register(8'h81, 32'h0, 0, "top STATUS");
+    expect_register(8'h81, 32'h0000_01ff, 32'hffff_ffff, 0, "top STATUS ignores writes");
+    write_register(8'h8f, 32'hffff_ffff, 0, "unused top register");
+    expect_register(8'h8f, 32'h0, 32'hffff_ffff, 0, "unused top register ignores writes");
+
+    // Invalid targets
+    for (int target = 9; target < 16; target++) begin
+      expect_register(8'(target * 16), 32'h0, 32'h0, 1, "invalid target");
+      write_register(8'(target * 16 + 3), 32'h1234_5678, 1, "invalid target");
+    end
+    drain("register port");
+  endtask
+
+  // RESETS OF ONE DOMAIN ALONE
+  task automatic test_reset();
+    logic [31:0] data;
+    bit error;
+    int ready_cycle;
+    power_on();
+
+    // rst_n alone in mid-traffic, with register accesses across it
+    for (int core = 0; core < 8; core++) random_traffic(core, 0, 1024, 1, 40, 30, 60, 8);
+    remote_snoops(0, 1024, 20, 50);
+    wait_cycles(1500);
+    fork
+      core_reset(60);
+      begin
+        // A pending access ends with rp_error, a new one is refused at once
+        u_regs.read(8'h31, data, error);
+        u_regs.read(8'h80, data, error);
+        if (!error) fail("reset: a register access during the core reset ended without rp_error");
+      end
+    join
+    set_idle();
+    for (int core = 0; core < 8; core++) begin
+      core_first_request[core] = -1;
+      load(core, 100 + core);
+      store(core, 200 + core, core % 4, 16'hffff);
+    end
+    remote_commands.push_back('{share: 0, line: 300});
+    mesh_first_inbound = -1;
+
+    // First register cycle after rst_n rises: an error or the right value
+    u_regs.read(8'h80, data, error);
+    if (!error && data != 32'h4C32_0001) fail($sformatf("reset: ID read %08x right after rst_n rose", data));
+    wait_ready("core reset");
+    wait_cycles(20);
+    for (int core = 0; core < 8; core++)
+      if (core_first_request[core] < 0) fail($sformatf("reset: core %0d sent nothing after ready rose", core));
+      else $display("INFO reset: core %0d ready at %0d, first request at %0d", core, core_ready_cycle[core], core_first_request[core]);
+    $display("INFO reset: mesh ready at %0d, first inbound header at %0d", mesh_ready_cycle, mesh_first_inbound);
+    drain("after core reset");
+
+    // reg_rst_n alone during a register transfer, with core traffic running
+    for (int core = 0; core < 8; core++) random_traffic(core, 0, 1024, 1, 40, 30, 60, 8);
+    wait_cycles(500);
+    fork
+      u_regs.read(8'h51, data, error);
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        #1.3 reg_rst_n = 0;
+        repeat (3) @(posedge reg_clk);
+        #2.1 reg_rst_n = 1;
+      end
+    join
+    if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
+    expect_register(8'h80, 32'h4C32_0001, 32'hffff_ffff, 0, "first access after reg_rst_n");
+    expect_register(8'h51, 32'h1000, 32'hffff_f000, 0, "slice STATUS after reg_rst_n");
+
+    // reg_rst_n alone with no transfer open, then a write
+    #3.3 reg_rst_n = 0;
+    repeat (2) @(posedge reg_clk);
+    #4.4 reg_rst_n = 1;
+    write_register(8'h20, 32'h0, 0, "first write after reg_rst_n");
+    expect_register(8'h20, 32'h0, 32'hffff_ffff, 0, "CTRL after reg_rst_n");
+    write_register(8'h20, 32'h1, 0, "CTRL");
+    if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
+    drain("after register reset");
+
+    // A second rst_n, short, while the sweep of the first would still run
+    core_reset(3);
+    wait_cycles(100);
+    core_reset(2);
+    ready_cycle = cycle;
+    wait_ready("short core resets");
+    if (cycle - ready_cycle < 256) fail("reset: ready rose before the tag sweep could finish");
+    for (int core = 0; core < 8; core++) load(core, 400 + core);
+    drain("after short resets");
+  endtask
+
+  // STRESS
+  // Every core misses into lines that other slices hold, so the receive
+  // buffers stay full, while the mesh is slow and snoops the same lines.
+  task automatic test_stress(int seed);
+    power_on();
+    mesh_fill_latency = 20;
+    mesh_fill_jitter = 30;
+    mesh_shared_pct = 30;
+    mesh_modified_pct = 30;
+    mesh_credit_delay = seed;
+    for (int core = 0; core < 8; core++)
+      random_traffic(core, (seed == 2) ? 0 : 1, (seed == 3) ? 96 : 768, (seed == 3) ? 3 : 1, 30 + 10 * seed, 30, 100, 12);
+    remote_snoops(0, 800, 10 * seed, 40);
+    remote_read_cross_pct = 5;
+    remote_writeback_cross_pct = 20;
+    wait_cycles(4000);
+    for (int slice = 0; slice < 8; slice += 2) set_spill(slice, seed % 2);
+    wait_cycles(4000);
+    drain("stress");
+  endtask
+
+  // RUN
+  string test;
+  int seed;
+  logic [3:0] leader_table [256];
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("trace_line=%d", trace_line)) $display("INFO tracing line %0d", trace_line);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else seed = 1;
+    // Leader sets from the reference model: bit 3 receive leader, bits 2:0 the slice
+    $readmemh("tests/cases/leader_sets.memh", leader_table);
+    for (int set = 0; set < 256; set++) begin
+      for (int slice = 0; slice < 8; slice++) leader_kind[slice][set] = 2'd0;
+      leader_kind[leader_table[set][2:0]][set] = leader_table[set][3] ? 2'd2 : 2'd1;
+    end
+    leader_known = 1;
+    core_mode = '{default: MODE_IDLE};
+    core_max_open = '{default: 8};
+    core_stride = '{default: 1};
+    core_count = '{default: 1};
+    core_first_request = '{default: -1};
+    set_idle();
+
+    case (test)
+      "workload": test_workload();
+      "probe":    test_probe();
+      "mesh":     test_mesh();
+      "spill":    test_spill();
+      "races":    test_races();
+      "snoop":    test_snoop();
+      "regs":     test_regs();
+      "reset":    test_reset();
+      "stress":   test_stress(seed);
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("INFO %s: %0d cycles, %0d mesh reads, %0d upgrades, %0d write-backs, %0d snoops (%0d hit, %0d with data), %0d remote writes",
+             test, cycle, mesh_reads, mesh_upgrades, mesh_writebacks, mesh_snoops, mesh_snoop_hits, mesh_snoop_data, remote_writes);
+    for (int core = 0; core < 8; core++)
+      $display("INFO core %0d: %0d lines, %0d stores, %0d L1 reads, %0d INVALs", core, core_lines[core], core_stores[core],
+               core_l1_reads[core], core_invals[core]);
+    finish();
+  end
+
+  task automatic finish();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      finish();
+    end
+  end
+
+endmodule
