@@ -704,8 +704,7 @@ requester in the same cycle. When all answers are in:
 * A hit with data closes when beat 3 has left the top toward the
   requester.
 * When all miss, the mesh port sends READ_SHARED, UPGRADE or READ_UNIQUE,
-  the set is broadcast on ``xbar_miss_*``, and the fill's beats go to the
-  requester with the fill's state.
+  and the fill's beats go to the requester with the fill's state.
 * A requester that hit itself in its arrays or receive buffer closes the
   transaction without data, and the top returns the reserved credit. A
   requester that hit itself in its spill queue also closes it without
