@@ -704,5 +704,14 @@ Where requests meet
    * - A probe reaches a slice whose output arbiter is busy
      - Install headers are on the ordered event channel, so the probe
        sees the install. Only data waits.
+   * - A unique probe finds a shared copy in a spill-queue entry whose
+       SPILL is already at the top
+     - The copy is dropped and the probe is answered miss with bit 3 set,
+       which does not withdraw the SPILL. The entry stays until its
+       SPILL_GO. If that names a slice, the four beats carry state I, and
+       the receiver installs nothing and returns the fill credit.
+   * - Another slice's probe or a snoop takes a returned line from the
+       requester's receive buffer before it is installed
+     - The miss stays open and the requester sends a new PROBE for it.
    * - Two register accesses
      - The register port takes one access at a time by its handshake.
