@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import subprocess
@@ -15,9 +16,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def rtl_files():
-    sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
-    packages = [path for path in sources if path.endswith("_pkg.sv")]
-    return packages + [path for path in sources if path not in packages]
+    """The cluster's sources in the order that its design file gives."""
+    with open(os.path.join(ROOT, "designs", "l2_cluster.json")) as handle:
+        design = json.load(handle)
+    return [os.path.join(ROOT, path) for path in design["files"]]
 
 
 def main():
@@ -54,7 +56,7 @@ def main():
             # the clock gate wrapper instantiates the kit's gate
             files = [path for path in rvt_models(platform) if "_SEQ_" in path] + models + rtl_files()
         files.append(args.testbench)
-    except OSError as error:
+    except (OSError, KeyError, ValueError) as error:
         print(f"FAIL reset_xcheck {label}: {error}")
         return 2
 
