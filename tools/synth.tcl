@@ -1,25 +1,18 @@
 # gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILES..
+# LIBS, LEFS (technology first) and RC_SCRIPT come from the environment.
 lassign $argv top out_dir sdc
 set rtl_files [lrange $argv 3 end]
-set platform $::env(PLATFORM_DIR)
-set libs $platform/lib/NLDM
 
 # LIBRARIES
-# Slow corner only. The first file sets the time unit (ps), so the SRAM views,
-# which are in ns, come last.
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
-                   SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
-        read_liberty [string map [list * $vt] $libs/asap7sc7p5t_$group]
-    }
+# Slow corner only, from LIBS. The first file sets the time unit (ps), so the
+# SRAM views, which are in ns, come last in that list.
+foreach lib $::env(LIBS) {
+    read_liberty $lib
 }
-read_liberty $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib
-read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
-flow_source $platform/setRC.tcl
+set lefs $::env(LEFS)
+read_lef -tech [lindex $lefs 0]
+read_lef {*}[lrange $lefs 1 end]
+flow_source $::env(RC_SCRIPT)
 
 # CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has an asynchronous

@@ -5,7 +5,8 @@ EQCHECK ?= eqcheck
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+synthesize = LIBS="$(SLOW_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEFS)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
 # LAYOUT
 # $(call layout,SCRIPT,LOG); the stage scripts read their folders from the environment.
@@ -17,5 +18,7 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(1) $(2) $
 layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556 -exit tools/layout.tcl > $(2) 2>&1
 
 # EQUIVALENCE
-# $(call equivalence,JOB,LOG), run in the job's own folder.
-equivalence = cd $(dir $(1)) && $(EQCHECK) --config $(notdir $(1)) > $(notdir $(2)) 2>&1
+# $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,OPTIONS,RTL_FILES): the netlist
+# against the RTL, with the synthesis stages as hints. Only exit 0 passes.
+equivalence = $(PYTHON) tools/equivalence.py --top $(1) --netlist $(2) --stages $(3) --out $(4) \
+	$(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) $(5) $(6) > $(4).log 2>&1

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+
+def strip_netlist(source, target, ports, instances):
+    # Drop output ports that the reference lacks, keeping their nets as wires,
+    # and the spare cells, which hold no function. With scan_en held at 0 the
+    # scan inputs that a spare flop drove are never read.
+    text = open(source).read()
+    for prefix in instances:
+        text = re.sub(r"^ *\w+ %s\w* \(.*?\);\n" % re.escape(prefix), "", text, flags=re.M | re.S)
+    header = re.search(r"^module \S+ ?\((.*?)\);", text, flags=re.M | re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    kept = ",\n    ".join(name for name in names if name not in ports)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    for port in ports:
+        text = re.sub(r"\boutput (\[\d+:\d+\] )?%s;" % re.escape(port), r"wire \1%s;" % port, text)
+        text = re.sub(r"^\s*assign %s(\[\d+\])? = [^;]+;\n" % re.escape(port), "", text, flags=re.M)
+    open(target, "w").write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[])
+    parser.add_argument("--remove-instances", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--threads", default="6")
+    parser.add_argument("--wall", default="1800")
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    out = os.path.realpath(args.out)
+    inputs = os.path.join(out, "in")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(inputs)
+    strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances)
+    shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+
+    reference = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
+                 "--findings", os.path.join(inputs, "findings.txt")]
+    for lib in args.lib:
+        reference += ["--lib", lib]
+    for port in args.remove_port:
+        reference += ["--remove-port", port]
+    result = subprocess.run(reference + args.rtl, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    open(os.path.join(out, "ref.log"), "w").write(result.stdout)
+    if result.returncode:
+        sys.exit("gatesyn ref failed, see %s/ref.log" % out)
+
+    constants = ", ".join("%s: %s" % tuple(item.split("=")) for item in args.constant)
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: '%s'" % args.top,
+        "verilog_design2_top: '%s'" % args.top,
+        "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in args.lib),
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: [%s]" % ", ".join("'%s'" % clock for clock in args.clock),
+        "constants: {%s}" % constants,
+        "hints: ['in/stages']",
+        "threads: %s" % args.threads,
+        "budget_wall_s: %s" % args.wall,
+        "report_json: report.json",
+    ]
+    open(os.path.join(out, "job.yaml"), "w").write("\n".join(job) + "\n")
+    with open(os.path.join(out, "eqcheck.log"), "w") as log:
+        code = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=out, stdout=log, stderr=subprocess.STDOUT).returncode
+    print(open(os.path.join(out, "eqcheck.log")).read()[-2000:])
+    # only 0 is a proof; 2 (no answer) is a failure too
+    sys.exit(code)
+
+
+if __name__ == "__main__":
+    main()
