@@ -3,8 +3,20 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 6
+SIGNOFF_CORES ?= 4
 
-.PHONY: all synth floorplan place model ci FORCE
+# LIBRARIES
+# The slow corner of every threshold, then the SRAM views.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: all synth floorplan place model ci ci-function ci-checks FORCE
 all: place
 
 include tools/tools.mk
@@ -18,6 +30,30 @@ place: l2_slice-place
 
 model:
 	$(MAKE) -C model/murphi all
+
+# CI
+# Functional checks of both levels, the slice through placement with its
+# floorplan check, then equivalence and the early sign-off runs side by side.
+CI := $(BUILD)/ci
+ci: ci-function
+	$(MAKE) l2_slice-place l2_slice-check test-floorplan-check
+	$(MAKE) -j 3 ci-checks
+
+ci-function:
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_slice.function
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_cluster.function
+
+ci-checks: l2_slice-eqcheck ci-slice-early ci-cluster-early
+
+.PHONY: ci-slice-early ci-cluster-early test-floorplan-check
+ci-slice-early: l2_slice-place
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/place.def --out $(CI)/l2_slice.early
+
+ci-cluster-early: l2_cluster-synth
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
+
+test-floorplan-check:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
 
 # CONTENT SUMS
 # A stage is redone when the content of its inputs changes, not their dates.

@@ -18,7 +18,7 @@ set scan_outputs  [get_ports scan_out*]
 # Core ports face the top's port buffers a few microns away in the edge strip.
 # Spine ports face the top's first repeater, up to 20 um of wire away.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $spine_inputs $scan_inputs]
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 2 $core_outputs
 set_load 5 [concat $spine_outputs $scan_outputs]
 

@@ -1,8 +1,9 @@
-# Spare groups on a square grid. A group that would fall on a macro moves to
-# the middle of the nearest pin channel at the same height. Inputs are tied
-# low; the flop is clocked by the ungated clock and shifts on scan_en, and
-# joins a chain when the chains are stitched.
-proc insert_spare_groups {pitch clock_port enable_port channel_centres} {
+# Spare groups on a grid no coarser than the reach allows and fine enough
+# for the share of cell area that spares must have. Grid rows that cross the
+# macro row put their groups in the middle of each pin channel instead.
+# Inputs are tied low; the flop is clocked by the ungated clock and shifts on
+# scan_en, and joins a chain when the chains are stitched.
+proc insert_spare_groups {share reach clock_port enable_port channel_centres} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
@@ -10,27 +11,46 @@ proc insert_spare_groups {pitch clock_port enable_port channel_centres} {
     set clock [[$block findBTerm $clock_port] getNet]
     set enable [[$block findBTerm $enable_port] getNet]
     set kinds {inv INVx1 nand NAND2x1 nor NOR2x1 aoi AOI22x1 xor XOR2x1 flop SDFHx1}
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+
+    # group size and count
+    set group_area 0.0
+    foreach {kind cell} $kinds {
+        foreach master [list [$db findMaster ${cell}_ASAP7_75t_R] [$db findMaster TIELOx1_ASAP7_75t_R]] {
+            set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        }
     }
+    set cell_area 0.0
+    set row_low 1e12
+    set row_high -1e12
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
+            set row_high [expr {max($row_high, [[$inst getBBox] yMax])}]
+        } elseif {![string match TAPCELL* [$master getName]]} {
+            set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        }
+    }
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set wanted [expr {$share * $cell_area / $group_area}]
+    # a square grid of pitch p reaches p / sqrt(2) from its points
+    set pitch [expr {min($reach * sqrt(2.0), sqrt($width * $height / $wanted))}]
+    set columns [expr {int(ceil($width / $pitch))}]
+    set rows [expr {int(ceil($height / $pitch))}]
 
-    set step [expr {round($pitch * $dbu)}]
     set groups 0
-    for {set y [expr {[$die yMin] + $step / 2}]} {$y < [$die yMax]} {incr y $step} {
-        for {set x [expr {[$die xMin] + $step / 2}]} {$x < [$die xMax]} {incr x $step} {
-            set place_x $x
-            foreach box $macros {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    set nearest {}
-                    foreach centre $channel_centres {
-                        set centre [expr {round($centre * $dbu)}]
-                        lappend nearest [list [expr {abs($centre - $x)}] $centre]
-                    }
-                    set place_x [lindex [lsort -integer -index 0 $nearest] 0 1]
-                }
+    for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {round(([$die yMin] / double($dbu) + ($row + 0.5) * $height / $rows) * $dbu)}]
+        if {$y > $row_low && $y < $row_high} {
+            set places [lmap centre $channel_centres {expr {round($centre * $dbu)}}]
+        } else {
+            set places {}
+            for {set column 0} {$column < $columns} {incr column} {
+                lappend places [expr {round(([$die xMin] / double($dbu) + ($column + 0.5) * $width / $columns) * $dbu)}]
             }
-
+        }
+        foreach place_x $places {
             # one tie cell for each spare, so that no tie net needs buffers
             set name "spare_$groups"
             foreach {kind cell} $kinds {
@@ -56,6 +76,6 @@ proc insert_spare_groups {pitch clock_port enable_port channel_centres} {
             incr groups
         }
     }
-    puts "SPARES $groups groups at a $pitch um pitch"
+    puts [format "SPARES %d groups of %.2f um2, grid %d x %d at %.1f um" $groups $group_area $columns $rows $pitch]
     return $groups
 }

@@ -4,10 +4,12 @@ SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(js
 SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
 
-.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place
+.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-eqcheck l2_slice-check l2_slice-image
 l2_slice-synth: $(SLICE)/synth.v
 l2_slice-floorplan: $(SLICE)/floorplan.odb
 l2_slice-place: $(SLICE)/place.odb
+l2_slice-eqcheck: $(SLICE)/eqcheck.pass
+l2_slice-image: $(SLICE)/place.png
 
 # SYNTHESIS
 $(SLICE)/synth.sum: SUM_INPUTS = $(SLICE_RTL) tools/synth.tcl $(SLICE_SDC)
@@ -27,3 +29,25 @@ $(SLICE)/place.sum: SUM_INPUTS = $(SLICE)/floorplan.odb $(SLICE_SDC) $(SLICE_FLO
 $(SLICE)/place.sum: $(SLICE)/floorplan.odb
 $(SLICE)/place.odb: $(SLICE)/place.sum
 	$(SLICE_ENV) $(call layout,flow/l2_slice/place.tcl,$(SLICE)/place.log)
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. Scan shifts only under
+# scan_en, so the proof holds it at 0, leaves the scan outputs out and drops
+# the spare cells.
+$(SLICE)/eqcheck.sum: SUM_INPUTS = $(SLICE)/place.v $(SLICE_RTL) tools/equivalence.py
+$(SLICE)/eqcheck.sum: $(SLICE)/place.odb
+$(SLICE)/eqcheck.pass: $(SLICE)/eqcheck.sum
+	rm -f $@
+	$(call equivalence,l2_slice,$(SLICE)/place.v,$(SLICE)/stages,$(SLICE)/eqcheck,\
+		--remove-port scan_out --remove-instances spare_ --constant scan_en=0 --clock clk,$(SLICE_RTL))
+	touch $@
+
+# FLOORPLAN AND SCAN TARGETS
+l2_slice-check: $(SLICE)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --placed $(SLICE)/place.def --floorplan $(SLICE)/floorplan.def \
+		--synth $(SLICE)/synth.v --setup flow/l2_slice/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
+
+# PICTURE
+$(SLICE)/place.png: $(SLICE)/place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(SLICE)) PLATFORM_DIR=$(PLATFORM_DIR) \
+		IMAGE_DEF=$(SLICE)/place.def IMAGE_PNG=$(abspath $@) openroad -no_init -exit flow/common/image.tcl > $(SLICE)/image.log 2>&1
