@@ -28,7 +28,8 @@ module l2_event_queue (
   output logic [1:0]  head_miss,
   output logic [1:0]  head_entry,
   output logic [34:0] head_line,
-  input  logic        pop
+  input  logic        pop,
+  input  logic        skip            // the oldest event is in L2
 );
 
   localparam logic [2:0] EventProbe      = 3'd1;
@@ -108,12 +109,13 @@ module l2_event_queue (
   end
 
   // HEAD
-  // An event from the input register goes straight to L0 when the queue is
-  // empty. It is written into the queue as well and leaves it when popped.
+  // L0 takes the oldest event, or the next one while the oldest is in L2. An
+  // event from the input register goes straight to L0 when nothing older
+  // waits. It is written into the queue as well and leaves it when popped.
   queued_event_t head;
 
-  assign head           = (count == 3'd0) ? incoming : slots[read_pointer];
-  assign head_valid     = (count != 3'd0) || queued;
+  assign head           = (count == {2'd0, skip}) ? incoming : slots[read_pointer + {1'b0, skip}];
+  assign head_valid     = (count > {2'd0, skip}) || queued;
   assign head_type      = head.kind;
   assign head_trans     = head.trans;
   assign head_requester = head.requester;

@@ -52,6 +52,7 @@ module l2_lookup (
   input  logic [1:0]                   event_entry,
   input  logic [34:0]                  event_line,
   output logic                         event_pop,
+  output logic                         event_in_l2,
 
   // MISS TABLE
   input  logic [3:0][1:0]              miss_status,
@@ -177,6 +178,8 @@ module l2_lookup (
 
   // PIPELINE REGISTERS
   logic         l2_valid;
+  logic         l2_squash;      // an event issued behind one that was replayed
+  logic         l2_live;
   logic [2:0]   l2_kind;
   logic [34:0]  l2_line;
   logic         l2_store;
@@ -290,7 +293,7 @@ module l2_lookup (
   end
 
   assign issue_open      = ready && !l3_write;
-  assign event_ok = issue_open && event_valid && !(l2_valid && l2_event) && rsp_room
+  assign event_ok = issue_open && event_valid && rsp_room
                     && !set_held(event_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
 
   assign install_ok = issue_open && install_pick && !(l2_valid && l2_install) && !(l3_valid && l3_install)
@@ -382,13 +385,23 @@ module l2_lookup (
   end
 
   // L2 REGISTER
+  // Events issue back to back. When the older one is replayed in L2, the
+  // younger one that entered L0 in that cycle is squashed, so events keep
+  // their order.
+  logic event_replay;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_valid <= 1'b0;
+      l2_valid  <= 1'b0;
+      l2_squash <= 1'b0;
     end else begin
-      l2_valid <= issue;
+      l2_valid  <= issue;
+      l2_squash <= event_replay && event_ok;
     end
   end
+
+  assign l2_live     = l2_valid && !l2_squash;
+  assign event_in_l2 = l2_live && l2_event;
 
   // The fields load every cycle and count only while l2_valid is set
   always_ff @(posedge clk) begin
@@ -516,7 +529,7 @@ module l2_lookup (
 
   l2_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (l2_valid && l2_reads_line),
+    .enable      (l2_live && l2_reads_line),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -553,7 +566,7 @@ module l2_lookup (
 
   l2_clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (l2_valid && (l2_install || (l2_request && l2_store))),
+    .enable      (l2_live && (l2_install || (l2_request && l2_store))),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
@@ -706,7 +719,7 @@ module l2_lookup (
     spill_move       = 1'b0;
     spill_dest       = l2_requester;
 
-    if (l2_valid) begin
+    if (l2_live) begin
       case (l2_kind)
 
         // CORE REQUESTS AND RETRIES
@@ -840,7 +853,7 @@ module l2_lookup (
               end
             end
             // Replay the event while the outbound line buffer is still sending
-            if (outbound && !outbound_free) begin
+            if (outbound && !(outbound_free && !(l3_valid && l3_outbound))) begin
               done      = 1'b0;
               answer    = 1'b0;
               write_way = 4'b0000;
@@ -891,8 +904,9 @@ module l2_lookup (
   end
 
   // L2 COMMIT
-  assign core_pop          = l2_valid && (l2_kind == KindCore) && done;
-  assign event_pop         = l2_valid && l2_event && done;
+  assign core_pop          = l2_live && (l2_kind == KindCore) && done;
+  assign event_pop         = l2_live && l2_event && done;
+  assign event_replay      = l2_live && l2_event && !done;
   assign spill_hold        = l2_valid && l2_event;
   assign spill_entry       = spill_hit_entry;
   assign spill_trans       = l2_trans;
@@ -957,16 +971,16 @@ module l2_lookup (
       l3_install     <= 1'b0;
     end else begin
       l3_valid       <= l2_valid;
-      l3_write       <= l2_valid && ((|tag_write) || (|write_quarter));
-      l3_tag_we      <= l2_valid ? tag_write : 2'b00;
-      l3_data_we     <= l2_valid ? write_quarter : '0;
-      l3_inval       <= l2_valid && inval;
-      l3_finish      <= l2_valid && finish;
-      l3_push_victim <= l2_valid && push_victim;
-      l3_outbound    <= l2_valid && outbound;
+      l3_write       <= l2_live && ((|tag_write) || (|write_quarter));
+      l3_tag_we      <= l2_live ? tag_write : 2'b00;
+      l3_data_we     <= l2_live ? write_quarter : '0;
+      l3_inval       <= l2_live && inval;
+      l3_finish      <= l2_live && finish;
+      l3_push_victim <= l2_live && push_victim;
+      l3_outbound    <= l2_live && outbound;
       l3_uses_buffer <= l2_valid && l2_uses_buffer;
-      l3_install     <= l2_valid && l2_install;
-      if (l2_valid && (|tag_write)) begin
+      l3_install     <= l2_live && l2_install;
+      if (l2_live && (|tag_write)) begin
         l3_tag_data <= new_entry;
       end
     end

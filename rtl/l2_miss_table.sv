@@ -58,15 +58,18 @@ module l2_miss_table (
   end
 
   // PROBE REQUEST
+  // The search starts after the entry that sent the last PROBE, so that no
+  // entry waits behind others that keep missing.
   logic [1:0] probe_entry;
+  logic [1:0] probe_last;
 
   always_comb begin
     req_valid   = 1'b0;
     probe_entry = 2'd0;
-    for (int m = 3; m >= 0; m--) begin
-      if (status[m] == NeedProbe) begin
+    for (int step = 4; step >= 1; step--) begin
+      if (status[probe_last + 2'(step)] == NeedProbe) begin
         req_valid   = !outstanding;
-        probe_entry = 2'(m);
+        probe_entry = probe_last + 2'(step);
       end
     end
   end
@@ -76,8 +79,10 @@ module l2_miss_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 1'b0;
+      probe_last  <= 2'd3;
     end else if (req_valid && req_taken) begin
       outstanding <= 1'b1;
+      probe_last  <= probe_entry;
     end else if (noticed) begin
       outstanding <= 1'b0;
     end

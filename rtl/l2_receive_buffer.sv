@@ -190,7 +190,11 @@ module l2_receive_buffer #(
         assign trans[r]       = entry_trans;
         assign state[r]       = entry_state;
         assign dest[r]        = entry_dest;
-        assign installable[r] = (entry_status == Full) && (entry_spill || entry_noticed);
+        // An entry counts as full while its last beat is being written, so
+        // that the lookup's registered pick sees it a cycle earlier. A fill
+        // that waits longer can be taken by the next probe of its line.
+        assign installable[r] = ((entry_status == Full) || ((entry_status == Wait) && (entry_beats == 3'd3) && write_entry[r]))
+                                && (entry_spill || entry_noticed);
 
         // LINE STORAGE, ONE GATE PER QUARTER
         for (genvar q = 0; q < 4; q++) begin : g_quarter
@@ -225,14 +229,25 @@ module l2_receive_buffer #(
     end
   endgenerate
 
+  // The search starts after the entry installed last
+  logic [1:0] install_last;
+
   always_comb begin
     install_valid = 1'b0;
     install_entry = 2'd0;
-    for (int r = 2; r >= 0; r--) begin
-      if (installable[r]) begin
+    for (int step = LINES; step >= 1; step--) begin
+      if (installable[2'((int'(install_last) + step) % LINES)]) begin
         install_valid = 1'b1;
-        install_entry = 2'(r);
+        install_entry = 2'((int'(install_last) + step) % LINES);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_last <= 2'(LINES - 1);
+    end else if (act_free_credit) begin
+      install_last <= act_entry;
     end
   end
 

@@ -338,6 +338,7 @@ module l2_slice #(
   logic [1:0]  event_entry;
   logic [34:0] event_line;
   logic        event_pop;
+  logic        event_in_l2;
 
   l2_event_queue u_events (
     .clk            (clk),
@@ -362,7 +363,8 @@ module l2_slice #(
     .head_miss      (event_miss),
     .head_entry     (event_entry),
     .head_line      (event_line),
-    .pop            (event_pop)
+    .pop            (event_pop),
+    .skip           (event_in_l2)
   );
 
   // RECEIVE BUFFER
@@ -658,6 +660,7 @@ module l2_slice #(
     .event_entry          (event_entry),
     .event_line           (event_line),
     .event_pop            (event_pop),
+    .event_in_l2          (event_in_l2),
     .miss_status          (miss_status),
     .miss_store           (miss_store),
     .miss_id              (miss_id),

@@ -107,16 +107,26 @@ module l2_spill_queue (
   end
 
   // SPILL REQUEST
+  // The search starts after the entry that sent the last SPILL.
   logic [1:0] request_entry;
+  logic [1:0] request_last;
 
   always_comb begin
     req_valid     = 1'b0;
     request_entry = 2'd0;
-    for (int s = 2; s >= 0; s--) begin
-      if (status[s] == Waiting) begin
+    for (int step = 3; step >= 1; step--) begin
+      if (status[2'((int'(request_last) + step) % 3)] == Waiting) begin
         req_valid     = !outstanding && !hold;
-        request_entry = 2'(s);
+        request_entry = 2'((int'(request_last) + step) % 3);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_last <= 2'd2;
+    end else if (req_valid && req_taken) begin
+      request_last <= request_entry;
     end
   end
 
