@@ -49,7 +49,7 @@ $(foreach run,$(RUNS) $(COUNTEREXAMPLES),$(eval $(call verifier,$(run))))
 $(BUILD)/%.pass: $(BUILD)/%
 	@rm -f $@
 	@start=$$(date +%s); \
-	@timeout $(TIME_LIMIT) $< > $<.log 2>&1; status=$$?; \
+	timeout $(TIME_LIMIT) $< > $<.log 2>&1; status=$$?; \
 	echo "$* exit $$status after $$(( $$(date +%s) - start )) s"; \
 	grep -A2 '^State Space Explored' $<.log | grep states; \
 	test $$status -eq 0 && grep -q 'No error found' $<.log
@@ -60,8 +60,7 @@ $(BUILD)/%.fails: $(BUILD)/%
 	@rm -f $@
 	@timeout $(TIME_LIMIT) $< > $<.log 2>&1; status=$$?; \
 	echo "$* exit $$status"; \
-	grep -m1 -A2 'error trace for the error' $<.log; \
-	grep -m1 'liveness' $<.log; \
+	grep -m1 'Assertion failed\|invariant .* failed\|violated' $<.log; \
 	test $$status -eq 1 && grep -q 'error(s) found' $<.log
 	touch $@
 
