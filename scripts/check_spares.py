@@ -107,8 +107,11 @@ def main():
         if cell_worst[0] > worst[0]:
             worst = (cell_worst[0], name, cell_worst[1])
 
+    # The share is judged on the spare gates and flops alone. Their tie cells
+    # are printed apart, because they hold no logic that an ECO can use.
     print(f"spare groups {len(groups)}, spare area {spare_area:.1f} um2 of {cell_area:.1f} um2 of cells "
-          f"({share:.2f}%), tie cells {tie_area:.1f} um2")
+          f"({share:.2f}%), tie cells {tie_area:.1f} um2 ({100.0 * (spare_area + tie_area) / cell_area:.2f}% "
+          f"with them)")
     reach_text = "none" if math.isinf(worst[0]) else f"{worst[0]:.1f} um"
     print(f"farthest spare kind: {reach_text} ({worst[2]} from {worst[1]}), {uncovered} of {len(cells)} cells "
           f"beyond {args.reach:g} um")
