@@ -107,8 +107,8 @@ def main():
         if cell_worst[0] > worst[0]:
             worst = (cell_worst[0], name, cell_worst[1])
 
-    # The share is judged on the spare gates and flops alone. Their tie cells
-    # are printed apart, because they hold no logic that an ECO can use.
+    # The share is judged on the six cells of each group. Their tie cells only
+    # hold the inputs low, so they are printed apart.
     print(f"spare groups {len(groups)}, spare area {spare_area:.1f} um2 of {cell_area:.1f} um2 of cells "
           f"({share:.2f}%), tie cells {tie_area:.1f} um2 ({100.0 * (spare_area + tie_area) / cell_area:.2f}% "
           f"with them)")
