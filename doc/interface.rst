@@ -595,8 +595,16 @@ PROBE (a local miss)
     unique probe UPGRADE if a shared copy was dropped and READ_UNIQUE
     otherwise. It broadcasts the set index on ``xbar_miss_*``. The fill
     goes to the requester.
-  * The transaction closes when the last beat of the line has left the
-    top toward the requester, or when it is settled without data.
+  * The transaction closes when every answer is in and the last beat of
+    the line has left the top toward the requester, or when every answer
+    is in and it is settled without data. A beat that has left the top
+    reaches the slice before any event that is ordered later.
+  * The slice assigns a receive-buffer entry to a NOTICE or INSTALL in the
+    cycle in which it captures the event from ``xbar_evt``, not when the
+    event leaves its event queue, so beats that arrive before the event
+    is processed always have an entry.
+  * A returned line is installed only after the slice has answered its
+    NOTICE.
 
 SPILL (a victim leaving a slice)
   A victim is spilled when its set is in spill mode for that slice,
