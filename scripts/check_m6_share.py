@@ -7,19 +7,11 @@ import sys
 from layout_files import ParseError, platform_dir, read_def, read_lef, tech_lef
 
 
-def free_tracks(positions, bands, shapes, m6):
-    """Tracks (y in um) where a minimum-width wire lies inside a band and clear of every shape."""
-    # a nanometre of slack against rounding of microns
-    half = m6.width / 2.0 - 1e-3
-    reach = m6.width / 2.0 + m6.spacing
-    free = []
-    for y in positions:
-        if not any(y0 <= y - half and y + half <= y1 for y0, y1 in bands):
-            continue
-        if any(y0 < y + reach and y - reach < y1 for y0, y1 in shapes):
-            continue
-        free.append(y)
-    return free
+def near(y, shapes, m6):
+    """A minimum-width wire on the track at y overlaps a shape or comes closer than the spacing."""
+    # a tenth of a nanometre of slack against rounding of microns
+    reach = m6.width / 2.0 + m6.spacing - 1e-4
+    return any(y0 < y + reach and y - reach < y1 for y0, y1 in shapes)
 
 
 def from_lef(path, block, m6):
@@ -34,17 +26,21 @@ def from_lef(path, block, m6):
         if name.startswith("ft_"):
             continue
         shapes += [(y0, y1) for layer, x0, y0, x1, y1 in pin.shapes if layer == "M6"]
-    count = int((macro.height - m6.offset) / m6.pitch) + 1
-    positions = [m6.offset + index * m6.pitch for index in range(count)]
-    free = free_tracks(positions, [(0.0, macro.height)], shapes, m6)
+    # The first track is placed so that its wire lies inside the outline, as
+    # the flow's track grid does.
+    first = max(m6.offset, m6.width / 2.0)
+    count = int((macro.height - m6.width / 2.0 - first) / m6.pitch + 1e-6) + 1
+    positions = [first + index * m6.pitch for index in range(count)]
+    free = [y for y in positions if not near(y, shapes, m6)]
     return len(free), count, None
 
 
 def from_def(path, m6):
-    """Tracks under an M6 routing blockage across the whole width, with no M6 wire of the slice.
+    """Tracks that an M6 routing blockage across the whole width keeps from the slice, with no M6 wire of it.
 
-    Wires are read from NETS and SPECIALNETS. Vias are not read, because every
-    via that lands on M6 ends an M6 wire."""
+    A track is kept from the slice when a wire on it would overlap a blockage
+    or come closer than the spacing. Wires are read from NETS and SPECIALNETS.
+    Vias are not read, because every via that lands on M6 ends an M6 wire."""
     design = read_def(path, want_routing=True)
     units = design.units
     x_low, _, x_high, _ = design.die
@@ -58,9 +54,9 @@ def from_def(path, m6):
              if layer == "M6" and x0 <= x_low and x1 >= x_high]
     if not bands:
         raise ParseError(f"{path}: no M6 blockage spans the die")
-    reserved = free_tracks(positions, bands, [], m6)
+    reserved = [y for y in positions if near(y, bands, m6)]
     wires = [(y0 / units, y1 / units) for layer, x0, y0, x1, y1 in design.wires if layer == "M6"]
-    free = free_tracks(reserved, bands, wires, m6)
+    free = [y for y in reserved if not near(y, wires, m6)]
     return len(free), count, len(reserved)
 
 
@@ -90,7 +86,7 @@ def main():
 
     share = free / total
     if reserved is not None:
-        print(f"M6 tracks under the top's blockages {reserved}, of which {reserved - free} meet slice wires")
+        print(f"M6 tracks kept from the slice by its blockages {reserved}, of which {reserved - free} meet slice wires")
     verdict = "PASS" if share >= args.least - 1e-12 else "FAIL"
     print(f"{verdict} m6_share: {free} of {total} M6 tracks free for the top ({100.0 * share:.2f}%, "
           f"least {100.0 * args.least:.2f}%)")
