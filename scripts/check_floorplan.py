@@ -11,6 +11,7 @@ UTILIZATION_SLACK = 0.01
 CHAINS = 4
 SPARE_KINDS = ("inv", "nand", "nor", "aoi", "xor", "flop")
 SPARE_REACH = 20.0
+SLVT_SHARE = 0.32
 TOP_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
@@ -363,6 +364,18 @@ def check_spares(placed, floorplan, sizes, setup):
     return line + ", every cell within %.0f um" % SPARE_REACH
 
 
+def check_slvt_share(placed, floorplan, sizes, setup):
+    cells = [c["master"] for c in placed.components.values()
+             if not c["master"].startswith("fakeram") and not is_physical(c["master"])]
+    if not cells:
+        raise Failure("no cells")
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    line = "%d of %d cells SLVT (%.1f%%, limit %.0f%%)" % (slvt, len(cells), 100.0 * slvt / len(cells), 100 * SLVT_SHARE)
+    if slvt > SLVT_SHARE * len(cells):
+        raise Failure(line)
+    return line
+
+
 CHECKS = {
     "utilization": check_utilization,
     "keepouts": check_keepouts,
@@ -371,6 +384,7 @@ CHECKS = {
     "chains": check_chains,
     "routing_layers": check_routing_layers,
     "spares": check_spares,
+    "slvt_share": check_slvt_share,
 }
 
 

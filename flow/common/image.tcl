@@ -25,9 +25,10 @@ proc draw_layout {} {
         gui::set_display_controls "Layers/$layer" visible false
     }
 
-    # about 1,600 pixels across
+    # IMAGE_PIXELS across, 1,600 unless given
+    set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1600}]
     set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-    save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_PNG)
+    save_image -resolution [expr {$width / double($pixels)}] $::env(IMAGE_PNG)
 }
 
 # The window is drawn off-screen (QT_QPA_PLATFORM=offscreen) and closed again.
