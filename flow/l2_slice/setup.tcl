@@ -13,10 +13,12 @@ read_lef $platform/lef/fakeram_256x64.lef
 
 # CORNERS
 # Setup is closed at SS and hold at SS and FF. The SRAMs have one typical
-# view, which serves both corners under its own 10% derate.
+# view, which serves both corners under its own 10% derate. CORNERS narrows
+# the session to one, as the timing views need.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 set libs $platform/lib/NLDM
 set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
-foreach {corner code} {slow SS fast FF} {
+foreach {corner code} [concat {*}[lmap corner $corners {list $corner [dict get {slow SS fast FF} $corner]}]] {
     set files {}
     foreach vt {RVT LVT SLVT} {
         foreach group [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
@@ -29,8 +31,9 @@ foreach {corner code} {slow SS fast FF} {
     foreach file $files { read_liberty $file }
 }
 foreach file $macro_libs { read_liberty $file }
-define_scene slow -liberty [concat [dict get $corner_libs slow] $macro_libs]
-define_scene fast -liberty [concat [dict get $corner_libs fast] $macro_libs]
+foreach corner $corners {
+    define_scene $corner -liberty [concat [dict get $corner_libs $corner] $macro_libs]
+}
 
 # LAYOUT SETTINGS
 # These need the design, so every stage calls this once it is loaded.

@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/l2_slice/setup.tcl
+
+# One corner a session (CORNERS), from the stage named by VIEW_STAGE.
+set stage $::env(VIEW_STAGE)
+set corner $::env(CORNERS)
+read_db $build/$stage.odb
+configure_layout
+
+# The constraints without their driving cells, which a timing model would
+# otherwise count into every arc.
+set copy $build/views_sdc
+file mkdir $copy
+foreach name {l2_slice.func.sdc l2_slice.interfaces.sdc} {
+    set in [open $constraints/$name]
+    set out [open $copy/$name w]
+    foreach line [split [read $in] \n] {
+        if {![string match set_driving_cell* $line]} { puts $out $line }
+    }
+    close $in
+    close $out
+}
+if {[file exists $build/$stage.spef]} {
+    set ::clock_tree_built 1
+}
+read_sdc $copy/l2_slice.func.sdc
+estimate_parasitics -placement
+write_timing_model -scene $corner -library_name l2_slice_$corner $build/l2_slice_$corner.lib
+
+# The abstract is written once, from the slow session. Its M6 bands must show
+# free, so the routing blockages that kept the slice out of them go first.
+if {$corner eq "slow"} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    write_abstract_lef $build/l2_slice.lef
+}
