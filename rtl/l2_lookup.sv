@@ -99,7 +99,7 @@ module l2_lookup (
   input  logic [2:0][1:0]              spill_state,
   input  logic                         spill_has_free,
   input  logic                         outbound_free,
-  output logic                         spill_hold,
+  output logic [2:0]                   spill_hold,
   output logic                         spill_drop,
   output logic                         spill_forget,
   output logic                         spill_send,
@@ -199,6 +199,7 @@ module l2_lookup (
   logic         l2_request;     // core request or miss retry
   logic         l2_event;
   logic         l2_install;
+  logic [2:0]   l2_spill_match; // spill queue lines equal to the op's line, compared at L0
 
   logic         l3_valid;
   logic [7:0]   l3_set;
@@ -308,6 +309,30 @@ module l2_lookup (
                    && (core_store || buffer_room)
                    && !set_held(core_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
 
+  // EVENT YIELD
+  // Events may arrive every cycle. After three events in a row with another
+  // op waiting, the next event yields one slot, except to an install in its
+  // own set, which must meet the event first.
+  logic       event_go;
+  logic       others_ready;
+  logic       event_yield;
+  logic [1:0] event_streak;
+
+  assign others_ready = install_ok || retry_ok || core_ok;
+  assign event_yield  = (event_streak == 2'd3) && others_ready
+                        && !(install_ok && (install_pick_line[7:0] == event_line[7:0]));
+  assign event_go     = event_ok && !event_yield;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_streak <= 2'd0;
+    end else if (event_go && others_ready) begin
+      event_streak <= event_streak + {1'b0, event_streak != 2'd3};
+    end else begin
+      event_streak <= 2'd0;
+    end
+  end
+
   // L0 SELECT
   logic         issue;
   logic [2:0]   l0_kind;
@@ -330,7 +355,7 @@ module l2_lookup (
     l0_mask     = core_mask;
     l0_miss     = retry_pick_entry;
     l0_has_miss = 1'b0;
-    if (event_ok) begin
+    if (event_go) begin
       l0_kind  = event_type + 3'd2;
       l0_line  = event_line;
       l0_store = 1'b0;
@@ -396,7 +421,7 @@ module l2_lookup (
       l2_squash <= 1'b0;
     end else begin
       l2_valid  <= issue;
-      l2_squash <= event_replay && event_ok;
+      l2_squash <= event_replay && event_go;
     end
   end
 
@@ -413,7 +438,7 @@ module l2_lookup (
     l2_mask        <= l0_mask;
     l2_miss        <= l0_miss;
     l2_has_miss    <= l0_has_miss;
-    l2_entry       <= event_ok ? event_entry : install_pick_entry;
+    l2_entry       <= event_go ? event_entry : install_pick_entry;
     l2_trans       <= event_trans;
     l2_requester   <= event_requester;
     l2_unique      <= event_unique;
@@ -424,6 +449,9 @@ module l2_lookup (
     l2_request     <= l0_kind <= KindRetry;
     l2_event       <= l0_kind >= KindProbe;
     l2_install     <= l0_kind == KindInstall;
+    for (int s = 0; s < 3; s++) begin
+      l2_spill_match[s] <= spill_line[s] == l0_line;
+    end
   end
 
   // TAG COMPARE
@@ -907,7 +935,7 @@ module l2_lookup (
   assign core_pop          = l2_live && (l2_kind == KindCore) && done;
   assign event_pop         = l2_live && l2_event && done;
   assign event_replay      = l2_live && l2_event && !done;
-  assign spill_hold        = l2_valid && l2_event;
+  assign spill_hold        = (l2_valid && l2_event) ? l2_spill_match : 3'b000;
   assign spill_entry       = spill_hit_entry;
   assign spill_trans       = l2_trans;
   assign spill_move_target = l2_entry;

@@ -500,7 +500,7 @@ module l2_slice #(
   logic             spill_valid;
   logic [63:0]      spill_req;
   logic             spill_taken;
-  logic             spill_hold;
+  logic [2:0]       spill_hold;
   logic             spill_drop;
   logic             spill_forget;
   logic             spill_send;

@@ -30,7 +30,7 @@ module l2_spill_queue (
   input  logic [1:0]          in_index,
 
   // PIPELINE ACTIONS
-  input  logic                hold,           // an event is in L2
+  input  logic [2:0]          hold,           // an event in L2 has this entry's line
   input  logic                act_drop,       // the answer hit and withdraws the spill
   input  logic                act_forget,     // a unique probe dropped a shared copy
   input  logic                act_send,
@@ -115,8 +115,8 @@ module l2_spill_queue (
     req_valid     = 1'b0;
     request_entry = 2'd0;
     for (int step = 3; step >= 1; step--) begin
-      if (status[2'((int'(request_last) + step) % 3)] == Waiting) begin
-        req_valid     = !outstanding && !hold;
+      if ((status[2'((int'(request_last) + step) % 3)] == Waiting) && !hold[(int'(request_last) + step) % 3]) begin
+        req_valid     = !outstanding;
         request_entry = 2'((int'(request_last) + step) % 3);
       end
     end
