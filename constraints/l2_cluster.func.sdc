@@ -1,0 +1,102 @@
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MARGINS
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_max_transition 320 [current_design]
+
+# MODE
+# Scan shift is off in functional operation. The flow sets scan_enable_free so
+# that its repairs also see the shift paths, which need hold buffers.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# The reset bypass is off, so rst_n reaches only the reset synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# CORE PORTS
+set core_inputs [get_ports {core_req_valid[*] core_req[*] core_wdata[*]}]
+set core_outputs [get_ports {core_ready[*] core_req_credit[*] core_rsp_valid[*] core_rsp[*] core_rdata[*]}]
+set_input_delay {*}$clk_outside -max 360 $core_inputs
+set_input_delay {*}$clk_outside -min 0 $core_inputs
+set_output_delay {*}$clk_outside -max 360 $core_outputs
+set_output_delay {*}$clk_outside -min 0 $core_outputs
+
+# MESH PORT
+set mesh_inputs [get_ports -filter "direction == input" mesh_*]
+set mesh_outputs [get_ports -filter "direction == output" mesh_*]
+set_input_delay {*}$clk_outside -max 500 $mesh_inputs
+set_input_delay {*}$clk_outside -min 0 $mesh_inputs
+set_output_delay {*}$clk_outside -max 500 $mesh_outputs
+set_output_delay {*}$clk_outside -min 0 $mesh_outputs
+
+# REGISTER PORT
+set rp_inputs [get_ports -filter "direction == input" rp_*]
+set rp_outputs [get_ports -filter "direction == output" rp_*]
+set_input_delay {*}$reg_outside -max 4500 $rp_inputs
+set_input_delay {*}$reg_outside -min 0 $rp_inputs
+set_output_delay {*}$reg_outside -max 4500 $rp_outputs
+set_output_delay {*}$reg_outside -min 0 $rp_outputs
+
+# SCAN PORTS
+# Chains 0 to 35 are clocked by clk and chain 36 by reg_clk.
+set clk_scan_in {scan_en}
+set clk_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$clk_outside -max 360 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max 360 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$reg_outside -max 4500 [get_ports {scan_in[36]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$reg_outside -max 4500 [get_ports {scan_out[36]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[36]}]
+
+# Scan pins move only while the chains shift, which the shift mode times at
+# 10 ns, so their setup is not checked at the functional clock. Here scan_en
+# is held at 0 and the scan inputs reach only unselected scan mux legs. The
+# flow frees scan_en, and these keep it from being built for 1.1 GHz. Hold
+# stays checked.
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# RESETS
+# Both resets are asynchronous at the pins. The bound keeps the wire to the
+# reset synchronizers' clear pins inside one core cycle, and removal is not
+# checked because the synchronizer takes the release apart from the clock.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# The pins also reach the data inputs of the registers through the test
+# bypass of each synchronizer, which test_mode at 0 deselects. That leg acts
+# only in scan test, where the tester holds the resets still.
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+
+# CLOCK CROSSINGS
+# clk and reg_clk are asynchronous. The register port crosses by a
+# synchronized handshake: the held address, data and read-back are launched
+# with the request or acknowledge level, and the far side reads them no
+# earlier than two of its cycles after its first synchronizer stage sees
+# that level. Each crossing is therefore bounded to one and a half core
+# cycles, which leaves half a cycle for skew and the last register's setup,
+# and hold across it is not checked.
+set_max_delay 1350 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1350 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
