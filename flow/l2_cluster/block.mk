@@ -1,0 +1,66 @@
+CLUSTER := $(BUILD)/l2_cluster
+CLUSTER_SDC := constraints/l2_cluster.func.sdc constraints/l2_cluster.shift.sdc
+CLUSTER_ALL_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_cluster.json"))["files"]))'))
+CLUSTER_SHARED_RTL := rtl/l2_leader_pkg.sv rtl/l2_clock_gate.sv rtl/l2_sync.sv rtl/l2_reset_sync.sv
+CLUSTER_RTL = $(filter-out $(filter-out $(CLUSTER_SHARED_RTL),$(SLICE_RTL)),$(CLUSTER_ALL_RTL))
+CLUSTER_FLOW = flow/l2_cluster/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
+
+# SLICE VIEWS
+# The top sees each slice through the abstract and the timing views that the
+# slice's own flow writes from its layout.
+CLUSTER_SLICE_LEF ?= $(SLICE)/l2_slice.lef
+CLUSTER_SLICE_SLOW ?= $(SLICE)/l2_slice_slow.lib
+CLUSTER_SLICE_FAST ?= $(SLICE)/l2_slice_fast.lib
+CLUSTER_SLICE_VIEWS = $(CLUSTER_SLICE_LEF) $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_FAST)
+CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER) \
+	THREADS=$(THREADS) SLICE_LEF=$(CLUSTER_SLICE_LEF) SLICE_LIB_SLOW=$(CLUSTER_SLICE_SLOW) \
+	SLICE_LIB_FAST=$(CLUSTER_SLICE_FAST)
+
+.PHONY: l2_cluster-synth l2_cluster-floorplan l2_cluster-place l2_cluster-image l2_cluster-flat
+l2_cluster-synth: $(CLUSTER)/synth.v
+l2_cluster-floorplan: $(CLUSTER)/floorplan.odb
+l2_cluster-place: $(CLUSTER)/place.odb
+l2_cluster-image: $(CLUSTER)/place.png
+l2_cluster-flat: $(CLUSTER)/flat_timing.txt
+
+# SYNTHESIS
+# The slices are hardened macros here, known by their slow view and abstract.
+$(CLUSTER)/synth.v: SLOW_LIBS += $(CLUSTER_SLICE_SLOW)
+$(CLUSTER)/synth.v: CELL_LEFS += $(CLUSTER_SLICE_LEF)
+$(CLUSTER)/synth.sum: SUM_INPUTS = $(CLUSTER_RTL) tools/synth.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_LEF)
+$(CLUSTER)/synth.sum: $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_LEF)
+$(CLUSTER)/synth.v: $(CLUSTER)/synth.sum
+	rm -rf $(CLUSTER)/stages
+	$(call synthesize,l2_cluster,$(CLUSTER),constraints/l2_cluster.func.sdc,$(CLUSTER_RTL))
+	grep -E '^(cells|registers|area|worst slack)' $(CLUSTER)/synth.log
+
+# FLOORPLAN
+$(CLUSTER)/floorplan.sum: SUM_INPUTS = $(CLUSTER)/synth.v $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) \
+	flow/l2_cluster/floorplan.tcl flow/l2_cluster/pdn.tcl
+$(CLUSTER)/floorplan.sum: $(CLUSTER)/synth.v
+$(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sum
+	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/floorplan.tcl,$(CLUSTER)/floorplan.log)
+
+# PLACEMENT
+$(CLUSTER)/place.sum: SUM_INPUTS = $(CLUSTER)/floorplan.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/place.tcl
+$(CLUSTER)/place.sum: $(CLUSTER)/floorplan.odb
+$(CLUSTER)/place.odb: $(CLUSTER)/place.sum
+	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/place.tcl,$(CLUSTER)/place.log)
+
+# PICTURE
+$(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(CLUSTER)) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLICE_LEF=$(CLUSTER_SLICE_LEF) IMAGE_DEF=$(abspath $(CLUSTER)/place.def) IMAGE_PNG=$(abspath $@) \
+		openroad -no_init -exit flow/l2_cluster/image.tcl > $(CLUSTER)/image.log 2>&1
+
+# FLAT TIMING
+# The top's netlist with the eight slice netlists and the parasitics of both
+# levels, at the slow corner.
+CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/place.v
+CLUSTER_FLAT_SPEF ?= $(CLUSTER)/place.spef
+SLICE_FLAT_NETLIST ?= $(SLICE)/place.v
+SLICE_FLAT_SPEF ?= $(SLICE)/place.spef
+$(CLUSTER)/flat_timing.txt: $(CLUSTER)/place.odb scripts/flat_timing.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS TOP_NETLIST=$(CLUSTER_FLAT_NETLIST) TOP_SPEF=$(CLUSTER_FLAT_SPEF) \
+		SLICE_NETLIST=$(SLICE_FLAT_NETLIST) SLICE_SPEF=$(SLICE_FLAT_SPEF) SDC=constraints/l2_cluster.func.sdc \
+		REPORT=$@ sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER)/flat_timing.log 2>&1
