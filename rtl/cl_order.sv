@@ -43,7 +43,8 @@ module cl_order (
   output logic [15:0][3:0] txn_snoop_id,
   output logic [15:0][2:0] txn_requester,
   output logic [15:0]      txn_fill_seen,
-  output logic [15:0][1:0] txn_fill_state
+  output logic [15:0][1:0] txn_fill_state,
+  output logic [15:0]      txn_header_sent
 );
 
   localparam logic [2:0] ReqProbe = 3'd1;
@@ -711,6 +712,7 @@ module cl_order (
     assign txn_requester[e]  = requester;
     assign txn_fill_seen[e]  = fill_seen;
     assign txn_fill_state[e] = fill_mesi;
+    assign txn_header_sent[e] = header_sent;
   end
 
   // FILL CREDITS RETURNED BY THE TOP

@@ -27,6 +27,7 @@ module cl_xbar (
   input  logic [15:0][2:0]  txn_requester,
   input  logic [15:0]       txn_fill_seen,
   input  logic [15:0][1:0]  txn_fill_state,
+  input  logic [15:0]       txn_header_sent,
   output logic [8:0]        last_beat_valid, // slices 0 to 7, then the mesh
   output logic [8:0][3:0]   last_beat_txn,
 
@@ -122,7 +123,8 @@ module cl_xbar (
 
   // REQUESTS PER DESTINATION
   // A beat of a spill transaction is an incoming spill, every other beat to a
-  // slice is a returning line.
+  // slice is a returning line. A beat for the mesh waits until the header of
+  // its write-back or snoop answer has left, because the beats follow it.
   logic [7:0][8:0] return_wait;
   logic [7:0][8:0] spill_wait;
   logic [7:0]      mesh_wait;
@@ -139,7 +141,7 @@ module cl_xbar (
     for (int s = 0; s < 8; s++) begin
       if (head_valid[s]) begin
         if (head_tag[s][11:8] == 4'd8) begin
-          mesh_wait[s] = 1'b1;
+          mesh_wait[s] = txn_header_sent[head_tag[s][7:4]];
         end else if (txn_spill[head_tag[s][7:4]]) begin
           spill_wait[head_tag[s][10:8]][s] = 1'b1;
         end else begin

@@ -230,6 +230,7 @@ module l2_cluster (
   logic [15:0][2:0] txn_requester;
   logic [15:0]      txn_fill_seen;
   logic [15:0][1:0] txn_fill_state;
+  logic [15:0]      txn_header_sent;
 
   cl_order u_order (
     .clk             (clk),
@@ -267,7 +268,8 @@ module l2_cluster (
     .txn_snoop_id    (txn_snoop_id),
     .txn_requester   (txn_requester),
     .txn_fill_seen   (txn_fill_seen),
-    .txn_fill_state  (txn_fill_state)
+    .txn_fill_state  (txn_fill_state),
+    .txn_header_sent (txn_header_sent)
   );
 
   // CROSSBAR
@@ -303,6 +305,7 @@ module l2_cluster (
     .txn_requester    (txn_requester),
     .txn_fill_seen    (txn_fill_seen),
     .txn_fill_state   (txn_fill_state),
+    .txn_header_sent  (txn_header_sent),
     .last_beat_valid  (last_beat_valid),
     .last_beat_txn    (last_beat_txn),
     .fill_data_valid  (fill_data_valid),
