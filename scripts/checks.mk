@@ -42,7 +42,9 @@ check-scan:
 	$(CHECK_ENV) $(PYTHON) scripts/run_scan_shift.py --top $(LEVEL) --out $(CHECK_OUT)/scan \
 	    --flow-log $(LEVEL_DIR)/place.log $(SCAN_NETLISTS)
 
-# Every check of both levels; a failure does not stop the others.
+# Every check of both levels; a failure does not stop the others. The M6
+# share is taken from the slice's blockages and again from its abstract,
+# which shows the slice's own M6 wires once it is routed.
 checks:
 	@status=0; \
 	for level in l2_slice l2_cluster; do \
@@ -53,4 +55,5 @@ checks:
 	for check in check-m6-share check-channels check-reset-x check-reset-x-netlist; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-m6-share M6_VIEW=$(SLICE_LEF) || status=1; \
 	exit $$status
