@@ -236,7 +236,8 @@ Every crossbar signal is timed to ``clk`` and registered on both sides.
    * - ``xbar_evt_credit``
      - out
      - 1
-     - One event credit. The slice queues four events.
+     - One event credit. The slice queues four events and grants their
+       four credits, one a cycle, after ``xbar_ready`` rises.
    * - ``xbar_din_valid``, ``xbar_din``, ``xbar_din_tag``
      - in
      - 1, 128, 8
@@ -639,9 +640,12 @@ Ordering rules
 * The ordering point orders one event a cycle. Mesh snoops go first, then
   the slices' PROBE and SPILL requests in round robin.
 * A PROBE, SPILL or snoop to a line with an open transaction is held,
-  with one exception: a snoop is never held behind a probe that is
-  waiting for its fill from the mesh. That snoop is ordered and answered
-  by whoever holds the line at its order point (nobody, in that case).
+  with one exception: a snoop is never held behind a probe whose FILL
+  header has not yet arrived from the mesh. That snoop is ordered and
+  answered by whoever holds the line at its order point (nobody, in that
+  case). Once the FILL header has arrived, a snoop of the line is held
+  until the fill has been delivered, because the mesh ordered the fill
+  first.
 * A write-back transaction stays open until its last beat has left the
   mesh port, so a later read or snoop answer for that line always leaves
   after the written data.
@@ -655,7 +659,7 @@ Ordering rules
 Fill credits
 ------------
 
-Each slice has ``RECV_LINES`` receive-buffer entries (two). The top
+Each slice has ``RECV_LINES`` receive-buffer entries (three). The top
 counts the free ones as the slice's fill credits, starting from zero and
 granted by ``xbar_fill_credit`` after ``xbar_ready`` rises. There is
 exactly one return for every reservation:
@@ -701,8 +705,10 @@ Where requests meet
      - Whichever is ordered first wins. If the probe is first and hits the
        spill queue, the spill is withdrawn in the same update.
    * - A mesh snoop and the cluster's own read of one line
-     - The snoop is ordered first and misses everywhere. The fill then
-       installs normally.
+     - A snoop that arrives before the FILL header is ordered first and
+       misses everywhere, and the fill then installs normally. A snoop
+       that arrives after the FILL header waits until the fill has been
+       delivered, and then finds the line in the requester.
    * - A snoop and a write-back of one line
      - The snoop waits until the write-back data has left the mesh port.
    * - Two slices ask for one line

@@ -522,9 +522,9 @@ these sizes (cells and area include the 18 macros):
      - +3 ps
 
 Three lines come nearest 24,000 cells, so the sizing rule gives
-``RECV_LINES`` = 3. The RTL and the interface note still use two, and the
-floorplan and the first placement above are of that version. With three
-lines the slice grows by about 2 um in height.
+``RECV_LINES`` = 3, and the RTL uses three. The floorplan and the first
+placements recorded above were made with two lines. With three lines the
+slice grows by about 2 um in height.
 
 Policy unit
 -----------

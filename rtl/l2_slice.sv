@@ -1,6 +1,6 @@
 // Hardened L2 slice: core port, lookup pipeline, queues, policy unit, registers and the 18 macros.
 module l2_slice #(
-  parameter int RECV_LINES = 2
+  parameter int RECV_LINES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
