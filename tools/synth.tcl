@@ -15,11 +15,12 @@ read_lef {*}[lrange $lefs 1 end]
 flow_source $::env(RC_SCRIPT)
 
 # CELLS
-# DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has an asynchronous
-# reset, so every register must map to DFFHQN for the later swap to SDFH.
-# The smallest drive strengths are barred as in the kit's own flow, because
-# they crowd the pins of M1 and M2.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF* ICGx*DC*}
+# DFFHQx4 and DFFLQx4 have no scan twin, so every register maps to DFFHQN for
+# the later swap to SDFH. DFFASRHQN stays free for the top's two reset
+# synchronizers, the only registers with an asynchronous reset, which stay
+# off the chains. The smallest drive strengths are barred as in the kit's own
+# flow, because they crowd the pins of M1 and M2.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* SDF* ICGx*DC*}
 
 # REGISTERS
 set_register_policy keep
