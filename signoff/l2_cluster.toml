@@ -1,2 +1,90 @@
 include = "signoff/l2_cluster.limits.toml"
 design = "designs/l2_cluster.json"
+
+[files]
+synth = "build/l2_cluster/synth.v"
+def = "build/l2_cluster/final.def"
+gds = "build/l2_cluster/final.gds"
+
+# MACROS
+# The slice is hardened once and placed eight times. Its views come from its
+# own flow, and its SRAMs are named at both levels.
+[[macro]]
+name = "l2_slice"
+lef = "build/l2_slice/l2_slice.lef"
+gds = "build/l2_slice/final.gds"
+lib = { slow = "build/l2_slice/l2_slice_slow.lib", typical = "build/l2_slice/l2_slice_typical.lib", fast = "build/l2_slice/l2_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/l2_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2_cluster.shift.sdc"]
+
+# PORTS
+# Scan pins take the core budget in functional mode, where only their hold
+# is checked, and every port takes 4 ns of the 10 ns shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches chains 32 to 36 of the top after the first placement"
+
+# POWER FEED
+# Bump sites of the integration notes, moved with the die: a 100 um
+# checkerboard centred on it, one point on the site's own M9 strap. They
+# follow the die of the last floorplan (1,482.624 x 420.660 um).
+[power]
+sources.VDD = [
+  ["M9", 40.012, 60.330], ["M9", 240.012, 60.330], ["M9", 440.012, 60.330],
+  ["M9", 640.012, 60.330], ["M9", 840.012, 60.330], ["M9", 1040.012, 60.330],
+  ["M9", 1240.012, 60.330], ["M9", 1440.012, 60.330], ["M9", 140.012, 160.330],
+  ["M9", 340.012, 160.330], ["M9", 540.012, 160.330], ["M9", 740.012, 160.330],
+  ["M9", 940.012, 160.330], ["M9", 1140.012, 160.330], ["M9", 1340.012, 160.330],
+  ["M9", 40.012, 260.330], ["M9", 240.012, 260.330], ["M9", 440.012, 260.330],
+  ["M9", 640.012, 260.330], ["M9", 840.012, 260.330], ["M9", 1040.012, 260.330],
+  ["M9", 1240.012, 260.330], ["M9", 1440.012, 260.330], ["M9", 140.012, 360.330],
+  ["M9", 340.012, 360.330], ["M9", 540.012, 360.330], ["M9", 740.012, 360.330],
+  ["M9", 940.012, 360.330], ["M9", 1140.012, 360.330], ["M9", 1340.012, 360.330]
+]
+sources.VSS = [
+  ["M9", 142.612, 60.330], ["M9", 342.612, 60.330], ["M9", 542.612, 60.330],
+  ["M9", 742.612, 60.330], ["M9", 942.612, 60.330], ["M9", 1142.612, 60.330],
+  ["M9", 1342.612, 60.330], ["M9", 42.612, 160.330], ["M9", 242.612, 160.330],
+  ["M9", 442.612, 160.330], ["M9", 642.612, 160.330], ["M9", 842.612, 160.330],
+  ["M9", 1042.612, 160.330], ["M9", 1242.612, 160.330], ["M9", 1442.612, 160.330],
+  ["M9", 142.612, 260.330], ["M9", 342.612, 260.330], ["M9", 542.612, 260.330],
+  ["M9", 742.612, 260.330], ["M9", 942.612, 260.330], ["M9", 1142.612, 260.330],
+  ["M9", 1342.612, 260.330], ["M9", 42.612, 360.330], ["M9", 242.612, 360.330],
+  ["M9", 442.612, 360.330], ["M9", 642.612, 360.330], ["M9", 842.612, 360.330],
+  ["M9", 1042.612, 360.330], ["M9", 1242.612, 360.330], ["M9", 1442.612, 360.330]
+]
