@@ -138,6 +138,8 @@ module l2_cluster_tb;
   logic [31:0] read_seen_line;
   logic        writeback_seen_valid;
   logic [31:0] writeback_seen_line;
+  logic        fill_seen_valid;
+  logic [31:0] fill_seen_line;
 
   l2_tb_mesh u_mesh (
     .clk                  (clk),
@@ -168,7 +170,9 @@ module l2_cluster_tb;
     .read_seen_upgrade    (read_seen_upgrade),
     .read_seen_line       (read_seen_line),
     .writeback_seen_valid (writeback_seen_valid),
-    .writeback_seen_line  (writeback_seen_line)
+    .writeback_seen_line  (writeback_seen_line),
+    .fill_seen_valid      (fill_seen_valid),
+    .fill_seen_line       (fill_seen_line)
   );
 
   l2_tb_remote u_remote (
@@ -185,7 +189,9 @@ module l2_cluster_tb;
     .read_seen_upgrade    (read_seen_upgrade),
     .read_seen_line       (read_seen_line),
     .writeback_seen_valid (writeback_seen_valid),
-    .writeback_seen_line  (writeback_seen_line)
+    .writeback_seen_line  (writeback_seen_line),
+    .fill_seen_valid      (fill_seen_valid),
+    .fill_seen_line       (fill_seen_line)
   );
 
   // REGISTER PORT AND PORT RULES
@@ -243,6 +249,7 @@ module l2_cluster_tb;
     remote_count = 0;
     remote_read_cross_pct = 0;
     remote_writeback_cross_pct = 0;
+    remote_fill_cross_pct = 0;
   endfunction
 
   function automatic bit quiet();
@@ -420,6 +427,7 @@ module l2_cluster_tb;
       core_base[core] = core * 256;
       core_count[core] = 256;
       core_stride[core] = 1;
+      core_store_pct[core] = 0;
       core_max_open[core] = 16;
       core_mode[core] = MODE_STREAM;
     end
@@ -534,23 +542,34 @@ module l2_cluster_tb;
   endtask
 
   // SPILL AND RECEIVE
-  // Core 0 works on 96 KB and the others on 2 KB each. Spilling must bring
-  // down the share of core 0's requests that go to the mesh.
-  task automatic spill_phase(string what, int length, output int requests, output int reads);
+  // Core 0 sweeps 80 KB over and over, so every line is a victim before it
+  // comes round again, while the other cores work on 2 KB each. Spilling
+  // must bring down the share of core 0's second sweep that goes to the mesh.
+  localparam int SWEEP_LINES = 1280;
+  localparam int SWEEP_MEASURED = 384;
+
+  task automatic spill_phase(string what, output int requests, output int reads);
+    int start;
     int first_requests;
     int first_reads;
-    random_traffic(0, 0, 1536, 1, 20, 0, 100, 8);
-    for (int core = 1; core < 8; core++) random_traffic(core, 2048 + core * 32, 32, 1, 20, 0, 30, 4);
-    wait_cycles(length / 2);
+    start = core_lines[0] + core_stores[0];
+    core_base[0] = 0;
+    core_count[0] = SWEEP_LINES;
+    core_stride[0] = 1;
+    core_store_pct[0] = 20;
+    core_max_open[0] = 16;
+    core_mode[0] = MODE_STREAM;
+    for (int core = 1; core < 8; core++) random_traffic(core, 2048 + core * 32, 32, 1, 20, 0, 10, 4);
+    while (core_lines[0] + core_stores[0] < start + SWEEP_LINES) @(posedge clk);
     first_requests = core_lines[0] + core_stores[0];
     first_reads = 0;
-    for (int line = 0; line < 1536; line++) first_reads += mesh_reads_of_line[line];
-    wait_cycles(length / 2);
+    for (int line = 0; line < SWEEP_LINES; line++) first_reads += mesh_reads_of_line[line];
+    while (core_lines[0] + core_stores[0] < first_requests + SWEEP_MEASURED) @(posedge clk);
     requests = core_lines[0] + core_stores[0] - first_requests;
     reads = -first_reads;
-    for (int line = 0; line < 1536; line++) reads += mesh_reads_of_line[line];
+    for (int line = 0; line < SWEEP_LINES; line++) reads += mesh_reads_of_line[line];
     drain(what);
-    $display("INFO %s: core 0 made %0d requests and %0d reads reached the mesh", what, requests, reads);
+    $display("INFO %s: of %0d requests of core 0's second sweep, %0d reached the mesh", what, requests, reads);
   endtask
 
   // The reference model's short case: 48 cluster misses at given set
@@ -585,12 +604,12 @@ module l2_cluster_tb;
     power_on();
     check_policy("after reset");
     policy_case();
-    spill_phase("spill enabled", 16000, requests_on, reads_on);
+    spill_phase("spill enabled", requests_on, reads_on);
     check_policy("spill enabled");
 
     power_on();
     set_spill(0, 0);
-    spill_phase("spill disabled in slice 0", 16000, requests_off, reads_off);
+    spill_phase("spill disabled in slice 0", requests_off, reads_off);
     check_policy("spill disabled in slice 0");
     if (requests_on == 0 || requests_off == 0) fail("spill: core 0 made no requests");
     else if (reads_on * requests_off >= reads_off * requests_on)
@@ -645,6 +664,10 @@ module l2_cluster_tb;
   // MESH SNOOPS
   task automatic test_snoop();
     int line;
+    int upgrades;
+    int crossings;
+    int writebacks;
+    int reads;
     power_on();
 
     // Random snoops under core traffic
@@ -656,6 +679,8 @@ module l2_cluster_tb;
 
     // Crossing upgrade and snoop: the home orders the snoop first
     mesh_shared_pct = 100;
+    upgrades = mesh_upgrades;
+    crossings = remote_crossings;
     for (int trial = 0; trial < 8; trial++) begin
       line = 1024 + trial;
       load(3, line, 1);
@@ -667,6 +692,25 @@ module l2_cluster_tb;
       load(3, line, 1);
       wait_commands(3, "crossing check");
     end
+
+    if (mesh_upgrades - upgrades != 8 || remote_crossings - crossings != 8)
+      fail($sformatf("snoop: 8 crossing upgrades gave %0d UPGRADEs and %0d snoops", mesh_upgrades - upgrades, remote_crossings - crossings));
+
+    // Snoop right behind the fill of the cluster's own read: the home
+    // ordered the read first, so the snoop must find the filled line
+    mesh_shared_pct = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      line = 1200 + trial;
+      remote_fill_cross_pct = 100;
+      if (trial % 2 == 0) load(7, line, 1);
+      else store(7, line, trial % 4, 16'h0ff0, 1);
+      wait_commands(7, "snoop behind a fill");
+      remote_fill_cross_pct = 0;
+      wait_cycles(60);
+      load(6, line, 1);
+      wait_commands(6, "snoop behind a fill check");
+    end
+    mesh_shared_pct = 100;
 
     // Snoop while the store to a shared line is on its way
     for (int trial = 0; trial < 12; trial++) begin
@@ -684,14 +728,17 @@ module l2_cluster_tb;
 
     // Snoop against the cluster's own write-back of the line
     mesh_shared_pct = 0;
+    writebacks = mesh_writebacks;
     for (int slice = 0; slice < 8; slice++) set_spill(slice, 0);
     for (int trial = 0; trial < 12; trial++) begin
       line = 128 + trial;
       for (int way = 0; way < 4; way++) store(5, line + 256 * way, way, 16'hffff, 1);
       wait_commands(5, "write-back set-up");
       remote_writeback_cross_pct = (trial % 2 == 0) ? 100 : 0;
+      reads = mesh_reads_of_line[line + 256 * 4];
       load(5, line + 256 * 4);
-      wait_cycles(trial);
+      while (mesh_reads_of_line[line + 256 * 4] == reads) @(posedge clk);
+      wait_cycles(18 + 2 * trial);
       for (int way = 0; way < 4; way++) remote_commands.push_back('{share: trial % 3 == 0, line: line + 256 * way});
       wait_commands(5, "write-back");
       wait_cycles(60);
@@ -699,6 +746,8 @@ module l2_cluster_tb;
       wait_commands(6, "write-back check");
     end
     drain("snoop and write-back");
+    $display("INFO snoop: %0d write-backs, %0d of them met by a snoop of the line", mesh_writebacks - writebacks, mesh_writeback_snoops);
+    if (mesh_writeback_snoops == 0) fail("snoop: no snoop met a write-back of its line");
   endtask
 
   // REGISTER PORT
@@ -853,8 +902,9 @@ module l2_cluster_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("trace_line=%d", trace_line)) $display("INFO tracing line %0d", trace_line);
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    else seed = 1;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    run_seed = seed;
+    void'($urandom(seed));
     // Leader sets from the reference model: bit 3 receive leader, bits 2:0 the slice
     $readmemh("tests/cases/leader_sets.memh", leader_table);
     for (int set = 0; set < 256; set++) begin

@@ -220,6 +220,12 @@ module l2_tb_core #(
       MODE_STREAM: begin
         command.line = core_base[INDEX] + stream_next * core_stride[INDEX];
         stream_next = (stream_next + 1) % core_count[INDEX];
+        if (($urandom % 100) < core_store_pct[INDEX]) begin
+          command.store = 1;
+          command.chunk = 2'($urandom);
+          command.mask = 16'($urandom) | 16'h0101;
+          command.data = {$urandom, $urandom, $urandom, $urandom};
+        end
         return 1;
       end
       MODE_RANDOM: begin
@@ -298,7 +304,15 @@ module l2_tb_core #(
   endtask
 
   // PORT RULES
+  // Each model seeds its own generator, since a simulator may give every
+  // instance of a module the same stream
+  bit seeded;
+
   always @(posedge clk) begin
+    if (!seeded) begin
+      void'($urandom(run_seed * 16 + INDEX + 1));
+      seeded = 1;
+    end
     if (!armed) begin
       if (ready_seen || credits != 0) abandon();
       core_req_valid <= 0;

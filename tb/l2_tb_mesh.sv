@@ -30,7 +30,9 @@ module l2_tb_mesh (
   output logic         read_seen_upgrade,
   output logic [31:0]  read_seen_line,
   output logic         writeback_seen_valid,
-  output logic [31:0]  writeback_seen_line
+  output logic [31:0]  writeback_seen_line,
+  output logic         fill_seen_valid,
+  output logic [31:0]  fill_seen_line
 );
 
   import l2_tb_pkg::*;
@@ -86,6 +88,7 @@ module l2_tb_mesh (
   logic [63:0]  header_queue [$];
   logic [511:0] fill_queue [$];
   bit           fill_flag_queue [$];
+  int           fill_line_queue [$];
   logic [127:0] beat_queue [$];
   logic [5:0]   beat_tag_queue [$];
 
@@ -104,6 +107,7 @@ module l2_tb_mesh (
     header_queue.delete();
     fill_queue.delete();
     fill_flag_queue.delete();
+    fill_line_queue.delete();
     beat_queue.delete();
     beat_tag_queue.delete();
     grant_header_due.delete();
@@ -128,6 +132,7 @@ module l2_tb_mesh (
     snoop_done_valid = 0;
     read_seen_valid = 0;
     writeback_seen_valid = 0;
+    fill_seen_valid = 0;
   end
 
   function automatic bit writeback_open_to(int line);
@@ -189,6 +194,7 @@ module l2_tb_mesh (
         writeback_data[txn] = early_writeback_data[txn];
         early_writeback_beats[txn] = 0;
         mesh_writebacks++;
+        if (home_busy[line]) mesh_writeback_snoops++;
         if (writeback_beats[txn] == 4) finish_writeback(txn);
         writeback_seen_valid <= 1;
         writeback_seen_line <= line;
@@ -312,6 +318,7 @@ module l2_tb_mesh (
       header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), state, 54'h0});
       fill_queue.push_back(memory_line(read_line[entry]));
       fill_flag_queue.push_back(1);
+      fill_line_queue.push_back(read_line[entry]);
       read_valid[entry] = 0;
       break;
     end
@@ -332,6 +339,7 @@ module l2_tb_mesh (
       end
     if (id < 0) return;
     trace(line, $sformatf("mesh queued %s id %0d", snoop_request_share ? "SNOOP_SHARE" : "SNOOP_INV", id));
+    if (writeback_open_to(line)) mesh_writeback_snoops++;
     snoop_valid[id] = 1;
     snoop_share[id] = snoop_request_share;
     snoop_answered[id] = 0;
@@ -342,6 +350,7 @@ module l2_tb_mesh (
     header_queue.push_back({snoop_request_share ? MESH_SNOOP_SHARE : MESH_SNOOP_INV, 1'b0, 4'(id), 21'h0, line_address(line)});
     fill_queue.push_back('0);
     fill_flag_queue.push_back(0);
+    fill_line_queue.push_back(line);
     snoop_request_taken <= 1;
   endtask
 
@@ -349,13 +358,17 @@ module l2_tb_mesh (
   task automatic send();
     logic [63:0] header;
     logic [511:0] data;
+    int line;
     mesh_in_hdr_valid <= 0;
     mesh_in_data_valid <= 0;
     if (header_credits > 0 && header_queue.size() > 0) begin
       header = header_queue.pop_front();
       data = fill_queue.pop_front();
+      line = fill_line_queue.pop_front();
       if (header[63:61] != MESH_FILL) trace(line_index(header[34:0]), $sformatf("mesh sent header %016x", header));
       if (fill_flag_queue.pop_front()) begin
+        fill_seen_valid <= 1;
+        fill_seen_line <= line;
         txn_busy[header[59:56]] = 0;
         for (int beat = 0; beat < 4; beat++) begin
           beat_queue.push_back(data[128 * beat +: 128]);
@@ -375,9 +388,18 @@ module l2_tb_mesh (
     end
   endtask
 
+  // Each model seeds its own generator, since a simulator may give every
+  // instance of a module the same stream
+  bit seeded;
+
   always @(posedge clk) begin
+    if (!seeded) begin
+      void'($urandom(run_seed * 16 + 9));
+      seeded = 1;
+    end
     read_seen_valid <= 0;
     writeback_seen_valid <= 0;
+    fill_seen_valid <= 0;
     mesh_out_hdr_credit <= 0;
     mesh_out_data_credit <= 0;
     if (!armed) begin

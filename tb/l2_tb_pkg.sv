@@ -68,6 +68,7 @@ package l2_tb_pkg;
   int errors;
   bit armed;
   int trace_line = -1;   // +trace_line=N prints every event on bench line N
+  int run_seed = 1;
 
   function automatic void trace(int line, string message);
     if (line == trace_line) $display("TRACE cycle %0d line %0d: %s", cycle, line, message);
@@ -137,6 +138,7 @@ package l2_tb_pkg;
   int mesh_reads;
   int mesh_upgrades;
   int mesh_writebacks;
+  int mesh_writeback_snoops;
   int mesh_snoops;
   int mesh_snoop_hits;
   int mesh_snoop_data;
@@ -157,9 +159,11 @@ package l2_tb_pkg;
   int remote_count;
   int remote_read_cross_pct;
   int remote_writeback_cross_pct;
+  int remote_fill_cross_pct;
   snoop_command_t remote_commands[$];
   int remote_checks;
   int remote_writes;
+  int remote_crossings;
 
   // SCOREBOARD
   // Every byte keeps the writes that a load may still return. A write w is

@@ -13,7 +13,9 @@ module l2_tb_remote (
   input  logic        read_seen_upgrade,
   input  logic [31:0] read_seen_line,
   input  logic        writeback_seen_valid,
-  input  logic [31:0] writeback_seen_line
+  input  logic [31:0] writeback_seen_line,
+  input  logic        fill_seen_valid,
+  input  logic [31:0] fill_seen_line
 );
 
   import l2_tb_pkg::*;
@@ -47,17 +49,31 @@ module l2_tb_remote (
     snoop_request_line <= line;
   endtask
 
+  // Each model seeds its own generator, since a simulator may give every
+  // instance of a module the same stream
+  bit seeded;
+
   always @(posedge clk) begin
+    if (!seeded) begin
+      void'($urandom(run_seed * 16 + 10));
+      seeded = 1;
+    end
     if (!armed) begin
       snoop_request_valid <= 0;
     end else begin
       if (snoop_done_valid) complete(int'(snoop_done_line), snoop_done_share, int'(snoop_done_start));
       if (snoop_request_valid && snoop_request_taken) snoop_request_valid <= 0;
       if (!snoop_request_valid || snoop_request_taken) begin
-        if (read_seen_valid && ($urandom % 100) < remote_read_cross_pct)
+        if (read_seen_valid && ($urandom % 100) < remote_read_cross_pct) begin
           request(int'(read_seen_line), 0);
-        else if (writeback_seen_valid && ($urandom % 100) < remote_writeback_cross_pct)
+          remote_crossings++;
+        end else if (fill_seen_valid && ($urandom % 100) < remote_fill_cross_pct) begin
+          request(int'(fill_seen_line), 0);
+          remote_crossings++;
+        end else if (writeback_seen_valid && ($urandom % 100) < remote_writeback_cross_pct) begin
           request(int'(writeback_seen_line), ($urandom % 100) < remote_share_pct);
+          remote_crossings++;
+        end
         else if (remote_commands.size() > 0) begin
           snoop_command_t command;
           command = remote_commands.pop_front();
