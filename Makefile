@@ -16,7 +16,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: all synth floorplan place model ci ci-function ci-checks FORCE
+.PHONY: all synth floorplan place cts route model ci FORCE
 all: place
 
 include tools/tools.mk
@@ -27,32 +27,42 @@ include scripts/checks.mk
 synth: l2_slice-synth
 floorplan: l2_slice-floorplan
 place: l2_slice-place
+cts: l2_slice-cts
+route: l2_slice-route
 
 model:
 	$(MAKE) -C model/murphi all
 
 # CI
-# Functional checks of both levels, the slice through placement with its
-# floorplan check, then equivalence and the early sign-off runs side by side.
+# The function checks of both levels run beside the slice's flow through
+# placement and its floorplan check; equivalence and the early sign-off runs
+# of both levels follow, side by side.
 CI := $(BUILD)/ci
-ci: ci-function
-	$(MAKE) l2_slice-place l2_slice-check test-floorplan-check
-	$(MAKE) -j 3 ci-checks
+# Every step runs even after a failure, so that one CI run reports all.
+ci:
+	status=0; \
+	$(MAKE) -k -j 3 ci-function-slice ci-function-cluster ci-flow || status=1; \
+	$(MAKE) -k -j 3 l2_slice-eqcheck ci-slice-early ci-cluster-early || status=1; \
+	exit $$status
 
-ci-function:
+.PHONY: ci-function-slice ci-function-cluster ci-flow
+ci-function-slice:
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_slice.function
+
+ci-function-cluster:
 	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_cluster.function
 
-ci-checks: l2_slice-eqcheck ci-slice-early ci-cluster-early
+ci-flow:
+	$(MAKE) l2_slice-place l2_slice-check test
 
-.PHONY: ci-slice-early ci-cluster-early test-floorplan-check
+.PHONY: ci-slice-early ci-cluster-early test
 ci-slice-early: l2_slice-place
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/place.def --out $(CI)/l2_slice.early
 
 ci-cluster-early: l2_cluster-synth
 	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
 
-test-floorplan-check:
+test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
 
 # CONTENT SUMS

@@ -302,6 +302,9 @@ def check_chains(placed, floorplan, sizes, setup):
         lengths.append(length)
         if last and "first_stage" in last:
             faults.append("chain %d ends on the synchronizer stage %s" % (chain, last))
+    plain = sorted(name for name, c in placed.components.items() if c["master"].startswith("DFF"))
+    if plain:
+        faults.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
     missing = scan - visited
     if missing:
         faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))

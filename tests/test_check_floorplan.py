@@ -21,7 +21,8 @@ class PinSides(unittest.TestCase):
         self.assertIn("core_req_valid on the south edge, wanted north", result.stdout)
 
     def test_same_pins_pass_with_the_core_pin_back_north(self):
-        text = open(CASE).read().replace("PLACED ( 137052 42 ) S", "PLACED ( 137052 148998 ) N")
+        with open(CASE) as case:
+            text = case.read().replace("PLACED ( 137052 42 ) S", "PLACED ( 137052 148998 ) N")
         with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as moved:
             moved.write(text)
         try:

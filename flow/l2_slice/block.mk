@@ -4,11 +4,13 @@ SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(js
 SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
 
-.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-views l2_slice-eqcheck l2_slice-check l2_slice-image
+.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-cts l2_slice-route l2_slice-views l2_slice-eqcheck l2_slice-check l2_slice-image
 l2_slice-synth: $(SLICE)/synth.v
 l2_slice-floorplan: $(SLICE)/floorplan.odb
 l2_slice-place: $(SLICE)/place.odb
-l2_slice-views: $(SLICE)/l2_slice.lef $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice_fast.lib
+l2_slice-cts: $(SLICE)/cts.odb
+l2_slice-route: $(SLICE)/route.odb
+l2_slice-views: $(SLICE)/l2_slice.lef $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib
 l2_slice-eqcheck: $(SLICE)/eqcheck.pass
 l2_slice-image: $(SLICE)/place.png
 
@@ -31,6 +33,18 @@ $(SLICE)/place.sum: $(SLICE)/floorplan.odb
 $(SLICE)/place.odb: $(SLICE)/place.sum
 	$(SLICE_ENV) $(call layout,flow/l2_slice/place.tcl,$(SLICE)/place.log)
 
+# CLOCK TREE
+$(SLICE)/cts.sum: SUM_INPUTS = $(SLICE)/place.odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/cts.tcl
+$(SLICE)/cts.sum: $(SLICE)/place.odb
+$(SLICE)/cts.odb: $(SLICE)/cts.sum
+	$(SLICE_ENV) $(call layout,flow/l2_slice/cts.tcl,$(SLICE)/cts.log)
+
+# ROUTING
+$(SLICE)/route.sum: SUM_INPUTS = $(SLICE)/cts.odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/route.tcl
+$(SLICE)/route.sum: $(SLICE)/cts.odb
+$(SLICE)/route.odb: $(SLICE)/route.sum
+	$(SLICE_ENV) $(call layout,flow/l2_slice/route.tcl,$(SLICE)/route.log)
+
 # VIEWS FOR THE TOP
 # Abstract and timing models of the latest slice database, one corner a
 # session, so that the fast model keeps its own clock-to-output times.
@@ -39,8 +53,8 @@ $(SLICE)/views.sum: SUM_INPUTS = $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) $
 $(SLICE)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).odb
 $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice.lef &: $(SLICE)/views.sum
 	$(SLICE_ENV) CORNERS=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_slow.log)
-$(SLICE)/l2_slice_fast.lib: $(SLICE)/views.sum
-	$(SLICE_ENV) CORNERS=fast VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_fast.log)
+$(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib: $(SLICE)/l2_slice_%.lib: $(SLICE)/views.sum
+	$(SLICE_ENV) CORNERS=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_$*.log)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. Scan shifts only under

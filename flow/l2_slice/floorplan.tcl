@@ -22,7 +22,6 @@ if {[llength $data_macros] != 16 || [llength $tag_macros] != 2} {
     error "expected 16 data and 2 tag macros, found [llength $data_macros] and [llength $tag_macros]"
 }
 set data_master [[$block findInst [get_full_name [lindex $data_macros 0]]] getMaster]
-set tag_master [[$block findInst [get_full_name [lindex $tag_macros 0]]] getMaster]
 set macro_width [expr {[$data_master getWidth] / double($dbu)}]
 set row_height [expr {[$data_master getHeight] / double($dbu)}]
 set macro_area 0.0
@@ -37,8 +36,9 @@ foreach inst [$block getInsts] {
     }
 }
 set site [[[[ord::get_db] findMaster INVx1_ASAP7_75t_R] getSite] getName]
-set site_width 0.054
-set cell_row 0.27
+# Sizes are rounded up to 0.432 um in x (sites of 54 nm and tracks of 36
+# and 48 nm) and 2.16 um in y (rows of 270 nm and M4 tracks of 48 nm), so
+# the macros and pins land on tracks.
 set width [expr {17 * $macro_width + 9 * $channel + 2 * $margin}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {($macro_area + $cell_area) / $utilization / $width}]
@@ -47,7 +47,7 @@ puts [format "SIZES macro area %.0f um2, cell area %.0f um2, die %.3f x %.3f um"
 
 # The macro row divides the rest between a south band (crossbar side,
 # 40 parts) and a north band (core side, 22 parts), by the cell area of the
-# units that each holds. Its edge is snapped to the M4 pitch and the rows.
+# units that each holds.
 set south_band [expr {round(($height - $row_height) * 40.0 / 62.0 / 2.16) * 2.16}]
 set row_bottom $south_band
 set row_top [expr {$row_bottom + $row_height}]

@@ -32,7 +32,7 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
         lappend channel_centres [expr {([lindex $left 1] + [lindex $right 0]) / 2.0 / $dbu}]
     }
 }
-insert_spare_groups 28 clk scan_en $channel_centres
+insert_spare_groups 0.02 20 clk scan_en $channel_centres
 global_connect
 
 # SCAN CHAINS

@@ -18,7 +18,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 set libs $platform/lib/NLDM
 set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
-foreach {corner code} [concat {*}[lmap corner $corners {list $corner [dict get {slow SS fast FF} $corner]}]] {
+foreach {corner code} [concat {*}[lmap corner $corners {list $corner [dict get {slow SS typical TT fast FF} $corner]}]] {
     set files {}
     foreach vt {RVT LVT SLVT} {
         foreach group [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
