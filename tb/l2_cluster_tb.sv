@@ -617,31 +617,60 @@ module l2_cluster_tb;
                      reads_on, requests_on, reads_off, requests_off));
   endtask
 
+  // Puts the followers of the given slices in receive mode, by one cluster
+  // miss in a spill-leader set of each, which moves its counter from 0x1FF
+  // to 0x200
+  task automatic make_receivers(logic [7:0] slices);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!slices[slice]) continue;
+      for (int set = 0; set < 256; set++)
+        if (leader_kind[slice][set] == 2'd1) begin
+          load(1, 15 * 256 + set, 1);
+          break;
+        end
+    end
+    wait_commands(1, "receive mode");
+  endtask
+
   // PIPELINE AND ORDERING HAZARDS
   // Exact cycle alignment inside the cluster cannot be forced from the pins,
   // so every case is swept over request offsets.
   task automatic test_races();
     int set;
+    int trial;
+    int reads;
+    int earlier;
     power_on();
+    make_receivers(8'hfe);
+    check_policy("receivers");
 
-    // Probe against the spill and install of a victim, idle and with busy arbiters
-    for (int trial = 0; trial < 24; trial++) begin
-      set = 16 + trial;
+    // Probes from every other core against the spill and install of a dirty
+    // victim of slice 0, idle and then with busy output arbiters. A probe
+    // from the receiver's own core is a spill into a slice with an open miss.
+    set = 16;
+    reads = 0;
+    for (trial = 0; trial < 24; trial++) begin
+      while (leader_kind[0][set] != 2'd0) set++;
       if (trial == 12)
-        for (int core = 4; core < 8; core++) random_traffic(core, 2048 + (core - 4) * 512, 512, 1, 30, 0, 80, 8);
+        for (int core = 5; core < 8; core++) random_traffic(core, 2048 + (core - 5) * 512, 512, 1, 30, 0, 80, 8);
       for (int way = 0; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
       wait_commands(0, "race set-up");
+      earlier = 0;
+      for (int way = 0; way < 4; way++) earlier += mesh_reads_of_line[set + 256 * way];
       load(0, set + 256 * 4);
-      wait_cycles(trial % 12);
-      load(2, set + 256 * (trial % 4));
-      wait_cycles(1);
-      load(3, set + 256 * ((trial + 1) % 4));
-      store(3, set + 256 * ((trial + 2) % 4), 1, 16'h0ff0);
-      wait_commands(0, "race");
-      wait_commands(2, "race");
-      wait_commands(3, "race");
+      wait_cycles(10 + trial % 12);
+      for (int core = 1; core < (trial < 12 ? 8 : 5); core++) begin
+        if (core % 2 == 0) store(core, set + 256 * (core % 4), core % 4, 16'h00ff);
+        else load(core, set + 256 * (core % 4));
+        wait_cycles(1);
+      end
+      for (int core = 0; core < (trial < 12 ? 8 : 5); core++) wait_commands(core, "race");
+      for (int way = 0; way < 4; way++) reads += mesh_reads_of_line[set + 256 * way];
+      reads -= earlier;
+      set++;
     end
     drain("spill and probe");
+    $display("INFO races: the probes of %0d victim races caused %0d mesh reads", trial, reads);
 
     // Back-to-back LOAD, STORE and LOAD to one set, with a probe from another core
     for (int trial = 0; trial < 16; trial++) begin
@@ -824,9 +853,12 @@ module l2_cluster_tb;
     remote_commands.push_back('{share: 0, line: 300});
     mesh_first_inbound = -1;
 
-    // First register cycle after rst_n rises: an error or the right value
+    // First register cycle after rst_n rises: an error or the right value,
+    // then STATUS during the tag sweep
     u_regs.read(8'h80, data, error);
     if (!error && data != 32'h4C32_0001) fail($sformatf("reset: ID read %08x right after rst_n rose", data));
+    u_regs.read(8'h21, data, error);
+    if (!error && !data[12] && data[11:0] != 12'h9ff) fail($sformatf("reset: slice 2 STATUS read %08x during the sweep", data));
     wait_ready("core reset");
     wait_cycles(20);
     for (int core = 0; core < 8; core++)
@@ -874,10 +906,12 @@ module l2_cluster_tb;
   endtask
 
   // STRESS
-  // Every core misses into lines that other slices hold, so the receive
-  // buffers stay full, while the mesh is slow and snoops the same lines.
+  // Every core misses into lines that other slices hold, and spills go to
+  // slices in receive mode, so the receive buffers stay full, while the
+  // mesh is slow and snoops the same lines. Seed 3 works on 96 hot lines.
   task automatic test_stress(int seed);
     power_on();
+    make_receivers(seed == 2 ? 8'h55 : 8'hff);
     mesh_fill_latency = 20;
     mesh_fill_jitter = 30;
     mesh_shared_pct = 30;
@@ -888,9 +922,10 @@ module l2_cluster_tb;
     remote_snoops(0, 800, 10 * seed, 40);
     remote_read_cross_pct = 5;
     remote_writeback_cross_pct = 20;
-    wait_cycles(4000);
+    remote_fill_cross_pct = 2;
+    wait_cycles(8000);
     for (int slice = 0; slice < 8; slice += 2) set_spill(slice, seed % 2);
-    wait_cycles(4000);
+    wait_cycles(8000);
     drain("stress");
   endtask
 
