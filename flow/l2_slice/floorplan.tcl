@@ -50,7 +50,7 @@ puts [format "SIZES macro area %.0f um2, cell area %.0f um2, die %.3f x %.3f um"
 # units that each holds.
 set south_band [expr {round(($height - $row_height) * 40.0 / 62.0 / 2.16) * 2.16}]
 set row_bottom $south_band
-set row_top [expr {$row_bottom + $row_height}]
+set row_top [expr {$row_bottom + $row_height + 0.48}]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -79,7 +79,9 @@ for {set column 0} {$column < 17} {incr column} {
         set x [expr {$x + $channel}]
         set names [lsort [lmap cell $tag_macros {get_full_name $cell}]]
         place_macro -macro_name [lindex $names 0] -location [list $x $row_bottom] -orientation R0 -exact
-        place_macro -macro_name [lindex $names 1] -location [list $x [expr {$row_bottom + $row_height / 2}]] -orientation R0 -exact
+        # Both tag macros have pins within 50 nm of their ends, so the upper
+        # one stands 0.48 um (ten M4 tracks) higher to give the wires room.
+        place_macro -macro_name [lindex $names 1] -location [list $x [expr {$row_bottom + $row_height / 2 + 0.48}]] -orientation R0 -exact
         set x [expr {$x + $macro_width}]
         continue
     }
@@ -99,8 +101,9 @@ foreach inst [$block getInsts] {
 # A 1 um halo around the macro row, and no cells in the 2 um margins at the
 # ends, whose rows are too short for taps.
 set halo 1.0
-create_blockage -region [list 0 [expr {$row_bottom - $halo}] [expr {$margin + $halo}] [expr {$row_top + $halo}]]
-create_blockage -region [list [expr {$width - $margin - $halo}] [expr {$row_bottom - $halo}] $width [expr {$row_top + $halo}]]
+set data_top [expr {$row_bottom + $row_height}]
+create_blockage -region [list 0 [expr {$row_bottom - $halo}] [expr {$margin + $halo}] [expr {$data_top + $halo}]]
+create_blockage -region [list [expr {$width - $margin - $halo}] [expr {$row_bottom - $halo}] $width [expr {$data_top + $halo}]]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
