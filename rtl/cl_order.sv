@@ -658,9 +658,12 @@ module cl_order (
         if (last_beat_now) begin
           last_beat <= 1'b1;
         end
+        // Once its FILL header is here the probe no longer waits for the
+        // mesh, and a snoop of the line must wait for the install.
         if (fill_now) begin
           fill_seen <= 1'b1;
           fill_mesi <= fill_state;
+          phase     <= PhaseData;
         end
         if (header_take[e]) begin
           header_wait <= 1'b0;
