@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Behavioural models of the kit's cells at all three thresholds, for netlist simulation.
-
-The kit ships models of its RVT cells only. The LVT and SLVT copies differ in
-the name suffix alone, so they are written from the RVT text. The UDPs in
-each file sit behind include guards, so the copies can be read together.
-
-Flop and latch outputs get a 50 ps delay in every copy. Without specify
-paths the clock tree and clock gates switch in zero time, and a flop behind
-one more buffer than its predecessor in a chain would otherwise take the new
-value in the same edge."""
 
 import argparse
 import glob
@@ -32,6 +22,13 @@ def rvt_models(platform):
     return files
 
 
+# The kit ships models of its RVT cells only. The LVT and SLVT copies differ
+# in the name suffix alone, so they are written from the RVT text, and the
+# UDPs of each file sit behind include guards, so the copies can be read
+# together. Flop and latch outputs get a 50 ps delay in every copy, because
+# without specify paths the clock tree and clock gates switch in zero time,
+# and a flop behind one more buffer than its predecessor in a chain would
+# otherwise take the new value in the same edge.
 def write_models(platform, out_dir):
     """File list of the models at the three thresholds."""
     os.makedirs(out_dir, exist_ok=True)
@@ -54,7 +51,7 @@ def write_models(platform, out_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the kit's cell models at all three thresholds.")
     parser.add_argument("out_dir")
     parser.add_argument("--platform", default="")
     args = parser.parse_args()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Widths of the plain channels between the slices placed in the cluster."""
 
 import argparse
 import sys
@@ -8,7 +7,7 @@ from layout_files import ParseError, component_box, read_def, read_lef, LefMacro
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Widths of the plain channels between the slices placed in the cluster.")
     parser.add_argument("def_file", help="placed DEF of the cluster")
     parser.add_argument("--block", default="l2_slice", help="master of the slices")
     parser.add_argument("--block-lef", default="", help="LEF abstract of the slice")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Share of the slice's M6 tracks that are left free for the cluster top."""
 
 import argparse
 import sys
@@ -61,7 +60,7 @@ def from_def(path, m6):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Share of the slice's M6 tracks that are left free for the cluster top.")
     parser.add_argument("view", help="LEF abstract or DEF of the slice")
     parser.add_argument("--block", default="l2_slice", help="macro name in the LEF")
     parser.add_argument("--platform", default="", help="kit platform folder (default: $PLATFORM_DIR)")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells of one level, from its netlist or DEF."""
 
 import argparse
 import re
@@ -35,7 +34,7 @@ def count_cells(path, top):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="SLVT share of the standard cells of one level, from its netlist or DEF.")
     parser.add_argument("design", help="placed or routed DEF, or a netlist")
     parser.add_argument("--top", default="", help="module of a netlist (default: the file's only module)")
     parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Spare groups of one level, from its placed DEF: area share and reach."""
 
 import argparse
 import math
@@ -16,7 +15,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Spare groups of one level, from its placed DEF: area share and reach.")
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block placed in the level")
     parser.add_argument("--platform", default="", help="kit platform folder (default: $PLATFORM_DIR)")

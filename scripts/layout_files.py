@@ -1,5 +1,3 @@
-"""Readers for the LEF, DEF and Verilog netlist files that the checks take."""
-
 import gzip
 import os
 import re

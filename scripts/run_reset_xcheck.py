@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of l2_cluster, on the RTL or on netlists."""
 
 import argparse
 import glob
@@ -23,7 +22,7 @@ def rtl_files():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Four-state reset simulation of l2_cluster, on the RTL or on netlists.")
     parser.add_argument("--netlist", action="append", default=[],
                         help="netlist file (cluster and slice); without any, the RTL is simulated")
     parser.add_argument("--out", required=True, help="folder for the file list and log")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched netlist, chain by chain."""
 
 import argparse
 import glob
@@ -186,7 +185,7 @@ def measure(inputs, samples, chain, longest):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist, chain by chain.")
     parser.add_argument("netlist", nargs="+", help="stitched netlist files, the top's and its blocks'")
     parser.add_argument("--top", default="l2_slice", choices=sorted(CHAINS))
     parser.add_argument("--out", required=True, help="folder for the file list and log")
