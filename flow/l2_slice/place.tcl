@@ -39,8 +39,12 @@ global_connect
 set chain_lengths [stitch_scan_chains 4 10 *first_stage*]
 
 # REPAIR
+# Setup repair here, with ideal clocks, keeps the way-mux paths from the
+# tag macros within reach of the clock tree stage.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
