@@ -1,3 +1,7 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 slice-place-1,5b73fd6,l2_slice,place,-212.1,-107406.5,-9.8,,,29254,
 slice-place-2,49c6b4b,l2_slice,place,-34.8,-182.9,-8.7,325,,29157,27479
+slice-route-1,d46f605,l2_slice,route,-0.8,-2.0,7.2,227,0,30275,38342
+slice-place-3,d46f605,l2_slice,place,-65.6,-2757.9,-10.9,,,,
+slice-place-4,dbb0d6a,l2_slice,place,49.3,0.0,-10.9,,,29622,30482
+slice-route-2,dbb0d6a,l2_slice,route,21.2,0.0,5.3,130,0,30187,37168
