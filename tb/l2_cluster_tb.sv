@@ -378,7 +378,7 @@ module l2_cluster_tb;
     for (int slice = 0; slice < 8; slice++) begin
       slice_status(slice, counter, mode);
       $display("INFO %s: slice %0d policy counter %0d, rx_mode %0d", what, slice, counter, mode);
-      if (leader_known && counter != expected_counter(slice))
+      if (counter != expected_counter(slice))
         fail($sformatf("%s: slice %0d policy counter %0d, expected %0d from %0d cluster misses",
                        what, slice, counter, expected_counter(slice), miss_sets.size()));
     end
@@ -838,8 +838,11 @@ module l2_cluster_tb;
     fork
       core_reset(60);
       begin
-        // A pending access ends with rp_error, a new one is refused at once
+        // A pending access ends with rp_error or with true data, and a new
+        // one is refused at once
         u_regs.read(8'h31, data, error);
+        if (!error && (data[31:11] != 21'h3 || data[10] != data[9]))
+          fail($sformatf("reset: slice 3 STATUS read %08x across the start of the core reset", data));
         u_regs.read(8'h80, data, error);
         if (!error) fail("reset: a register access during the core reset ended without rp_error");
       end
@@ -946,7 +949,6 @@ module l2_cluster_tb;
       for (int slice = 0; slice < 8; slice++) leader_kind[slice][set] = 2'd0;
       leader_kind[leader_table[set][2:0]][set] = leader_table[set][3] ? 2'd2 : 2'd1;
     end
-    leader_known = 1;
     core_mode = '{default: MODE_IDLE};
     core_max_open = '{default: 8};
     core_stride = '{default: 1};

@@ -340,9 +340,8 @@ package l2_tb_pkg;
   endfunction
 
   // POLICY
-  // Leader kind of a set in a slice: 0 follower, 1 spill leader, 2 receive leader.
-  // Filled from tests/cases when the reference model provides a table.
-  bit leader_known;
+  // Leader kind of a set in a slice: 0 follower, 1 spill leader, 2 receive
+  // leader, from the reference model's table in tests/cases
   logic [1:0] leader_kind [8][256];
 
 endpackage
