@@ -69,7 +69,7 @@
       "tests/cases/policy_short_sets.memh",
       "tests/cases/policy_short_expect.memh"
     ],
-    "seconds": 20,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=probe",
@@ -88,11 +88,18 @@
   "spec": "doc/specification.rst",
   "model": "model/cluster.py",
   "macros": [
+    "l2_slice",
     "fakeram_256x128",
     "fakeram_256x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/l2_cluster/block.mk",
+    "sdc": [
+      "constraints/l2_cluster.func.sdc",
+      "constraints/l2_cluster.shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_line_return_cycles",
     "claimed": null

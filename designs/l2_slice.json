@@ -57,7 +57,7 @@
       "tests/cases/policy_short_sets.memh",
       "tests/cases/policy_short_expect.memh"
     ],
-    "seconds": 20,
+    "seconds": 15,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
