@@ -36,11 +36,15 @@ module cl_mesh_port (
   output logic         header_ready,
 
   // CROSSBAR
-  output logic         fill_data_valid,
+  input  logic [15:0][2:0] txn_requester,
+  input  logic [15:0]      txn_fill_seen,
+  output logic         fill_data_valid,   // head beat whose FILL header has arrived
+  output logic [7:0]   fill_data_route,   // the requester, one-hot
   output logic [127:0] fill_data,
   output logic [3:0]   fill_data_txn,
   output logic [1:0]   fill_data_beat,
   input  logic         fill_data_pop,
+  input  logic         mesh_data_take,
   input  logic         mesh_data_valid,
   input  logic [127:0] mesh_data,
   input  logic [7:0]   mesh_data_tag,
@@ -52,27 +56,28 @@ module cl_mesh_port (
   localparam logic [2:0] HdrSnoopShare = 3'd3;
 
   // READY
+  // The pin has its own flop, away from the internal fan-out, because the
+  // mesh budget leaves little of the cycle after the clock edge.
   logic ready;
   logic was_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready     <= 1'b0;
-      was_ready <= 1'b0;
+      ready      <= 1'b0;
+      was_ready  <= 1'b0;
+      mesh_ready <= 1'b0;
     end else begin
-      ready     <= all_ready;
-      was_ready <= ready;
+      ready      <= all_ready;
+      was_ready  <= ready;
+      mesh_ready <= all_ready;
     end
   end
-
-  assign mesh_ready = ready;
 
   // OUTBOUND HEADERS
   // Credits come from the mesh and count from zero once ready is high.
   logic       header_credit;
   logic [4:0] header_credits;
   logic       header_send;
-  logic       header_clk;
 
   assign header_ready = header_credits != 5'd0;
   assign header_send  = header_valid && header_ready;
@@ -93,21 +98,17 @@ module cl_mesh_port (
     end
   end
 
-  l2_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (header_send),
-    .test_enable (scan_en),
-    .gated_clk   (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    mesh_out_hdr <= header;
+  // The output registers are not behind a clock gate, so that the gate's
+  // insertion delay does not eat into the mesh budget.
+  always_ff @(posedge clk) begin
+    if (header_send) begin
+      mesh_out_hdr <= header;
+    end
   end
 
   // OUTBOUND DATA
   logic       data_credit;
   logic [4:0] data_credits;
-  logic       data_clk;
 
   assign mesh_data_ready = data_credits != 5'd0;
 
@@ -122,20 +123,15 @@ module cl_mesh_port (
       if (!ready) begin
         data_credits <= 5'd0;
       end else begin
-        data_credits <= data_credits + 5'(data_credit) - 5'(mesh_data_valid);
+        data_credits <= data_credits + 5'(data_credit) - 5'(mesh_data_take);
       end
     end
   end
 
-  l2_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (mesh_data_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    mesh_out_data <= mesh_data;
+  always_ff @(posedge clk) begin
+    if (mesh_data_valid) begin
+      mesh_out_data <= mesh_data;
+    end
   end
 
   // The tag is reset so that it is never unknown at the pins
@@ -258,10 +254,20 @@ module cl_mesh_port (
   end
 
   // FILL DATA QUEUE
+  // The queue's head moves into its own register together with its
+  // requester and whether its FILL header has arrived, so that the output
+  // arbiters start from flops.
   logic [7:0][133:0] beats;
   logic [2:0]        beat_write;
   logic [2:0]        beat_read;
   logic [3:0]        beat_count;
+  logic              head_valid;
+  logic [133:0]      head;
+  logic              head_load;
+  logic              head_clk;
+  logic              head_seen;
+  logic [7:0]        head_route;
+  logic [3:0]        next_txn;
 
   for (genvar i = 0; i < 8; i++) begin : g_fill
     logic         beat_clk;
@@ -281,28 +287,63 @@ module cl_mesh_port (
     assign beats[i] = word;
   end
 
+  assign head_load = (beat_count != 4'd0) && (!head_valid || fill_data_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !ready) begin
       beat_write <= 3'd0;
       beat_read  <= 3'd0;
       beat_count <= 4'd0;
+      head_valid <= 1'b0;
     end else begin
       if (in_data_valid) begin
         beat_write <= beat_write + 3'd1;
       end
-      if (fill_data_pop) begin
+      if (head_load) begin
         beat_read <= beat_read + 3'd1;
       end
-      beat_count <= beat_count + 4'(in_data_valid) - 4'(fill_data_pop);
+      beat_count <= beat_count + 4'(in_data_valid) - 4'(head_load);
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (fill_data_pop) begin
+        head_valid <= 1'b0;
+      end
     end
   end
 
-  assign fill_data_valid = beat_count != 4'd0;
-  assign fill_data       = beats[beat_read][127:0];
-  assign fill_data_txn   = beats[beat_read][133:130];
-  assign fill_data_beat  = beats[beat_read][129:128];
+  // The pop arrives late, so the gate opens on a waiting beat and the pop
+  // only selects between the next beat and the current head.
+  l2_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (beat_count != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  // Data credits: eight after ready rises, then one per beat sent on
+  assign next_txn = beats[beat_read][133:130];
+
+  always_ff @(posedge head_clk) begin
+    if (!head_valid || fill_data_pop) begin
+      head       <= beats[beat_read];
+      head_route <= 8'd1 << txn_requester[next_txn];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_seen <= txn_fill_seen[next_txn] || (fill_valid && (fill_txn == next_txn));
+    end else if (fill_valid && (fill_txn == head[133:130])) begin
+      head_seen <= 1'b1;
+    end
+  end
+
+  assign fill_data_valid = head_valid && head_seen;
+  assign fill_data_route = head_route;
+  assign fill_data       = head[127:0];
+  assign fill_data_txn   = head[133:130];
+  assign fill_data_beat  = head[129:128];
+
+  // Data credits: eight after ready rises, then one per beat that leaves the queue
   logic [3:0] data_owed;
 
   always_ff @(posedge clk) begin
@@ -314,7 +355,7 @@ module cl_mesh_port (
       if (!ready) begin
         data_owed <= 4'd0;
       end else begin
-        data_owed <= data_owed + (was_ready ? 4'd0 : 4'd8) + 4'(fill_data_pop) - 4'(data_owed != 4'd0);
+        data_owed <= data_owed + (was_ready ? 4'd0 : 4'd8) + 4'(head_load) - 4'(data_owed != 4'd0);
       end
     end
   end
@@ -326,6 +367,9 @@ module cl_mesh_port (
     in_data_valid |-> (beat_count < 4'd8));
   a_header_type: assert property (@(posedge clk) disable iff (!rst_n)
     in_header_valid |-> (fill_valid || snoop_push));
+  a_head_seen: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> (head_seen == txn_fill_seen[head[133:130]]) &&
+                   (head_route == (8'd1 << txn_requester[head[133:130]])));
   a_out_credits: assert property (@(posedge clk) disable iff (!rst_n)
     (header_credits != 5'd31) && (data_credits != 5'd31));
 

@@ -211,8 +211,33 @@ module cl_order (
   logic             snoop_ready;
   logic [15:0]      request;
 
-  assign table_free      = entry_valid != 16'hFFFF;
-  assign all_events_free = &event_free;
+  // Both summaries are registers, and the late order decision only
+  // selects between outcomes prepared without it.
+  logic [15:0] entry_close;
+  logic [15:0] entry_free;
+  logic        two_free;
+  logic [7:0]  event_target;
+  logic [7:0]  event_early;  // still free after any order
+  logic [7:0]  event_single; // free unless this cycle's order takes the last credit
+
+  assign entry_free = ~entry_valid;
+  assign two_free   = (entry_free & (entry_free - 16'd1)) != 16'd0;
+
+  for (genvar s = 0; s < 8; s++) begin : g_event_next
+    assign event_early[s]  = slice_ready[s] && (event_credit[s] || (event_count[s] >= 3'd2));
+    assign event_single[s] = slice_ready[s] && (event_count[s] == 3'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_free      <= 1'b1;
+      all_events_free <= 1'b0;
+    end else begin
+      table_free      <= two_free || ((entry_free != 16'd0) && !allocate) || (entry_close != 16'd0);
+      all_events_free <= fire ? &(event_early | (event_single & ~event_target)) : &(event_early | event_single);
+    end
+  end
+
   assign snoop_ready     = snoop_valid && !sleeping[SnoopSlot] && all_events_free && table_free;
 
   for (genvar s = 0; s < 8; s++) begin : g_ready
@@ -463,7 +488,8 @@ module cl_order (
   logic [7:0][2:0]  event_type_next;
 
   for (genvar s = 0; s < 8; s++) begin : g_event
-    assign event_fire[s] = fire && (pick_snoop || pick_probe || own[s] || (to_receiver && receiver_select[s]));
+    assign event_target[s] = pick_snoop || pick_probe || own[s] || (to_receiver && receiver_select[s]);
+    assign event_fire[s]   = fire && event_target[s];
 
     always_comb begin
       if (pick_snoop) begin
@@ -707,6 +733,7 @@ module cl_order (
 
     // Views for the ordering decision and the crossbar
     assign entry_valid[e]    = valid;
+    assign entry_close[e]    = close;
     assign entry_passable[e] = valid && (kind == KindProbe) && (phase == PhaseMesh);
     assign entry_line[e]     = line;
     assign txn_spill[e]      = kind == KindSpill;
@@ -719,13 +746,16 @@ module cl_order (
   end
 
   // FILL CREDITS RETURNED BY THE TOP
-  // Registered, so the close decision does not reach the counters in one cycle
+  // Two register stages, so neither the close decision nor the count reaches
+  // the counters in the same cycle. A closed entry keeps its requester until
+  // it is allocated again, which is at least a cycle later.
+  logic [15:0]     returned;
   logic [7:0][1:0] return_count;
 
   always_comb begin
     return_count = '0;
     for (int e = 0; e < 16; e++) begin
-      if (close_return[e]) begin
+      if (returned[e]) begin
         return_count[txn_requester[e]] = return_count[txn_requester[e]] + 2'd1;
       end
     end
@@ -733,8 +763,10 @@ module cl_order (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      returned    <= 16'd0;
       fill_return <= '0;
     end else begin
+      returned    <= close_return;
       fill_return <= return_count;
     end
   end
@@ -793,6 +825,9 @@ module cl_order (
     a_probe_slot: assert property (@(posedge clk) disable iff (!rst_n)
       probe_capture[s] |-> !probe_valid[s]);
   end
+
+  a_summaries: assert property (@(posedge clk) disable iff (!rst_n)
+    (table_free == (entry_valid != 16'hFFFF)) && (all_events_free == (event_free == 8'hFF)));
 
   a_own_spill: assert property (@(posedge clk) disable iff (!rst_n)
     (fire && to_receiver) |-> ((receiver_select & own) == 8'd0));

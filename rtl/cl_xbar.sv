@@ -24,8 +24,6 @@ module cl_xbar (
   input  logic [15:0]       txn_spill,
   input  logic [15:0]       txn_snoop,
   input  logic [15:0][3:0]  txn_snoop_id,
-  input  logic [15:0][2:0]  txn_requester,
-  input  logic [15:0]       txn_fill_seen,
   input  logic [15:0][1:0]  txn_fill_state,
   input  logic [15:0]       txn_header_sent,
   output logic [8:0]        last_beat_valid, // slices 0 to 7, then the mesh
@@ -33,10 +31,12 @@ module cl_xbar (
 
   // MESH PORT
   input  logic              fill_data_valid,
+  input  logic [7:0]        fill_data_route,
   input  logic [127:0]      fill_data,
   input  logic [3:0]        fill_data_txn,
   input  logic [1:0]        fill_data_beat,
   output logic              fill_data_pop,
+  output logic              mesh_data_take,  // a beat takes a mesh data credit
   output logic              mesh_data_valid,
   output logic [127:0]      mesh_data,
   output logic [7:0]        mesh_data_tag,
@@ -49,6 +49,8 @@ module cl_xbar (
   logic [7:0]             head_valid;
   logic [7:0][127:0]      head_data;
   logic [7:0][11:0]       head_tag;
+  logic [7:0]             head_spill;
+  logic [7:0][8:0]        head_route;
   logic [7:0]             pop;
 
   for (genvar s = 0; s < 8; s++) begin : g_source
@@ -93,7 +95,33 @@ module cl_xbar (
 
     assign head_valid[s] = count != 3'd0;
     assign head_data[s]  = beats[read_at][127:0];
-    assign head_tag[s]   = beats[read_at][139:128];
+
+    // The head's tag, class and destination are kept in registers of their
+    // own, so that the arbiters start from flops instead of the read
+    // pointer's wide mux and the transaction lookup. A transaction keeps its
+    // kind while any of its beats is in flight.
+    logic [11:0] tag_ahead;
+    logic        spill_ahead;
+    logic [8:0]  route_ahead; // slices 0 to 7, then the mesh
+    logic [11:0] next_tag;
+
+    assign next_tag = beats[read_at + 2'd1][139:128];
+
+    always_ff @(posedge clk) begin
+      if (pop[s] ? (count == 3'd1) : (count == 3'd0)) begin
+        tag_ahead   <= xbar_dout_tag[s];
+        spill_ahead <= txn_spill[xbar_dout_tag[s][7:4]];
+        route_ahead <= 9'd1 << xbar_dout_tag[s][11:8];
+      end else if (pop[s]) begin
+        tag_ahead   <= next_tag;
+        spill_ahead <= txn_spill[next_tag[7:4]];
+        route_ahead <= 9'd1 << next_tag[11:8];
+      end
+    end
+
+    assign head_tag[s]   = tag_ahead;
+    assign head_spill[s] = spill_ahead;
+    assign head_route[s] = route_ahead;
 
     // Data credits: four after ready rises, then one for each beat taken
     logic       was_ready;
@@ -118,7 +146,9 @@ module cl_xbar (
     a_fifo_room: assert property (@(posedge clk) disable iff (!rst_n)
       xbar_dout_valid[s] |-> (count < 3'd4));
     a_destination: assert property (@(posedge clk) disable iff (!rst_n)
-      head_valid[s] |-> (head_tag[s][11:8] <= 4'd8));
+      head_valid[s] |-> (tag_ahead[11:8] <= 4'd8));
+    a_head_tag: assert property (@(posedge clk) disable iff (!rst_n)
+      head_valid[s] |-> (tag_ahead == beats[read_at][139:128]) && (spill_ahead == txn_spill[tag_ahead[7:4]]));
   end
 
   // REQUESTS PER DESTINATION
@@ -128,29 +158,18 @@ module cl_xbar (
   logic [7:0][8:0] return_wait;
   logic [7:0][8:0] spill_wait;
   logic [7:0]      mesh_wait;
-  logic            fill_ready;
-  logic [2:0]      fill_destination;
-
-  assign fill_ready       = fill_data_valid && txn_fill_seen[fill_data_txn];
-  assign fill_destination = txn_requester[fill_data_txn];
 
   always_comb begin
-    return_wait = '0;
-    spill_wait  = '0;
-    mesh_wait   = 8'd0;
-    for (int s = 0; s < 8; s++) begin
-      if (head_valid[s]) begin
-        if (head_tag[s][11:8] == 4'd8) begin
-          mesh_wait[s] = txn_header_sent[head_tag[s][7:4]];
-        end else if (txn_spill[head_tag[s][7:4]]) begin
-          spill_wait[head_tag[s][10:8]][s] = 1'b1;
-        end else begin
-          return_wait[head_tag[s][10:8]][s] = 1'b1;
-        end
+    for (int d = 0; d < 8; d++) begin
+      for (int s = 0; s < 8; s++) begin
+        return_wait[d][s] = head_valid[s] && head_route[s][d] && !head_spill[s];
+        spill_wait[d][s]  = head_valid[s] && head_route[s][d] && head_spill[s];
       end
+      return_wait[d][8] = fill_data_valid && fill_data_route[d];
+      spill_wait[d][8]  = 1'b0;
     end
-    if (fill_ready) begin
-      return_wait[fill_destination][8] = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      mesh_wait[s] = head_valid[s] && head_route[s][8] && txn_header_sent[head_tag[s][7:4]];
     end
   end
 
@@ -242,49 +261,79 @@ module cl_xbar (
   end
 
   // MESH OUTBOUND DATA
-  // Write-backs and snoop answers, round robin over the slices.
-  logic [2:0] mesh_next;
-  logic [7:0] mesh_above;
-  logic [3:0] mesh_txn;
-  logic [1:0] mesh_beat;
-  logic [2:0] mesh_index;
+  // Write-backs and snoop answers, round robin over the slices. A granted
+  // beat waits one cycle in a staging register, where its transaction is
+  // turned into the tag, because the mesh data path has no latency budget.
+  logic [2:0]   mesh_next;
+  logic [7:0]   mesh_above;
+  logic [127:0] mesh_beat_data;
+  logic [3:0]   mesh_beat_txn;
+  logic [1:0]   mesh_beat_number;
+  logic [2:0]   mesh_index;
 
   assign mesh_above = mesh_wait & ~((8'd1 << mesh_next) - 8'd1);
   assign mesh_grant = !mesh_data_ready ? 8'd0 :
                       (mesh_above != 8'd0) ? (mesh_above & (~mesh_above + 8'd1)) : (mesh_wait & (~mesh_wait + 8'd1));
+  assign mesh_data_take = mesh_grant != 8'd0;
 
   always_comb begin
-    mesh_data  = 128'd0;
-    mesh_txn   = 4'd0;
-    mesh_beat  = 2'd0;
-    mesh_index = 3'd0;
+    mesh_beat_data   = 128'd0;
+    mesh_beat_txn    = 4'd0;
+    mesh_beat_number = 2'd0;
+    mesh_index       = 3'd0;
     for (int s = 0; s < 8; s++) begin
       if (mesh_grant[s]) begin
-        mesh_data  = mesh_data | head_data[s];
-        mesh_txn   = mesh_txn | head_tag[s][7:4];
-        mesh_beat  = mesh_beat | head_tag[s][3:2];
-        mesh_index = 3'(s);
+        mesh_beat_data   = mesh_beat_data | head_data[s];
+        mesh_beat_txn    = mesh_beat_txn | head_tag[s][7:4];
+        mesh_beat_number = mesh_beat_number | head_tag[s][3:2];
+        mesh_index       = 3'(s);
       end
     end
   end
 
-  assign mesh_data_valid = mesh_grant != 8'd0;
-  assign mesh_data_tag   = {txn_snoop[mesh_txn], 1'b0, txn_snoop[mesh_txn] ? txn_snoop_id[mesh_txn] : mesh_txn, mesh_beat};
+  logic       stage_valid;
+  logic [3:0] stage_txn;
+  logic [1:0] stage_beat;
+  logic       stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_next          <= 3'd0;
-      last_beat_valid[8] <= 1'b0;
+      mesh_next   <= 3'd0;
+      stage_valid <= 1'b0;
     end else begin
-      if (mesh_data_valid) begin
+      if (mesh_data_take) begin
         mesh_next <= mesh_index + 3'd1;
       end
-      last_beat_valid[8] <= mesh_data_valid && (mesh_beat == 2'd3);
+      stage_valid <= mesh_data_take;
+    end
+  end
+
+  l2_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (mesh_wait != 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    mesh_data  <= mesh_beat_data;
+    stage_txn  <= mesh_beat_txn;
+    stage_beat <= mesh_beat_number;
+  end
+
+  assign mesh_data_valid = stage_valid;
+  assign mesh_data_tag   = {txn_snoop[stage_txn], 1'b0, txn_snoop[stage_txn] ? txn_snoop_id[stage_txn] : stage_txn, stage_beat};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_beat_valid[8] <= 1'b0;
+    end else begin
+      last_beat_valid[8] <= stage_valid && (stage_beat == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    last_beat_txn[8] <= mesh_txn;
+    last_beat_txn[8] <= stage_txn;
   end
 
   // FILL CREDIT COUNTERS

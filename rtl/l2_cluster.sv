@@ -274,10 +274,12 @@ module l2_cluster (
 
   // CROSSBAR
   logic         fill_data_valid;
+  logic [7:0]   fill_data_route;
   logic [127:0] fill_data;
   logic [3:0]   fill_data_txn;
   logic [1:0]   fill_data_beat;
   logic         fill_data_pop;
+  logic         mesh_data_take;
   logic         mesh_data_valid;
   logic [127:0] mesh_data;
   logic [7:0]   mesh_data_tag;
@@ -302,17 +304,17 @@ module l2_cluster (
     .txn_spill        (txn_spill),
     .txn_snoop        (txn_snoop),
     .txn_snoop_id     (txn_snoop_id),
-    .txn_requester    (txn_requester),
-    .txn_fill_seen    (txn_fill_seen),
     .txn_fill_state   (txn_fill_state),
     .txn_header_sent  (txn_header_sent),
     .last_beat_valid  (last_beat_valid),
     .last_beat_txn    (last_beat_txn),
     .fill_data_valid  (fill_data_valid),
+    .fill_data_route  (fill_data_route),
     .fill_data        (fill_data),
     .fill_data_txn    (fill_data_txn),
     .fill_data_beat   (fill_data_beat),
     .fill_data_pop    (fill_data_pop),
+    .mesh_data_take   (mesh_data_take),
     .mesh_data_valid  (mesh_data_valid),
     .mesh_data        (mesh_data),
     .mesh_data_tag    (mesh_data_tag),
@@ -351,11 +353,15 @@ module l2_cluster (
     .header_valid         (header_valid),
     .header               (header),
     .header_ready         (header_ready),
+    .txn_requester        (txn_requester),
+    .txn_fill_seen        (txn_fill_seen),
     .fill_data_valid      (fill_data_valid),
+    .fill_data_route      (fill_data_route),
     .fill_data            (fill_data),
     .fill_data_txn        (fill_data_txn),
     .fill_data_beat       (fill_data_beat),
     .fill_data_pop        (fill_data_pop),
+    .mesh_data_take       (mesh_data_take),
     .mesh_data_valid      (mesh_data_valid),
     .mesh_data            (mesh_data),
     .mesh_data_tag        (mesh_data_tag),
