@@ -42,7 +42,7 @@ CI := $(BUILD)/ci
 ci:
 	status=0; \
 	$(MAKE) -k -j 3 ci-function-slice ci-function-cluster ci-flow || status=1; \
-	$(MAKE) -k -j 3 l2_slice-eqcheck ci-slice-early ci-cluster-early || status=1; \
+	$(MAKE) -k -j 3 l2_slice-equivalence ci-slice-early ci-cluster-early || status=1; \
 	exit $$status
 
 .PHONY: ci-function-slice ci-function-cluster ci-flow

@@ -48,5 +48,5 @@ all three thresholds (DPL-0050 without LVT and SLVT fill).
 .. image:: slice-route-1.png
 
 Not checked here: DRC and LVS by the kit's decks, antennas (ASAP7 has no
-rules), IR drop and the GDS. The timing is laypnr's extraction, not
+rules), IR drop and the GDS. The timing rests on the layout tool's extraction, not
 sign-off's.

@@ -4,14 +4,14 @@ SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(js
 SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
 
-.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-cts l2_slice-route l2_slice-views l2_slice-eqcheck l2_slice-check l2_slice-image
+.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-cts l2_slice-route l2_slice-views l2_slice-equivalence l2_slice-check l2_slice-image
 l2_slice-synth: $(SLICE)/synth.v
 l2_slice-floorplan: $(SLICE)/floorplan.odb
 l2_slice-place: $(SLICE)/place.odb
 l2_slice-cts: $(SLICE)/cts.odb
 l2_slice-route: $(SLICE)/route.odb
 l2_slice-views: $(SLICE)/l2_slice.lef $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib
-l2_slice-eqcheck: $(SLICE)/eqcheck.pass
+l2_slice-equivalence: $(SLICE)/equivalence.pass
 l2_slice-image: $(SLICE)/place.png
 
 # SYNTHESIS
@@ -60,11 +60,11 @@ $(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib: $(SLICE)/l2_slice_%.li
 # The last netlist of the flow against the RTL. Scan shifts only under
 # scan_en, so the proof holds it at 0, leaves the scan outputs out and drops
 # the spare cells.
-$(SLICE)/eqcheck.sum: SUM_INPUTS = $(SLICE)/place.v $(SLICE_RTL) tools/equivalence.py
-$(SLICE)/eqcheck.sum: $(SLICE)/place.odb
-$(SLICE)/eqcheck.pass: $(SLICE)/eqcheck.sum
+$(SLICE)/equivalence.sum: SUM_INPUTS = $(SLICE)/place.v $(SLICE_RTL) tools/equivalence.py
+$(SLICE)/equivalence.sum: $(SLICE)/place.odb
+$(SLICE)/equivalence.pass: $(SLICE)/equivalence.sum
 	rm -f $@
-	$(call equivalence,l2_slice,$(SLICE)/place.v,$(SLICE)/stages,$(SLICE)/eqcheck,\
+	$(call equivalence,l2_slice,$(SLICE)/place.v,$(SLICE)/stages,$(SLICE)/equivalence,\
 		--remove-port scan_out --remove-instances spare_ --constant scan_en=0 --clock clk,$(SLICE_RTL))
 	touch $@
 
