@@ -448,14 +448,13 @@ module l2_cluster_tb;
   endtask
 
   // PROBE ROUND TRIP AND REMOTE-HIT RETURN
-  // The round trip cannot be seen at the pins. Both latencies below run from
-  // the core request to the first LOAD_DATA beat of the same line. A local
-  // hit and a remote hit share the path to the end of L3 and from there to
-  // the core, so their difference is the round trip plus what the requester
-  // adds between beat 0 in its crossbar input register and the end of the
-  // install's L3: three cycles for beats 1 to 3, one to write the last beat
-  // into the receive-buffer entry, one for the install to win L0 and two
-  // from L0 to the end of L3.
+  // The round trip is counted between the requester's crossbar registers,
+  // which the pins do not show. The bench takes the remote-hit latency less
+  // the local-hit latency of the same line, both from the core request to
+  // the first LOAD_DATA beat, and less the requester's own part of that
+  // difference: one cycle from the miss's L3 to the PROBE register, three
+  // for beats 1 to 3, and three for the install to fill its entry, win L0
+  // and reach L3. This is a derived figure, good to about a cycle.
   localparam int INSTALL_CYCLES = 7;
 
   task automatic test_probe();
