@@ -25,11 +25,13 @@ module cl_out_arbiter (
   assign take_return = any_return && (return_turn || !any_spill);
   assign take_spill  = any_spill && (!return_turn || !any_return);
 
+  // The turn holds through return_turn, so that every load of the turn,
+  // the register's own feedback included, sees the same net.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= 1'b1;
-    end else if (any_return && any_spill) begin
-      turn <= take_spill;
+    end else begin
+      turn <= (any_return && any_spill) ? take_spill : return_turn;
     end
   end
 
