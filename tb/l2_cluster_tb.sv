@@ -896,7 +896,9 @@ module l2_cluster_tb;
     if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
     drain("after register reset");
 
-    // A second rst_n, short, while the sweep of the first would still run
+    // A second rst_n, short, while the sweep of the first would still run.
+    // CTRL returns to its reset value.
+    set_spill(4, 0);
     core_reset(3);
     wait_cycles(100);
     core_reset(2);
@@ -905,6 +907,7 @@ module l2_cluster_tb;
     if (cycle - ready_cycle < 256) fail("reset: ready rose before the tag sweep could finish");
     for (int core = 0; core < 8; core++) load(core, 400 + core);
     drain("after short resets");
+    expect_register(8'h40, 32'h1, 32'hffff_ffff, 0, "CTRL after rst_n");
   endtask
 
   // STRESS
