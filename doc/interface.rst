@@ -302,7 +302,7 @@ Request ``xbar_req`` (slice to top):
 A slice has at most one PROBE and one SPILL at the top that have not been
 ordered. It sends the next PROBE after the NOTICE of the previous one, and
 the next SPILL after the SPILL_GO of the previous one or after its own
-answer that withdrew it.
+answer that withdrew it, in a later cycle than that answer.
 
 Answer ``xbar_ans`` (slice to top), one for every PROBE, NOTICE,
 SNOOP_INV and SNOOP_SHARE event:
@@ -361,6 +361,9 @@ Event ``xbar_evt`` (top to slice):
      - SPILL_GO
      - [60:57] transaction, [56:53] destination (0 to 7 a slice, 8 the
        mesh, 15 drop), [51:50] spill queue entry
+
+Event fields that this table does not list carry no meaning, and the
+slice ignores them.
 
 Registers ``cfg_*``: the top sends one access at a time and the slice
 answers each with ``cfg_ack`` (and ``cfg_rdata`` for a read) two cycles
@@ -474,6 +477,11 @@ The mesh must:
   same line sees the written data.
 * always return write-back credits, so a write-back never waits on a read.
 * have at most sixteen snoops open, with distinct ids.
+* grant at most 31 outstanding credits of each outbound kind.
+
+The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
+before the first of its data beats. Inbound fill beats may arrive before
+their FILL header, and wait in arrival order until it has been taken.
 
 Register port
 =============
