@@ -39,10 +39,18 @@ Levels and hierarchy
    * - cluster top
      - ``l2_cluster``
      - 1
-     - 16,000 of its own
+     - 32,000 of its own (first planned at 16,000)
      - the eight slices
 
-The cluster places about 208,000 cells and 144 SRAMs in all. Both levels
+The top's planned size was corrected after its first synthesis, which
+gave about 31,700 cells with the slices as black boxes. The queues that
+the crossbar port and the mesh port need hold about 7,700 data flops on
+their own: eight data-input FIFOs of four beats, the eight return
+registers, the mesh FIFOs and the port registers on both sides of every
+crossbar signal. The first plan counted the ordering logic but not these
+queues. Nothing was added to reach a size or removed to meet one.
+
+The cluster places about 224,000 cells and 144 SRAMs in all. Both levels
 are signed off under their module names. The slice is instantiated with
 no parameter override, so every copy is the same hardened block.
 
