@@ -109,6 +109,7 @@ source $::env(FLOW_DIR)/l2_cluster/pdn.tcl
 
 # SCAN FLOPS
 swap_scan_flops scan_en
+global_connect
 
 # CORE PINS
 # Each cluster core pin stands on the die edge straight outside its slice
