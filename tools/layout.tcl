@@ -3,6 +3,6 @@
 source $::env(STAGE_SCRIPT)
 switch [file rootname [file tail $::env(STAGE_SCRIPT)]] {
     floorplan { check_run {power_grid} }
-    route { check_run {placement power_grid clocked timed routed} }
+    route - final - eco { check_run {placement power_grid clocked timed routed} }
     default { check_run {placement power_grid clocked timed} }
 }
