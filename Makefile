@@ -16,8 +16,8 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: all synth floorplan place cts route model ci FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds views handoff model ci signoff FORCE
+all: l2_slice-handoff l2_cluster-place
 
 include tools/tools.mk
 include flow/l2_slice/block.mk
@@ -29,6 +29,10 @@ floorplan: l2_slice-floorplan
 place: l2_slice-place
 cts: l2_slice-cts
 route: l2_slice-route
+final: l2_slice-final
+gds: l2_slice-gds
+views: l2_slice-views
+handoff: l2_slice-handoff
 
 model:
 	$(MAKE) -C model/murphi all
@@ -64,6 +68,23 @@ ci-cluster-early: l2_cluster-synth
 
 test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off of the slice and then of the cluster, whose
+# check of levels reads the slice's run in its default folder, and the
+# project's own checks on the final layouts. Every step runs even after a
+# failure, and the cluster's steps fail plainly while its flow has no target
+# for them.
+SIGNOFF_JOBS ?= 6
+CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds l2_cluster-views
+signoff:
+	status=0; \
+	$(MAKE) l2_slice-handoff || status=1; \
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) $(CLUSTER_SIGNOFF_TARGETS) || { echo "cluster layout: $(CLUSTER_SIGNOFF_TARGETS) failed or are not defined"; status=1; }; \
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	exit $$status
 
 # CONTENT SUMS
 # A stage is redone when the content of its inputs changes, not their dates.

@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches the four chains after the first placement"
+
+# POWER
+# The SRAM views carry no power, so each macro counts with the estimate of
+# the requirements.
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 1.2

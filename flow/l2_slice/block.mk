@@ -4,13 +4,17 @@ SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(js
 SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
 
-.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-cts l2_slice-route l2_slice-views l2_slice-equivalence l2_slice-check l2_slice-image
+.PHONY: l2_slice-synth l2_slice-floorplan l2_slice-place l2_slice-cts l2_slice-route l2_slice-final l2_slice-gds \
+	l2_slice-views l2_slice-handoff l2_slice-equivalence l2_slice-check l2_slice-image
 l2_slice-synth: $(SLICE)/synth.v
 l2_slice-floorplan: $(SLICE)/floorplan.odb
 l2_slice-place: $(SLICE)/place.odb
 l2_slice-cts: $(SLICE)/cts.odb
 l2_slice-route: $(SLICE)/route.odb
+l2_slice-final: $(SLICE)/final.odb
+l2_slice-gds: $(SLICE)/final.gds
 l2_slice-views: $(SLICE)/l2_slice.lef $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib
+l2_slice-handoff: l2_slice-gds l2_slice-views
 l2_slice-equivalence: $(SLICE)/equivalence.pass
 l2_slice-image: $(SLICE)/place.png
 
@@ -45,11 +49,33 @@ $(SLICE)/route.sum: $(SLICE)/cts.odb
 $(SLICE)/route.odb: $(SLICE)/route.sum
 	$(SLICE_ENV) $(call layout,flow/l2_slice/route.tcl,$(SLICE)/route.log)
 
+# FILL, DATABASE, NETLIST, SPEF AND SDC
+SLICE_FINAL := $(addprefix $(SLICE)/final.,odb def v spef sdc)
+$(SLICE)/final.sum: SUM_INPUTS = $(SLICE)/route.odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/final.tcl
+$(SLICE)/final.sum: $(SLICE)/route.odb
+$(SLICE_FINAL) &: $(SLICE)/final.sum
+	$(SLICE_ENV) $(call layout,flow/l2_slice/final.tcl,$(SLICE)/final.log)
+
+# GDS
+# A routed DEF with the kit's cell layouts merged in. The SRAMs have no
+# layout in the platform and stay empty cells, which sign-off takes as black
+# boxes with the pins of their LEF.
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_NAME ?= eco
+SLICE_GDS := $(SLICE)/final.gds $(SLICE)/$(ECO_NAME).gds
+$(SLICE_GDS:.gds=_gds.sum): SUM_INPUTS = $(@:_gds.sum=.def) flow/common/stream_gds.py
+$(SLICE_GDS:.gds=_gds.sum): $(SLICE)/%_gds.sum: $(SLICE)/%.def
+$(SLICE_GDS): $(SLICE)/%.gds: $(SLICE)/%_gds.sum
+	$(PYTHON) flow/common/stream_gds.py --def $(SLICE)/$*.def --top l2_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --cells ,$(SLICE_CELL_GDS)) \
+		--black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(SLICE)/$*_gds.log 2>&1
+
 # VIEWS FOR THE TOP
-# Abstract and timing models of the latest slice database, one corner a
-# session, so that the fast model keeps its own clock-to-output times.
-SLICE_VIEW_STAGE ?= place
-$(SLICE)/views.sum: SUM_INPUTS = $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
+# Abstract and timing models of the final slice, one corner a session, so
+# that the fast model keeps its own clock-to-output times.
+SLICE_VIEW_STAGE ?= final
+$(SLICE)/views.sum: SUM_INPUTS = $(SLICE)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE)/$(SLICE_VIEW_STAGE).spef) \
+	$(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
 $(SLICE)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).odb
 $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice.lef &: $(SLICE)/views.sum
 	$(SLICE_ENV) CORNERS=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_slow.log)
@@ -77,3 +103,4 @@ l2_slice-check: $(SLICE)/place.odb
 $(SLICE)/place.png: $(SLICE)/place.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(SLICE)) PLATFORM_DIR=$(PLATFORM_DIR) \
 		IMAGE_DEF=$(SLICE)/place.def IMAGE_PNG=$(abspath $@) openroad -no_init -exit flow/common/image.tcl > $(SLICE)/image.log 2>&1
+

@@ -17,20 +17,15 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64
-# Fill of every threshold, since each fills gaps beside its own implant.
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
 check_placement
 
 # CHECKS
 check_macros
 check_supplies {VDD VSS}
+
+# The database is written ahead of extraction, which drops the router's
+# patches from it.
+save_stage route
 
 # REPORTS
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -39,6 +34,3 @@ report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap
 report_checks -scene fast -path_delay min -group_path_count 10 -digits 1 > $build/route_hold.txt
 report_slack_summary $build/route_slack.txt
 report_design_area > $build/route_area.txt
-
-save_stage route
-write_def $build/final.def

@@ -19,11 +19,18 @@ foreach name {l2_slice.func.sdc l2_slice.interfaces.sdc} {
     close $in
     close $out
 }
-if {[file exists $build/$stage.spef]} {
+# A routed stage is timed from its SPEF with propagated clocks, an earlier
+# one from placement estimates. The SPEF is read after the loads are set.
+set spef $build/$stage.spef
+if {[file exists $spef]} {
     set ::clock_tree_built 1
 }
 read_sdc $copy/l2_slice.func.sdc
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -scene $corner -library_name l2_slice_$corner $build/l2_slice_$corner.lib
 
 # The abstract is written once, from the slow session. Its M6 bands must show

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS and merge the cell layouts into it.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
+    parser.add_argument("--cells", action="append", default=[], help="GDS of the cell library")
+    parser.add_argument("--black-box", action="append", default=[], help="macro without layout")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # READER SETTINGS
+    # The layer map and purposes come from the platform's technology. The LEF
+    # files are given here with their full paths, because the technology names
+    # them relative to the DEF's folder and a miss only warns.
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    options.lefdef_config = config
+
+    # DEF
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"no cell {args.top} in {args.def_file}")
+
+    # CELL LAYOUTS
+    # Each library cell came from the DEF as an empty cell of its name, and
+    # the library's GDS fills it. Cells that the design does not use are
+    # dropped again.
+    for gds in args.cells:
+        layout.read(gds)
+    for cell in list(layout.top_cells()):
+        if cell.name != args.top:
+            layout.delete_cell_rec(cell.cell_index())
+
+    # Every instantiated cell must have shapes now, except the black boxes.
+    empty = set()
+    for index in top.each_child_cell():
+        child = layout.cell(index)
+        if child.bbox().empty() and child.name not in args.black_box:
+            empty.add(child.name)
+    if empty:
+        sys.exit("cells without layout: " + ", ".join(sorted(empty)))
+
+    layout.write(args.out)
+    print(f"wrote {args.out}: {len(list(top.each_child_cell()))} cells, bbox {top.dbbox()}")
+
+
+if __name__ == "__main__":
+    main()
