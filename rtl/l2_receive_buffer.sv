@@ -236,9 +236,9 @@ module l2_receive_buffer #(
     install_valid = 1'b0;
     install_entry = 2'd0;
     for (int step = LINES; step >= 1; step--) begin
-      if (installable[2'((int'(install_last) + step) % LINES)]) begin
+      if (installable[2'(unsigned'((int'(install_last) + step) % LINES))]) begin
         install_valid = 1'b1;
-        install_entry = 2'((int'(install_last) + step) % LINES);
+        install_entry = 2'(unsigned'((int'(install_last) + step) % LINES));
       end
     end
   end

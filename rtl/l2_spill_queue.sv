@@ -115,9 +115,9 @@ module l2_spill_queue (
     req_valid     = 1'b0;
     request_entry = 2'd0;
     for (int step = 3; step >= 1; step--) begin
-      if ((status[2'((int'(request_last) + step) % 3)] == Waiting) && !hold[(int'(request_last) + step) % 3]) begin
+      if ((status[2'(unsigned'((int'(request_last) + step) % 3))] == Waiting) && !hold[2'(unsigned'((int'(request_last) + step) % 3))]) begin
         req_valid     = !outstanding;
-        request_entry = 2'((int'(request_last) + step) % 3);
+        request_entry = 2'(unsigned'((int'(request_last) + step) % 3));
       end
     end
   end
