@@ -102,13 +102,15 @@ def _read_lef_text(text, path, macros, layers):
                 if layer.direction:
                     layers[layer.name] = layer
                 layer = None
+            # Only the plain statements count: the same keywords come again
+            # inside spacing tables and properties.
             elif key == "DIRECTION":
                 layer.direction = words[1]
-            elif key == "PITCH":
+            elif key == "PITCH" and len(words) == 3 and not layer.pitch:
                 layer.pitch = float(words[1])
-            elif key == "OFFSET":
+            elif key == "OFFSET" and len(words) == 3 and not layer.offset:
                 layer.offset = float(words[1])
-            elif key == "WIDTH":
+            elif key == "WIDTH" and len(words) == 3 and not layer.width:
                 layer.width = float(words[1])
             elif key == "SPACING" and len(words) == 3 and not layer.spacing:
                 layer.spacing = float(words[1])

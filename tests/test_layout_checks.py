@@ -103,7 +103,7 @@ def test_channels_without_outline():
     ("m6_good.lef", 0, "PASS m6_share: 812 of 2344"),
     ("m6_bad.lef", 1, "FAIL m6_share: 562 of 2344"),
     ("m6_good.def", 0, "PASS m6_share: 797 of 2343"),
-    ("m6_bad.def", 1, "FAIL m6_share: 772 of 2343"),
+    ("m6_bad.def", 1, "FAIL m6_share: 774 of 2343"),
 ])
 def test_m6_share(view, status, figure):
     result, output = run("check_m6_share.py", case(view))
