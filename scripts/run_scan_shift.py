@@ -106,9 +106,9 @@ class Tracer:
                 flops += 1
                 inversions += 1
                 input_pin = "SI"
-            elif re.match(r"^(BUF|HB)", master):
+            elif re.match(r"^(BUF|HB|CKBUF)", master):
                 input_pin = "A"
-            elif master.startswith("INV"):
+            elif re.match(r"^(INV|CKINV)", master):
                 inversions += 1
                 input_pin = "A"
             elif re.match(r"^D[HL]Lx", master) and pin == "Q":

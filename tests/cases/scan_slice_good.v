@@ -21,6 +21,8 @@ module l2_slice (clk,
  wire c1_3;
  wire c1_4;
  wire c2_1;
+ wire c2_1n;
+ wire c2_1p;
  wire c2_2;
  wire c3_1;
  wire c3_2;
@@ -79,10 +81,14 @@ module l2_slice (clk,
     .SE(scan_en),
     .SI(scan_in[2]),
     .QN(c2_1));
+ CKINVDCx5p33_ASAP7_75t_R c2_clock_inverter (.A(c2_1),
+    .Y(c2_1n));
+ INVxp67_ASAP7_75t_SL c2_inverter (.A(c2_1n),
+    .Y(c2_1p));
  SDFHx1_ASAP7_75t_SL c2_f2 (.CLK(clk),
     .D(c2_1),
     .SE(scan_en),
-    .SI(c2_1),
+    .SI(c2_1p),
     .QN(c2_2));
  SDFHx1_ASAP7_75t_R c3_f1 (.CLK(clk),
     .D(low),
