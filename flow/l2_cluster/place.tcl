@@ -275,16 +275,27 @@ global_connect
 # SCAN CHAINS
 # Chains 32 to 35 take the top's clk flops and chain 36 its reg_clk flops,
 # each cut into equal parts by x. A chain runs from its scan pin on the west
-# edge through its flops in order of x, and never ends on the first stage of
-# a synchronizer.
+# edge up and down 10 um strips of its part, so that no hop jumps between the
+# strips and the spine, and never ends on the first stage of a synchronizer.
 proc stitch_domain {flops first_chain chains} {
     set block [ord::get_db_block]
+    set strip_width [expr {10 * [$block getDefUnits]}]
     set flops [lsort -integer -index 0 $flops]
     set total [llength $flops]
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set members [lrange $flops [expr {$total * $chain / $chains}] [expr {$total * ($chain + 1) / $chains - 1}]]
-        set ordered [lmap flop $members {lindex $flop 2}]
+        set groups {}
+        foreach flop $members {
+            dict lappend groups [expr {[lindex $flop 0] / $strip_width}] $flop
+        }
+        set ordered {}
+        set upward 1
+        foreach strip [lsort -integer [dict keys $groups]] {
+            set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+            lappend ordered {*}[lmap flop [lsort -integer $direction -index 1 [dict get $groups $strip]] {lindex $flop 2}]
+            set upward [expr {!$upward}]
+        }
         if {[string match *first_stage* [[lindex $ordered end] getName]]} {
             set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
         }
