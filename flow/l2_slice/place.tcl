@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/l2_slice/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/ports.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 
 set ::scan_enable_free 1
@@ -43,6 +44,13 @@ set chain_lengths [stitch_scan_chains 4 10 *first_stage*]
 # tag macros within reach of the clock tree stage.
 estimate_parasitics -placement
 repair_design
+
+# PORT BUFFERS
+# Every port must meet a buffer alone. Slew repair buffers most of them, but
+# a scan output also feeds the next flop's logic and a single-load input can
+# go straight into its cell. The new buffers are kept from later repairs.
+buffer_bare_ports BUFx4_ASAP7_75t_R {clk}
+global_connect
 detailed_placement
 repair_timing -setup
 detailed_placement
