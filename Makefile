@@ -16,7 +16,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: all synth floorplan place cts route final gds views handoff model ci signoff FORCE
+.PHONY: all synth floorplan place cts route final gds views handoff eco model ci signoff FORCE
 all: l2_slice-handoff l2_cluster-place
 
 include tools/tools.mk
@@ -33,6 +33,7 @@ final: l2_slice-final
 gds: l2_slice-gds
 views: l2_slice-views
 handoff: l2_slice-handoff
+eco: l2_slice-eco
 
 model:
 	$(MAKE) -C model/murphi all

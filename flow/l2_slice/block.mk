@@ -99,8 +99,36 @@ l2_slice-check: $(SLICE)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --placed $(SLICE)/place.def --floorplan $(SLICE)/floorplan.def \
 		--synth $(SLICE)/synth.v --setup flow/l2_slice/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
 
-# PICTURE
+# PICTURES
+# The placed design from OpenROAD, and the GDS from KLayout: cell rows in
+# grey, M5 in green and M6 in orange, so that the free M6 bands show.
+.PHONY: l2_slice-gds-image
+l2_slice-gds-image: $(SLICE)/final.png
+$(SLICE)/final.png: $(SLICE)/final.gds flow/common/gds_image.py
+	$(PYTHON) flow/common/gds_image.py $< --layer 19/0:#c8c8c8 --layer 50/0:#50a050 --layer 60/0:#e08020 \
+		--width 800 --out $@ > $(SLICE)/final_image.log 2>&1
+
 $(SLICE)/place.png: $(SLICE)/place.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(SLICE)) PLATFORM_DIR=$(PLATFORM_DIR) \
 		IMAGE_DEF=$(SLICE)/place.def IMAGE_PNG=$(abspath $@) openroad -no_init -exit flow/common/image.tcl > $(SLICE)/image.log 2>&1
 
+# ECO
+# A scripted change on a routed database (ECO_START, the final one unless
+# given) into $(SLICE)/$(ECO_NAME).*: the repairs of ECO_REPAIR, or the
+# edits of the Tcl file ECO_EDITS with ECO_REPAIR=none. Timing starts from
+# sign-off's parasitics where that run has left them.
+ECO_START ?= final
+ECO_EDITS ?=
+ECO_REPAIR ?= setup hold
+ECO_SPEF_SLOW ?= $(wildcard $(BUILD)/signoff/l2_slice/parasitics/SS.spef)
+ECO_SPEF_FAST ?= $(wildcard $(BUILD)/signoff/l2_slice/parasitics/FF.spef)
+ECO_OUT := $(addprefix $(SLICE)/$(ECO_NAME).,odb def v spef)
+.PHONY: l2_slice-eco
+l2_slice-eco: $(SLICE)/$(ECO_NAME).gds
+$(SLICE)/$(ECO_NAME).sum: SUM_INPUTS = $(SLICE)/$(ECO_START).odb $(ECO_EDITS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+	$(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/eco.tcl
+$(SLICE)/$(ECO_NAME).sum: $(SLICE)/$(ECO_START).odb
+$(ECO_OUT) &: $(SLICE)/$(ECO_NAME).sum
+	$(SLICE_ENV) ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) ECO_REPAIR="$(ECO_REPAIR)" \
+		ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+		$(call layout,flow/l2_slice/eco.tcl,$(SLICE)/$(ECO_NAME).log)
