@@ -77,16 +77,24 @@ set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets are asynchronous at the pins. The bound keeps the wire to the
-# reset synchronizers' clear pins inside one core cycle, and removal is not
-# checked because the synchronizer takes the release apart from the clock.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Both resets are asynchronous at the pins. The bound keeps the wires to the
+# clear pins within the one and a half core cycles of the crossings below,
+# and removal is not checked because each synchronizer takes the release
+# apart from its clock.
+set_max_delay 1350 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # The pins also reach the data inputs of the registers through the test
 # bypass of each synchronizer, which test_mode at 0 deselects. That leg acts
-# only in scan test, where the tester holds the resets still.
-set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+# only in scan test, where the tester holds the resets still. The timer lists
+# the clear pins among the data pins, so they are taken out of this list to
+# keep their bound.
+set clear_pins [all_registers -async_pins]
+set bypass_ends {}
+foreach pin [all_registers -data_pins] {
+  if {$pin ni $clear_pins} { lappend bypass_ends $pin }
+}
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends
 
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. The register port crosses by a

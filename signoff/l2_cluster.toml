@@ -62,29 +62,29 @@ reason = "the layout flow swaps every flop for a scan flop after the floorplan a
 # POWER FEED
 # Bump sites of the integration notes, moved with the die: a 100 um
 # checkerboard centred on it, one point on the site's own M9 strap. They
-# follow the die of the last floorplan (1,482.624 x 420.660 um).
+# follow the die of the last floorplan (1,482.624 x 424.980 um).
 [power]
 sources.VDD = [
-  ["M9", 40.012, 60.330], ["M9", 240.012, 60.330], ["M9", 440.012, 60.330],
-  ["M9", 640.012, 60.330], ["M9", 840.012, 60.330], ["M9", 1040.012, 60.330],
-  ["M9", 1240.012, 60.330], ["M9", 1440.012, 60.330], ["M9", 140.012, 160.330],
-  ["M9", 340.012, 160.330], ["M9", 540.012, 160.330], ["M9", 740.012, 160.330],
-  ["M9", 940.012, 160.330], ["M9", 1140.012, 160.330], ["M9", 1340.012, 160.330],
-  ["M9", 40.012, 260.330], ["M9", 240.012, 260.330], ["M9", 440.012, 260.330],
-  ["M9", 640.012, 260.330], ["M9", 840.012, 260.330], ["M9", 1040.012, 260.330],
-  ["M9", 1240.012, 260.330], ["M9", 1440.012, 260.330], ["M9", 140.012, 360.330],
-  ["M9", 340.012, 360.330], ["M9", 540.012, 360.330], ["M9", 740.012, 360.330],
-  ["M9", 940.012, 360.330], ["M9", 1140.012, 360.330], ["M9", 1340.012, 360.330]
+  ["M9", 40.012, 62.490], ["M9", 240.012, 62.490], ["M9", 440.012, 62.490],
+  ["M9", 640.012, 62.490], ["M9", 840.012, 62.490], ["M9", 1040.012, 62.490],
+  ["M9", 1240.012, 62.490], ["M9", 1440.012, 62.490], ["M9", 140.012, 162.490],
+  ["M9", 340.012, 162.490], ["M9", 540.012, 162.490], ["M9", 740.012, 162.490],
+  ["M9", 940.012, 162.490], ["M9", 1140.012, 162.490], ["M9", 1340.012, 162.490],
+  ["M9", 40.012, 262.490], ["M9", 240.012, 262.490], ["M9", 440.012, 262.490],
+  ["M9", 640.012, 262.490], ["M9", 840.012, 262.490], ["M9", 1040.012, 262.490],
+  ["M9", 1240.012, 262.490], ["M9", 1440.012, 262.490], ["M9", 140.012, 362.490],
+  ["M9", 340.012, 362.490], ["M9", 540.012, 362.490], ["M9", 740.012, 362.490],
+  ["M9", 940.012, 362.490], ["M9", 1140.012, 362.490], ["M9", 1340.012, 362.490]
 ]
 sources.VSS = [
-  ["M9", 142.612, 60.330], ["M9", 342.612, 60.330], ["M9", 542.612, 60.330],
-  ["M9", 742.612, 60.330], ["M9", 942.612, 60.330], ["M9", 1142.612, 60.330],
-  ["M9", 1342.612, 60.330], ["M9", 42.612, 160.330], ["M9", 242.612, 160.330],
-  ["M9", 442.612, 160.330], ["M9", 642.612, 160.330], ["M9", 842.612, 160.330],
-  ["M9", 1042.612, 160.330], ["M9", 1242.612, 160.330], ["M9", 1442.612, 160.330],
-  ["M9", 142.612, 260.330], ["M9", 342.612, 260.330], ["M9", 542.612, 260.330],
-  ["M9", 742.612, 260.330], ["M9", 942.612, 260.330], ["M9", 1142.612, 260.330],
-  ["M9", 1342.612, 260.330], ["M9", 42.612, 360.330], ["M9", 242.612, 360.330],
-  ["M9", 442.612, 360.330], ["M9", 642.612, 360.330], ["M9", 842.612, 360.330],
-  ["M9", 1042.612, 360.330], ["M9", 1242.612, 360.330], ["M9", 1442.612, 360.330]
+  ["M9", 142.612, 62.490], ["M9", 342.612, 62.490], ["M9", 542.612, 62.490],
+  ["M9", 742.612, 62.490], ["M9", 942.612, 62.490], ["M9", 1142.612, 62.490],
+  ["M9", 1342.612, 62.490], ["M9", 42.612, 162.490], ["M9", 242.612, 162.490],
+  ["M9", 442.612, 162.490], ["M9", 642.612, 162.490], ["M9", 842.612, 162.490],
+  ["M9", 1042.612, 162.490], ["M9", 1242.612, 162.490], ["M9", 1442.612, 162.490],
+  ["M9", 142.612, 262.490], ["M9", 342.612, 262.490], ["M9", 542.612, 262.490],
+  ["M9", 742.612, 262.490], ["M9", 942.612, 262.490], ["M9", 1142.612, 262.490],
+  ["M9", 1342.612, 262.490], ["M9", 42.612, 362.490], ["M9", 242.612, 362.490],
+  ["M9", 442.612, 362.490], ["M9", 642.612, 362.490], ["M9", 842.612, 362.490],
+  ["M9", 1042.612, 362.490], ["M9", 1242.612, 362.490], ["M9", 1442.612, 362.490]
 ]
