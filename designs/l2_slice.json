@@ -65,6 +65,7 @@
       "+test=mesh",
       "+test=spill",
       "+test=races",
+      "+test=receiver",
       "+test=snoop",
       "+test=regs",
       "+test=reset",

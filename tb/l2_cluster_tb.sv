@@ -631,6 +631,100 @@ module l2_cluster_tb;
     wait_commands(1, "receive mode");
   endtask
 
+  // Cluster miss in a leader set of the given kind (1 spill, 2 receive) of a
+  // slice. The line comes from the top of the set's tag selects, which the
+  // directed phases leave unused.
+  int fresh_select [256];
+
+  task automatic leader_miss(int slice, logic [1:0] kind, int core);
+    for (int set = 0; set < 256; set++)
+      if (leader_kind[slice][set] == kind && fresh_select[set] > 11) begin
+        load(core, fresh_select[set] * 256 + set, 1);
+        fresh_select[set]--;
+        wait_commands(core, "leader miss");
+        return;
+      end
+    fail($sformatf("no unused leader set of kind %0d left in slice %0d", kind, slice));
+  endtask
+
+  // Checks through STATUS that exactly the given slices have receiving followers
+  task automatic expect_receivers(logic [7:0] slices, logic [7:0] ignored, string what);
+    int counter;
+    int mode;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (ignored[slice]) continue;
+      slice_status(slice, counter, mode);
+      if (mode[0] != slices[slice])
+        fail($sformatf("%s: slice %0d has rx_mode %0d with counter %03x", what, slice, mode, counter));
+    end
+  endtask
+
+  // The n-th spill-leader set of a slice
+  function automatic int spill_leader(int slice, int n);
+    int found;
+    found = 0;
+    for (int set = 0; set < 256; set++)
+      if (leader_kind[slice][set] == 2'd1) begin
+        if (found == n) return set;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // SINGLE RECEIVER
+  // Each slice in turn is the only one whose followers receive. Slice 0
+  // spills a dirty victim of one of its spill-leader sets, which must land
+  // in that slice and come back from it without a mesh read.
+  task automatic single_receiver();
+    int set;
+    int other;
+    int writebacks;
+    int reads;
+    for (int receiver = 1; receiver < 8; receiver++) begin
+      leader_miss(receiver, 2'd1, receiver);
+      expect_receivers(8'(1 << receiver), 8'h01, "single receiver");
+      set = spill_leader(0, receiver);
+      for (int way = 0; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      for (int way = 1; way < 4; way++) load(0, set + 256 * way, 1);
+      wait_commands(0, "single receiver set-up");
+      writebacks = mesh_writebacks;
+      load(0, set + 256 * 4, 1);
+      wait_commands(0, "single receiver spill");
+      wait_cycles(40);
+      if (mesh_writebacks != writebacks)
+        fail($sformatf("receiver: slice 0 wrote its victim of set %0d back although slice %0d receives it", set, receiver));
+      other = (receiver == 7) ? 1 : receiver + 1;
+      reads = mesh_reads;
+      for (int way = 0; way < 4; way++) load(other, set + 256 * way);
+      wait_commands(other, "single receiver check");
+      if (mesh_reads != reads)
+        fail($sformatf("receiver: %0d lines of set %0d went to the mesh after slice 0 spilled into slice %0d",
+                       mesh_reads - reads, set, receiver));
+      leader_miss(receiver, 2'd2, receiver);
+    end
+    check_policy("single receiver");
+  endtask
+
+  // SPILLS INTO ONE RECEIVER
+  // Every core works on sixteen lines of one set while a single slice
+  // receives it, so that slice takes a spill stream from the seven others
+  // and probes for lines that are on their way to it.
+  task automatic spill_storm(int receiver, int length);
+    int set;
+    power_on();
+    leader_miss(receiver, 2'd1, receiver);
+    set = spill_leader((receiver + 1) % 8, 0);
+    for (int core = 0; core < 8; core++) random_traffic(core, set, 16, 256, 50, 0, 60, 4);
+    wait_cycles(length);
+    drain("spill storm");
+  endtask
+
+  task automatic test_receiver();
+    power_on();
+    single_receiver();
+    for (int receiver = 0; receiver < 8; receiver++) spill_storm(receiver, 1500);
+  endtask
+
   // PIPELINE AND ORDERING HAZARDS
   // Exact cycle alignment inside the cluster cannot be forced from the pins,
   // so every case is swept over request offsets.
@@ -687,6 +781,66 @@ module l2_cluster_tb;
       wait_commands(1, "same set");
     end
     drain("same set");
+    protocol_cases();
+  endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+  // Each sequence is swept over the offset between its two requests, so
+  // that one of the trials meets the cycle that the model found.
+  task automatic protocol_cases();
+    int line;
+    int set;
+
+    // Entry taken at event capture, and install after the NOTICE answer.
+    // Slice 1 stores to a line and misses, and slice 2 loads it while the
+    // fill waits in slice 1's receive buffer. In the second half cores 6
+    // and 7 miss all the time, so slice 2's event queue holds their probes
+    // ahead of its NOTICE.
+    for (int trial = 0; trial < 32; trial++) begin
+      line = 1536 + trial;
+      if (trial == 16)
+        for (int core = 6; core < 8; core++) random_traffic(core, (core - 6) * 256, 256, 1, 20, 0, 100, 4);
+      store(1, line, trial % 4, 16'hffff);
+      wait_cycles(trial % 16 + 4);
+      load(2, line);
+      wait_commands(1, "fill taken from the receive buffer");
+      wait_cycles(30);
+      load(4, line, 1);
+      wait_commands(4, "fill taken from the receive buffer check");
+    end
+    drain("fill taken from the receive buffer");
+
+    // Returned line taken from the receive buffer before its install. Both
+    // slices store, so slice 1's miss must probe again to finish its store.
+    for (int trial = 0; trial < 24; trial++) begin
+      line = 1792 + trial;
+      store(1, line, 0, 16'h00ff);
+      wait_cycles(trial + 2);
+      store(0, line, 0, 16'hff00);
+      wait_commands(1, "stolen fill");
+      wait_commands(0, "stolen fill");
+      load(5, line, 1);
+      wait_commands(5, "stolen fill check");
+    end
+    drain("stolen fill");
+
+    // Same-set probe and install one cycle apart. Slice 3 holds two lines
+    // of the set, fills a third, and another core takes the first line
+    // and writes it. Slice 3 must not see its old copy again.
+    for (int trial = 0; trial < 32; trial++) begin
+      set = 96 + trial;
+      load(3, 1024 + set, 1);
+      load(3, 1280 + set, 1);
+      wait_commands(3, "probe against install set-up");
+      load(3, 3584 + set);
+      wait_cycles(trial);
+      store(5, 1024 + set, 1, 16'hf00f);
+      wait_commands(3, "probe against install");
+      wait_commands(5, "probe against install");
+      load(3, 1024 + set, 1);
+      wait_commands(3, "probe against install check");
+    end
+    drain("probe against install");
   endtask
 
   // MESH SNOOPS
@@ -754,25 +908,27 @@ module l2_cluster_tb;
       wait_commands(4, "snoop check");
     end
 
-    // Snoop against the cluster's own write-back of the line
+    // Snoop against the cluster's own write-back of the line, in every
+    // slice, so that some snoops find the victim still in the spill queue
     mesh_shared_pct = 0;
     writebacks = mesh_writebacks;
     for (int slice = 0; slice < 8; slice++) set_spill(slice, 0);
-    for (int trial = 0; trial < 12; trial++) begin
-      line = 128 + trial;
-      for (int way = 0; way < 4; way++) store(5, line + 256 * way, way, 16'hffff, 1);
-      wait_commands(5, "write-back set-up");
-      remote_writeback_cross_pct = (trial % 2 == 0) ? 100 : 0;
-      reads = mesh_reads_of_line[line + 256 * 4];
-      load(5, line + 256 * 4);
-      while (mesh_reads_of_line[line + 256 * 4] == reads) @(posedge clk);
-      wait_cycles(18 + 2 * trial);
-      for (int way = 0; way < 4; way++) remote_commands.push_back('{share: trial % 3 == 0, line: line + 256 * way});
-      wait_commands(5, "write-back");
-      wait_cycles(60);
-      for (int way = 0; way < 5; way++) load(6, line + 256 * way);
-      wait_commands(6, "write-back check");
-    end
+    for (int slice = 0; slice < 8; slice++)
+      for (int trial = 0; trial < 12; trial++) begin
+        line = 2048 + 12 * slice + trial;
+        for (int way = 0; way < 4; way++) store(slice, line + 256 * way, way, 16'hffff, 1);
+        wait_commands(slice, "write-back set-up");
+        remote_writeback_cross_pct = (trial % 2 == 0) ? 100 : 0;
+        reads = mesh_reads_of_line[line + 256 * 4];
+        load(slice, line + 256 * 4);
+        while (mesh_reads_of_line[line + 256 * 4] == reads) @(posedge clk);
+        wait_cycles(18 + 2 * trial);
+        for (int way = 0; way < 4; way++) remote_commands.push_back('{share: trial % 3 == 0, line: line + 256 * way});
+        wait_commands(slice, "write-back");
+        wait_cycles(60);
+        for (int way = 0; way < 5; way++) load((slice + 1) % 8, line + 256 * way);
+        wait_commands((slice + 1) % 8, "write-back check");
+      end
     drain("snoop and write-back");
     $display("INFO snoop: %0d write-backs, %0d of them met by a snoop of the line", mesh_writebacks - writebacks, mesh_writeback_snoops);
     if (mesh_writeback_snoops == 0) fail("snoop: no snoop met a write-back of its line");
@@ -956,6 +1112,7 @@ module l2_cluster_tb;
     core_stride = '{default: 1};
     core_count = '{default: 1};
     core_first_request = '{default: -1};
+    fresh_select = '{default: 15};
     set_idle();
 
     case (test)
@@ -968,6 +1125,7 @@ module l2_cluster_tb;
       "regs":     test_regs();
       "reset":    test_reset();
       "stress":   test_stress(seed);
+      "receiver": test_receiver();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
