@@ -78,6 +78,7 @@ module cl_mesh_port (
   logic       header_credit;
   logic [4:0] header_credits;
   logic       header_send;
+  logic       header_staged;
 
   assign header_ready = header_credits != 5'd0;
   assign header_send  = header_valid && header_ready;
@@ -86,10 +87,12 @@ module cl_mesh_port (
     if (!rst_n) begin
       header_credit      <= 1'b0;
       header_credits     <= 5'd0;
+      header_staged      <= 1'b0;
       mesh_out_hdr_valid <= 1'b0;
     end else begin
       header_credit      <= mesh_out_hdr_credit;
-      mesh_out_hdr_valid <= header_send;
+      header_staged      <= header_send;
+      mesh_out_hdr_valid <= header_staged;
       if (!ready) begin
         header_credits <= 5'd0;
       end else begin
@@ -98,13 +101,36 @@ module cl_mesh_port (
     end
   end
 
-  // The output registers are not behind a clock gate, so that the gate's
-  // insertion delay does not eat into the mesh budget.
-  always_ff @(posedge clk) begin
-    if (header_send) begin
-      mesh_out_hdr <= header;
-    end
+  // A sent header waits a cycle in a stage at the centre, so that the header
+  // pick and the wire to the pins are timed in separate cycles. Bits [60] and
+  // [53:35] carry nothing and are not staged.
+  logic [43:0] header_stage;     // type, id, flags and line
+  logic        header_clk;
+  logic [43:0] out_header;
+
+  l2_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_send),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_stage <= {header[63:61], header[59:54], header[34:0]};
   end
+
+  // The output registers are not behind a clock gate, so that the gate's
+  // insertion delay does not eat into the mesh budget. The stage holds the
+  // last header, so the pins follow it without an enable.
+  always_ff @(posedge clk) begin
+    out_header <= header_stage;
+  end
+
+  assign mesh_out_hdr = {out_header[43:41], 1'b0, out_header[40:35], 19'd0, out_header[34:0]};
+
+  logic unused_out_header;
+
+  assign unused_out_header = ^{header[60], header[53:35]};
 
   // OUTBOUND DATA
   logic       data_credit;
@@ -128,10 +154,10 @@ module cl_mesh_port (
     end
   end
 
+  // The crossbar's stage holds each beat until the next, so the data pins
+  // follow it without an enable and change only after a valid beat.
   always_ff @(posedge clk) begin
-    if (mesh_data_valid) begin
-      mesh_out_data <= mesh_data;
-    end
+    mesh_out_data <= mesh_data;
   end
 
   // The tag is reset so that it is never unknown at the pins

@@ -262,14 +262,16 @@ module cl_xbar (
 
   // MESH OUTBOUND DATA
   // Write-backs and snoop answers, round robin over the slices. A granted
-  // beat waits one cycle in a staging register, where its transaction is
-  // turned into the tag, because the mesh data path has no latency budget.
+  // beat waits one cycle in a staging register at the centre with its tag
+  // already formed, so the wire to the mesh pins starts from flops.
   logic [2:0]   mesh_next;
   logic [7:0]   mesh_above;
   logic [127:0] mesh_beat_data;
   logic [3:0]   mesh_beat_txn;
   logic [1:0]   mesh_beat_number;
   logic [2:0]   mesh_index;
+  logic         mesh_beat_snoop;
+  logic [3:0]   mesh_beat_id;     // snoop id or transaction
 
   assign mesh_above = mesh_wait & ~((8'd1 << mesh_next) - 8'd1);
   assign mesh_grant = !mesh_data_ready ? 8'd0 :
@@ -291,9 +293,14 @@ module cl_xbar (
     end
   end
 
+  assign mesh_beat_snoop = txn_snoop[mesh_beat_txn];
+  assign mesh_beat_id    = mesh_beat_snoop ? txn_snoop_id[mesh_beat_txn] : mesh_beat_txn;
+
   logic       stage_valid;
   logic [3:0] stage_txn;
   logic [1:0] stage_beat;
+  logic       stage_snoop;
+  logic [3:0] stage_id;
   logic       stage_clk;
 
   always_ff @(posedge clk) begin
@@ -308,21 +315,25 @@ module cl_xbar (
     end
   end
 
+  // The stage loads only on a grant and holds the beat, so the mesh port's
+  // pin registers can copy it every cycle without an enable.
   l2_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (mesh_wait != 8'd0),
+    .enable      (mesh_data_ready && (mesh_wait != 8'd0)),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    mesh_data  <= mesh_beat_data;
-    stage_txn  <= mesh_beat_txn;
-    stage_beat <= mesh_beat_number;
+    mesh_data   <= mesh_beat_data;
+    stage_txn   <= mesh_beat_txn;
+    stage_beat  <= mesh_beat_number;
+    stage_snoop <= mesh_beat_snoop;
+    stage_id    <= mesh_beat_id;
   end
 
   assign mesh_data_valid = stage_valid;
-  assign mesh_data_tag   = {txn_snoop[stage_txn], 1'b0, txn_snoop[stage_txn] ? txn_snoop_id[stage_txn] : stage_txn, stage_beat};
+  assign mesh_data_tag   = {stage_snoop, 1'b0, stage_id, stage_beat};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
