@@ -54,12 +54,23 @@ foreach slice $slices {
 }
 
 # PARASITICS
-# The top's own nets, then each slice's nets under its instance path.
-if {[catch {read_spef $top_spef} message]} { fail "top parasitics: $message" }
-foreach slice $slices {
-    if {[catch {read_spef -path [get_full_name $slice] $slice_spef} message]} {
-        fail "parasitics of [get_full_name $slice]: $message"
+# The top's own nets, then each slice's nets under its instance path. A
+# parasitics file that names pins, nets or instances that the netlist lacks
+# belongs to another netlist, and the run stops there.
+proc read_parasitics {label args} {
+    # the captured command runs in the global scope
+    set ::spef_arguments $args
+    if {[catch {with_output_to_variable log { read_spef {*}$::spef_arguments }} message]} {
+        fail "$label: $message"
     }
+    set unmatched [regexp -all {Warning 16[0-9][0-9]: [^\n]* not found} $log]
+    if {$unmatched} {
+        fail "$label: $unmatched names of the parasitics are not in the netlist, such as\n[lindex [split [string trim $log] \n] 0]"
+    }
+}
+read_parasitics "top parasitics" $top_spef
+foreach slice $slices {
+    read_parasitics "parasitics of [get_full_name $slice]" -path [get_full_name $slice] $slice_spef
 }
 
 # CONSTRAINTS

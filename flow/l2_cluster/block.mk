@@ -55,11 +55,11 @@ $(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
 
 # FLAT TIMING
 # The top's netlist with the eight slice netlists and the parasitics of both
-# levels, at the slow corner: the placed top and the routed slice with the
-# parasitics of its own sign-off run.
+# levels, at the slow corner: the placed top, and the slice's netlist and
+# parasitics as its own sign-off run wrote them, which belong together.
 CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/place.v
 CLUSTER_FLAT_SPEF ?= $(CLUSTER)/place_slow.spef
-SLICE_FLAT_NETLIST ?= $(SLICE)/route.v
+SLICE_FLAT_NETLIST ?= $(BUILD)/signoff/l2_slice/layout/final.v
 SLICE_FLAT_SPEF ?= $(BUILD)/signoff/l2_slice/parasitics/SS.spef
 $(CLUSTER)/flat_timing.txt: $(CLUSTER)/place.odb scripts/flat_timing.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS TOP_NETLIST=$(CLUSTER_FLAT_NETLIST) TOP_SPEF=$(CLUSTER_FLAT_SPEF) \
