@@ -55,6 +55,17 @@ module cl_mesh_port (
   localparam logic [2:0] HdrSnoopInv   = 3'd2;
   localparam logic [2:0] HdrSnoopShare = 3'd3;
 
+  // PIN RESET
+  // The pin registers stand at the far end of the spine from the reset
+  // synchronizer, so they take their reset from a flop of their own and that
+  // wire has a whole cycle. They enter and leave reset one cycle after the
+  // rest of the port.
+  logic pin_rst_n;
+
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+  end
+
   // READY
   // The pin has its own flop, away from the internal fan-out, because the
   // mesh budget leaves little of the cycle after the clock edge.
@@ -63,12 +74,18 @@ module cl_mesh_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready      <= 1'b0;
-      was_ready  <= 1'b0;
+      ready     <= 1'b0;
+      was_ready <= 1'b0;
+    end else begin
+      ready     <= all_ready;
+      was_ready <= ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
       mesh_ready <= 1'b0;
     end else begin
-      ready      <= all_ready;
-      was_ready  <= ready;
       mesh_ready <= all_ready;
     end
   end
@@ -78,21 +95,14 @@ module cl_mesh_port (
   logic       header_credit;
   logic [4:0] header_credits;
   logic       header_send;
-  logic       header_staged;
 
   assign header_ready = header_credits != 5'd0;
   assign header_send  = header_valid && header_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_credit      <= 1'b0;
-      header_credits     <= 5'd0;
-      header_staged      <= 1'b0;
-      mesh_out_hdr_valid <= 1'b0;
+      header_credits <= 5'd0;
     end else begin
-      header_credit      <= mesh_out_hdr_credit;
-      header_staged      <= header_send;
-      mesh_out_hdr_valid <= header_staged;
       if (!ready) begin
         header_credits <= 5'd0;
       end else begin
@@ -104,9 +114,18 @@ module cl_mesh_port (
   // A sent header waits a cycle in a stage at the centre, so that the header
   // pick and the wire to the pins are timed in separate cycles. Bits [60] and
   // [53:35] carry nothing and are not staged.
+  logic        header_staged;
   logic [43:0] header_stage;     // type, id, flags and line
   logic        header_clk;
   logic [43:0] out_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_staged <= 1'b0;
+    end else begin
+      header_staged <= header_send;
+    end
+  end
 
   l2_clock_gate u_header_gate (
     .clk         (clk),
@@ -122,6 +141,16 @@ module cl_mesh_port (
   // The output registers are not behind a clock gate, so that the gate's
   // insertion delay does not eat into the mesh budget. The stage holds the
   // last header, so the pins follow it without an enable.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      header_credit      <= 1'b0;
+      mesh_out_hdr_valid <= 1'b0;
+    end else begin
+      header_credit      <= mesh_out_hdr_credit;
+      mesh_out_hdr_valid <= header_staged;
+    end
+  end
+
   always_ff @(posedge clk) begin
     out_header <= header_stage;
   end
@@ -140,17 +169,23 @@ module cl_mesh_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_credit         <= 1'b0;
-      data_credits        <= 5'd0;
-      mesh_out_data_valid <= 1'b0;
+      data_credits <= 5'd0;
     end else begin
-      data_credit         <= mesh_out_data_credit;
-      mesh_out_data_valid <= mesh_data_valid;
       if (!ready) begin
         data_credits <= 5'd0;
       end else begin
         data_credits <= data_credits + 5'(data_credit) - 5'(mesh_data_take);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      data_credit         <= 1'b0;
+      mesh_out_data_valid <= 1'b0;
+    end else begin
+      data_credit         <= mesh_out_data_credit;
+      mesh_out_data_valid <= mesh_data_valid;
     end
   end
 
@@ -162,7 +197,7 @@ module cl_mesh_port (
 
   // The tag is reset so that it is never unknown at the pins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       mesh_out_data_tag <= 8'd0;
     end else if (mesh_data_valid) begin
       mesh_out_data_tag <= mesh_data_tag;
@@ -176,7 +211,7 @@ module cl_mesh_port (
   logic        snoop_push;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       in_header_valid <= 1'b0;
     end else begin
       in_header_valid <= mesh_in_hdr_valid && ready;
@@ -249,11 +284,17 @@ module cl_mesh_port (
   logic [2:0] header_owed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_owed        <= 3'd0;
+    if (!pin_rst_n) begin
       mesh_in_hdr_credit <= 1'b0;
     end else begin
       mesh_in_hdr_credit <= header_owed != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_owed <= 3'd0;
+    end else begin
       if (!ready) begin
         header_owed <= 3'd0;
       end else begin
@@ -268,7 +309,7 @@ module cl_mesh_port (
   logic [133:0] in_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       in_data_valid <= 1'b0;
     end else begin
       in_data_valid <= mesh_in_data_valid && ready;
@@ -373,11 +414,17 @@ module cl_mesh_port (
   logic [3:0] data_owed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_owed           <= 4'd0;
+    if (!pin_rst_n) begin
       mesh_in_data_credit <= 1'b0;
     end else begin
       mesh_in_data_credit <= data_owed != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_owed <= 4'd0;
+    end else begin
       if (!ready) begin
         data_owed <= 4'd0;
       end else begin
