@@ -275,13 +275,30 @@ module cl_mesh_port (
     end
   end
 
-  assign snoop_valid = snoop_count != 3'd0;
+  // The ordering point's pick starts from the queue's occupancy, so it is a
+  // flag of its own, and the late pop only selects its next value.
+  logic snoop_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready) begin
+      snoop_any <= 1'b0;
+    end else if (snoop_pop) begin
+      snoop_any <= (snoop_count >= 3'd2) || ((snoop_count == 3'd1) && snoop_push);
+    end else begin
+      snoop_any <= (snoop_count != 3'd0) || snoop_push;
+    end
+  end
+
+  assign snoop_valid = snoop_any;
   assign snoop_share = snoops[snoop_read][39];
   assign snoop_id    = snoops[snoop_read][38:35];
   assign snoop_line  = snoops[snoop_read][34:0];
 
   // Header credits: four after ready rises, then one per FILL taken or snoop ordered
   logic [2:0] header_owed;
+  logic [2:0] header_owed_base; // before the late snoop pop
+
+  assign header_owed_base = header_owed + (was_ready ? 3'd0 : 3'd4) + 3'(fill_valid) - 3'(header_owed != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
@@ -298,8 +315,7 @@ module cl_mesh_port (
       if (!ready) begin
         header_owed <= 3'd0;
       end else begin
-        header_owed <= header_owed + (was_ready ? 3'd0 : 3'd4) + 3'(fill_valid) + 3'(snoop_pop) -
-                       3'(header_owed != 3'd0);
+        header_owed <= snoop_pop ? header_owed_base + 3'd1 : header_owed_base;
       end
     end
   end
@@ -443,6 +459,8 @@ module cl_mesh_port (
   a_head_seen: assert property (@(posedge clk) disable iff (!rst_n)
     head_valid |-> (head_seen == txn_fill_seen[head[133:130]]) &&
                    (head_route == (8'd1 << txn_requester[head[133:130]])));
+  a_snoop_any: assert property (@(posedge clk) disable iff (!rst_n)
+    snoop_any == (snoop_count != 3'd0));
   a_out_credits: assert property (@(posedge clk) disable iff (!rst_n)
     (header_credits != 5'd31) && (data_credits != 5'd31));
 

@@ -175,6 +175,17 @@ module cl_order (
   logic [7:0]      event_free;    // event_count is not zero
   logic [7:0]      event_fire;
 
+  logic [7:0]      event_free_fire;  // next event_free if this cycle's order fires
+  logic [7:0]      event_free_hold;
+  logic [7:0]      event_free_next;
+
+  for (genvar s = 0; s < 8; s++) begin : g_event_free
+    assign event_free_fire[s] = slice_ready[s] && (event_credit[s] || (event_count[s] >= 3'd2) ||
+                                                   ((event_count[s] == 3'd1) && !event_target[s]));
+    assign event_free_hold[s] = slice_ready[s] && (event_credit[s] || (event_count[s] != 3'd0));
+    assign event_free_next[s] = fire ? event_free_fire[s] : event_free_hold[s];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_credit <= 8'd0;
@@ -182,15 +193,13 @@ module cl_order (
       event_free   <= 8'd0;
     end else begin
       event_credit <= xbar_evt_credit;
+      event_free   <= event_free_next;
       for (int s = 0; s < 8; s++) begin
         if (!slice_ready[s]) begin
           event_count[s] <= 3'd0;
-          event_free[s]  <= 1'b0;
         end else begin
           event_count[s] <= event_fire[s] ? event_count[s] + 3'(event_credit[s]) - 3'd1 :
                                             event_count[s] + 3'(event_credit[s]);
-          event_free[s]  <= event_credit[s] || (event_count[s] >= 3'd2) ||
-                            ((event_count[s] == 3'd1) && !event_fire[s]);
         end
       end
     end
@@ -204,15 +213,13 @@ module cl_order (
   // CANDIDATES
   logic [16:0]      sleeping;
   logic [16:0][3:0] blocked_by;
-  logic             table_free;
+  logic             table_free;      // for the checks only
   logic             all_events_free;
-  logic [7:0]       probe_ready;
-  logic [7:0]       spill_ready;
   logic             snoop_ready;
   logic [15:0]      request;
 
-  // Both summaries are registers, and the late order decision only
-  // selects between outcomes prepared without it.
+  // The table and event summaries of the next cycle are prepared without
+  // the late order decision, which only selects between them.
   logic [15:0] entry_close;
   logic [15:0] entry_free;
   logic        two_free;
@@ -228,22 +235,58 @@ module cl_order (
     assign event_single[s] = slice_ready[s] && (event_count[s] == 3'd1);
   end
 
+  logic table_free_fire;
+  logic table_free_hold;
+  logic events_free_fire;
+  logic events_free_hold;
+
+  assign table_free       = entry_valid != 16'hFFFF;
+  assign all_events_free  = event_free == 8'hFF;
+  assign table_free_fire  = two_free || ((entry_free != 16'd0) && !opens_entry) || (entry_close != 16'd0);
+  assign table_free_hold  = (entry_free != 16'd0) || (entry_close != 16'd0);
+  assign events_free_fire = &(event_early | (event_single & ~event_target));
+  assign events_free_hold = &(event_early | event_single);
+
+  // READY REGISTERS
+  // Each candidate's readiness is registered from the next state of its
+  // terms, so the pick starts from flops. Both outcomes of the order are
+  // prepared and the late fire only selects one. An order that fires has no
+  // conflict, so it puts no candidate to sleep. The snoop queue and the fill
+  // credits belong to other modules and join after the register.
+  logic [7:0]  probe_valid_fire;
+  logic [7:0]  probe_valid_hold;
+  logic [7:0]  spill_valid_fire;
+  logic [7:0]  spill_valid_hold;
+  logic [7:0]  spill_aged_fire;
+  logic [7:0]  spill_aged_hold;
+  logic [16:0] sleeping_quiet;   // next sleeping unless a conflict is found
+  logic [16:0] sleeping_next;
+  logic [7:0]  probe_ready;      // all but the fill credit
+  logic [7:0]  spill_ready;
+  logic        snoop_clear;      // all but a queued snoop
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_free      <= 1'b1;
-      all_events_free <= 1'b0;
+      probe_ready <= 8'd0;
+      spill_ready <= 8'd0;
+      snoop_clear <= 1'b0;
+    end else if (fire) begin
+      probe_ready <= probe_valid_fire & ~sleeping_quiet[7:0] & {8{events_free_fire && table_free_fire}};
+      spill_ready <= spill_valid_fire & spill_aged_fire & ~sleeping_quiet[15:8] & event_free_fire &
+                     {8{table_free_fire}};
+      snoop_clear <= !sleeping_quiet[SnoopSlot] && events_free_fire && table_free_fire;
     end else begin
-      table_free      <= two_free || ((entry_free != 16'd0) && !allocate) || (entry_close != 16'd0);
-      all_events_free <= fire ? &(event_early | (event_single & ~event_target)) : &(event_early | event_single);
+      probe_ready <= probe_valid_hold & ~sleeping_next[7:0] & {8{events_free_hold && table_free_hold}};
+      spill_ready <= spill_valid_hold & spill_aged_hold & ~sleeping_next[15:8] & event_free_hold &
+                     {8{table_free_hold}};
+      snoop_clear <= !sleeping_next[SnoopSlot] && events_free_hold && table_free_hold;
     end
   end
 
-  assign snoop_ready     = snoop_valid && !sleeping[SnoopSlot] && all_events_free && table_free;
+  assign snoop_ready = snoop_valid && snoop_clear;
 
   for (genvar s = 0; s < 8; s++) begin : g_ready
-    assign probe_ready[s]     = probe_valid[s] && !sleeping[s] && all_events_free && fill_free[s] && table_free;
-    assign spill_ready[s]     = spill_valid[s] && spill_aged[s] && !sleeping[8 + s] && event_free[s] && table_free;
-    assign request[2 * s]     = probe_ready[s];
+    assign request[2 * s]     = probe_ready[s] && fill_free[s];
     assign request[2 * s + 1] = spill_ready[s];
   end
 
@@ -368,7 +411,7 @@ module cl_order (
   );
 
   assign to_receiver    = pick_spill && receiver_found && !chosen_wb_only;
-  assign receiver_ready = !to_receiver || event_free[receiver];
+  assign receiver_ready = !to_receiver || ((receiver_select & event_free) != 8'd0);
 
   // ORDER
   logic        allocate;
@@ -377,8 +420,11 @@ module cl_order (
   logic [3:0]  free_index;
   logic [3:0]  spill_destination;
 
-  assign fire     = pick_any && !conflict && receiver_ready;
-  assign allocate = fire && !(pick_spill && !to_receiver && !chosen_dirty);
+  logic opens_entry;  // the order leaves a transaction open
+
+  assign fire        = pick_any && !conflict && receiver_ready;
+  assign opens_entry = !(pick_spill && !to_receiver && !chosen_dirty);
+  assign allocate    = fire && opens_entry;
 
   always_comb begin
     if (pick_snoop) begin
@@ -423,28 +469,22 @@ module cl_order (
                          spill_valid[s] && (answer_entry[s] == spill_entry[s]);
   end
 
+  assign probe_valid_fire = probe_capture | (probe_valid & ~probe_pick);
+  assign probe_valid_hold = probe_capture | probe_valid;
+  assign spill_valid_fire = spill_capture | (spill_valid & ~spill_pick & ~withdraw);
+  assign spill_valid_hold = spill_capture | (spill_valid & ~withdraw);
+  assign spill_aged_fire  = ~spill_capture & spill_valid & ~spill_pick & ~withdraw;
+  assign spill_aged_hold  = ~spill_capture & spill_valid & ~withdraw;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid <= 8'd0;
       spill_valid <= 8'd0;
       spill_aged  <= 8'd0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        if (probe_capture[s]) begin
-          probe_valid[s] <= 1'b1;
-        end else if (fire && probe_pick[s]) begin
-          probe_valid[s] <= 1'b0;
-        end
-        if (spill_capture[s]) begin
-          spill_valid[s] <= 1'b1;
-          spill_aged[s]  <= 1'b0;
-        end else if ((fire && spill_pick[s]) || withdraw[s]) begin
-          spill_valid[s] <= 1'b0;
-          spill_aged[s]  <= 1'b0;
-        end else begin
-          spill_aged[s]  <= spill_valid[s];
-        end
-      end
+      probe_valid <= fire ? probe_valid_fire : probe_valid_hold;
+      spill_valid <= fire ? spill_valid_fire : spill_valid_hold;
+      spill_aged  <= fire ? spill_aged_fire : spill_aged_hold;
     end
   end
 
@@ -454,20 +494,22 @@ module cl_order (
   assign candidate_pick = {pick_snoop, spill_pick, probe_pick};
   assign candidate_new  = {snoop_pop, spill_capture | withdraw, probe_capture};
 
+  // A new request wakes its candidate, a conflict puts the picked one to
+  // sleep, and the close of the blocking transaction wakes it again.
+  always_comb begin
+    for (int c = 0; c < 17; c++) begin
+      sleeping_quiet[c] = sleeping[c] && !candidate_new[c] && entry_valid[blocked_by[c]] &&
+                          !((c == SnoopSlot) && entry_passable[blocked_by[c]]);
+    end
+  end
+
+  assign sleeping_next = sleeping_quiet | (candidate_pick & ~candidate_new & {17{conflict}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleeping <= 17'd0;
     end else begin
-      for (int c = 0; c < 17; c++) begin
-        if (candidate_new[c]) begin
-          sleeping[c] <= 1'b0;
-        end else if (candidate_pick[c] && conflict) begin
-          sleeping[c] <= 1'b1;
-        end else if (!entry_valid[blocked_by[c]] ||
-                     ((c == SnoopSlot) && entry_passable[blocked_by[c]])) begin
-          sleeping[c] <= 1'b0;
-        end
-      end
+      sleeping <= sleeping_next;
     end
   end
 
@@ -826,8 +868,10 @@ module cl_order (
       probe_capture[s] |-> !probe_valid[s]);
   end
 
-  a_summaries: assert property (@(posedge clk) disable iff (!rst_n)
-    (table_free == (entry_valid != 16'hFFFF)) && (all_events_free == (event_free == 8'hFF)));
+  a_ready_registers: assert property (@(posedge clk) disable iff (!rst_n)
+    (probe_ready == (probe_valid & ~sleeping[7:0] & {8{all_events_free && table_free}})) &&
+    (spill_ready == (spill_valid & spill_aged & ~sleeping[15:8] & event_free & {8{table_free}})) &&
+    (snoop_clear == (!sleeping[SnoopSlot] && all_events_free && table_free)));
 
   a_own_spill: assert property (@(posedge clk) disable iff (!rst_n)
     (fire && to_receiver) |-> ((receiver_select & own) == 8'd0));
