@@ -51,11 +51,12 @@ ci:
 	exit $$status
 
 .PHONY: ci-function-slice ci-function-cluster ci-flow
+# The bench has passed since its first landing, so mutants run at both levels.
 ci-function-slice:
-	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_slice.function
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/l2_slice.function
 
 ci-function-cluster:
-	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI)/l2_cluster.function
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/l2_cluster.function
 
 ci-flow:
 	$(MAKE) l2_slice-place l2_slice-check test
@@ -64,11 +65,13 @@ ci-flow:
 ci-slice-early: l2_slice-place
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/place.def --out $(CI)/l2_slice.early
 
-ci-cluster-early: l2_cluster-synth
+# The top is timed against views of the placed slice, written for this run.
+ci-cluster-early: l2_cluster-synth l2_slice-place
+	$(MAKE) l2_slice-views SLICE_VIEW_STAGE=place
 	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
 
 test:
-	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
+	$(PYTHON) -m pytest -q tests model/tests
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off of the slice and then of the cluster, whose
