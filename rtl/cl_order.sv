@@ -84,7 +84,6 @@ module cl_order (
   logic [7:0][1:0]  probe_miss;
   logic [7:0][34:0] probe_line;
   logic [7:0]       spill_valid;
-  logic [7:0]       spill_aged;      // in the slot for a cycle, receiver mask ready
   logic [7:0]       spill_capture;
   logic [7:0]       spill_dirty;
   logic [7:0]       spill_wb_only;
@@ -257,7 +256,7 @@ module cl_order (
   logic [7:0]  probe_valid_hold;
   logic [7:0]  spill_valid_fire;
   logic [7:0]  spill_valid_hold;
-  logic [7:0]  spill_aged_fire;
+  logic [7:0]  spill_aged_fire;  // in the slot for a cycle, receiver mask ready
   logic [7:0]  spill_aged_hold;
   logic [16:0] sleeping_quiet;   // next sleeping unless a conflict is found
   logic [16:0] sleeping_next;
@@ -272,13 +271,11 @@ module cl_order (
       snoop_clear <= 1'b0;
     end else if (fire) begin
       probe_ready <= probe_valid_fire & ~sleeping_quiet[7:0] & {8{events_free_fire && table_free_fire}};
-      spill_ready <= spill_valid_fire & spill_aged_fire & ~sleeping_quiet[15:8] & event_free_fire &
-                     {8{table_free_fire}};
+      spill_ready <= spill_aged_fire & ~sleeping_quiet[15:8] & event_free_fire & {8{table_free_fire}};
       snoop_clear <= !sleeping_quiet[SnoopSlot] && events_free_fire && table_free_fire;
     end else begin
       probe_ready <= probe_valid_hold & ~sleeping_next[7:0] & {8{events_free_hold && table_free_hold}};
-      spill_ready <= spill_valid_hold & spill_aged_hold & ~sleeping_next[15:8] & event_free_hold &
-                     {8{table_free_hold}};
+      spill_ready <= spill_aged_hold & ~sleeping_next[15:8] & event_free_hold & {8{table_free_hold}};
       snoop_clear <= !sleeping_next[SnoopSlot] && events_free_hold && table_free_hold;
     end
   end
@@ -480,11 +477,9 @@ module cl_order (
     if (!rst_n) begin
       probe_valid <= 8'd0;
       spill_valid <= 8'd0;
-      spill_aged  <= 8'd0;
     end else begin
       probe_valid <= fire ? probe_valid_fire : probe_valid_hold;
       spill_valid <= fire ? spill_valid_fire : spill_valid_hold;
-      spill_aged  <= fire ? spill_aged_fire : spill_aged_hold;
     end
   end
 
@@ -870,7 +865,7 @@ module cl_order (
 
   a_ready_registers: assert property (@(posedge clk) disable iff (!rst_n)
     (probe_ready == (probe_valid & ~sleeping[7:0] & {8{all_events_free && table_free}})) &&
-    (spill_ready == (spill_valid & spill_aged & ~sleeping[15:8] & event_free & {8{table_free}})) &&
+    (spill_ready == (spill_valid & ~$past(spill_capture) & ~sleeping[15:8] & event_free & {8{table_free}})) &&
     (snoop_clear == (!sleeping[SnoopSlot] && all_events_free && table_free)));
 
   a_own_spill: assert property (@(posedge clk) disable iff (!rst_n)
