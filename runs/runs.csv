@@ -6,3 +6,4 @@ slice-place-3,d46f605,l2_slice,place,-65.6,-2757.9,-10.9,,,,
 slice-place-4,dbb0d6a,l2_slice,place,49.3,0.0,-10.9,,,29622,30482
 slice-route-2,dbb0d6a,l2_slice,route,21.2,0.0,5.3,130,0,30187,37168
 cluster-place-1,8191066,l2_cluster,place,-410.0,-63736.1,7.6,,,9253,56720
+cluster-place-2,aa237e4,l2_cluster,place,-164.4,-11946.6,0.7,,,9065,53913

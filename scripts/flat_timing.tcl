@@ -17,6 +17,10 @@ proc need_file {name} {
     return $path
 }
 
+proc step {name} {
+    puts "FLAT TIMING [clock format [clock seconds] -format %H:%M:%S] $name"
+}
+
 set platform [need PLATFORM_DIR]
 set corner [need CORNER]
 set top_netlist [need_file TOP_NETLIST]
@@ -40,6 +44,7 @@ read_liberty $libs/fakeram_256x128.lib
 read_liberty $libs/fakeram_256x64.lib
 
 # NETLISTS
+step netlists
 # The top names l2_slice eight times and the slice netlist defines it, so the
 # linked design is the whole cluster, every slice cell included.
 if {[catch {read_verilog $slice_netlist} message]} { fail "slice netlist: $message" }
@@ -68,12 +73,14 @@ proc read_parasitics {label args} {
         fail "$label: $unmatched names of the parasitics are not in the netlist, such as\n[lindex [split [string trim $log] \n] 0]"
     }
 }
+step parasitics
 read_parasitics "top parasitics" $top_spef
 foreach slice $slices {
     read_parasitics "parasitics of [get_full_name $slice]" -path [get_full_name $slice] $slice_spef
 }
 
 # CONSTRAINTS
+step constraints
 if {[catch {read_sdc $sdc} message]} { fail "constraints: $message" }
 
 # COVERAGE
@@ -81,6 +88,7 @@ if {[catch {read_sdc $sdc} message]} { fail "constraints: $message" }
 # parasitics, or the run times wires as ideal and says nothing. Tie cells,
 # constants under case analysis and pins without loads carry none. So do the
 # clock nets of a layout without a clock tree, whose clocks then stay ideal.
+step coverage
 with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found\s+(\d+)\s+unannotated} $listing]} {
     fail "the parasitic annotation report could not be read:\n$listing"
@@ -115,6 +123,7 @@ if {$clock_nets == 0} {
 set clocks [expr {$clock_nets ? "ideal, $clock_nets clock nets without parasitics" : "propagated"}]
 
 # REPORT
+step report
 set side [expr {$corner eq "SS" ? "max" : "min"}]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
