@@ -52,6 +52,16 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_hdr[35]", "mesh_in_hdr[36]", "mesh_in_hdr[37]", "mesh_in_hdr[38]",
+         "mesh_in_hdr[39]", "mesh_in_hdr[40]", "mesh_in_hdr[41]", "mesh_in_hdr[42]",
+         "mesh_in_hdr[43]", "mesh_in_hdr[44]", "mesh_in_hdr[45]", "mesh_in_hdr[46]",
+         "mesh_in_hdr[47]", "mesh_in_hdr[48]", "mesh_in_hdr[49]", "mesh_in_hdr[50]",
+         "mesh_in_hdr[51]", "mesh_in_hdr[52]", "mesh_in_hdr[53]", "mesh_in_hdr[60]"]
+reason = "an inbound header carries the transaction or snoop id in bits 59 to 56, a fill's state in 55 and 54 and a snoop's line in 34 to 0; bits 60 and 53 to 35 belong to no field"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
