@@ -13,19 +13,20 @@ set_wire_rc -clock -layer M5
 
 # TRUNK
 # clk enters at the west end of the spine. A chain of BUFx12f repeaters along
-# the spine's middle, one every 120 um, carries it to the centre block, where
-# the tree builder takes over for the top's registers and the eight slice
-# clock pins. Each insert_buffer moves all loads behind the new buffer, so the
-# last one drives every sink.
+# the spine's middle, the first at the pin and then one every 120 um or
+# less, carries it to the centre block, where the tree builder takes over for
+# the top's registers and the eight slice clock pins. Each insert_buffer
+# moves all loads behind the new buffer, so the last one drives every sink.
 set centre [[$block findRegion centre] getBoundaries]
 set centre_box [lindex $centre 0]
 set centre_x [expr {([$centre_box xMin] + [$centre_box xMax]) / 2.0 / $dbu}]
 set spine_y [expr {([$centre_box yMin] + [$centre_box yMax]) / 2.0 / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
-set stages [expr {int(ceil($centre_x / 120.0))}]
+set pin_x 2.0
+set stages [expr {int(ceil(($centre_x - $pin_x) / 120.0))}]
 set trunk {}
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$centre_x * $stage / $stages}]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {$pin_x + ($centre_x - $pin_x) * $stage / $stages}]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$clock_net getName] \
         -location [list $x $spine_y] -buffer_name clk_trunk -net_name clk_trunk]
     set buffer [$block findInst [get_full_name $buffer]]
@@ -34,7 +35,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 }
 detailed_placement
 foreach buffer $trunk { $buffer setPlacementStatus FIRM }
-puts "TRUNK $stages stages to x [format %.1f $centre_x] um"
+puts "TRUNK [llength $trunk] buffers from the pin to x [format %.1f $centre_x] um"
 
 # TREES
 # The tree below the trunk, the reg_clk tree at the west end, and a tree
