@@ -1,8 +1,8 @@
 CLUSTER := $(BUILD)/l2_cluster
 CLUSTER_SDC := constraints/l2_cluster.func.sdc constraints/l2_cluster.shift.sdc
 CLUSTER_ALL_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_cluster.json"))["files"]))'))
-CLUSTER_SHARED_RTL := rtl/l2_leader_pkg.sv rtl/l2_clock_gate.sv rtl/l2_sync.sv rtl/l2_reset_sync.sv
-CLUSTER_RTL = $(filter-out $(filter-out $(CLUSTER_SHARED_RTL),$(SLICE_RTL)),$(CLUSTER_ALL_RTL))
+CLUSTER_COMMON_RTL := rtl/l2_leader_pkg.sv rtl/l2_clock_gate.sv rtl/l2_sync.sv rtl/l2_reset_sync.sv
+CLUSTER_RTL = $(filter-out $(filter-out $(CLUSTER_COMMON_RTL),$(SLICE_RTL)),$(CLUSTER_ALL_RTL))
 CLUSTER_FLOW = flow/l2_cluster/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 
 # SLICE VIEWS
