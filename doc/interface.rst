@@ -704,9 +704,16 @@ Where requests meet
      - It waits and is retried until the match is gone. A request is
        never served from the spill queue.
    * - A probe or snoop arrives at a slice in the cycle in which the
-       same line's install from the receive buffer would start
+       same line's install of a spilled line from the receive buffer would
+       start
      - The probe is answered from the receive buffer and the install is
        cancelled. This compare and cancel take one cycle.
+   * - A probe or snoop meets a returned line of the slice's own miss that
+       holds all four beats
+     - The line is installed first and serves the miss, and the probe or
+       snoop then finds it in the arrays. A miss therefore always
+       completes once its line has arrived, and two slices that miss on
+       one line cannot take it from each other for ever.
    * - Two operations to one set in the lookup pipeline
      - The second does not start until the first has written its tags.
    * - A probe and a spill request for one line in consecutive cycles
@@ -733,7 +740,9 @@ Where requests meet
        SPILL_GO. If that names a slice, the four beats carry state I, and
        the receiver installs nothing and returns the fill credit.
    * - Another slice's probe or a snoop takes a returned line from the
-       requester's receive buffer before it is installed
+       requester's receive buffer before all its beats have arrived
      - The miss stays open and the requester sends a new PROBE for it.
+       The ordering rules leave no such case, and the slice keeps the
+       path as a guard.
    * - Two register accesses
      - The register port takes one access at a time by its handshake.

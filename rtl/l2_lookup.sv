@@ -293,8 +293,23 @@ module l2_lookup (
     retry_pick_mask    <= miss_mask[retry_entry];
   end
 
+  // An own fill that holds all its beats installs, and so serves its miss,
+  // before a probe or snoop of its line may take it. Without this, two
+  // slices that miss on one line can take it from each other's receive
+  // buffer for ever.
+  logic event_meets_fill;
+
+  always_comb begin
+    event_meets_fill = 1'b0;
+    for (int r = 0; r < 3; r++) begin
+      if ((recv_status[r] == RecvFull) && !recv_spill[r] && (recv_line[r] == event_line) && (event_type != 3'd2)) begin
+        event_meets_fill = 1'b1;
+      end
+    end
+  end
+
   assign issue_open      = ready && !l3_write;
-  assign event_ok = issue_open && event_valid && rsp_room
+  assign event_ok = issue_open && event_valid && rsp_room && !event_meets_fill
                     && !set_held(event_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
 
   assign install_ok = issue_open && install_pick && !(l2_valid && l2_install) && !(l3_valid && l3_install)
