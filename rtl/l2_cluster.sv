@@ -119,8 +119,6 @@ module l2_cluster (
   logic             port_cfg_write;
   logic [1:0]       port_cfg_addr;
   logic [31:0]      port_cfg_wdata;
-  logic [7:0]       port_cfg_ack;
-  logic [7:0][31:0] port_cfg_rdata;
   logic             mesh_all_ready;
 
   cl_reg_port u_reg_port (
@@ -141,15 +139,18 @@ module l2_cluster (
     .cfg_write           (port_cfg_write),
     .cfg_addr            (port_cfg_addr),
     .cfg_wdata           (port_cfg_wdata),
-    .cfg_ack             (port_cfg_ack),
-    .cfg_rdata           (port_cfg_rdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
     .slice_ready         (slice_ready),
     .mesh_ready          (mesh_all_ready)
   );
 
   assign mesh_all_ready = mesh_ready;
 
-  // Register access registers on both sides of the slice wires
+  // Register accesses leave through registers at the centre. The answers
+  // come straight from the slice pins into the register port's own input
+  // registers, each slice's into its own, so the wire from the far slices
+  // has a cycle of its own.
   logic [7:0]  cfg_valid;
   logic        cfg_write;
   logic [1:0]  cfg_addr;
@@ -158,11 +159,9 @@ module l2_cluster (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      cfg_valid    <= 8'd0;
-      port_cfg_ack <= 8'd0;
+      cfg_valid <= 8'd0;
     end else begin
-      cfg_valid    <= port_cfg_valid;
-      port_cfg_ack <= cfg_ack;
+      cfg_valid <= port_cfg_valid;
     end
   end
 
@@ -178,34 +177,6 @@ module l2_cluster (
     cfg_addr  <= port_cfg_addr;
     cfg_wdata <= port_cfg_wdata;
   end
-
-  // Only one access is open at a time, so the answering slice's data is
-  // selected by its ack and one register serves all eight.
-  logic [31:0] answer_rdata;
-  logic [31:0] rdata;
-  logic        rdata_clk;
-
-  always_comb begin
-    answer_rdata = 32'd0;
-    for (int s = 0; s < 8; s++) begin
-      if (cfg_ack[s]) begin
-        answer_rdata = answer_rdata | cfg_rdata[s];
-      end
-    end
-  end
-
-  l2_clock_gate u_rdata_gate (
-    .clk         (clk),
-    .enable      (cfg_ack != 8'd0),
-    .test_enable (scan_en),
-    .gated_clk   (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    rdata <= answer_rdata;
-  end
-
-  assign port_cfg_rdata = {8{rdata}};
 
   // ORDERING POINT
   logic [7:0]       fill_free;
