@@ -91,8 +91,10 @@ module cl_mesh_port (
   end
 
   // OUTBOUND HEADERS
-  // Credits come from the mesh and count from zero once ready is high.
-  logic       header_credit;
+  // Credits come from the mesh and count from zero once ready is high. Each
+  // credit is taken at the pins and again at the centre before it is added.
+  logic       header_credit;       // at the pins
+  logic       header_credit_seen;  // at the centre
   logic [4:0] header_credits;
   logic       header_send;
 
@@ -101,12 +103,14 @@ module cl_mesh_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_credits <= 5'd0;
+      header_credit_seen <= 1'b0;
+      header_credits     <= 5'd0;
     end else begin
+      header_credit_seen <= header_credit;
       if (!ready) begin
         header_credits <= 5'd0;
       end else begin
-        header_credits <= header_credits + 5'(header_credit) - 5'(header_send);
+        header_credits <= header_credits + 5'(header_credit_seen) - 5'(header_send);
       end
     end
   end
@@ -162,19 +166,22 @@ module cl_mesh_port (
   assign unused_out_header = ^{header[60], header[53:35]};
 
   // OUTBOUND DATA
-  logic       data_credit;
+  logic       data_credit;       // at the pins
+  logic       data_credit_seen;  // at the centre
   logic [4:0] data_credits;
 
   assign mesh_data_ready = data_credits != 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_credits <= 5'd0;
+      data_credit_seen <= 1'b0;
+      data_credits     <= 5'd0;
     end else begin
+      data_credit_seen <= data_credit;
       if (!ready) begin
         data_credits <= 5'd0;
       end else begin
-        data_credits <= data_credits + 5'(data_credit) - 5'(mesh_data_take);
+        data_credits <= data_credits + 5'(data_credit_seen) - 5'(mesh_data_take);
       end
     end
   end
@@ -195,11 +202,12 @@ module cl_mesh_port (
     mesh_out_data <= mesh_data;
   end
 
-  // The tag is reset so that it is never unknown at the pins
+  // The tag is reset here and in the crossbar's stage so that it is never
+  // unknown at the pins
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
       mesh_out_data_tag <= 8'd0;
-    end else if (mesh_data_valid) begin
+    end else begin
       mesh_out_data_tag <= mesh_data_tag;
     end
   end

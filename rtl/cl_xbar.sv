@@ -316,20 +316,31 @@ module cl_xbar (
   end
 
   // The stage loads only on a grant and holds the beat, so the mesh port's
-  // pin registers can copy it every cycle without an enable.
+  // pin registers can copy it every cycle without an enable. The gate also
+  // opens in reset, because the tag fields are reset to keep the tag pins
+  // known.
   l2_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (mesh_data_ready && (mesh_wait != 8'd0)),
+    .enable      ((mesh_data_ready && (mesh_wait != 8'd0)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    mesh_data   <= mesh_beat_data;
-    stage_txn   <= mesh_beat_txn;
-    stage_beat  <= mesh_beat_number;
-    stage_snoop <= mesh_beat_snoop;
-    stage_id    <= mesh_beat_id;
+    mesh_data <= mesh_beat_data;
+    stage_txn <= mesh_beat_txn;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      stage_beat  <= 2'd0;
+      stage_snoop <= 1'b0;
+      stage_id    <= 4'd0;
+    end else begin
+      stage_beat  <= mesh_beat_number;
+      stage_snoop <= mesh_beat_snoop;
+      stage_id    <= mesh_beat_id;
+    end
   end
 
   assign mesh_data_valid = stage_valid;
