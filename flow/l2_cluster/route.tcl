@@ -27,8 +27,14 @@ set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/route_drc.rpt -verbose 0
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold's cells need fill of the same implant beside them.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
