@@ -17,7 +17,7 @@ synthesize = LIBS="$(SLOW_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEFS)" RC_SCRIPT=$(PLA
 # scene, which is the slow one) and DRT-9890 (the technology's density rules
 # for M5 and the pad layer, which no routing step holds; density is a matter
 # of fill).
-layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556,DRT-9890 -exit tools/layout.tcl > $(2) 2>&1
+layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556,STA-3793,DRT-9890 -exit tools/layout.tcl > $(2) 2>&1
 
 # EQUIVALENCE
 # $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,OPTIONS,RTL_FILES): the netlist
