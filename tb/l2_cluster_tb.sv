@@ -392,6 +392,7 @@ module l2_cluster_tb;
     wait_cycles(12);
     memory_reset();
     miss_sets.delete();
+    fresh_select = '{default: 15};
     armed = 1;
     wait_cycles(4);
     #0.2 reg_rst_n = 1;
@@ -703,6 +704,168 @@ module l2_cluster_tb;
       leader_miss(receiver, 2'd2, receiver);
     end
     check_policy("single receiver");
+
+    // Three dirty victims of slice 0 at once, so that every spill queue
+    // entry carries a spill to slice 1 and none of them is written back
+    leader_miss(1, 2'd1, 1);
+    for (int victim = 0; victim < 3; victim++) begin
+      set = spill_leader(0, 8 + victim);
+      for (int way = 0; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      for (int way = 1; way < 4; way++) load(0, set + 256 * way, 1);
+    end
+    wait_commands(0, "three victims set-up");
+    writebacks = mesh_writebacks;
+    for (int victim = 0; victim < 3; victim++) load(0, spill_leader(0, 8 + victim) + 256 * 4);
+    wait_commands(0, "three victims");
+    wait_cycles(40);
+    if (mesh_writebacks != writebacks)
+      fail($sformatf("receiver: %0d of slice 0's three spills to slice 1 were written back", mesh_writebacks - writebacks));
+    reads = mesh_reads;
+    for (int victim = 0; victim < 3; victim++)
+      for (int way = 0; way < 5; way++) load(2, spill_leader(0, 8 + victim) + 256 * way);
+    wait_commands(2, "three victims check");
+    if (mesh_reads != reads) fail($sformatf("receiver: %0d lines went to the mesh after three spills into slice 1", mesh_reads - reads));
+    leader_miss(1, 2'd2, 1);
+  endtask
+
+  // Moves the policy counters by leader-set misses until only the given
+  // slices have receiving followers, leaving out the ignored ones
+  task automatic only_receivers(logic [7:0] slices, logic [7:0] ignored);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (ignored[slice]) continue;
+      while (slices[slice] && expected_counter(slice) < 'h200 && errors == 0) leader_miss(slice, 2'd1, slice);
+      while (!slices[slice] && expected_counter(slice) >= 'h200 && errors == 0) leader_miss(slice, 2'd2, slice);
+    end
+    wait_cycles(8);
+  endtask
+
+  // MISS AGAINST AN INCOMING SPILL
+  // Slice 4 alone receives, and its core loads the victim that another
+  // slice is spilling to it. Depending on the offset, the probe takes the
+  // line from the spiller's queue, or the NOTICE finds it in slice 4's own
+  // receive buffer or arrays and the top settles the probe without data.
+  // In odd trials slice 4's set is full of dirty lines and a second miss of
+  // slice 4 in the set fills at about the time the spilled line arrives, so
+  // the spilled line can be installed and evicted again, and wait behind
+  // another write-back in slice 4's spill queue, before the NOTICE.
+  task automatic miss_against_spill();
+    int spiller;
+    int set;
+    int reads;
+    int reader;
+    power_on();
+    for (int trial = 0; trial < 56; trial++) begin
+      spiller = (trial % 7 < 4) ? trial % 7 : trial % 7 + 1;
+      set = spill_leader(spiller, 8 + trial / 7);
+      reader = (spiller == 3) ? 2 : 3;
+      only_receivers(8'h10, 8'h00);
+      if (trial % 2 == 1) begin
+        for (int way = 5; way < 9; way++) store(4, set + 256 * way, way % 4, 16'hffff, 1);
+        wait_commands(4, "miss against a spill set-up");
+      end
+      for (int way = 0; way < 4; way++) store(spiller, set + 256 * way, way, 16'hffff, 1);
+      for (int way = 1; way < 4; way++) load(spiller, set + 256 * way, 1);
+      wait_commands(spiller, "miss against a spill set-up");
+      reads = mesh_reads_of_line[set + 256 * 4];
+      load(spiller, set + 256 * 4);
+      if (trial % 2 == 1) begin
+        wait_cycles(trial / 2);
+        load(4, set + 256 * 9);
+      end
+      while (mesh_reads_of_line[set + 256 * 4] == reads) @(posedge clk);
+      wait_cycles(trial % 2 == 0 ? trial / 2 : 20 + (trial / 2) % 6);
+      load(4, set);
+      for (int core = 4; core < 8; core++) wait_commands(core, "miss against a spill");
+      wait_commands(spiller, "miss against a spill");
+      for (int way = 0; way < 5; way++) load(reader, set + 256 * way);
+      wait_commands(reader, "miss against a spill check");
+    end
+    drain("miss against a spill");
+  endtask
+
+  // CLEAN VICTIM WITH NO RECEIVER
+  // Right after reset no follower set receives, so a clean victim of a
+  // spill-leader set gets SPILL_GO with destination 15 and is dropped. It
+  // is not written back, and the next load of it goes to the mesh.
+  task automatic clean_drop();
+    int set;
+    int writebacks;
+    int reads;
+    power_on();
+    for (int slice = 1; slice < 8; slice++) begin
+      only_receivers(8'h00, 8'h00);
+      set = spill_leader(slice, 1);
+      for (int way = 0; way < 4; way++) load(slice, set + 256 * way, 1);
+      for (int way = 1; way < 4; way++) load(slice, set + 256 * way, 1);
+      wait_commands(slice, "clean drop set-up");
+      writebacks = mesh_writebacks;
+      load(slice, set + 256 * 4, 1);
+      wait_commands(slice, "clean drop");
+      wait_cycles(30);
+      if (mesh_writebacks != writebacks) fail($sformatf("clean drop: slice %0d wrote back a clean victim of set %0d", slice, set));
+      reads = mesh_reads;
+      for (int way = 0; way < 5; way++) load(0, set + 256 * way, 1);
+      wait_commands(0, "clean drop check");
+      if (mesh_reads - reads != 1)
+        fail($sformatf("clean drop: %0d of the five lines of set %0d went to the mesh after one was dropped", mesh_reads - reads, set));
+    end
+  endtask
+
+  // SHARED SPILL AGAINST A STORE
+  // Slice 0 spills a clean shared victim to slice 4 while another core
+  // stores to that line. A unique probe that meets the spill queue drops the
+  // shared copy and answers miss; when the SPILL is already at the top, its
+  // beats carry state I and slice 4 installs nothing.
+  task automatic shared_spill_against_store();
+    int set;
+    int reads;
+    int writer;
+    power_on();
+    mesh_shared_pct = 100;
+    leader_miss(4, 2'd1, 4);
+    for (int trial = 0; trial < 24; trial++) begin
+      set = spill_leader(0, 8 + trial % 8);
+      writer = (trial % 3 == 0) ? 2 : (trial % 3 == 1) ? 5 : 7;
+      only_receivers(8'h10, 8'h01);
+      for (int way = 0; way < 4; way++) load(0, set + 256 * (way + 4 * (trial / 8)), 1);
+      for (int way = 1; way < 4; way++) load(0, set + 256 * (way + 4 * (trial / 8)), 1);
+      wait_commands(0, "shared spill set-up");
+      reads = mesh_reads_of_line[set + 256 * (12 + trial / 8)];
+      load(0, set + 256 * (12 + trial / 8));
+      while (mesh_reads_of_line[set + 256 * (12 + trial / 8)] == reads) @(posedge clk);
+      wait_cycles(trial);
+      store(writer, set + 256 * 4 * (trial / 8), trial % 4, 16'h0ff0);
+      wait_commands(writer, "shared spill against a store");
+      wait_commands(0, "shared spill against a store");
+      wait_cycles(20);
+      load(1, set + 256 * 4 * (trial / 8), 1);
+      wait_commands(1, "shared spill against a store check");
+    end
+    mesh_shared_pct = 0;
+    drain("shared spill against a store");
+  endtask
+
+  // BUSY RECEIVER
+  // Slice 3 receives while its core streams local hits, and the other cores
+  // miss on lines of their own, so that slice 3's event queue fills with
+  // their probes while their spills keep coming to it. No two cores share
+  // a line here.
+  task automatic busy_receiver();
+    power_on();
+    for (int line = 0; line < 256; line++) load(3, 3 * 256 + line);
+    wait_commands(3, "busy receiver warm-up");
+    only_receivers(8'h08, 8'h00);
+    for (int miss = 0; miss < 8; miss++) leader_miss(3, 2'd1, 3);
+    core_base[3] = 3 * 256;
+    core_count[3] = 256;
+    core_stride[3] = 1;
+    core_store_pct[3] = 0;
+    core_max_open[3] = 16;
+    core_mode[3] = MODE_STREAM;
+    for (int core = 0; core < 8; core++)
+      if (core != 3) random_traffic(core, 1024 + 384 * (core < 3 ? core : core - 1), 384, 1, 40, 0, 100, 8);
+    wait_cycles(3000);
+    drain("busy receiver");
   endtask
 
   // SPILLS INTO ONE RECEIVER
@@ -719,10 +882,39 @@ module l2_cluster_tb;
     drain("spill storm");
   endtask
 
-  task automatic test_receiver();
+  // ONE LINE FROM SEVEN CORES
+  // Every probe takes the line from the receive buffer of the previous
+  // requester before its install, which must still let each miss finish.
+  task automatic hot_line(int line, int stores);
     power_on();
-    single_receiver();
-    for (int receiver = 0; receiver < 8; receiver++) spill_storm(receiver, 1500);
+    for (int core = 1; core < 8; core++) random_traffic(core, line, 1, 1, stores, 0, 100, 4);
+    wait_cycles(3000);
+    drain("one line from seven cores");
+  endtask
+
+  // The storms run first, so that the directed phases do not move their
+  // timing. The phases can be run apart (+phase=storm, with +receiver=N for
+  // one storm, or +phase=directed) while a failing one is examined.
+  task automatic test_receiver();
+    string phase;
+    int first;
+    int last;
+    if (!$value$plusargs("phase=%s", phase)) phase = "all";
+    if (!$value$plusargs("receiver=%d", first)) first = -1;
+    if (phase == "all" || phase == "storm") begin
+      last = (first < 0) ? 7 : first;
+      for (int receiver = (first < 0) ? 0 : first; receiver <= last; receiver++) spill_storm(receiver, 1500);
+    end
+    if (phase == "all" || phase == "directed") begin
+      hot_line(5, 0);
+      hot_line(6, 30);
+      clean_drop();
+      power_on();
+      single_receiver();
+      miss_against_spill();
+      shared_spill_against_store();
+      busy_receiver();
+    end
   endtask
 
   // PIPELINE AND ORDERING HAZARDS
@@ -810,8 +1002,9 @@ module l2_cluster_tb;
     end
     drain("fill taken from the receive buffer");
 
-    // Returned line taken from the receive buffer before its install. Both
-    // slices store, so slice 1's miss must probe again to finish its store.
+    // Returned line met by another slice's probe before its install. Both
+    // slices store. Slice 1 installs its fill first, or probes again if the
+    // probe came before all four beats, and both stores must finish.
     for (int trial = 0; trial < 24; trial++) begin
       line = 1792 + trial;
       store(1, line, 0, 16'h00ff);
@@ -971,6 +1164,14 @@ module l2_cluster_tb;
     write_register(8'h8f, 32'hffff_ffff, 0, "unused top register");
     expect_register(8'h8f, 32'h0, 32'hffff_ffff, 0, "unused top register ignores writes");
 
+    // A requester that holds rp_req for a while after rp_ack
+    u_regs.hold_cycles = 3;
+    expect_register(8'h80, 32'h4C32_0001, 32'hffff_ffff, 0, "ID with rp_req held");
+    write_register(8'h30, 32'h0, 0, "CTRL with rp_req held");
+    expect_register(8'h30, 32'h0, 32'hffff_ffff, 0, "CTRL with rp_req held");
+    write_register(8'h30, 32'h1, 0, "CTRL");
+    u_regs.hold_cycles = 0;
+
     // Invalid targets
     for (int target = 9; target < 16; target++) begin
       expect_register(8'(target * 16), 32'h0, 32'h0, 1, "invalid target");
@@ -1064,6 +1265,15 @@ module l2_cluster_tb;
     for (int core = 0; core < 8; core++) load(core, 400 + core);
     drain("after short resets");
     expect_register(8'h40, 32'h1, 32'hffff_ffff, 0, "CTRL after rst_n");
+
+    // rst_n with the reset synchronizers bypassed, as in scan test
+    test_mode = 1;
+    core_reset(4);
+    wait_ready("core reset in test mode");
+    for (int core = 0; core < 8; core++) load(core, 600 + core);
+    drain("after a core reset in test mode");
+    expect_register(8'h80, 32'h4C32_0001, 32'hffff_ffff, 0, "ID in test mode");
+    test_mode = 0;
   endtask
 
   // STRESS

@@ -17,6 +17,7 @@ module l2_tb_regs (
 
   bit busy;
   int accesses;
+  int hold_cycles;   // reg_clk cycles that rp_req stays high after rp_ack
 
   initial begin
     rp_req = 0;
@@ -25,6 +26,7 @@ module l2_tb_regs (
     rp_wdata = '0;
     busy = 0;
     accesses = 0;
+    hold_cycles = 0;
   end
 
   // One access. Returns timeout when a phase did not end, and gives up at
@@ -63,6 +65,13 @@ module l2_tb_regs (
     end
     read_data = rp_rdata;
     error = rp_error;
+
+    // A slow requester: rp_ack and the response must hold while rp_req does
+    for (int held = 0; held < hold_cycles && reg_rst_n; held++) begin
+      @(posedge reg_clk);
+      if (!rp_ack || rp_rdata != read_data || rp_error != error)
+        fail($sformatf("register port: the response to %02x changed while rp_req was held", address));
+    end
     rp_req <= 0;
 
     // Release
