@@ -7,10 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CELL GRID
 # M1 and M2 rails on every row, M5 straps across the whole die and M6 straps
 # outside the top's bands. The M6 straps are the slice's supply pins.
+# Cells under a band draw their current up to 33 um of M5 to the nearest M6
+# strap. The M5 straps are therefore 0.312 um wide at half the plain pitch,
+# five times the metal of 0.12 um straps every 5.4 um, which held that drop
+# to 2.3% against the slice's 1%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
