@@ -17,7 +17,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(args.gds, False)
     view.max_hier()
 

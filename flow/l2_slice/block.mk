@@ -101,11 +101,11 @@ l2_slice-check: $(SLICE)/place.odb
 
 # PICTURES
 # The placed design from OpenROAD, and the GDS from KLayout: cell rows in
-# grey, M5 in green and M6 in orange, so that the free M6 bands show.
+# grey and M6 in orange, so that the bands left to the top show.
 .PHONY: l2_slice-gds-image
 l2_slice-gds-image: $(SLICE)/final.png
 $(SLICE)/final.png: $(SLICE)/final.gds flow/common/gds_image.py
-	$(PYTHON) flow/common/gds_image.py $< --layer 19/0:#c8c8c8 --layer 50/0:#50a050 --layer 60/0:#e08020 \
+	$(PYTHON) flow/common/gds_image.py $< --layer 19/0:#c8c8c8 --layer 60/0:#e08020 \
 		--width 800 --out $@ > $(SLICE)/final_image.log 2>&1
 
 $(SLICE)/place.png: $(SLICE)/place.odb flow/common/image.tcl
