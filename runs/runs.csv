@@ -10,3 +10,4 @@ cluster-place-2,aa237e4,l2_cluster,place,-164.4,-11946.6,0.7,,,9065,53913
 cluster-route-1,ca4b2c1,l2_cluster,route,-435.3,-1047664.8,-394.3,686,1,12555,89926
 slice-signoff-1,81e9e15,l2_slice,signoff,27.2,0.0,5.3,,0,30187,37168
 slice-signoff-2,b5a36ca,l2_slice,signoff,44.0,0.0,6.5,,0,,36361
+cluster-place-3,396abd0,l2_cluster,place,35.2,0.0,8.7,,,,54313
