@@ -80,7 +80,7 @@ test:
 # failure, and the cluster's steps fail plainly while its flow has no target
 # for them.
 SIGNOFF_JOBS ?= 6
-CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds l2_cluster-views
+CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds
 signoff:
 	status=0; \
 	$(MAKE) l2_slice-handoff || status=1; \
