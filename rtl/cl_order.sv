@@ -136,6 +136,7 @@ module cl_order (
   end
 
   // ANSWER INPUT REGISTERS
+  logic [7:0]       withdraw;         // hit in the spill queue takes back the SPILL
   logic [7:0]       answer_valid;
   logic [7:0][15:0] answer;
   logic [7:0][3:0]  answer_txn;
@@ -167,21 +168,30 @@ module cl_order (
   end
 
   // EVENT CREDITS
-  // The order decision arrives late, so both outcomes of each counter are
-  // prepared and the decision only selects one.
+  // The counter takes the order from the event valid register, a cycle
+  // late, so fire does not reach it. The credits left are the count less
+  // the event sent in this cycle. The count is cleared while the slice is
+  // not ready, and the clamp at zero keeps an event ordered in that cycle
+  // from wrapping it.
   logic [7:0]      event_credit;
-  logic [7:0][2:0] event_count;
-  logic [7:0]      event_free;    // event_count is not zero
+  logic [7:0][2:0] event_count;   // before the event in event_valid
+  logic [7:0][2:0] event_left;
+  logic [7:0]      event_free;    // event_left is not zero
   logic [7:0]      event_fire;
+  logic [7:0]      event_valid;
+
+  for (genvar s = 0; s < 8; s++) begin : g_event_left
+    assign event_left[s] = event_count[s] - 3'(event_valid[s] && (event_count[s] != 3'd0));
+  end
 
   logic [7:0]      event_free_fire;  // next event_free if this cycle's order fires
   logic [7:0]      event_free_hold;
   logic [7:0]      event_free_next;
 
   for (genvar s = 0; s < 8; s++) begin : g_event_free
-    assign event_free_fire[s] = slice_ready[s] && (event_credit[s] || (event_count[s] >= 3'd2) ||
-                                                   ((event_count[s] == 3'd1) && !event_target[s]));
-    assign event_free_hold[s] = slice_ready[s] && (event_credit[s] || (event_count[s] != 3'd0));
+    assign event_free_fire[s] = slice_ready[s] && (event_credit[s] || (event_left[s] >= 3'd2) ||
+                                                   ((event_left[s] == 3'd1) && !event_target[s]));
+    assign event_free_hold[s] = slice_ready[s] && (event_credit[s] || (event_left[s] != 3'd0));
     assign event_free_next[s] = fire ? event_free_fire[s] : event_free_hold[s];
   end
 
@@ -194,15 +204,24 @@ module cl_order (
       event_credit <= xbar_evt_credit;
       event_free   <= event_free_next;
       for (int s = 0; s < 8; s++) begin
-        if (!slice_ready[s]) begin
-          event_count[s] <= 3'd0;
-        end else begin
-          event_count[s] <= event_fire[s] ? event_count[s] + 3'(event_credit[s]) - 3'd1 :
-                                            event_count[s] + 3'(event_credit[s]);
-        end
+        event_count[s] <= slice_ready[s] ? event_left[s] + 3'(event_credit[s]) : 3'd0;
       end
     end
   end
+
+  // PICKED AND CHECKED CANDIDATES
+  logic        pick_snoop;
+  logic [7:0]  probe_pick;
+  logic [7:0]  spill_pick;
+  logic        chosen_valid;
+  logic [16:0] candidate_pick;  // one-hot (snoop, spills, probes)
+  logic        chosen_snoop;
+  logic        chosen_probe;
+  logic        chosen_spill;
+  logic [7:0]  probe_chosen;
+  logic [7:0]  spill_chosen;
+  logic [7:0]  own;             // the requesting or spilling slice, one-hot
+  logic        present;         // still in its slot, not withdrawn
 
   // TABLE STATE SEEN BY THE ORDERING DECISION
   logic [15:0]       entry_valid;
@@ -217,8 +236,8 @@ module cl_order (
   logic             snoop_ready;
   logic [15:0]      request;
 
-  // The table and event summaries of the next cycle are prepared without
-  // the late order decision, which only selects between them.
+  // The table and event summaries of the next cycle are prepared as if the
+  // order under check fires, so they do not wait for the decision.
   logic [15:0] entry_close;
   logic [15:0] entry_free;
   logic        two_free;
@@ -226,38 +245,39 @@ module cl_order (
   logic [7:0]  event_early;  // still free after any order
   logic [7:0]  event_single; // free unless this cycle's order takes the last credit
 
-  assign entry_free = ~entry_valid;
-  assign two_free   = (entry_free & (entry_free - 16'd1)) != 16'd0;
+  logic [15:0] free_select;   // lowest free entry, one-hot
+
+  assign entry_free  = ~entry_valid;
+  assign free_select = ~entry_valid & (entry_valid + 16'd1);
+  assign two_free    = (entry_free & (entry_free - 16'd1)) != 16'd0;
 
   for (genvar s = 0; s < 8; s++) begin : g_event_next
-    assign event_early[s]  = slice_ready[s] && (event_credit[s] || (event_count[s] >= 3'd2));
-    assign event_single[s] = slice_ready[s] && (event_count[s] == 3'd1);
+    assign event_early[s]  = slice_ready[s] && (event_credit[s] || (event_left[s] >= 3'd2));
+    assign event_single[s] = slice_ready[s] && (event_left[s] == 3'd1);
   end
 
   logic table_free_fire;
-  logic table_free_hold;
   logic events_free_fire;
-  logic events_free_hold;
 
   assign table_free       = entry_valid != 16'hFFFF;
   assign all_events_free  = event_free == 8'hFF;
-  assign table_free_fire  = two_free || ((entry_free != 16'd0) && !opens_entry) || (entry_close != 16'd0);
-  assign table_free_hold  = (entry_free != 16'd0) || (entry_close != 16'd0);
+  assign table_free_fire  = two_free || ((entry_free != 16'd0) && !chosen_valid) || (entry_close != 16'd0);
   assign events_free_fire = &(event_early | (event_single & ~event_target));
-  assign events_free_hold = &(event_early | event_single);
 
   // READY REGISTERS
   // Each candidate's readiness is registered from the next state of its
-  // terms, so the pick starts from flops. Both outcomes of the order are
-  // prepared and the late fire only selects one. An order that fires has no
-  // conflict, so it puts no candidate to sleep. The snoop queue and the fill
+  // terms, so the pick starts from flops, and it does not wait for fire.
+  // The credits are counted as if the order under check fires, which can
+  // only hold a candidate back for a cycle. The candidates picked and
+  // checked now are not ready in the next cycle, so the pick never offers
+  // the one under check nor one that has just been ordered, and only the
+  // one under check can be put to sleep. The snoop queue and the fill
   // credits belong to other modules and join after the register.
   logic [7:0]  probe_valid_fire;
   logic [7:0]  probe_valid_hold;
   logic [7:0]  spill_valid_fire;
   logic [7:0]  spill_valid_hold;
-  logic [7:0]  spill_aged_fire;  // in the slot for a cycle, receiver mask ready
-  logic [7:0]  spill_aged_hold;
+  logic [7:0]  spill_aged_hold;  // in the slot for a cycle, receiver mask ready
   logic [16:0] sleeping_quiet;   // next sleeping unless a conflict is found
   logic [16:0] sleeping_next;
   logic [7:0]  probe_ready;      // all but the fill credit
@@ -269,14 +289,13 @@ module cl_order (
       probe_ready <= 8'd0;
       spill_ready <= 8'd0;
       snoop_clear <= 1'b0;
-    end else if (fire) begin
-      probe_ready <= probe_valid_fire & ~sleeping_quiet[7:0] & {8{events_free_fire && table_free_fire}};
-      spill_ready <= spill_aged_fire & ~sleeping_quiet[15:8] & event_free_fire & {8{table_free_fire}};
-      snoop_clear <= !sleeping_quiet[SnoopSlot] && events_free_fire && table_free_fire;
     end else begin
-      probe_ready <= probe_valid_hold & ~sleeping_next[7:0] & {8{events_free_hold && table_free_hold}};
-      spill_ready <= spill_aged_hold & ~sleeping_next[15:8] & event_free_hold & {8{table_free_hold}};
-      snoop_clear <= !sleeping_next[SnoopSlot] && events_free_hold && table_free_hold;
+      probe_ready <= probe_valid_hold & ~probe_chosen & ~probe_pick & ~sleeping_quiet[7:0] &
+                     {8{events_free_fire && table_free_fire}};
+      spill_ready <= spill_aged_hold & ~spill_chosen & ~spill_pick & ~sleeping_quiet[15:8] &
+                     event_free_fire & {8{table_free_fire}};
+      snoop_clear <= !chosen_snoop && !pick_snoop && !sleeping_quiet[SnoopSlot] && events_free_fire &&
+                     table_free_fire;
     end
   end
 
@@ -293,12 +312,7 @@ module cl_order (
   logic [15:0] above;
   logic [15:0] pick;
   logic        pick_any;
-  logic        pick_snoop;
-  logic        pick_probe;
-  logic        pick_spill;
-  logic [7:0]  probe_pick;
-  logic [7:0]  spill_pick;
-  logic [7:0]  own;          // the requesting or spilling slice, one-hot
+  logic        pick_stale;  // spill slot withdrawn or refilled while picked
 
   assign above      = request & round_robin;
   assign pick       = snoop_ready ? 16'd0 :
@@ -309,11 +323,9 @@ module cl_order (
   for (genvar s = 0; s < 8; s++) begin : g_pick
     assign probe_pick[s] = pick[2 * s];
     assign spill_pick[s] = pick[2 * s + 1];
-    assign own[s]        = probe_pick[s] || spill_pick[s];
   end
 
-  assign pick_probe = probe_pick != 8'd0;
-  assign pick_spill = spill_pick != 8'd0;
+  assign pick_stale = (spill_pick & (withdraw | spill_capture)) != 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,18 +335,70 @@ module cl_order (
     end
   end
 
-  // CHOSEN REQUEST
-  logic [34:0] chosen_line;
-  logic [2:0]  chosen_slice;
-  logic        chosen_unique;
-  logic        chosen_upgrade;
-  logic [1:0]  chosen_entry;   // miss table entry of a probe, spill queue entry of a spill
-  logic        chosen_dirty;
-  logic        chosen_wb_only;
-  logic [1:0]  chosen_state;
+  // PICKED LINE
+  logic [34:0] picked_line;
 
   always_comb begin
-    chosen_line    = pick_snoop ? snoop_line : 35'd0;
+    picked_line = pick_snoop ? snoop_line : 35'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (probe_pick[s]) begin
+        picked_line = picked_line | probe_line[s];
+      end
+      if (spill_pick[s]) begin
+        picked_line = picked_line | spill_line[s];
+      end
+    end
+  end
+
+  // CHECK STAGE REGISTERS
+  logic        chosen_stale;
+  logic [34:0] chosen_line;
+  logic [34:0] compare_line;    // copy of chosen_line for the table compare alone
+  logic        chosen_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid   <= 1'b0;
+      candidate_pick <= 17'd0;
+    end else begin
+      chosen_valid   <= pick_any;
+      candidate_pick <= {pick_snoop, spill_pick, probe_pick};
+    end
+  end
+
+  l2_clock_gate u_chosen_gate (
+    .clk         (clk),
+    .enable      (pick_any),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  always_ff @(posedge chosen_clk) begin
+    chosen_stale    <= pick_stale;
+    chosen_line     <= picked_line;
+    compare_line    <= picked_line;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_chosen
+    assign probe_chosen[s] = candidate_pick[s];
+    assign spill_chosen[s] = candidate_pick[8 + s];
+    assign own[s]          = probe_chosen[s] || spill_chosen[s];
+  end
+
+  assign chosen_snoop = candidate_pick[SnoopSlot];
+
+  // The other fields are read from the slots, which hold them until the
+  // request is ordered, and from the head of the snoop queue, which holds
+  // it until the pop.
+  logic [2:0] chosen_slice;
+  logic       chosen_unique;
+  logic       chosen_upgrade;
+  logic [1:0] chosen_entry;   // miss table entry of a probe, spill queue entry of a spill
+  logic       chosen_dirty;
+  logic       chosen_wb_only;
+  logic [1:0] chosen_state;
+
+  always_comb begin
     chosen_slice   = 3'd0;
     chosen_unique  = 1'b0;
     chosen_upgrade = 1'b0;
@@ -343,14 +407,12 @@ module cl_order (
     chosen_wb_only = 1'b0;
     chosen_state   = 2'd0;
     for (int s = 0; s < 8; s++) begin
-      if (probe_pick[s]) begin
-        chosen_line    = chosen_line | probe_line[s];
+      if (probe_chosen[s]) begin
         chosen_unique  = chosen_unique | probe_unique[s];
         chosen_upgrade = chosen_upgrade | probe_upgrade[s];
         chosen_entry   = chosen_entry | probe_miss[s];
       end
-      if (spill_pick[s]) begin
-        chosen_line    = chosen_line | spill_line[s];
+      if (spill_chosen[s]) begin
         chosen_entry   = chosen_entry | spill_entry[s];
         chosen_dirty   = chosen_dirty | spill_dirty[s];
         chosen_wb_only = chosen_wb_only | spill_wb_only[s];
@@ -362,20 +424,28 @@ module cl_order (
     end
   end
 
+  assign chosen_probe = probe_chosen != 8'd0;
+  assign chosen_spill = spill_chosen != 8'd0;
+  assign present      = chosen_valid && !(chosen_spill && chosen_stale) &&
+                        ((spill_chosen & ~(spill_valid & ~withdraw)) == 8'd0);
+
   // LINE CONFLICT
-  // Only the chosen request is compared with the open transactions. A request
-  // that meets one sleeps until that transaction closes, so it does not take
-  // the ordering slot again in the meantime.
+  // The chosen request is compared with the table as registered, which
+  // already holds the order of the previous cycle. A request that meets an
+  // open transaction sleeps until it closes, so it does not take the
+  // ordering slot again in the meantime.
   logic [15:0] conflict_with;
   logic        conflict;
+  logic        conflict_sleep;
   logic [3:0]  conflict_index;
 
   for (genvar e = 0; e < 16; e++) begin : g_conflict
-    assign conflict_with[e] = entry_valid[e] && (entry_line[e] == chosen_line) &&
-                              !(pick_snoop && entry_passable[e]);
+    assign conflict_with[e] = entry_valid[e] && (entry_line[e] == compare_line) &&
+                              !(chosen_snoop && entry_passable[e]);
   end
 
-  assign conflict = conflict_with != 16'd0;
+  assign conflict       = conflict_with != 16'd0;
+  assign conflict_sleep = present && conflict;
 
   always_comb begin
     conflict_index = 4'd0;
@@ -399,7 +469,7 @@ module cl_order (
     .rst_n           (rst_n),
     .rx_mode         (rx_mode),
     .spill_set       (spill_set),
-    .spill_pick      (spill_pick),
+    .spill_pick      (spill_chosen),
     .credit_free     (fill_free),
     .take            (fire && to_receiver),
     .found           (receiver_found),
@@ -407,26 +477,34 @@ module cl_order (
     .receiver_select (receiver_select)
   );
 
-  assign to_receiver    = pick_spill && receiver_found && !chosen_wb_only;
+  assign to_receiver    = chosen_spill && receiver_found && !chosen_wb_only;
   assign receiver_ready = !to_receiver || ((receiver_select & event_free) != 8'd0);
+
+  // CREDITS
+  // The pick saw credits of two cycles before, so they are checked again
+  // here from the counters, which already count the previous order.
+  logic credits_ready;
+
+  assign credits_ready = table_free &&
+                         (chosen_spill ? ((own & event_free) != 8'd0) :
+                                         (all_events_free && (!chosen_probe || ((own & fill_free) != 8'd0))));
 
   // ORDER
   logic        allocate;
   logic [1:0]  allocate_kind;
-  logic [15:0] free_select;
   logic [3:0]  free_index;
   logic [3:0]  spill_destination;
 
   logic opens_entry;  // the order leaves a transaction open
 
-  assign fire        = pick_any && !conflict && receiver_ready;
-  assign opens_entry = !(pick_spill && !to_receiver && !chosen_dirty);
+  assign fire        = present && !conflict && credits_ready && receiver_ready;
+  assign opens_entry = !(chosen_spill && !to_receiver && !chosen_dirty);
   assign allocate    = fire && opens_entry;
 
   always_comb begin
-    if (pick_snoop) begin
+    if (chosen_snoop) begin
       allocate_kind = KindSnoop;
-    end else if (pick_probe) begin
+    end else if (chosen_probe) begin
       allocate_kind = KindProbe;
     end else if (to_receiver) begin
       allocate_kind = KindSpill;
@@ -434,8 +512,6 @@ module cl_order (
       allocate_kind = KindWriteback;
     end
   end
-
-  assign free_select = ~entry_valid & (entry_valid + 16'd1);
 
   always_comb begin
     free_index = 4'd0;
@@ -456,21 +532,18 @@ module cl_order (
     end
   end
 
-  assign snoop_pop = fire && pick_snoop;
+  assign snoop_pop = fire && chosen_snoop;
 
   // SLOT AND SLEEP UPDATE
-  logic [7:0] withdraw;
-
   for (genvar s = 0; s < 8; s++) begin : g_withdraw
     assign withdraw[s] = answer_valid[s] && answer_hit[s] && answer_in_queue[s] &&
                          spill_valid[s] && (answer_entry[s] == spill_entry[s]);
   end
 
-  assign probe_valid_fire = probe_capture | (probe_valid & ~probe_pick);
+  assign probe_valid_fire = probe_capture | (probe_valid & ~probe_chosen);
   assign probe_valid_hold = probe_capture | probe_valid;
-  assign spill_valid_fire = spill_capture | (spill_valid & ~spill_pick & ~withdraw);
+  assign spill_valid_fire = spill_capture | (spill_valid & ~spill_chosen & ~withdraw);
   assign spill_valid_hold = spill_capture | (spill_valid & ~withdraw);
-  assign spill_aged_fire  = ~spill_capture & spill_valid & ~spill_pick & ~withdraw;
   assign spill_aged_hold  = ~spill_capture & spill_valid & ~withdraw;
 
   always_ff @(posedge clk) begin
@@ -483,10 +556,8 @@ module cl_order (
     end
   end
 
-  logic [16:0] candidate_pick;
   logic [16:0] candidate_new;
 
-  assign candidate_pick = {pick_snoop, spill_pick, probe_pick};
   assign candidate_new  = {snoop_pop, spill_capture | withdraw, probe_capture};
 
   // A new request wakes its candidate, a conflict puts the picked one to
@@ -498,7 +569,7 @@ module cl_order (
     end
   end
 
-  assign sleeping_next = sleeping_quiet | (candidate_pick & ~candidate_new & {17{conflict}});
+  assign sleeping_next = sleeping_quiet | (candidate_pick & ~candidate_new & {17{conflict_sleep}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,7 +581,7 @@ module cl_order (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 17; c++) begin
-      if (candidate_pick[c] && conflict) begin
+      if (candidate_pick[c] && conflict_sleep) begin
         blocked_by[c] <= conflict_index;
       end
     end
@@ -518,20 +589,19 @@ module cl_order (
 
   // EVENT OUTPUT REGISTERS
   // The fields are the same for every slice, only the type and valid differ.
-  logic [7:0]       event_valid;
   logic [7:0][2:0]  event_type;
   logic [60:0]      event_fields;
   logic             event_clk;
   logic [7:0][2:0]  event_type_next;
 
   for (genvar s = 0; s < 8; s++) begin : g_event
-    assign event_target[s] = pick_snoop || pick_probe || own[s] || (to_receiver && receiver_select[s]);
+    assign event_target[s] = chosen_snoop || chosen_probe || own[s] || (to_receiver && receiver_select[s]);
     assign event_fire[s]   = fire && event_target[s];
 
     always_comb begin
-      if (pick_snoop) begin
+      if (chosen_snoop) begin
         event_type_next[s] = snoop_share ? EvtSnoopShare : EvtSnoopInv;
-      end else if (pick_probe) begin
+      end else if (chosen_probe) begin
         event_type_next[s] = own[s] ? EvtNotice : EvtProbe;
       end else begin
         event_type_next[s] = own[s] ? EvtSpillGo : EvtInstall;
@@ -556,14 +626,14 @@ module cl_order (
 
   l2_clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (pick_any),
+    .enable      (chosen_valid),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
 
   always_ff @(posedge event_clk) begin
     event_fields <= {free_index,
-                     pick_spill ? spill_destination : {1'b0, chosen_slice},
+                     chosen_spill ? spill_destination : {1'b0, chosen_slice},
                      chosen_unique,
                      chosen_entry,
                      chosen_state,
@@ -573,7 +643,7 @@ module cl_order (
 
   // FILL CREDITS TAKEN
   for (genvar s = 0; s < 8; s++) begin : g_take
-    assign fill_take[s] = fire && ((pick_probe && own[s]) || (to_receiver && receiver_select[s]));
+    assign fill_take[s] = fire && ((chosen_probe && own[s]) || (to_receiver && receiver_select[s]));
   end
 
   // TRANSACTION TABLE
@@ -607,9 +677,9 @@ module cl_order (
     logic        allocate_here;
 
     // Allocation
-    // Fields are written into the free entry whenever a request is picked,
+    // Fields are written into the free entry whenever a request is checked,
     // and valid is set only if it is ordered.
-    assign write         = pick_any && free_select[e];
+    assign write         = chosen_valid && free_select[e];
     assign allocate_here = allocate && free_select[e];
 
     l2_clock_gate u_line_gate (
@@ -856,7 +926,7 @@ module cl_order (
     a_event_credit: assert property (@(posedge clk) disable iff (!rst_n)
       event_fire[s] |-> event_free[s]);
     a_event_count: assert property (@(posedge clk) disable iff (!rst_n)
-      (event_count[s] <= 3'd4) && (event_free[s] == (event_count[s] != 3'd0)));
+      (event_left[s] <= 3'd4) && (event_free[s] == (event_left[s] != 3'd0)));
     a_answer_open: assert property (@(posedge clk) disable iff (!rst_n)
       answer_valid[s] |-> entry_valid[answer_txn[s]]);
     a_probe_slot: assert property (@(posedge clk) disable iff (!rst_n)
@@ -864,9 +934,16 @@ module cl_order (
   end
 
   a_ready_registers: assert property (@(posedge clk) disable iff (!rst_n)
-    (probe_ready == (probe_valid & ~sleeping[7:0] & {8{all_events_free && table_free}})) &&
-    (spill_ready == (spill_valid & ~$past(spill_capture) & ~sleeping[15:8] & event_free & {8{table_free}})) &&
-    (snoop_clear == (!sleeping[SnoopSlot] && all_events_free && table_free)));
+    ((probe_ready & ~(probe_valid & ~sleeping[7:0] & ~probe_chosen & {8{all_events_free && table_free}})) == 8'd0) &&
+    ((spill_ready & ~(spill_valid & ~$past(spill_capture) & ~sleeping[15:8] & ~spill_chosen & event_free &
+                      {8{table_free}})) == 8'd0) &&
+    (!snoop_clear || (!sleeping[SnoopSlot] && !chosen_snoop && all_events_free && table_free)));
+
+  a_not_reordered: assert property (@(posedge clk) disable iff (!rst_n)
+    (chosen_valid && $past(fire)) |-> (candidate_pick != $past(candidate_pick)));
+
+  a_probe_present: assert property (@(posedge clk) disable iff (!rst_n)
+    (chosen_valid && chosen_probe) |-> ((probe_chosen & ~probe_valid) == 8'd0));
 
   a_own_spill: assert property (@(posedge clk) disable iff (!rst_n)
     (fire && to_receiver) |-> ((receiver_select & own) == 8'd0));
