@@ -297,3 +297,16 @@ Later changes
        trip table of the specification shows.
      - ``+test=probe`` (``probe_round_trip_cycles``), placed timing of the
        slice from the event input register to the macro pins
+   * - C3
+     - The ordering point picked among 17 candidates, selected the line,
+       compared it with 16 open transactions, checked the credits and
+       updated the counters from its decision, all in one cycle.
+       Synthesis put that path 237 ps over the 909 ps cycle and the
+       second cluster placement 95 ps over.
+     - serious
+     - The decision takes two cycles. The first picks a candidate and
+       registers its slot and line, and the second checks it against the
+       registered table and the credits and orders it. The probe round
+       trip becomes 10 of its 10 cycles.
+     - ``+test=probe`` (``probe_round_trip_cycles``), the cluster
+       placement run

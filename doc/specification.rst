@@ -653,18 +653,38 @@ Ordering point
 request a cycle among 17 candidates (one unordered PROBE slot and one
 SPILL slot per slice, and the head of the mesh snoop queue), snoops
 first and then round robin over the 16 slots. Each slot captures
-straight from the slice's request pins. Only the chosen candidate is
-compared with the open transactions, so the decision fits the one cycle
-between the top input register and the event output registers. A
-candidate that meets an open transaction on its line sleeps until that
-transaction closes, so it does not take the ordering slot again in the
-meantime. A SPILL slot becomes eligible in its second cycle, when its
-registered receiver mask is ready.
+straight from the slice's request pins.
 
-The counters of event and fill credits keep their non-zero flags in
-registers, with both outcomes of each update prepared, so the late order
-decision only selects one. The first synthesis puts the order decision at
-about 650 ps of the 909 ps cycle. The top's own fill-credit returns are
+The decision takes two cycles, because the pick, the line select, the
+compare with the open transactions and the credit checks do not fit one
+909 ps cycle together. In the first cycle a candidate is picked from
+registered readiness, and its slot and line are registered. In the
+second the candidate is checked and, if it passes, ordered into the event
+output registers. The check compares its line with the table as
+registered, which already holds the order of the previous cycle, and
+tests the credits and a free entry from the counters. A SPILL that was
+withdrawn, or replaced in its slot, after the pick is not ordered.
+
+A candidate that is picked or under check is not ready in the next
+cycle, so the pick never offers the candidate under check nor one that
+has just been ordered. As a result, back-to-back mesh snoops are ordered
+at most one every three cycles. A candidate that meets an open
+transaction on its line sleeps until that transaction closes, so it does
+not take the ordering slot again in the meantime. A SPILL slot becomes
+eligible in its second cycle, when its registered receiver mask is
+ready.
+
+The readiness registers count the credits and the free entries as if
+the order under check fires. This can hold a candidate back for one
+cycle, and the check stage tests them again. The event-credit
+counters take each order from the event valid registers one cycle late,
+and the credits left are the count less that event, so the decision
+feeds no counter adder. Each slice's event-credit flag keeps its next
+value prepared for both outcomes, so the decision only selects one.
+Synthesis puts the worst path through the two-cycle decision 49 ps over
+the cycle (into the fill-credit counter of the crossbar), against 237 ps
+over for the one-cycle decision. Its estimate leaves the buffering of
+nets of high fan-out to layout. The top's own fill-credit returns are
 registered, so they reach the counters one cycle after the close.
 
 The transaction table has 16 entries, indexed by the transaction number
@@ -842,31 +862,34 @@ captures, for a remote probe without contention.
      - top input register
    * - 2
      - spine centre
-     - ordered, in the event output register
+     - picked, slot and line in the check registers
    * - 3
-     - remote slice
-     - crossbar input register
+     - spine centre
+     - checked and ordered, in the event output register
    * - 4
      - remote slice
-     - L0 drives the macros, which capture the address (array read)
+     - crossbar input register
    * - 5
+     - remote slice
+     - L0 drives the macros, which capture the address (array read)
+   * - 6
      - remote slice
      - hit resolved, way mux into the line register, answer in the output
        register
-   * - 6
+   * - 7
      - remote slice
      - beat 0 in the data output register
-   * - 7
-     - spine centre
-     - top input register
    * - 8
      - spine centre
-     - answers merged, beat 0 in the return register
+     - top input register
    * - 9
+     - spine centre
+     - answers merged, beat 0 in the return register
+   * - 10
      - requester slice
      - beat 0 in the crossbar input register
 
-The round trip is 9 cycles against the limit of 10, counted at the
+The round trip is 10 cycles, exactly the limit, counted at the
 requester's crossbar port from the PROBE in its output register to the
 first data beat in its input register. The testbench prints ``FIGURE
 probe_round_trip_cycles N`` from an uncontended probe, counted between
@@ -891,7 +914,7 @@ Remote hits are limited by three things:
 * Each probe is read by seven slices. Eight cores missing every four
   cycles would ask 1.75 probe reads a cycle of every pipeline, which
   cannot be served.
-* A fill credit is reserved at the order (cycle 2) and comes back when
+* A fill credit is reserved at the order (cycle 3) and comes back when
   the line has been written into the arrays and the credit pulse has
   reached the top, about 15 cycles later. With two entries a requester
   gets at most one line every 7.5 cycles, and with three every 5. These
