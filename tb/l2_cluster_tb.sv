@@ -883,8 +883,8 @@ module l2_cluster_tb;
   endtask
 
   // ONE LINE FROM SEVEN CORES
-  // Every probe takes the line from the receive buffer of the previous
-  // requester before its install, which must still let each miss finish.
+  // Most probes meet the line while it waits in the previous requester's
+  // receive buffer, and every miss must still finish.
   task automatic hot_line(int line, int stores);
     power_on();
     for (int core = 1; core < 8; core++) random_traffic(core, line, 1, 1, stores, 0, 100, 4);
