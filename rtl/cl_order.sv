@@ -560,7 +560,7 @@ module cl_order (
 
   assign candidate_new  = {snoop_pop, spill_capture | withdraw, probe_capture};
 
-  // A new request wakes its candidate, a conflict puts the picked one to
+  // A new request wakes its candidate, a conflict puts the checked one to
   // sleep, and the close of the blocking transaction wakes it again.
   always_comb begin
     for (int c = 0; c < 17; c++) begin
