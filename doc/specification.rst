@@ -325,6 +325,9 @@ L0 holds an op back in these cases:
 * A probe or snoop that must send a line from the arrays while the
   outbound line slot is still sending is not taken. It stays at the head
   of the event queue and is started again.
+* A probe or snoop of a line that waits in a full receive-buffer entry
+  for the slice's own miss is not taken until that install has started
+  (see Receive buffer).
 
 No tag or data is forwarded from L3 back to L2, because the set interlock
 makes it unnecessary. The compare with the spill queue, the receive
@@ -423,10 +426,12 @@ answered. A NOTICE that came later would find the line in the arrays and
 answer hit, and the top would return a credit that the slice still
 holds.
 
-A probe of another slice, or a mesh snoop, can reach the slice's own
-returned line while it waits in the receive buffer. It takes the line like any
-other copy, and the miss sends its PROBE again. Without the resend the
-miss would wait for ever.
+A returned line that holds all four beats is installed before a probe
+or snoop of that line can take it (see Receive buffer). The miss also
+sends its PROBE again if its line is taken from the receive buffer before
+the install. The ordering rules leave no case in which that happens, and
+the resend is kept as a guard, because without it the miss would wait for
+ever.
 
 Spill queue
 -----------
@@ -471,7 +476,7 @@ Receive buffer
 --------------
 
 The receive buffer holds ``RECV_LINES`` lines (a parameter of
-``l2_slice``, default 2, range 1 to 3) for every line that arrives from
+``l2_slice``, default 3, range 1 to 3) for every line that arrives from
 the crossbar, both returning lines and incoming spills. An entry is
 allocated by a NOTICE for the slice's own miss or by an INSTALL, in the
 cycle in which the event is captured, and is filled by the beats on
@@ -484,17 +489,27 @@ events for the pipeline. INSTALL and SPILL_GO act in the cycle of their
 capture and never wait in the queue, and their event credits are
 returned at once.
 
-A probe or snoop that finds the line in a full entry is answered from it.
-A probe sends the line to the requester and cancels the install. A snoop
-drops the entry and sends the data to the mesh if it is M. A unique probe
-that finds a shared copy drops it and answers miss with the
-shared-dropped bit. A cancelled
-entry frees, and returns its fill credit, after its data has left. An
-entry still waiting for the data of its own miss answers miss, because
-the line is not here yet.
+A probe or snoop that finds the line in a full entry of an incoming
+spill is answered from it. A probe sends the line to the requester and
+cancels the install. A snoop drops the entry and sends the data to the
+mesh if it is M. A unique probe that finds a shared copy drops it and
+answers miss with the shared-dropped bit. A cancelled entry frees, and
+returns its fill credit, after its data has left. An entry still waiting
+for the data of its own miss answers miss, because the line is not here
+yet.
+
+A full entry of the slice's own miss is never answered from. L0 holds a
+probe or snoop of that line until the install has started, and the event
+then finds the line in the arrays after the miss has been served. We
+added this hold after the bench's receiver run (``+test=receiver``) showed
+two slices that both loaded one line taking it from each other's receive
+buffer before either installed it, for ever. The message model had left
+exactly this starvation unchecked (note *Protocol models*, section What
+the models leave out). A NOTICE is not held, since it is the slice's
+own answer.
 
 This is the one-cycle ordering loop of the design. A probe and a
-same-line install meet in L0, where the event has priority. The probe
+same-line install of a spilled line meet in L0, where the event has priority. The probe
 reaches L2 first, compares with the full entry and takes the line, and
 the install is cancelled before it can start. An install that started a
 cycle earlier holds the probe at L0 by the set interlock, so the probe
@@ -502,8 +517,8 @@ then finds the line in the arrays.
 
 ``RECV_LINES`` is the sizing parameter. It is set after the first
 synthesis to come nearest 24,000 cells, and it moves slice size more than
-anything else. The first synthesis of the current RTL at each depth gives
-these sizes (cells and area include the 18 macros):
+anything else. The first synthesis of the complete slice RTL at each
+depth gave these sizes (cells and area include the 18 macros):
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +545,10 @@ these sizes (cells and area include the 18 macros):
      - +3 ps
 
 Three lines come nearest 24,000 cells, so the sizing rule gives
-``RECV_LINES`` = 3, and the RTL uses three. The floorplan and the first
-placements recorded above were made with two lines. With three lines the
-slice grows by about 2 um in height.
+``RECV_LINES`` = 3, and the RTL uses three. The RTL that made the change
+(commit ee1b19b) synthesized to 24,009 cells. The layout flow's synthesis
+of the same RTL, which keeps every register under its name, gave 24,412
+cells and 9,410 registers (run slice-place-3).
 
 Policy unit
 -----------
@@ -773,6 +789,19 @@ rises: four headers and eight data beats. ``mesh_ready`` is high when the
 cluster is out of reset and all eight slices are ready. Credit pulses
 that arrive while it is low are ignored.
 
+The mesh pins are at the east end of the spine, about 780 um from the
+centre, so the wire to them gets a cycle of its own. The outbound header
+and its valid wait one cycle in a clock-gated stage at the centre, which
+loads only on a grant, and the crossbar forms the data tag before its own
+stage. The pin registers at the east end then copy their stages every
+cycle without logic in front. A header still leads its first data beat by
+at least one cycle. Each credit from the mesh is registered again at the
+centre before it reaches the counters. The 17 pin registers reset from a
+flop of their own one cycle behind the core reset synchronizer, so the
+reset wire to the east end also has a cycle to itself, and they enter and
+leave reset one cycle after the rest of the mesh port. ``mesh_ready``
+falls in the same cycle as the outbound valids.
+
 A FILL header is taken in the cycle it arrives. It records its state
 against its transaction and releases the fill beats toward the
 requester. Only snoops wait in the inbound header queue, so a fill never
@@ -796,9 +825,12 @@ is in flight.
 ``cl_reset`` holds the two reset synchronizers and the two crossings. The
 top gives each slice its own reset flop at the spine centre, and
 registers the ``cfg_`` signals on both sides of the slice wires like the
-other crossbar signals. Only one register access is open at a time, so
-the read data of the eight slices is ORed under their acknowledges into
-one 32-bit register at the spine centre.
+other crossbar signals. Each slice's ``cfg_ack`` and ``cfg_rdata`` go
+straight from the slice pins into input registers of their own in the
+register port, and the one open access selects among them after those
+registers. The wire from the farthest slice (up to 660 um) thus has its
+cycle alone. An OR of the eight read-data buses ahead of one register
+had missed setup by 164.4 ps in placement (run cluster-place-2).
 
 Protocol
 ========
@@ -826,6 +858,9 @@ are these:
   return. Dirty victims that cannot be spilled go to the mesh, which
   always accepts write-backs, so no message class waits on itself across
   two slices.
+* A returned line of the slice's own miss that holds all its beats is
+  installed before a probe or snoop of the line can take it, so two
+  slices that miss on one line cannot take it from each other for ever.
 * A mesh snoop is never held behind the cluster's own mesh request, to
   avoid a deadlock with a home that serves one transaction per line. A
   pending upgrade whose copy was invalidated completes as a read for
@@ -891,11 +926,14 @@ captures, for a remote probe without contention.
 
 The round trip is 10 cycles, exactly the limit, counted at the
 requester's crossbar port from the PROBE in its output register to the
-first data beat in its input register. The testbench prints ``FIGURE
-probe_round_trip_cycles N`` from an uncontended probe, counted between
-those two registers. A difference of latencies seen at the core also
-holds the miss allocation before the PROBE, the other three beats and the
-install, about six cycles more, and is not this figure.
+first data beat in its input register. These registers cannot be seen at
+the pins, so the testbench derives the figure from an uncontended probe.
+It takes the remote-hit latency less the local-hit latency of one line,
+both from the core request to the first LOAD_DATA beat, and subtracts the
+requester's own seven cycles in that difference: one from the miss's L3
+to the PROBE register, three for beats 1 to 3 and three for the install.
+The result, printed as ``FIGURE probe_round_trip_cycles N``, is good to
+about a cycle.
 
 Throughput
 ----------
@@ -917,11 +955,11 @@ Remote hits are limited by three things:
 * A fill credit is reserved at the order (cycle 3) and comes back when
   the line has been written into the arrays and the credit pulse has
   reached the top, about 15 cycles later. With two entries a requester
-  gets at most one line every 7.5 cycles, and with three every 5. These
-  are estimates until the bench measures them.
+  gets at most one line every 7.5 cycles, and with three every 5.
 
-The bench reports remote hits as ``FIGURE remote_return_cycles N``
-alongside the depth of ``RECV_LINES``.
+The bench reports remote hits as ``FIGURE remote_return_cycles N``, from
+a stream of 200 remote hits of one core on one other slice with
+``RECV_LINES`` at 3. The measured figures are listed under Verification.
 
 Floorplan
 =========
@@ -935,7 +973,8 @@ macros form one row through the middle, and the standard cells sit in a
 north band (core port) and a south band (crossbar registers, queues,
 buffers, policy and pipeline control). The floorplan script derives the
 outline from the synthesized netlist, so the figures below follow the
-RTL. They are those of the first synthesis and placement.
+RTL. They are those of the slice with three receive lines as rebuilt for
+its wider M5 straps (run slice-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -950,32 +989,32 @@ RTL. They are those of the first synthesis and placement.
      - ``fakeram_256x128`` and ``fakeram_256x64`` LEF
      - 16.72 um
    * - macro heights
-     - data 84 um, tag 42 um, two tags stacked
-     - 84 um row
+     - data 84 um, tag 42 um, two tags stacked 0.48 um apart
+     - 84 um row, tag column 84.48 um
    * - macro area
      - 16 x 1,404.5 + 2 x 702.2 um²
      - 23,876 um²
    * - cell area
-     - first synthesis, 22,822 standard cells with the scan flops
-       swapped in (0.176 um² on average)
-     - 4,008 um²
+     - the layout flow's synthesis with the scan flops swapped in
+     - 4,371 um²
    * - width
      - 17 x 16.72 um of macros, nine pin channels of 8 um, two 2 um end
        margins, on a 0.432 um grid
      - 360.288 um
    * - height
-     - (23,876 + 4,008) um² / 0.52 / width, on a 2.16 um grid
-     - 149.04 um
+     - (23,876 + 4,371) um² / 0.52 / width, on a 2.16 um grid
+     - 151.20 um
    * - cell bands
-     - 149.04 - 84 um, split 40 to 22 by the cell area of their units
-     - south 41.04 um, north 24.00 um
+     - 151.2 - 84 um, split 40 to 22 by the cell area of their units, the
+       upper band less the 0.48 um step of the tag column
+     - south 43.20 um, north 23.52 um
    * - utilization
-     - effective at the floorplan, and after placement with spares, taps
-       and repair buffers
-     - 51.9%, 54.5%
+     - effective at the floorplan
+     - 51.9%
 
 Our first estimate, with 0.145 um² per cell, gave 146 um. The cells came
-out larger on average, mostly because 8,835 of the 22,822 are flops.
+out larger on average, mostly because flops are over a third of them.
+With two receive lines the same rules gave 149.04 um (run slice-place-2).
 
 The data macros are ordered by quarter, so the four ways of a quarter are
 side by side and their way mux stays local. From west to east the columns
@@ -985,15 +1024,18 @@ both halves. The macro pins are on the west edge on M4, so the first
 macro of each pair is mirrored and the pair faces a shared 8 um pin
 channel, which holds cell rows for the first mux level, the write-data
 drivers and hold buffers. The tag column faces west into its own channel.
-A 1 um halo surrounds the macro row, and the 2 um end margins hold no
+The upper tag macro stands 0.48 um (ten M4 tracks) above the lower one.
+Both have signal pins within 50 nm of their ends, and stacked edge to edge
+the wire into the upper macro's lowest pin left a spacing fault at the
+joint that the router could not remove (run slice-route-1). A 1 um halo surrounds the macro row, and the 2 um end margins hold no
 cells because their rows are too short for taps.
 
 The slice routes on M1 to M6. M6 is horizontal with a 64 nm pitch, so
-149.04 um holds 2,329 tracks. A third of them, 777 tracks or 49.7 um,
-are left to the top as two bands that the slice's LEF shows blocked for
-its own wiring. They lie against the two long edges, split by the height
-of the cell bands: 31.4 um at the spine edge and 18.4 um at the core
-edge. The slice thus keeps M6 over its macro row and beside it, where the
+151.2 um holds 2,362 tracks. A third of them, rounded up to 788 tracks or
+50.4 um, are left to the top as two bands that the slice's LEF shows
+blocked for its own wiring. They lie against the two long edges, split by
+the height of the cell bands: 32.7 um at the spine edge and 17.8 um at
+the core edge. The slice thus keeps M6 over its macro row and beside it, where the
 hit-way select and the write data run along the row, and the way mux
 closes on M1 to M5 and that remainder. The core pins are on the north
 edge and the crossbar, ``cfg_`` and scan pins on the south edge, all on
@@ -1030,9 +1072,12 @@ register port, clocks, resets and scan pins on its west end.
      - 2,443 wires, derived below
      - 111.78 um
    * - die
-     - 2 x 5.184 + 3 x 370.656 + 360.288 um, 2 x 5.4 + 2 x 149.04 +
+     - 2 x 5.184 + 3 x 370.656 + 360.288 um, 2 x 5.4 + 2 x 151.2 +
        111.78 um
-     - 1,482.6 x 420.7 um
+     - 1,482.624 x 424.98 um
+   * - spine edges
+     - y from 5.4 + 151.2 um, and 111.78 um higher
+     - 156.6 to 268.38 um
 
 The slice corners sit on a 0.432 um grid, the least common multiple of
 the site and the M3 and M5 pitches, so that the slices' pins fall on the
@@ -1047,7 +1092,7 @@ the mesh port as the mesh port has pins (407). That is 2,443 wires. M4
 left to the cells, and the spine gets 60% of them, the rest going to
 repeater pins, vias and the supply stacks. The wires then need 111.7 um,
 which becomes 111.78 um on the row grid. The slices' spine-side M6 bands
-add another 31.4 um of M6 on each side of the spine, which we keep as
+add another 32.7 um of M6 on each side of the spine, which we keep as
 margin.
 
 The top's cells stand in defined places: the centre block (crossbar,
@@ -1066,9 +1111,15 @@ the port buffer between them sits in the strip with no detour. The
 other pins are on M4 at the two ends of the spine, with ``clk`` at the
 middle of the west end, where the trunk starts.
 
-The cluster has not yet been floorplanned with the slice's own abstract.
-The figures above follow the floorplan script's rules for the current
-slice size, and are measured again when it runs.
+These are the figures of the floorplan script run on the abstract of the
+routed slice (360.288 x 151.2 um), as printed in run cluster-place-1.
+
+The top's registers stand in three regions: the mesh pin registers at
+the east end, the ``reg_clk`` registers at the west end and all others in
+the centre block, about 147 um long. A gate follows the centre unless it
+drives only pins or registers of one end. Placement keeps the gates
+there because fencing the registers alone drew the crossbar and reset
+logic out along the spine and back (run cluster-place-1).
 
 Power grid and IR drop
 ======================
@@ -1100,7 +1151,7 @@ because their drops add along the path from the bumps to a cell.
      - rails on every row
    * - slice
      - M5
-     - 0.12 um at a 5.4 um pitch, across the whole slice and joined to
+     - 0.312 um at a 2.7 um pitch, across the whole slice and joined to
        the macros' M4 rails
    * - slice
      - M6
@@ -1125,11 +1176,24 @@ The cluster is fed at the bump sites of the integration notes, on a
 100 um checkerboard, and every site column has an M9 pair centred on it.
 The top leaves M6 to the signals, because the spine wires need it.
 
+The slice's M5 straps carry more metal than a plain grid needs. The top's
+M6 bands leave the lowest 32.7 um and the highest 17.8 um of the slice
+without M6, so a cell at the south edge draws its current up M5 to the
+first M6 strap. With 0.12 um straps every 5.4 um, sign-off's static drop
+was 2.27% on VDD and 2.22% on VSS against the slice's 1.0%, worst at a
+clock buffer at y = 2.4 um (run slice-signoff-2). The straps are now
+0.312 um every 2.7 um, five times the metal and 23% of M5. The grid
+solver of the layout flow, on the rebuilt slice with that run's instance
+powers, gives 0.68% where it gave 1.86% on the old grid. A whole sign-off
+run of the rebuilt slice has not confirmed this yet.
+
 The macro powers are the requirements' estimates, 2.0 mW per
 ``fakeram_256x128`` and 1.2 mW per ``fakeram_256x64``, which rest on
-abstract models. A slice's macros draw 34.4 mW. The logic's power comes
-from the sustained workload run and is still to be measured, so every
-IR-drop figure is an estimate until then.
+abstract models. A slice's macros draw 34.4 mW by these figures. The
+sign-off run of the slice added the SRAM views' own 3.1 mW an instance to
+them (90.1 mW in all), so its drop is on the safe side. The cluster's
+static drop has not been run, and every cluster IR-drop figure here is an
+estimate.
 
 Clocking
 ========
@@ -1141,6 +1205,14 @@ edge. The branches are balanced against the slices' own insertion delay,
 so that the crossbar registers on both sides of each wire see the same
 clock within the skew that the port timing allows. ``reg_clk`` feeds only
 the register port at the west end.
+
+The tree builder alone does not meet this. In the first trial route its
+main tree spread from 411.6 to 898.9 ps of latency (487.3 ps of skew),
+because it balanced the slices' 280 to 300 ps of insertion delay against
+the top's registers and stretched its tree to the spare flops at the
+die's ends (run cluster-route-1). The trunk, the branches to the east end
+and to each slice pair are therefore to be balanced by hand, with the
+spare flops off the balanced tree. That tree has not been built yet.
 
 Wide data register banks (the line register, queue and buffer lines, the
 core line buffers and the top's FIFOs) are clocked through
@@ -1181,24 +1253,51 @@ layout ``scan_en`` gets ten shift cycles for its own setup, so that its
 tree stays free for hold repair of the shift paths. The SRAM delays carry
 a 10% derate instead of 5%, because their only view is typical.
 
-The figures so far are those of the current RTL, before clock tree and
-routing:
+The slice meets its budgets in its routed layout. The top meets its
+side with ideal clocks after placement and not yet after routing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slice stage
+   * - Run
+     - Stage
      - Cells
-     - SLVT
-     - Worst setup slack at SS
-   * - synthesis (estimate of the layout)
-     - 22,822
-     - 3.8%
-     - +4 ps
-   * - first placement, with taps, spares and repair buffers
-     - 27,295
-     - 8.5%
-     - -42 ps
+     - Setup at SS
+     - Hold at FF
+   * - slice-route-2
+     - slice routed, extracted by the layout tool
+     - 37,168
+     - +21.2 ps
+     - +5.3 ps
+   * - slice-signoff-1
+     - slice, sign-off timing of that layout
+     - 37,168
+     - +27.2 ps
+     - +5.3 ps
+   * - slice-signoff-2
+     - slice rebuilt with a buffer at every port, sign-off timing
+     - 36,361
+     - +44.0 ps
+     - +6.5 ps
+   * - cluster-place-3
+     - top placed, ideal clocks
+     - 54,313 of the top
+     - +35.2 ps
+     - +8.7 ps
+   * - cluster-route-1
+     - top routed through the unbalanced tree, from the placement of
+       cluster-place-2
+     - 89,926 of the top
+     - -435.3 ps
+     - -394.3 ps
+
+The top's worst ends after that route are core ports into slices 3 and 7,
+whose budgets count from the mean clock arrival at the top's registers,
+about 1 ns after the slices' own registers are clocked. Run
+cluster-place-3 placed the one-cycle order decision, which passed only
+through heavy sizing and left no margin for the skew of a clock tree.
+The two-cycle decision described under Ordering point came later and has
+not been placed yet.
 
 Test
 ====
@@ -1224,18 +1323,23 @@ a synchronizer, which would make that stage a crossing.
      - Flops
    * - 0 to 31
      - ``clk``, four per slice (slice n on 4n to 4n+3)
-     - 2,225 each (8,835 functional and 65 spare flops per slice)
+     - balanced within one flop
    * - 32 to 35
      - ``clk``, the top's own registers
-     - to be measured
+     - 2,702 to 2,703 (run cluster-place-2)
    * - 36
      - ``reg_clk``, the register port
-     - to be measured
+     - 82 (run cluster-place-2)
 
 The slice has one clock, so its chains need no lockup latch. Scan shift
-runs at 100 MHz, so a slice chain loads in 22.3 us. The top's chains are
-stitched after its synthesis and are entered here when they exist. The
-scan-shift simulation through every chain has not been run yet.
+runs at 100 MHz, so a chain of 2,703 flops loads in 27 us. The slice's
+chain lengths with three receive lines are not in a run record yet.
+
+A scan-shift simulation traces each chain in the stitched netlist and
+shifts a random pattern through it with ``scan_en`` and ``test_mode``
+high. It passed on a trial slice placement with two receive lines (four
+chains of 2,225 flops) and has not been run on the current slice or on
+the cluster.
 
 Spare cells
 ===========
@@ -1319,14 +1423,47 @@ are chosen by plusarg:
    * - ``+test=reset``
      - each reset alone in mid-traffic, and an access in the first cycle
        after each reset ends
+   * - ``+test=receiver``
+     - spill storms into each slice in turn, one line loaded and stored
+       by seven cores, a receiver that is busy with its own core, and
+       misses and stores against spills on their way
    * - ``+test=stress +seed=N``
-     - random traffic with ``RECV_LINES`` at its limits
+     - random traffic from every core, seeds 1 to 3 in the regression
 
 The testbench checks every core response against its own memory image,
 the order of responses on each core channel, the credits and ready
 outputs of every link, and the mesh messages. Its partner models of the
 cores and the mesh obey the rules for a falling ready output. The
 ordering point carries its own assertions (see Ordering point).
+
+Every run passes in the simulator on the RTL of commit 806eb04 with
+``RECV_LINES`` at 3, and prints these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Target
+     - Measured
+   * - ``line_return_cycles``
+     - ``+test=workload``
+     - 4.0
+     - 4.00
+   * - ``probe_round_trip_cycles``
+     - ``+test=probe``
+     - at most 10
+     - 10 (local hit 7, remote hit 24 cycles to the first beat)
+   * - ``remote_return_cycles``
+     - ``+test=probe``
+     - reported
+     - 6.48
+
+The round trip matches the table under Probe round trip. The remote-hit
+return is slower than the estimate of one line every 5 cycles for three
+receive lines, and the difference has not been traced. The bench runs at
+the default depth only. ``RECV_LINES`` at 1 and 2 is covered by the
+message model alone.
 
 Two Murphi models check the protocol, and the note *Protocol models*
 describes them with what they leave out:
@@ -1341,16 +1478,45 @@ describes them with what they leave out:
 Both check ownership, data, order and deadlock, pass, and must finish
 within five minutes. ``make model`` runs them outside CI, and the
 counterexamples behind the four rules above stay reproducible by
-switching each rule off. A short four-state simulation checks that no
+switching each rule off. The hold of a probe or snoop behind the slice's
+own full fill (see Receive buffer) came from the receiver run, not from
+the models, whose liveness check cannot see a miss that loses its line
+for ever. A short four-state simulation checks that no
 control output is unknown after reset, from an all-ones and a random
 start.
 
 Status
 ======
 
-No RTL freeze has been declared. The figures of the slice above are
-those of its first synthesis and placement. Still to be measured are the
-cluster floorplan with the slice's own abstract, the clock trees and
-routing of both levels, the top's chain lengths, power and IR drop, and
-the throughput and round-trip figures of the testbench. The scan-shift
-simulation and the stepping B scripts have not been written yet.
+No RTL freeze has been declared, and the RTL still changes under the
+layout runs.
+
+What has been run:
+
+* The testbench, in every run listed under Verification, and both
+  protocol models with the results of the note *Protocol models*.
+* The slice through synthesis, placement, clock tree, routing and GDS,
+  and two whole sign-off runs of it. Both passed timing, routing, DRC and
+  LVS. The first failed on unread inputs without a reason, four ports
+  without a buffer, a layout older than its RTL, the workload and the
+  gate-level runs on the final netlist, and the bench's mutant score (run
+  slice-signoff-1). The second passed 24 checks, structure, electrical,
+  rtl, power and mutants among them, and failed on static IR drop, on the
+  receiver run and on a gate-level assertion of the top's mesh port before
+  reset (run slice-signoff-2). The wider M5 straps and the own-fill hold
+  answer the first two. Both runs also failed because the sign-off record
+  held no row for the slice.
+* The cluster through synthesis, floorplan, placement and scan stitching
+  (runs cluster-place-1 to -3), and one trial of the clock tree and
+  routing stages (run cluster-route-1).
+
+What has not been run:
+
+* A sign-off run of the slice as rebuilt with the wider straps, and a
+  gate-level simulation that passes.
+* A placement of the two-cycle order decision, a balanced clock tree of
+  the cluster, a route of the cluster that meets timing, and any sign-off
+  of the cluster, including the GDS merge and its IR drop.
+* Power from the workload run on a routed netlist at either level.
+* The scan-shift simulation of the current slice and of the cluster.
+* The stepping B scripts, which have not been written.
