@@ -119,8 +119,8 @@ First review
      - The top reserves a fill credit when it orders a probe or mesh
        read. Spills take only unreserved credits, and victims that cannot
        be spilled go to the mesh, which always accepts write-backs.
-     - message model deadlock check, ``+test=stress +seed=N`` with
-       ``RECV_LINES`` at 1
+     - message model deadlock check with ``RECV_LINES`` at 1 and 2,
+       ``+test=stress +seed=N`` at 3 (the bench has not run at 1)
    * - E3
      - During a core-domain reset alone the mesh sends a snoop and a
        fill. Both are dropped, and after reset the two sides' credit
@@ -169,7 +169,7 @@ First review
        on local hits, and remote-hit return is reported with the depth
        that the sizing rule gives.
      - ``+test=workload`` and ``+test=probe``, both figures in the
-       README
+       specification (section Verification)
    * - B2
      - About 370 um of unbuffered M6 across a slice gives 327 to 346 ps
        of slew at SS against the 320 ps limit, and mesh nets climbing on
@@ -184,8 +184,9 @@ First review
        1,010 to 1,090 ps at SS with RVT cells against 909 ps.
      - minor
      - Beat 0 goes to the output register one cycle after the line
-       register, so the round trip is 9 of 10 cycles. The way-mux path
-       takes low-threshold cells.
+       register, so the round trip was 9 of 10 cycles, and it is 10 of 10
+       since the two-cycle order decision (C3). The way-mux path takes
+       low-threshold cells.
      - placed timing of the slice, ``+test=probe``
        (``probe_round_trip_cycles``)
    * - B4
@@ -289,12 +290,13 @@ Later changes
        placement, flat timing across both levels
    * - C2
      - With a registered arbitration stage ahead of the array read, the
-       remote macros would read in cycle 5 instead of 4, and the probe
-       round trip would use all 10 cycles.
+       remote macros would read one cycle later. The probe round trip,
+       10 of 10 cycles since C3, would then take 11.
      - minor
      - L0 drives the macro address and chip enables from a mux of
-       registered sources, so the macros read in cycle 4 as the round
-       trip table of the specification shows.
+       registered sources, so the macros read in the cycle after the
+       crossbar input register (cycle 5 of the round trip table in the
+       specification).
      - ``+test=probe`` (``probe_round_trip_cycles``), placed timing of the
        slice from the event input register to the macro pins
    * - C3
@@ -308,5 +310,47 @@ Later changes
        registers its slot and line, and the second checks it against the
        registered table and the credits and orders it. The probe round
        trip becomes 10 of its 10 cycles.
-     - ``+test=probe`` (``probe_round_trip_cycles``), the cluster
-       placement run
+     - ``+test=probe`` (``probe_round_trip_cycles`` 10 on the RTL of
+       806eb04). The two-cycle decision has not been placed yet, so its
+       timing in the layout is open.
+   * - C4
+     - Core 1 and a second core load X. The fill of X reaches slice 1's
+       receive buffer, and the second slice's probe is ordered before
+       slice 1 installs it, so slice 1 answers from the buffer and probes
+       again. The line then waits in the second slice's buffer when slice
+       1's new probe arrives, and so on. Neither miss finishes. In the receiver run core 1's LOAD of
+       line 2051 stayed open for 4,000 cycles (run slice-signoff-2). The
+       message model had left this starvation unchecked.
+     - serious
+     - L0 holds a probe or snoop of a line that waits in a full
+       receive-buffer entry of the slice's own miss until that install
+       has started. The miss is served first, and the event then finds
+       the line in the arrays. The resend of a PROBE stays as a guard.
+     - ``+test=receiver`` (one line from seven cores, with and without
+       stores), which passes with every other run on the RTL of 806eb04
+   * - C5
+     - The mesh port chose its outbound header, data and tag at the
+       spine centre and registered them only at the east end, 780 um
+       away, so one cycle held 300 to 600 ps of logic and the whole
+       wire. The first cluster placement missed by 410.0 ps there, and
+       by up to 79.9 ps on east-end registers reset straight from the
+       synchronizer at the centre (run cluster-place-1).
+     - serious
+     - The header and tag wait a cycle in a stage at the centre, the
+       pin registers copy their stages without logic, and each mesh
+       credit is registered again at the centre. The 17 pin registers
+       reset from a flop of their own. The header leaves one cycle later
+       and still leads its first beat.
+     - runs cluster-place-2 and -3 (no mesh output among the failing
+       ends), ``+test=mesh``, ``+test=snoop``
+   * - C6
+     - The top ORed the eight ``cfg_rdata`` buses under their acknowledges
+       into one register at the centre, so the wire from the far slices
+       (up to 660 um) and the select shared a cycle. Placement missed by
+       164.4 ps on it, the worst path (run cluster-place-2).
+     - minor
+     - Each slice's answer goes straight from its pins into an input
+       register of its own in the register port, and the select comes
+       after those registers. The acknowledge arrives one cycle earlier,
+       which the handshake absorbs.
+     - run cluster-place-3, ``+test=regs``
