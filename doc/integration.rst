@@ -6,11 +6,11 @@ Lurio-L2 integration notes
 with their crossbar, ordering point, mesh port and register port, hardened
 as one block in ASAP7 for 1.1 GHz. The processor places eight of them.
 Each cluster abuts its eight cores on its north and south edges and talks
-to the mesh stop over its east edge. The outline is 1,482.6 x 420.7 um,
-with the slices in two rows of four around a central spine (see the
-specification, section Floorplan). It follows from the current slice
-size and is measured again when the cluster is floorplanned with the
-slice's own abstract.
+to the mesh stop over its east edge. The outline is 1,482.624 x
+424.98 um, with the slices in two rows of four around a central spine
+(*Lurio-L2 specification*, section Floorplan). It is the floorplan of run
+cluster-place-1, made on the abstract of the routed slice, and it moves
+only if the slice outline does.
 
 These notes give what chip integration needs. Port meanings, encodings
 and protocol rules are in the interface note *Lurio-L2 interfaces*.
@@ -23,8 +23,9 @@ numbered from west to east. Each cluster core pin stands on the edge
 straight outside the slice pin that it feeds, on the same M5 track. Bit b
 of a slice signal that is w bits wide is bit w x n + b of the packed
 ``core_*`` bus for slice n. The mesh pins stand on the east edge and the
-other pins on the west edge, both on M4 and within the height of the
-spine (y = 156.4 to 264.2 um). ``clk`` is at the middle of the west end.
+other pins on the west edge, both on M4 and at least 2 um inside the
+spine's edges (y = 156.6 to 268.38 um). ``clk`` is at the middle of the
+west end.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +55,14 @@ Clocks and resets
 =================
 
 ``clk`` enters on the west edge at the height of the spine, and a trunk
-in the spine carries it to the centre and the eight slices. ``reg_clk``
-enters beside it and feeds only the register port at the west end.
-The clock insertion delay from each clock pin to the port registers is
-measured after clock tree synthesis and is carried in the Liberty views.
-The cores' and the mesh stop's clocks must be balanced against it.
+in the spine, starting with a buffer at the pin, carries it to the centre
+and the eight slices. ``reg_clk`` enters beside it and feeds only the
+register port at the west end. The clock insertion delay from each clock
+pin to the port registers is carried in the Liberty views, and the
+cores' and the mesh stop's clocks must be balanced against it. It has
+not been measured on a balanced tree yet. The one trial tree so far
+spread from 411.6 to 898.9 ps and has to be rebuilt (run
+cluster-route-1).
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
 synchronized inside the cluster, so either can be asserted at any time
@@ -78,8 +82,8 @@ Reset sequence
    to each core, and four header and eight data credits to the mesh.
 
 ``core_ready`` therefore rises about 260 ``clk`` cycles after the release
-of ``rst_n``. The exact count is measured by the reset run of the
-testbench. While the core domain is in reset, every register access ends
+of ``rst_n``. The reset run of the testbench checks the sequence, but it
+does not print the count from the release yet. While the core domain is in reset, every register access ends
 with ``rp_error``. Software can poll the top's ``STATUS`` register until
 it reads all eight slices and the mesh port ready.
 
@@ -155,18 +159,19 @@ so that ``rst_n`` and ``reg_rst_n`` act directly, and shifts with
    * - ``scan_in[4n+3:4n]`` to ``scan_out[4n+3:4n]``, n = 0 to 7
      - ``clk``
      - slice n
-     - to be measured
+     - balanced within one flop, not yet recorded
    * - 32 to 35
      - ``clk``
-     - the top's core-domain registers
-     - to be measured
+     - the top's core-domain registers and spare flops
+     - 2,702 to 2,703
    * - 36
      - ``reg_clk``
      - the register port
-     - to be measured
+     - 82
 
 Lockup latches sit where a chain passes from one clock tree to another.
-The lengths are entered here once the chains are stitched.
+The top's lengths are those of run cluster-place-2 and change with the
+top's RTL. No scan-shift simulation of the cluster has been run.
 
 Views
 =====
@@ -192,8 +197,11 @@ Views
    * - SDC
      - one per mode, ``func`` and ``shift``
 
-The Makefile builds every view from a clean checkout. The stepping B
-scripts and the spare map are handed over with the views.
+The Makefile builds the views. So far it has built the slice's GDS, LEF,
+Liberty, netlist and SPEF from its routed layout. The cluster has been
+placed and routed once on trial, and none of its own views has been
+handed over. The stepping B scripts and the spare map
+are handed over with the views.
 
 Power feed
 ==========
@@ -212,24 +220,29 @@ diagonal.
    * - pitch
      - 100 um in x and y
    * - columns
-     - x = (W - 1,400) / 2 + 100k um, k = 0 to 14
+     - x = (W - 1,400) / 2 + 100k um, k = 0 to 14, so 41.312 to
+       1,441.312 um
    * - rows
-     - y = (H - 300) / 2 + 100m um, m = 0 to 3
+     - y = (H - 300) / 2 + 100m um, m = 0 to 3, so 62.49 to 362.49 um
    * - net
      - VDD where k + m is even, VSS where it is odd
    * - sites
      - 60, of which 30 VDD and 30 VSS
 
 W and H are the die's width and height, so for the current outline the
-first site is at (41.3, 60.3) um. Each site column has a VDD and VSS pair
-of 1.6 um M9 straps centred on it, so both nets have a strap under every
-site. From the M8 and M9 mesh, vias run down to M7 straps that join the
-slices' M6 supply pins, and to the top's own rails. The static drop is held to 2.0%
-from these sites to the slice pins, and each slice holds another 1.0%
-inside.
+first site is at (41.312, 62.49) um. Each site column has a VDD and VSS
+pair of 1.6 um M9 straps centred on it, the VDD strap 1.3 um west of the
+site and the VSS strap 1.3 um east, so both nets have a strap under every
+site. Sign-off's static IR analysis is set up to feed each site on its
+own net's strap, at (x - 1.3, y) for VDD and (x + 1.3, y) for VSS.
+
+From the M8 and M9 mesh, vias run down to M7 straps that join the
+slices' M6 supply pins, and to the top's own rails. The static drop is
+limited to 2.0% from these sites to the slice pins, and each slice may
+add another 1.0% inside.
 
 The eight slices' macros draw 275 mW (estimated from the macro figures
 of the requirements). With the logic, still to be measured, we expect
 the cluster to stay below 450 mW, which is about 21 mA per VDD site at
-0.70 V. Static IR analysis of the cluster feeds VDD and VSS at these
-sites.
+0.70 V. This is an estimate. Neither the cluster's power nor its static
+IR drop has been run.
