@@ -216,6 +216,10 @@ What the models leave out
   stays reachable. It finds a lost request or credit, but not a request
   that could be starved for ever. A miss that keeps losing its line to
   later probes, as in the third counterexample, is therefore not excluded.
+  The bench's receiver run later showed two slices taking one line from
+  each other's receive buffer for ever (run slice-signoff-2), and the
+  slice now installs its own full fill before a probe or snoop can take
+  it (*Lurio-L2 specification*, section Receive buffer).
 * The miss table, spill queue and event queue are smaller than in the
   RTL (one, one and two entries against four, three and four). Data beats
   are one step per line, credits on the core and mesh links are not
