@@ -48,7 +48,9 @@ the crossbar port and the mesh port need hold about 7,700 data flops on
 their own: eight data-input FIFOs of four beats, the eight return
 registers, the mesh FIFOs and the port registers on both sides of every
 crossbar signal. The first plan counted the ordering logic but not these
-queues. Nothing was added to reach a size or removed to meet one.
+queues. Nothing was added to reach a size or removed to meet one. The
+top's later RTL synthesized to 31,347 cells (run cluster-place-3), and
+the slice with three receive lines to 24,009 (see Receive buffer).
 
 The cluster places about 224,000 cells and 144 SRAMs in all. Both levels
 are signed off under their module names. The slice is instantiated with
@@ -1349,12 +1351,15 @@ scan flop (x1 cells), each with its own tie cell so that no tie net needs
 buffers. A group takes 1.17 um². The groups make up about 2% of each
 level's cell area, and every cell lies within 20 um of a complete group.
 A square grid of groups at a 28 um pitch meets the distance rule, since
-half its diagonal is 19.8 um. The slice gets 65 groups (13 by 5), 1.9%
-of its synthesized cell area. A group that would fall on a macro moves to
-the middle of the nearest pin channel at the same height. The top's
-cells are in a few defined places, so its groups follow them: about 9
-per slice length in each buffer strip and a handful in each of the other
-places.
+half its diagonal is 19.8 um. A group that would fall on a macro moves
+to the middle of the nearest pin channel at the same height. The slice
+got 72 groups in run slice-place-2, 1.7% of its cell area.
+
+The top places no cell over a slice, so its groups follow the grid over
+the strips and the whole spine. That gave 261 groups in run
+cluster-place-1, 2.6% of the top's cell area (3.3% with their tie cells).
+This is above the planned 2%, because the 28 um grid covers the whole
+spine, where repeaters stand.
 
 The spare flops sit on ungated clock leaves and on the scan chains from
 stepping A on, with their inputs tied.
