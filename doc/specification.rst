@@ -1242,12 +1242,16 @@ levels as follows (909 ps period, 27 ps setup uncertainty).
      - 545 ps
      - 337 ps
 
-The spine budget comes from the top's wire. The farthest slice pin lies
+The core budget holds the top's port buffer and strip wire between the
+cluster pin and the slice pin, which the first budget had left out
+(*Lurio-L2 design review*, item B4). The spine budget comes from the
+top's wire. The farthest slice pin lies
 about 700 um from the port registers at the spine centre. Repeated every
 100 um at SS, that wire takes 0.49 ps/um on LVT cells and 0.64 ps/um on
 RVT, so about 0.55 ps/um. With the 5% derate and a top register (110 ps
-clock to output, or 20 ps setup) that is 514 ps, and the top gets 545 ps.
-The slice keeps 337 ps for its own register and pin buffer.
+clock to output, or 20 ps setup) that is 514 ps, and the top gets 545 ps,
+60% of the period. The slice keeps 337 ps for its own register and pin
+buffer.
 
 ``xbar_slice_id`` is tied at the top and never changes, but the slice
 registers it like every spine input, so it needs no exception. In the
