@@ -500,6 +500,13 @@ returns its fill credit, after its data has left. An entry still waiting
 for the data of its own miss answers miss, because the line is not here
 yet.
 
+This is the one-cycle ordering loop of the design. A probe and a
+same-line install of a spilled line meet in L0, where the event has
+priority. The probe reaches L2 first, compares with the full entry and
+takes the line, and the install is cancelled before it can start. An
+install that started a cycle earlier holds the probe at L0 by the set
+interlock, so the probe then finds the line in the arrays.
+
 A full entry of the slice's own miss is never answered from. L0 holds a
 probe or snoop of that line until the install has started, and the event
 then finds the line in the arrays after the miss has been served. We
@@ -509,13 +516,6 @@ buffer before either installed it, for ever. The message model had left
 exactly this starvation unchecked (note *Protocol models*, section What
 the models leave out). A NOTICE is not held, since it is the slice's
 own answer.
-
-This is the one-cycle ordering loop of the design. A probe and a
-same-line install of a spilled line meet in L0, where the event has priority. The probe
-reaches L2 first, compares with the full entry and takes the line, and
-the install is cancelled before it can start. An install that started a
-cycle earlier holds the probe at L0 by the set interlock, so the probe
-then finds the line in the arrays.
 
 ``RECV_LINES`` is the sizing parameter. It is set after the first
 synthesis to come nearest 24,000 cells, and it moves slice size more than
@@ -1018,30 +1018,31 @@ Our first estimate, with 0.145 um² per cell, gave 146 um. The cells came
 out larger on average, mostly because flops are over a third of them.
 With two receive lines the same rules gave 149.04 um (run slice-place-2).
 
-The data macros are ordered by quarter, so the four ways of a quarter are
-side by side and their way mux stays local. From west to east the columns
-are quarters 0 and 1, the tag column, and quarters 2 and 3. The tag
-column stands in the centre, so the hit-way select fans out evenly to
-both halves. The macro pins are on the west edge on M4, so the first
+The data macros are ordered by quarter, so the four ways of a quarter
+are side by side and their way mux stays local. From west to east the
+columns are quarters 0 and 1, the tag column, and quarters 2 and 3. The
+tag column stands in the centre, so the hit-way select fans out evenly
+to both halves. The macro pins are on the west edge on M4, so the first
 macro of each pair is mirrored and the pair faces a shared 8 um pin
 channel, which holds cell rows for the first mux level, the write-data
-drivers and hold buffers. The tag column faces west into its own channel.
-The upper tag macro stands 0.48 um (ten M4 tracks) above the lower one.
-Both have signal pins within 50 nm of their ends, and stacked edge to edge
-the wire into the upper macro's lowest pin left a spacing fault at the
-joint that the router could not remove (run slice-route-1). A 1 um halo surrounds the macro row, and the 2 um end margins hold no
+drivers and hold buffers. The tag column faces west into its own
+channel. The upper tag macro stands 0.48 um (ten M4 tracks) above the
+lower one. Both have signal pins within 50 nm of their ends, and stacked
+edge to edge the wire into the upper macro's lowest pin left a spacing
+fault at the joint that the router could not remove (run slice-route-1).
+A 1 um halo surrounds the macro row, and the 2 um end margins hold no
 cells because their rows are too short for taps.
 
 The slice routes on M1 to M6. M6 is horizontal with a 64 nm pitch, so
-151.2 um holds 2,362 tracks. A third of them, rounded up to 788 tracks or
-50.4 um, are left to the top as two bands that the slice's LEF shows
-blocked for its own wiring. They lie against the two long edges, split by
-the height of the cell bands: 32.7 um at the spine edge and 17.8 um at
-the core edge. The slice thus keeps M6 over its macro row and beside it, where the
-hit-way select and the write data run along the row, and the way mux
-closes on M1 to M5 and that remainder. The core pins are on the north
-edge and the crossbar, ``cfg_`` and scan pins on the south edge, all on
-M5. The clock pin is in the middle of the south edge.
+151.2 um holds 2,362 tracks. A third of them, rounded up to 788 tracks
+or 50.4 um, are left to the top as two bands that the slice's LEF shows
+blocked for its own wiring. They lie against the two long edges, split
+by the height of the cell bands: 32.7 um at the spine edge and 17.8 um
+at the core edge. The slice thus keeps M6 over its macro row and beside
+it, where the hit-way select and the write data run along the row, and
+the way mux closes on M1 to M5 and that remainder. The core pins are on
+the north edge and the crossbar, ``cfg_`` and scan pins on the south
+edge, all on M5. The clock pin is in the middle of the south edge.
 
 Cluster
 -------
@@ -1245,13 +1246,12 @@ levels as follows (909 ps period, 27 ps setup uncertainty).
 The core budget holds the top's port buffer and strip wire between the
 cluster pin and the slice pin, which the first budget had left out
 (*Lurio-L2 design review*, item B4). The spine budget comes from the
-top's wire. The farthest slice pin lies
-about 700 um from the port registers at the spine centre. Repeated every
-100 um at SS, that wire takes 0.49 ps/um on LVT cells and 0.64 ps/um on
-RVT, so about 0.55 ps/um. With the 5% derate and a top register (110 ps
-clock to output, or 20 ps setup) that is 514 ps, and the top gets 545 ps,
-60% of the period. The slice keeps 337 ps for its own register and pin
-buffer.
+top's wire. The farthest slice pin lies about 700 um from the port
+registers at the spine centre. Repeated every 100 um at SS, that wire
+takes 0.49 ps/um on LVT cells and 0.64 ps/um on RVT, so about 0.55
+ps/um. With the 5% derate and a top register (110 ps clock to output, or
+20 ps setup) that is 514 ps, and the top gets 545 ps, 60% of the period.
+The slice keeps 337 ps for its own register and pin buffer.
 
 ``xbar_slice_id`` is tied at the top and never changes, but the slice
 registers it like every spine input, so it needs no exception. In the
@@ -1359,8 +1359,8 @@ half its diagonal is 19.8 um. A group that would fall on a macro moves
 to the middle of the nearest pin channel at the same height. The slice
 got 72 groups in run slice-place-2, 1.7% of its cell area.
 
-The top places no cell over a slice, so its groups follow the grid over
-the strips and the whole spine. That gave 261 groups in run
+The top places no cell over a slice, so its groups stand in the strips
+and the spine. That gave 261 groups in run
 cluster-place-1, 2.6% of the top's cell area (3.3% with their tie cells).
 This is above the planned 2%, because the 28 um grid covers the whole
 spine, where repeaters stand.
@@ -1490,9 +1490,8 @@ counterexamples behind the four rules above stay reproducible by
 switching each rule off. The hold of a probe or snoop behind the slice's
 own full fill (see Receive buffer) came from the receiver run, not from
 the models, whose liveness check cannot see a miss that loses its line
-for ever. A short four-state simulation checks that no
-control output is unknown after reset, from an all-ones and a random
-start.
+for ever. A short four-state simulation checks that no control output is
+unknown after reset, from an all-ones and a random start.
 
 Status
 ======
