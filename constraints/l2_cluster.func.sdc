@@ -25,6 +25,15 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
+
+# In the layout tool the helper sees the arrivals of the slow corner only,
+# and its register lies up to 90 ps before the mean at the fast one, which
+# made hold repair buffer every port input. The layout flow therefore names
+# the register nearest the mean at both corners, as it measures them, once
+# the tree is built.
+if {[info exists ::clock_reference_pin] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set clk_outside [list -clock clk -reference_pin [get_pins $::clock_reference_pin]]
+}
 set reg_outside [at_mean_arrival reg_clk]
 
 # CORE PORTS
@@ -36,7 +45,17 @@ set_output_delay {*}$clk_outside -max 360 $core_outputs
 set_output_delay {*}$clk_outside -min 0 $core_outputs
 
 # MESH PORT
-set mesh_inputs [get_ports -filter "direction == input" mesh_*]
+# Bits 60 and 53 to 35 of the inbound header belong to no field and reach
+# no register, so they get no delay. With one, they would count as
+# unconstrained endpoints once the delay refers to a pin of the built tree.
+set mesh_unread [get_ports {mesh_in_hdr[60] mesh_in_hdr[53] mesh_in_hdr[52] mesh_in_hdr[51] mesh_in_hdr[50]
+  mesh_in_hdr[49] mesh_in_hdr[48] mesh_in_hdr[47] mesh_in_hdr[46] mesh_in_hdr[45] mesh_in_hdr[44]
+  mesh_in_hdr[43] mesh_in_hdr[42] mesh_in_hdr[41] mesh_in_hdr[40] mesh_in_hdr[39] mesh_in_hdr[38]
+  mesh_in_hdr[37] mesh_in_hdr[36] mesh_in_hdr[35]}]
+set mesh_inputs {}
+foreach port [get_ports -filter "direction == input" mesh_*] {
+  if {$port ni $mesh_unread} { lappend mesh_inputs $port }
+}
 set mesh_outputs [get_ports -filter "direction == output" mesh_*]
 set_input_delay {*}$clk_outside -max 500 $mesh_inputs
 set_input_delay {*}$clk_outside -min 0 $mesh_inputs

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/l2_cluster/setup.tcl
+source $::env(FLOW_DIR)/l2_cluster/clock_arrival.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 
 set ::scan_enable_free 1
 load_stage place
@@ -11,14 +13,82 @@ set dbu [$block getDefUnits]
 # on M4 to M7, so it is estimated as M5 (19 ohm/um), as the router will lay it.
 set_wire_rc -clock -layer M5
 
+proc inst_of {sta_inst} {
+    return [[ord::get_db_block] findInst [get_full_name $sta_inst]]
+}
+
+# Buffer that drives the given pins from a place of its own; returns it.
+proc drive {name pins x y {cell BUFx12f_ASAP7_75t_R}} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {iterm_pin $iterm}] \
+        -location [list $x $y] -buffer_name $name -net_name $name -load_pins_on_diff_nets]
+    return [settle [inst_of $buffer] $x $y]
+}
+
+# A tree cell goes to the row and site at a place, or the nearest free site
+# along its row, and stays there, and the placer moves any movable cell
+# that it overlaps. Left to the placer, the roots at the crowded centre moved
+# up to 78 um and the slice tree lost its symmetry.
+proc settle {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$py < [$box yMin] || $py >= [$box yMax] || $px < [$box xMin] || $px >= [$box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set start [expr {[$box xMin] + ($px - [$box xMin]) / $site * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set left [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+            if {![taken [$box yMin] $left [expr {$left + $width}]]} break
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        dict lappend ::taken_sites [$box yMin] [list $left [expr {$left + $width}]]
+        return $inst
+    }
+    error "no row at $x $y um"
+}
+
+# Sites of each row that fixed cells and placed tree cells hold.
+set taken_sites {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+    set box [$inst getBBox]
+    dict lappend taken_sites [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc taken {row_y left right} {
+    if {![dict exists $::taken_sites $row_y]} { return 0 }
+    foreach span [dict get $::taken_sites $row_y] {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $right} { return 1 }
+    }
+    return 0
+}
+
+# Repeaters from a point back along the spine to a buffer's input, no more
+# than 60 um apart; returns the first, which the source is to drive. At 120
+# um the wire gave half of each stage's delay, which does not scale with the
+# corner as the cells do, and the long branches came 70 to 110 ps late at
+# the fast corner after being balanced at the slow one.
+proc repeat_to {name buffer from_x y} {
+    lassign [$buffer getLocation] x
+    set x [expr {$x / double($::dbu)}]
+    set stages [expr {int(ceil(abs($x - $from_x) / 60.0))}]
+    for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+        set buffer [drive $name [list [$buffer findITerm A]] [expr {$from_x + ($x - $from_x) * $stage / $stages}] $y]
+    }
+    return $buffer
+}
+
 # TRUNK
-# clk enters at the west end of the spine. A chain of BUFx12f repeaters along
-# the spine's middle, the first at the pin and then one every 120 um or
-# less, carries it to the centre block, where the tree builder takes over for
-# the top's registers and the eight slice clock pins. Each insert_buffer
-# moves all loads behind the new buffer, so the last one drives every sink.
-set centre [[$block findRegion centre] getBoundaries]
-set centre_box [lindex $centre 0]
+# clk enters at the west end of the spine. A chain of BUFx12f repeaters 3 um
+# below the spine's middle, the first at the pin and then one every 120 um
+# or less, carries it to the centre block. The slice tree takes the middle
+# row and the east branch the row 3 um above it. Each insert_buffer moves
+# all loads behind the new buffer, so the last one drives every sink.
+set centre_box [lindex [[$block findRegion centre] getBoundaries] 0]
 set centre_x [expr {([$centre_box xMin] + [$centre_box xMax]) / 2.0 / $dbu}]
 set spine_y [expr {([$centre_box yMin] + [$centre_box yMax]) / 2.0 / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
@@ -29,40 +99,365 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set x [expr {$pin_x + ($centre_x - $pin_x) * $stage / $stages}]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$clock_net getName] \
         -location [list $x $spine_y] -buffer_name clk_trunk -net_name clk_trunk]
-    set buffer [$block findInst [get_full_name $buffer]]
+    set buffer [settle [inst_of $buffer] $x [expr {$spine_y - 3}]]
     set clock_net [[$buffer findITerm Y] getNet]
     lappend trunk $buffer
 }
-detailed_placement
-foreach buffer $trunk { $buffer setPlacementStatus FIRM }
 puts "TRUNK [llength $trunk] buffers from the pin to x [format %.1f $centre_x] um"
 
-# TREES
-# The tree below the trunk, the reg_clk tree at the west end, and a tree
-# behind every clock gate, which the builder leaves out unless named. The
-# slices' insertion delay comes from their timing views, so their clock pins
-# are balanced against the top's registers.
-set tree_nets [list [$clock_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+# SINKS
+# The sinks at the trunk's end by what they are and where they lie: the
+# slices' clock pins, the clock gates and free registers of the centre
+# block, the mesh port's pin registers at the east end, and the spare flops,
+# which lie all over the strips and the spine.
+set east_x [expr {[$centre_box xMax] + 200 * $dbu}]
+set sinks {slices {} gates {} free {} east {} spares {}}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend sinks slices $iterm
+    } elseif {[string match spare_*_flop [$inst getName]]} {
+        dict lappend sinks spares $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend sinks gates $iterm
+    } elseif {[lindex [$inst getLocation] 0] > $east_x} {
+        dict lappend sinks east $iterm
+    } else {
+        dict lappend sinks free $iterm
+    }
+}
+set gated {}
+set branches {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gated $iterm
+            dict lappend branches $inst $iterm
+        }
+    }
 }
+dict for {name iterms} $sinks { puts "SINKS $name [llength $iterms]" }
+puts "SINKS gated registers [llength $gated]"
+
+# DELAY LINE
+# The slices' registers are clocked some 300 ps after their clock pins, so
+# every group of sinks hangs on its own tap of a line of buffers at the
+# centre, and the taps are chosen below from the measured tree.
+set line {}
+set line_x [expr {$centre_x + 6}]
+for {set stage 1} {$stage <= 40} {incr stage} {
+    set y [expr {$spine_y + ($stage - 20) * 0.27}]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [$clock_net getName] \
+        -location [list $line_x $y] -buffer_name clk_delay -net_name clk_delay]
+    lappend line [settle [inst_of $buffer] $line_x $y]
+}
+set taps [lmap buffer $line {[$buffer findITerm A] getNet}]
+lappend taps $clock_net
+
+# SLICE TREE
+# An H along the spine: a buffer between the two slices of each column
+# drives both clock pins, a buffer midway between two columns drives those,
+# and a root at the centre drives both halves. Every path from the root is
+# the same length, so the slices are clocked together.
+set columns {}
+foreach iterm [dict get $sinks slices] {
+    set box [$iterm getBBox]
+    set x [expr {round([$box xMin] / double($dbu))}]
+    set y [expr {[$box yMin] / double($dbu) > $spine_y ? [$box yMin] / double($dbu) - 1.0 : [$box yMax] / double($dbu) + 1.0}]
+    dict lappend columns $x [[drive clk_slice_pin [list $iterm] $x $y] findITerm A]
+}
+set column_buffers {}
+dict for {x pins} $columns {
+    lappend column_buffers [list $x [drive clk_slice_column $pins $x $spine_y]]
+}
+set column_buffers [lsort -real -index 0 $column_buffers]
+set halves {}
+foreach {left right} $column_buffers {
+    set middle [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+    set firsts {}
+    foreach column [list $left $right] {
+        lappend firsts [[repeat_to clk_slice_arm [lindex $column 1] $middle $spine_y] findITerm A]
+    }
+    lappend halves [[repeat_to clk_slice_half [drive clk_slice_half $firsts $middle $spine_y] $centre_x $spine_y] findITerm A]
+}
+set roots [dict create slices [drive clk_slice_root $halves [expr {$centre_x - 6}] $spine_y]]
+
+# GROUP ROOTS
+# The centre block's root stands at its middle, the east end's at the
+# middle of its registers with repeaters back to the centre, and the spare
+# flops' at the centre. The tree builder works below these roots only.
+dict set roots free [drive clk_free [dict get $sinks free] $centre_x [expr {$spine_y + 10}]]
+dict set roots gates [drive clk_gates [dict get $sinks gates] $centre_x [expr {$spine_y - 10}]]
+set east_xs [lmap iterm [dict get $sinks east] {lindex [[$iterm getInst] getLocation] 0}]
+set east_middle [expr {([tcl::mathfunc::min {*}$east_xs] + [tcl::mathfunc::max {*}$east_xs]) / 2.0 / $dbu}]
+set east_y [expr {$spine_y + 3}]
+set east_root [drive clk_east [dict get $sinks east] $east_middle $east_y]
+set east_nets [list [[$east_root findITerm Y] getNet]]
+dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y]
+dict set roots spares [drive clk_spare [dict get $sinks spares] [expr {$centre_x - 12}] $spine_y]
+detailed_placement
+
+# TREES
+# Below the roots of the free registers, the clock gates, the east end and
+# the spares, behind every clock gate, and for reg_clk at the west end. The
+# builder balances each tree on its own, and the delay cells and taps below
+# set the groups against each other.
+set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
+foreach name {free gates spares} {
+    lappend tree_nets [[[[dict get $roots $name] findITerm Y] getNet] getName]
+}
+lappend tree_nets [[lindex $east_nets 0] getName]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend tree_nets [$net getName] }
+}
+# With a skew limit, timing repair may rebuild the tree within it, and in a
+# trial it spread the slices' clock pins over 85 ps and moved the east end
+# 72 ps from the mean. A limit of 0 keeps the tree as built.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable -balance_levels
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The branches behind the clock gates differ by their size and spread, up
+# to 340 ps from the earliest to the latest. A gate whose registers are
+# clocked early gets BUFx2 delay cells at its clock pin, about 20 ps each,
+# up to the branch at the 95th percentile.
+set means {}
+dict for {gate iterms} $branches {
+    dict set means $gate [mean [lmap iterm $iterms {pin_arrival [iterm_pin $iterm] slow}]]
+}
+set sorted [lsort -real [dict values $means]]
+set aim [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
+set padding 0
+dict for {gate time} $means {
+    lassign [$gate getLocation] x y
+    for {set count [expr {int(round(($aim - $time) / 20.0))}]} {$count > 0} {incr count -1} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [iterm_pin [$gate findITerm CLK]]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clk_gate_delay -net_name clk_gate_delay
+        incr padding
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "GATES %d branches from %.1f to %.1f ps, %d delay cells up to %.1f ps" \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $padding $aim]
+
+# TAPS
+# Each group's own delay from its root's input to its registers is
+# measured at both corners. The group with the longest own delay stays on
+# the first tap, the clock gates take the tap that brings the gated
+# registers nearest it, and every other group the tap nearest the gated
+# registers, which are four fifths of the top's and set the mean. Nearest
+# means at the corner where the two are farthest apart. Moving a root
+# changes the load of its tap, so the choice is made twice.
+set groups [dict create slices [dict get $sinks slices] free [dict get $sinks free] gates $gated \
+    east [dict get $sinks east] spares [dict get $sinks spares]]
+set report_groups [dict replace $groups gates {} gated $gated]
+dict unset report_groups gates
+set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
+for {set round 0} {$round < 2} {incr round} {
+    set tap_times {}
+    set own {}
+    dict for {scene slice_delay} $corners {
+        dict set tap_times $scene [lmap net $taps {pin_arrival [iterm_pin [$net getFirstOutput]] $scene}]
+        set arrivals [group_arrivals $groups $scene $slice_delay]
+        dict for {name root} $roots {
+            set start [pin_arrival [iterm_pin [$root findITerm A]] $scene]
+            dict set own $name $scene [expr {[mean [dict get $arrivals $name]] - $start}]
+        }
+    }
+    set longest [lindex [lsort -real -decreasing -stride 2 -index 1 [dict map {name times} $own {dict get $times slow}]] 0]
+    set chosen [dict create $longest 0]
+    foreach name [concat gates [dict keys $roots]] {
+        if {[dict exists $chosen $name]} continue
+        set anchor [expr {$name eq "gates" ? $longest : "gates"}]
+        set best 0
+        set best_miss 1e9
+        for {set tap 0} {$tap < [llength $taps]} {incr tap} {
+            set miss 0
+            foreach scene [dict keys $corners] {
+                set times [dict get $tap_times $scene]
+                set here [expr {[lindex $times $tap] + [dict get $own $name $scene]}]
+                set aim [expr {[lindex $times [dict get $chosen $anchor]] + [dict get $own $anchor $scene]}]
+                set miss [expr {max($miss, abs($here - $aim))}]
+            }
+            if {$miss < $best_miss} {
+                set best $tap
+                set best_miss $miss
+            }
+        }
+        dict set chosen $name $best
+        puts [format "TAP round %d %s own delay %.1f ps slow, %.1f ps fast, tap %d, off %s by %.1f ps" $round $name \
+            [dict get $own $name slow] [dict get $own $name fast] $best $anchor $best_miss]
+    }
+    dict for {name tap} $chosen {
+        set input [[dict get $roots $name] findITerm A]
+        $input disconnect
+        $input connect [lindex $taps $tap]
+    }
+    estimate_parasitics -placement
+}
+
+# The line ends at its last used tap.
+for {set tap [expr {[llength $taps] - 1}]} {$tap > 0} {incr tap -1} {
+    set net [lindex $taps $tap]
+    if {[llength [$net getITerms]] > 1} break
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+puts "DELAY LINE $tap buffers"
+report_clock_groups $report_groups $build/cts_clock_before.txt
+
+# SCAN ORDER
+# A scan hop has no logic, so it fails hold wherever its capture flop is
+# clocked more than about 15 ps after its launch flop at the fast corner,
+# and the branches of a tree lie further apart than that. The chains are
+# therefore stitched again by leaf: the leaves of each clock domain follow
+# each other up and down 20 um strips, the flops of one leaf follow each
+# other, and each domain is cut into its chains as before. Only the hops
+# between leaves then need hold buffers.
+proc leaf_order {flops} {
+    set block [ord::get_db_block]
+    set strip_width [expr {20 * [$block getDefUnits]}]
+    set leaves {}
+    foreach flop $flops {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        dict lappend leaves [$driver getInst] $flop
+    }
+    set strips {}
+    dict for {leaf members} $leaves {
+        lassign [$leaf getLocation] x y
+        dict lappend strips [expr {$x / $strip_width}] [list $y $leaf]
+    }
+    set ordered {}
+    set upward 1
+    foreach strip [lsort -integer [dict keys $strips]] {
+        set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+        foreach entry [lsort -integer $direction -index 0 [dict get $strips $strip]] {
+            set members [dict get $leaves [lindex $entry 1]]
+            set members [lsort -integer $direction -index 0 [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]]
+            lappend ordered {*}[lmap member $members {lindex $member 1}]
+        }
+        set upward [expr {!$upward}]
+    }
+    return $ordered
+}
+
+proc stitch_chains {ordered first_chain chains} {
+    set block [ord::get_db_block]
+    set total [llength $ordered]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set members [lrange $ordered [expr {$total * $chain / $chains}] [expr {$total * ($chain + 1) / $chains - 1}]]
+        if {[string match *first_stage* [[lindex $members end] getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
+        set index [expr {$first_chain + $chain}]
+        set previous [port_net $block "scan_in\[$index\]"]
+        foreach inst $members {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set out [$block findBTerm "scan_out\[$index\]"]
+        $out disconnect
+        $out connect $previous
+        lappend lengths [llength $members]
+    }
+    return $lengths
+}
+
+# The port whose tree clocks a flop, up through buffers and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+set core_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[clock_port $inst] eq "reg_clk"} {
+        lappend reg_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+set lengths [stitch_chains [leaf_order $core_flops] 32 4]
+set reg_lengths [stitch_chains [leaf_order $reg_flops] 36 1]
+
+# Buffers that only carried the old hops now drive nothing.
+set removed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "SCAN chains 32 to 35 of [join $lengths {, }] flops, chain 36 of $reg_lengths, $removed idle buffers removed"
+
+# REFERENCE REGISTER
+# The register nearest the mean arrival of the top's registers at both
+# corners, from which the port delays count in this and the later stages.
+set arrivals {}
+set means {}
+foreach scene {slow fast} {
+    set times {}
+    dict for {name iterms} $report_groups {
+        if {$name eq "slices"} continue
+        foreach iterm $iterms {
+            set time [pin_arrival [iterm_pin $iterm] $scene]
+            if {$time eq ""} continue
+            dict set arrivals $iterm $scene $time
+            lappend times $time
+        }
+    }
+    dict set means $scene [mean $times]
+}
+set best_miss 1e9
+dict for {iterm times} $arrivals {
+    if {[dict size $times] < 2} continue
+    set miss [expr {max(abs([dict get $times slow] - [dict get $means slow]), abs([dict get $times fast] - [dict get $means fast]))}]
+    if {$miss < $best_miss} {
+        set best_miss $miss
+        set reference $iterm
+    }
+}
+set ::clock_reference_pin [get_full_name [iterm_pin $reference]]
+set file [open $build/clock_reference.txt w]
+puts $file $::clock_reference_pin
+close $file
+puts [format "REFERENCE %s, %.1f ps from the mean at the farther corner" $::clock_reference_pin $best_miss]
 
 # PORT BUDGETS
 # With the tree built, the constraints are read again so that every port
 # delay counts from the mean clock arrival at the registers.
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $constraints/l2_cluster.func.sdc
 set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_clock_nets
 repair_design
 repair_timing -setup
 unset_dont_use {HB*}
@@ -77,8 +472,7 @@ check_constraints $build/cts_constraints.txt
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_skew > $build/cts_skew.txt
-report_clock_latency >> $build/cts_skew.txt
+report_clock_groups $report_groups $build/cts_clock.txt
 report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts_setup.txt
 report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $build/cts_hold.txt
 report_slack_summary $build/cts_slack.txt

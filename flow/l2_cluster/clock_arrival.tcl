@@ -1,0 +1,83 @@
+# CLOCK ARRIVALS
+# Rising clk arrival at a pin in one scene, in ps, midway between the early
+# and the late path, or an empty string where clk does not reach it.
+proc pin_arrival {pin scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# SLICE INSERTION DELAY
+# A slice's registers are clocked this long after its clk pin: the middle of
+# the clock tree path arcs of its timing view at the sharpest input edge.
+proc slice_latency {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\([^)]*\)\s*.\s*values\("([0-9.]+)}]
+        if {![regexp $pattern $text -> value]} {
+            error "no $kind arc in $liberty"
+        }
+        lappend found $value
+    }
+    return [mean $found]
+}
+
+# GROUP ARRIVALS
+# groups is a dict of name to ITerms. Slice clock pins count with the
+# slices' own insertion delay, so that every group is compared at registers.
+proc group_arrivals {groups scene slice_delay} {
+    set result {}
+    dict for {name iterms} $groups {
+        set times {}
+        foreach iterm $iterms {
+            set time [pin_arrival [iterm_pin $iterm] $scene]
+            if {$time eq ""} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set time [expr {$time + $slice_delay}]
+            }
+            lappend times $time
+        }
+        if {[llength $times]} { dict set result $name $times }
+    }
+    return $result
+}
+
+# CLOCK REPORT
+# Each group's count and arrivals, the mean over the top's registers as the
+# port budgets count it, and each group's offset from that mean.
+proc report_clock_groups {groups file} {
+    set out [open $file w]
+    foreach {scene liberty} [list slow $::env(SLICE_LIB_SLOW) fast $::env(SLICE_LIB_FAST)] {
+        set slice_delay [slice_latency $liberty]
+        set arrivals [group_arrivals $groups $scene $slice_delay]
+        set registers {}
+        dict for {name times} $arrivals {
+            if {$name ne "slices"} { lappend registers {*}$times }
+        }
+        set register_mean [mean $registers]
+        puts $out [format "%s: slice insertion %.1f ps, top registers %d, mean %.1f, %.1f to %.1f ps, skew %.1f ps" \
+            $scene $slice_delay [llength $registers] $register_mean [tcl::mathfunc::min {*}$registers] \
+            [tcl::mathfunc::max {*}$registers] [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+        puts $out [format "  %-10s %6s %8s %8s %8s %9s %9s" group sinks min mean max skew "from mean"]
+        dict for {name times} $arrivals {
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $out [format "  %-10s %6d %8.1f %8.1f %8.1f %9.1f %9.1f" $name [llength $times] $low [mean $times] \
+                $high [expr {$high - $low}] [expr {max(abs($low - $register_mean), abs($high - $register_mean))}]]
+        }
+    }
+    close $out
+}
