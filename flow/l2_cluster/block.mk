@@ -16,10 +16,15 @@ CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constra
 	THREADS=$(THREADS) SLICE_LEF=$(CLUSTER_SLICE_LEF) SLICE_LIB_SLOW=$(CLUSTER_SLICE_SLOW) \
 	SLICE_LIB_FAST=$(CLUSTER_SLICE_FAST)
 
-.PHONY: l2_cluster-synth l2_cluster-floorplan l2_cluster-place l2_cluster-image l2_cluster-flat
+.PHONY: l2_cluster-synth l2_cluster-floorplan l2_cluster-place l2_cluster-cts l2_cluster-route l2_cluster-final \
+	l2_cluster-gds l2_cluster-image l2_cluster-flat
 l2_cluster-synth: $(CLUSTER)/synth.v
 l2_cluster-floorplan: $(CLUSTER)/floorplan.odb
 l2_cluster-place: $(CLUSTER)/place.odb
+l2_cluster-cts: $(CLUSTER)/cts.odb
+l2_cluster-route: $(CLUSTER)/route.odb
+l2_cluster-final: $(CLUSTER)/final.odb
+l2_cluster-gds: $(CLUSTER)/final.gds
 l2_cluster-image: $(CLUSTER)/place.png
 l2_cluster-flat: $(CLUSTER)/flat_timing.txt
 
@@ -46,6 +51,37 @@ $(CLUSTER)/place.sum: SUM_INPUTS = $(CLUSTER)/floorplan.odb $(CLUSTER_SDC) $(CLU
 $(CLUSTER)/place.sum: $(CLUSTER)/floorplan.odb
 $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/place.tcl,$(CLUSTER)/place.log)
+
+# CLOCK TREE
+$(CLUSTER)/cts.sum: SUM_INPUTS = $(CLUSTER)/place.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) \
+	flow/l2_cluster/cts.tcl flow/l2_cluster/clock_arrival.tcl
+$(CLUSTER)/cts.sum: $(CLUSTER)/place.odb
+$(CLUSTER)/cts.odb: $(CLUSTER)/cts.sum
+	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/cts.tcl,$(CLUSTER)/cts.log)
+
+# ROUTING
+$(CLUSTER)/route.sum: SUM_INPUTS = $(CLUSTER)/cts.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/route.tcl
+$(CLUSTER)/route.sum: $(CLUSTER)/cts.odb
+$(CLUSTER)/route.odb: $(CLUSTER)/route.sum
+	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/route.tcl,$(CLUSTER)/route.log)
+
+# FILL, DATABASE, NETLIST, SPEF AND SDC
+CLUSTER_FINAL := $(addprefix $(CLUSTER)/final.,odb def v spef sdc)
+$(CLUSTER)/final.sum: SUM_INPUTS = $(CLUSTER)/route.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/final.tcl
+$(CLUSTER)/final.sum: $(CLUSTER)/route.odb
+$(CLUSTER_FINAL) &: $(CLUSTER)/final.sum
+	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/final.tcl,$(CLUSTER)/final.log)
+
+# GDS
+# The routed DEF with the kit's cell layouts and the slice's own GDS merged
+# in, so that each slice instance is a cell of its layout.
+CLUSTER_SLICE_GDS ?= $(SLICE)/final.gds
+$(CLUSTER)/final_gds.sum: SUM_INPUTS = $(CLUSTER)/final.def $(CLUSTER_SLICE_GDS) flow/common/stream_gds.py
+$(CLUSTER)/final_gds.sum: $(CLUSTER)/final.def $(CLUSTER_SLICE_GDS)
+$(CLUSTER)/final.gds: $(CLUSTER)/final_gds.sum
+	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER)/final.def --top l2_cluster --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SLICE_LEF)) \
+		$(addprefix --cells ,$(SLICE_CELL_GDS) $(CLUSTER_SLICE_GDS)) --out $@ > $(CLUSTER)/final_gds.log 2>&1
 
 # PICTURE
 $(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
