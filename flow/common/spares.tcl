@@ -12,12 +12,12 @@ proc insert_spare_groups {share reach clock_port enable_port channel_centres} {
     set enable [[$block findBTerm $enable_port] getNet]
     set kinds {inv INVx1 nand NAND2x1 nor NOR2x1 aoi AOI22x1 xor XOR2x1 flop SDFHx1}
 
-    # group size and count
+    # group size and count: the spare cells alone, since the check counts
+    # their tie cells apart
     set group_area 0.0
     foreach {kind cell} $kinds {
-        foreach master [list [$db findMaster ${cell}_ASAP7_75t_R] [$db findMaster TIELOx1_ASAP7_75t_R]] {
-            set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-        }
+        set master [$db findMaster ${cell}_ASAP7_75t_R]
+        set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
     set cell_area 0.0
     set row_low 1e12

@@ -33,7 +33,10 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
         lappend channel_centres [expr {([lindex $left 1] + [lindex $right 0]) / 2.0 / $dbu}]
     }
 }
-insert_spare_groups 0.02 20 clk scan_en $channel_centres
+# Spares take 2.5% of the cell area at global placement, so that they stay
+# near 2% of the final area after port, repair and hold buffers are added
+# (the first routed slice grew by about a quarter).
+insert_spare_groups 0.025 20 clk scan_en $channel_centres
 global_connect
 
 # SCAN CHAINS
