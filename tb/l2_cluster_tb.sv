@@ -9,8 +9,10 @@ module l2_cluster_tb;
 
   logic clk = 0;
   logic reg_clk = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
+  // Both resets start high, so that power_on's first assignment is a falling
+  // edge that the asynchronous resets of a gate netlist see at time 0.
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period)) begin end
