@@ -34,10 +34,21 @@ proc insert_spare_groups {share reach clock_port enable_port channel_centres} {
     set width [expr {[$die dx] / double($dbu)}]
     set height [expr {[$die dy] / double($dbu)}]
     set wanted [expr {$share * $cell_area / $group_area}]
-    # a square grid of pitch p reaches p / sqrt(2) from its points
+    # A square grid of pitch p reaches p / sqrt(2) from its points. Rows that
+    # cross the macro row hold fewer groups, so the pitch shrinks until the
+    # grid holds the wanted count.
     set pitch [expr {min($reach * sqrt(2.0), sqrt($width * $height / $wanted))}]
-    set columns [expr {int(ceil($width / $pitch))}]
-    set rows [expr {int(ceil($height / $pitch))}]
+    while 1 {
+        set columns [expr {int(ceil($width / $pitch))}]
+        set rows [expr {int(ceil($height / $pitch))}]
+        set count 0
+        for {set row 0} {$row < $rows} {incr row} {
+            set y [expr {round(([$die yMin] / double($dbu) + ($row + 0.5) * $height / $rows) * $dbu)}]
+            incr count [expr {$y > $row_low && $y < $row_high ? [llength $channel_centres] : $columns}]
+        }
+        if {$count >= $wanted} break
+        set pitch [expr {$pitch * 0.95}]
+    }
 
     set groups 0
     for {set row 0} {$row < $rows} {incr row} {
