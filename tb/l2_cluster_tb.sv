@@ -817,31 +817,45 @@ module l2_cluster_tb;
   // Slice 0 spills a clean shared victim to slice 4 while another core
   // stores to that line. A unique probe that meets the spill queue drops the
   // shared copy and answers miss; when the SPILL is already at the top, its
-  // beats carry state I and slice 4 installs nothing.
+  // beats carry state I and slice 4 installs nothing. Wherever the probe
+  // finds the line, it drops the cluster's only copy, so the store asks the
+  // mesh by UPGRADE. Every trial takes a set that is still empty, so the
+  // victim is the first line loaded, and the offset moves the store across
+  // the victim's way from the arrays through the spill queue to slice 4.
   task automatic shared_spill_against_store();
     int set;
+    int victim;
     int reads;
+    int upgrades;
     int writer;
     power_on();
     mesh_shared_pct = 100;
     leader_miss(4, 2'd1, 4);
-    for (int trial = 0; trial < 24; trial++) begin
-      set = spill_leader(0, 8 + trial % 8);
+    for (int trial = 0; trial < 16; trial++) begin
+      set = spill_leader(0, trial);
+      victim = set;
       writer = (trial % 3 == 0) ? 2 : (trial % 3 == 1) ? 5 : 7;
       only_receivers(8'h10, 8'h01);
-      for (int way = 0; way < 4; way++) load(0, set + 256 * (way + 4 * (trial / 8)), 1);
-      for (int way = 1; way < 4; way++) load(0, set + 256 * (way + 4 * (trial / 8)), 1);
+      for (int way = 0; way < 4; way++) load(0, set + 256 * way, 1);
+      for (int way = 1; way < 4; way++) load(0, set + 256 * way, 1);
       wait_commands(0, "shared spill set-up");
-      reads = mesh_reads_of_line[set + 256 * (12 + trial / 8)];
-      load(0, set + 256 * (12 + trial / 8));
-      while (mesh_reads_of_line[set + 256 * (12 + trial / 8)] == reads) @(posedge clk);
-      wait_cycles(trial);
-      store(writer, set + 256 * 4 * (trial / 8), trial % 4, 16'h0ff0);
+      reads = mesh_reads_of_line[set + 256 * 4];
+      load(0, set + 256 * 4);
+      while (mesh_reads_of_line[set + 256 * 4] == reads) @(posedge clk);
+      wait_cycles(6 + trial);
+      upgrades = mesh_upgrades;
+      store(writer, victim, trial % 4, 16'h0ff0);
       wait_commands(writer, "shared spill against a store");
       wait_commands(0, "shared spill against a store");
+      if (mesh_upgrades - upgrades != 1)
+        fail($sformatf("receiver: the store to shared line %0d, whose only copy slice 0 was spilling, gave %0d UPGRADEs",
+                       victim, mesh_upgrades - upgrades));
       wait_cycles(20);
-      load(1, set + 256 * 4 * (trial / 8), 1);
+      reads = mesh_reads_of_line[victim];
+      load(1, victim, 1);
       wait_commands(1, "shared spill against a store check");
+      if (mesh_reads_of_line[victim] != reads)
+        fail($sformatf("receiver: line %0d went to the mesh although core %0d had stored to it", victim, writer));
     end
     mesh_shared_pct = 0;
     drain("shared spill against a store");
