@@ -1141,6 +1141,133 @@ module l2_cluster_tb;
     drain("snoop and write-back");
     $display("INFO snoop: %0d write-backs, %0d of them met by a snoop of the line", mesh_writebacks - writebacks, mesh_writeback_snoops);
     if (mesh_writeback_snoops == 0) fail("snoop: no snoop met a write-back of its line");
+
+    clean_victim_snoops();
+    held_installs();
+  endtask
+
+  task automatic wait_snoop_done(int checks, string what);
+    int waited;
+    waited = 0;
+    while (remote_checks == checks && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_checks == checks) fail($sformatf("%s: the snoop did not complete within 2000 cycles", what));
+  endtask
+
+  // CLEAN VICTIM AGAINST A SNOOP
+  // A clean victim of a spill-leader set waits in the spill queue until its
+  // SPILL is ordered, and a snoop that is ordered first drops it there. The
+  // offset moves the snoop from the arrays through the spill queue to after
+  // the drop at the top. No answer may carry data, and after SNOOP_INV the
+  // next load of the line must come from the mesh with the remote write.
+  task automatic clean_victim_snoops();
+    int slice;
+    int set;
+    int checks;
+    int answers_with_data;
+    int reads;
+    bit share;
+    power_on();
+    mesh_shared_pct = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      slice = (trial % 2 == 0) ? 1 : 6;
+      set = spill_leader(slice, trial / 2);
+      share = trial % 4 == 3;
+      for (int way = 0; way < 4; way++) load(slice, set + 256 * way, 1);
+      for (int way = 1; way < 4; way++) load(slice, set + 256 * way, 1);
+      wait_commands(slice, "clean victim set-up");
+      checks = remote_checks;
+      answers_with_data = mesh_snoop_data;
+      reads = mesh_reads_of_line[set + 256 * 4];
+      load(slice, set + 256 * 4);
+      while (mesh_reads_of_line[set + 256 * 4] == reads) @(posedge clk);
+      wait_cycles(8 + trial);
+      remote_commands.push_back('{share: share, line: set});
+      wait_commands(slice, "clean victim against a snoop");
+      wait_snoop_done(checks, "clean victim against a snoop");
+      if (mesh_snoop_data != answers_with_data)
+        fail($sformatf("snoop: the answer for clean line %0d of slice %0d carried data", set, slice));
+      wait_cycles(10);
+      reads = mesh_reads_of_line[set];
+      load((slice + 1) % 8, set, 1);
+      wait_commands((slice + 1) % 8, "clean victim check");
+      if (!share && mesh_reads_of_line[set] != reads + 1)
+        fail($sformatf("snoop: line %0d took %0d mesh reads after SNOOP_INV, so a copy stayed in the cluster",
+                       set, mesh_reads_of_line[set] - reads));
+    end
+    drain("clean victim against a snoop");
+  endtask
+
+  // HELD INSTALLS
+  // The mesh keeps back its write-back data credits, so slice 2's dirty
+  // victims fill its spill queue and its installs wait for a free entry.
+  // Slice 0 then spills two clean shared lines to slice 2, where both wait
+  // full in the receive buffer. A store from core 5 takes the first by a
+  // unique probe, which drops the shared copy, so the store asks the mesh by
+  // UPGRADE. A snoop takes the second, and its answer holds the line
+  // without data. The backed-up victims then drain.
+  task automatic held_installs();
+    int first;
+    int second;
+    int upgrades;
+    int hits;
+    int answers_with_data;
+    int checks;
+    int reads;
+    power_on();
+    mesh_shared_pct = 100;
+    only_receivers(8'h04, 8'h00);
+    set_spill(2, 0);
+    for (int victim = 0; victim < 2; victim++) begin
+      for (int way = 0; way < 4; way++) load(0, spill_leader(0, victim) + 256 * way, 1);
+      for (int way = 1; way < 4; way++) load(0, spill_leader(0, victim) + 256 * way, 1);
+      for (int way = 0; way < 4; way++) store(2, spill_leader(2, victim) + 256 * way, way, 16'hffff, 1);
+    end
+    wait_commands(0, "held installs set-up");
+    wait_commands(2, "held installs set-up");
+
+    mesh_data_hold = 1;
+    for (int victim = 0; victim < 2; victim++)
+      for (int way = 4; way < 8; way++) load(2, spill_leader(2, victim) + 256 * way, 1);
+    wait_cycles(400);
+    $display("INFO held installs: core 2 has %0d requests open with the write-back data held", core_open[2]);
+
+    first = spill_leader(0, 0);
+    second = spill_leader(0, 1);
+    load(0, first + 256 * 4);
+    load(0, second + 256 * 4);
+    wait_commands(0, "held installs spills");
+    wait_cycles(40);
+    upgrades = mesh_upgrades;
+    hits = mesh_snoop_hits;
+    answers_with_data = mesh_snoop_data;
+    checks = remote_checks;
+    store(5, first, 1, 16'hf00f);
+    remote_commands.push_back('{share: 0, line: second});
+    wait_commands(5, "held installs store");
+    wait_snoop_done(checks, "held installs snoop");
+    if (mesh_upgrades - upgrades != 1)
+      fail($sformatf("snoop: the store to line %0d, held shared in slice 2, gave %0d UPGRADEs", first, mesh_upgrades - upgrades));
+    if (mesh_snoop_hits - hits != 1 || mesh_snoop_data != answers_with_data)
+      fail($sformatf("snoop: the snoop of clean line %0d, held in slice 2, gave %0d hits and %0d answers with data",
+                     second, mesh_snoop_hits - hits, mesh_snoop_data - answers_with_data));
+
+    mesh_data_hold = 0;
+    wait_commands(2, "held installs drain");
+    set_spill(2, 1);
+    reads = mesh_reads_of_line[first];
+    load(6, first, 1);
+    wait_commands(6, "held installs check");
+    if (mesh_reads_of_line[first] != reads) fail($sformatf("snoop: line %0d went to the mesh although core 5 had stored to it", first));
+    reads = mesh_reads_of_line[second];
+    load(6, second, 1);
+    wait_commands(6, "held installs check");
+    if (mesh_reads_of_line[second] != reads + 1)
+      fail($sformatf("snoop: line %0d took %0d mesh reads after SNOOP_INV", second, mesh_reads_of_line[second] - reads));
+    mesh_shared_pct = 0;
+    drain("held installs");
   endtask
 
   // REGISTER PORT

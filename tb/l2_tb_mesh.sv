@@ -440,7 +440,7 @@ module l2_tb_mesh (
         mesh_out_hdr_credit <= 1;
         cluster_header_credits++;
       end
-      if (grant_data_due.size() > 0 && grant_data_due[0] <= cycle) begin
+      if (grant_data_due.size() > 0 && grant_data_due[0] <= cycle && !mesh_data_hold) begin
         void'(grant_data_due.pop_front());
         mesh_out_data_credit <= 1;
         cluster_data_credits++;

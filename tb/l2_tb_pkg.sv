@@ -133,6 +133,7 @@ package l2_tb_pkg;
   int mesh_credit_delay = 0;
   int mesh_header_grant = 4;
   int mesh_data_grant = 8;
+  bit mesh_data_hold = 0;   // outbound data credits are kept back while set
 
   // MESH RESULTS
   int mesh_reads;
