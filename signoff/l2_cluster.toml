@@ -98,3 +98,14 @@ sources.VSS = [
   ["M9", 442.612, 362.490], ["M9", 642.612, 362.490], ["M9", 842.612, 362.490],
   ["M9", 1042.612, 362.490], ["M9", 1242.612, 362.490], ["M9", 1442.612, 362.490]
 ]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2_lookup"
+text = ["if (steal) begin"]
+reason = "a guard for a returned line that leaves the receive buffer before its install. A later probe of the line is ordered only after the fill's last beat has left the top, and L0 holds a probe or snoop of a full own fill until its install starts. Lurio-L2 interfaces (section Where requests meet) states that no such case arises"
+
+[[coverage.exclude]]
+module = "cl_reg_port"
+text = ["default: begin"]
+reason = "both handshake state machines have three states in two bits. Reset sets the idle state and no assignment makes code 3, so no input sequence reaches the default arms"

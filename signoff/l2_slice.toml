@@ -92,3 +92,9 @@ reason = "the layout flow swaps every flop for a scan flop after the floorplan a
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 1.2
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2_lookup"
+text = ["if (steal) begin"]
+reason = "a guard for a returned line that leaves the receive buffer before its install. A later probe of the line is ordered only after the fill's last beat has left the top, and L0 holds a probe or snoop of a full own fill until its install starts. Lurio-L2 interfaces (section Where requests meet) states that no such case arises"
