@@ -91,13 +91,38 @@ $(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
 
 # FLAT TIMING
 # The top's netlist with the eight slice netlists and the parasitics of both
-# levels, at the slow corner: the placed top, and the slice's netlist and
-# parasitics as its own sign-off run wrote them, which belong together.
-CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/place.v
-CLUSTER_FLAT_SPEF ?= $(CLUSTER)/place_slow.spef
+# levels, in both modes at both corners, one session each. The slice comes
+# from its own sign-off run, whose netlist and parasitics belong together.
+# CORNER in a parasitics path stands for SS or FF, so that each corner reads
+# its own extraction. A top without a clock tree, such as a placed one, is
+# timed with CLUSTER_FLAT_CLOCKS=ideal.
+CLUSTER_FLAT := $(CLUSTER)/flat
+CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/final.v
+CLUSTER_FLAT_SPEF ?= $(CLUSTER)/final.spef
 SLICE_FLAT_NETLIST ?= $(BUILD)/signoff/l2_slice/layout/final.v
-SLICE_FLAT_SPEF ?= $(BUILD)/signoff/l2_slice/parasitics/SS.spef
-$(CLUSTER)/flat_timing.txt: $(CLUSTER)/place.odb scripts/flat_timing.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS TOP_NETLIST=$(CLUSTER_FLAT_NETLIST) TOP_SPEF=$(CLUSTER_FLAT_SPEF) \
-		SLICE_NETLIST=$(SLICE_FLAT_NETLIST) SLICE_SPEF=$(SLICE_FLAT_SPEF) SDC=constraints/l2_cluster.func.sdc \
-		REPORT=$@ sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER)/flat_timing.log 2>&1
+SLICE_FLAT_SPEF ?= $(BUILD)/signoff/l2_slice/parasitics/CORNER.spef
+CLUSTER_FLAT_CLOCKS ?= propagated
+CLUSTER_FLAT_THREADS ?= 4
+CLUSTER_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+# Every run goes ahead after a failure, and a run that leaves no result
+# counts as failed.
+$(CLUSTER)/flat_timing.txt: FORCE
+	@mkdir -p $(CLUSTER_FLAT)
+	@status=0; \
+	for run in $(CLUSTER_FLAT_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    rm -f $(CLUSTER_FLAT)/$$run.summary; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SDC=constraints/l2_cluster.$$mode.sdc \
+	        TOP_NETLIST=$(CLUSTER_FLAT_NETLIST) TOP_SPEF=$(subst CORNER,$$corner,$(CLUSTER_FLAT_SPEF)) \
+	        SLICE_NETLIST=$(SLICE_FLAT_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(SLICE_FLAT_SPEF)) \
+	        TOP_CLOCKS=$(CLUSTER_FLAT_CLOCKS) OUT=$(CLUSTER_FLAT) \
+	        sta -no_init -threads $(CLUSTER_FLAT_THREADS) -exit scripts/flat_timing.tcl > $(CLUSTER_FLAT)/$$run.log 2>&1 || status=1; \
+	    if [ ! -s $(CLUSTER_FLAT)/$$run.summary ]; then \
+	        echo "FAIL $$mode $$corner: no result, see $(CLUSTER_FLAT)/$$run.log" > $(CLUSTER_FLAT)/$$run.summary; \
+	        status=1; \
+	    fi; \
+	    grep -h '^\(PASS\|FAIL\)' $(CLUSTER_FLAT)/$$run.summary; \
+	done; \
+	cat $(foreach run,$(CLUSTER_FLAT_RUNS),$(CLUSTER_FLAT)/$(run).summary) > $@; \
+	exit $$status
