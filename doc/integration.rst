@@ -22,10 +22,11 @@ Slices 0 to 3 form the north row and slices 4 to 7 the south row, each
 numbered from west to east. Each cluster core pin stands on the edge
 straight outside the slice pin that it feeds, on the same M5 track. Bit b
 of a slice signal that is w bits wide is bit w x n + b of the packed
-``core_*`` bus for slice n. The mesh pins stand on the east edge and the
-other pins on the west edge, both on M4 and at least 2 um inside the
-spine's edges (y = 156.6 to 268.38 um). ``clk`` is at the middle of the
-west end.
+``core_*`` bus for slice n. ``clk`` stands on the south edge at the die's
+middle (x = 741.3 um), below the channel between slices 5 and 6, on M5.
+The mesh pins stand on the east edge and the other pins on the west edge,
+both on M4 and at least 2 um inside the spine's edges (y = 156.6 to
+268.38 um).
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +38,15 @@ west end.
      - ``core_*`` of slices 0 to 3
      - 1,552
    * - south
-     - ``core_*`` of slices 4 to 7
-     - 1,552
+     - ``core_*`` of slices 4 to 7, ``clk``
+     - 1,553
    * - east
      - ``mesh_*``
      - 407
    * - west
-     - ``rp_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
+     - ``rp_*``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
        ``test_mode``, ``scan_en``, ``scan_in[36:0]``, ``scan_out[36:0]``
-     - 156
+     - 155
 
 Each slice's core port has 388 pins. Every cluster pin has a buffer in
 the top next to it, so the partner sees one cell's input or output. The
@@ -54,10 +55,10 @@ exact positions are those of the cluster's LEF.
 Clocks and resets
 =================
 
-``clk`` enters on the west edge at the height of the spine, and a trunk
-in the spine, starting with a buffer at the pin, carries it to the centre
-and the eight slices. ``reg_clk`` enters beside it and feeds only the
-register port at the west end. The clock insertion delay from each clock
+``clk`` enters on the south edge at the die's middle. A buffer at the pin
+drives it up the middle channel to the spine's centre, where the slice
+tree and the trees of the top's registers start. ``reg_clk`` enters on
+the west edge and feeds only the register port at the west end. The clock insertion delay from each clock
 pin to the port registers is carried in the Liberty views, and the
 cores' and the mesh stop's clocks must be balanced against it. It has
 not been measured on a balanced tree yet. The one trial tree so far

@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/common/scan.tcl
 
 set ::scan_enable_free 1
 load_stage place
-set_dont_use {HB*}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -82,28 +81,83 @@ proc repeat_to {name buffer from_x y} {
     return $buffer
 }
 
+# CLOCK GATE CLONES
+# A gate that clocks registers all along the spine is reached some 350 ps
+# before them, and its enable, which often comes from a far slice, loses
+# that time. Each gate whose registers number more than 24 is cloned, one
+# clone for each run of up to 24 registers in order of x, and the clone
+# stands at the middle of its run, so that it is clocked close to them.
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set loads {}
+            break
+        }
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+    set count [llength $loads]
+    if {$count <= 24} continue
+    set runs [expr {int(ceil($count / 24.0))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set run 1} {$run < $runs} {incr run} {
+        set members [lrange $loads [expr {$count * $run / $runs}] [expr {$count * ($run + 1) / $runs - 1}]]
+        set name [$inst getName]_clone$run
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set xs {}
+        set ys {}
+        foreach member $members {
+            lappend xs [lindex $member 0]
+            lappend ys [lindex $member 1]
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+    set members [lrange $loads 0 [expr {$count / $runs - 1}]]
+    $inst setLocation [expr {round([mean [lmap member $members {lindex $member 0}]])}] \
+        [expr {round([mean [lmap member $members {lindex $member 1}]])}]
+}
+global_connect
+detailed_placement
+puts "GATE CLONES $clones"
+
 # TRUNK
-# clk enters at the west end of the spine. A chain of BUFx12f repeaters 3 um
-# below the spine's middle, the first at the pin and then one every 120 um
-# or less, carries it to the centre block. The slice tree takes the middle
-# row and the east branch the row 3 um above it. Each insert_buffer moves
-# all loads behind the new buffer, so the last one drives every sink.
+# clk enters on the south edge below the middle channel, which holds no
+# rows. One BUFx12f in the south strip at the pin drives the 190 um up the
+# channel to a second one 3 um below the spine's middle, where the
+# slice tree takes the middle row and the east branch the row 3 um above it.
+# Each insert_buffer moves all loads behind the new buffer, so the last one
+# drives every sink.
 set centre_box [lindex [[$block findRegion centre] getBoundaries] 0]
 set centre_x [expr {([$centre_box xMin] + [$centre_box xMax]) / 2.0 / $dbu}]
 set spine_y [expr {([$centre_box yMin] + [$centre_box yMax]) / 2.0 / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
-set pin_x 2.0
-set stages [expr {int(ceil(($centre_x - $pin_x) / 120.0))}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set trunk {}
-for {set stage 0} {$stage <= $stages} {incr stage} {
-    set x [expr {$pin_x + ($centre_x - $pin_x) * $stage / $stages}]
+foreach {x y} [list $pin_x 2.7 $centre_x [expr {$spine_y - 3}]] {
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$clock_net getName] \
-        -location [list $x $spine_y] -buffer_name clk_trunk -net_name clk_trunk]
-    set buffer [settle [inst_of $buffer] $x [expr {$spine_y - 3}]]
+        -location [list $x $y] -buffer_name clk_trunk -net_name clk_trunk]
+    set buffer [settle [inst_of $buffer] $x $y]
     set clock_net [[$buffer findITerm Y] getNet]
     lappend trunk $buffer
 }
-puts "TRUNK [llength $trunk] buffers from the pin to x [format %.1f $centre_x] um"
+puts "TRUNK [llength $trunk] buffers from the pin at x [format %.1f $pin_x] um to the spine"
 
 # SINKS
 # The sinks at the trunk's end by what they are and where they lie: the
@@ -460,7 +514,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-unset_dont_use {HB*}
+# Hold is repaired with plain buffers. A hold cell gives about three times
+# its fast delay at SS, plain buffers about twice, and the port paths
+# that need hold buffers are the ones short of setup at SS.
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

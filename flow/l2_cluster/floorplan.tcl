@@ -141,11 +141,14 @@ foreach {name inst} $slices {
 }
 
 # OTHER PINS
-# The register port, clocks, resets and scan pins are on the west end of the
-# spine, with clk at its middle where the trunk starts, and the mesh port on
-# the east end, both on M4.
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -force_to_die_boundary
+# clk enters on the south edge below the channel between the middle
+# columns, so that its trunk runs 190 um up the channel to the spine's
+# centre rather than 740 um along the spine. Every 100 um of trunk adds
+# about 70 ps of latency at SS, and the port budgets lose a tenth of the
+# latency to the derates. The register port, reg_clk, resets and scan pins
+# are on the west end of the spine and the mesh port on the east end, both
+# on M4.
+place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 set west_pins {}
 set east_pins {}
 foreach bterm [$block getBTerms] {

@@ -5,10 +5,6 @@ source $::env(FLOW_DIR)/common/checks.tcl
 set ::scan_enable_free 1
 load_stage floorplan
 
-# The hold buffers are slow delay cells. Repair takes them as repeaters on
-# the long spine wires if it may, so they stay barred until hold repair.
-set_dont_use {HB*}
-
 # The repairs' noise cures put a repeater every 20 um or so on reset nets and
 # on wires into the slices, which is most of the spine, against crosstalk
 # that no limit of ours asks about. They are turned off (the setting stays in

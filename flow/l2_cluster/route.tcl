@@ -8,7 +8,6 @@ set ::clock_reference_pin [string trim [read $file]]
 close $file
 load_stage cts
 set_propagated_clock [all_clocks]
-set_dont_use {HB*}
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
@@ -16,7 +15,9 @@ global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-unset_dont_use {HB*}
+# Hold is repaired with plain buffers. A hold cell gives about three times
+# its fast delay at SS, plain buffers about twice, and the port paths
+# that need hold buffers are the ones short of setup at SS.
 repair_timing -hold -hold_margin 10
 
 # Repairs move and add cells, so they are legalized and their nets routed

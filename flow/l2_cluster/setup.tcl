@@ -28,10 +28,8 @@ foreach {corner code} {slow SS fast FF} {
 
 # CELL USE
 # The same cells as synthesis, plus the scan flops that replace its flops.
-# The reset synchronizers keep the one flop with an asynchronous clear, and
-# the small hold buffers (HB*) stay free for hold repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* SDFL* ICGx*DC*}
-unset_dont_use {HB*}
+# The reset synchronizers keep the one flop with an asynchronous clear.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* SDFL* ICGx*DC* HB*}
 
 # ROUTING
 # The top routes on M1 to M7 and keeps M8 and M9 for the supply mesh. The
