@@ -3,7 +3,7 @@ CLUSTER_SDC := constraints/l2_cluster.func.sdc constraints/l2_cluster.shift.sdc
 CLUSTER_ALL_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_cluster.json"))["files"]))'))
 CLUSTER_COMMON_RTL := rtl/l2_leader_pkg.sv rtl/l2_clock_gate.sv rtl/l2_sync.sv rtl/l2_reset_sync.sv
 CLUSTER_RTL = $(filter-out $(filter-out $(CLUSTER_COMMON_RTL),$(SLICE_RTL)),$(CLUSTER_ALL_RTL))
-CLUSTER_FLOW = flow/l2_cluster/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
+CLUSTER_FLOW = flow/l2_cluster/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl tools/hooks.tcl
 
 # SLICE VIEWS
 # The top sees each slice through the abstract and the timing views that the
@@ -12,7 +12,7 @@ CLUSTER_SLICE_LEF ?= $(SLICE)/l2_slice.lef
 CLUSTER_SLICE_SLOW ?= $(SLICE)/l2_slice_slow.lib
 CLUSTER_SLICE_FAST ?= $(SLICE)/l2_slice_fast.lib
 CLUSTER_SLICE_VIEWS = $(CLUSTER_SLICE_LEF) $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_FAST)
-CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER) \
+CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER) LAYOUT_HOOKS=tools/hooks.tcl \
 	THREADS=$(THREADS) SLICE_LEF=$(CLUSTER_SLICE_LEF) SLICE_LIB_SLOW=$(CLUSTER_SLICE_SLOW) \
 	SLICE_LIB_FAST=$(CLUSTER_SLICE_FAST)
 

@@ -28,6 +28,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -verbose 0
+layout_hook routed
 check_placement
 
 # CHECKS

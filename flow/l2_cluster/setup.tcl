@@ -58,3 +58,12 @@ proc save_stage {stage} {
     write_def $build/$stage.def
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$stage.v
 }
+
+# HOOKS
+# A stage names the points where the layout tool may add steps of its own,
+# from the file that LAYOUT_HOOKS names. Without one the points do nothing.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc layout_hook {point} {}
+}
