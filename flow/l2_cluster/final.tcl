@@ -27,6 +27,11 @@ check_macros
 check_supplies {VDD VSS}
 
 # DATABASE AND NETLIST
+# The placement regions served the placer alone. The hand-off goes without
+# them, and the placement checker of an older OpenROAD stops on them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 save_stage final
 write_sdc -digits 3 $build/final.sdc
 
