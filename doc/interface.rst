@@ -441,6 +441,9 @@ Outbound header ``mesh_out_hdr``:
      - [59:56] snoop id, [55] the cluster held the line, [54] four data
        beats follow, [34:0] line
 
+Bits 60 and 53 to 35 of an outbound header belong to no field and are
+always driven 0.
+
 Outbound data tag ``mesh_out_data_tag``: [7] 0 for a write-back, 1 for a
 snoop answer, [6] 0, [5:2] transaction or snoop id, [1:0] beat.
 

@@ -62,12 +62,52 @@ names = ["mesh_in_hdr[35]", "mesh_in_hdr[36]", "mesh_in_hdr[37]", "mesh_in_hdr[3
          "mesh_in_hdr[51]", "mesh_in_hdr[52]", "mesh_in_hdr[53]", "mesh_in_hdr[60]"]
 reason = "an inbound header carries the transaction or snoop id in bits 59 to 56, a fill's state in 55 and 54 and a snoop's line in 34 to 0; bits 60 and 53 to 35 belong to no field"
 
+[[allow]]
+what = "constant_output"
+names = ["mesh_out_hdr[35]", "mesh_out_hdr[36]", "mesh_out_hdr[37]", "mesh_out_hdr[38]", "mesh_out_hdr[39]",
+         "mesh_out_hdr[40]", "mesh_out_hdr[41]", "mesh_out_hdr[42]", "mesh_out_hdr[43]", "mesh_out_hdr[44]",
+         "mesh_out_hdr[45]", "mesh_out_hdr[46]", "mesh_out_hdr[47]", "mesh_out_hdr[48]", "mesh_out_hdr[49]",
+         "mesh_out_hdr[50]", "mesh_out_hdr[51]", "mesh_out_hdr[52]", "mesh_out_hdr[53]", "mesh_out_hdr[60]"]
+reason = "bits 60 and 53 to 35 of an outbound header belong to no field and are driven 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches chains 32 to 36 of the top after the first placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level"]
+reason = "the register port's request and acknowledge levels, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "held on the reg_clk side from the request level's rise until the acknowledge returns; the clk side reads them only after the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.response_data"]
+reason = "held on the clk side from the acknowledge level's rise until the request level falls; the reg_clk side loads rp_rdata only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_xbar.*", "u_order.*", "u_mesh_port.*", "u_reg_port.*", "cfg_valid", "slice_ready", "slice_rst_n"]
+reason = "the registers of each domain take their reset synchronously from the second stage of that domain's synchronizer; the pin reaches them only through that stage's asynchronous clear, so reset is asserted at once and released on a clock edge, and a register that samples the assertion late takes it one cycle later while reset is still held"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "u_reset.u_core_reset_sync.second_stage", "u_reset.u_reg_reset_sync.second_stage"]
+reason = "each reset pin clears the two-stage synchronizers of both clocks; each domain's synchronized reset enters the other domain through a synchronizer of its own"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "the scan inputs are timed in the shift mode; in functional mode scan_en is 0 and the slices' scan muxes do not select them"
 
 # POWER FEED
 # Bump sites of the integration notes, moved with the die: a 100 um
