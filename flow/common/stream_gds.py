@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,13 +19,18 @@ def main():
 
     # READER SETTINGS
     # The layer map and purposes come from the platform's technology. The LEF
-    # files are given here with their full paths, because the technology names
-    # them relative to the DEF's folder and a miss only warns.
+    # files are given here with their full paths, because the reader takes
+    # them relative to the DEF's folder and a miss only warns: a block then
+    # comes in as a dummy of no size, and its flipped copies land a block
+    # height off their places.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    missing = [path for path in args.lef if not os.path.isfile(path)]
+    if missing:
+        sys.exit("LEF files not found: " + ", ".join(missing))
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     options.lefdef_config = config
 
