@@ -242,15 +242,6 @@ foreach point $points {
         }
     }
     if {!$near} continue
-    # A group inside a region joins it, or legalization pushes it out to the
-    # region's edge, and the centre block is left without spares.
-    set region_group ""
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-            set region_group [$block findGroup [$region getName]]
-        }
-    }
     set name "spare_$groups"
     foreach {kind cell} $kinds {
         set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_R] ${name}_$kind]
@@ -268,7 +259,6 @@ foreach point $points {
         foreach spare [list $inst $tie] {
             $spare setLocation $px $py
             $spare setPlacementStatus PLACED
-            if {$region_group ne ""} { $region_group addInst $spare }
         }
         if {$kind ne "flop"} { $inst setDoNotTouch 1 }
         $tie setDoNotTouch 1
