@@ -456,6 +456,41 @@ foreach inst [$block getInsts] {
 set lengths [stitch_chains [leaf_order $core_flops] 32 4]
 set reg_lengths [stitch_chains [leaf_order $reg_flops] 36 1]
 
+# Stitching joins each chain's scan pins to its end flops directly, so every
+# scan pin gets its port buffer again, next to the pin. A scan output shares
+# its net with the last flop's functional loads, so only the pin moves
+# behind the new buffer.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+for {set index 32} {$index <= 36} {incr index} {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set bterm [$block findBTerm $port]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 + $dbu)}]
+        set y [expr {round(([$box yMin] + [$box yMax]) / 2.0)}]
+        set net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_$index[string index $port 5]]
+        set buffered [odb::dbNet_create $block [$buffer getName]_net]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+        } else {
+            $bterm disconnect
+            $bterm connect $buffered
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+global_connect
+detailed_placement
+
 # Buffers that only carried the old hops now drive nothing.
 set removed 0
 for {set pass 0} {$pass < 4} {incr pass} {
