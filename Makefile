@@ -75,10 +75,9 @@ test:
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off of the slice and then of the cluster, whose
-# check of levels reads the slice's run in its default folder, and the
-# project's own checks on the final layouts. Every step runs even after a
-# failure, and the cluster's steps fail plainly while its flow has no target
-# for them.
+# check of levels reads the slice's run in its default folder, flat timing
+# across the hierarchy, and the project's own checks on the final layouts.
+# Every step runs even after a failure.
 SIGNOFF_JOBS ?= 6
 CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds
 signoff:
@@ -87,6 +86,7 @@ signoff:
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) $(CLUSTER_SIGNOFF_TARGETS) || { echo "cluster layout: $(CLUSTER_SIGNOFF_TARGETS) failed or are not defined"; status=1; }; \
 	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) l2_cluster-flat || status=1; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	exit $$status
 

@@ -1201,21 +1201,43 @@ estimate.
 Clocking
 ========
 
-``clk`` enters at the west end of the spine. A trunk runs to the centre,
-where it feeds the top's registers and branches east and west to the
-eight slice clock pins, which sit in the middle of each slice's spine
-edge. The branches are balanced against the slices' own insertion delay,
-so that the crossbar registers on both sides of each wire see the same
-clock within the skew that the port timing allows. ``reg_clk`` feeds only
-the register port at the west end.
+``clk`` enters on the south edge at the die's middle, below the channel
+between slices 5 and 6. A buffer at the pin drives it up the channel to
+a second one at the spine's centre, where the tree splits:
 
-The tree builder alone does not meet this. In the first trial route its
-main tree spread from 411.6 to 898.9 ps of latency (487.3 ps of skew),
-because it balanced the slices' 280 to 300 ps of insertion delay against
-the top's registers and stretched its tree to the spare flops at the
-die's ends (run cluster-route-1). The trunk, the branches to the east end
-and to each slice pair are therefore to be balanced by hand, with the
-spare flops off the balanced tree. That tree has not been built yet.
+* The slice tree is an H along the spine. A buffer between the two
+  slices of each column drives both clock pins, a buffer midway between
+  two columns drives those, and a root at the centre drives both halves,
+  with repeaters no more than 60 um apart, so that every slice pin is
+  reached along the same length.
+* The top's registers hang in groups (the free registers of the centre
+  block, the clock gates, the mesh port's pin registers at the east end
+  and the spare flops), each below a root of its own that the tree
+  builder works under.
+* Each group root takes a tap of a 40-stage delay line at the centre. The
+  taps are chosen from the measured tree so that each group meets the
+  slices' registers, which are clocked about 300 ps after their clock
+  pins (313 ps at SS and 181 ps at FF in the slice's views), at both
+  corners.
+* A clock gate that feeds more than 24 registers is cloned, one clone for
+  each run of up to 24 registers along the spine, so that it is clocked
+  close to its registers and its enable keeps most of the cycle.
+
+``reg_clk`` enters on the west edge and feeds only the register port at
+the west end.
+
+At every corner, the registers on the cluster's port paths must be
+clocked within 45.45 ps (5% of the period) of the mean arrival at the
+top's registers, the bound that sign-off holds them to.
+
+The slice tree scales less between the corners than the gated trees and
+the delay line, which are mostly cell delay. Balanced at both corners,
+the slices' registers come about 55 ps before the top's mean at SS and
+about 45 ps after it at FF (run cluster-route-2). Both offsets cost the
+paths between the top and the slices, and the FF offset sets the hold
+buffers on the core and mesh inputs, which then lose setup at SS. The
+mean latency of the top's registers is about 1.1 ns at SS and 0.63 ns at
+FF, and the derates take a tenth of it from every port path.
 
 Wide data register banks (the line register, queue and buffer lines, the
 core line buffers and the top's FIFOs) are clocked through

@@ -11,3 +11,6 @@ cluster-route-1,ca4b2c1,l2_cluster,route,-435.3,-1047664.8,-394.3,686,1,12555,89
 slice-signoff-1,81e9e15,l2_slice,signoff,27.2,0.0,5.3,,0,30187,37168
 slice-signoff-2,b5a36ca,l2_slice,signoff,44.0,0.0,6.5,,0,,36361
 cluster-place-3,396abd0,l2_cluster,place,35.2,0.0,8.7,,,,54313
+slice-signoff-3,0411a0e,l2_slice,signoff,34.5,0.0,5.5,,0,,38947
+cluster-route-2,a3509c8,l2_cluster,route,-313.1,-462613.6,-13.0,,1,,
+cluster-signoff-1,a3509c8,l2_cluster,signoff,-253.8,-274300.0,-44.0,,,,
