@@ -14,10 +14,11 @@ synthesize = LIBS="$(SLOW_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEFS)" RC_SCRIPT=$(PLA
 # endpoint ends the run. Expected and let pass: STA-9719 (the FF libraries
 # repeat the SS cells, and each scene takes its own), STA-1122 (two XOR arcs
 # that the FF libraries lack) and STA-1556 (the end checks time the first
-# scene, which is the slow one) and DRT-9890 (the technology's density rules
+# scene, which is the slow one), DRT-9890 (the technology's density rules
 # for M5 and the pad layer, which no routing step holds; density is a matter
-# of fill).
-layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556,STA-3793,DRT-9890 -exit tools/layout.tcl > $(2) 2>&1
+# of fill) and ANT-9700 (the kit has no antenna rules, and the routed-timing
+# repair of the cluster's hook checks antennas after each round).
+layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-1556,STA-3793,DRT-9890,ANT-9700 -exit tools/layout.tcl > $(2) 2>&1
 
 # EQUIVALENCE
 # $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,OPTIONS,RTL_FILES): the netlist
