@@ -28,6 +28,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -verbose 0
+set_extraction_rules_file $platform/rcx_patterns.rules
 layout_hook routed
 check_placement
 
@@ -41,7 +42,6 @@ check_constraints $build/route_constraints.txt
 save_stage route
 
 # REPORTS
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/route_setup.txt
 report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $build/route_hold.txt
