@@ -14,3 +14,4 @@ cluster-place-3,396abd0,l2_cluster,place,35.2,0.0,8.7,,,,54313
 slice-signoff-3,0411a0e,l2_slice,signoff,34.5,0.0,5.5,,0,,38947
 cluster-route-2,a3509c8,l2_cluster,route,-313.1,-462613.6,-13.0,,1,,
 cluster-signoff-1,a3509c8,l2_cluster,signoff,-253.8,-274300.0,-44.0,,,,
+slice-signoff-4,0411a0e,l2_slice,signoff,34.5,0.0,5.5,,0,,38947
