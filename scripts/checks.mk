@@ -14,7 +14,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE=$(SIMULATE)
 
 # The cluster's netlists instantiate the slice, so its own netlist goes with them.
 XCHECK_NETLISTS ?= $(BUILD)/l2_cluster/synth.v $(BUILD)/l2_slice/synth.v
-SCAN_NETLISTS = $(LEVEL_DIR)/place.v $(if $(filter l2_cluster,$(LEVEL)),$(BUILD)/l2_slice/$(SLICE_STAGE).v)
+SCAN_NETLISTS = $(LEVEL_DIR)/$(CHECK_STAGE).v $(if $(filter l2_cluster,$(LEVEL)),$(BUILD)/l2_slice/$(SLICE_STAGE).v)
 
 .PHONY: checks check-slvt check-spares check-channels check-m6-share check-reset-x check-reset-x-netlist check-scan
 
