@@ -1518,35 +1518,29 @@ unknown after reset, from an all-ones and a random start.
 Status
 ======
 
-No RTL freeze has been declared, and the RTL still changes under the
-layout runs.
+No RTL freeze has been declared. The cluster's timing at SS is not met,
+and its fix may need changes to the RTL of the spine's port registers.
 
 What has been run:
 
-* The testbench, in every run listed under Verification, and both
+* The testbench in every run listed under Verification, with 100% of the
+  lines and branches covered at both levels (two guards excluded with
+  their reasons) and the mutant bars met at both levels, and both
   protocol models with the results of the note *Protocol models*.
 * The slice through synthesis, placement, clock tree, routing and GDS,
-  and two whole sign-off runs of it. Both passed timing, routing, DRC and
-  LVS. The first failed on unread inputs without a reason, four ports
-  without a buffer, a layout older than its RTL, the workload and the
-  gate-level runs on the final netlist, and the bench's mutant score (run
-  slice-signoff-1). The second passed 24 checks, structure, electrical,
-  rtl, power and mutants among them, and failed on static IR drop, on the
-  receiver run and on a gate-level assertion of the top's mesh port before
-  reset (run slice-signoff-2). The wider M5 straps and the own-fill hold
-  answer the first two. Both runs also failed because the sign-off record
-  held no row for the slice.
-* The cluster through synthesis, floorplan, placement and scan stitching
-  (runs cluster-place-1 to -3), and one trial of the clock tree and
-  routing stages (run cluster-route-1).
+  and a whole sign-off run that passes every check (run slice-signoff-4).
+* The cluster through synthesis, placement, the clock tree of the
+  section Clocking, routing with a repair on extracted wires, and GDS,
+  and two whole sign-off runs (runs cluster-signoff-1 and -2).
+* Flat timing of the routed cluster with the slices' netlists and
+  parasitics, the scan shift through every chain of both final netlists,
+  and the four-state simulation after reset on the RTL and on the
+  synthesized netlists.
 
-What has not been run:
+What is open:
 
-* A sign-off run of the slice as rebuilt with the wider straps, and a
-  gate-level simulation that passes.
-* A placement of the two-cycle order decision, a balanced clock tree of
-  the cluster, a route of the cluster that meets timing, and any sign-off
-  of the cluster, including the GDS merge and its IR drop.
-* Power from the workload run on a routed netlist at either level.
-* The scan-shift simulation of the current slice and of the cluster.
+* Setup at SS at the cluster top, on the port paths and on the paths
+  between the centre block and the far slices (see Clocking).
+* Spare groups inside the cluster's centre block, which legalization
+  pushes to the block's edges.
 * The stepping B scripts, which have not been written.
