@@ -1,5 +1,8 @@
 include = "signoff/l2_cluster.limits.toml"
 design = "designs/l2_cluster.json"
+# The timing audit of the flat top (eight slice views, 96,000 cells) ran
+# past 60 minutes beside other jobs in run cluster-signoff-2.
+patience = 8
 
 [files]
 synth = "build/l2_cluster/synth.v"
