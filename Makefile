@@ -31,8 +31,8 @@ cts: l2_slice-cts
 route: l2_slice-route
 final: l2_slice-final
 gds: l2_slice-gds
-views: l2_slice-views
-handoff: l2_slice-handoff
+views: l2_slice-views l2_cluster-views
+handoff: l2_slice-handoff l2_cluster-handoff
 eco: l2_slice-eco
 
 model:

@@ -126,3 +126,22 @@ $(CLUSTER)/flat_timing.txt: FORCE
 	done; \
 	cat $(foreach run,$(CLUSTER_FLAT_RUNS),$(CLUSTER_FLAT)/$(run).summary) > $@; \
 	exit $$status
+
+# VIEWS FOR THE CHIP
+# Abstract and timing models of the final cluster, one corner a session, each
+# with the slices' views of its own corner.
+CLUSTER_SLICE_TYPICAL ?= $(SLICE)/l2_slice_typical.lib
+CLUSTER_VIEWS := $(addprefix $(CLUSTER)/,l2_cluster.lef l2_cluster_slow.lib l2_cluster_typical.lib l2_cluster_fast.lib)
+.PHONY: l2_cluster-views l2_cluster-handoff
+l2_cluster-views: $(CLUSTER_VIEWS)
+l2_cluster-handoff: l2_cluster-gds l2_cluster-views
+
+$(CLUSTER)/views.sum: SUM_INPUTS = $(addprefix $(CLUSTER)/final.,odb spef sdc) $(CLUSTER_SLICE_VIEWS) $(CLUSTER_SLICE_TYPICAL) \
+	$(CLUSTER_FLOW) flow/l2_cluster/views.tcl
+$(CLUSTER)/views.sum: $(CLUSTER)/final.odb $(CLUSTER_SLICE_TYPICAL)
+$(CLUSTER)/l2_cluster_slow.lib $(CLUSTER)/l2_cluster.lef &: $(CLUSTER)/views.sum
+	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=slow \
+		$(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_slow.log)
+$(CLUSTER)/l2_cluster_typical.lib $(CLUSTER)/l2_cluster_fast.lib: $(CLUSTER)/l2_cluster_%.lib: $(CLUSTER)/views.sum
+	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=$* \
+		$(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_$*.log)

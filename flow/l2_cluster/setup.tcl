@@ -12,10 +12,13 @@ read_lef $::env(SLICE_LEF)
 
 # CORNERS
 # Setup is closed at SS and hold at SS and FF. Each slice is timed by its own
-# view of that corner, written from its routed layout.
-define_corners slow fast
+# view of that corner, written from its routed layout. CORNERS narrows the
+# session to one, as the timing views need.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
 set libs $platform/lib/NLDM
-foreach {corner code} {slow SS fast FF} {
+foreach corner $corners {
+    set code [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {RVT LVT SLVT} {
         foreach group [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
                            OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
