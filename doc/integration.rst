@@ -189,10 +189,11 @@ Views
        stepping B
    * - LEF
      - abstract of the cluster, signal pins on its edges, supply pins on
-       the M9 straps under the 324 bump sites of the 40 um map
+       every M9 strap of the grid, the pairs under the 324 bump sites of
+       the 40 um map among them
    * - Liberty
      - timing model of the cluster for each corner: SS 0.63 V 100 C for
-       setup, FF for hold, and TT for power
+       setup, FF 0.77 V 0 C for hold, and TT 0.70 V 25 C for power
    * - netlist
      - Verilog netlist of the cluster and of ``l2_slice``
    * - SPEF
@@ -202,9 +203,101 @@ Views
 
 The Makefile builds the views. So far it has built the slice's GDS, LEF,
 Liberty, netlist and SPEF from its routed layout, and the cluster's GDS,
-netlist, SPEF and SDC (``make l2_cluster-gds``). The cluster's own LEF
-and Liberty views have not been written yet. The stepping B scripts and
-the spare map are handed over with the views.
+netlist, SPEF and SDC (``make l2_cluster-gds``) and its LEF and Liberty
+(``make l2_cluster-views``) from the final layout of run cluster-route-4.
+The stepping B scripts and the spare map are handed over with the views.
+
+Cluster LEF and Liberty
+-----------------------
+
+Each Liberty model is written in a layout session of its own, in which
+only that corner's cell libraries and the slices' views of the same
+corner are loaded, so that the fast model keeps its own clock-to-output
+times. The session reads the routed SPEF and the cluster's functional
+SDC from the final stage, less two kinds of line:
+
+* ``set_driving_cell``, which the model would otherwise count into every
+  arc.
+* the exceptions that end at a pin or a clock (the clock crossings, the
+  reset synchronizers' test bypass and the setup of ``scan_out``). A
+  Liberty model can't hold them, and the layout tool leaves them out of
+  the model in any case. An SS model written with them loaded was
+  identical.
+
+The LEF is written once, from the SS session. It has the 3,667 signal
+pins of the netlist, with the same names and directions, on the edges
+given in the pin table above. VDD and VSS have every M9 strap of the
+grid as pin shapes (148 of each, 10 um apart), and also the M8 straps
+and the M1 and M2 rails. The M9 straps reach 9 nm past the north and
+south edges, as they do in the layout.
+
+Every model has the same 3,667 pins, 1,724 setup checks, 1,757 hold
+checks and 1,816 clock-to-output arcs, each with an early and a late
+table. The core ports are timed through the slices' own Liberty views.
+Each core pin joins a slice pin through one top buffer, so its checks
+and arcs are those of the slice view plus the buffer, the wire and the
+top's clock tree to the slice. The bits that have no arc in the slice
+view (``core_req`` bits 0 to 3, 41 and 62 of each slice) have none here
+either. The mesh and register ports are timed to and from the top's own
+registers. The paths between the top and the slices stay inside the
+cluster and are in no model.
+
+The values below are the first entry of each table, at the smallest
+slews and load. Setup values are negative because every arc counts from
+the clock pin, through the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, shortest and longest
+     - 731.8, 1,063.3
+     - 545.2, 767.8
+     - 426.6, 600.3
+   * - ``clk`` minimum period
+     - 924.8
+     - 705.9
+     - 599.1
+   * - ``core_req_valid[0]`` setup, hold
+     - -497.7, 666.3
+     - -377.3, 497.8
+     - -304.9, 396.7
+   * - ``mesh_in_data[0]`` setup, hold
+     - -615.5, 775.2
+     - -441.5, 555.6
+     - -337.9, 427.8
+   * - ``core_rdata[5]`` clock to output, early and late
+     - 1,098.5, 1,141.6
+     - 788.3, 818.6
+     - 609.8, 632.8
+   * - ``mesh_out_data[0]`` clock to output, early and late
+     - 1,057.4, 1,100.5
+     - 757.0, 786.5
+     - 584.3, 606.1
+   * - ``rp_rdata[0]`` clock to output from ``reg_clk``, early and late
+     - 226.0, 240.8
+     - 153.1, 162.6
+     - 112.9, 119.3
+
+The minimum period of ``clk`` at SS is longer than the 909 ps clock. The
+cluster's setup misses at SS are still open.
+
+The models are of functional mode, and the chip's constraints must carry
+what they leave out:
+
+* ``scan_en`` and ``test_mode`` held at 0. Neither has an arc, nor have
+  the 20 header bits of each mesh direction that belong to no field
+  (bits 35 to 53 and 60).
+* no setup check on the scan ports at the core clock. The scan inputs
+  have hold checks only, and the scan outputs have their clock-to-output
+  arcs.
+* ``rst_n`` and ``reg_rst_n`` as asynchronous inputs, bounded to
+  1,350 ps as in the cluster. Their setup arcs against both clocks
+  include the paths through the test bypass to register data pins, which
+  the cluster's own constraints exclude.
 
 Power feed
 ==========
