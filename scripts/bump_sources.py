@@ -59,16 +59,16 @@ def main():
     parser = argparse.ArgumentParser(description="Feed points of the cluster's bump sites, as the [power] block of its sign-off configuration.")
     parser.add_argument("width", type=float, help="die width, um")
     parser.add_argument("height", type=float, help="die height, um")
-    parser.add_argument("--frame", type=float, nargs=2, default=[1400.0, 300.0],
+    parser.add_argument("--frame", type=float, nargs=2, default=[1440.0, 400.0],
                         help="frame centred on the die whose lower left corner is the first site, um")
     parser.add_argument("--pitch", type=float, default=40.0, help="site pitch of the checkerboard, um")
-    parser.add_argument("--columns", type=int, default=36)
-    parser.add_argument("--rows", type=int, default=9)
+    parser.add_argument("--columns", type=int, default=37)
+    parser.add_argument("--rows", type=int, default=11)
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--offsets", type=float, nargs="+", default=[-6.0, 0.0, 6.0],
                         help="points along each strap under the pad, um from the site")
-    parser.add_argument("--strap-pitch", type=float, default=10.0, help="M9 pair pitch, um")
-    parser.add_argument("--strap-width", type=float, default=1.6)
+    parser.add_argument("--strap-pitch", type=float, default=40.0 / 6, help="M9 pair pitch, um")
+    parser.add_argument("--strap-width", type=float, default=2.0)
     parser.add_argument("--strap-gap", type=float, default=1.0)
     args = parser.parse_args()
 
