@@ -315,33 +315,33 @@ row or column and a neighbour 57 um away on the diagonal.
    * - pitch
      - 40 um in x and y
    * - columns
-     - x = (W - 1,400) / 2 + 40k um, k = 0 to 35, so 41.312 to
-       1,441.312 um
+     - x = (W - 1,440) / 2 + 40k um, k = 0 to 36, so 21.312 to
+       1,461.312 um
    * - rows
-     - y = (H - 300) / 2 + 40m um, m = 0 to 8, so 62.49 to 382.49 um
+     - y = (H - 400) / 2 + 40m um, m = 0 to 10, so 12.49 to 412.49 um
    * - net
      - VDD where k + m is even, VSS where it is odd
    * - sites
-     - 324, of which 162 VDD and 162 VSS
+     - 407, of which 204 VDD and 203 VSS
    * - pad
      - 16 um across, centred on the site
 
 W and H are the die's width and height, so for the current outline the
-first site is at (41.312, 62.49) um. The first site is where the first
-map, at 100 um, had it, because the M9 straps are placed from it. The
-columns are therefore centred on the die, and the rows stand 10 um north
-of its centre.
+first site is at (21.312, 12.49) um. The map is centred on the die and
+reaches the slices' outer edges, which the earlier map of 36 by 9 sites
+left up to 57 um from the nearest site.
 
 We chose 40 um, a pitch that fine-pitch flip-chip bumps reach, because
-a 50 um map on the same first site left a higher drop on the worse rail
-(*Lurio-L2 specification*, section Power grid and IR drop).
+a 50 um map left a higher drop on the worse rail (*Lurio-L2
+specification*, section Power grid and IR drop).
 
-Each site column has a VDD and VSS pair of 1.6 um M9 straps centred on
-it, the VDD strap 1.3 um west of the site and the VSS strap 1.3 um east.
-A pad covers one strap of each net, so a site feeds its own net's strap
-at three points, 6 um apart, at (x - 1.3, y + d) for VDD and
-(x + 1.3, y + d) for VSS, with d = -6, 0 and 6 um. That gives sign-off's
-static IR analysis 486 source points on each net. The script
+The M9 straps are 2 um wide, in VDD and VSS pairs 1 um apart, with six
+pairs to each 40 um of width. One pair is centred on each site column,
+with the VDD strap 1.5 um west of the column and the VSS strap 1.5 um
+east, so a 16 um pad covers three straps of each net. A site feeds each
+strap of its own net under its pad at three points, 6 um apart, at
+y - 6, y and y + 6 um. That gives sign-off's static IR analysis 1,224
+source points on VDD and 1,218 on VSS. The script
 ``scripts/bump_sources.py`` writes them from the die size.
 
 From the M8 and M9 mesh, vias run down to M7 straps that join the

@@ -1165,15 +1165,19 @@ because their drops add along the path from the bumps to a cell.
      - rails on every row of the spine and strips
    * - cluster
      - M5
-     - 0.12 um at a 10.8 um pitch in the spine and strips
+     - 0.12 um in the spine and strips, 34 pairs to a slice pitch
+       (10.90 um), 2.7 um either side of each slice's middle
    * - cluster
      - M7
-     - 0.544 um at a 10.8 um pitch over the whole die, joined to the
+     - 0.544 um VDD and VSS pairs, 34 to a slice pitch in the spine and
+       strips; over each slice a pair every 10.88 um from the west edge,
+       one at the east edge and five over the middle, joined to the
        slices' M6 pins
    * - cluster
      - M8, M9
-     - VDD and VSS pairs of 1.6 um straps at about 10 um, M9 north-south
-       and M8 east-west with one pair in each core-port strip
+     - VDD and VSS pairs of 2 um straps 1 um apart, M9 north-south at
+       6.67 um, six pairs to a bump pitch, and M8 east-west at about
+       10 um with one pair in each core-port strip
 
 The cluster is fed at the bump sites of the integration notes, on a
 40 um checkerboard, and every site column has an M9 pair centred on it.
@@ -1246,9 +1250,42 @@ points lie at the slice terminals and in the outer 60 um of the die
 beyond the first and last rows. The 40 um map gains about half a point
 on the worse rail in both solvers, because more pads lie near the slice
 terminals. Sign-off's IR check on the 40 um map read 32.7 mV on VDD at
-``u_slice7`` and 31.1 mV on VSS at ``u_slice5``, so no bump map on this
-grid reaches the cluster's 2.0% in sign-off's model. Every cluster
-figure here rests on the SRAM power estimates.
+``u_slice7`` and 31.1 mV on VSS at ``u_slice5``, so no bump map on that
+grid reached the cluster's 2.0% in sign-off's model.
+
+The grid was therefore rebuilt (commit 1eee32e). Each M6 strap of a
+slice is drawn on at its middle and at both ends, and the old M7 pattern
+at 10.8 um drifted against the slice pitch of 370.656 um, so a strap's
+middle could lie 2.7 um along thin M6 from the nearest M7 strap of its
+net. Over the slices a macro grid now lays the M7: a pair every 10.88 um
+from the west edge, a pair at the east edge and five pairs over the
+middle. Elsewhere M5 and M7 repeat 34 times a slice pitch, with M5 kept
+clear of the M7 pairs so that every M5 stack reaches M8. M8 and M9 are
+2 um wide, the widest that the rules allow, with six M9 pairs to a bump
+pitch, and the bump map has 37 by 11 sites so that its rows reach the
+slices' outer edges. We compared the grids in OpenROAD's solver on the
+floorplan, with sign-off's sources and layer resistances and the slices'
+790 mW alone. On the old grid this read 4.66% on VDD, against sign-off's
+4.67% on the routed layout, so the top's own cells add little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan, slices' power only
+     - VDD
+     - VSS
+   * - old grid, 36 x 9 sites
+     - 4.66%
+     - not run
+   * - M9 2 um at six pairs and the slices' M7 as built, M8 1.6 um,
+       36 x 9 sites
+     - 2.17%
+     - not run
+   * - as built: M8 2 um, 37 x 11 sites
+     - 1.35%
+     - 1.41%
+
+Every cluster figure here rests on the SRAM power estimates.
 
 Clocking
 ========
