@@ -1,0 +1,320 @@
+source $::env(FLOW_DIR)/l2_cluster/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/l2_cluster/clock_arrival.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# START
+set start [setting ECO_START route]
+set name [setting ECO_NAME eco]
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+set hold_margin [setting ECO_HOLD_MARGIN 2]
+set repair_hold_margin [setting ECO_REPAIR_HOLD_MARGIN 2]
+set ::clock_tree_built 1
+set file [open $build/route_reference.txt]
+set ::clock_reference_pin [string trim [read $file]]
+close $file
+load_stage $start
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# PARASITICS
+# Placement estimates stand only for the nets that the edit changes. Without
+# sign-off's SPEF files the start database is extracted here.
+estimate_parasitics -placement
+set spefs {}
+foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+    set spef [setting $variable ""]
+    if {$spef ne ""} { dict set spefs $corner $spef }
+}
+if {[dict size $spefs] == 0} {
+    extract_parasitics
+    write_spef $build/${name}_start.spef
+    read_spef $build/${name}_start.spef
+}
+dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+}
+
+# REFERENCE REGISTER
+# Chosen again on the parasitics read, as the routing stage does.
+set ::clock_reference_pin [reference_register]
+set file [open $build/${name}_reference.txt w]
+puts $file $::clock_reference_pin
+close $file
+read_sdc $constraints/l2_cluster.func.sdc
+set_propagated_clock [all_clocks]
+report_slack_summary $build/${name}_start_slack.txt
+
+set block [ord::get_db_block]
+
+# SNAPSHOT
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# HOLD BUFFERS ON LATE PATHS
+# Hold repair at earlier stages padded port and crossbar paths for another
+# reference register and another extraction, and many of those buffers now
+# sit on paths that miss setup with hold to spare. Each round takes off at
+# most one buffer from each failing end, the slowest one whose hold slack at
+# both corners still covers its own delay there and the margin. Only a
+# buffer inside a chain qualifies (one load on each side, no port, a short
+# joined net), so that no long wire loses its repeater.
+proc scene_hold_room {input output} {
+    set room 1e30
+    foreach scene {slow fast} {
+        set path [find_timing_paths -through $output -path_delay min -scene $scene]
+        if {[llength $path] != 1} { return -1e30 }
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} { return -1e30 }
+        set arrivals {}
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
+        set room [expr {min($room, $slack - $delay)}]
+    }
+    return $room
+}
+
+proc chain_buffer {inst reach} {
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} { return 0 }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} { return 0 }
+        lappend nets $net
+    }
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    return [expr {$length <= $reach}]
+}
+
+proc trim_hold_buffers {setup_margin hold_margin reach rounds} {
+    set removed 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -scene slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $setup_margin]
+        set endpoints [lmap path $ends { get_property $path endpoint }]
+        set count 0
+        foreach endpoint $endpoints {
+            set path [find_timing_paths -to $endpoint -path_delay max -scene slow]
+            if {[llength $path] != 1 || [get_property $path slack] >= $setup_margin} continue
+            set best ""
+            set best_delay 0
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && ![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+                    lassign $previous input input_arrival
+                    set cell [$pin instance]
+                    if {![$input is_top_level_port] && [$input instance] eq $cell && [get_property $cell is_buffer]} {
+                        set delay [expr {$arrival - $input_arrival}]
+                        if {$delay > $best_delay && [chain_buffer [sta::sta_to_db_inst $cell] $reach] &&
+                            [scene_hold_room $input $pin] >= $hold_margin} {
+                            set best $cell
+                            set best_delay $delay
+                        }
+                    }
+                }
+                set previous [list $pin $arrival]
+            }
+            if {$best eq ""} continue
+            remove_buffers $best
+            incr count
+        }
+        puts [format "TRIM round %d: %d buffers taken off" $round $count]
+        incr removed $count
+        if {$count == 0} break
+    }
+    return $removed
+}
+
+# CLOCK GATES ON LATE ENABLES
+# Repair leaves clock gates alone, since they belong to the tree. A gate whose
+# enable misses setup tries each variant of the same footprint, and keeps
+# the one that gains most total setup slack without taking hold below the
+# margin, because a quicker gate also clocks its registers earlier.
+proc faster_clock_gates {setup_margin hold_margin} {
+    set ends [find_timing_paths -path_delay max -scene slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+    set gates {}
+    foreach path $ends {
+        set endpoint [get_property $path endpoint]
+        if {[$endpoint is_top_level_port]} continue
+        set cell [$endpoint instance]
+        if {![get_property [get_lib_cells -of_objects $cell] is_clock_gate] || $cell in $gates} continue
+        lappend gates $cell
+    }
+    set kept 0
+    foreach cell $gates {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        set best $master
+        set best_total [sta::total_negative_slack_cmd max]
+        set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin)}]
+        foreach variant [sta::find_equiv_cells [get_lib_cells -of_objects $cell]] {
+            set other [[ord::get_db] findMaster [get_name $variant]]
+            if {$other eq "NULL" || $other eq $master || [$other getWidth] != [$master getWidth] ||
+                [get_property $variant dont_use]} continue
+            $inst swapMaster $other
+            if {[sta::total_negative_slack_cmd max] > $best_total && [sta::worst_slack_cmd min] >= $hold_floor} {
+                set best $other
+                set best_total [sta::total_negative_slack_cmd max]
+            }
+            $inst swapMaster $best
+        }
+        if {$best ne $master} {
+            puts "GATE [get_full_name $cell] [$master getName] to [$best getName]"
+            incr kept
+        }
+    }
+    return $kept
+}
+
+# EDITS
+# The margins are in ps of the constraints. ECO_EDITS names a script of given
+# edits, and ECO_REPAIR lists the repairs that follow it. The trim goes ahead
+# of setup repair, which takes itself back when its worst end ends worse
+# than it began, so that the mesh inputs it can't mend don't set that end.
+# Hold repair is left out unless asked for: it sizes the buffers of the mesh
+# inputs, which miss setup too, and pads ends that meet hold narrowly, which
+# cost 10 ps of setup and 1,076 buffers on the layout of run
+# cluster-route-4. Setup repair keeps its own watch on hold.
+global_route -start_incremental
+set edits [setting ECO_EDITS ""]
+if {$edits ne ""} {
+    source $edits
+}
+foreach repair [setting ECO_REPAIR {trim gates setup}] {
+    switch $repair {
+        trim {
+            set count [trim_hold_buffers $setup_margin $hold_margin [setting ECO_TRIM_REACH 20] [setting ECO_TRIM_ROUNDS 8]]
+            puts "TRIM $count buffers taken off in all"
+        }
+        gates { puts "GATES [faster_clock_gates $setup_margin $hold_margin] changed" }
+        setup { repair_timing -setup -setup_margin $setup_margin -hold_margin $repair_hold_margin }
+        hold { repair_timing -hold -hold_margin $repair_hold_margin }
+        none {}
+        default { error "unknown repair $repair" }
+    }
+}
+report_slack_summary $build/${name}_edited_slack.txt
+
+# CHANGED CELLS
+# Only new and resized cells may move, so every other cell is locked while
+# they are legalized.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![dict exists $cells_before $cell] || [lindex [dict get $cells_before $cell] 0] ne [[$inst getMaster] getName]} {
+        dict set changed_cells $cell 1
+    }
+}
+set kept_status {}
+if {[dict size $changed_cells]} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        dict set kept_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {cell status} $kept_status {
+        [$block findInst $cell] setPlacementStatus $status
+    }
+}
+
+# CHANGED NETS
+# A net whose pins changed, or that touches a changed cell, loses its wires
+# and is routed anew.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set net_name [$net getName]
+    set touched [expr {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {!$touched} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+set removed_cells 0
+set listing [open $build/${name}_cells.txt w]
+dict for {cell flag} $changed_cells {
+    set before [expr {[dict exists $cells_before $cell] ? [lindex [dict get $cells_before $cell] 0] : "new"}]
+    puts $listing "$cell $before [[[$block findInst $cell] getMaster] getName]"
+}
+foreach cell [dict keys $cells_before] {
+    if {[$block findInst $cell] eq "NULL"} {
+        puts $listing "$cell [lindex [dict get $cells_before $cell] 0] removed"
+        incr removed_cells
+    }
+}
+close $listing
+puts [format "ECO %d cells added or resized, %d removed, %d nets routed anew" [dict size $changed_cells] $removed_cells $rerouted]
+
+# ROUTING
+global_route -end_incremental
+detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 64 -verbose 0
+check_placement
+
+# CHECKS
+check_macros
+check_supplies {VDD VSS}
+check_constraints $build/${name}_constraints.txt
+
+# The database is written ahead of extraction, which drops the router's
+# patches from it.
+save_stage $name
+
+# REPORTS
+extract_parasitics
+write_spef $build/$name.spef
+read_spef $build/$name.spef
+report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/${name}_setup.txt
+report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $build/${name}_hold.txt
+report_slack_summary $build/${name}_slack.txt
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $build/${name}_limits.txt
+report_design_area > $build/${name}_area.txt
