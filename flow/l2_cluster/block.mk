@@ -16,13 +16,14 @@ CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constra
 	THREADS=$(THREADS) SLICE_LEF=$(CLUSTER_SLICE_LEF) SLICE_LIB_SLOW=$(CLUSTER_SLICE_SLOW) \
 	SLICE_LIB_FAST=$(CLUSTER_SLICE_FAST)
 
-.PHONY: l2_cluster-synth l2_cluster-floorplan l2_cluster-place l2_cluster-cts l2_cluster-route l2_cluster-final \
+.PHONY: l2_cluster-synth l2_cluster-floorplan l2_cluster-place l2_cluster-cts l2_cluster-route l2_cluster-eco l2_cluster-final \
 	l2_cluster-gds l2_cluster-image l2_cluster-flat
 l2_cluster-synth: $(CLUSTER)/synth.v
 l2_cluster-floorplan: $(CLUSTER)/floorplan.odb
 l2_cluster-place: $(CLUSTER)/place.odb
 l2_cluster-cts: $(CLUSTER)/cts.odb
 l2_cluster-route: $(CLUSTER)/route.odb
+l2_cluster-eco: $(CLUSTER)/eco.odb
 l2_cluster-final: $(CLUSTER)/final.odb
 l2_cluster-gds: $(CLUSTER)/final.gds
 l2_cluster-image: $(CLUSTER)/place.png
@@ -65,12 +66,27 @@ $(CLUSTER)/route.sum: $(CLUSTER)/cts.odb
 $(CLUSTER)/route.odb: $(CLUSTER)/route.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/route.tcl,$(CLUSTER)/route.log)
 
+# TIMING ECO
+# Trims stale hold buffers, swaps clock gates and repairs setup on the
+# routed database, timed on its own extraction. CLUSTER_ECO_SPEF_SLOW and
+# _FAST may name sign-off's parasitics of this same route instead.
+CLUSTER_ECO_SPEF_SLOW ?=
+CLUSTER_ECO_SPEF_FAST ?=
+$(CLUSTER)/eco.sum: SUM_INPUTS = $(CLUSTER)/route.odb $(CLUSTER)/route_reference.txt $(CLUSTER_ECO_SPEF_SLOW) \
+	$(CLUSTER_ECO_SPEF_FAST) $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) flow/l2_cluster/clock_arrival.tcl \
+	flow/l2_cluster/eco.tcl
+$(CLUSTER)/eco.sum: $(CLUSTER)/route.odb
+$(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt &: $(CLUSTER)/eco.sum
+	$(CLUSTER_ENV) ECO_START=route ECO_NAME=eco ECO_SPEF_SLOW=$(CLUSTER_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(CLUSTER_ECO_SPEF_FAST) \
+		$(call layout,flow/l2_cluster/eco.tcl,$(CLUSTER)/eco.log)
+
 # FILL, DATABASE, NETLIST, SPEF AND SDC
 CLUSTER_FINAL := $(addprefix $(CLUSTER)/final.,odb def v spef sdc)
-$(CLUSTER)/final.sum: SUM_INPUTS = $(CLUSTER)/route.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/final.tcl
-$(CLUSTER)/final.sum: $(CLUSTER)/route.odb
+$(CLUSTER)/final.sum: SUM_INPUTS = $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
+	flow/l2_cluster/final.tcl
+$(CLUSTER)/final.sum: $(CLUSTER)/eco.odb
 $(CLUSTER_FINAL) &: $(CLUSTER)/final.sum
-	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/final.tcl,$(CLUSTER)/final.log)
+	$(CLUSTER_ENV) FINAL_START=eco $(call layout,flow/l2_cluster/final.tcl,$(CLUSTER)/final.log)
 
 # GDS
 # The routed DEF with the kit's cell layouts and the slice's own GDS merged

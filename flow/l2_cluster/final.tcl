@@ -3,10 +3,11 @@ source $::env(FLOW_DIR)/common/checks.tcl
 
 # The hand-off is timed in functional mode, with scan_en held at 0.
 set ::clock_tree_built 1
-set file [open $build/route_reference.txt]
+set start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "route"}]
+set file [open $build/${start}_reference.txt]
 set ::clock_reference_pin [string trim [read $file]]
 close $file
-load_stage route
+load_stage $start
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
