@@ -11,8 +11,12 @@ proc setting {name default} {
 set start [setting ECO_START route]
 set name [setting ECO_NAME eco]
 set setup_margin [setting ECO_SETUP_MARGIN 5]
-set hold_margin [setting ECO_HOLD_MARGIN 2]
-set repair_hold_margin [setting ECO_REPAIR_HOLD_MARGIN 2]
+# On its own extraction the stage read hold at FF 13 ps better than sign-off
+# did on the mesh inputs of the layout of 453ad9c, so it keeps that much
+# more hold margin unless sign-off's parasitics are given.
+set own_extraction [expr {[setting ECO_SPEF_SLOW ""] eq "" && [setting ECO_SPEF_FAST ""] eq ""}]
+set hold_margin [setting ECO_HOLD_MARGIN [expr {$own_extraction ? 15 : 2}]]
+set repair_hold_margin [setting ECO_REPAIR_HOLD_MARGIN [expr {$own_extraction ? 15 : 2}]]
 set ::clock_tree_built 1
 set file [open $build/route_reference.txt]
 set ::clock_reference_pin [string trim [read $file]]
