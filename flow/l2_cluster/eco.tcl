@@ -219,19 +219,23 @@ proc faster_clock_gates {setup_margin hold_margin} {
 # Hold repair is left out unless asked for: it sizes the buffers of the mesh
 # inputs, which miss setup too, and pads ends that meet hold narrowly, which
 # cost 10 ps of setup and 1,076 buffers on the layout of run
-# cluster-route-4. Setup repair keeps its own watch on hold.
+# cluster-route-4. Setup repair keeps its own watch on hold. Design repair
+# runs ahead of setup repair, because the routed repair of the layout of
+# 453ad9c left 193 pins over the slew limit in the flow's report, most of
+# them inputs of repeaters that drive 150 um or more of the spine.
 global_route -start_incremental
 set edits [setting ECO_EDITS ""]
 if {$edits ne ""} {
     source $edits
 }
-foreach repair [setting ECO_REPAIR {trim gates setup}] {
+foreach repair [setting ECO_REPAIR {trim gates design setup}] {
     switch $repair {
         trim {
             set count [trim_hold_buffers $setup_margin $hold_margin [setting ECO_TRIM_REACH 20] [setting ECO_TRIM_ROUNDS 8]]
             puts "TRIM $count buffers taken off in all"
         }
         gates { puts "GATES [faster_clock_gates $setup_margin $hold_margin] changed" }
+        design { repair_design -slew_margin 10 -cap_margin 10 }
         setup { repair_timing -setup -setup_margin $setup_margin -hold_margin $repair_hold_margin }
         hold { repair_timing -hold -hold_margin $repair_hold_margin }
         none {}
