@@ -1285,6 +1285,11 @@ floorplan, with sign-off's sources and layer resistances and the slices'
      - 1.35%
      - 1.41%
 
+Sign-off's IR check on the routed layout of run cluster-route-5, with
+the top's cells and each slice at 98.7 mW (813 mW in all), reads 1.46%
+on VDD (10.2 mV at ``u_slice5``) and 1.55% on VSS (10.8 mV at
+``u_slice6``), within the cluster's 2.0%.
+
 Every cluster figure here rests on the SRAM power estimates.
 
 Clocking
@@ -1638,26 +1643,35 @@ What has been run:
 * The slice through synthesis, placement, clock tree, routing and GDS,
   and a whole sign-off run that passes every check (run slice-signoff-4).
 * The cluster through synthesis, placement, the clock tree of the
-  section Clocking, routing with a repair on extracted wires, and GDS,
-  two whole sign-off runs of earlier layouts (runs cluster-signoff-1 and
-  -2, the second without a DRC verdict), and the slack, electrical,
-  placement, grid, macros, routing, LVS and IR checks on the layout of
-  run cluster-route-4.
-* Flat timing of the routed cluster with the slices' netlists and
-  parasitics, the scan shift through every chain of both final netlists,
-  and the four-state simulation after reset on the RTL and on the
-  synthesized netlists.
+  section Clocking, routing with a repair on extracted wires, a timing
+  ECO on the routed database, and GDS, with the grid of the section
+  Power grid and IR drop. Sign-off's slack, electrical, IR, grid, macros
+  and placement checks ran on that layout (run cluster-route-5), and its
+  IR check passes at 1.46% on VDD and 1.55% on VSS.
+* A whole sign-off run of the cluster on the earlier layout of d6b3295
+  (run cluster-signoff-4), the first with a DRC verdict. Its timing audit
+  and clocks check had not finished when its record was written, and
+  its IR check ran without the slices' power.
+* The cluster's LEF abstract and Liberty models at SS, TT and FF.
+* Flat timing of the routed cluster of run cluster-route-4 with the
+  slices' netlists and parasitics, the scan shift through every chain of
+  both final netlists, and the four-state simulation after reset on the
+  RTL and on the synthesized netlists.
 
 What is open:
 
-* Setup at SS at the cluster top, -28.8 ps on 480 endpoints, mostly port
-  inputs whose hold buffers for FF cost setup at SS, and hold at FF on 12
-  mesh inputs by 1.0 ps (run cluster-route-4).
-* The cluster's static IR drop, which the section Power grid and IR drop
-  gives.
-* Sixteen end-of-line keep-out markers on M5 at the ``scan_in[3]`` pin
-  of each slice, which sign-off's routing check finds and the router's
-  own check does not.
-* A whole sign-off run of the cluster, and its DRC, clocks check and
-  timing audit on the current layout.
-* The cluster's own LEF and Liberty views, and the stepping B scripts.
+* Setup at SS at the cluster top, -17.4 ps on 28 endpoints, and hold at
+  FF, -2.7 ps on 44 mesh inputs. The mesh input registers are clocked
+  from the east branch of the tree, whose delay is mostly wire, while the
+  mean of the top's registers is behind the gated branches, whose delay
+  is mostly cells, so their skew flips sign between SS and FF (run
+  cluster-route-5).
+* 153 pins over the slew limit at SS on the current layout, on long
+  spine nets and the crossbar's scan enable pins.
+* DRC on the layout of d6b3295: the top's via stacks from M5 to M8 break
+  M5.AUX.3 and M6.W.2, and the slice's own layout breaks M4.S.2 and
+  M4.W.3, which the slice's sampled DRC did not reach.
+* Sign-off's routing, LVS, DRC and clocks checks, the timing audit and
+  flat timing on the current layout, and a whole sign-off run that
+  finishes.
+* The stepping B scripts.
