@@ -1649,9 +1649,10 @@ What has been run:
   and placement checks ran on that layout (run cluster-route-5), and its
   IR check passes at 1.46% on VDD and 1.55% on VSS.
 * A whole sign-off run of the cluster on the earlier layout of d6b3295
-  (run cluster-signoff-4), the first with a DRC verdict. Its timing audit
-  and clocks check had not finished when its record was written, and
-  its IR check ran without the slices' power.
+  (run cluster-signoff-4), the first with a DRC verdict: SIGNOFF FAIL,
+  with 23 checks passed, the timing audit among them, and ir, drc,
+  clocks and levels failed. Its IR and levels checks ran without the
+  slice's own sign-off report beside them.
 * The cluster's LEF abstract and Liberty models at SS, TT and FF.
 * Flat timing of the routed cluster of run cluster-route-4 with the
   slices' netlists and parasitics, the scan shift through every chain of
@@ -1667,11 +1668,11 @@ What is open:
   is mostly cells, so their skew flips sign between SS and FF (run
   cluster-route-5).
 * 153 pins over the slew limit at SS on the current layout, on long
-  spine nets and the crossbar's scan enable pins.
+  spine nets and the crossbar's scan enable pins, and 563 clock pins
+  over the 60 ps clock slew limit at TT on the layout of d6b3295.
 * DRC on the layout of d6b3295: the top's via stacks from M5 to M8 break
   M5.AUX.3 and M6.W.2, and the slice's own layout breaks M4.S.2 and
   M4.W.3, which the slice's sampled DRC did not reach.
 * Sign-off's routing, LVS, DRC and clocks checks, the timing audit and
-  flat timing on the current layout, and a whole sign-off run that
-  finishes.
+  flat timing on the current layout, and a whole sign-off run of it.
 * The stepping B scripts.

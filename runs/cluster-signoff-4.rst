@@ -11,15 +11,15 @@ and the IR check saw only the top's 23.7 mW. Its IR result says nothing
 about the slices and is not taken as a figure; cluster-route-4 has the
 IR figures of this layout.
 
-Verdict so far
-==============
+Verdict
+=======
 
 .. code-block:: text
 
    PASS  lock, size, design, structure, bench, crossings, equiv, coverage,
          rtl, placement, gatesim, parasitics, electrical, grid, corners,
-         power, mutants, lvs, macros
-   N/A   rebuilt, frozen, antenna
+         power, mutants, lvs, macros, exceptions, constrained, sdc, goals
+   N/A   rebuilt, frozen, antenna, faults, record
    OPEN  slack        fail setup/func/SS: -0.028802 ns, u_slice0/xbar_req[61] to
                       u_order.chosen_stale$_DFF_P_/D; 480 of 25189 endpoints miss, by 3.487 ns
                       fail hold/func/FF: -0.001047 ns, mesh_in_data[95] to
@@ -33,10 +33,31 @@ Verdict so far
                       fail rule/M5.AUX.3: 86237 of 'M5 may not bend'
                       fail rule/M6.W.2: 1266 of 'Max. vertical width of M6 : 640nm'
                       note: the deck ran on 1282 of the die's 6407 windows
+   FAIL  clocks       fail slew/func/TT: 100.37 ps (at most 60),
+                      u_xbar.g_source[2].route_ahead[4]$_DFFE_PP_/CLK; 563 of 11015 pins over
+                      fail slew/shift/TT: the same
+   FAIL  levels       fail l2_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL l2_cluster (not signed off): 23 passed; failed: ir, drc, clocks, levels;
+                open: routing, slack
 
-The timing audit (sdc, exceptions, constrained) and the clocks check
-were still running when this record was written, after 4 hours of the
-run; see Not finished below.
+The run took 4 hours 44 minutes (17,064 s). The timing audit passed:
+every constraint matched, 18 exceptions with 2,237 excepted endpoints,
+and every endpoint constrained. The levels and IR failures come from the
+run's checkout, not from the layout: without the slice's own sign-off
+report beside it, sign-off could not see that the slice's GDS had been
+judged, and took no power for the slices. The power figure that the run
+wrote to ``runs/signoff.csv`` (23.7 mW) is the top's alone for the same
+reason. ``make signoff`` runs the slice first and does not have this gap.
+
+Clock slew
+==========
+
+The clocks check holds clock pins to 60 ps of slew at TT, and 563 of
+the top's 11,015 clock pins are over it, up to 100.4 ps at crossbar
+registers behind cloned clock gates. The flow's tree and repairs work
+at SS and FF only, against the 320 ps data limit, and nothing in the
+flow looks at clock slew at TT. This check has not run on the layout of
+cluster-route-5.
 
 DRC
 ===
@@ -61,13 +82,12 @@ stock blocks do not break:
 
 Both need a new layout of the level concerned, and then a DRC run.
 
-Not finished
-============
+Machine
+=======
 
 The run was started at the beginning of a session, and layout runs and
 partial sign-off runs of the next layout ran beside it. It held about
 36 GB at its peak, most of it in the sign-off process itself during DRC,
 and a swap file of 24 GB was added while it ran so that the work beside
-it would not stop it. Its timing audit had run for over
-three hours with both SS sessions still searching when this record was
-written.
+it would not stop it. The DRC verdict came 3.75 hours into the run,
+and the timing audit's two SS sessions ran about 3.5 hours each.
