@@ -480,6 +480,9 @@ The mesh must:
   same line sees the written data.
 * always return write-back credits, so a write-back never waits on a read.
 * have at most sixteen snoops open, with distinct ids.
+* send no FILL for a line while a snoop of that line that it sent
+  earlier is still open, that is, until the snoop's SNOOP_ANSWER and any
+  data beats have arrived.
 * grant at most 31 outstanding credits of each outbound kind.
 
 The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
@@ -745,7 +748,8 @@ Where requests meet
    * - Another slice's probe or a snoop takes a returned line from the
        requester's receive buffer before all its beats have arrived
      - The miss stays open and the requester sends a new PROBE for it.
-       The ordering rules leave no such case, and the slice keeps the
+       The ordering rules and the mesh's rule on fills behind open snoops
+       (section Mesh port) leave no such case, and the slice keeps the
        path as a guard.
    * - Two register accesses
      - The register port takes one access at a time by its handshake.

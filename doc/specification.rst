@@ -431,9 +431,12 @@ holds.
 A returned line that holds all four beats is installed before a probe
 or snoop of that line can take it (see Receive buffer). The miss also
 sends its PROBE again if its line is taken from the receive buffer before
-the install. The ordering rules leave no case in which that happens, and
-the resend is kept as a guard, because without it the miss would wait for
-ever.
+the install. The ordering rules, with the mesh's rule that it sends no
+fill of a line while an earlier snoop of that line is open (*Lurio-L2
+interfaces*, section Mesh port), leave no case in which that happens. The
+resend is kept as a guard, because without it the miss would wait for
+ever, and coverage excludes it. The bench's mesh model obeys the rule by
+holding a fill while a snoop of its line is open.
 
 Spill queue
 -----------
