@@ -961,6 +961,13 @@ Remote hits are limited by three things:
   the line has been written into the arrays and the credit pulse has
   reached the top, about 15 cycles later. With two entries a requester
   gets at most one line every 7.5 cycles, and with three every 5.
+* The miss table sends one PROBE at a time, and the next only after the
+  NOTICE of the previous one has been captured (see Miss table). A PROBE
+  is ordered in cycle 3 of the round trip and its NOTICE is captured two
+  or three cycles after it reaches the requester, so the PROBEs of one
+  slice leave every 6 or 7 cycles. With three receive lines this binds
+  before the fill credits, and a slice gets one remote line every 6.5
+  cycles at best.
 
 The bench reports remote hits as ``FIGURE remote_return_cycles N``, from
 a stream of 200 remote hits of one core on one other slice with
@@ -1603,8 +1610,9 @@ Every run passes in the simulator on the RTL of commit 806eb04 with
      - 6.48
 
 The round trip matches the table under Probe round trip. The remote-hit
-return is slower than the estimate of one line every 5 cycles for three
-receive lines, and the difference has not been traced. The bench runs at
+return of 6.48 cycles is set by the miss table's single PROBE in flight,
+not by the fill credits, whose bound for three receive lines is 5 cycles
+(see Throughput, and run bench-remote-1 for the trace). The bench runs at
 the default depth only. ``RECV_LINES`` at 1 and 2 is covered by the
 message model alone.
 

@@ -20,3 +20,4 @@ cluster-route-3,f5e9cb6,l2_cluster,final,-41.9,-238.9,-10.5,,1,,
 cluster-route-4,d6b3295,l2_cluster,final,-28.8,-3487.0,-1.0,,0,,85063
 cluster-signoff-4,d6b3295,l2_cluster,signoff,-28.8,-3487.0,-1.0,,88395,,85063
 cluster-route-5,a787f8e,l2_cluster,final,-17.4,-149.2,-2.7,,0,,87194
+bench-remote-1,29724fb,l2_cluster,bench,,,,,,,
