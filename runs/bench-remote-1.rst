@@ -45,6 +45,6 @@ the table is too small, and the fill credits never bind. The
 specification's throughput section now lists the single PROBE in flight
 as the limit.
 
-No RTL was changed. Two PROBEs in flight would need the NOTICE of each to
-be matched to its entry and would change the ordering cases that the
-protocol models check, so it is left for a later design.
+No RTL was changed. Two PROBEs in flight would need each NOTICE to be
+matched to its entry, a change to the miss table's protocol that is not
+made here.
