@@ -11,6 +11,10 @@ set core_outputs  [get_ports -filter "direction == output" core_*]
 # needs no exception.
 set spine_inputs  [get_ports -filter "direction == input" {rst_n xbar_* cfg_*}]
 set spine_outputs [get_ports -filter "direction == output" {xbar_* cfg_*}]
+set xbar_inputs   [get_ports -filter "direction == input" xbar_*]
+set xbar_outputs  [get_ports -filter "direction == output" xbar_*]
+set cfg_inputs    [get_ports -filter "direction == input" cfg_*]
+set cfg_outputs   [get_ports -filter "direction == output" cfg_*]
 set scan_inputs   [get_ports {scan_en scan_in*}]
 set scan_outputs  [get_ports scan_out*]
 
@@ -33,17 +37,24 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 405 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# Spine ports are registered on both sides, and the top's side is a whole
-# cycle of repeated wire to its port registers at the spine centre. The
-# farthest slice pin lies about 700 um from them. Repeated every 100 um at SS,
-# that wire takes 0.49 ps/um on LVT and 0.64 ps/um on RVT, so 0.55 ps/um, 5%
-# derate and a top register (clock to output 110 ps, or setup 20 ps) give
-# 404 + 110 = 514 ps. The top gets 545 ps (60% of the period) and the slice
-# keeps 909 - 27 - 545 = 337 ps for its own register and pin buffer.
-set_input_delay {*}$outside -max 545 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 545 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+# Spine ports are registered on both sides, with a cycle of repeated wire
+# to the top's port registers at the spine centre. Their budgets are what
+# the routed top was measured to take outside the slice, counted from the
+# slice's mean register clock, with 20 ps of margin for setup at SS and
+# 10 ps for hold at FF. The top's registers are clocked after the slices'
+# at SS, so the top takes up to 643 ps for the crossbar inputs and 644 ps
+# for the outputs, more than the 545 ps that the wire alone was given.
+# rst_n arrives by 503 ps and keeps 545 ps.
+set_input_delay {*}$outside -max 665 $xbar_inputs
+set_input_delay {*}$outside -min -5 $xbar_inputs
+set_output_delay {*}$outside -max 665 $xbar_outputs
+set_output_delay {*}$outside -min -10 $xbar_outputs
+set_input_delay {*}$outside -max 645 $cfg_inputs
+set_input_delay {*}$outside -min 0 $cfg_inputs
+set_output_delay {*}$outside -max 695 $cfg_outputs
+set_output_delay {*}$outside -min 0 $cfg_outputs
+set_input_delay {*}$outside -max 545 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports are chained through the top like the spine ports.
 set_input_delay {*}$outside -max 545 $scan_inputs

@@ -1351,7 +1351,8 @@ Timing budgets
 
 Every slice port is registered, and the top registers every crossbar
 signal at the spine centre. The budgets split each cycle between the
-levels as follows (909 ps period, 27 ps setup uncertainty).
+levels as follows (909 ps period, 27 ps setup uncertainty), counted from
+the mean clock arrival at the slice's registers.
 
 .. list-table::
    :header-rows: 1
@@ -1359,23 +1360,90 @@ levels as follows (909 ps period, 27 ps setup uncertainty).
    * - Slice ports
      - Outside the slice
      - Inside the slice
+     - Hold, outside
    * - ``core_*``
      - 405 ps (the cluster pin's 360 ps and 45 ps for the top's port
        buffer and strip wire)
      - 477 ps
-   * - ``xbar_*``, ``cfg_*``, ``rst_n``, scan
+     - 0 ps
+   * - ``xbar_*`` inputs
+     - 665 ps
+     - 217 ps
+     - -5 ps
+   * - ``xbar_*`` outputs
+     - 665 ps
+     - 217 ps
+     - -10 ps
+   * - ``cfg_*`` inputs
+     - 645 ps
+     - 237 ps
+     - 0 ps
+   * - ``cfg_*`` outputs
+     - 695 ps
+     - 187 ps
+     - 0 ps
+   * - ``rst_n``, scan
      - 545 ps
      - 337 ps
+     - 0 ps
 
 The core budget holds the top's port buffer and strip wire between the
 cluster pin and the slice pin, which the first budget had left out
-(*Lurio-L2 design review*, item B4). The spine budget comes from the
-top's wire. The farthest slice pin lies about 700 um from the port
-registers at the spine centre. Repeated every 100 um at SS, that wire
-takes 0.49 ps/um on LVT cells and 0.64 ps/um on RVT, so about 0.55
-ps/um. With the 5% derate and a top register (110 ps clock to output, or
-20 ps setup) that is 514 ps, and the top gets 545 ps, 60% of the period.
-The slice keeps 337 ps for its own register and pin buffer.
+(*Lurio-L2 design review*, item B4).
+
+The spine budgets are measured on the routed top. The first budget gave
+the top 545 ps for a wire of about 700 um repeated every 100 um (0.55
+ps/um at SS with the derate) and a register. The routed top took more,
+and flat timing of the layout of run cluster-route-4 failed setup at SS
+by 33.3 ps on 1,398 endpoints, although each level met its own side.
+A timing session on sign-off's layout and parasitics of the routed top
+of run cluster-route-5 (ECO C), with sign-off's constraints and the
+slices as their timing views, gives the latest arrival of the top's data
+at every slice input and the latest time by which every slice output must
+leave, from the worst path to or through each pin. Both are counted from the slice's mean register clock,
+which is the arrival at the slice's clock pin plus the slice's own mean
+latency (331.3 ps at SS and 188.6 ps at FF in run slice-signoff-4). The
+setup budgets take the worst pin of each group at SS with 20 ps of
+margin, rounded up to 5 ps, and the hold budgets the earliest at FF with
+10 ps of margin. No budget is looser than the 545 ps and 0 ps that it
+replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Latest at SS
+     - Earliest at FF
+   * - ``xbar_*`` inputs
+     - 643.2 ps (``u_slice4/xbar_din[47]``)
+     - 8.1 ps (``u_slice6/xbar_din[106]``)
+   * - ``xbar_*`` outputs
+     - 643.9 ps (``u_slice7/xbar_dout_tag[4]``)
+     - 1.6 ps before the clock (``u_slice2/xbar_ans[6]``)
+   * - ``cfg_*`` inputs
+     - 621.5 ps (``u_slice7/cfg_wdata[0]``)
+     - 35.8 ps (``u_slice5/cfg_valid``)
+   * - ``cfg_*`` outputs
+     - 670.1 ps (``u_slice7/cfg_rdata[13]``)
+     - 10.4 ps before the clock (``u_slice5/cfg_rdata[30]``)
+   * - ``rst_n``
+     - 502.9 ps (``u_slice4/rst_n``)
+     - 19.6 ps (``u_slice2/rst_n``)
+
+An output's figure is the time the top takes after the slice pin, less the
+27 ps uncertainty that the slice's own check takes again. Most of the
+excess over 545 ps is clock skew between the levels. At SS the top's
+crossbar registers are clocked after the slices' registers, by 203 ps for
+``u_xbar.g_destination[4].data[47]`` against slice 4, and the data path
+from that register to the pin takes 440 ps: 135 ps in the register and
+its inverter, 184 ps in four repeaters and 121 ps in wire.
+
+One set of constraints serves both corners, and the hold of the outputs
+differs between them. At SS the top's later clock asks slice 2 to hold
+``xbar_ans[6]`` until 60.2 ps after its mean clock, which the -10 ps of
+the FF budget does not carry. The slice's own hold slack at SS at its
+outputs (109.7 ps at least, run slice-signoff-4) and flat timing cover
+that case.
 
 ``xbar_slice_id`` is tied at the top and never changes, but the slice
 registers it like every spine input, so it needs no exception. In the
@@ -1383,9 +1451,13 @@ layout ``scan_en`` gets ten shift cycles for its own setup, so that its
 tree stays free for hold repair of the shift paths. The SRAM delays carry
 a 10% derate instead of 5%, because their only view is typical.
 
-The slice meets its budgets in its routed layout. The top meets its
-side with ideal clocks after placement, and after routing it misses by
-up to 28.8 ps at SS, mostly on the port inputs (run cluster-route-4).
+The slice's routed layout of run slice-signoff-4 was built to the 545 ps
+budgets, and its sign-off left 57.8 ps of setup slack on the paths from
+``xbar_din``, 81.7 ps from ``xbar_evt`` and 105.5 ps from ``cfg_wdata``
+at SS. The new budgets take 120, 120 and 100 ps more, so the slice is
+rebuilt to them. The top meets its side with ideal clocks after
+placement, and after routing it misses by up to 28.8 ps at SS, mostly on
+the port inputs (run cluster-route-4).
 
 .. list-table::
    :header-rows: 1
