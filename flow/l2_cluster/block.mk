@@ -54,11 +54,16 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/place.tcl,$(CLUSTER)/place.log)
 
 # CLOCK TREE
+# The tree's clock slew is timed at TT in a session of its own, and the port
+# groups' clock offsets and that slew are printed.
 $(CLUSTER)/cts.sum: SUM_INPUTS = $(CLUSTER)/place.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) \
-	flow/l2_cluster/cts.tcl flow/l2_cluster/clock_arrival.tcl
+	$(CLUSTER_SLICE_TYPICAL) flow/l2_cluster/cts.tcl flow/l2_cluster/clock_arrival.tcl flow/l2_cluster/clock_slew.tcl
 $(CLUSTER)/cts.sum: $(CLUSTER)/place.odb
 $(CLUSTER)/cts.odb: $(CLUSTER)/cts.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/cts.tcl,$(CLUSTER)/cts.log)
+	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=typical SLEW_STAGE=cts \
+		$(call layout,flow/l2_cluster/clock_slew.tcl,$(CLUSTER)/cts_slew.log)
+	cat $(CLUSTER)/cts_offsets.txt $(CLUSTER)/cts_clock_slew.txt
 
 # ROUTING
 $(CLUSTER)/route.sum: SUM_INPUTS = $(CLUSTER)/cts.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/route.tcl

@@ -1,11 +1,12 @@
 # CLOCK ARRIVALS
-# Rising clk arrival at a pin in one scene, in ps, midway between the early
-# and the late path, or an empty string where clk does not reach it.
-proc pin_arrival {pin scene} {
+# Rising clock arrival at a pin in one scene, in ps, midway between the
+# early and the late path, or an empty string where the clock does not
+# reach it.
+proc pin_arrival {pin scene {clock clk}} {
     sta::redirect_string_begin
     report_arrival -scene $scene $pin
     set text [sta::redirect_string_end]
-    if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return "" }
+    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} { return "" }
     return [expr {($early + $late) / 2.0}]
 }
 
@@ -151,5 +152,74 @@ proc report_clock_groups {groups file} {
                 $high [expr {$high - $low}] [expr {max(abs($low - $register_mean), abs($high - $register_mean))}]]
         }
     }
+    close $out
+}
+
+# PORT GROUP OFFSETS
+# The registers behind each group of ports, and each slice, against the
+# reference register of clk at both corners, or the mean of reg_clk's
+# registers for the register port. A slice counts at its clock pin plus its
+# own insertion delay. groups is a list of name, clock and port pattern.
+proc port_clock_pins {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    set pins [concat [get_fanout -from $ports -endpoints_only] [get_fanin -to $ports -startpoints_only]]
+    foreach pin [get_pins -quiet $pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} continue
+        foreach name {CLK clk} {
+            set clock [$inst findITerm $name]
+            if {$clock ne "NULL"} {
+                dict set found [$inst getName] $clock
+                break
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc report_port_offsets {groups file} {
+    set block [ord::get_db_block]
+    set scenes [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
+    set rows {}
+    foreach {name clock pattern} $groups {
+        lappend rows $name $clock [port_clock_pins [get_ports $pattern]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend rows [$inst getName] clk [list [$inst findITerm clk]]
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-10s %-8s %6s  %8s %8s %8s  %8s %8s %8s  %8s" group clock sinks \
+        "SS mean" "SS min" "SS max" "FF mean" "FF min" "FF max" "SS-FF"]
+    set reference {}
+    dict for {scene slice_delay} $scenes {
+        dict set reference clk $scene [pin_arrival [get_pins $::clock_reference_pin] $scene]
+        dict set reference reg_clk $scene [mean [lmap pin [get_pins [all_registers -clock reg_clk -clock_pins]] \
+            {pin_arrival $pin $scene reg_clk}]]
+    }
+    foreach {name clock iterms} $rows {
+        set line [format "%-10s %-8s %6d" $name $clock [llength $iterms]]
+        set means {}
+        dict for {scene slice_delay} $scenes {
+            set offsets {}
+            foreach iterm $iterms {
+                set time [pin_arrival [iterm_pin $iterm] $scene $clock]
+                if {$time eq ""} continue
+                if {[[[$iterm getInst] getMaster] isBlock]} { set time [expr {$time + $slice_delay}] }
+                lappend offsets [expr {$time - [dict get $reference $clock $scene]}]
+            }
+            if {![llength $offsets]} {
+                error "no clock arrival at the registers of $name at $scene"
+            }
+            lappend means [mean $offsets]
+            append line [format "  %8.1f %8.1f %8.1f" [mean $offsets] [tcl::mathfunc::min {*}$offsets] \
+                [tcl::mathfunc::max {*}$offsets]]
+        }
+        puts $out [format "%s  %8.1f" $line [expr {[lindex $means 0] - [lindex $means 1]}]]
+    }
+    puts $out [format "Offsets in ps from %s (clk) at %.1f ps SS and %.1f ps FF, and from the mean of reg_clk's registers." \
+        $::clock_reference_pin [dict get $reference clk slow] [dict get $reference clk fast]]
     close $out
 }

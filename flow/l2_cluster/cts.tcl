@@ -563,6 +563,8 @@ check_constraints $build/cts_constraints.txt
 # REPORTS
 estimate_parasitics -placement
 report_clock_groups $report_groups $build/cts_clock.txt
+report_port_offsets {core clk core_* mesh clk mesh_* register reg_clk rp_* scan clk {scan_in[*] scan_out[*]}} \
+    $build/cts_offsets.txt
 report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts_setup.txt
 report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $build/cts_hold.txt
 report_slack_summary $build/cts_slack.txt
