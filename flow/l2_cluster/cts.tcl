@@ -78,12 +78,55 @@ proc repeat_to {name buffer from_x y} {
     return $buffer
 }
 
+# Tree cells join no group when they are made, so legalizing keeps them out
+# of the regions and leaves them at a region's edge, up to 80 um from their
+# registers, which gave clock slews up to 100 ps at TT. Each clock cell
+# whose loads all lie in one group therefore joins that group at the middle
+# of its loads, leaves first. Returns the count.
+proc join_load_groups {} {
+    set block [ord::get_db_block]
+    set joined 0
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master]} continue
+            set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set group NULL
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[$load getGroup] eq "NULL" || ([llength $xs] && [$load getGroup] ne $group)} {
+                    set group NULL
+                    break
+                }
+                set group [$load getGroup]
+                lassign [$load getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {$group eq "NULL"} continue
+            $group addInst $inst
+            $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+            incr changed
+        }
+        incr joined $changed
+        if {!$changed} break
+    }
+    return $joined
+}
+
 # CLOCK GATE CLONES
 # A gate that clocks registers all along the spine is reached some 350 ps
 # before them, and its enable, which often comes from a far slice, loses
 # that time. Each gate whose registers number more than 24 is cloned, one
 # clone for each run of up to 24 registers in order of x, and the clone
-# stands at the middle of its run, so that it is clocked close to them.
+# stands at the middle of its run, in its gate's group, so that it is
+# clocked close to them.
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -123,6 +166,7 @@ foreach inst [$block getInsts] {
         }
         $clone setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
         $clone setPlacementStatus PLACED
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $clone }
         incr clones
     }
     set members [lrange $loads 0 [expr {$count / $runs - 1}]]
@@ -270,9 +314,16 @@ foreach inst [$block getInsts] {
 # With a skew limit, timing repair may rebuild the tree within it, and in a
 # trial it spread the slices' clock pins over 85 ps and moved the east end
 # 72 ps from the mean. A limit of 0 keeps the tree as built.
+#
+# Sign-off holds clock pins to 60 ps of slew at TT. A leaf's slew at SS is
+# 1.03 (wire-bound) to 1.4 (cell-bound) times that at TT, so the same 60 ps
+# as a limit at SS, of which the builder aims at 4/5, keeps TT under it.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 0
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 0 \
+    -max_sink_slew 60
 mark_clock_nets {clk reg_clk}
+puts "GROUPS [join_load_groups] tree cells joined their loads' regions"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -298,6 +349,7 @@ dict for {gate time} $means {
     }
 }
 mark_clock_nets {clk reg_clk}
+join_load_groups
 detailed_placement
 estimate_parasitics -placement
 puts [format "GATES %d branches from %.1f to %.1f ps, %d delay cells up to %.1f ps" \
@@ -310,13 +362,16 @@ puts [format "GATES %d branches from %.1f to %.1f ps, %d delay cells up to %.1f 
 # registers nearest it, and every other group the tap nearest the gated
 # registers, which are four fifths of the top's and set the mean. Nearest
 # means at the corner where the two are farthest apart. Moving a root
-# changes the load of its tap, so the choice is made twice.
+# changes the load of its tap, so the choice is made again until it no
+# longer changes, at most four times.
 set groups [dict create slices [dict get $sinks slices] free [dict get $sinks free] gates $gated \
     east [dict get $sinks east] spares [dict get $sinks spares]]
 set report_groups [dict replace $groups gates {} gated $gated]
 dict unset report_groups gates
 set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
-for {set round 0} {$round < 2} {incr round} {
+set chosen {}
+for {set round 0} {$round < 4} {incr round} {
+    set previous $chosen
     set tap_times {}
     set own {}
     dict for {scene slice_delay} $corners {
@@ -357,6 +412,7 @@ for {set round 0} {$round < 2} {incr round} {
         $input connect [lindex $taps $tap]
     }
     estimate_parasitics -placement
+    if {$chosen eq $previous} break
 }
 
 # The line ends at its last used tap.
