@@ -327,6 +327,27 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF SLEW
+# Three leaves of the spare flops, which lie up to 50 um apart in the
+# strips, still reached 104 ps at TT under the builder's slew limit. A
+# register whose clock slew at SS is over 55 ps gets a BUFx4 of its own
+# beside it.
+set far_sinks 0
+foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes slow -digits 1 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} continue
+    if {max($rise, $fall) <= 55} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    drive clk_leaf [list [$inst findITerm CLK]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] BUFx4_ASAP7_75t_R
+    incr far_sinks
+}
+mark_clock_nets {clk reg_clk}
+estimate_parasitics -placement
+puts "LEAF SLEW $far_sinks registers given their own leaf buffer"
+
 # GATED BRANCHES
 # The branches behind the clock gates differ by their size and spread, up
 # to 340 ps from the earliest to the latest. A gate whose registers are
