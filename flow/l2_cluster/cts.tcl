@@ -68,12 +68,12 @@ proc taken {row_y left right} {
 # um the wire gave half of each stage's delay, which does not scale with the
 # corner as the cells do, and the long branches came 70 to 110 ps late at
 # the fast corner after being balanced at the slow one.
-proc repeat_to {name buffer from_x y} {
+proc repeat_to {name buffer from_x y {cell BUFx12f_ASAP7_75t_R}} {
     lassign [$buffer getLocation] x
     set x [expr {$x / double($::dbu)}]
     set stages [expr {int(ceil(abs($x - $from_x) / 60.0))}]
     for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
-        set buffer [drive $name [list [$buffer findITerm A]] [expr {$from_x + ($x - $from_x) * $stage / $stages}] $y]
+        set buffer [drive $name [list [$buffer findITerm A]] [expr {$from_x + ($x - $from_x) * $stage / $stages}] $y $cell]
     }
     return $buffer
 }
@@ -258,6 +258,13 @@ lappend taps $clock_net
 # drives both clock pins, a buffer midway between two columns drives those,
 # and a root at the centre drives both halves. Every path from the root is
 # the same length, so the slices are clocked together.
+#
+# The repeaters here and on the east branch are BUFx6f, so that the wire
+# takes about the same share of each stage's delay as in the gated
+# branches, which are mostly cells. With BUFx12f its share was larger, the
+# branches scaled less between corners, and the mesh registers came 12 ps
+# ahead of the reference at SS but 28 ps behind it at FF.
+set repeater BUFx6f_ASAP7_75t_R
 set columns {}
 foreach iterm [dict get $sinks slices] {
     set box [$iterm getBBox]
@@ -275,9 +282,10 @@ foreach {left right} $column_buffers {
     set middle [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
     set firsts {}
     foreach column [list $left $right] {
-        lappend firsts [[repeat_to clk_slice_arm [lindex $column 1] $middle $spine_y] findITerm A]
+        lappend firsts [[repeat_to clk_slice_arm [lindex $column 1] $middle $spine_y $repeater] findITerm A]
     }
-    lappend halves [[repeat_to clk_slice_half [drive clk_slice_half $firsts $middle $spine_y] $centre_x $spine_y] findITerm A]
+    lappend halves [[repeat_to clk_slice_half [drive clk_slice_half $firsts $middle $spine_y] $centre_x $spine_y \
+        $repeater] findITerm A]
 }
 set roots [dict create slices [drive clk_slice_root $halves [expr {$centre_x - 6}] $spine_y]]
 
@@ -292,7 +300,7 @@ set east_middle [expr {([tcl::mathfunc::min {*}$east_xs] + [tcl::mathfunc::max {
 set east_y [expr {$spine_y + 3}]
 set east_root [drive clk_east [dict get $sinks east] $east_middle $east_y]
 set east_nets [list [[$east_root findITerm Y] getNet]]
-dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y]
+dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y $repeater]
 dict set roots spares [drive clk_spare [dict get $sinks spares] [expr {$centre_x - 12}] $spine_y]
 detailed_placement
 
