@@ -259,11 +259,11 @@ lappend taps $clock_net
 # and a root at the centre drives both halves. Every path from the root is
 # the same length, so the slices are clocked together.
 #
-# The repeaters here and on the east branch are BUFx6f, so that the wire
-# takes about the same share of each stage's delay as in the gated
-# branches, which are mostly cells. With BUFx12f its share was larger, the
-# branches scaled less between corners, and the mesh registers came 12 ps
-# ahead of the reference at SS but 28 ps behind it at FF.
+# The repeaters are BUFx6f, so that the wire takes a share of each stage's
+# delay nearer that in the gated branches, which are mostly cells. At this
+# stage with BUFx12f the slices' registers came 25 ps ahead of the
+# reference at SS and 31 ps behind it at FF, and with BUFx6f 21 and 17 ps.
+# BUFx4 took that to 9 and 11 ps but made every branch 180 ps later at SS.
 set repeater BUFx6f_ASAP7_75t_R
 set columns {}
 foreach iterm [dict get $sinks slices] {
@@ -300,7 +300,13 @@ set east_middle [expr {([tcl::mathfunc::min {*}$east_xs] + [tcl::mathfunc::max {
 set east_y [expr {$spine_y + 3}]
 set east_root [drive clk_east [dict get $sinks east] $east_middle $east_y]
 set east_nets [list [[$east_root findITerm Y] getNet]]
-dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y $repeater]
+# The east branch gets BUFx4 for the same reason. The router lays its
+# 60 um stages straight on M6, with 7 to 8 fF where this stage's estimate
+# has 9.6, so the routed branch scales less between corners than the
+# estimate shows. At global route the mesh registers came 1 ps ahead of
+# the reference at SS and 17 ps behind it at FF with BUFx6f, and 12 and
+# 2 ps ahead with BUFx4.
+dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y BUFx4_ASAP7_75t_R]
 dict set roots spares [drive clk_spare [dict get $sinks spares] [expr {$centre_x - 12}] $spine_y]
 detailed_placement
 
