@@ -68,14 +68,56 @@ proc taken {row_y left right} {
 # um the wire gave half of each stage's delay, which does not scale with the
 # corner as the cells do, and the long branches came 70 to 110 ps late at
 # the fast corner after being balanced at the slow one.
-proc repeat_to {name buffer from_x y} {
+proc repeat_to {name buffer from_x y {cell BUFx12f_ASAP7_75t_R}} {
     lassign [$buffer getLocation] x
     set x [expr {$x / double($::dbu)}]
     set stages [expr {int(ceil(abs($x - $from_x) / 60.0))}]
     for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
-        set buffer [drive $name [list [$buffer findITerm A]] [expr {$from_x + ($x - $from_x) * $stage / $stages}] $y]
+        set buffer [drive $name [list [$buffer findITerm A]] [expr {$from_x + ($x - $from_x) * $stage / $stages}] $y $cell]
     }
     return $buffer
+}
+
+# Tree cells join no group when they are made, so legalizing keeps them out
+# of the regions and leaves them at a region's edge, up to 80 um from their
+# registers, which gave clock slews up to 100 ps at TT. Each clock cell
+# whose loads all lie in one group therefore joins that group at the middle
+# of its loads, leaves first. Returns the count.
+proc join_load_groups {} {
+    set block [ord::get_db_block]
+    set joined 0
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master]} continue
+            set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set group NULL
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[$load getGroup] eq "NULL" || ([llength $xs] && [$load getGroup] ne $group)} {
+                    set group NULL
+                    break
+                }
+                set group [$load getGroup]
+                lassign [$load getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {$group eq "NULL"} continue
+            $group addInst $inst
+            $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+            incr changed
+        }
+        incr joined $changed
+        if {!$changed} break
+    }
+    return $joined
 }
 
 # CLOCK GATE CLONES
@@ -83,7 +125,8 @@ proc repeat_to {name buffer from_x y} {
 # before them, and its enable, which often comes from a far slice, loses
 # that time. Each gate whose registers number more than 24 is cloned, one
 # clone for each run of up to 24 registers in order of x, and the clone
-# stands at the middle of its run, so that it is clocked close to them.
+# stands at the middle of its run, in its gate's group, so that it is
+# clocked close to them.
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -123,6 +166,7 @@ foreach inst [$block getInsts] {
         }
         $clone setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
         $clone setPlacementStatus PLACED
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $clone }
         incr clones
     }
     set members [lrange $loads 0 [expr {$count / $runs - 1}]]
@@ -214,6 +258,13 @@ lappend taps $clock_net
 # drives both clock pins, a buffer midway between two columns drives those,
 # and a root at the centre drives both halves. Every path from the root is
 # the same length, so the slices are clocked together.
+#
+# The repeaters are BUFx6f, so that the wire takes a share of each stage's
+# delay nearer that in the gated branches, which are mostly cells. At this
+# stage with BUFx12f the slices' registers came 25 ps ahead of the
+# reference at SS and 31 ps behind it at FF, and with BUFx6f 21 and 17 ps.
+# BUFx4 took that to 9 and 11 ps but made every branch 180 ps later at SS.
+set repeater BUFx6f_ASAP7_75t_R
 set columns {}
 foreach iterm [dict get $sinks slices] {
     set box [$iterm getBBox]
@@ -231,9 +282,10 @@ foreach {left right} $column_buffers {
     set middle [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
     set firsts {}
     foreach column [list $left $right] {
-        lappend firsts [[repeat_to clk_slice_arm [lindex $column 1] $middle $spine_y] findITerm A]
+        lappend firsts [[repeat_to clk_slice_arm [lindex $column 1] $middle $spine_y $repeater] findITerm A]
     }
-    lappend halves [[repeat_to clk_slice_half [drive clk_slice_half $firsts $middle $spine_y] $centre_x $spine_y] findITerm A]
+    lappend halves [[repeat_to clk_slice_half [drive clk_slice_half $firsts $middle $spine_y] $centre_x $spine_y \
+        $repeater] findITerm A]
 }
 set roots [dict create slices [drive clk_slice_root $halves [expr {$centre_x - 6}] $spine_y]]
 
@@ -248,7 +300,13 @@ set east_middle [expr {([tcl::mathfunc::min {*}$east_xs] + [tcl::mathfunc::max {
 set east_y [expr {$spine_y + 3}]
 set east_root [drive clk_east [dict get $sinks east] $east_middle $east_y]
 set east_nets [list [[$east_root findITerm Y] getNet]]
-dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y]
+# The east branch gets BUFx4 for the same reason. The router lays its
+# 60 um stages straight on M6, with 7 to 8 fF where this stage's estimate
+# has 9.6, so the routed branch scales less between corners than the
+# estimate shows. At global route the mesh registers came 1 ps ahead of
+# the reference at SS and 17 ps behind it at FF with BUFx6f, and 12 and
+# 2 ps ahead with BUFx4.
+dict set roots east [repeat_to clk_east_repeat $east_root $centre_x $east_y BUFx4_ASAP7_75t_R]
 dict set roots spares [drive clk_spare [dict get $sinks spares] [expr {$centre_x - 12}] $spine_y]
 detailed_placement
 
@@ -270,11 +328,39 @@ foreach inst [$block getInsts] {
 # With a skew limit, timing repair may rebuild the tree within it, and in a
 # trial it spread the slices' clock pins over 85 ps and moved the east end
 # 72 ps from the mean. A limit of 0 keeps the tree as built.
+#
+# Sign-off holds clock pins to 60 ps of slew at TT. A leaf's slew at SS is
+# 1.03 (wire-bound) to 1.4 (cell-bound) times that at TT, so the same 60 ps
+# as a limit at SS, of which the builder aims at 4/5, keeps TT under it.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 0
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 0 \
+    -max_sink_slew 60
 mark_clock_nets {clk reg_clk}
+puts "GROUPS [join_load_groups] tree cells joined their loads' regions"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF SLEW
+# Three leaves of the spare flops, which lie up to 50 um apart in the
+# strips, still reached 104 ps at TT under the builder's slew limit. A
+# register whose clock slew at SS is over 55 ps gets a BUFx4 of its own
+# beside it.
+set far_sinks 0
+foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes slow -digits 1 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} continue
+    if {max($rise, $fall) <= 55} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    drive clk_leaf [list [$inst findITerm CLK]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] BUFx4_ASAP7_75t_R
+    incr far_sinks
+}
+mark_clock_nets {clk reg_clk}
+estimate_parasitics -placement
+puts "LEAF SLEW $far_sinks registers given their own leaf buffer"
 
 # GATED BRANCHES
 # The branches behind the clock gates differ by their size and spread, up
@@ -298,6 +384,7 @@ dict for {gate time} $means {
     }
 }
 mark_clock_nets {clk reg_clk}
+join_load_groups
 detailed_placement
 estimate_parasitics -placement
 puts [format "GATES %d branches from %.1f to %.1f ps, %d delay cells up to %.1f ps" \
@@ -310,13 +397,16 @@ puts [format "GATES %d branches from %.1f to %.1f ps, %d delay cells up to %.1f 
 # registers nearest it, and every other group the tap nearest the gated
 # registers, which are four fifths of the top's and set the mean. Nearest
 # means at the corner where the two are farthest apart. Moving a root
-# changes the load of its tap, so the choice is made twice.
+# changes the load of its tap, so the choice is made again until it no
+# longer changes, at most four times.
 set groups [dict create slices [dict get $sinks slices] free [dict get $sinks free] gates $gated \
     east [dict get $sinks east] spares [dict get $sinks spares]]
 set report_groups [dict replace $groups gates {} gated $gated]
 dict unset report_groups gates
 set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
-for {set round 0} {$round < 2} {incr round} {
+set chosen {}
+for {set round 0} {$round < 4} {incr round} {
+    set previous $chosen
     set tap_times {}
     set own {}
     dict for {scene slice_delay} $corners {
@@ -357,6 +447,7 @@ for {set round 0} {$round < 2} {incr round} {
         $input connect [lindex $taps $tap]
     }
     estimate_parasitics -placement
+    if {$chosen eq $previous} break
 }
 
 # The line ends at its last used tap.
@@ -563,6 +654,8 @@ check_constraints $build/cts_constraints.txt
 # REPORTS
 estimate_parasitics -placement
 report_clock_groups $report_groups $build/cts_clock.txt
+report_port_offsets {core clk core_* mesh clk mesh_* register reg_clk rp_* scan clk {scan_in[*] scan_out[*]}} \
+    $build/cts_offsets.txt
 report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts_setup.txt
 report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $build/cts_hold.txt
 report_slack_summary $build/cts_slack.txt
