@@ -7,21 +7,24 @@ import subprocess
 import sys
 
 
-def strip_netlist(source, target, ports, instances):
+def strip_netlist(source, target, ports, instances, in_use):
     # Drop output ports that the reference lacks, keeping their nets as wires,
     # and the spare cells, which hold no function. A spare flop on a scan
     # chain becomes a wire from its scan input, so the chain stays driven;
-    # with scan_en held at 0 nothing reads it.
+    # with scan_en held at 0 nothing reads it. Spares that a metal-only
+    # change has put to use stay, with the tie cells of their unused inputs.
     text = open(source).read()
 
     def replace(match):
+        if match.group(1).removesuffix("_tie") in in_use:
+            return match.group(0)
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(0)))
         if "SI" in pins and pins.get("QN"):
             return " assign %s = %s;\n" % (pins["QN"], pins["SI"])
         return ""
 
     for prefix in instances:
-        text = re.sub(r"^ *\w+ %s\w* \(.*?\);\n" % re.escape(prefix), replace, text, flags=re.M | re.S)
+        text = re.sub(r"^ *\w+ (%s\w*) \(.*?\);\n" % re.escape(prefix), replace, text, flags=re.M | re.S)
     header = re.search(r"^module \S+ ?\((.*?)\);", text, flags=re.M | re.S)
     names = [name.strip() for name in header.group(1).split(",")]
     kept = ",\n    ".join(name for name in names if name not in ports)
@@ -42,6 +45,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--remove-instances", action="append", default=[])
+    parser.add_argument("--keep-instance", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--threads", default="6")
     parser.add_argument("--wall", default="1800")
@@ -53,7 +57,8 @@ def main():
     inputs = os.path.join(out, "in")
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(inputs)
-    strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances)
+    strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances,
+                  set(args.keep_instance))
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
     reference = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
