@@ -1,0 +1,171 @@
+source $::env(FLOW_DIR)/l2_slice/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/stepping_b.tcl
+
+# START
+# Stepping A's final database, fill included. Nothing is placed, moved or
+# resized here, and the clock tree is left alone.
+set ::clock_tree_built 1
+read_db $::env(STEPPING_A_DB)
+configure_layout
+read_sdc $constraints/l2_slice.func.sdc
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+gather_spares
+global_route -start_incremental
+
+# NETS OF STEPPING A
+# CTRL is written through the spill enable's load mux, which already has the
+# write strobe in both polarities. The read of CTRL and STATUS, the policy's
+# mode and the reset come from the registers that use them.
+set spill_enable [logic_cell {u_regs.spill_en$*}]
+set spill_next [driver_of [pin_net $spill_enable D] AO221*]
+set write_ctrl_n [pin_net $spill_next A2]
+set write_ctrl [pin_net $spill_next B2]
+
+set read_bit0 [logic_cell {u_regs.cfg_rdata\[0\]$*}]
+set read_low_address [pin_net [driver_of [pin_net $read_bit0 D] AND3*] B]
+set read_bit1 [logic_cell {u_regs.cfg_rdata\[1\]$*}]
+set read_bit1_next [driver_of [pin_net $read_bit1 D] AND2*]
+set read_status_running [pin_net $read_bit1_next A]
+set counter_bit1 [pin_net $read_bit1_next B]
+set address_bit0_n [pin_net [logic_cell {u_regs.request_addr\[0\]$*}] QN]
+
+set mode_bit0 [logic_cell {xbar_rx_mode\[0\]$*}]
+set mode_bit1 [logic_cell {xbar_rx_mode\[1\]$*}]
+set counter_top [pin_net [driver_of [pin_net $mode_bit0 D] AND2*] A]
+
+# rst_n comes late, 545 ps into the cycle, so it enters each new function
+# at its last gate. xbar_rx_mode[1] loads the running state (rst_n), and the
+# inverter ahead of that net's buffer gives the reset high.
+set running [pin_net $mode_bit1 D]
+set running_buffer [driver_of $running BUF*]
+set running_early [pin_net $running_buffer A]
+set reset [pin_net [driver_of $running_early INV*] A]
+
+# The read of STATUS is taken ahead of its reset gate, for the same reason.
+set status_gate [driver_of $read_status_running AND2*]
+if {[pin_net $status_gate A] ne $running_early} { error "the STATUS read is not gated by the running state" }
+set read_status [pin_net $status_gate B]
+
+# WRITE DATA BIT 1
+# A spare flop beside the pin captures cfg_wdata[1] with the request. The
+# pin's inverter is its port buffer. The input delay is 0 ps for hold and
+# the flop's clock comes about 20 ps after the mean, so the bit passes the
+# whole group on its way: a NOR and an AOI22 with their other inputs tied
+# low, a NAND with both inputs joined, and an XOR with one input tied low.
+set pin [pin_place {cfg_wdata[1]}]
+set bit [$block findNet {cfg_wdata[1]}]
+set step 0
+foreach {kind inputs use} {inv A {pin buffer} nor A {hold delay} aoi {A1 A2} {hold delay} nand {A B} {hold delay}
+                           xor A {hold delay}} {
+    set gate [take_spare $kind $pin "cfg_wdata\[1\] $use"]
+    foreach input $inputs {
+        hook $gate $input $bit
+    }
+    set bit [new_net request_rx_disable_[incr step]]
+    hook $gate Y $bit
+}
+set request_bit1 [take_spare flop $pin {request register of cfg_wdata[1]}]
+hook $request_bit1 D $bit
+set request_bit1_n [pin_net $request_bit1 QN]
+
+# CTRL BIT 1
+# The bit loads on a CTRL write and clears in reset. Both flops give only
+# QN, so the load mux takes the complements and gives the next value.
+set place [cell_place $spill_enable]
+set disable [take_spare flop $place {CTRL bit 1, receive disable}]
+set disable_n [pin_net $disable QN]
+set load [take_spare aoi $place {CTRL bit 1 load mux}]
+hook $load A1 $disable_n
+hook $load A2 $write_ctrl_n
+hook $load B1 $request_bit1_n
+hook $load B2 $write_ctrl
+hook $load Y [new_net rx_disable_load]
+set load_n [take_spare inv $place {CTRL bit 1 load mux}]
+hook $load_n A [pin_net $load Y]
+hook $load_n Y [new_net rx_disable_load_n]
+set clear [take_spare nor $place {CTRL bit 1 reset}]
+hook $clear A $reset
+hook $clear B [pin_net $load_n Y]
+hook $clear Y [new_net rx_disable_next]
+hook $disable D [pin_net $clear Y]
+set disabled [take_spare inv $place {CTRL bit 1 true}]
+hook $disabled A $disable_n
+hook $disabled Y [new_net rx_disable]
+
+# RECEIVE MODE
+# Both bits of xbar_rx_mode clear while the bit is set. Bit 1 took the
+# running state alone, bit 0 that and the policy counter's top bit.
+set allow_all [take_spare nor [cell_place $mode_bit1] {xbar_rx_mode[1] next}]
+hook $allow_all A $reset
+hook $allow_all B [pin_net $disabled Y]
+hook $allow_all Y [new_net leader_receive]
+hook $mode_bit1 D [pin_net $allow_all Y]
+set place [cell_place $mode_bit0]
+set follow [take_spare nand $place {xbar_rx_mode[0] next}]
+hook $follow A $disable_n
+hook $follow B $counter_top
+hook $follow Y [new_net follower_receive_n]
+set allow_follow [take_spare nor $place {xbar_rx_mode[0] next}]
+hook $allow_follow A $reset
+hook $allow_follow B [pin_net $follow Y]
+hook $allow_follow Y [new_net follower_receive]
+hook $mode_bit0 D [pin_net $allow_follow Y]
+
+# READ-BACK
+# Bit 1 of the response takes CTRL bit 1 on a read of CTRL, beside the
+# policy counter's bit 1 on a read of STATUS.
+set place [cell_place $read_bit1]
+set read_ctrl [take_spare nand $place {CTRL read}]
+hook $read_ctrl A $read_low_address
+hook $read_ctrl B $address_bit0_n
+hook $read_ctrl Y [new_net read_ctrl_n]
+set read_ctrl_high [take_spare inv $place {CTRL read}]
+hook $read_ctrl_high A [pin_net $read_ctrl Y]
+hook $read_ctrl_high Y [new_net read_ctrl]
+set merge [take_spare aoi $place {response bit 1}]
+hook $merge A1 $read_status
+hook $merge A2 $counter_bit1
+hook $merge B1 [pin_net $read_ctrl_high Y]
+hook $merge B2 [pin_net $disabled Y]
+hook $merge Y [new_net response_bit1_n]
+set response [take_spare nor $place {response bit 1 reset}]
+hook $response A $reset
+hook $response B [pin_net $merge Y]
+hook $response Y [new_net response_bit1]
+hook $read_bit1 D [pin_net $response Y]
+
+write_spare_listing $build/spares_used.txt
+puts "STEPPING B [llength $::used_spares] spares taken, [clear_changed_wires] nets to route"
+
+# ROUTING
+# Only the changed nets are routed again. Cells and fill stay as in A.
+global_route -end_incremental
+detailed_route -output_drc $build/final_drc.rpt -droute_end_iter 64 -verbose 0
+check_changed_routes $build/final_drc.rpt
+check_placement
+
+# CHECKS
+check_macros
+check_supplies {VDD VSS}
+
+# DATABASE, NETLIST AND SDC
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_sdc -digits 3 $build/final.sdc
+
+# PARASITICS AND REPORTS
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/final_setup.txt
+report_checks -scene fast -path_delay min -group_path_count 10 -digits 1 > $build/final_hold.txt
+report_slack_summary $build/final_slack.txt
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $build/final_limits.txt
+report_design_area > $build/final_area.txt
+set spare_outputs [get_pins -of_objects [get_cells [lmap row $::used_spares {lindex $row 0}]] -filter "direction == output"]
+report_checks -scene slow -path_delay max -through $spare_outputs -group_path_count 20 -digits 1 > $build/spares_setup.txt
+report_checks -scene fast -path_delay min -through $spare_outputs -group_path_count 20 -digits 1 > $build/spares_hold.txt

@@ -1,0 +1,119 @@
+# STEPPING B
+# Two metal-only changes on the final databases of stepping A, each level
+# into a folder of its own, with the GDS named by stepping. The patched RTL
+# is the copy that the stepping's patches make.
+STEPPING_B_RTL ?= $(BUILD)/stepping_b/rtl
+SLICE_B := $(BUILD)/l2_slice_b
+CLUSTER_B := $(BUILD)/l2_cluster_b
+SLICE_B_RTL = $(patsubst rtl/%,$(STEPPING_B_RTL)/%,$(SLICE_RTL))
+CLUSTER_B_RTL = $(patsubst rtl/%,$(STEPPING_B_RTL)/%,$(CLUSTER_RTL))
+SLICE_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE_B) THREADS=$(THREADS)
+CLUSTER_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER_B) \
+	THREADS=$(THREADS) SLICE_LEF=$(SLICE_B)/l2_slice.lef SLICE_LIB_SLOW=$(SLICE_B)/l2_slice_slow.lib \
+	SLICE_LIB_FAST=$(SLICE_B)/l2_slice_fast.lib
+
+.PHONY: stepping_b l2_slice_b l2_slice_b-synth l2_slice_b-final l2_slice_b-gds l2_slice_b-views l2_slice_b-equivalence \
+	l2_cluster_b l2_cluster_b-synth l2_cluster_b-final l2_cluster_b-gds l2_cluster_b-equivalence spare-map
+stepping_b: l2_slice_b l2_cluster_b
+l2_slice_b: l2_slice_b-gds l2_slice_b-views
+l2_slice_b-synth: $(SLICE_B)/synth.v
+l2_slice_b-final: $(SLICE_B)/final.odb
+l2_slice_b-gds: $(SLICE_B)/l2_slice_b.gds
+l2_slice_b-views: $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib
+l2_slice_b-equivalence: $(SLICE_B)/equivalence.pass
+l2_cluster_b: l2_cluster_b-gds
+l2_cluster_b-synth: $(CLUSTER_B)/synth.v
+l2_cluster_b-final: $(CLUSTER_B)/final.odb
+l2_cluster_b-gds: $(CLUSTER_B)/l2_cluster_b.gds
+l2_cluster_b-equivalence: $(CLUSTER_B)/equivalence.pass
+
+# SYNTHESIS OF THE PATCHED RTL
+# Sign-off compares each final netlist with these, and the equivalence
+# proofs take their stages as hints.
+$(SLICE_B)/synth.sum: SUM_INPUTS = $(SLICE_B_RTL) tools/synth.tcl $(SLICE_SDC)
+$(SLICE_B)/synth.sum: $(BUILD)/stepping_b/sources.done
+$(SLICE_B)/synth.v: $(SLICE_B)/synth.sum
+	rm -rf $(SLICE_B)/stages
+	$(call synthesize,l2_slice,$(SLICE_B),constraints/l2_slice.func.sdc,$(SLICE_B_RTL))
+	grep -E '^(cells|registers|area|worst slack)' $(SLICE_B)/synth.log
+
+$(CLUSTER_B)/synth.v: SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
+$(CLUSTER_B)/synth.v: CELL_LEFS += $(SLICE_B)/l2_slice.lef
+$(CLUSTER_B)/synth.sum: SUM_INPUTS = $(CLUSTER_B_RTL) tools/synth.tcl $(CLUSTER_SDC) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
+$(CLUSTER_B)/synth.sum: $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
+$(CLUSTER_B)/synth.v: $(CLUSTER_B)/synth.sum
+	rm -rf $(CLUSTER_B)/stages
+	$(call synthesize,l2_cluster,$(CLUSTER_B),constraints/l2_cluster.func.sdc,$(CLUSTER_B_RTL))
+	grep -E '^(cells|registers|area|worst slack)' $(CLUSTER_B)/synth.log
+
+# SLICE: RECEIVE DISABLE
+SLICE_B_FINAL := $(addprefix $(SLICE_B)/final.,odb def v spef sdc)
+$(SLICE_B)/final.sum: SUM_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(SLICE_FLOW) flow/stepping_b.tcl \
+	flow/l2_slice/stepping_b.tcl
+$(SLICE_B)/final.sum: $(SLICE)/final.odb
+$(SLICE_B_FINAL) &: $(SLICE_B)/final.sum
+	$(SLICE_B_ENV) STEPPING_A_DB=$(SLICE)/final.odb $(call layout,flow/l2_slice/stepping_b.tcl,$(SLICE_B)/final.log)
+
+$(SLICE_B)/gds.sum: SUM_INPUTS = $(SLICE_B)/final.def flow/common/stream_gds.py
+$(SLICE_B)/gds.sum: $(SLICE_B)/final.def
+$(SLICE_B)/l2_slice_b.gds: $(SLICE_B)/gds.sum
+	$(PYTHON) flow/common/stream_gds.py --def $(SLICE_B)/final.def --top l2_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --cells ,$(SLICE_CELL_GDS)) \
+		--black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(SLICE_B)/gds.log 2>&1
+
+# The top of stepping B is timed and synthesized against these.
+$(SLICE_B)/views.sum: SUM_INPUTS = $(SLICE_B)/final.odb $(SLICE_B)/final.spef $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
+$(SLICE_B)/views.sum: $(SLICE_B)/final.odb
+$(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef &: $(SLICE_B)/views.sum
+	$(SLICE_B_ENV) CORNERS=slow VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_slow.log)
+$(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib: $(SLICE_B)/l2_slice_%.lib: $(SLICE_B)/views.sum
+	$(SLICE_B_ENV) CORNERS=$* VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_$*.log)
+
+# The changed netlist against the patched RTL, as for stepping A, but the
+# spares that the change took stay in the netlist.
+$(SLICE_B)/equivalence.sum: SUM_INPUTS = $(SLICE_B)/final.v $(SLICE_B)/synth.v $(SLICE_B_RTL) tools/equivalence.py
+$(SLICE_B)/equivalence.sum: $(SLICE_B)/final.v $(SLICE_B)/synth.v
+$(SLICE_B)/equivalence.pass: $(SLICE_B)/equivalence.sum
+	rm -f $@
+	$(call equivalence,l2_slice,$(SLICE_B)/final.v,$(SLICE_B)/stages,$(SLICE_B)/equivalence,\
+		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(SLICE_B)) --constant scan_en=0 \
+		--clock clk,$(SLICE_B_RTL))
+	touch $@
+
+kept_spares = $$(awk 'NR > 1 { print "--keep-instance " $$1 }' $(1)/spares_used.txt)
+
+# CLUSTER: RETURN PRIORITY
+# The cluster of stepping B holds the slice of stepping B, whose views time
+# it and whose GDS is merged into it.
+CLUSTER_B_FINAL := $(addprefix $(CLUSTER_B)/final.,odb def v spef sdc)
+$(CLUSTER_B)/final.sum: SUM_INPUTS = $(CLUSTER)/final.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
+	$(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib flow/stepping_b.tcl \
+	flow/l2_cluster/stepping_b.tcl
+$(CLUSTER_B)/final.sum: $(CLUSTER)/final.odb $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib
+$(CLUSTER_B_FINAL) &: $(CLUSTER_B)/final.sum
+	$(CLUSTER_B_ENV) STEPPING_A_DB=$(CLUSTER)/final.odb CLOCK_REFERENCE=$(CLUSTER)/eco_reference.txt \
+		$(call layout,flow/l2_cluster/stepping_b.tcl,$(CLUSTER_B)/final.log)
+
+$(CLUSTER_B)/gds.sum: SUM_INPUTS = $(CLUSTER_B)/final.def $(SLICE_B)/l2_slice_b.gds flow/common/stream_gds.py
+$(CLUSTER_B)/gds.sum: $(CLUSTER_B)/final.def $(SLICE_B)/l2_slice_b.gds
+$(CLUSTER_B)/l2_cluster_b.gds: $(CLUSTER_B)/gds.sum
+	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER_B)/final.def --top l2_cluster --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_B)/l2_slice.lef) \
+		$(addprefix --cells ,$(SLICE_CELL_GDS) $(SLICE_B)/l2_slice_b.gds) --out $@ > $(CLUSTER_B)/gds.log 2>&1
+
+$(CLUSTER_B)/equivalence.pass: SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
+$(CLUSTER_B)/equivalence.sum: SUM_INPUTS = $(CLUSTER_B)/final.v $(CLUSTER_B)/synth.v $(CLUSTER_B_RTL) tools/equivalence.py
+$(CLUSTER_B)/equivalence.sum: $(CLUSTER_B)/final.v $(CLUSTER_B)/synth.v
+$(CLUSTER_B)/equivalence.pass: $(CLUSTER_B)/equivalence.sum
+	rm -f $@
+	$(call equivalence,l2_cluster,$(CLUSTER_B)/final.v,$(CLUSTER_B)/stages,$(CLUSTER_B)/equivalence,\
+		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(CLUSTER_B)) --constant scan_en=0 \
+		--constant test_mode=0 --clock clk --clock reg_clk,$(CLUSTER_B_RTL))
+	touch $@
+
+# SPARE MAP
+# Spares of both levels from the layouts of A and B, written into the
+# documents. It stops on any cell that B added, removed, moved or resized.
+spare-map: $(SLICE_B)/final.def $(CLUSTER_B)/final.def
+	$(PYTHON) scripts/spare_map.py --level l2_slice --change "receive disable" $(SLICE)/final.def $(SLICE_B)/final.def \
+		--level l2_cluster --change "return priority" $(CLUSTER)/final.def $(CLUSTER_B)/final.def --out doc/spare_map.csv
