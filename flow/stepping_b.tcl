@@ -33,22 +33,71 @@ proc spare_is_free {inst} {
 # The free spare of a kind nearest to a place, given as {x y name} by
 # cell_place or pin_place. USE goes into the listing of the spares taken.
 proc take_spare {kind place use} {
-    lassign $place x y near
     set best ""
     set best_distance 0
     foreach inst [dict get $::free_spares $kind] {
-        set box [$inst getBBox]
-        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        set distance [distance_to $inst $place]
         if {$best eq "" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
     }
     if {$best eq ""} { error "no free spare $kind is left" }
-    dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $best]
-    set microns [format %.1f [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
-    lappend ::used_spares [list [$best getName] [[$best getMaster] getName] $near $microns $use]
+    claim_spare $kind $best $place $use
     return $best
+}
+
+# Free spares of one kind for several places at once, one each, so that the
+# worst of them is as good as it can be. A spare's cost is its distance from
+# its place, less the allowance of that place (all 0 unless given), both in
+# database units. Each place looks at its nearest few, which keeps the search
+# short.
+proc take_spares_together {kind places uses {allowances {}}} {
+    set choices {}
+    foreach place $places allowance $allowances {
+        if {$allowance eq ""} { set allowance 0 }
+        set nearest [lsort -integer -index 1 [lmap inst [dict get $::free_spares $kind] {
+            list $inst [expr {[distance_to $inst $place] - $allowance}]
+        }]]
+        lappend choices [lrange $nearest 0 6]
+    }
+    set ::best_pick {}
+    set ::best_cost {}
+    pick_apart $choices {} -1e12 0
+    if {$::best_pick eq ""} { error "too few free spares $kind" }
+    foreach inst $::best_pick place $places use $uses {
+        claim_spare $kind $inst $place $use
+    }
+    return $::best_pick
+}
+
+proc pick_apart {choices picked worst total} {
+    if {$::best_cost ne "" && ($worst > [lindex $::best_cost 0] ||
+                               ($worst == [lindex $::best_cost 0] && $total >= [lindex $::best_cost 1]))} {
+        return
+    }
+    if {[llength $picked] == [llength $choices]} {
+        set ::best_pick $picked
+        set ::best_cost [list $worst $total]
+        return
+    }
+    foreach choice [lindex $choices [llength $picked]] {
+        lassign $choice inst cost
+        if {$inst in $picked} continue
+        pick_apart $choices [concat $picked [list $inst]] [expr {max($worst, $cost)}] [expr {$total + $cost}]
+    }
+}
+
+proc distance_to {inst place} {
+    lassign $place x y
+    set box [$inst getBBox]
+    return [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+}
+
+proc claim_spare {kind inst place use} {
+    dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $inst]
+    set microns [format %.1f [expr {[distance_to $inst $place] / double([[ord::get_db_block] getDefUnits])}]]
+    lappend ::used_spares [list [$inst getName] [[$inst getMaster] getName] [lindex $place 2] $microns $use]
 }
 
 proc cell_place {inst} {
