@@ -101,3 +101,127 @@ index 59c2635..4cda6b9 100644
 +  assign unused_wdata = ^cfg_wdata[31:2];
  
  endmodule
+diff --git a/tb/l2_cluster_tb.sv b/tb/l2_cluster_tb.sv
+index a164a0f..e44e252 100644
+--- a/tb/l2_cluster_tb.sv
++++ b/tb/l2_cluster_tb.sv
+@@ -617,6 +617,8 @@ module l2_cluster_tb;
+     else if (reads_on * requests_off >= reads_off * requests_on)
+       fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
+                      reads_on, requests_on, reads_off, requests_off));
++
++    receive_disable();
+   endtask
+ 
+   // Puts the followers of the given slices in receive mode, by one cluster
+@@ -741,6 +743,82 @@ module l2_cluster_tb;
+     wait_cycles(8);
+   endtask
+ 
++  // RECEIVE DISABLE
++  // Slice 0 spills a dirty victim of a set that only slice 5 receives. It
++  // must land in slice 5, or be written back to the mesh while CTRL bit 1
++  // of slice 5 is set.
++  task automatic spill_to_five(int set, bit lands, string what);
++    int writebacks;
++    int reads;
++    only_receivers(8'h20, 8'h00);
++    for (int way = 0; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
++    for (int way = 1; way < 4; way++) load(0, set + 256 * way, 1);
++    wait_commands(0, what);
++    writebacks = mesh_writebacks;
++    load(0, set + 256 * 4, 1);
++    wait_commands(0, what);
++    wait_cycles(40);
++    reads = mesh_reads_of_line[set];
++    load(3, set, 1);
++    wait_commands(3, what);
++    if (lands && (mesh_writebacks != writebacks || mesh_reads_of_line[set] != reads))
++      fail($sformatf("%s: the victim of set %0d went to the mesh instead of slice 5", what, set));
++    if (!lands && (mesh_writebacks - writebacks != 1 || mesh_reads_of_line[set] - reads != 1))
++      fail($sformatf("%s: the victim of set %0d gave %0d write-backs and %0d reads, not one of each",
++                     what, set, mesh_writebacks - writebacks, mesh_reads_of_line[set] - reads));
++  endtask
++
++  // The n-th receive-leader set of a slice
++  function automatic int receive_leader(int slice, int n);
++    int found;
++    found = 0;
++    for (int set = 0; set < 256; set++)
++      if (leader_kind[slice][set] == 2'd2) begin
++        if (found == n) return set;
++        found++;
++      end
++    return -1;
++  endfunction
++
++  // With CTRL bit 1 set, slice 5 receives neither in its follower sets nor
++  // in its receive-leader sets, and clearing the bit or a core reset gives
++  // it back its receive mode. Every spill is ordered after the write's
++  // rp_ack. The reset comes in mid-traffic, and each core sends a load and
++  // the register port an access in the first cycle that allows them.
++  task automatic receive_disable();
++    logic [31:0] data;
++    bit error;
++    power_on();
++    write_register(8'h50, 32'h3, 0, "CTRL");
++    expect_register(8'h50, 32'h3, 32'hffff_ffff, 0, "CTRL with receive disabled");
++    for (int n = 0; n < 3; n++) begin
++      spill_to_five(spill_leader(0, n), 0, "receive disabled, follower set");
++      spill_to_five(receive_leader(5, n), 0, "receive disabled, receive-leader set");
++    end
++    write_register(8'h50, 32'h1, 0, "CTRL");
++    spill_to_five(spill_leader(0, 3), 1, "receive enabled, follower set");
++    spill_to_five(receive_leader(5, 3), 1, "receive enabled, receive-leader set");
++
++    write_register(8'h50, 32'h3, 0, "CTRL");
++    for (int core = 0; core < 8; core++) random_traffic(core, 2048 + 128 * core, 128, 1, 40, 20, 60, 8);
++    wait_cycles(800);
++    core_reset(40);
++    set_idle();
++    for (int core = 0; core < 8; core++) begin
++      core_first_request[core] = -1;
++      load(core, 3072 + core);
++    end
++    u_regs.read(8'h50, data, error);
++    if (!error && data != 32'h1) fail($sformatf("receive disable: slice 5 CTRL read %08x right after rst_n rose", data));
++    wait_ready("receive disable reset");
++    wait_cycles(20);
++    for (int core = 0; core < 8; core++)
++      if (core_first_request[core] < 0) fail($sformatf("receive disable: core %0d sent nothing after ready rose", core));
++    drain("receive disable reset");
++    expect_register(8'h50, 32'h1, 32'hffff_ffff, 0, "CTRL after rst_n");
++    spill_to_five(receive_leader(5, 4), 1, "receive-leader set after rst_n");
++  endtask
++
+   // MISS AGAINST AN INCOMING SPILL
+   // Slice 4 alone receives, and its core loads the victim that another
+   // slice is spilling to it. Depending on the offset, the probe takes the
+@@ -1287,14 +1365,14 @@ module l2_cluster_tb;
+     for (int register = 2; register < 16; register++)
+       expect_register(8'(8'h80 + register), 32'h0, 32'hffff_ffff, 0, "unused top register");
+ 
+-    // Writes: CTRL keeps bit 0 only, read-only and unused registers ignore writes
++    // Writes: CTRL keeps bits 1 and 0 only, read-only and unused registers ignore writes
+     for (int slice = 0; slice < 8; slice++) begin
+       write_register(8'(slice * 16), 32'hffff_ffff, 0, "CTRL");
+-      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL keeps bit 0 only");
++      expect_register(8'(slice * 16), 32'h3, 32'hffff_ffff, 0, "CTRL keeps bits 1 and 0 only");
+       write_register(8'(slice * 16), 32'hffff_fffe, 0, "CTRL");
+-      expect_register(8'(slice * 16), 32'h0, 32'hffff_ffff, 0, "CTRL cleared");
++      expect_register(8'(slice * 16), 32'h2, 32'hffff_ffff, 0, "CTRL bit 0 cleared");
+       write_register(8'(slice * 16), 32'h1, 0, "CTRL");
+-      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL set");
++      expect_register(8'(slice * 16), 32'h1, 32'hffff_ffff, 0, "CTRL bit 1 cleared");
+       write_register(8'(slice * 16 + 1), 32'hffff_ffff, 0, "STATUS");
+       expect_register(8'(slice * 16 + 1), 32'h1000, 32'hffff_f000, 0, "STATUS ignores writes");
+       write_register(8'(slice * 16 + 7), 32'hffff_ffff, 0, "unused slice register");
+@@ -1398,7 +1476,7 @@ module l2_cluster_tb;
+ 
+     // A second rst_n, short, while the sweep of the first would still run.
+     // CTRL returns to its reset value.
+-    set_spill(4, 0);
++    write_register(8'h40, 32'h2, 0, "CTRL");
+     core_reset(3);
+     wait_cycles(100);
+     core_reset(2);
