@@ -546,10 +546,12 @@ Registers
      - Description
    * - slice n, 0
      - ``CTRL``
-     - [0] ``spill_en``
+     - [0] ``spill_en``, [1] ``rx_disable`` (stepping B only)
      - 1
-     - 0 stops the slice from spilling. Victims are then written back or
-       dropped. Bits [31:1] are unused, read as 0 and are not stored.
+     - ``spill_en`` at 0 stops the slice from spilling. Victims are then
+       written back or dropped. ``rx_disable`` at 1 keeps the slice out of
+       receive mode. Bits [31:2] are unused, read as 0 and are not stored,
+       and so is bit 1 in stepping A.
    * - slice n, 1
      - ``STATUS``
      - [9:0] policy counter, [11:10] ``xbar_rx_mode``, [12] ready
@@ -568,6 +570,14 @@ Registers
      - Read only.
 
 Other registers of a valid target read as 0 and ignore writes.
+
+In stepping B, ``rx_disable`` resets to 0 and reads back. While it is 1 the
+slice's ``xbar_rx_mode`` is 0, so the top chooses it as the receiver of no
+spill, in its receive-leader sets as in its follower sets. Every spill
+ordered after the write's ``rp_ack`` sees the new value. A spill ordered
+to the slice before that still arrives and is installed. ``STATUS`` keeps
+showing the policy unit's receive mode in bits [11:10], whatever
+``rx_disable`` holds.
 
 Coherence protocol
 ==================
@@ -665,7 +675,10 @@ Ordering rules
   line. Only data beats wait for the output arbiters.
 * The top's output arbiter for each slice alternates data beats of
   returning lines (probe hits and fills) and incoming spills, decided by
-  one return-turn signal.
+  one return-turn signal. In stepping B a returning line goes first
+  whenever the slice has fewer than two unreserved fill credits. Both
+  classes then hold a receive-buffer entry each, so with three entries
+  that is every time both wait.
 
 Fill credits
 ------------

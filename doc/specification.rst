@@ -605,6 +605,7 @@ interface note (section Registers).
 Unused bits read as 0 and are not stored. ``STATUS`` reads 0x9FF after
 reset (counter 0x1FF, ``xbar_rx_mode`` 2, not yet ready). The request is
 captured in an input register that keeps bit 0 of ``cfg_wdata`` only.
+Stepping B stores bit 1 of ``CTRL`` as well (section Stepping B).
 
 Core port
 ---------
@@ -1513,21 +1514,104 @@ Return priority at the top
    that slice's unreserved fill credits fall below two. The counter holds
    at most 3, so below two means that its bit 1 is 0. The change is one OR
    term on ``return_turn`` per arbiter, taken from the inverted output of
-   bit 1. With a NOR2 and an inverter from the spares it is two gates per
-   arbiter and 16 for all eight, within the 30. An arbiter with separate
-   grants would have needed five gates each, 40 in all, which is why A's
-   arbiter is written around one net.
+   bit 1. In A's synthesized arbiter ``return_turn`` is an inverter on the
+   turn register's inverted output, and synthesis of the patched arbiter
+   makes it one NAND2 of that output and bit 1. Each arbiter therefore
+   needs a spare NAND2, and a spare inverter where bit 1 has no net of its
+   own polarity, so at most 16 gates for all eight, within the 30. An
+   arbiter with separate grants would have needed five gates each, 40 in
+   all, which is why A's arbiter is written around one net.
+
+   Both classes wait for a slice only while it has a returning line and an
+   incoming spill on their way, which hold two of its three receive-buffer
+   entries, so its counter is then at most 1. In the cluster, returning
+   lines therefore take every beat for which both classes wait, and the
+   alternation that is kept from two credits on is never called on.
 
 Receive disable in the slice
-   Bit 1 of ``CTRL``, unused in A, keeps the slice out of receive mode by
-   clearing both bits of ``xbar_rx_mode``. It needs a spare flop for the
-   bit, a load mux (about two gates), read-back onto bit 1 of the
-   response register (about two gates), and two gates in front of the
-   ``xbar_rx_mode`` output register to clear the mode bits. The response
-   register's bit 1 is a constant 0 in A but is kept by synthesis under
-   its name, so the read-back needs gates only. Because the slice's input
-   register keeps only bit 0 of ``cfg_wdata``, a second spare flop
-   captures bit 1. That is two flops and about six gates, within the 30.
+   Bit 1 of ``CTRL`` (``rx_disable``), unused in A, keeps the slice out of
+   receive mode. It resets to 0, reads back, and is written together with
+   ``spill_en``. While it is 1 the ``xbar_rx_mode`` output register holds
+   0, so receiver selection passes the slice by in its follower sets and
+   in its receive-leader sets alike. Spills ordered to the slice before
+   the write still arrive and are installed. The policy counter keeps
+   counting, ``STATUS`` still shows the policy unit's mode, and the
+   slice's own victims are spilled as before.
+
+   The slice writes ``CTRL`` at the clock edge at which it raises
+   ``cfg_ack``. ``xbar_rx_mode`` follows one cycle later, the top's copy
+   of it a cycle after that, and the receiver mask of ``cl_receiver`` in
+   the third cycle. A spill whose order is decided in the third cycle
+   after ``cfg_ack`` rises, or later, sees the new value, and one decided
+   earlier may still go to the slice (or pass it by, when the bit is
+   cleared). ``rp_ack`` rises only after the acknowledge has crossed into
+   ``reg_clk``, at least one ``reg_clk`` period (11 cycles) after
+   ``cfg_ack``, so every spill ordered after ``rp_ack`` sees the write.
+
+   The change needs a spare flop for the bit with its load mux, read-back
+   onto bit 1 of the response register, and two gates in front of the
+   ``xbar_rx_mode`` output register. In A the response register's bit 1
+   already carries bit 1 of the policy counter for ``STATUS``, so the
+   read-back needs gates only. Because the slice's input register keeps
+   only bit 0 of ``cfg_wdata``, a second spare flop captures bit 1.
+   Synthesis of the patched ``l2_slice_regs`` alone gives 105 cells
+   against A's 101, the two flops and two gates more. Built from the
+   spare cells (inverter, NAND2, NOR2, AOI22 and XOR2), the change takes
+   two flops and about six gates, within the 30.
+
+Sources and tests of stepping B
+-------------------------------
+
+Stepping A's RTL and testbench stay as they are, so that make still
+rebuilds stepping A. Each change of stepping B is a patch of the RTL and
+the testbench in ``eco/`` (``return_priority.patch`` and
+``receive_disable.patch``), and ``make stepping_b-sources`` applies both, in
+that order, to a copy in ``build/stepping_b``. A patch that no longer fits
+stops the build. ``designs/l2_slice_b.json`` and
+``designs/l2_cluster_b.json`` list the patched copies, and the
+configurations ``signoff/l2_slice_b.toml`` and ``signoff/l2_cluster_b.toml``
+run the function checks of stepping A's configurations on them
+(``make l2_slice_b-function`` and ``make l2_cluster_b-function``).
+
+The patched testbench keeps the twelve runs of stepping A, and the runs
+below show the two changes. Each phase that is new in stepping B has a
+core reset in mid-traffic, after which every core sends a load in the
+first cycle that its port allows. The receive-disable phase also reads
+``CTRL`` in the first register cycle after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=regs``
+     - ``CTRL`` stores bits 1 and 0 and reads both back, bit 1 resets
+       to 0, and a write of 1 clears it
+   * - ``+test=reset``
+     - a core reset returns ``CTRL`` to 1 from 2
+   * - ``+test=spill``
+     - with ``rx_disable`` of slice 5 set, three dirty victims of slice 0
+       in follower sets that only slice 5 receives, and three in slice 5's
+       receive-leader sets, are written back to the mesh. With the bit
+       cleared, and again after a core reset with the bit set, such a
+       victim lands in slice 5.
+   * - ``+test=receiver``
+     - slice 2 takes spills from the seven other slices into its
+       receive-leader sets while its core loads lines from slices 1 and
+       6. The crossbar's assertion ``a_return_first`` checks that in every
+       cycle in which both classes wait for a slice with fewer than two
+       fill credits, the grant goes to a returning line.
+   * - ``make stepping_b-arbiter``
+     - a testbench of one ``cl_out_arbiter`` against the arbitration
+       rules, over 8,000 random cycles with directed cases: returning lines
+       win every contested cycle below two credits, the classes alternate
+       from two credits on, starting with returning lines after reset, and
+       each class is served round robin
+
+The cluster never has both classes waiting with two credits or more, so
+the alternation is shown by the arbiter's own testbench only. The
+testbench of the cluster cannot see the arbiter from its ports either,
+so the return priority there rests on the assertion.
 
 The gate counts are taken from A's netlist before tape-out.
 
