@@ -2,9 +2,35 @@ include = "signoff/l2_slice.limits.toml"
 design = "designs/l2_slice_b.json"
 
 # LAYOUT
-# Stepping B is a metal-only ECO on stepping A's routed slice. Its netlist,
-# layout and GDS under [files], the [frozen] table against stepping A's
-# database and the goals on what that table measures belong here.
+# Stepping B is a metal-only change on stepping A's final slice
+# (flow/l2_slice/stepping_b.tcl). The netlist is the patched RTL as
+# synthesized, which the changed layout must equal.
+[files]
+synth = "build/l2_slice_b/synth.v"
+def = "build/l2_slice_b/final.def"
+gds = "build/l2_slice_b/l2_slice_b.gds"
+
+# Cells, fill and their places, the clock tree, the pins and the outline
+# are stepping A's, and the change adds, removes, moves and resizes no cell.
+[frozen]
+start = "build/l2_slice/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MACROS
 [[macro]]
