@@ -39,7 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
@@ -59,7 +59,12 @@ def main():
     os.makedirs(inputs)
     strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances,
                   set(args.keep_instance))
-    shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+    # Synthesis stages only serve as hints for the netlist they led to. A
+    # netlist changed by an ECO afterwards goes without them, because the
+    # hint ladder then spent the whole budget on the stepping B slice and
+    # the plain search proved it in four minutes.
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
     reference = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
                  "--findings", os.path.join(inputs, "findings.txt")]
@@ -89,7 +94,7 @@ def main():
         "coarse_cells: true",
         "clock: [%s]" % ", ".join("'%s'" % clock for clock in args.clock),
         "constants: {%s}" % constants,
-        "hints: ['in/stages']",
+        *(["hints: ['in/stages']"] if args.stages else []),
         "threads: %s" % args.threads,
         "budget_wall_s: %s" % args.wall,
         "report_json: report.json",

@@ -22,6 +22,7 @@ layout = STAGE_SCRIPT=$(1) $(LAYPNR) --no-guess --allow STA-9719,STA-1122,STA-15
 
 # EQUIVALENCE
 # $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,OPTIONS,RTL_FILES): the netlist
-# against the RTL, with the synthesis stages as hints. Only exit 0 passes.
-equivalence = $(PYTHON) tools/equivalence.py --top $(1) --netlist $(2) --stages $(3) --out $(4) \
+# against the RTL, with the synthesis stages, where given, as hints. Only
+# exit 0 passes.
+equivalence = $(PYTHON) tools/equivalence.py --top $(1) --netlist $(2) $(if $(3),--stages $(3)) --out $(4) \
 	$(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) $(5) $(6) > $(4).log 2>&1
