@@ -28,8 +28,7 @@ l2_cluster_b-gds: $(CLUSTER_B)/l2_cluster_b.gds
 l2_cluster_b-equivalence: $(CLUSTER_B)/equivalence.pass
 
 # SYNTHESIS OF THE PATCHED RTL
-# Sign-off compares each final netlist with these, and the equivalence
-# proofs take their stages as hints.
+# Sign-off compares each final netlist with these.
 $(SLICE_B)/synth.sum: SUM_INPUTS = $(SLICE_B_RTL) tools/synth.tcl $(SLICE_SDC)
 $(SLICE_B)/synth.sum: $(BUILD)/stepping_b/sources.done
 $(SLICE_B)/synth.v: $(SLICE_B)/synth.sum
@@ -70,12 +69,13 @@ $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib: $(SLICE_B)/l2_slic
 	$(SLICE_B_ENV) CORNERS=$* VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_$*.log)
 
 # The changed netlist against the patched RTL, as for stepping A, but the
-# spares that the change took stay in the netlist.
-$(SLICE_B)/equivalence.sum: SUM_INPUTS = $(SLICE_B)/final.v $(SLICE_B)/synth.v $(SLICE_B_RTL) tools/equivalence.py
-$(SLICE_B)/equivalence.sum: $(SLICE_B)/final.v $(SLICE_B)/synth.v
+# spares that the change took stay in the netlist. No synthesis led to this
+# netlist, so the proof takes no stages as hints.
+$(SLICE_B)/equivalence.sum: SUM_INPUTS = $(SLICE_B)/final.v $(SLICE_B_RTL) tools/equivalence.py
+$(SLICE_B)/equivalence.sum: $(SLICE_B)/final.v $(BUILD)/stepping_b/sources.done
 $(SLICE_B)/equivalence.pass: $(SLICE_B)/equivalence.sum
 	rm -f $@
-	$(call equivalence,l2_slice,$(SLICE_B)/final.v,$(SLICE_B)/stages,$(SLICE_B)/equivalence,\
+	$(call equivalence,l2_slice,$(SLICE_B)/final.v,,$(SLICE_B)/equivalence,\
 		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(SLICE_B)) --constant scan_en=0 \
 		--clock clk,$(SLICE_B_RTL))
 	touch $@
@@ -102,11 +102,11 @@ $(CLUSTER_B)/l2_cluster_b.gds: $(CLUSTER_B)/gds.sum
 		$(addprefix --cells ,$(SLICE_CELL_GDS) $(SLICE_B)/l2_slice_b.gds) --out $@ > $(CLUSTER_B)/gds.log 2>&1
 
 $(CLUSTER_B)/equivalence.pass: SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
-$(CLUSTER_B)/equivalence.sum: SUM_INPUTS = $(CLUSTER_B)/final.v $(CLUSTER_B)/synth.v $(CLUSTER_B_RTL) tools/equivalence.py
-$(CLUSTER_B)/equivalence.sum: $(CLUSTER_B)/final.v $(CLUSTER_B)/synth.v
+$(CLUSTER_B)/equivalence.sum: SUM_INPUTS = $(CLUSTER_B)/final.v $(CLUSTER_B_RTL) $(SLICE_B)/l2_slice_slow.lib tools/equivalence.py
+$(CLUSTER_B)/equivalence.sum: $(CLUSTER_B)/final.v $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib
 $(CLUSTER_B)/equivalence.pass: $(CLUSTER_B)/equivalence.sum
 	rm -f $@
-	$(call equivalence,l2_cluster,$(CLUSTER_B)/final.v,$(CLUSTER_B)/stages,$(CLUSTER_B)/equivalence,\
+	$(call equivalence,l2_cluster,$(CLUSTER_B)/final.v,,$(CLUSTER_B)/equivalence,\
 		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(CLUSTER_B)) --constant scan_en=0 \
 		--constant test_mode=0 --clock clk --clock reg_clk,$(CLUSTER_B_RTL))
 	touch $@
