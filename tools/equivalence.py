@@ -7,21 +7,24 @@ import subprocess
 import sys
 
 
-def strip_netlist(source, target, ports, instances):
+def strip_netlist(source, target, ports, instances, in_use):
     # Drop output ports that the reference lacks, keeping their nets as wires,
     # and the spare cells, which hold no function. A spare flop on a scan
     # chain becomes a wire from its scan input, so the chain stays driven;
-    # with scan_en held at 0 nothing reads it.
+    # with scan_en held at 0 nothing reads it. Spares that a metal-only
+    # change has put to use stay, with the tie cells of their unused inputs.
     text = open(source).read()
 
     def replace(match):
+        if match.group(1).removesuffix("_tie") in in_use:
+            return match.group(0)
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(0)))
         if "SI" in pins and pins.get("QN"):
             return " assign %s = %s;\n" % (pins["QN"], pins["SI"])
         return ""
 
     for prefix in instances:
-        text = re.sub(r"^ *\w+ %s\w* \(.*?\);\n" % re.escape(prefix), replace, text, flags=re.M | re.S)
+        text = re.sub(r"^ *\w+ (%s\w*) \(.*?\);\n" % re.escape(prefix), replace, text, flags=re.M | re.S)
     header = re.search(r"^module \S+ ?\((.*?)\);", text, flags=re.M | re.S)
     names = [name.strip() for name in header.group(1).split(",")]
     kept = ",\n    ".join(name for name in names if name not in ports)
@@ -36,12 +39,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--remove-instances", action="append", default=[])
+    parser.add_argument("--keep-instance", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--threads", default="6")
     parser.add_argument("--wall", default="1800")
@@ -53,8 +57,14 @@ def main():
     inputs = os.path.join(out, "in")
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(inputs)
-    strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances)
-    shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+    strip_netlist(args.netlist, os.path.join(inputs, "net.v"), args.remove_port, args.remove_instances,
+                  set(args.keep_instance))
+    # Synthesis stages only serve as hints for the netlist they led to. A
+    # netlist changed by an ECO afterwards goes without them, because the
+    # hint ladder then spent the whole budget on the stepping B slice and
+    # the plain search proved it in four minutes.
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
     reference = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
                  "--findings", os.path.join(inputs, "findings.txt")]
@@ -84,7 +94,7 @@ def main():
         "coarse_cells: true",
         "clock: [%s]" % ", ".join("'%s'" % clock for clock in args.clock),
         "constants: {%s}" % constants,
-        "hints: ['in/stages']",
+        *(["hints: ['in/stages']"] if args.stages else []),
         "threads: %s" % args.threads,
         "budget_wall_s: %s" % args.wall,
         "report_json: report.json",
