@@ -22,8 +22,8 @@ all: l2_slice-handoff l2_cluster-place
 include tools/tools.mk
 include flow/l2_slice/block.mk
 -include flow/l2_cluster/block.mk
--include eco/stepping_b.mk
 include scripts/checks.mk
+-include eco/stepping_b.mk
 
 synth: l2_slice-synth
 floorplan: l2_slice-floorplan
