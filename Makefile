@@ -23,7 +23,6 @@ include tools/tools.mk
 include flow/l2_slice/block.mk
 -include flow/l2_cluster/block.mk
 include scripts/checks.mk
--include eco/stepping_b.mk
 
 synth: l2_slice-synth
 floorplan: l2_slice-floorplan
@@ -35,6 +34,7 @@ gds: l2_slice-gds
 views: l2_slice-views l2_cluster-views
 handoff: l2_slice-handoff l2_cluster-handoff
 eco: l2_slice-eco
+-include eco/stepping_b.mk
 
 model:
 	$(MAKE) -C model/murphi all
