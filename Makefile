@@ -22,6 +22,7 @@ all: l2_slice-handoff l2_cluster-place
 include tools/tools.mk
 include flow/l2_slice/block.mk
 -include flow/l2_cluster/block.mk
+-include eco/stepping_b.mk
 include scripts/checks.mk
 
 synth: l2_slice-synth
@@ -34,7 +35,6 @@ gds: l2_slice-gds
 views: l2_slice-views l2_cluster-views
 handoff: l2_slice-handoff l2_cluster-handoff
 eco: l2_slice-eco
--include eco/stepping_b.mk
 
 model:
 	$(MAKE) -C model/murphi all
