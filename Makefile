@@ -41,93 +41,57 @@ model:
 	$(MAKE) -C model/murphi all
 
 # CI
-# One make run holds every step, so that equivalence and the early sign-off
-# runs start as soon as the slice is placed, beside the function checks. The
-# cluster's mutants take longest, so its function run starts first and gets
-# the most cores. The top is timed against views of the placed slice, so CI
-# never routes the slice.
+# The function checks of both levels run beside the slice's flow through
+# placement and its floorplan check; equivalence and the early sign-off runs
+# of both levels follow, side by side.
 CI := $(BUILD)/ci
-CI_CLUSTER_CORES ?= 7
-CI_SLICE_CORES ?= 4
-CI_THREADS ?= 4
 # Every step runs even after a failure, so that one CI run reports all.
 ci:
-	$(MAKE) -k -j 5 SLICE_VIEW_STAGE=place THREADS=$(CI_THREADS) ci-function-cluster ci-function-slice \
-		l2_slice-check l2_slice-equivalence ci-slice-early ci-cluster-early test
+	status=0; \
+	$(MAKE) -k -j 3 ci-function-slice ci-function-cluster ci-flow || status=1; \
+	$(MAKE) -k -j 3 l2_slice-equivalence ci-slice-early ci-cluster-early || status=1; \
+	exit $$status
 
-.PHONY: ci-function-slice ci-function-cluster ci-slice-early ci-cluster-early test
+.PHONY: ci-function-slice ci-function-cluster ci-flow
 # The bench has passed since its first landing, so mutants run at both levels,
 # and coverage runs from the RTL freeze on.
-ci-function-cluster:
-	signoff run signoff/l2_cluster.toml -j $(CI_CLUSTER_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/l2_cluster.function
-
 ci-function-slice:
-	signoff run signoff/l2_slice.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/l2_slice.function
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/l2_slice.function
 
+ci-function-cluster:
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/l2_cluster.function
+
+ci-flow:
+	$(MAKE) l2_slice-place l2_slice-check test
+
+.PHONY: ci-slice-early ci-cluster-early test
 ci-slice-early: l2_slice-place
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/place.def --out $(CI)/l2_slice.early
 
-ci-cluster-early: l2_slice-views l2_cluster-synth
+# The top is timed against views of the placed slice, written for this run.
+ci-cluster-early: l2_cluster-synth l2_slice-place
+	$(MAKE) l2_slice-views SLICE_VIEW_STAGE=place
 	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
 
 test:
 	$(PYTHON) -m pytest -q tests model/tests
 
 # SIGN-OFF
-# Both steppings of both levels to GDS, each judged by its own sign-off run,
-# then flat timing across the hierarchy and the project's own checks on the
-# final layouts. Steps run side by side where their inputs allow, and every
-# step runs even after another has failed. Each run writes its output to
-# $(SIGNOFF_LOGS), and the verdicts are printed at the end.
-SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat checks
-SLICE_SIGNOFF_JOBS ?= 5
-CLUSTER_SIGNOFF_JOBS ?= 13
+# Both levels to GDS, the sign-off of the slice and then of the cluster, whose
+# check of levels reads the slice's run in its default folder, flat timing
+# across the hierarchy, and the project's own checks on the final layouts.
+# Every step runs even after a failure.
+SIGNOFF_JOBS ?= 6
 CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds
-SLICE_B_TARGETS ?= l2_slice_b-gds
-CLUSTER_B_TARGETS ?= l2_cluster_b-gds
-# $(call judged,STEP,COMMAND): the step's output and exit status, read at the end
-judged = $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status
-
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
-	rm -rf $(SIGNOFF_LOGS)
-	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) -k -j 4 $(addprefix signoff-,$(SIGNOFF_STEPS)) || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if [ -f $(SIGNOFF_LOGS)/$$step.status ]; then \
-	        echo "$$step: $$(tail -n 1 $(SIGNOFF_LOGS)/$$step.log)"; \
-	        [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ] || status=1; \
-	    else \
-	        echo "$$step: not run, its layout failed or has no target"; status=1; \
-	    fi; \
-	done; \
+	$(MAKE) l2_slice-handoff || status=1; \
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) $(CLUSTER_SIGNOFF_TARGETS) || { echo "cluster layout: $(CLUSTER_SIGNOFF_TARGETS) failed or are not defined"; status=1; }; \
+	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) l2_cluster-flat || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	exit $$status
-
-# The cluster's power, IR and levels checks read the slice's report, so each
-# cluster run waits for the slice run of its stepping. That costs little,
-# since a slice run (51 minutes in slice-signoff-4) ends while the cluster is
-# still being laid out (85 minutes from floorplan to GDS in cluster-route-5).
-signoff-l2_slice: l2_slice-handoff
-	$(call judged,l2_slice,signoff run signoff/l2_slice.toml -j $(SLICE_SIGNOFF_JOBS))
-
-signoff-l2_slice_b: $(SLICE_B_TARGETS)
-	$(call judged,l2_slice_b,signoff run signoff/l2_slice_b.toml -j $(SLICE_SIGNOFF_JOBS))
-
-signoff-l2_cluster: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice
-	$(call judged,l2_cluster,signoff run signoff/l2_cluster.toml -j $(CLUSTER_SIGNOFF_JOBS))
-
-# A cluster run can hold 36 GB, so the two never run together.
-signoff-l2_cluster_b: $(CLUSTER_B_TARGETS) signoff-l2_slice_b | signoff-l2_cluster
-	$(call judged,l2_cluster_b,signoff run signoff/l2_cluster_b.toml -j $(CLUSTER_SIGNOFF_JOBS))
-
-# Flat timing reads the slice's netlist and parasitics from its sign-off run.
-signoff-flat: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice
-	$(call judged,flat,$(MAKE) --no-print-directory l2_cluster-flat)
-
-signoff-checks: $(CLUSTER_SIGNOFF_TARGETS) | signoff-flat
-	$(call judged,checks,$(MAKE) --no-print-directory -k checks CHECK_STAGE=final)
 
 # CONTENT SUMS
 # A stage is redone when the content of its inputs changes, not their dates.

@@ -103,23 +103,17 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 set_max_delay 1350 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The pins also reach the data inputs of registers through the test bypass
-# of each synchronizer, which test_mode at 0 deselects. That leg acts only in
-# scan test, where the tester holds the resets still. The list holds the
-# register data pins in the fanout of the pins, which are the only ones that
-# a path from them can reach, and leaves out the clear pins, which the timer
-# counts among the data pins, to keep their bound.
-set reset_ports [get_ports {rst_n reg_rst_n}]
-set reset_fanout [dict create]
-foreach pin [get_fanout -from $reset_ports -flat -endpoints_only -trace_arcs all] {
-  dict set reset_fanout $pin 1
-}
+# The pins also reach the data inputs of the registers through the test
+# bypass of each synchronizer, which test_mode at 0 deselects. That leg acts
+# only in scan test, where the tester holds the resets still. The timer lists
+# the clear pins among the data pins, so they are taken out of this list to
+# keep their bound.
 set clear_pins [all_registers -async_pins]
 set bypass_ends {}
 foreach pin [all_registers -data_pins] {
-  if {[dict exists $reset_fanout $pin] && $pin ni $clear_pins} { lappend bypass_ends $pin }
+  if {$pin ni $clear_pins} { lappend bypass_ends $pin }
 }
-set_false_path -from $reset_ports -to $bypass_ends
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends
 
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. The register port crosses by a
