@@ -41,6 +41,17 @@ def main():
     if top is None:
         sys.exit(f"no cell {args.top} in {args.def_file}")
 
+    # VIA CELLS
+    # The reader makes a cell VIA_NAME for each via that the DEF uses, and a
+    # block's GDS holds its own. The router names generated vias by their
+    # cut array alone, so a block and its top can hold two different vias of
+    # one name (VIA45_1_2_58_58 has an M5 pad of 126 nm in the slice and of
+    # 120 nm, its strap's width, in the cluster), and the merge below would
+    # join both pads into one cell. Each design's via cells carry its name.
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{args.top}_{cell.name}"
+
     # CELL LAYOUTS
     # Each library cell came from the DEF as an empty cell of its name, and
     # the library's GDS fills it. Cells that the design does not use are
