@@ -404,6 +404,13 @@ set groups [dict create slices [dict get $sinks slices] free [dict get $sinks fr
 set report_groups [dict replace $groups gates {} gated $gated]
 dict unset report_groups gates
 set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
+# The slices take the tap after the nearest one. Their branch runs on the
+# spine's wire and swings about 43 ps against the gated registers from SS to
+# FF, and the nearest tap left them 26 ps early at SS, where their core
+# inputs missed setup by 15.9 ps in sign-off (layout of 96752c1), while the
+# core inputs held 13 ps of hold at FF and the slices' outputs 31 ps of
+# setup at SS.
+set slice_tap_shift 1
 set chosen {}
 for {set round 0} {$round < 4} {incr round} {
     set previous $chosen
@@ -436,6 +443,9 @@ for {set round 0} {$round < 4} {incr round} {
                 set best $tap
                 set best_miss $miss
             }
+        }
+        if {$name eq "slices" && $best + $slice_tap_shift < [llength $taps]} {
+            incr best $slice_tap_shift
         }
         dict set chosen $name $best
         puts [format "TAP round %d %s own delay %.1f ps slow, %.1f ps fast, tap %d, off %s by %.1f ps" $round $name \
@@ -643,6 +653,7 @@ repair_timing -setup
 # its fast delay at SS, plain buffers about twice, and the port paths
 # that need hold buffers are the ones short of setup at SS.
 repair_timing -hold -hold_margin 10
+puts "REGIONS [join_regions] repair cells joined"
 detailed_placement
 check_placement
 

@@ -24,6 +24,11 @@ close $file
 load_stage $start
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+# The platform's estimate for signal wire (32 ohm and 0.17 fF a micron) is
+# below what the routed spine repeaters read once extracted (44 ohm and
+# 0.21 fF a micron, layout of 96752c1), so new repeaters were spaced 154 um
+# apart and their inputs came out at up to 401 ps of slew.
+set_wire_rc -signal -resistance 4.4E-02 -capacitance 2.1E-01
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # PARASITICS
@@ -127,10 +132,10 @@ proc faster_clock_gates {setup_margin hold_margin} {
 # edits, and ECO_REPAIR lists the repairs that follow it. The trim goes ahead
 # of setup repair, which takes itself back when its worst end ends worse
 # than it began, so that the mesh inputs it can't mend don't set that end.
-# Hold repair is left out unless asked for: it sizes the buffers of the mesh
-# inputs, which miss setup too, and pads ends that meet hold narrowly, which
-# cost 10 ps of setup and 1,076 buffers on the layout of run
-# cluster-route-4. Setup repair keeps its own watch on hold. Design repair
+# Hold repair comes last, since the stage's own extraction read the mesh
+# inputs' hold at FF 12 ps better than sign-off did (layout of 96752c1,
+# -1.3 ps in sign-off). On the layout of run cluster-route-4, where the mesh
+# inputs missed setup too, it cost 10 ps of setup and 1,076 buffers. Design repair
 # runs ahead of setup repair, because the routed repair of the layout of
 # 453ad9c left 193 pins over the slew limit in the flow's report, most of
 # them inputs of repeaters that drive 150 um or more of the spine.
@@ -139,7 +144,7 @@ set edits [setting ECO_EDITS ""]
 if {$edits ne ""} {
     source $edits
 }
-foreach repair [setting ECO_REPAIR {trim gates design setup}] {
+foreach repair [setting ECO_REPAIR {trim gates design setup hold}] {
     switch $repair {
         trim {
             set count [trim_hold_buffers $setup_margin $hold_margin [setting ECO_TRIM_REACH 20] [setting ECO_TRIM_ROUNDS 8]]
@@ -172,6 +177,7 @@ if {[dict size $changed_cells]} {
         dict set kept_status [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    puts "REGIONS [join_regions] repair cells joined"
     detailed_placement
     dict for {cell status} $kept_status {
         [$block findInst $cell] setPlacementStatus $status

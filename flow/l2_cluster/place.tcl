@@ -370,10 +370,12 @@ puts "SCAN chains 32 to 35 of [join $core_chains {, }] flops, chain 36 of $reg_c
 # REPAIR
 estimate_parasitics -placement
 repair_design
+puts "REGIONS [join_regions] repair cells joined"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 repair_design
+puts "REGIONS [join_regions] repair cells joined"
 detailed_placement
 optimize_mirroring
 check_placement

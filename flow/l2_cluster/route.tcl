@@ -26,6 +26,7 @@ repair_timing -hold -hold_margin 20
 # Repairs move and add cells, so they are legalized and their nets routed
 # again before the tracks are laid.
 global_route -start_incremental
+puts "REGIONS [join_regions] repair cells joined"
 detailed_placement
 global_route -end_incremental
 

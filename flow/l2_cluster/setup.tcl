@@ -55,6 +55,32 @@ proc load_stage {stage} {
     set_layers
 }
 
+# Repair cells join no group, so legalizing keeps them out of the regions
+# and leaves them at a region's edge. Across the 154 um centre region that
+# left spine repeaters 154 um apart, with input slews up to 475 ps at SS
+# (layout of 96752c1). Each free cell that repair put inside a region's box
+# therefore joins that region's group before it is legalized.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {![llength $groups]} continue
+        set group [lindex $groups 0]
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+                lassign [$inst getLocation] x y
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    return $joined
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
