@@ -71,16 +71,26 @@ $(CLUSTER)/route.sum: $(CLUSTER)/cts.odb
 $(CLUSTER)/route.odb: $(CLUSTER)/route.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/route.tcl,$(CLUSTER)/route.log)
 
+# SIGN-OFF PARASITICS OF THE ROUTE
+# The layout tool's own extraction reads wire capacitance about 15% above
+# sign-off's, so the clock's wire-heavy branches come out later in the flow
+# than in sign-off, by 15 ps at the mesh port's registers (layout of
+# ef1c677). The ECO therefore times the route on sign-off's own SPEF files.
+$(CLUSTER)/route_parasitics/parasitics/SS.spef $(CLUSTER)/route_parasitics/parasitics/FF.spef &: $(CLUSTER)/route.odb
+	signoff run signoff/l2_cluster.toml -D stage=route -j $(THREADS) --only parasitics \
+		--out $(CLUSTER)/route_parasitics > $(CLUSTER)/route_parasitics.log 2>&1 || (tail -n 20 $(CLUSTER)/route_parasitics.log; false)
+	test -s $(CLUSTER)/route_parasitics/parasitics/SS.spef -a -s $(CLUSTER)/route_parasitics/parasitics/FF.spef
+
 # TIMING ECO
-# Trims stale hold buffers, swaps clock gates and repairs setup on the
-# routed database, timed on its own extraction. CLUSTER_ECO_SPEF_SLOW and
-# _FAST may name sign-off's parasitics of this same route instead.
-CLUSTER_ECO_SPEF_SLOW ?=
-CLUSTER_ECO_SPEF_FAST ?=
+# Trims stale hold buffers, swaps clock gates and repairs timing on the
+# routed database, timed on sign-off's parasitics of the route. With
+# CLUSTER_ECO_SPEF_SLOW and _FAST set empty, it extracts its own.
+CLUSTER_ECO_SPEF_SLOW ?= $(CLUSTER)/route_parasitics/parasitics/SS.spef
+CLUSTER_ECO_SPEF_FAST ?= $(CLUSTER)/route_parasitics/parasitics/FF.spef
 $(CLUSTER)/eco.sum: SUM_INPUTS = $(CLUSTER)/route.odb $(CLUSTER)/route_reference.txt $(CLUSTER_ECO_SPEF_SLOW) \
 	$(CLUSTER_ECO_SPEF_FAST) $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) flow/l2_cluster/clock_arrival.tcl \
 	flow/l2_cluster/eco.tcl
-$(CLUSTER)/eco.sum: $(CLUSTER)/route.odb
+$(CLUSTER)/eco.sum: $(CLUSTER)/route.odb $(CLUSTER_ECO_SPEF_SLOW) $(CLUSTER_ECO_SPEF_FAST)
 $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt &: $(CLUSTER)/eco.sum
 	$(CLUSTER_ENV) ECO_START=route ECO_NAME=eco ECO_SPEF_SLOW=$(CLUSTER_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(CLUSTER_ECO_SPEF_FAST) \
 		$(call layout,flow/l2_cluster/eco.tcl,$(CLUSTER)/eco.log)
