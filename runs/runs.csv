@@ -33,3 +33,4 @@ cluster-stepb-1,fc36ef2,l2_cluster_b,stepping_b,-354.5,-7273.2,13.7,,0,447647,
 cluster-route-6,9bd11d6,l2_cluster,final,-6.8,-13.6,13.5,,0,447880,
 slice-signoff-7,25ecc98,l2_slice,signoff,11.5,,1.5,,0,54476,
 cluster-route-7,ef1c677,l2_cluster,final,-1.0,-1.9,15.4,,0,447190,
+cluster-route-8,1ed56bd,l2_cluster,final,-9.5,-1279.5,14.3,,0,447178,
