@@ -121,8 +121,9 @@ signoff-l2_cluster: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice
 signoff-l2_cluster_b: $(CLUSTER_B_TARGETS) signoff-l2_slice_b | signoff-l2_cluster
 	$(call judged,l2_cluster_b,signoff run signoff/l2_cluster_b.toml -j $(CLUSTER_SIGNOFF_JOBS))
 
-# Flat timing reads the slice's netlist and parasitics from its sign-off run.
-signoff-flat: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice
+# Flat timing reads both levels' netlists and parasitics from their sign-off
+# runs.
+signoff-flat: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice signoff-l2_cluster
 	$(call judged,flat,$(MAKE) --no-print-directory l2_cluster-flat)
 
 signoff-checks: $(CLUSTER_SIGNOFF_TARGETS) | signoff-flat

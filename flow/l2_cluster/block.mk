@@ -122,14 +122,16 @@ $(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
 
 # FLAT TIMING
 # The top's netlist with the eight slice netlists and the parasitics of both
-# levels, in both modes at both corners, one session each. The slice comes
-# from its own sign-off run, whose netlist and parasitics belong together.
+# levels, in both modes at both corners, one session each. Each level comes
+# from its own sign-off run, whose netlist and parasitics belong together,
+# so that the top is read with sign-off's extraction and not the layout
+# tool's, which reads its wire capacitance about 15% higher.
 # CORNER in a parasitics path stands for SS or FF, so that each corner reads
 # its own extraction. A top without a clock tree, such as a placed one, is
 # timed with CLUSTER_FLAT_CLOCKS=ideal.
 CLUSTER_FLAT := $(CLUSTER)/flat
-CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/final.v
-CLUSTER_FLAT_SPEF ?= $(CLUSTER)/final.spef
+CLUSTER_FLAT_NETLIST ?= $(BUILD)/signoff/l2_cluster/layout/final.v
+CLUSTER_FLAT_SPEF ?= $(BUILD)/signoff/l2_cluster/parasitics/CORNER.spef
 SLICE_FLAT_NETLIST ?= $(BUILD)/signoff/l2_slice/layout/final.v
 SLICE_FLAT_SPEF ?= $(BUILD)/signoff/l2_slice/parasitics/CORNER.spef
 CLUSTER_FLAT_CLOCKS ?= propagated
