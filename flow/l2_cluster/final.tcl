@@ -23,6 +23,252 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# SLICE PIN ENDS
+# A few of the slice's M5 pins carry an obstruction of the pin's own width,
+# which is the slice's wire into the pin. The router's checker in sign-off
+# reads every routed corner within 48 nm of that obstruction's ends as a
+# breach of the M5 end-of-line keep-out, though the router here takes it as
+# legal. Routing repairs drop wire that is added before them, so these pins
+# are mended here, after the last routing step. A pin whose wire does not
+# match what the mend expects stops the run.
+proc wire_paths {net} {
+    set names {}
+    foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+        dict set names [set ::odb::dbWireDecoder_$name] $name
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths {}
+    while {[set op [dict get $names [$decoder next]]] ne "END_DECODE"} {
+        switch $op {
+            PATH {
+                if {[info exists path]} { lappend paths $path }
+                set path [dict create layer [$decoder getLayer] type [$decoder getWireType] rule {} items {}]
+            }
+            RULE { dict set path rule [$decoder getRule] }
+            POINT { dict lappend path items [list point {*}[$decoder getPoint]] }
+            POINT_EXT { dict lappend path items [list point {*}[$decoder getPoint_ext]] }
+            TECH_VIA { dict lappend path items [list tech_via [$decoder getTechVia]] }
+            VIA { dict lappend path items [list via [$decoder getVia]] }
+            RECT { dict lappend path items [list rect {*}[$decoder getRect]] }
+            ITERM { dict lappend path items [list iterm [$decoder getITerm]] }
+            BTERM { dict lappend path items [list bterm [$decoder getBTerm]] }
+            default { error "[$net getName]: wire with a $op, which the pin mend does not copy" }
+        }
+    }
+    if {[info exists path]} { lappend paths $path }
+    odb::delete_dbWireDecoder $decoder
+    return $paths
+}
+
+proc write_wire_paths {net paths} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+        if {[dict get $path rule] ne ""} {
+            $encoder newPath [dict get $path layer] [dict get $path type] [dict get $path rule]
+        } else {
+            $encoder newPath [dict get $path layer] [dict get $path type]
+        }
+        foreach item [dict get $path items] {
+            set values [lassign $item kind]
+            switch $kind {
+                point { $encoder addPoint {*}$values }
+                tech_via { $encoder addTechVia {*}$values }
+                via { $encoder addVia {*}$values }
+                rect { $encoder addRect {*}$values }
+                iterm { $encoder addITerm {*}$values }
+                bterm { $encoder addBTerm {*}$values }
+            }
+        }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+}
+
+proc path_points {path} {
+    lmap item [dict get $path items] { if {[lindex $item 0] ne "point"} continue; lrange $item 1 2 }
+}
+
+proc path_via {path} {
+    foreach item [dict get $path items] {
+        if {[lindex $item 0] eq "tech_via"} { return [[lindex $item 1] getName] }
+    }
+    return ""
+}
+
+proc layer_name {path} { [dict get $path layer] getName }
+
+# Master box to die box, for the orientations that the slices take.
+proc placed_box {inst box} {
+    set bounds [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    switch [$inst getOrient] {
+        R0 { return [list [expr {[$bounds xMin] + $x1}] [expr {[$bounds yMin] + $y1}] [expr {[$bounds xMin] + $x2}] [expr {[$bounds yMin] + $y2}]] }
+        MX { return [list [expr {[$bounds xMin] + $x1}] [expr {[$bounds yMax] - $y2}] [expr {[$bounds xMin] + $x2}] [expr {[$bounds yMax] - $y1}]] }
+        default { error "[$inst getName]: orientation [$inst getOrient] is not handled by the pin mend" }
+    }
+}
+
+# Pins of a block on M5 with an obstruction of the same width over them.
+proc covered_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+                foreach obstruction [$master getObstructions] {
+                    if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne "M5"} continue
+                    if {[$obstruction xMin] == [$box xMin] && [$obstruction xMax] == [$box xMax]
+                        && [$obstruction yMin] < [$box yMax] && [$obstruction yMax] > [$box yMin]} {
+                        lappend pins [list [$mterm getName] $box $obstruction]
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc mend_pin {inst pin_name pin_box obstruction} {
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} return
+    lassign [placed_box $inst $pin_box] x1 y1 x2 y2
+    lassign [placed_box $inst $obstruction] ox1 oy1 ox2 oy2
+    set x [expr {($x1 + $x2) / 2}]
+    # Outer end on the slice's edge, and the direction out of the slice.
+    if {$y2 == [[$inst getBBox] yMax]} {
+        lassign [list $y2 $y1 1] outer inner out
+    } elseif {$y1 == [[$inst getBBox] yMin]} {
+        lassign [list $y1 $y2 -1] outer inner out
+    } else {
+        error "[$inst getName]/$pin_name: not on the slice's upper or lower edge"
+    }
+    set keep_out 60
+    set paths [wire_paths $net]
+
+    if {($out > 0 && $oy1 >= $inner) || ($out < 0 && $oy2 <= $inner)} {
+        # The obstruction ends in the pin. The wire is carried on through the
+        # pin and 60 nm past both of its ends, each piece from an end of the
+        # wire there, since the wiring check takes overlapping pieces for an
+        # open.
+        set layer [[ord::get_db_tech] findLayer M5]
+        set reach [expr {$keep_out - [$layer getWidth] / 2}]
+        set ys {}
+        foreach path $paths {
+            set points [path_points $path]
+            if {[layer_name $path] eq "M5" && [path_via $path] eq "" && [llength $points] == 2
+                && [lindex $points 0 0] == $x && [lindex $points 1 0] == $x} {
+                set span [lmap point $points { lindex $point 1 }]
+                if {[tcl::mathfunc::min {*}$span] <= max($y1, $y2) && [tcl::mathfunc::max {*}$span] >= min($y1, $y2)} {
+                    lappend ys {*}$span
+                }
+            }
+        }
+        if {$ys eq ""} {
+            error "[$inst getName]/$pin_name: no M5 wire joins the pin"
+        }
+        set low [tcl::mathfunc::min {*}$ys]
+        set high [tcl::mathfunc::max {*}$ys]
+        if {$low > min($y1, $y2) - $reach} {
+            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
+                [list point $x $low] [list point $x [expr {min($y1, $y2) - $reach}]]]]
+        }
+        if {$high < max($y1, $y2) + $reach} {
+            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
+                [list point $x $high] [list point $x [expr {max($y1, $y2) + $reach}]]]]
+        }
+        write_wire_paths $net $paths
+        return "through"
+    }
+
+    # The obstruction runs on past the pin's inner end, so no M5 wire can
+    # join the pin. The via from M4 is moved into the pin, with its M5 pad
+    # 1 nm inside the pin's outer end, and the M4 jog and the M3 under it
+    # follow.
+    foreach box [[[ord::get_db_tech] findVia VIA45] getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M5"} { set via_reach [expr {-[$box yMin]}] }
+    }
+    set lifted [expr {$outer - $out * ($via_reach + 1)}]
+    set kept {}
+    set foot {}
+    foreach path $paths {
+        set points [path_points $path]
+        if {[layer_name $path] eq "M5" && [path_via $path] eq "" && [llength $points] == 2
+            && [lindex $points 0 0] == $x && [lindex $points 1 0] == $x} {
+            set ys [lmap point $points { lindex $point 1 }]
+            if {[tcl::mathfunc::min {*}$ys] <= max($y1, $y2) && [tcl::mathfunc::max {*}$ys] >= min($y1, $y2)} {
+                foreach y $ys {
+                    if {$out * ($y - $outer) > 0} { lappend foot $y }
+                }
+                continue
+            }
+        }
+        lappend kept $path
+    }
+    if {[llength $foot] != 1} {
+        error "[$inst getName]/$pin_name: [llength $foot] M5 wires from outside join the pin, where one is expected"
+    }
+    set level [lindex $foot 0]
+
+    # M3 column under the M4 jog
+    set column $x
+    foreach path $kept {
+        set points [path_points $path]
+        if {[layer_name $path] eq "M4" && [llength $points] == 2 && [path_via $path] eq ""
+            && [lindex $points 0 1] == $level && [lindex $points 1 1] == $level} {
+            set ends [lmap point $points { lindex $point 0 }]
+            if {$x in $ends} { set column [lindex [lsearch -all -inline -not $ends $x] 0] }
+        }
+    }
+
+    set paths {}
+    set vias 0
+    foreach path $kept {
+        set layer [layer_name $path]
+        set points [path_points $path]
+        set ends [lmap point $points { lindex $point 0 }]
+        set on_level [expr {[llength $points] > 0 && [lsearch -exact -index 1 $points $level] == 0}]
+        if {$layer eq "M4" && $on_level && ($x in $ends || $column in $ends)} {
+            if {[llength [lsearch -all -inline -not -regexp $ends "^($x|$column)\$"]]} {
+                error "[$inst getName]/$pin_name: M4 wire at the pin's foot runs on past its via"
+            }
+            set lift all
+            incr vias [expr {[path_via $path] eq "VIA45"}]
+        } elseif {$layer eq "M3" && $on_level && $ends eq [list $column] && [path_via $path] eq "VIA34"} {
+            set lift all
+        } elseif {$layer eq "M3" && [path_via $path] eq "" && [list $column $level] in $points} {
+            set lift end
+        } else {
+            lappend paths $path
+            continue
+        }
+        dict set path items [lmap item [dict get $path items] {
+            if {[lindex $item 0] eq "point" && ($lift eq "all" || [lrange $item 1 2] eq [list $column $level])} {
+                lreplace $item 2 2 $lifted
+            } else {
+                set item
+            }
+        }]
+        lappend paths $path
+    }
+    if {$vias != 1} {
+        error "[$inst getName]/$pin_name: $vias VIA45 at the foot ($x, $level) of the pin's wire, where one is expected"
+    }
+    write_wire_paths $net $paths
+    return "via in pin"
+}
+
+set mended {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [covered_pins [$inst getMaster]] {
+        set how [mend_pin $inst {*}$pin]
+        if {$how ne ""} { lappend mended "[$inst getName]/[lindex $pin 0] ($how)" }
+    }
+}
+puts "PIN ENDS [llength $mended] mended: [join $mended {, }]"
+
 # CHECKS
 check_macros
 check_supplies {VDD VSS}

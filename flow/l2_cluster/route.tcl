@@ -50,38 +50,6 @@ set_propagated_clock [all_clocks]
 
 layout_hook routed
 
-# SCAN INPUT PIN ENDS
-# Each slice's scan_in[3] wire is carried on 60 nm past the pin's inner end.
-# The slice abstract repeats that pin as an obstruction, and sign-off's
-# routing check, unlike the router's, reads the obstruction's inner end
-# against the wire as a breach of the M5 end-of-line keep-out (48 nm).
-set block [ord::get_db_block]
-set layer [[ord::get_db_tech] findLayer M5]
-set half_width [expr {[$layer getWidth] / 2}]
-set overrun [$block micronsToDbu 0.060]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "l2_slice"} {
-        continue
-    }
-    set iterm [$inst findITerm {scan_in[3]}]
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMax] == [[$inst getBBox] yMax]} {
-        set from [expr {[$pin yMax] - $half_width}]
-        set to [expr {[$pin yMin] - $overrun + $half_width}]
-    } else {
-        set from [expr {[$pin yMin] + $half_width}]
-        set to [expr {[$pin yMax] + $overrun - $half_width}]
-    }
-    set encoder [odb::new_dbWireEncoder]
-    $encoder append [[$iterm getNet] getWire]
-    $encoder newPath $layer ROUTED
-    $encoder addPoint $x $from
-    $encoder addPoint $x $to
-    $encoder end
-    odb::delete_dbWireEncoder $encoder
-}
-
 check_placement
 
 # CHECKS
