@@ -102,10 +102,11 @@ proc layer_name {path} { [dict get $path layer] getName }
 # Master box to die box, for the orientations that the slices take.
 proc placed_box {inst box} {
     set bounds [$inst getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set x1 [expr {[$bounds xMin] + [$box xMin]}]
+    set x2 [expr {[$bounds xMin] + [$box xMax]}]
     switch [$inst getOrient] {
-        R0 { return [list [expr {[$bounds xMin] + $x1}] [expr {[$bounds yMin] + $y1}] [expr {[$bounds xMin] + $x2}] [expr {[$bounds yMin] + $y2}]] }
-        MX { return [list [expr {[$bounds xMin] + $x1}] [expr {[$bounds yMax] - $y2}] [expr {[$bounds xMin] + $x2}] [expr {[$bounds yMax] - $y1}]] }
+        R0 { return [list $x1 [expr {[$bounds yMin] + [$box yMin]}] $x2 [expr {[$bounds yMin] + [$box yMax]}]] }
+        MX { return [list $x1 [expr {[$bounds yMax] - [$box yMax]}] $x2 [expr {[$bounds yMax] - [$box yMin]}]] }
         default { error "[$inst getName]: orientation [$inst getOrient] is not handled by the pin mend" }
     }
 }
