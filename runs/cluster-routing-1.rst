@@ -32,13 +32,15 @@ It is in ``route.def`` of the current main build and gone from
 ``eco.def``, because the ECO's routing removes the stub. It also did not
 cover ``scan_out[2]`` and ``core_wdata[124]``.
 
-Most of the other markers in the tile reports are not real. Sign-off runs
-the checker with three tile sizes (13, 17 and 21 um) and leaves out the
-false markers at tile edges. In the ten strips that had finished at all
-three sizes on cluster-route-6, only 36 markers were reported at every
-size, and all of them are these M5 keep-outs at slice pins. The markers in
-the spine's centre change from one tile size to the next (190, 14 and 54
-in the strip at x 783 to 871 um).
+The 36 tile reports of cluster-route-6 hold 811 markers: 571 end-of-line
+keep-outs (234 on M5, 128 on M2, 102 on M3), 87 end-of-line spacings, 74
+metal spacings, 64 corner spacings, 12 minimum widths and 3 shorts. Most
+of them are not real. The reports come at three tile sizes (13, 17 and
+21 um), and sign-off leaves out the false markers at tile edges. In the ten
+strips that had finished at all three sizes, only 36 markers were reported
+at every size, and all of them are these M5 keep-outs at slice pins. The
+markers in the spine's centre change from one tile size to the next (190,
+14 and 54 in the strip at x 783 to 871 um).
 
 Mend
 ----
@@ -58,7 +60,7 @@ added before it. The extension in ``route.tcl`` was removed.
   outer end, so the net's M5 metal is the pin alone. The M4 jog and the
   M3 below it move up with the via (for example from y 5.340 to
   5.424 um). The new cut is 36 nm from the slice's own V4 cut, and the M4
-  jog is 36 nm below the slice's M4.
+  jog is 36 nm from the slice's M4.
 
 The stage stops with an error when a pin's wire does not have the shape
 that the mend expects. On the final database, where ``core_wdata[124]``
@@ -102,11 +104,26 @@ Before, on main's layout::
         bbox = (236.1120, 5.4840) - (236.1120, 5.5070) on Layer M5
 
 After the mend, ``final.log`` lists all 24 pins as mended, no marker lies
-at a slice pin, and the flow's own checks of the final stage pass.
+at a slice pin, and the flow's own checks of the final stage pass. The
+flow's wiring check lists the 16 scan stubs as dead ends, which it
+accepts.
 
-The whole die was checked at the 13 um tile size only, and only on main's
-layout (512 markers in 10 minutes, mostly in the centre strips). On this
-layout, only the bands were checked at all three sizes.
+The whole die of this layout was also checked, 13 strips at each tile size
+in sessions of their own (about 15 minutes a size with 4 threads, up to
+10 GB a session). It gave 464, 161 and 54 markers, none at every size and
+none away from a tile edge. On main's layout the whole die gave 512 markers
+at 13 um, which are these 464 plus the 48 at the pins. It was not checked
+there at the other two sizes.
+
+DRC near the mended pins
+------------------------
+
+The kit's DRC deck was run in KLayout, outside the repository, on 4 um
+windows around the 24 pins. The windows were cut from the GDS of this build
+and from main's. Within 0.5 um of the pins, neither layout has a marker on
+M3 to M5 or on V3 and V4. What remains there are rules of the cells and of
+V5 that the window's edge cuts (ACTIVE, LIG, V0 and V5 to M6), and main's
+windows show them too.
 
 Timing
 ------
@@ -125,6 +142,5 @@ Sign-off's routing check was started on this layout with ``-j 3``. It was
 stopped after its first tile (x below 130.8 um, no marker), when the
 machine's free memory fell to nothing beside the whole cluster sign-off
 and the tile had taken 19 minutes. So there is no sign-off verdict, and no
-trace of opens and shorts. The GDS, DRC and LVS were not run, so the moved
-vias and jogs have not been seen by the DRC deck. Stepping B's cluster
-starts from this final stage and was not rebuilt.
+trace of opens and shorts. The whole DRC and LVS were not run. Stepping B's
+cluster starts from this final stage and was not rebuilt.
