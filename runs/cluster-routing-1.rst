@@ -75,8 +75,8 @@ DEF, outside the repository. It ran at the three tile sizes with the same
 gcell step as sign-off's tiles, over four bands at the slices' edges: y 0
 to 12, 150 to 163, 262 to 275 and 413 to 425 um. Each band set took about
 10 minutes with 4 threads. A marker that every tile size reports is taken
-as real. On both layouts, the markers that only some sizes report all lie on a tile
-edge or 2 um from one.
+as real. On both layouts, the markers that only some sizes report all lie
+on a tile edge or 2 um from one.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +120,11 @@ DRC near the mended pins
 
 The kit's DRC deck was run in KLayout, outside the repository, on 4 um
 windows around the 24 pins. The windows were cut from the GDS of this build
-and from main's. Within 0.5 um of the pins, neither layout has a marker on
-M3 to M5 or on V3 and V4. What remains there are rules of the cells and of
-V5 that the window's edge cuts (ACTIVE, LIG, V0 and V5 to M6), and main's
-windows show them too.
+and from main's. Within 0.5 um of the pins, this build has no marker on M3
+to M5 or on V3 and V4, where main has 8 (M4.S.5 and M5.S.5, short parallel
+runs beside scan pins). What remains there are rules of the cells and
+of V5 that the window's edge cuts (ACTIVE, LIG, V0 and V5 to M6), and
+main's windows show them too.
 
 Timing
 ------
