@@ -70,3 +70,23 @@ Not run on this layout: sign-off's DRC, LVS, routing, clocks, IR and the
 timing audit (they run in cluster-signoff-5 on cluster-route-7, whose
 placement, tree and routing differ from this layout only in the ECO's
 1,235 rerouted nets).
+
+Flat timing
+-----------
+
+``make l2_cluster-flat`` with the top's netlist and parasitics from the
+``--only slack,electrical`` run above and the slice's from
+slice-signoff-8 (the flow of fb1ec17 onward reads both levels from their
+sign-off runs by default)::
+
+    PASS func SS: setup +0.3 ps, hold +11.3 ps, 0 and 0 endpoints failing, clocks propagated
+    PASS func FF: setup +185.7 ps, hold +5.7 ps, 0 and 0 endpoints failing, clocks propagated
+    PASS shift SS: setup +426.7 ps, hold +11.3 ps, 0 and 0 endpoints failing, clocks propagated
+    PASS shift FF: setup +832.8 ps, hold +5.7 ps, 0 and 0 endpoints failing, clocks propagated
+
+The worst flat setup ends are the slices' core port registers behind
+``core_wdata`` and ``core_req`` (+0.3 ps), where each level alone reads
++6.7 ps and more. The same run lists 369 of the 3,495 registers on port
+paths more than 45.5 ps (5% of the period) from the top's mean clock
+arrival, the worst a spare flop 125.5 ps early; sign-off's clocks check
+holds these registers to that bound.
