@@ -95,6 +95,30 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[36]}]
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# SLICE WRITE DATA BIT 1
+# Stepping B's slice reads cfg_wdata[1], which stepping A's slice leaves
+# unconnected, so A's slice view has no check on that pin and its wire would
+# be laid out untimed for B to reuse. A data check against each slice's
+# clock pin gives the pin the specification's budget for the slice's cfg_*
+# inputs in both steppings, and in B the slice view's own check comes on
+# top. The slice's mean register clock lies 293 ps after its clock pin at
+# SS and 165 ps after it at FF. Setup: at SS the bit must reach the pin
+# within 645 ps of that clock, 29 ps after the next edge at the pin, and
+# the check also takes off its 27 ps of uncertainty, so the margin is
+# -56 ps (-55 ps is used). Hold: at FF, where hold binds, the bit must not
+# come before that clock, which the check's 8 ps of uncertainty and a
+# margin of 160 ps cover. A data check compares with the edge that
+# launched the data, so both margins carry one period. In flat timing the
+# slice's own registers check the pin.
+set period [get_property [get_clocks clk] period]
+for {set slice 0} {$slice < 8} {incr slice} {
+  if {[get_property [get_cells u_slice$slice] is_hierarchical]} continue
+  set slice_clock [get_pins u_slice$slice/clk]
+  set bit [get_pins "u_slice$slice/cfg_wdata\[1\]"]
+  set_data_check -rise_from $slice_clock -to $bit -setup [expr {-$period - 55}]
+  set_data_check -rise_from $slice_clock -to $bit -hold [expr {$period + 160}]
+}
+
 # RESETS
 # Both resets are asynchronous at the pins. The bound keeps the wires to the
 # clear pins within the one and a half core cycles of the crossings below,
