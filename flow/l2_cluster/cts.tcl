@@ -82,7 +82,8 @@ proc repeat_to {name buffer from_x y {cell BUFx12f_ASAP7_75t_R}} {
 # of the regions and leaves them at a region's edge, up to 80 um from their
 # registers, which gave clock slews up to 100 ps at TT. Each clock cell
 # whose loads all lie in one group therefore joins that group at the middle
-# of its loads, leaves first. Returns the count.
+# of its loads, leaves first. Spare flops stand firm in no group, so they
+# count for the place but not for the group. Returns the count.
 proc join_load_groups {} {
     set block [ord::get_db_block]
     set joined 0
@@ -100,12 +101,17 @@ proc join_load_groups {} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[$load getGroup] eq "NULL" || ([llength $xs] && [$load getGroup] ne $group)} {
+                lassign [$load getLocation] x y
+                if {[string match spare_*_flop [$load getName]]} {
+                    lappend xs $x
+                    lappend ys $y
+                    continue
+                }
+                if {[$load getGroup] eq "NULL" || ($group ne "NULL" && [$load getGroup] ne $group)} {
                     set group NULL
                     break
                 }
                 set group [$load getGroup]
-                lassign [$load getLocation] x y
                 lappend xs $x
                 lappend ys $y
             }
@@ -205,15 +211,36 @@ puts "TRUNK [llength $trunk] buffers from the pin at x [format %.1f $pin_x] um t
 # slices' clock pins, the clock gates and free registers of the centre
 # block, the mesh port's pin registers at the east end, and the spare flops,
 # which lie all over the strips and the spine.
+#
+# A spare flop inside the centre block or the east end joins the free or
+# east registers there, so that a copy that stepping B makes of one of those
+# registers is clocked like it. On the spares' own tree, which spans the
+# whole cluster, the centre block's spares were clocked from 61 ps before to
+# 41 ps after the top's mean at SS, and up to 68 ps after it at FF.
 set east_x [expr {[$centre_box xMax] + 200 * $dbu}]
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+proc inside {inst box} {
+    set cell [$inst getBBox]
+    return [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+                  [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+}
 set sinks {slices {} gates {} free {} east {} spares {}}
+set joined {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         dict lappend sinks slices $iterm
     } elseif {[string match spare_*_flop [$inst getName]]} {
-        dict lappend sinks spares $iterm
+        if {[inside $inst $centre_box]} {
+            dict lappend sinks free $iterm
+            lappend joined $iterm
+        } elseif {[inside $inst $east_box]} {
+            dict lappend sinks east $iterm
+            lappend joined $iterm
+        } else {
+            dict lappend sinks spares $iterm
+        }
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         dict lappend sinks gates $iterm
     } elseif {[lindex [$inst getLocation] 0] > $east_x} {
@@ -236,6 +263,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {name iterms} $sinks { puts "SINKS $name [llength $iterms]" }
+puts "SINKS spare flops joined to the centre and east registers [llength $joined]"
 puts "SINKS gated registers [llength $gated]"
 
 # DELAY LINE
@@ -403,6 +431,13 @@ set groups [dict create slices [dict get $sinks slices] free [dict get $sinks fr
     east [dict get $sinks east] spares [dict get $sinks spares]]
 set report_groups [dict replace $groups gates {} gated $gated]
 dict unset report_groups gates
+foreach name {free east} {
+    dict set report_groups $name [lmap iterm [dict get $report_groups $name] {
+        if {$iterm in $joined} continue
+        set iterm
+    }]
+}
+dict set report_groups joined $joined
 set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
 set chosen {}
 for {set round 0} {$round < 4} {incr round} {
