@@ -495,19 +495,21 @@ Both changes take cells of the spare groups placed with stepping A
      - slice-stepb-1
    * - return priority
      - ``l2_cluster``
-     - 19
+     - 21
      - 8
-     - cluster-stepb-1
+     - cluster-stepb-2
 
 Stepping B's cluster does not yet meet timing, so its views are not
-fit for sign-off at the chip. Sign-off's slack check misses setup at SS
-by 303 ps on 229 endpoints, and the layout tool's report by up to
-354.5 ps, on the wire from the top's ``cfg_wdata[1]`` register to
-the slices, which stepping A never timed because no slice read that pin,
-and by up to 280.2 ps into the spare flops that copy the fill-credit
-counters (run cluster-stepb-1). The minimum period of ``clk`` in its SS
-model is 1,263.5 ps, against 909.3 ps in stepping A's. Its other figures
-above lie within 0.4 ps of stepping A's.
+fit for sign-off at the chip. In the layout tool's report it misses setup
+at SS by up to 95.8 ps on 482 endpoints, nearly all behind the new
+``return_turn`` logic, and by up to 82.1 ps into the spare flops that copy
+the fill-credit counters (run cluster-stepb-2, not yet judged by
+sign-off). Stepping A now times the wire to the slices' ``cfg_wdata[1]``
+and clocks those spare flops like the counters, which were the causes of
+the 303 ps miss in sign-off's slack check of run cluster-stepb-1. On that
+earlier layout the minimum period of ``clk`` in B's SS model was
+1,263.5 ps, against 909.3 ps in A's, and its other figures above lay
+within 0.4 ps of stepping A's.
 
 Estimates
 =========
