@@ -82,8 +82,7 @@ proc repeat_to {name buffer from_x y {cell BUFx12f_ASAP7_75t_R}} {
 # of the regions and leaves them at a region's edge, up to 80 um from their
 # registers, which gave clock slews up to 100 ps at TT. Each clock cell
 # whose loads all lie in one group therefore joins that group at the middle
-# of its loads, leaves first. Spare flops stand firm in no group, so they
-# count for the place but not for the group. Returns the count.
+# of its loads, leaves first. Returns the count.
 proc join_load_groups {} {
     set block [ord::get_db_block]
     set joined 0
@@ -101,17 +100,12 @@ proc join_load_groups {} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                lassign [$load getLocation] x y
-                if {[string match spare_*_flop [$load getName]]} {
-                    lappend xs $x
-                    lappend ys $y
-                    continue
-                }
-                if {[$load getGroup] eq "NULL" || ($group ne "NULL" && [$load getGroup] ne $group)} {
+                if {[$load getGroup] eq "NULL" || ([llength $xs] && [$load getGroup] ne $group)} {
                     set group NULL
                     break
                 }
                 set group [$load getGroup]
+                lassign [$load getLocation] x y
                 lappend xs $x
                 lappend ys $y
             }
@@ -211,36 +205,15 @@ puts "TRUNK [llength $trunk] buffers from the pin at x [format %.1f $pin_x] um t
 # slices' clock pins, the clock gates and free registers of the centre
 # block, the mesh port's pin registers at the east end, and the spare flops,
 # which lie all over the strips and the spine.
-#
-# A spare flop inside the centre block or the east end joins the free or
-# east registers there, so that a copy that stepping B makes of one of those
-# registers is clocked like it. On the spares' own tree, which spans the
-# whole cluster, the centre block's spares were clocked from 61 ps before to
-# 41 ps after the top's mean at SS, and up to 68 ps after it at FF.
 set east_x [expr {[$centre_box xMax] + 200 * $dbu}]
-set east_box [lindex [[$block findRegion east] getBoundaries] 0]
-proc inside {inst box} {
-    set cell [$inst getBBox]
-    return [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
-                  [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
-}
 set sinks {slices {} gates {} free {} east {} spares {}}
-set joined {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         dict lappend sinks slices $iterm
     } elseif {[string match spare_*_flop [$inst getName]]} {
-        if {[inside $inst $centre_box]} {
-            dict lappend sinks free $iterm
-            lappend joined $iterm
-        } elseif {[inside $inst $east_box]} {
-            dict lappend sinks east $iterm
-            lappend joined $iterm
-        } else {
-            dict lappend sinks spares $iterm
-        }
+        dict lappend sinks spares $iterm
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         dict lappend sinks gates $iterm
     } elseif {[lindex [$inst getLocation] 0] > $east_x} {
@@ -263,7 +236,6 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {name iterms} $sinks { puts "SINKS $name [llength $iterms]" }
-puts "SINKS spare flops joined to the centre and east registers [llength $joined]"
 puts "SINKS gated registers [llength $gated]"
 
 # DELAY LINE
@@ -366,6 +338,57 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_R \
 mark_clock_nets {clk reg_clk}
 puts "GROUPS [join_load_groups] tree cells joined their loads' regions"
 detailed_placement
+
+# SPARES BESIDE THE REGISTERS
+# A spare flop inside the centre block or the east end leaves the spares'
+# tree for a BUFx4 of its own beside it, fed from the net that feeds the
+# nearest leaf buffer of the registers there, so that a copy that
+# stepping B makes of one of those registers is clocked like it. The
+# spares' own tree spans the whole cluster, and on it the centre block's
+# spares were clocked from 61 ps before to 41 ps after the top's mean at
+# SS. The tree builder still gets every spare flop, because both trials
+# that changed its sinks rebuilt the free registers' tree with 60 to 64 ps
+# of spread at SS where it had 14 ps.
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+proc inside {inst box} {
+    set cell [$inst getBBox]
+    return [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+                  [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+}
+set joined {}
+foreach {name box} [list free $centre_box east $east_box] {
+    set leaves {}
+    foreach register [dict get $sinks $name] {
+        dict set leaves [[[$register getNet] getFirstOutput] getInst] 1
+    }
+    set kept {}
+    foreach iterm [dict get $sinks spares] {
+        set inst [$iterm getInst]
+        if {![inside $inst $box]} {
+            lappend kept $iterm
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach buffer [dict keys $leaves] {
+            lassign [$buffer getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm A] getNet]
+        drive clk_spare_leaf [list $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] BUFx4_ASAP7_75t_R
+        dict lappend sinks $name $iterm
+        lappend joined $iterm
+    }
+    dict set sinks spares $kept
+}
+mark_clock_nets {clk reg_clk}
+puts "SPARES [llength $joined] spare flops moved beside the leaves of the free and east registers"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
