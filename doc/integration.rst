@@ -495,14 +495,14 @@ Both changes take cells of the spare groups placed with stepping A
      - slice-stepb-1
    * - return priority
      - ``l2_cluster``
-     - 21
+     - 19
      - 8
      - cluster-stepb-2
 
 Stepping B's cluster does not yet meet timing, so its views are not
 fit for sign-off at the chip. In the layout tool's report it misses setup
-at SS by up to 95.8 ps on 482 endpoints, nearly all behind the new
-``return_turn`` logic, and by up to 82.1 ps into the spare flops that copy
+at SS by up to 67.1 ps on 41 endpoints, 29 of them behind the new
+``return_turn`` logic, and by up to 40.6 ps into the spare flops that copy
 the fill-credit counters (run cluster-stepb-2, not yet judged by
 sign-off). Stepping A now times the wire to the slices' ``cfg_wdata[1]``
 and clocks those spare flops like the counters, which were the causes of

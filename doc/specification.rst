@@ -1335,8 +1335,9 @@ a second one at the spine's centre, where the tree splits:
 * The top's registers hang in groups (the free registers of the centre
   block, the clock gates, the mesh port's pin registers at the east end
   and the spare flops elsewhere), each below a root of its own that the
-  tree builder works under. The spare flops inside the centre block and
-  the east end join the registers there.
+  tree builder works under. Once the tree is built, the spare flops
+  inside the centre block and the east end are moved onto buffers of
+  their own beside the leaves of the registers there.
 * Each group root takes a tap of a 40-stage delay line at the centre. The
   taps are chosen from the measured tree so that each group meets the
   slices' registers, which are clocked about 300 ps after their clock
@@ -1614,8 +1615,9 @@ The top's wire to each slice's ``cfg_wdata[1]``, which only B's slice
 reads, has a data check against the slice's clock pin with the budget of
 the slice's ``cfg_*`` inputs (section Timing budgets), so A repairs it
 like the other bits. The spare flops of the centre block and the east
-end are clocked on the trees of the registers around them, so a spare
-flop that copies one of those registers is clocked like it.
+end hang on buffers beside the clock leaves of the registers around
+them, so a spare flop that copies one of those registers is clocked
+like it.
 
 Return priority at the top
    Each slice's output arbiter gives returning lines priority whenever
@@ -1630,10 +1632,10 @@ Return priority at the top
    arbiter with separate grants would have needed five gates each, 40 in
    all, which is why A's arbiter is written around one net.
 
-   On A's final cluster the change took 21 spare gates and 8 spare flops
+   On A's final cluster the change took 19 spare gates and 8 spare flops
    (run cluster-stepb-2). Bit 1 of each counter stands 45 to 80 um from its
    arbiter, so a spare flop beside the NAND copies it and an AOI22 inverts
-   the copy, and the routed repair had rebuilt five arbiters' grant logic
+   the copy, and the routed repair had rebuilt three arbiters' grant logic
    to read the turn register directly, which took an inverter of the new
    ``return_turn`` each.
 

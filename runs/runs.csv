@@ -32,5 +32,5 @@ slice-stepb-1,027cca6,l2_slice_b,stepping_b,14.2,0.0,0.0,,0,30432,
 cluster-stepb-1,fc36ef2,l2_cluster_b,stepping_b,-354.5,-7273.2,13.7,,0,447647,
 cluster-route-6,9bd11d6,l2_cluster,final,-6.8,-13.6,13.5,,0,447880,
 slice-signoff-7,25ecc98,l2_slice,signoff,11.5,,1.5,,0,54476,
-cluster-stepb-2-a,b0f440d,l2_cluster,final,-36.0,-201.9,14.9,,0,447907,
-cluster-stepb-2,b0f440d,l2_cluster_b,stepping_b,-95.8,-12458.0,14.9,,0,447907,
+cluster-stepb-2-a,a177294,l2_cluster,final,-20.0,-65.5,13.7,,0,447571,
+cluster-stepb-2,a177294,l2_cluster_b,stepping_b,-67.1,-945.9,13.8,,0,447571,
