@@ -162,6 +162,12 @@ failing endpoints at SS fall into three groups:
 What remains of stepping B's timing is the change's own logic, for which
 stepping A can only leave slack.
 
+The project's checks on A's final layout of this flow pass::
+
+    PASS spares: 2.52% of cell area (least 1.5%), 0 cells beyond 20 um of a complete group, 0 faults
+    PASS slvt: 18.0% of 75820 cells are SLVT (limit 32%); RVT 50527, LVT 11620, SLVT 13673
+    PASS scan_shift l2_cluster: 37 chains, 87591 of 87591 scan flops on them, longest 2732, 0 faults
+
 Trials not kept
 ---------------
 
@@ -191,5 +197,6 @@ Not run
 Sign-off has not judged any of these layouts: no slack, electrical,
 routing, DRC, frozen, equivalence or rtl check, and no flat timing. The
 project's equivalence proof of stepping B's cluster and the function
-checks were not run. ``make spare-map`` was run on this flow's layouts and
+checks were not run, and neither were the views for the chip nor the GDS
+of either stepping. ``make spare-map`` was run on this flow's layouts and
 rewrote the spare map.
