@@ -125,7 +125,7 @@ Results
 
 With the data check the wire to ``cfg_wdata[1]`` is repaired like bit
 0's, and every slice meets it in A and in B, with hold at FF met by
-46.8 ps or more in B::
+46.8 ps or more in B. From A's final layout::
 
     u_slice0/cfg_wdata[1] (l2_slice)     1569.0 1543.9   25.1 (MET)
     u_slice4/cfg_wdata[1] (l2_slice)     1569.0 1501.8   67.2 (MET)
@@ -136,15 +136,14 @@ the copies it takes are still clocked early: 25.5 to 93.8 ps before their
 counters at SS. In this flow's tree the 32 moved spare flops are clocked
 from 986.6 to 1,020.2 ps at SS (mean of the top's registers 998.6 ps) and
 from 530.6 to 550.5 ps at FF (mean 532.5 ps), and the copies that B took
-from 0.8 to 17.6 ps after their counters at SS and 0 to 7.2 ps after them
-at FF. Copies and counters miss by up to 40.6 ps and 23.8 ps, where the
+are clocked 0.8 to 17.6 ps after their counters at SS and 0 to 7.2 ps
+after them at FF. Copies and counters miss by up to 40.6 ps and 23.8 ps, where the
 control missed by 172.3 ps, and hold into the copies is met by 74.3 ps
 or more at FF.
 
 Stepping B took 19 spare gates (8 NAND2, 8 AOI22, 3 inverters) and 8 spare
 flops from 11 of the 316 groups, and the router left no violation on the
-70 changed nets. Its 41
-failing endpoints at SS fall into three groups:
+70 changed nets. Its 41 failing endpoints at SS fall into three groups:
 
 * 29 endpoints (-695.7 ps) lie behind ``return_turn``, from the copy
   flops through the AOI22 and the spare NAND2 into the arbiters' grant
@@ -188,8 +187,9 @@ tree stage or beyond on the same placement:
   rebuilds the free tree, so this flow keeps them.
 
 In this flow the free registers spread over 31.8 ps at SS at the tree
-stage, where the SDC alone gave 14.2 ps, because the moved spares' buffers
-load the nets above some leaves.
+stage, where the SDC alone gave 14.2 ps. The moved spares' buffers load
+the nets above some leaves, which is the likely cause, but it was not
+isolated.
 
 Not run
 -------
