@@ -338,6 +338,57 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_R \
 mark_clock_nets {clk reg_clk}
 puts "GROUPS [join_load_groups] tree cells joined their loads' regions"
 detailed_placement
+
+# SPARES BESIDE THE REGISTERS
+# A spare flop inside the centre block or the east end leaves the spares'
+# tree for a BUFx4 of its own beside it, fed from the net that feeds the
+# nearest leaf buffer of the registers there, so that a copy that
+# stepping B makes of one of those registers is clocked like it. The
+# spares' own tree spans the whole cluster, and on it the centre block's
+# spares were clocked from 61 ps before to 41 ps after the top's mean at
+# SS. The tree builder still gets every spare flop, because both trials
+# that changed its sinks rebuilt the free registers' tree with 60 to 64 ps
+# of spread at SS where it had 14 ps.
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+proc inside {inst box} {
+    set cell [$inst getBBox]
+    return [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+                  [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+}
+set joined {}
+foreach {name box} [list free $centre_box east $east_box] {
+    set leaves {}
+    foreach register [dict get $sinks $name] {
+        dict set leaves [[[$register getNet] getFirstOutput] getInst] 1
+    }
+    set kept {}
+    foreach iterm [dict get $sinks spares] {
+        set inst [$iterm getInst]
+        if {![inside $inst $box]} {
+            lappend kept $iterm
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach buffer [dict keys $leaves] {
+            lassign [$buffer getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm A] getNet]
+        drive clk_spare_leaf [list $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] BUFx4_ASAP7_75t_R
+        dict lappend sinks $name $iterm
+        lappend joined $iterm
+    }
+    dict set sinks spares $kept
+}
+mark_clock_nets {clk reg_clk}
+puts "SPARES [llength $joined] spare flops moved beside the leaves of the free and east registers"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -403,6 +454,13 @@ set groups [dict create slices [dict get $sinks slices] free [dict get $sinks fr
     east [dict get $sinks east] spares [dict get $sinks spares]]
 set report_groups [dict replace $groups gates {} gated $gated]
 dict unset report_groups gates
+foreach name {free east} {
+    dict set report_groups $name [lmap iterm [dict get $report_groups $name] {
+        if {$iterm in $joined} continue
+        set iterm
+    }]
+}
+dict set report_groups joined $joined
 set corners [list slow [slice_latency $::env(SLICE_LIB_SLOW)] fast [slice_latency $::env(SLICE_LIB_FAST)]]
 # The slices take the tap after the nearest one. Their branch runs on the
 # spine's wire and swings about 43 ps against the gated registers from SS to
