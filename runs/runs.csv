@@ -34,3 +34,5 @@ cluster-route-6,9bd11d6,l2_cluster,final,-6.8,-13.6,13.5,,0,447880,
 slice-signoff-7,25ecc98,l2_slice,signoff,11.5,,1.5,,0,54476,
 cluster-route-7,ef1c677,l2_cluster,final,-1.0,-1.9,15.4,,0,447190,
 cluster-route-8,1ed56bd,l2_cluster,final,-9.5,-1279.5,14.3,,0,447178,
+cluster-stepb-2-a,a177294,l2_cluster,final,-20.0,-65.5,13.7,,0,447571,
+cluster-stepb-2,a177294,l2_cluster_b,stepping_b,-67.1,-945.9,13.8,,0,447571,
