@@ -10,7 +10,7 @@ proc setting {name default} {
 # START
 set start [setting ECO_START route]
 set name [setting ECO_NAME eco]
-set setup_margin [setting ECO_SETUP_MARGIN 5]
+set setup_margin [setting ECO_SETUP_MARGIN 10]
 # On its own extraction the stage read hold at FF 13 ps better than sign-off
 # did on the mesh inputs of the layout of 453ad9c, so it keeps that much
 # more hold margin unless sign-off's parasitics are given.
@@ -132,6 +132,10 @@ proc faster_clock_gates {setup_margin hold_margin} {
 # edits, and ECO_REPAIR lists the repairs that follow it. The trim goes ahead
 # of setup repair, which takes itself back when its worst end ends worse
 # than it began, so that the mesh inputs it can't mend don't set that end.
+# The nets that the ECO routes anew are read by sign-off only afterwards,
+# so design repair keeps 25% of the slew limit and setup repair 10 ps in
+# hand: with 10% and 5 ps, a trimmed net came out at 392.6 ps of slew in
+# sign-off and a mesh input at -1.2 ps (layout of 89a2f9f).
 # Hold repair comes last, since the stage's own extraction read the mesh
 # inputs' hold at FF 12 ps better than sign-off did (layout of 96752c1,
 # -1.3 ps in sign-off). On the layout of run cluster-route-4, where the mesh
@@ -151,7 +155,7 @@ foreach repair [setting ECO_REPAIR {trim gates design setup hold}] {
             puts "TRIM $count buffers taken off in all"
         }
         gates { puts "GATES [faster_clock_gates $setup_margin $hold_margin] changed" }
-        design { repair_design -slew_margin 10 -cap_margin 10 }
+        design { repair_design -slew_margin 25 -cap_margin 10 }
         setup { repair_timing -setup -setup_margin $setup_margin -hold_margin $repair_hold_margin }
         hold { repair_timing -hold -hold_margin $repair_hold_margin }
         none {}
