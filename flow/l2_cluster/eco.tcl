@@ -155,7 +155,15 @@ foreach repair [setting ECO_REPAIR {trim gates design setup hold}] {
             puts "TRIM $count buffers taken off in all"
         }
         gates { puts "GATES [faster_clock_gates $setup_margin $hold_margin] changed" }
-        design { repair_design -slew_margin 25 -cap_margin 10 }
+        design {
+            # Nets held constant by test_mode's case analysis carry no
+            # slew in the layout tool, so repair passed over one that
+            # sign-off read at 392.6 ps (layout of dc6782a). Design repair
+            # runs with the case lifted.
+            unset_case_analysis [get_ports test_mode]
+            repair_design -slew_margin 25 -cap_margin 10
+            set_case_analysis 0 [get_ports test_mode]
+        }
         setup { repair_timing -setup -setup_margin $setup_margin -hold_margin $repair_hold_margin }
         hold { repair_timing -hold -hold_margin $repair_hold_margin }
         none {}
