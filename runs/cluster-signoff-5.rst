@@ -61,9 +61,9 @@ Each class
 
 *DRC.* The deck found no marker of a judged rule in its 1,282 windows.
 The top grid's seven-row stacks cured M6.W.2, and the per-design via
-cell names of 96752c1 cured M5.AUX.3. The slices' M4 markers of
-cluster-signoff-4 are gone as well; the slice's own layout did not change
-between the two runs, so they came from the earlier slice.
+cell names of 96752c1 cured M5.AUX.3. The M4 markers inside the slices' outlines of
+cluster-signoff-4 are gone as well, with the slice that was rebuilt
+between the two runs (slice-signoff-6 onward).
 
 *Routing.* The 48 markers are the M5 end-of-line keep-outs at three pins
 of each slice (``scan_in[3]``, ``scan_out[2]``, ``core_wdata[124]``), the
