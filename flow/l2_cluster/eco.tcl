@@ -127,6 +127,23 @@ proc faster_clock_gates {setup_margin hold_margin} {
     return $kept
 }
 
+# SLVT HOLD BUFFERS
+# Only the mesh inputs' chains, since the top's 15,000 hold buffers in SLVT
+# would take it over the specification's 32% of SLVT cells.
+proc slvt_hold_buffers {} {
+    set count 0
+    set inputs [get_ports -filter "direction == input" mesh_*]
+    foreach cell [get_fanout -from $inputs -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![string match hold* [$inst getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(BUF\S+_ASAP7_75t)_(R|L)$} $name -> stem]} continue
+        $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+        incr count
+    }
+    return $count
+}
+
 # EDITS
 # The margins are in ps of the constraints. ECO_EDITS names a script of given
 # edits, and ECO_REPAIR lists the repairs that follow it. The trim goes ahead
@@ -143,7 +160,194 @@ proc faster_clock_gates {setup_margin hold_margin} {
 # runs ahead of setup repair, because the routed repair of the layout of
 # 453ad9c left 193 pins over the slew limit in the flow's report, most of
 # them inputs of repeaters that drive 150 um or more of the spine.
+# Hold buffers are SLVT. The mesh inputs' window between hold at FF and
+# setup at SS is narrow, because their registers and the reference share
+# only the trunk and the clock's 5% derates take some 100 ps at SS and 50
+# at FF. An RVT buffer of a hold chain costs 2.5 times its FF delay at SS
+# and an SLVT one about 2.1, and with RVT chains the inputs missed setup by
+# 14.4 ps in sign-off once the east end was clocked at the mean (layout of
+# 3fcb465 with the east tap moved).
 global_route -start_incremental
+
+# EAST TAP ON EXTRACTED WIRE
+# The tree stage hangs the east end's root on the delay line's tap that it
+# reckons nearest the gated registers, on placement estimates of the
+# branch's eleven 60 um stages. Routed on M6 with fewer neighbours than the
+# estimate assumes, each stage reads 4.7 to 11 fF in sign-off's extraction
+# where the estimate has 10, and is about 10 ps quicker at SS, so the mesh
+# port's registers came 96 ps before the mean clock arrival at SS, 62 ps at
+# TT and 41 ps at FF (layout of 3fcb465), where sign-off holds port
+# registers within 5% of the period (45.5 ps). The root therefore takes the
+# tap again here, where each corner reads sign-off's parasitics: the one
+# that brings the mesh port's registers nearest the mean at the farther of
+# the two corners. ECO_EAST_TAP=keep leaves the tap alone.
+#
+# A buffer at the line drives the 54 um to the branch's first repeater.
+# Hung on the line itself, that wire slowed the tap's buffer by 20 ps and
+# every group behind it, which took the mean 12 ps later against the slices
+# and cost their core inputs 26 ps of setup (layout of 3fcb465).
+proc delay_line_taps {} {
+    set block [ord::get_db_block]
+    set net NULL
+    foreach inst [$block getInsts] {
+        if {![string match clk_trunk* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [string match clk_delay* [[$iterm getInst] getName]]} { set net $output }
+        }
+    }
+    if {$net eq "NULL"} { error "no delay line behind the clock trunk" }
+    set taps [list $net]
+    while 1 {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clk_delay* [[$iterm getInst] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq "NULL"} break
+        set net $next
+        lappend taps $net
+    }
+    return $taps
+}
+
+proc tap_time {net scene} {
+    return [pin_arrival [iterm_pin [$net getFirstOutput]] $scene]
+}
+
+# A pin joins a tap through a fresh net that takes over the tap's pins,
+# since the timer does not let a pin join a net whose parasitics were read
+# without it. The ECO routes the fresh net anew, as every net it edits.
+proc join_tap {taps tap iterm} {
+    set block [ord::get_db_block]
+    set net [lindex $taps $tap]
+    set fresh [odb::dbNet_create $block clk_tap_[$net getId]]
+    $fresh setSigType CLOCK
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $fresh
+    }
+    odb::dbNet_destroy $net
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $fresh
+    return [lreplace $taps $tap $tap $fresh]
+}
+
+proc slice_pin_mean {scene} {
+    set block [ord::get_db_block]
+    set times {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend times [pin_arrival [iterm_pin [$inst findITerm clk]] $scene] }
+    }
+    return [mean $times]
+}
+
+proc choose_east_tap {} {
+    set block [ord::get_db_block]
+    set taps [delay_line_taps]
+    set root NULL
+    set current -1
+    for {set tap 0} {$tap < [llength $taps]} {incr tap} {
+        foreach iterm [[lindex $taps $tap] getITerms] {
+            if {[$iterm isInputSignal] && [string match clk_east* [[$iterm getInst] getName]]} {
+                set root [$iterm getInst]
+                set current $tap
+            }
+        }
+    }
+    if {$root eq "NULL"} { error "the east end's root is on no tap of the delay line" }
+    set before {}
+    foreach scene {slow fast} {
+        dict set before $scene [list [mean_clock_arrival clk $scene] [slice_pin_mean $scene]]
+    }
+
+    # TAP BUFFER
+    set driver [[lindex $taps $current] getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clk_east_tap_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    set wire [odb::dbNet_create $block clk_east_tap_wire]
+    $wire setSigType CLOCK
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $wire
+    [$buffer findITerm Y] connect $wire
+    set taps [join_tap $taps $current [$buffer findITerm A]]
+
+    # CHOICE
+    set registers [port_clock_pins [get_ports mesh_*]]
+    set share [expr {[llength $registers] / double([llength [all_registers -clock clk -clock_pins]])}]
+    set best $current
+    set best_miss 1e9
+    for {set tap 0} {$tap < [llength $taps]} {incr tap} {
+        set miss 0
+        set line [format "EAST TAP %2d" $tap]
+        foreach scene {slow fast} {
+            set shift [expr {[tap_time [lindex $taps $tap] $scene] - [tap_time [lindex $taps $current] $scene]}]
+            set mean [expr {[mean_clock_arrival clk $scene] + $shift * $share}]
+            set offsets [lmap iterm $registers {expr {[pin_arrival [iterm_pin $iterm] $scene] + $shift - $mean}}]
+            set low [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            set miss [expr {max($miss, abs($low), abs($high))}]
+            append line [format "  %s %+6.1f to %+6.1f ps" $scene $low $high]
+        }
+        puts [format "%s  farthest %.1f ps%s" $line $miss [expr {$tap == $current ? ", tree stage's" : ""}]]
+        if {$miss < $best_miss} {
+            set best $tap
+            set best_miss $miss
+        }
+    }
+    if {$best != $current} {
+        set driver [[lindex $taps $best] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        set taps [join_tap $taps $best [$buffer findITerm A]]
+    }
+    puts [format "EAST TAP %d for %s through %s, %d of the tree stage, %d mesh port registers within %.1f ps of the mean" \
+        $best [$root getName] [$buffer getName] $current [llength $registers] $best_miss]
+
+    # SLICES FOLLOW THE MEAN
+    # The east end's move takes the mean later by its share of the top's
+    # registers, about 3.5 ps at SS, and the slices' core inputs have under
+    # 1 ps in hand (layout of 3fcb465). The slices' root takes the largest
+    # buffer that moves the slices' clock pins at least as far as the mean
+    # at both corners, since lagging costs their outputs, which keep 18 ps,
+    # less than leading costs those inputs.
+    set slice_root NULL
+    foreach inst [$block getInsts] {
+        if {[string match clk_slice_root* [$inst getName]]} { set slice_root $inst }
+    }
+    set original [$slice_root getMaster]
+    set chosen $original
+    set chosen_lag ""
+    foreach name {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4} {
+        set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+        if {$master eq "NULL"} continue
+        $slice_root swapMaster $master
+        set lag 1e9
+        set line [format "SLICE ROOT %-8s" $name]
+        foreach scene {slow fast} {
+            lassign [dict get $before $scene] mean_before pins_before
+            set off [expr {([slice_pin_mean $scene] - $pins_before) - ([mean_clock_arrival clk $scene] - $mean_before)}]
+            set lag [expr {min($lag, $off)}]
+            append line [format "  %s %+5.1f ps" $scene $off]
+        }
+        puts $line
+        if {$chosen_lag eq "" && $lag >= 0} {
+            set chosen $master
+            set chosen_lag $lag
+        }
+    }
+    if {$chosen_lag eq ""} { error "no size of the slices' root keeps the slices' clock pins behind the mean" }
+    $slice_root swapMaster $chosen
+    puts [format "SLICE ROOT %s, %s before, the slices' pins %.1f ps or more behind the mean's move" [$chosen getName] \
+        [$original getName] $chosen_lag]
+}
+if {[setting ECO_EAST_TAP choose] eq "choose"} { choose_east_tap }
+
 set edits [setting ECO_EDITS ""]
 if {$edits ne ""} {
     source $edits
@@ -165,7 +369,12 @@ foreach repair [setting ECO_REPAIR {trim gates design setup hold}] {
             set_case_analysis 0 [get_ports test_mode]
         }
         setup { repair_timing -setup -setup_margin $setup_margin -hold_margin $repair_hold_margin }
-        hold { repair_timing -hold -hold_margin $repair_hold_margin }
+        hold {
+            puts "HOLD BUFFERS [slvt_hold_buffers] made SLVT"
+            set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+            repair_timing -hold -hold_margin $repair_hold_margin
+            unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+        }
         none {}
         default { error "unknown repair $repair" }
     }
@@ -255,3 +464,5 @@ report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $buil
 report_slack_summary $build/${name}_slack.txt
 report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $build/${name}_limits.txt
 report_design_area > $build/${name}_area.txt
+report_port_offsets {core clk core_* mesh clk mesh_* register reg_clk rp_* scan clk {scan_in[*] scan_out[*]}} \
+    $build/${name}_offsets.txt
