@@ -47,8 +47,8 @@ attempt and are part of the change:
   chains the inputs missed setup by up to 14.4 ps in sign-off, and a
   second setup repair after hold was taken back. The chains of the mesh
   inputs are now SLVT (111 buffers swapped) and hold repair adds SLVT
-  buffers only (1,480). The top stays under the SLVT limit (checked by
-  the project's checks in the record of the next whole run).
+  buffers only (1,480). The top's SLVT share is 21.1% of 74,486 cells
+  (``make check-slvt``), against the limit of 32%.
 
 Result
 ------
