@@ -91,3 +91,25 @@ final report reads -21.3 ps of setup at SS and -4.2 ps of hold at FF on
 its own extraction, which reads wire capacitance about 15% above
 sign-off's. Sign-off's clocks check was stopped in that partial run and
 is judged in the whole run on this layout (cluster-signoff-6).
+
+Flat timing
+-----------
+
+``make l2_cluster-flat`` on sign-off's netlist and parasitics of this
+layout (those of run cluster-signoff-6) and of slice-signoff-8::
+
+    FAIL func SS: setup -6.4 ps, hold +7.6 ps, 226 and 0 endpoints failing, clocks propagated
+    PASS func FF: setup +184.8 ps, hold +5.4 ps, 0 and 0 endpoints failing, clocks propagated
+    PASS shift SS: setup +450.0 ps, hold +7.6 ps, 0 and 0 endpoints failing, clocks propagated
+    PASS shift FF: setup +825.3 ps, hold +5.4 ps, 0 and 0 endpoints failing, clocks propagated
+
+The failing ends are the slices' core port registers behind ``core_req``
+and ``core_wdata`` inputs (worst ``u_slice7/u_core_port.in_address[13]``
+from ``core_req[465]``). The top's input buffer and three to four hold
+buffers take about 180 ps at SS ahead of the slice pin, for the hold
+check that the slice's timing view puts on that pin, and inside the slice
+its port buffer and two delay cells take another 200 ps. The view's setup
+check at the pin reads the path 6.4 ps more kindly than flat timing. On
+cluster-route-8 flat timing met these ends by 0.3 ps. Not mended in this
+run.
+
