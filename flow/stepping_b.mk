@@ -87,12 +87,12 @@ kept_spares = $$(awk 'NR > 1 { print "--keep-instance " $$1 }' $(1)/spares_used.
 # The cluster of stepping B holds the slice of stepping B, whose views time
 # it and whose GDS is merged into it.
 CLUSTER_B_FINAL := $(addprefix $(CLUSTER_B)/final.,odb def v spef sdc)
-$(CLUSTER_B)/final.sum: SUM_INPUTS = $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
+$(CLUSTER_B)/final.sum: SUM_INPUTS = $(CLUSTER)/final.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
 	$(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib flow/stepping_b.tcl \
 	flow/l2_cluster/stepping_b.tcl
 $(CLUSTER_B)/final.sum: $(CLUSTER)/final.odb $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib
 $(CLUSTER_B_FINAL) &: $(CLUSTER_B)/final.sum
-	$(CLUSTER_B_ENV) STEPPING_A_DB=$(CLUSTER)/final.odb STEPPING_A_SPEF=$(CLUSTER)/final.spef CLOCK_REFERENCE=$(CLUSTER)/eco_reference.txt \
+	$(CLUSTER_B_ENV) STEPPING_A_DB=$(CLUSTER)/final.odb CLOCK_REFERENCE=$(CLUSTER)/eco_reference.txt \
 		$(call layout,flow/l2_cluster/stepping_b.tcl,$(CLUSTER_B)/final.log)
 
 $(CLUSTER_B)/gds.sum: SUM_INPUTS = $(CLUSTER_B)/final.def $(SLICE_B)/l2_slice_b.gds flow/common/stream_gds.py

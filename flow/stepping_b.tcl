@@ -47,45 +47,60 @@ proc take_spare {kind place use} {
     return $best
 }
 
-# Free spares of one kind for several places at once, one each, so that the
-# worst of them is as good as it can be. A spare's cost is its distance from
-# its place, less the allowance of that place (all 0 unless given), both in
-# database units. Each place looks at its nearest few, which keeps the search
-# short.
-proc take_spares_together {kind places uses {allowances {}}} {
-    set choices {}
-    foreach place $places allowance $allowances {
-        if {$allowance eq ""} { set allowance 0 }
-        set nearest [lsort -integer -index 1 [lmap inst [dict get $::free_spares $kind] {
-            list $inst [expr {[distance_to $inst $place] - $allowance}]
-        }]]
-        lappend choices [lrange $nearest 0 6]
+# One option for each item, where an option is {cost cells} and no cell
+# serves two items, so that the worst cost is as low as it can be. The bound
+# on the worst cost is halved down the sorted costs, and each bound is tried
+# depth first with the best options and the most constrained items first.
+proc pick_disjoint {options} {
+    set costs [lsort -real -unique [concat {*}[lmap item $options {lmap option $item {lindex $option 0}}]]]
+    set low 0
+    set high [expr {[llength $costs] - 1}]
+    if {[pick_below $options [lindex $costs $high]] eq ""} { error "no choice of spares serves every item" }
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        if {[pick_below $options [lindex $costs $middle]] ne ""} {
+            set high $middle
+        } else {
+            set low [expr {$middle + 1}]
+        }
     }
-    set ::best_pick {}
-    set ::best_cost {}
-    pick_apart $choices {} -1e12 0
-    if {$::best_pick eq ""} { error "too few free spares $kind" }
-    foreach inst $::best_pick place $places use $uses {
-        claim_spare $kind $inst $place $use
-    }
-    return $::best_pick
+    return [pick_below $options [lindex $costs $high]]
 }
 
-proc pick_apart {choices picked worst total} {
-    if {$::best_cost ne "" && ($worst > [lindex $::best_cost 0] ||
-                               ($worst == [lindex $::best_cost 0] && $total >= [lindex $::best_cost 1]))} {
-        return
+proc pick_below {options bound} {
+    set items {}
+    set index 0
+    foreach item $options {
+        set allowed [lsearch -real -index 0 -sorted -increasing -bisect $item $bound]
+        lappend items [list $index [expr {$allowed + 1}]]
+        incr index
     }
-    if {[llength $picked] == [llength $choices]} {
-        set ::best_pick $picked
-        set ::best_cost [list $worst $total]
-        return
+    set order [lmap entry [lsort -integer -index 1 $items] {lindex $entry 0}]
+    set picks [pick_depth $options $order $bound {} {}]
+    if {$picks eq ""} { return "" }
+    return [lmap index [lsort -integer [dict keys $picks]] {dict get $picks $index}]
+}
+
+proc pick_depth {options order bound picks taken} {
+    if {![llength $order]} { return $picks }
+    set item [lindex $order 0]
+    set index 0
+    foreach option [lindex $options $item] {
+        lassign $option cost cells
+        if {$cost > $bound} break
+        set free 1
+        foreach cell $cells {
+            if {[dict exists $taken $cell]} { set free 0 }
+        }
+        if {$free} {
+            set more $taken
+            foreach cell $cells { dict set more $cell 1 }
+            set found [pick_depth $options [lrange $order 1 end] $bound [dict replace $picks $item $index] $more]
+            if {$found ne ""} { return $found }
+        }
+        incr index
     }
-    foreach choice [lindex $choices [llength $picked]] {
-        lassign $choice inst cost
-        if {$inst in $picked} continue
-        pick_apart $choices [concat $picked [list $inst]] [expr {max($worst, $cost)}] [expr {$total + $cost}]
-    }
+    return ""
 }
 
 proc distance_to {inst place} {

@@ -18,102 +18,150 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# A's own extraction times the choice of spares. The clock tree and every
-# wire that the edits keep stay as in A.
-read_spef $::env(STEPPING_A_SPEF)
+# The clock tree and every wire that the edits keep stay as in A.
 gather_spares
 global_route -start_incremental
 
 # RETURN PRIORITY
-# Each output arbiter's return_turn is the turn register through an
-# inverter. In stepping B a NAND of the turn's QN and bit 1 of that slice's
-# fill-credit counter drives the net instead, so that returning lines take
-# the turn below two credits, and A's inverter is left without a load. The
-# NAND stands on the turn's path. The eight NANDs are chosen together, each
-# allowed 1 um of distance for every 4 ps of setup slack that its turn
-# register had in A. A NAND2x1 loses about 2.5 ps for every um of its wires
-# out and back, and the rest is margin.
+# Each output arbiter's return_turn is the turn register's QN through an
+# inverter of A. That inverter stays the driver of return_turn, and in
+# stepping B its input is a NOR of the turn and the QN of a spare flop that
+# copies bit 1 of the slice's fill-credit counter from the counter's own D
+# net. The copy's QN keeps its scan chain. The turn comes from a spare
+# inverter of the register's QN. An AOI22 with both inputs of each pair
+# joined serves as the NOR and a NAND2 with its inputs joined as the
+# inverter, so that a group can serve two slices.
 set arbiters {}
-set allowances {}
+set counters {}
 for {set slice 0} {$slice < 8} {incr slice} {
     set turn [logic_cell "u_xbar.g_destination\\\[$slice\\\].u_arbiter.turn\$*"]
     set return_turn [logic_net "u_xbar.g_destination\[$slice\].u_arbiter.return_turn"]
     set turn_buffer [driver_of $return_turn INV*]
     if {[pin_net $turn_buffer A] ne [pin_net $turn QN]} { error "return_turn of slice $slice is not the turn register inverted" }
     lappend arbiters $turn_buffer
-    set slack [get_property [get_pins [$turn getName]/QN] slack_max]
-    lappend allowances [$block micronsToDbu [expr {max(0.0, $slack) / 4.0}]]
-}
-set priorities [take_spares_together nand [lmap inst $arbiters {cell_place $inst}] \
-                    [lmap slice {0 1 2 3 4 5 6 7} {format "slice %d return_turn" $slice}] $allowances]
-
-# The counters stand 45 to 80 um from the arbiters, too far for the same
-# path, so a spare flop near each NAND loads the counter's next bit 1 from
-# the counter's own D net, and an AOI22 with both inputs of one pair joined
-# inverts it beside the NAND. Of the free flops within 30 um of the NAND,
-# the copy is the one whose clock at FF comes nearest the counter's, so
-# that its D keeps the counter's hold margin. The turn registers are
-# clocked up to 90 ps after their counters, which the AOI22, slower than an
-# inverter, helps to cover. All are chosen before the first edit, while A's
-# parasitics still fit every net.
-set counters {}
-set copies {}
-foreach slice {0 1 2 3 4 5 6 7} priority $priorities {
-    set counter [logic_cell "u_xbar.fill_count\\\[[expr {2 * $slice + 1}]\\\]\$*"]
-    set counter_clock [pin_arrival [get_pins [$counter getName]/CLK] fast]
-    set place [cell_place $priority]
-    set nearest [lsort -integer -index 1 [lmap inst [dict get $::free_spares flop] {list $inst [distance_to $inst $place]}]]
-    set best [lindex $nearest 0 0]
-    set best_skew 1e9
-    foreach candidate $nearest {
-        lassign $candidate inst distance
-        if {$distance > [$block micronsToDbu 30]} break
-        set skew [expr {abs([pin_arrival [get_pins [$inst getName]/CLK] fast] - $counter_clock)}]
-        if {$skew < $best_skew} {
-            set best $inst
-            set best_skew $skew
-        }
-    }
-    claim_spare flop $best $place "slice $slice fill credit bit 1 copy"
-    lappend counters $counter
-    lappend copies $best
+    lappend counters [logic_cell "u_xbar.fill_count\\\[[expr {2 * $slice + 1}]\\\]\$*"]
 }
 
-# Placement estimates stand in for A's parasitics from here on, so that
-# no net keeps an extraction that lacks its new pins.
-estimate_parasitics -placement
-foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters priority $priorities counter $counters copy $copies {
-    hook $copy D [pin_net $counter D]
-    set credit [take_spare aoi [cell_place $priority] "slice $slice fill credit bit 1"]
-    hook $credit A1 [pin_net $copy QN]
-    hook $credit A2 [pin_net $copy QN]
-    hook $credit Y [new_net credit_high_$slice]
-    set return_turn [pin_net $turn_buffer Y]
-    set turn_n [pin_net $turn_buffer A]
-
-    # The layout's repair rebuilt some grant logic to read the turn
-    # register's QN, which in A is the inverse of return_turn. Those pins
-    # move to an inverter of the new return_turn, or they would keep
-    # alternating below two credits.
+# The layout's repair rebuilt some grant logic to read the turn register's
+# QN, which in A is the inverse of return_turn. Those pins move to the NOR,
+# or they would keep alternating below two credits. The scan input stays.
+proc turn_readers {turn_buffer} {
     set readers {}
-    foreach iterm [$turn_n getITerms] {
+    foreach iterm [[pin_net $turn_buffer A] getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || $inst eq $turn_buffer || [[$iterm getMTerm] getName] eq "SI"} continue
         lappend readers [list $inst [[$iterm getMTerm] getName]]
     }
+    return $readers
+}
 
-    hook $priority A $turn_n
-    hook $priority B [pin_net $credit Y]
-    unhook $turn_buffer Y
-    hook $priority Y $return_turn
-    if {[llength $readers] > 0} {
-        set invert [take_spare inv [cell_place $priority] "slice $slice return_turn inverted"]
-        hook $invert A $return_turn
-        hook $invert Y [new_net return_turn_n_$slice]
-        foreach reader $readers {
-            hook [lindex $reader 0] [lindex $reader 1] [pin_net $invert Y]
+proc join_inputs {inst pins net} {
+    foreach pin $pins { hook $inst $pin $net }
+}
+
+proc hook_priority {slice gate inverter copy} {
+    set turn_buffer [lindex $::arbiters $slice]
+    set counter [lindex $::counters $slice]
+    set turn_n [pin_net $turn_buffer A]
+    set readers [turn_readers $turn_buffer]
+    hook $copy D [pin_net $counter D]
+    join_inputs $inverter [expr {[string match *_nand [$inverter getName]] ? {A B} : {A}}] $turn_n
+    hook $inverter Y [new_net turn_$slice]
+    if {[string match *_aoi [$gate getName]]} {
+        join_inputs $gate {A1 A2} [pin_net $inverter Y]
+        join_inputs $gate {B1 B2} [pin_net $copy QN]
+    } else {
+        hook $gate A [pin_net $inverter Y]
+        hook $gate B [pin_net $copy QN]
+    }
+    hook $gate Y [new_net return_turn_n_$slice]
+    hook $turn_buffer A [pin_net $gate Y]
+    foreach reader $readers {
+        hook [lindex $reader 0] [lindex $reader 1] [pin_net $gate Y]
+    }
+}
+
+# A trial edit is taken back pin by pin, and its new nets go.
+proc pin_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            lappend nets [list $inst [[$iterm getMTerm] getName] [$iterm getNet]]
         }
     }
+    return $nets
+}
+
+proc unhook_priority {saved} {
+    set created {}
+    foreach connection $saved {
+        lassign $connection inst pin net
+        set now [[$inst findITerm $pin] getNet]
+        if {$now ne "NULL" && [dict exists $::trial_nets [$now getName]]} { dict set created [$now getName] $now }
+        hook $inst $pin $net
+    }
+    foreach net [dict values $created] { odb::dbNet_destroy $net }
+}
+
+# CHOICE OF SPARES
+# Every NOR or AOI22 within 40 um of the arbiter's inverter, with the
+# inverter or NAND2 of its own group, is tried with every free flop within
+# 60 um of the counter's D driver. A try is scored by the worst setup slack
+# at the gate, the inverter, the copy's D and the counter's D, on placement
+# estimates that foretell the extraction. On the cluster of run
+# cluster-stepb-2 these came within -9 to +18 ps of the routed figures,
+# and the plain wire estimate missed wires over 45 um by up to 48 ps. The
+# eight slices then take the choice whose worst score is best.
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
+set options {}
+foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters counter $counters {
+    set driver [driver_of [pin_net $counter D] *]
+    set gates {}
+    foreach {kind partner} {nor inv aoi nand} {
+        foreach gate [dict get $::free_spares $kind] {
+            if {[distance_to $gate [cell_place $turn_buffer]] > [$block micronsToDbu 40]} continue
+            set inverter [$block findInst [regsub {_[a-z]+$} [$gate getName] _$partner]]
+            if {$inverter in [dict get $::free_spares $partner]} { lappend gates [list $gate $inverter] }
+        }
+    }
+    set copies [lsearch -all -inline -exact -not [lmap copy [dict get $::free_spares flop] {
+        expr {[distance_to $copy [cell_place $driver]] <= [$block micronsToDbu 60] ? $copy : ""}
+    }] ""]
+    set tries {}
+    foreach pair $gates {
+        lassign $pair gate inverter
+        foreach copy $copies {
+            set saved [pin_nets [concat $gate $inverter $copy [lindex $arbiters $slice] [lmap reader [turn_readers $turn_buffer] {lindex $reader 0}]]]
+            set changed $::changed_nets
+            set ::trial_nets [dict create turn_$slice 1 return_turn_n_$slice 1]
+            hook_priority $slice $gate $inverter $copy
+            estimate_parasitics -placement
+            set score [tcl::mathfunc::min {*}[lmap pin [list [$gate getName]/Y [$inverter getName]/Y [$copy getName]/D [$counter getName]/D] {
+                get_property [get_pins $pin] slack_max
+            }]]
+            unhook_priority $saved
+            set ::changed_nets $changed
+            lappend tries [list [expr {-$score}] [list $gate $inverter $copy]]
+        }
+    }
+    if {![llength $tries]} { error "slice $slice has no spares within reach" }
+    lappend options [lsort -real -index 0 $tries]
+    puts [format "STEPPING B slice %d: %d tries, best %.1f ps" $slice [llength $tries] [expr {-[lindex $options end 0 0]}]]
+}
+set picks [pick_disjoint $options]
+
+# EDITS
+foreach slice {0 1 2 3 4 5 6 7} pick $picks option $options counter $counters {
+    lassign [lindex $option $pick] cost cells
+    lassign $cells gate inverter copy
+    set turn_buffer [lindex $arbiters $slice]
+    puts [format "STEPPING B slice %d: %s, %s and %s, estimated %.1f ps" $slice [$gate getName] [$inverter getName] [$copy getName] [expr {-$cost}]]
+    claim_spare [lindex [split [$gate getName] _] end] $gate [cell_place $turn_buffer] "slice $slice return_turn inverted"
+    claim_spare [lindex [split [$inverter getName] _] end] $inverter [cell_place $turn_buffer] "slice $slice turn"
+    claim_spare flop $copy [cell_place $counter] "slice $slice fill credit bit 1 copy"
+    hook_priority $slice $gate $inverter $copy
 }
 
 write_spare_listing $build/spares_used.txt
@@ -135,7 +183,6 @@ save_stage final
 write_sdc -digits 3 $build/final.sdc
 
 # PARASITICS AND REPORTS
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build/final.spef
 read_spef $build/final.spef
