@@ -38,3 +38,4 @@ cluster-routing-1,1d86788,l2_cluster,final,-22.6,-128.7,10.7,,0,447489,
 cluster-stepb-2-a,a177294,l2_cluster,final,-20.0,-65.5,13.7,,0,447571,
 cluster-stepb-2,a177294,l2_cluster_b,stepping_b,-67.1,-945.9,13.8,,0,447571,
 cluster-route-9,bcb1b4c,l2_cluster,final,-23.4,-4893.5,-2.6,,0,447408,
+cluster-stepb-3,e40a902,l2_cluster_b,stepping_b,-26.8,-3625.5,-4.2,,0,447448,
