@@ -1,6 +1,6 @@
-===============================================================
+================================================================
 cluster-stepb-3: return priority through a NOR into A's inverter
-===============================================================
+================================================================
 
 Stepping B's return priority applied by ``flow/l2_cluster/stepping_b.tcl``
 to the final cluster of stepping A built by the flow of 6d8537c, with the
