@@ -161,7 +161,8 @@ register port at the west end. The two clocks are asynchronous.
 
 The latencies below are those of the final layouts with their extracted
 parasitics and the 5% derates of the constraints (early for the shortest,
-late for the longest), from the hand-off's clock reports. At the cluster
+late for the longest), from the hand-off's clock reports (cluster:
+layout of run cluster-route-10). At the cluster
 the shortest reaches a slice's clock pin and the longest a register of the
 top. Inside the slice, ``clk`` takes a further 239.3 to 341.4 ps at SS.
 The mean arrival is that of the registers from which the port budgets
@@ -175,13 +176,13 @@ count.
      - TT
      - FF
    * - ``clk`` at the cluster, shortest and longest
-     - 628.2, 1,100.3
-     - 445.7, 771.1
-     - 341.4, 615.4
+     - 648.5, 1,098.6
+     - 457.5, 763.4
+     - 348.0, 577.7
    * - ``clk`` mean arrival at the cluster's registers
-     - 997.5
-     - 698.2
-     - 527.1
+     - 995.6
+     - 694.5
+     - 522.5
    * - ``clk`` inside the slice, shortest and longest
      - 239.3, 341.4
      - 177.5, 249.1
@@ -191,9 +192,9 @@ count.
      - 211.2
      - 165.2
    * - ``reg_clk`` mean arrival at the register port
-     - 80.9
-     - 56.6
-     - 43.3
+     - 80.7
+     - 56.0
+     - 42.7
 
 The slice figures are the same in both steppings, whose clock trees are
 the same. Stepping B's cluster figures are in its own hand-off folder.
@@ -500,16 +501,14 @@ Both changes take cells of the spare groups placed with stepping A
      - cluster-stepb-2
 
 Stepping B's cluster does not yet meet timing, so its views are not
-fit for sign-off at the chip. In the layout tool's report it misses setup
-at SS by up to 67.1 ps on 41 endpoints, 29 of them behind the new
-``return_turn`` logic, and by up to 40.6 ps into the spare flops that copy
-the fill-credit counters (run cluster-stepb-2, not yet judged by
-sign-off). Stepping A now times the wire to the slices' ``cfg_wdata[1]``
-and clocks those spare flops like the counters, which were the causes of
-the 303 ps miss in sign-off's slack check of run cluster-stepb-1. On that
-earlier layout the minimum period of ``clk`` in B's SS model was
-1,263.5 ps, against 909.3 ps in A's, and its other figures above lay
-within 0.4 ps of stepping A's.
+fit for sign-off at the chip. Built on stepping A's layout of run
+cluster-route-10, the change's own logic misses setup at SS by up to
+26.8 ps on 5 endpoints in the layout tool's report, all behind the copy
+flop of slice 4, whose output drives the gate that serves as its NOR and
+the next scan input on its chain (run cluster-stepb-3, not judged by
+sign-off). The other seven slices meet. The change there takes 16 spare
+gates and 8 spare flops from 10 groups; the spare map below still shows
+the choice of run cluster-stepb-2.
 
 Estimates
 =========
