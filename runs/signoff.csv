@@ -2,19 +2,19 @@ name,figure,value
 l2_cluster,bench_line_return_cycles,4
 l2_cluster,bench_probe_round_trip_cycles,10
 l2_cluster,bench_remote_return_cycles,6.48
-l2_cluster,cell_area_um2,10967
+l2_cluster,cell_area_um2,11225.1
 l2_cluster,core_area_um2,630086
 l2_cluster,die_area_um2,630086
-l2_cluster,excepted_endpoints,2249
+l2_cluster,excepted_endpoints,2247
 l2_cluster,exceptions,18
-l2_cluster,hold_slack_ns,0.016545
+l2_cluster,hold_slack_ns,0.005357
 l2_cluster,max_delays_ns,1.35
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,807.651
-l2_cluster,setup_slack_ns,-0.02345
-l2_cluster,synth_cells,31810
-l2_cluster,timed_endpoints,54004
-l2_cluster,wire_length_um,2361820
+l2_cluster,power_mw,808.309
+l2_cluster,setup_slack_ns,0.003885
+l2_cluster,synth_cells,31703
+l2_cluster,timed_endpoints,54011
+l2_cluster,wire_length_um,2.35635e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
@@ -30,3 +30,18 @@ l2_slice,setup_slack_ns,0.011507
 l2_slice,synth_cells,25505
 l2_slice,timed_endpoints,43540
 l2_slice,wire_length_um,558560
+l2_slice_b,bench_line_return_cycles,4
+l2_slice_b,bench_probe_round_trip_cycles,10
+l2_slice_b,bench_remote_return_cycles,6.48
+l2_slice_b,cell_area_um2,6324.26
+l2_slice_b,core_area_um2,54475.5
+l2_slice_b,die_area_um2,54475.5
+l2_slice_b,excepted_endpoints,0
+l2_slice_b,exceptions,2
+l2_slice_b,hold_slack_ns,0.001512
+l2_slice_b,period_ns,0.909
+l2_slice_b,power_mw,98.7058
+l2_slice_b,setup_slack_ns,0.003519
+l2_slice_b,synth_cells,24743
+l2_slice_b,timed_endpoints,43544
+l2_slice_b,wire_length_um,558959
