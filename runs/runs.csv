@@ -40,3 +40,5 @@ cluster-stepb-2,a177294,l2_cluster_b,stepping_b,-67.1,-945.9,13.8,,0,447571,
 cluster-route-9,bcb1b4c,l2_cluster,final,-23.4,-4893.5,-2.6,,0,447408,
 cluster-route-10,6d8537c,l2_cluster,final,-21.3,-3571.9,-4.2,,0,447448,
 cluster-stepb-3,e40a902,l2_cluster_b,stepping_b,-26.8,-3625.5,-4.2,,0,447448,
+cluster-signoff-6,6d8537c,l2_cluster,signoff,3.9,,5.4,,0,630086,
+slice-stepb-2,49f24fb,l2_slice_b,signoff,3.5,,1.5,,0,54476,
