@@ -131,6 +131,75 @@ proc covered_pins {master} {
     return $pins
 }
 
+# An M3 column lifted into the slice's outline must keep clear of the
+# slice's own M3 there by the technology's end-of-line keep-out (31 nm ahead
+# of the line end, 12.5 nm aside) and its spacing.
+proc column_blocked {inst column lifted out} {
+    set tech [ord::get_db_tech]
+    set micron [$tech getDbUnitsPerMicron]
+    set m3 [$tech findLayer M3]
+    foreach box [[$tech findVia VIA34] getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M3"} { set pad [$box yMax] }
+    }
+    set ahead [expr {round(0.031 * $micron)}]
+    set aside [expr {max(round(0.0125 * $micron), [$m3 getSpacing]) + [$m3 getWidth] / 2}]
+    set bounds [$inst getBBox]
+    set outer [expr {$out > 0 ? [$bounds yMax] : [$bounds yMin]}]
+    set end [expr {$lifted - $out * ($pad + $ahead)}]
+    set y1 [expr {min($outer, $end)}]
+    set y2 [expr {max($outer, $end)}]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne "M3"} continue
+        lassign [placed_box $inst $obstruction] ox1 oy1 ox2 oy2
+        if {$ox2 > $column - $aside && $ox1 < $column + $aside && $oy2 > $y1 && $oy1 < $y2} { return 1 }
+    }
+    return 0
+}
+
+# A blocked column moves to the nearest clear M3 track under the M4 jog, so
+# that the jog keeps its shape and only its via to M3 moves.
+proc clear_column {inst pin_x column lifted out} {
+    if {![column_blocked $inst $column $lifted $out]} { return $column }
+    set pitch [[[ord::get_db_tech] findLayer M3] getPitch]
+    set step [expr {$pin_x < $column ? -$pitch : $pitch}]
+    for {set candidate [expr {$column + $step}]} {($candidate - $pin_x) * $step < 0} {incr candidate $step} {
+        if {![column_blocked $inst $candidate $lifted $out]} { return $candidate }
+    }
+    error "[$inst getName]: no clear M3 track under the M4 jog from $pin_x to $column"
+}
+
+# Moves the lifted column and its vias to another track under the jog, with
+# the end of the horizontal wire that meets its far end.
+proc move_column {paths column new_column lifted} {
+    set far ""
+    foreach path $paths {
+        set points [path_points $path]
+        if {[layer_name $path] eq "M3" && [llength $points] == 2 && [list $column $lifted] in $points
+            && [lindex $points 0 0] == $column && [lindex $points 1 0] == $column} {
+            set far [lindex [lsearch -all -inline -not -exact $points [list $column $lifted]] 0 1]
+        }
+    }
+    if {$far eq ""} { error "no M3 wire from the lifted via at ($column, $lifted)" }
+    lmap path $paths {
+        set layer [layer_name $path]
+        set points [path_points $path]
+        if {$layer eq "M3" && [llength $points] && [llength [lsearch -all -not -index 0 -exact $points $column]] == 0} {
+            set moved [lmap point $points { list $column [lindex $point 1] }]
+        } elseif {[list $column $far] in $points} {
+            if {$layer ni {M2 M4}} { error "$layer wire at the far end ($column, $far) of the M3 column" }
+            set moved [list [list $column $far]]
+        } else {
+            set moved {}
+        }
+        if {[llength $moved]} {
+            dict set path items [lmap item [dict get $path items] {
+                if {[lindex $item 0] eq "point" && [lrange $item 1 2] in $moved} { lreplace $item 1 1 $new_column } else { set item }
+            }]
+        }
+        set path
+    }
+}
+
 proc mend_pin {inst pin_name pin_box obstruction} {
     set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL"} return
@@ -256,8 +325,25 @@ proc mend_pin {inst pin_name pin_box obstruction} {
     if {$vias != 1} {
         error "[$inst getName]/$pin_name: $vias VIA45 at the foot ($x, $level) of the pin's wire, where one is expected"
     }
+
+    # M3 COLUMN
+    # On the layout of 6d8537c the lifted column of u_slice1/core_wdata[124]
+    # ended 23 nm from a piece of the slice's M3 on the same track, which
+    # sign-off's routing check marks, so such a column moves to a clear track.
+    set how "via in pin"
+    if {$column == $x} {
+        if {[column_blocked $inst $column $lifted $out]} {
+            error "[$inst getName]/$pin_name: the M3 under the pin's via comes too near the slice's own M3"
+        }
+    } else {
+        set new_column [clear_column $inst $x $column $lifted $out]
+        if {$new_column != $column} {
+            set paths [move_column $paths $column $new_column $lifted]
+            set how "via in pin, M3 from $column to $new_column"
+        }
+    }
     write_wire_paths $net $paths
-    return "via in pin"
+    return $how
 }
 
 set mended {}
