@@ -169,8 +169,12 @@ proc clear_column {inst pin_x column lifted out} {
 }
 
 # Moves the lifted column and its vias to another track under the jog, with
-# the end of the horizontal wire that meets its far end.
+# the end of the horizontal wire that meets its far end. The jog keeps a
+# patch of the old via's M4 pad at its end, for the minimum area of M4.
 proc move_column {paths column new_column lifted} {
+    foreach box [[[ord::get_db_tech] findVia VIA34] getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M4"} { set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
     set far ""
     foreach path $paths {
         set points [path_points $path]
@@ -185,6 +189,14 @@ proc move_column {paths column new_column lifted} {
         set points [path_points $path]
         if {$layer eq "M3" && [llength $points] && [llength [lsearch -all -not -index 0 -exact $points $column]] == 0} {
             set moved [lmap point $points { list $column [lindex $point 1] }]
+        } elseif {$layer eq "M4" && [list $column $lifted] in $points} {
+            if {[llength $points] != 2 || [llength [dict get $path items]] != 2 || [path_via $path] ne ""} {
+                error "M4 jog at ($column, $lifted) that is not a plain wire"
+            }
+            set ends $points
+            if {[lindex $ends 0 0] == $column} { set ends [lreverse $ends] }
+            dict set path items [list [list point {*}[lindex $ends 0]] [list point {*}[lindex $ends 1]] [list rect {*}$pad]]
+            set moved {}
         } elseif {[list $column $far] in $points} {
             if {$layer ni {M2 M4}} { error "$layer wire at the far end ($column, $far) of the M3 column" }
             set moved [list [list $column $far]]
