@@ -27,8 +27,7 @@ global_route -start_incremental
 # inverter of A. That inverter stays the driver of return_turn, and in
 # stepping B its input is a NOR of the turn and the QN of a spare flop that
 # copies bit 1 of the slice's fill-credit counter from the counter's own D
-# net. The copy's QN keeps its scan chain. The turn comes from a spare
-# inverter of the register's QN. An AOI22 with both inputs of each pair
+# net. The turn comes from a spare inverter of the register's QN. An AOI22 with both inputs of each pair
 # joined serves as the NOR and a NAND2 with its inputs joined as the
 # inverter, so that a group can serve two slices.
 set arbiters {}
@@ -59,12 +58,42 @@ proc join_inputs {inst pins net} {
     foreach pin $pins { hook $inst $pin $net }
 }
 
+# The copy's scan hop moves behind the XOR2 of the copy's own group, whose
+# other input stays tied low, so the chain keeps its order and polarity. The
+# copy's QN then drives only the NOR and the XOR2 beside it. On its chain the
+# SDFHx1 drove up to 23 um of hop wire besides the NOR, and one 12.2 fF load
+# cost slice 4 about 27 ps at SS.
+proc chain_isolator {copy} {
+    return [[ord::get_db_block] findInst [regsub {_flop$} [$copy getName] _xor]]
+}
+
+proc chain_loads {copy} {
+    set loads {}
+    set qn [pin_net $copy QN]
+    if {[llength [$qn getBTerms]]} { error "[$copy getName] drives a scan output directly" }
+    foreach iterm [$qn getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $qn] }
+    }
+    return $loads
+}
+
+proc isolate_chain {slice copy} {
+    set isolator [chain_isolator $copy]
+    set hop [new_net scan_hop_$slice]
+    foreach load [chain_loads $copy] {
+        hook [lindex $load 0] [lindex $load 1] $hop
+    }
+    hook $isolator A [pin_net $copy QN]
+    hook $isolator Y $hop
+}
+
 proc hook_priority {slice gate inverter copy} {
     set turn_buffer [lindex $::arbiters $slice]
     set counter [lindex $::counters $slice]
     set turn_n [pin_net $turn_buffer A]
     set readers [turn_readers $turn_buffer]
     hook $copy D [pin_net $counter D]
+    isolate_chain $slice $copy
     join_inputs $inverter [expr {[string match *_nand [$inverter getName]] ? {A B} : {A}}] $turn_n
     hook $inverter Y [new_net turn_$slice]
     if {[string match *_aoi [$gate getName]]} {
@@ -107,7 +136,7 @@ proc unhook_priority {saved} {
 # CHOICE OF SPARES
 # Every NOR or AOI22 within 40 um of the arbiter's inverter, with the
 # inverter or NAND2 of its own group, is tried with every free flop within
-# 60 um of the counter's D driver. A try is scored by the worst setup slack
+# 60 um of the counter's D driver whose group still has its XOR2. A try is scored by the worst setup slack
 # at the gate, the inverter, the copy's D and the counter's D, on placement
 # estimates that foretell the extraction. On the cluster of run
 # cluster-stepb-2 these came within -9 to +18 ps of the routed figures,
@@ -127,15 +156,17 @@ foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters counter $counters {
         }
     }
     set copies [lsearch -all -inline -exact -not [lmap copy [dict get $::free_spares flop] {
-        expr {[distance_to $copy [cell_place $driver]] <= [$block micronsToDbu 60] ? $copy : ""}
+        expr {[distance_to $copy [cell_place $driver]] <= [$block micronsToDbu 60]
+              && [chain_isolator $copy] in [dict get $::free_spares xor] ? $copy : ""}
     }] ""]
     set tries {}
     foreach pair $gates {
         lassign $pair gate inverter
         foreach copy $copies {
-            set saved [pin_nets [concat $gate $inverter $copy [lindex $arbiters $slice] [lmap reader [turn_readers $turn_buffer] {lindex $reader 0}]]]
+            set saved [concat [chain_loads $copy] [pin_nets [concat $gate $inverter $copy [chain_isolator $copy] \
+                [lindex $arbiters $slice] [lmap reader [turn_readers $turn_buffer] {lindex $reader 0}]]]]
             set changed $::changed_nets
-            set ::trial_nets [dict create turn_$slice 1 return_turn_n_$slice 1]
+            set ::trial_nets [dict create turn_$slice 1 return_turn_n_$slice 1 scan_hop_$slice 1]
             hook_priority $slice $gate $inverter $copy
             estimate_parasitics -placement
             set score [tcl::mathfunc::min {*}[lmap pin [list [$gate getName]/Y [$inverter getName]/Y [$copy getName]/D [$counter getName]/D] {
@@ -161,6 +192,7 @@ foreach slice {0 1 2 3 4 5 6 7} pick $picks option $options counter $counters {
     claim_spare [lindex [split [$gate getName] _] end] $gate [cell_place $turn_buffer] "slice $slice return_turn inverted"
     claim_spare [lindex [split [$inverter getName] _] end] $inverter [cell_place $turn_buffer] "slice $slice turn"
     claim_spare flop $copy [cell_place $counter] "slice $slice fill credit bit 1 copy"
+    claim_spare xor [chain_isolator $copy] [cell_place $copy] "slice $slice scan hop of the copy"
     hook_priority $slice $gate $inverter $copy
 }
 
