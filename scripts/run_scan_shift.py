@@ -17,7 +17,8 @@ MARGIN = 128
 
 # STRUCTURE
 # Each chain is traced back from its scan output through buffers, inverters,
-# lockup latches and scan flops (scan input to QN) to a scan input port.
+# lockup latches, XOR2 and XNOR2 gates with one input on a tie cell, and scan
+# flops (scan input to QN) to a scan input port.
 
 class Tracer:
     def __init__(self, modules, cells):
@@ -113,12 +114,40 @@ class Tracer:
                 input_pin = "A"
             elif re.match(r"^D[HL]Lx", master) and pin == "Q":
                 input_pin = "D"
+            elif re.match(r"^X(N?)OR2", master):
+                input_pin, inverted = self.held_gate_input(module, instance, master.startswith("XNOR"))
+                inversions += inverted
             if input_pin is None or input_pin not in instance.pins:
                 result = (None, flops, inversions, f"passes through {instance.name} ({master}/{pin})")
                 break
             bit = instance.pins[input_pin][0]
         self.memo[key] = result
         return result
+
+    def constant(self, module, bit):
+        """0 or 1 for a bit that a tie cell or a literal holds, else None."""
+        aliases, drivers = self.drivers(module)
+        seen = set()
+        while bit in aliases and bit not in seen:
+            seen.add(bit)
+            bit = aliases[bit]
+        if bit in ("1'b0", "1'b1"):
+            return int(bit[-1])
+        master = drivers[bit][0].master if bit in drivers else ""
+        if master.startswith("TIELO"):
+            return 0
+        if master.startswith("TIEHI"):
+            return 1
+        return None
+
+    def held_gate_input(self, module, instance, inverting):
+        """(input pin, inversion) of an XOR2 or XNOR2 with one input held, or (None, 0)."""
+        held = {pin: self.constant(module, instance.pins[pin][0]) for pin in ("A", "B") if pin in instance.pins}
+        free = [pin for pin, value in held.items() if value is None]
+        if len(held) != 2 or len(free) != 1:
+            return None, 0
+        value = held["B" if free[0] == "A" else "A"]
+        return free[0], int(value != inverting)
 
     def scan_flops(self, module_name, stack=()):
         if module_name in stack:

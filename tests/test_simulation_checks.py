@@ -58,6 +58,20 @@ def test_scan_shift_rewired_scan_input(tmp_path):
     assert "FAIL scan_shift l2_slice" in output
 
 
+def test_scan_shift_through_tied_xor(tmp_path):
+    status, output = scan(tmp_path, "scan_slice_xor.v")
+    assert status == 0, output
+    assert "chain 2: 2 flops, shift length 2: ok" in output
+    assert "PASS scan_shift l2_slice: 4 chains, 14 of 14 scan flops on them" in output
+
+
+def test_scan_shift_through_untied_xor(tmp_path):
+    status, output = scan(tmp_path, "scan_slice_xor_untied.v")
+    assert status == 1
+    assert "passes through c2_hop (XOR2x1_ASAP7_75t_R/Y)" in output
+    assert "FAIL scan_shift l2_slice" in output
+
+
 def test_scan_shift_flop_without_enable(tmp_path):
     status, output = scan(tmp_path, "scan_slice_no_enable.v")
     assert status == 1
