@@ -27,9 +27,9 @@ global_route -start_incremental
 # inverter of A. That inverter stays the driver of return_turn, and in
 # stepping B its input is a NOR of the turn and the QN of a spare flop that
 # copies bit 1 of the slice's fill-credit counter from the counter's own D
-# net. The turn comes from a spare inverter of the register's QN. An AOI22 with both inputs of each pair
-# joined serves as the NOR and a NAND2 with its inputs joined as the
-# inverter, so that a group can serve two slices.
+# net. The turn comes from a spare inverter of the register's QN. An AOI22
+# with both inputs of each pair joined serves as the NOR and a NAND2 with
+# its inputs joined as the inverter, so that a group can serve two slices.
 set arbiters {}
 set counters {}
 for {set slice 0} {$slice < 8} {incr slice} {
@@ -60,9 +60,8 @@ proc join_inputs {inst pins net} {
 
 # The copy's scan hop moves behind the XOR2 of the copy's own group, whose
 # other input stays tied low, so the chain keeps its order and polarity. The
-# copy's QN then drives only the NOR and the XOR2 beside it. On its chain the
-# SDFHx1 drove up to 23 um of hop wire besides the NOR, and one 12.2 fF load
-# cost slice 4 about 27 ps at SS.
+# copy's QN then drives only the NOR and the XOR2 beside it. With the hop on
+# its QN, slice 4's copy drove 12.2 fF and missed setup by 26.8 ps at SS.
 proc chain_isolator {copy} {
     return [[ord::get_db_block] findInst [regsub {_flop$} [$copy getName] _xor]]
 }
@@ -136,9 +135,9 @@ proc unhook_priority {saved} {
 # CHOICE OF SPARES
 # Every NOR or AOI22 within 40 um of the arbiter's inverter, with the
 # inverter or NAND2 of its own group, is tried with every free flop within
-# 60 um of the counter's D driver whose group still has its XOR2. A try is scored by the worst setup slack
-# at the gate, the inverter, the copy's D and the counter's D, on placement
-# estimates that foretell the extraction. On the cluster of run
+# 60 um of the counter's D driver whose group still has its XOR2. A try is
+# scored by the worst setup slack at the gate, the inverter, the copy's D
+# and the counter's D, on placement estimates that foretell the extraction. On the cluster of run
 # cluster-stepb-2 these came within -9 to +18 ps of the routed figures,
 # and the plain wire estimate missed wires over 45 um by up to 48 ps. The
 # eight slices then take the choice whose worst score is best.
