@@ -37,8 +37,8 @@ $(SLICE_B)/synth.v: $(SLICE_B)/synth.sum
 	$(call synthesize,l2_slice,$(SLICE_B),constraints/l2_slice.func.sdc,$(SLICE_B_RTL))
 	grep -E '^(cells|registers|area|worst slack)' $(SLICE_B)/synth.log
 
-$(CLUSTER_B)/synth.v: SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
-$(CLUSTER_B)/synth.v: CELL_LEFS += $(SLICE_B)/l2_slice.lef
+$(CLUSTER_B)/synth.v: private SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
+$(CLUSTER_B)/synth.v: private CELL_LEFS += $(SLICE_B)/l2_slice.lef
 $(CLUSTER_B)/synth.sum: SUM_INPUTS = $(CLUSTER_B_RTL) tools/synth.tcl $(CLUSTER_SDC) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
 $(CLUSTER_B)/synth.sum: $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
 $(CLUSTER_B)/synth.v: $(CLUSTER_B)/synth.sum

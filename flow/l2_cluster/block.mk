@@ -31,8 +31,8 @@ l2_cluster-flat: $(CLUSTER)/flat_timing.txt
 
 # SYNTHESIS
 # The slices are hardened macros here, known by their slow view and abstract.
-$(CLUSTER)/synth.v: SLOW_LIBS += $(CLUSTER_SLICE_SLOW)
-$(CLUSTER)/synth.v: CELL_LEFS += $(CLUSTER_SLICE_LEF)
+$(CLUSTER)/synth.v: private SLOW_LIBS += $(CLUSTER_SLICE_SLOW)
+$(CLUSTER)/synth.v: private CELL_LEFS += $(CLUSTER_SLICE_LEF)
 $(CLUSTER)/synth.sum: SUM_INPUTS = $(CLUSTER_RTL) tools/synth.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_LEF)
 $(CLUSTER)/synth.sum: $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_LEF)
 $(CLUSTER)/synth.v: $(CLUSTER)/synth.sum
