@@ -2,7 +2,7 @@
 slice-signoff-9: the slice rebuilt from an empty build folder
 =========================================================
 
-The slice of d062adc (the flow of 25ecc98 on), built by ``make
+The slice of e660bc6 (its flow unchanged since 25ecc98), built by ``make
 THREADS=8 l2_slice-handoff`` from an empty build folder in 2 minutes 41
 seconds, and judged by its whole sign-off run with ``-j 5`` in 2,042 s,
 beside the cluster's layout build.
