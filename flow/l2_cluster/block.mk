@@ -11,6 +11,7 @@ CLUSTER_FLOW = flow/l2_cluster/setup.tcl $(wildcard flow/common/*.tcl) tools/lay
 CLUSTER_SLICE_LEF ?= $(SLICE)/l2_slice.lef
 CLUSTER_SLICE_SLOW ?= $(SLICE)/l2_slice_slow.lib
 CLUSTER_SLICE_FAST ?= $(SLICE)/l2_slice_fast.lib
+CLUSTER_SLICE_TYPICAL ?= $(SLICE)/l2_slice_typical.lib
 CLUSTER_SLICE_VIEWS = $(CLUSTER_SLICE_LEF) $(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_FAST)
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER) LAYOUT_HOOKS=tools/hooks.tcl \
 	THREADS=$(THREADS) SLICE_LEF=$(CLUSTER_SLICE_LEF) SLICE_LIB_SLOW=$(CLUSTER_SLICE_SLOW) \
@@ -43,7 +44,7 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.sum
 # FLOORPLAN
 $(CLUSTER)/floorplan.sum: SUM_INPUTS = $(CLUSTER)/synth.v $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) \
 	flow/l2_cluster/floorplan.tcl flow/l2_cluster/pdn.tcl
-$(CLUSTER)/floorplan.sum: $(CLUSTER)/synth.v
+$(CLUSTER)/floorplan.sum: $(CLUSTER)/synth.v $(CLUSTER_SLICE_VIEWS)
 $(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/floorplan.tcl,$(CLUSTER)/floorplan.log)
 
@@ -58,7 +59,7 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 # groups' clock offsets and that slew are printed.
 $(CLUSTER)/cts.sum: SUM_INPUTS = $(CLUSTER)/place.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SLICE_VIEWS) \
 	$(CLUSTER_SLICE_TYPICAL) flow/l2_cluster/cts.tcl flow/l2_cluster/clock_arrival.tcl flow/l2_cluster/clock_slew.tcl
-$(CLUSTER)/cts.sum: $(CLUSTER)/place.odb
+$(CLUSTER)/cts.sum: $(CLUSTER)/place.odb $(CLUSTER_SLICE_VIEWS) $(CLUSTER_SLICE_TYPICAL)
 $(CLUSTER)/cts.odb: $(CLUSTER)/cts.sum
 	$(CLUSTER_ENV) $(call layout,flow/l2_cluster/cts.tcl,$(CLUSTER)/cts.log)
 	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=typical SLEW_STAGE=cts \
@@ -163,7 +164,6 @@ $(CLUSTER)/flat_timing.txt: FORCE
 # VIEWS FOR THE CHIP
 # Abstract and timing models of the final cluster, one corner a session, each
 # with the slices' views of its own corner.
-CLUSTER_SLICE_TYPICAL ?= $(SLICE)/l2_slice_typical.lib
 CLUSTER_VIEWS := $(addprefix $(CLUSTER)/,l2_cluster.lef l2_cluster_slow.lib l2_cluster_typical.lib l2_cluster_fast.lib)
 .PHONY: l2_cluster-views l2_cluster-handoff
 l2_cluster-views: $(CLUSTER_VIEWS)

@@ -83,14 +83,31 @@ $(SLICE_GDS): $(SLICE)/%.gds: $(SLICE)/%_gds.sum
 # VIEWS FOR THE TOP
 # Abstract and timing models of the final slice, one corner a session, so
 # that the fast model keeps its own clock-to-output times.
+# With SLICE_VIEW_SPEF=signoff the final stage is timed on sign-off's own
+# parasitics of each corner, which the signed-off layouts of aeb1891 do not
+# use yet (run cluster-flat-2).
 SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_SPEF ?= flow
+SLICE_VIEW_PARASITICS = $(if $(filter final-signoff,$(SLICE_VIEW_STAGE)-$(SLICE_VIEW_SPEF)),$(addprefix $(SLICE)/final_parasitics/parasitics/,SS.spef TT.spef FF.spef))
+$(SLICE)/final_parasitics/parasitics/SS.spef $(SLICE)/final_parasitics/parasitics/TT.spef \
+$(SLICE)/final_parasitics/parasitics/FF.spef &: $(SLICE)/final.def
+	signoff run signoff/l2_slice.toml -j $(THREADS) --only parasitics \
+		--out $(SLICE)/final_parasitics > $(SLICE)/final_parasitics.log 2>&1 || (tail -n 20 $(SLICE)/final_parasitics.log; false)
+	test -s $(SLICE)/final_parasitics/parasitics/SS.spef -a -s $(SLICE)/final_parasitics/parasitics/FF.spef
+
+view_spef = $(if $(SLICE_VIEW_PARASITICS),$(SLICE)/final_parasitics/parasitics/$(1).spef)
 $(SLICE)/views.sum: SUM_INPUTS = $(SLICE)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE)/$(SLICE_VIEW_STAGE).spef) \
-	$(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
-$(SLICE)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).odb
+	$(SLICE_VIEW_PARASITICS) $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
+$(SLICE)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_VIEW_PARASITICS)
 $(SLICE)/l2_slice_slow.lib $(SLICE)/l2_slice.lef &: $(SLICE)/views.sum
-	$(SLICE_ENV) CORNERS=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_slow.log)
-$(SLICE)/l2_slice_typical.lib $(SLICE)/l2_slice_fast.lib: $(SLICE)/l2_slice_%.lib: $(SLICE)/views.sum
-	$(SLICE_ENV) CORNERS=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_$*.log)
+	$(SLICE_ENV) CORNERS=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_SPEF=$(call view_spef,SS) \
+		$(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_slow.log)
+$(SLICE)/l2_slice_typical.lib: $(SLICE)/views.sum
+	$(SLICE_ENV) CORNERS=typical VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_SPEF=$(call view_spef,TT) \
+		$(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_typical.log)
+$(SLICE)/l2_slice_fast.lib: $(SLICE)/views.sum
+	$(SLICE_ENV) CORNERS=fast VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_SPEF=$(call view_spef,FF) \
+		$(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_fast.log)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. Scan shifts only under

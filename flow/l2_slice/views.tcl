@@ -19,9 +19,13 @@ foreach name {l2_slice.func.sdc l2_slice.interfaces.sdc} {
     close $in
     close $out
 }
-# A routed stage is timed from its SPEF with propagated clocks, an earlier
-# one from placement estimates. The SPEF is read after the loads are set.
-set spef $build/$stage.spef
+# A routed stage is timed from sign-off's parasitics of its corner (VIEW_SPEF)
+# or its own SPEF, with propagated clocks, an earlier one from placement
+# estimates. The SPEF is read after the loads are set.
+# The layout tool's extraction reads wire capacitance about 15% above
+# sign-off's, which put the slice's clock late in the views, so that they
+# read the core inputs' setup about 11 ps more kindly than flat timing.
+set spef [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" ? $::env(VIEW_SPEF) : "$build/$stage.spef"}]
 if {[file exists $spef]} {
     set ::clock_tree_built 1
 }
