@@ -24,3 +24,17 @@ Every figure equals run slice-stepb-2: setup at SS +3.5 ps, hold at FF
 equal to stepping A's in the ``[frozen]`` check. The record check compared
 the figures that slice-stepb-2 wrote and passed, so stepping B's slice is
 signed off.
+
+Equivalence
+-----------
+
+The project's own proof of the changed slice against the patched RTL
+(``make l2_slice_b-equivalence``, 4 threads) ended EQUIVALENT on this
+layout, with scan_en held at 0 and the registers matched freely, where
+run slice-stepb-1 had ended inconclusive::
+
+    [eqcheck] No difference was found.
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The same proof of stepping B's cluster ended INCONCLUSIVE, with 1,754
+registers left without a partner, and stays on the pending list.
