@@ -17,7 +17,8 @@ Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
-from which runs slice-stepb-1 and cluster-stepb-1 made stepping B, and on
+that make builds at aeb1891 (runs slice-signoff-9 and cluster-signoff-7),
+from which runs slice-stepb-3 and cluster-stepb-4 made stepping B, and on
 the views that ``make handoff`` built from them. A figure that rests on the
 SRAMs' abstract models is an estimate (see Estimates).
 
@@ -493,22 +494,20 @@ Both changes take cells of the spare groups placed with stepping A
      - ``l2_slice``
      - 16
      - 2
-     - slice-stepb-1
+     - slice-stepb-3
    * - return priority
      - ``l2_cluster``
-     - 19
+     - 24
      - 8
-     - cluster-stepb-2
+     - cluster-stepb-4
 
-Stepping B's cluster does not yet meet timing, so its views are not
-fit for sign-off at the chip. Built on stepping A's layout of run
-cluster-route-10, the change's own logic misses setup at SS by up to
-26.8 ps on 5 endpoints in the layout tool's report, all behind the copy
-flop of slice 4, whose output drives the gate that serves as its NOR and
-the next scan input on its chain (run cluster-stepb-3, not judged by
-sign-off). The other seven slices meet. The change there takes 16 spare
-gates and 8 spare flops from 10 groups; the spare map below still shows
-the choice of run cluster-stepb-2.
+Stepping B's cluster is not signed off, so its views are not fit for
+sign-off at the chip. Its whole run (cluster-stepb-5) met setup at SS by
+3.1 ps and hold at FF by 5.2 ps with the base layers of stepping A, and
+failed LVS and the routing check on shorts between the top's wires and
+metal that the slice's change added inside the slice outlines. The
+slice's change will be routed again clear of the top's wires, which
+changes stepping B's slice views and GDS but not its pins or outline.
 
 Estimates
 =========

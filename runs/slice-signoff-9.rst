@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 slice-signoff-9: the slice rebuilt from an empty build folder
-=========================================================
+=============================================================
 
 The slice of e660bc6 (its flow unchanged since 25ecc98), built by ``make
 THREADS=8 l2_slice-handoff`` from an empty build folder in 2 minutes 41
