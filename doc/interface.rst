@@ -30,7 +30,7 @@ Clocks and resets
      - Core clock, 0.909 ns. Every port except ``rp_*`` is timed to it.
    * - ``reg_clk``
      - cluster
-     - Register port clock, 10 ns, asynchronous to ``clk``.
+     - Register port clock, 10 ns or slower, at any phase to ``clk``.
    * - ``rst_n``
      - cluster, slice
      - Core-domain reset, active low. Asynchronous at the cluster pin. The
@@ -53,7 +53,9 @@ Clocks and resets
      - slice
      - The slice's four chains.
 
-Each reset can be asserted alone.
+Each reset can be asserted alone. Either clock may stop only while its own
+domain is held in reset. While ``clk`` is stopped in reset, every register
+access ends with ``rp_error``.
 
 * ``rst_n`` low clears every core-domain register, the tag arrays (by the
   sweep described below), all queues, buffers, credits and open
@@ -99,7 +101,8 @@ likewise for every other core signal.
    * - ``core_ready``
      - out
      - 1
-     - The slice is out of reset and has finished the tag sweep.
+     - The slice is out of reset and has finished the tag sweep. Rises one
+       cycle after ``xbar_ready`` and falls in the same cycle.
    * - ``core_req_valid``
      - in
      - 1
@@ -143,7 +146,9 @@ Request header ``core_req``:
    * - 61:58
      - request id, returned in the response
    * - 57:42
-     - byte mask of a STORE (bit i enables byte i of the chunk)
+     - byte mask of a STORE (bit i enables byte i of the chunk). A mask of
+       0 is allowed. Such a store gains ownership like any other and
+       changes no byte.
    * - 41
      - reserved, 0
    * - 40:0
@@ -161,9 +166,9 @@ Response header ``core_rsp``:
    * - 63:62
      - type: 1 LOAD_DATA, 2 STORE_ACK, 3 INVAL
    * - 61:58
-     - request id (LOAD_DATA, STORE_ACK)
+     - request id (LOAD_DATA, STORE_ACK), 0 in INVAL
    * - 57:56
-     - chunk index of a LOAD_DATA beat
+     - chunk index of a LOAD_DATA beat, 0 in STORE_ACK and INVAL
    * - 40:6
      - line address (every type)
    * - other
@@ -213,6 +218,7 @@ Every crossbar signal is timed to ``clk`` and registered on both sides.
      - 1
      - The slice is out of reset and has finished its sweep. The top sends
        nothing to the slice and grants it no credit while this is low.
+       ``core_ready`` rises one cycle later and falls in the same cycle.
    * - ``xbar_req_valid``, ``xbar_req``
      - out
      - 1, 64
@@ -325,7 +331,8 @@ SNOOP_INV and SNOOP_SHARE event:
    * - 5:4
      - spill queue entry, when found there
    * - 3
-     - a shared copy was dropped for a unique probe
+     - a shared copy was dropped for a unique probe. The answer is then a
+       miss, and bits 7:6 and 5:4 name where the copy was found.
    * - 2:0
      - 0
 
@@ -466,6 +473,9 @@ Inbound header ``mesh_in_hdr``:
      - SNOOP_SHARE
      - [59:56] snoop id, [34:0] line
 
+Bits outside a type's listed fields are ignored, the line bits of a FILL
+among them.
+
 Inbound data tag ``mesh_in_data_tag``: [5:2] transaction, [1:0] beat.
 
 The mesh must:
@@ -488,6 +498,8 @@ The mesh must:
 The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
 before the first of its data beats. Inbound fill beats may arrive before
 their FILL header, and wait in arrival order until it has been taken.
+Beats of different fills may interleave on ``mesh_in_data``, each named by
+its transaction and beat.
 
 Register port
 =============
@@ -533,7 +545,9 @@ The handshake is four-phase on ``reg_clk``: the requester raises
 the requester lowers ``rp_req``, and the cluster lowers ``rp_ack``.
 An access to targets 9 to 15 ends with ``rp_error``. While the core
 domain is in reset, a pending access ends with ``rp_error`` and a new one
-is answered at once with ``rp_error``. After a reset of the register
+is answered at once with ``rp_error``. An access whose acknowledge had
+reached the register side before the core reset was seen ends normally,
+and a write so acknowledged is then undone by the reset. After a reset of the register
 domain alone, the core side ignores a request until it has seen it low.
 
 Registers

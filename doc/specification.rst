@@ -969,8 +969,8 @@ Remote hits are limited by four things:
   can be picked. An install also waits for a core line buffer, which a
   core LOAD in L2 or L3 claims until its tags are compared, and in a
   stream of remote hits that adds one or two cycles. With three entries a
-  requester gets one line every 6 cycles at best and every 6.5 in the
-  bench's stream (run remote-hit-rate), and with two entries every 9 at
+  requester gets one line every 6 cycles at best, a little more in the
+  bench's stream (see Verification), and with two entries every 9 at
   best.
 * The miss table sends one PROBE at a time, and the next only after the
   NOTICE of the previous one has been captured (see Miss table). The
@@ -979,9 +979,8 @@ Remote hits are limited by four things:
   of 6 cycles equals the credit loop's with three entries and binds only
   once that loop is shorter.
 
-The bench reports remote hits as ``FIGURE remote_return_cycles N``, from
-a stream of 200 remote hits of one core on one other slice with
-``RECV_LINES`` at 3. The measured figures are listed under Verification.
+The bench reports remote hits as ``FIGURE remote_return_cycles``. The
+measure is given under Verification.
 
 Floorplan
 =========
@@ -1807,9 +1806,11 @@ Every run passes in the simulator on the RTL of commit 806eb04 with
      - 6.48
 
 The round trip matches the table under Probe round trip. The remote-hit
-return of 6.48 cycles is set by the fill-credit loop of 19 or 20 cycles
-with three receive lines (see Throughput, and run remote-hit-rate for the
-trace). The bench runs at the default depth only. ``RECV_LINES`` at 1 and
+return is measured on a stream of 200 remote hits of core 0 on slice 1,
+as the cycles from the return of the tenth line to the completion of the
+last request, divided by 190. It is set by the fill-credit loop of 19 or
+20 cycles with three receive lines (see Throughput, and run
+remote-hit-rate for the trace). The bench runs at the default depth only. ``RECV_LINES`` at 1 and
 2 is covered by the message model alone.
 
 Two Murphi models check the protocol, and the note *Protocol models*
