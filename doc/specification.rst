@@ -1575,9 +1575,7 @@ chain lengths with three receive lines are not in a run record yet.
 
 A scan-shift simulation traces each chain in the stitched netlist and
 shifts a random pattern through it with ``scan_en`` and ``test_mode``
-high. It passed on a trial slice placement with two receive lines (four
-chains of 2,225 flops) and has not been run on the current slice or on
-the cluster.
+high. ``make checks`` runs it on the final netlists of both levels.
 
 Spare cells
 ===========
@@ -1835,52 +1833,7 @@ unknown after reset, from an all-ones and a random start.
 Status
 ======
 
-The RTL is frozen at commit 806eb04, the last commit that changed
-``rtl/``. The cluster's remaining setup misses at SS were closed or
-narrowed by the layout alone (section Clocking), so no further RTL change
-was called for. From the freeze on, an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit
-message and run record, and CI runs the coverage check at both levels.
-
-What has been run:
-
-* The testbench in every run listed under Verification, with 100% of the
-  lines and branches covered at both levels (two guards excluded with
-  their reasons) and the mutant bars met at both levels, and both
-  protocol models with the results of the note *Protocol models*.
-* The slice through synthesis, placement, clock tree, routing and GDS,
-  and a whole sign-off run that passes every check (run slice-signoff-4).
-* The cluster through synthesis, placement, the clock tree of the
-  section Clocking, routing with a repair on extracted wires, a timing
-  ECO on the routed database, and GDS, with the grid of the section
-  Power grid and IR drop. Sign-off's slack, electrical, IR, grid, macros
-  and placement checks ran on that layout (run cluster-route-5), and its
-  IR check passes at 1.46% on VDD and 1.55% on VSS.
-* A whole sign-off run of the cluster on the earlier layout of d6b3295
-  (run cluster-signoff-4), the first with a DRC verdict: SIGNOFF FAIL,
-  with 23 checks passed, the timing audit among them, and ir, drc,
-  clocks and levels failed. Its IR and levels checks ran without the
-  slice's own sign-off report beside them.
-* The cluster's LEF abstract and Liberty models at SS, TT and FF.
-* Flat timing of the routed cluster of run cluster-route-4 with the
-  slices' netlists and parasitics, the scan shift through every chain of
-  both final netlists, and the four-state simulation after reset on the
-  RTL and on the synthesized netlists.
-
-What is open:
-
-* Setup at SS at the cluster top, -17.4 ps on 28 endpoints, and hold at
-  FF, -2.7 ps on 44 mesh inputs. The mesh input registers are clocked
-  from the east branch of the tree, whose delay is mostly wire, while the
-  mean of the top's registers is behind the gated branches, whose delay
-  is mostly cells, so their skew flips sign between SS and FF (run
-  cluster-route-5).
-* 153 pins over the slew limit at SS on the current layout, on long
-  spine nets and the crossbar's scan enable pins, and 563 clock pins
-  over the 60 ps clock slew limit at TT on the layout of d6b3295.
-* DRC on the layout of d6b3295: the top's via stacks from M5 to M8 break
-  M5.AUX.3 and M6.W.2, and the slice's own layout breaks M4.S.2 and
-  M4.W.3, which the slice's sampled DRC did not reach.
-* Sign-off's routing, LVS, DRC and clocks checks, the timing audit and
-  flat timing on the current layout, and a whole sign-off run of it.
-* The stepping B scripts.
+The README gives the state of every check, with the commit and run behind
+each figure. An RTL change after sign-off needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit message
+and run record, and comes with a testbench test that fails without it.
