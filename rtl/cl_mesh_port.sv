@@ -242,26 +242,31 @@ module cl_mesh_port (
   assign unused_header = ^{mesh_in_hdr[60], mesh_in_hdr[53:35]};
 
   // SNOOP QUEUE
-  // A FILL is taken in the cycle it arrives, so only snoops wait here and a
-  // fill never queues behind a held snoop.
-  logic [3:0][39:0] snoops;
-  logic [1:0]       snoop_write;
-  logic [1:0]       snoop_read;
-  logic [2:0]       snoop_count;
+  // The queue holds all sixteen snoops that the mesh may have open, so it
+  // never fills and each snoop returns its header credit as it is queued. A
+  // snoop that waits for a table entry or for a fill of its line then holds
+  // no credit that a FILL needs.
+  logic [15:0][39:0] snoops;
+  logic [39:0]       snoop_word;   // share, id and line
+  logic [3:0]        snoop_write;
+  logic [3:0]        snoop_read;
+  logic [4:0]        snoop_count;
 
-  for (genvar i = 0; i < 4; i++) begin : g_snoop
+  assign snoop_word = {in_type == HdrSnoopShare, in_header[40:37], in_header[34:0]};
+
+  for (genvar i = 0; i < 16; i++) begin : g_snoop
     logic        snoop_clk;
     logic [39:0] word;
 
     l2_clock_gate u_snoop_gate (
       .clk         (clk),
-      .enable      (snoop_push && (snoop_write == 2'(i))),
+      .enable      (snoop_push && (snoop_write == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (snoop_clk)
     );
 
     always_ff @(posedge snoop_clk) begin
-      word <= {in_type == HdrSnoopShare, in_header[40:37], in_header[34:0]};
+      word <= snoop_word;
     end
 
     assign snoops[i] = word;
@@ -269,17 +274,17 @@ module cl_mesh_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !ready) begin
-      snoop_write <= 2'd0;
-      snoop_read  <= 2'd0;
-      snoop_count <= 3'd0;
+      snoop_write <= 4'd0;
+      snoop_read  <= 4'd0;
+      snoop_count <= 5'd0;
     end else begin
       if (snoop_push) begin
-        snoop_write <= snoop_write + 2'd1;
+        snoop_write <= snoop_write + 4'd1;
       end
       if (snoop_pop) begin
-        snoop_read <= snoop_read + 2'd1;
+        snoop_read <= snoop_read + 4'd1;
       end
-      snoop_count <= snoop_count + 3'(snoop_push) - 3'(snoop_pop);
+      snoop_count <= snoop_count + 5'(snoop_push) - 5'(snoop_pop);
     end
   end
 
@@ -291,22 +296,42 @@ module cl_mesh_port (
     if (!rst_n || !ready) begin
       snoop_any <= 1'b0;
     end else if (snoop_pop) begin
-      snoop_any <= (snoop_count >= 3'd2) || ((snoop_count == 3'd1) && snoop_push);
+      snoop_any <= (snoop_count >= 5'd2) || ((snoop_count == 5'd1) && snoop_push);
     end else begin
-      snoop_any <= (snoop_count != 3'd0) || snoop_push;
+      snoop_any <= (snoop_count != 5'd0) || snoop_push;
     end
   end
 
+  // SNOOP HEAD
+  // The oldest snoop is copied into a register of its own, so that the
+  // ordering point's pick starts from flops and not from a mux of sixteen
+  // entries. The copy follows the read pointer a cycle late. The ordering
+  // point picks no snoop in the cycle after a pop, so it never sees the
+  // stale copy, and a snoop that enters an empty queue is copied at once.
+  logic        snoop_to_head;
+  logic        snoop_head_clk;
+  logic [39:0] snoop_head;
+
+  l2_clock_gate u_snoop_head_gate (
+    .clk         (clk),
+    .enable      (snoop_any || snoop_push),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_head_clk)
+  );
+
+  assign snoop_to_head = snoop_push && !snoop_any;
+
+  always_ff @(posedge snoop_head_clk) begin
+    snoop_head <= snoop_to_head ? snoop_word : snoops[snoop_read];
+  end
+
   assign snoop_valid = snoop_any;
-  assign snoop_share = snoops[snoop_read][39];
-  assign snoop_id    = snoops[snoop_read][38:35];
-  assign snoop_line  = snoops[snoop_read][34:0];
+  assign snoop_share = snoop_head[39];
+  assign snoop_id    = snoop_head[38:35];
+  assign snoop_line  = snoop_head[34:0];
 
-  // Header credits: four after ready rises, then one per FILL taken or snoop ordered
+  // Header credits: four after ready rises, then one per header taken
   logic [2:0] header_owed;
-  logic [2:0] header_owed_base; // before the late snoop pop
-
-  assign header_owed_base = header_owed + (was_ready ? 3'd0 : 3'd4) + 3'(fill_valid) - 3'(header_owed != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
@@ -323,7 +348,7 @@ module cl_mesh_port (
       if (!ready) begin
         header_owed <= 3'd0;
       end else begin
-        header_owed <= snoop_pop ? header_owed_base + 3'd1 : header_owed_base;
+        header_owed <= header_owed + (was_ready ? 3'd0 : 3'd4) + 3'(in_header_valid) - 3'(header_owed != 3'd0);
       end
     end
   end
@@ -459,7 +484,7 @@ module cl_mesh_port (
 
   // ASSERTIONS
   a_snoop_room: assert property (@(posedge clk) disable iff (!rst_n)
-    snoop_push |-> (snoop_count < 3'd4));
+    snoop_push |-> (snoop_count < 5'd16));
   a_fill_room: assert property (@(posedge clk) disable iff (!rst_n)
     in_data_valid |-> (beat_count < 4'd8));
   a_header_type: assert property (@(posedge clk) disable iff (!rst_n)
@@ -468,7 +493,7 @@ module cl_mesh_port (
     head_valid |-> (head_seen == txn_fill_seen[head[133:130]]) &&
                    (head_route == (8'd1 << txn_requester[head[133:130]])));
   a_snoop_any: assert property (@(posedge clk) disable iff (!rst_n)
-    snoop_any == (snoop_count != 3'd0));
+    snoop_any == (snoop_count != 5'd0));
   a_out_credits: assert property (@(posedge clk) disable iff (!rst_n)
     (header_credits != 5'd31) && (data_credits != 5'd31));
 
