@@ -240,7 +240,9 @@ module cl_order (
   // order under check fires, so they do not wait for the decision.
   logic [15:0] entry_close;
   logic [15:0] entry_free;
+  logic [15:0] free_rest;     // free entries but the lowest
   logic        two_free;
+  logic        three_free;
   logic [7:0]  event_target;
   logic [7:0]  event_early;  // still free after any order
   logic [7:0]  event_single; // free unless this cycle's order takes the last credit
@@ -249,7 +251,9 @@ module cl_order (
 
   assign entry_free  = ~entry_valid;
   assign free_select = ~entry_valid & (entry_valid + 16'd1);
-  assign two_free    = (entry_free & (entry_free - 16'd1)) != 16'd0;
+  assign free_rest   = entry_free & (entry_free - 16'd1);
+  assign two_free    = free_rest != 16'd0;
+  assign three_free  = (free_rest & (free_rest - 16'd1)) != 16'd0;
 
   for (genvar s = 0; s < 8; s++) begin : g_event_next
     assign event_early[s]  = slice_ready[s] && (event_credit[s] || (event_left[s] >= 3'd2));
@@ -257,11 +261,13 @@ module cl_order (
   end
 
   logic table_free_fire;
+  logic probe_room_fire;
   logic events_free_fire;
 
   assign table_free       = entry_valid != 16'hFFFF;
   assign all_events_free  = event_free == 8'hFF;
   assign table_free_fire  = two_free || ((entry_free != 16'd0) && !chosen_valid) || (entry_close != 16'd0);
+  assign probe_room_fire  = three_free || (two_free && (!chosen_valid || (entry_close != 16'd0)));
   assign events_free_fire = &(event_early | (event_single & ~event_target));
 
   // READY REGISTERS
@@ -291,7 +297,7 @@ module cl_order (
       snoop_clear <= 1'b0;
     end else begin
       probe_ready <= probe_valid_hold & ~probe_chosen & ~probe_pick & ~sleeping_quiet[7:0] &
-                     {8{events_free_fire && table_free_fire}};
+                     {8{events_free_fire && probe_room_fire}};
       spill_ready <= spill_aged_hold & ~spill_chosen & ~spill_pick & ~sleeping_quiet[15:8] &
                      event_free_fire & {8{table_free_fire}};
       snoop_clear <= !chosen_snoop && !pick_snoop && !sleeping_quiet[SnoopSlot] && events_free_fire &&
@@ -482,10 +488,13 @@ module cl_order (
 
   // CREDITS
   // The pick saw credits of two cycles before, so they are checked again
-  // here from the counters, which already count the previous order.
+  // here from the counters, which already count the previous order. A probe
+  // is ordered only while a second entry is free, so that a snoop always
+  // finds one. The mesh may hold a fill until its snoop of the line has been
+  // answered, and every other kind of transaction closes without a fill.
   logic credits_ready;
 
-  assign credits_ready = table_free &&
+  assign credits_ready = (chosen_probe ? two_free : table_free) &&
                          (chosen_spill ? ((own & event_free) != 8'd0) :
                                          (all_events_free && (!chosen_probe || ((own & fill_free) != 8'd0))));
 
@@ -934,7 +943,7 @@ module cl_order (
   end
 
   a_ready_registers: assert property (@(posedge clk) disable iff (!rst_n)
-    ((probe_ready & ~(probe_valid & ~sleeping[7:0] & ~probe_chosen & {8{all_events_free && table_free}})) == 8'd0) &&
+    ((probe_ready & ~(probe_valid & ~sleeping[7:0] & ~probe_chosen & {8{all_events_free && two_free}})) == 8'd0) &&
     ((spill_ready & ~(spill_valid & ~$past(spill_capture) & ~sleeping[15:8] & ~spill_chosen & event_free &
                       {8{table_free}})) == 8'd0) &&
     (!snoop_clear || (!sleeping[SnoopSlot] && !chosen_snoop && all_events_free && table_free)));
@@ -950,5 +959,10 @@ module cl_order (
 
   a_fill_open: assert property (@(posedge clk) disable iff (!rst_n)
     fill_valid |-> entry_passable[fill_txn]);
+
+  // The mesh port refreshes its copy of the snoop queue's head in the cycle
+  // after a pop
+  a_snoop_head: assert property (@(posedge clk) disable iff (!rst_n)
+    snoop_pop |=> !pick_snoop);
 
 endmodule
