@@ -494,7 +494,10 @@ module cl_mesh_port (
                    (head_route == (8'd1 << txn_requester[head[133:130]])));
   a_snoop_any: assert property (@(posedge clk) disable iff (!rst_n)
     snoop_any == (snoop_count != 5'd0));
+
+  // The mesh may have 31 credits of each kind outstanding. Only a credit
+  // that arrives on a full counter would wrap it.
   a_out_credits: assert property (@(posedge clk) disable iff (!rst_n)
-    (header_credits != 5'd31) && (data_credits != 5'd31));
+    !(header_credit_seen && (header_credits == 5'd31)) && !(data_credit_seen && (data_credits == 5'd31)));
 
 endmodule
