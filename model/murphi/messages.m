@@ -188,6 +188,8 @@ var
   meshOutCount: 0..MESH_DEPTH;
   meshIn: array[0..MESH_DEPTH-1] of MeshIn;
   meshInCount: 0..MESH_DEPTH;
+  snoops: array[0..LINES-1] of MeshIn;   -- the mesh has one snoop a line open at most
+  snoopCount: 0..LINES;
   home: array[Line] of HomeLine;
 
 -- HELPERS
@@ -232,6 +234,14 @@ end;
 function HasTxnFree(): boolean;
 begin
   return exists t: Txn do txns[t].kind = T_FREE endexists;
+end;
+
+-- A probe leaves one entry free for a snoop.
+function HasTwoTxnFree(): boolean;
+begin
+  return exists t: Txn do exists u: Txn do
+    t != u & txns[t].kind = T_FREE & txns[u].kind = T_FREE
+  endexists endexists;
 end;
 
 -- A snoop passes a probe that waits for its mesh fill.
@@ -842,7 +852,7 @@ end;
 
 ruleset s: SliceId do
   rule "top orders a probe"
-    probeSlot[s].valid & HasTxnFree() & !LineOpen(probeSlot[s].line, false) &
+    probeSlot[s].valid & HasTwoTxnFree() & !LineOpen(probeSlot[s].line, false) &
     credits[s] > 0 & EventRoomAll()
   ==>
   var ev: Event; done: boolean;
@@ -947,9 +957,19 @@ ruleset s: SliceId; r: SliceId; target: Target do
   end;
 end;
 
+-- A snoop leaves the inbound queue, and returns its header credit, at once.
+rule "top queues a mesh snoop"
+  meshInCount > 0 & meshIn[0].kind != MI_FILL
+==>
+begin
+  assert snoopCount < LINES "more snoops than the mesh may have open";
+  snoops[snoopCount] := meshIn[0];
+  snoopCount := snoopCount + 1;
+  PopMeshIn();
+end;
+
 rule "top orders a mesh snoop"
-  meshInCount > 0 & meshIn[0].kind != MI_FILL &
-  HasTxnFree() & !LineOpen(meshIn[0].line, true) & EventRoomAll()
+  snoopCount > 0 & HasTxnFree() & !LineOpen(snoops[0].line, true) & EventRoomAll()
 ==>
 var ev: Event; done: boolean;
 begin
@@ -958,21 +978,25 @@ begin
     if !done & txns[t].kind = T_FREE then
       done := true;
       txns[t].kind := T_SNOOP;
-      txns[t].line := meshIn[0].line;
+      txns[t].line := snoops[0].line;
       for r: SliceId do txns[t].pending[r] := true; endfor;
       txns[t].phase := PH_ANSWERS;
       txns[t].hit := false;
-      txns[t].snoopShare := meshIn[0].kind = MI_SNOOP_SHARE;
+      txns[t].snoopShare := snoops[0].kind = MI_SNOOP_SHARE;
       txns[t].snoopDataDue := false;
       txns[t].snoopData := false;
       undefine ev;
       ev.txn := t;
-      ev.line := meshIn[0].line;
-      if meshIn[0].kind = MI_SNOOP_SHARE then ev.kind := EV_SNOOP_SHARE; else ev.kind := EV_SNOOP_INV; endif;
+      ev.line := snoops[0].line;
+      if snoops[0].kind = MI_SNOOP_SHARE then ev.kind := EV_SNOOP_SHARE; else ev.kind := EV_SNOOP_INV; endif;
       for r: SliceId do PushEvent(r, ev); endfor;
     endif;
   endfor;
-  PopMeshIn();
+  for i := 0 to LINES - 1 do
+    if i + 1 < LINES then snoops[i] := snoops[i + 1]; endif;
+  endfor;
+  undefine snoops[LINES - 1];
+  snoopCount := snoopCount - 1;
 end;
 
 rule "top takes a mesh fill"
@@ -1256,6 +1280,8 @@ begin
   meshOutCount := 0;
   undefine meshIn;
   meshInCount := 0;
+  undefine snoops;
+  snoopCount := 0;
   for l: Line do
     undefine home[l];
     home[l].memFresh := true;
@@ -1352,5 +1378,5 @@ liveness "everything completes and every credit returns"
      (forall e: SpillIdx do slices[s].spill[e].state = SQ_FREE endforall)
    endforall) &
   (forall t: Txn do txns[t].kind = T_FREE endforall) &
-  meshOutCount = 0 & meshInCount = 0 &
+  meshOutCount = 0 & meshInCount = 0 & snoopCount = 0 &
   (forall l: Line do !home[l].snooping & !home[l].readValid endforall);
