@@ -88,6 +88,7 @@ module l2_tb_mesh (
   logic [63:0]  header_queue [$];
   logic [511:0] fill_queue [$];
   bit           fill_flag_queue [$];
+  bit           fill_apart_queue [$];   // a scripted FILL whose beats are queued apart
   int           fill_line_queue [$];
   logic [127:0] beat_queue [$];
   logic [5:0]   beat_tag_queue [$];
@@ -107,6 +108,7 @@ module l2_tb_mesh (
     header_queue.delete();
     fill_queue.delete();
     fill_flag_queue.delete();
+    fill_apart_queue.delete();
     fill_line_queue.delete();
     beat_queue.delete();
     beat_tag_queue.delete();
@@ -305,60 +307,107 @@ module l2_tb_mesh (
   // FILL DECISION
   // A fill reads the home memory when its header is queued, and waits while
   // a remote snoop of the line is open.
+  function automatic logic [1:0] fill_state(int kind);
+    if (kind == int'(MESH_READ_SHARED)) return (($urandom % 100) < mesh_shared_pct) ? MESI_S : MESI_E;
+    return (($urandom % 100) < mesh_modified_pct) ? MESI_M : MESI_E;
+  endfunction
+
   task automatic decide_fill();
     logic [1:0] state;
+    if (mesh_fill_hold) return;
     for (int entry = 0; entry < READS; entry++) begin
       if (!read_valid[entry] || cycle < read_due[entry] || home_busy[read_line[entry]]) continue;
-      if (read_kind[entry] == int'(MESH_READ_SHARED))
-        state = (($urandom % 100) < mesh_shared_pct) ? MESI_S : MESI_E;
-      else
-        state = (($urandom % 100) < mesh_modified_pct) ? MESI_M : MESI_E;
+      state = fill_state(read_kind[entry]);
       trace(read_line[entry], $sformatf("mesh queued FILL transaction %0d state %0d data %0128x", read_txn[entry], state,
                                         memory_line(read_line[entry])));
       header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), state, 54'h0});
       fill_queue.push_back(memory_line(read_line[entry]));
       fill_flag_queue.push_back(1);
+      fill_apart_queue.push_back(0);
       fill_line_queue.push_back(read_line[entry]);
       read_valid[entry] = 0;
       break;
     end
   endtask
 
-  task automatic take_snoop_request();
+  // Queues a snoop with the lowest free id, or returns 0 when none is free
+  // or the line is busy at the home
+  function automatic bit open_snoop(int line, bit share);
     int id;
-    int line;
-    snoop_request_taken <= 0;
-    if (!snoop_request_valid || snoop_request_taken) return;
-    line = int'(snoop_request_line);
-    if (home_busy[line]) return;
+    if (home_busy[line]) return 0;
     id = -1;
     for (int entry = 0; entry < 16; entry++)
       if (!snoop_valid[entry]) begin
         id = entry;
         break;
       end
-    if (id < 0) return;
-    trace(line, $sformatf("mesh queued %s id %0d", snoop_request_share ? "SNOOP_SHARE" : "SNOOP_INV", id));
+    if (id < 0) return 0;
+    trace(line, $sformatf("mesh queued %s id %0d", share ? "SNOOP_SHARE" : "SNOOP_INV", id));
     if (writeback_open_to(line)) mesh_writeback_snoops++;
     snoop_valid[id] = 1;
-    snoop_share[id] = snoop_request_share;
+    snoop_share[id] = share;
     snoop_answered[id] = 0;
     snoop_line[id] = line;
     snoop_start[id] = cycle;
     home_busy[line] = 1;
     mesh_snoops++;
-    header_queue.push_back({snoop_request_share ? MESH_SNOOP_SHARE : MESH_SNOOP_INV, 1'b0, 4'(id), 21'h0, line_address(line)});
+    header_queue.push_back({share ? MESH_SNOOP_SHARE : MESH_SNOOP_INV, 1'b0, 4'(id), 21'h0, line_address(line)});
     fill_queue.push_back('0);
     fill_flag_queue.push_back(0);
+    fill_apart_queue.push_back(0);
     fill_line_queue.push_back(line);
-    snoop_request_taken <= 1;
+    return 1;
+  endfunction
+
+  task automatic take_snoop_request();
+    snoop_request_taken <= 0;
+    if (!snoop_request_valid || snoop_request_taken) return;
+    if (open_snoop(int'(snoop_request_line), snoop_request_share)) snoop_request_taken <= 1;
   endtask
+
+  // SCRIPTED MESSAGES
+  // A test may send the fills of open reads out of the model's own order, a
+  // FILL header apart from its beats, and its beats ahead of the header.
+  // These are queued behind whatever the model has queued already.
+
+  // Transaction of the open read of a line whose FILL is not queued, or -1
+  function automatic int open_read(int line);
+    for (int entry = 0; entry < READS; entry++)
+      if (read_valid[entry] && read_line[entry] == line) return read_txn[entry];
+    return -1;
+  endfunction
+
+  function automatic void push_fill_header(int line);
+    for (int entry = 0; entry < READS; entry++)
+      if (read_valid[entry] && read_line[entry] == line) begin
+        trace(line, $sformatf("mesh queued FILL header of transaction %0d alone", read_txn[entry]));
+        header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), fill_state(read_kind[entry]), 54'h0});
+        fill_queue.push_back('0);
+        fill_flag_queue.push_back(1);
+        fill_apart_queue.push_back(1);
+        fill_line_queue.push_back(line);
+        read_valid[entry] = 0;
+        return;
+      end
+    fail($sformatf("mesh: a scripted FILL names line %0d, which has no open read", line));
+  endfunction
+
+  // The data is read from the home memory when the beats are queued
+  function automatic void push_fill_beats(int txn, int line, int first, int count);
+    logic [511:0] data;
+    data = memory_line(line);
+    for (int beat = first; beat < first + count; beat++) begin
+      beat_queue.push_back(data[128 * beat +: 128]);
+      beat_tag_queue.push_back({4'(txn), 2'(beat)});
+    end
+  endfunction
 
   // SENDING
   task automatic send();
     logic [63:0] header;
     logic [511:0] data;
     int line;
+    bit apart;
     mesh_in_hdr_valid <= 0;
     mesh_in_data_valid <= 0;
     if (header_credits > 0 && header_queue.size() > 0) begin
@@ -366,11 +415,12 @@ module l2_tb_mesh (
       data = fill_queue.pop_front();
       line = fill_line_queue.pop_front();
       if (header[63:61] != MESH_FILL) trace(line_index(header[34:0]), $sformatf("mesh sent header %016x", header));
+      apart = fill_apart_queue.pop_front();
       if (fill_flag_queue.pop_front()) begin
         fill_seen_valid <= 1;
         fill_seen_line <= line;
         txn_busy[header[59:56]] = 0;
-        for (int beat = 0; beat < 4; beat++) begin
+        for (int beat = 0; beat < 4 && !apart; beat++) begin
           beat_queue.push_back(data[128 * beat +: 128]);
           beat_tag_queue.push_back({header[59:56], 2'(beat)});
         end

@@ -134,6 +134,7 @@ package l2_tb_pkg;
   int mesh_header_grant = 4;
   int mesh_data_grant = 8;
   bit mesh_data_hold = 0;   // outbound data credits are kept back while set
+  bit mesh_fill_hold = 0;   // no FILL is queued while set, and reads stay open
 
   // MESH RESULTS
   int mesh_reads;
