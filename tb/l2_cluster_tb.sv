@@ -1446,6 +1446,127 @@ module l2_cluster_tb;
     drain("stress");
   endtask
 
+  // SNOOPS AHEAD OF FILLS
+  // The mesh sends snoops with the inbound header credits while the fills
+  // it owes are still to come. Every read must get its FILL and every snoop
+  // its SNOOP_ANSWER. A cluster that keeps the credits hangs, which is
+  // reported here, and the next power-on clears it.
+  localparam int ANSWER_CYCLES = 2000;
+
+  task automatic wait_answers(int snoops, int checks, string what);
+    int waited;
+    int loads;
+    waited = 0;
+    while ((!quiet() || remote_checks - checks < snoops) && waited < ANSWER_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (quiet() && remote_checks - checks >= snoops) return;
+    loads = 0;
+    for (int core = 0; core < 8; core++) loads += core_open[core];
+    fail($sformatf("%s: hang, %0d loads and %0d of %0d snoops unanswered after %0d cycles (mesh holds %0d inbound header and %0d data credits, %0d headers and %0d beats queued)",
+                   what, loads, snoops - (remote_checks - checks), snoops, ANSWER_CYCLES, u_mesh.header_credits,
+                   u_mesh.data_credits, u_mesh.header_queue.size(), u_mesh.beat_queue.size()));
+  endtask
+
+  task automatic wait_reads(int reads, int count, string what);
+    int waited;
+    waited = 0;
+    while (mesh_reads - reads < count && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mesh_reads - reads < count) fail($sformatf("%s: %0d of %0d reads reached the mesh", what, mesh_reads - reads, count));
+  endtask
+
+  // Sixteen misses fill the transaction table, and four snoops of other
+  // lines come before any FILL
+  task automatic snoops_before_fills();
+    string what;
+    int reads;
+    int checks;
+    what = "mesh: four snoops ahead of sixteen fills";
+    power_on();
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    for (int core = 0; core < 8; core++)
+      for (int miss = 0; miss < 2; miss++) load(core, 512 + 2 * core + miss);
+    wait_reads(reads, 16, what);
+    checks = remote_checks;
+    for (int snoop = 0; snoop < 4; snoop++)
+      if (!u_mesh.open_snoop(1088 + snoop, snoop % 2)) fail($sformatf("%s: snoop %0d not queued", what, snoop));
+    mesh_fill_hold = 0;
+    wait_answers(4, checks, what);
+  endtask
+
+  // The FILL header of the first of four reads goes alone. Beats of the
+  // three other fills come ahead of their headers and take every data
+  // credit, then four snoops take the header credits, the first of them
+  // of the line whose beats are still to come.
+  task automatic early_beats_before_snoop();
+    string what;
+    int line [4];
+    int txn [4];
+    int reads;
+    int checks;
+    what = "mesh: early fill beats and a snoop of a line whose beats wait";
+    power_on();
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    for (int read = 0; read < 4; read++) begin
+      line[read] = 768 + 20 + read;
+      load(read, line[read]);
+    end
+    wait_reads(reads, 4, what);
+    for (int read = 0; read < 4; read++) txn[read] = u_mesh.open_read(line[read]);
+    checks = remote_checks;
+
+    u_mesh.push_fill_header(line[0]);
+    for (int read = 1; read < 4; read++) u_mesh.push_fill_beats(txn[read], line[read], 0, 4);
+    if (!u_mesh.open_snoop(line[0], 0)) fail($sformatf("%s: snoop of line %0d not queued", what, line[0]));
+    for (int snoop = 0; snoop < 3; snoop++)
+      if (!u_mesh.open_snoop(1104 + snoop, snoop % 2)) fail($sformatf("%s: snoop %0d not queued", what, snoop + 1));
+    for (int read = 1; read < 4; read++) u_mesh.push_fill_header(line[read]);
+    u_mesh.push_fill_beats(txn[0], line[0], 0, 4);
+    mesh_fill_hold = 0;
+    wait_answers(4, checks, what);
+  endtask
+
+  // OUTBOUND CREDITS AT THE LIMIT
+  // The mesh may have 31 credits of each outbound kind outstanding. It
+  // grants them one a cycle with no traffic to use them, and then the
+  // cluster misses, writes back and answers snoops with that many out.
+  task automatic full_outbound_credits();
+    int writebacks;
+    int answers;
+    for (int trial = 0; trial < 2; trial++) begin
+      mesh_header_grant = (trial == 0) ? 31 : 30;
+      mesh_data_grant = (trial == 0) ? 8 : 31;
+      power_on();
+      wait_cycles(50);
+      if (u_mesh.cluster_header_credits != mesh_header_grant || u_mesh.cluster_data_credits != mesh_data_grant)
+        fail($sformatf("mesh: %0d header and %0d data credits outstanding, %0d and %0d granted", u_mesh.cluster_header_credits,
+                       u_mesh.cluster_data_credits, mesh_header_grant, mesh_data_grant));
+      writebacks = mesh_writebacks;
+      answers = mesh_snoop_data;
+      for (int core = 0; core < 8; core++) random_traffic(core, 1024 + 8 * core, 12, 256, 60, 0, 60, 8);
+      remote_snoops(1024, 1024, 30, 30);
+      wait_cycles(1000);
+      drain($sformatf("mesh with %0d header and %0d data credits", mesh_header_grant, mesh_data_grant));
+      $display("INFO mesh with %0d header and %0d data credits: %0d write-backs, %0d snoop answers with data",
+               mesh_header_grant, mesh_data_grant, mesh_writebacks - writebacks, mesh_snoop_data - answers);
+      if (mesh_writebacks == writebacks) fail("mesh: no write-back used the outbound data credits");
+    end
+    mesh_header_grant = 4;
+    mesh_data_grant = 8;
+  endtask
+
+  task automatic mesh_credit_cases();
+    snoops_before_fills();
+    early_beats_before_snoop();
+    full_outbound_credits();
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1474,7 +1595,10 @@ module l2_cluster_tb;
     case (test)
       "workload": test_workload();
       "probe":    test_probe();
-      "mesh":     test_mesh();
+      "mesh": begin
+        test_mesh();
+        mesh_credit_cases();
+      end
       "spill":    test_spill();
       "races":    test_races();
       "snoop":    test_snoop();
