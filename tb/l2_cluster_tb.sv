@@ -1567,6 +1567,62 @@ module l2_cluster_tb;
     full_outbound_credits();
   endtask
 
+  // REGISTER REQUEST HELD THROUGH A REGISTER RESET
+  // A request still high when reg_rst_n rises is ignored until it has been
+  // seen low, whether or not it was acknowledged before the reset, so
+  // rp_ack must not rise while it stays high. A request raised right after
+  // the reset, with rp_req low during it, is served.
+  localparam int HELD_CYCLES = 16;
+
+  task automatic register_reset(int length);
+    #1.7 reg_rst_n = 0;
+    repeat (length) @(posedge reg_clk);
+    #2.1 reg_rst_n = 1;
+  endtask
+
+  task automatic held_request_resets();
+    bit seen;
+    bit acknowledged;
+    int rises;
+    string what;
+    power_on();
+
+    // Trial 0 is acknowledged before the reset, the others are reset 0 to 2
+    // reg_clk cycles after the request rose
+    for (int trial = 0; trial < 4; trial++) begin
+      u_regs.raise(1, 8'h10, 32'h0);
+      if (trial == 0) u_regs.wait_ack(1, 64, seen);
+      else repeat (trial - 1) @(posedge reg_clk);
+      acknowledged = rp_ack;
+      what = acknowledged ? "acknowledged" : $sformatf("reset %0d reg_clk cycles after rp_req rose", trial - 1);
+      register_reset(2);
+      rises = u_regs.ack_rises;
+      repeat (HELD_CYCLES) @(posedge reg_clk);
+      if (u_regs.ack_rises != rises)
+        fail($sformatf("reset: write of slice 1 CTRL (%s) held through reg_rst_n: rp_ack rose %0d times with rp_req still high",
+                       what, u_regs.ack_rises - rises));
+      u_regs.lower();
+      u_regs.wait_ack(0, 64, seen);
+      if (!seen) fail($sformatf("reset: rp_ack stayed high after the held write (%s) was lowered", what));
+      if (trial == 0) expect_register(8'h10, 32'h0, 32'hffff_ffff, 0, "CTRL after a write held through reg_rst_n");
+      write_register(8'h10, 32'h1, 0, "CTRL");
+    end
+
+    // rp_req low through the reset and raised 0 to 2 reg_clk cycles after it
+    for (int delay = 0; delay < 3; delay++) begin
+      register_reset(2);
+      repeat (delay) @(posedge reg_clk);
+      u_regs.raise(1, 8'h10, {31'h0, delay[0]});
+      u_regs.wait_ack(1, 64, seen);
+      if (!seen) fail($sformatf("reset: write of slice 1 CTRL raised %0d reg_clk cycles after reg_rst_n rose was not acknowledged", delay));
+      u_regs.lower();
+      u_regs.wait_ack(0, 64, seen);
+      expect_register(8'h10, {31'h0, delay[0]}, 32'hffff_ffff, 0, "CTRL written right after reg_rst_n");
+    end
+    write_register(8'h10, 32'h1, 0, "CTRL");
+    if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1603,7 +1659,10 @@ module l2_cluster_tb;
       "races":    test_races();
       "snoop":    test_snoop();
       "regs":     test_regs();
-      "reset":    test_reset();
+      "reset": begin
+        test_reset();
+        held_request_resets();
+      end
       "stress":   test_stress(seed);
       "receiver": test_receiver();
       default:    fail($sformatf("unknown test %s", test));

@@ -101,6 +101,42 @@ module l2_tb_regs (
     if (timeout) error = 1;
   endtask
 
+  // HELD REQUESTS
+  // The request is raised and lowered apart, so that a test can hold it
+  // across a reset of the register domain.
+  task automatic raise(input bit write, input logic [7:0] address, input logic [31:0] data);
+    @(posedge reg_clk);
+    rp_req <= 1;
+    rp_write <= write;
+    rp_addr <= address;
+    rp_wdata <= data;
+  endtask
+
+  task automatic lower();
+    @(posedge reg_clk);
+    rp_req <= 0;
+  endtask
+
+  // Waits up to limit reg_clk cycles for rp_ack to stand at level
+  task automatic wait_ack(input bit level, input int limit, output bit seen);
+    int waited;
+    waited = 0;
+    while (rp_ack !== level && waited < limit) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    seen = rp_ack === level;
+  endtask
+
+  // Rises of rp_ack, as the requester samples them
+  int  ack_rises;
+  bit  ack_before;
+
+  always @(posedge reg_clk) begin
+    if (armed && rp_ack && !ack_before) ack_rises++;
+    ack_before <= rp_ack;
+  end
+
   // HANDSHAKE PHASES
   logic        request_seen;
   logic        ack_seen;
