@@ -1479,8 +1479,9 @@ module l2_cluster_tb;
     if (mesh_reads - reads < count) fail($sformatf("%s: %0d of %0d reads reached the mesh", what, mesh_reads - reads, count));
   endtask
 
-  // Sixteen misses fill the transaction table, and four snoops of other
-  // lines come before any FILL
+  // Sixteen misses take every transaction entry that probes may hold, and
+  // four snoops of other lines come before any FILL. The snoops go once no
+  // further read has reached the mesh for 100 cycles.
   task automatic snoops_before_fills();
     string what;
     int reads;
@@ -1491,7 +1492,18 @@ module l2_cluster_tb;
     reads = mesh_reads;
     for (int core = 0; core < 8; core++)
       for (int miss = 0; miss < 2; miss++) load(core, 512 + 2 * core + miss);
-    wait_reads(reads, 16, what);
+    wait_reads(reads, 15, what);
+    begin
+      int settled;
+      int seen;
+      settled = 0;
+      seen = mesh_reads;
+      while (settled < 100) begin
+        @(posedge clk);
+        settled = mesh_reads == seen ? settled + 1 : 0;
+        seen = mesh_reads;
+      end
+    end
     checks = remote_checks;
     for (int snoop = 0; snoop < 4; snoop++)
       if (!u_mesh.open_snoop(1088 + snoop, snoop % 2)) fail($sformatf("%s: snoop %0d not queued", what, snoop));
