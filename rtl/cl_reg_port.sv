@@ -66,8 +66,28 @@ module cl_reg_port (
 
   reg_state_t reg_state;
   logic       bad_target;
+  logic       reset_last;         // register domain in reset at the last edge
+  logic       request_low_seen;   // rp_req low at an edge of the last reset or since
+  logic       request_new;
 
-  assign bad_target = rp_addr[7:4] > TargetTop;
+  assign bad_target  = rp_addr[7:4] > TargetTop;
+  assign request_new = rp_req && request_low_seen;
+
+  // NEW REQUEST AFTER A RESET
+  // A request that is high at every edge of a register reset was raised
+  // before it and may already have been served, so it is ignored until
+  // rp_req falls. The flag starts afresh at the first edge of each reset.
+  always_ff @(posedge reg_clk) begin
+    reset_last <= !reg_rst_n_sync;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n_sync) begin
+      request_low_seen <= (request_low_seen && reset_last) || !rp_req;
+    end else if (!rp_req) begin
+      request_low_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n_sync) begin
@@ -79,11 +99,11 @@ module cl_reg_port (
     end else begin
       case (reg_state)
         RegIdle: begin
-          if (rp_req && (bad_target || core_reset_seen_reg)) begin
+          if (request_new && (bad_target || core_reset_seen_reg)) begin
             reg_state <= RegDone;
             rp_ack    <= 1'b1;
             rp_error  <= 1'b1;
-          end else if (rp_req && !ack_reg) begin
+          end else if (request_new && !ack_reg) begin
             reg_state     <= RegWait;
             request_level <= 1'b1;
           end
