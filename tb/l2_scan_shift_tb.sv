@@ -10,9 +10,14 @@ module l2_scan_shift_tb;
 `endif
 
   // SHIFT CLOCK, 100 MHz
-  logic clk = 1'b0;
+  // The tester stops the clock around each change of scan_en.
+  logic tester_clk = 1'b0;
+  logic clock_on = 1'b1;
+  logic clk;
 
-  always #5.0 clk = ~clk;
+  always #5.0 tester_clk = ~tester_clk;
+
+  assign clk = tester_clk && clock_on;
 
   logic              rst_n = 1'b1;
   logic              scan_en = 1'b1;
@@ -44,15 +49,49 @@ module l2_scan_shift_tb;
   );
 `endif
 
+  // SCAN ENABLE TIMING
+  // The shift constraints give scan_en three shift periods for setup from
+  // the period in which it changes, and it may change up to 4 ns into that
+  // period, so no clock edge may come sooner than 26 ns after a change.
+  localparam int SCAN_ENABLE_CYCLES = 3;
+  localparam realtime SCAN_ENABLE_SETTLE = SCAN_ENABLE_CYCLES * 10.0 - 4.0;
+
+  realtime scan_en_changed = -1.0e6;
+
+  always @(scan_en) begin
+    if ($realtime > 0) scan_en_changed = $realtime;
+  end
+
+  always @(posedge clk) begin
+    a_scan_en_settled: assert ($realtime - scan_en_changed >= SCAN_ENABLE_SETTLE)
+      else $error("scan_en changed %0.1f ns before a clock edge, under %0.1f ns", $realtime - scan_en_changed,
+                  SCAN_ENABLE_SETTLE);
+  end
+
   // SHIFT
   // Each cycle scan_out is sampled before the next bit is driven, both at the
   // falling edge, so a chain of N flops shows bit t at sample t + N.
   int cycles = 64;
   int seed = 1;
+  int scan_enable_gap = SCAN_ENABLE_CYCLES;  // shift periods from a change of scan_en to the next edge
+
+  // One change of scan_en: the clock stops after the edge that ends the
+  // present period, scan_en changes 1 ns into the next, and the clock runs
+  // again scan_enable_gap periods after that edge.
+  task automatic change_scan_enable(input logic value);
+    @(negedge tester_clk);
+    clock_on = 1'b0;
+    @(posedge tester_clk);
+    #1.0 scan_en = value;
+    repeat (scan_enable_gap - 1) @(posedge tester_clk);
+    @(negedge tester_clk);
+    clock_on = 1'b1;
+  endtask
 
   initial begin
     if ($value$plusargs("cycles=%d", cycles)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("scan_enable_gap=%d", scan_enable_gap)) begin end
     void'($urandom(seed));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
@@ -63,6 +102,14 @@ module l2_scan_shift_tb;
       @(posedge clk);
     end
     $display("SHIFT DONE");
+
+    // One capture edge and one shift edge after it, in the tester's timing
+    change_scan_enable(1'b0);
+    @(posedge clk);
+    change_scan_enable(1'b1);
+    @(posedge clk);
+    @(negedge clk);
+    $display("CAPTURE DONE");
     $finish;
   end
 
