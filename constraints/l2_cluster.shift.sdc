@@ -10,10 +10,14 @@ set_timing_derate -late 1.05
 set_max_transition 320 [current_design]
 
 # MODE
-# Shift mode: every scan mux selects its chain, the clock gates are forced
-# open and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset synchronizers are bypassed. scan_en is left free so
+# that its tree is timed. The tester changes it only while the clocks are
+# stopped and gives the next clock edge no sooner than three shift periods
+# after the period in which it changed, so it gets three cycles for setup.
+# Its hold check stays at the launching edge.
 set_case_analysis 1 [get_ports test_mode]
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en]
 
 # The tester holds both resets inactive while the chains shift, so the reset
 # bypass times no path here.
@@ -30,7 +34,7 @@ set reg_outside [at_mean_arrival reg_clk]
 # SCAN PORTS
 # Chains 0 to 35 are clocked by clk and chain 36 by reg_clk. The tester
 # drives and strobes at 40% of the shift period.
-set clk_scan_in {}
+set clk_scan_in {scan_en}
 set clk_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
@@ -68,3 +72,7 @@ set_max_delay 1350 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1350 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# scan_en is timed from clk, but the tester changes it for both clocks at
+# once, so its paths to the reg_clk registers get the same three periods.
+set_max_delay 30000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

@@ -9,7 +9,11 @@ set_timing_derate -late 1.05
 set_max_transition 320 [current_design]
 
 # MODE
-# Every flop shifts its scan input in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here so that its tree is timed. The tester changes it
+# only while the clocks are stopped and gives the next clock edge no sooner
+# than three shift periods after the period in which it changed, so it gets
+# three cycles for setup. Its hold check stays at the launching edge.
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en]
 
 source [file join [file dirname [info script]] l2_slice.interfaces.sdc]
