@@ -360,4 +360,18 @@ module l2_tb_core #(
                                                   open_line[id], LOAD_TIMEOUT));
   end
 
+  // OPEN REQUEST LIST
+  int reports_seen;
+
+  always @(posedge clk) begin
+    if (reports_seen != open_reports) begin
+      reports_seen = open_reports;
+      for (int id = 0; id < 16; id++)
+        if (open_valid[id])
+          $display("STUCK core %0d: %s id %0d of line %0d (set %0d) open for %0d cycles", INDEX, open_store[id] ? "STORE" : "LOAD",
+                   id, open_line[id], open_line[id] % 256, cycle - open_issue[id]);
+      if (holding) $display("STUCK core %0d: request to line %0d waits for a request credit", INDEX, int'(held.line));
+    end
+  end
+
 endmodule

@@ -1,8 +1,9 @@
 package l2_tb_pkg;
 
   // ADDRESS MAP
-  // The bench uses 4096 lines: line n has set n[7:0] and tag select n[11:8].
-  localparam int NLINES = 4096;
+  // The bench uses 8192 lines: line n has set n[7:0] and tag select n[12:8].
+  // Bit 12 flips the top tag bit, so lines below 4096 keep their addresses.
+  localparam int NLINES = 8192;
   localparam int NBYTES = NLINES * 64;
   localparam logic [22:0] TAG_HIGH = 23'h5A_3C1D;
 
@@ -45,15 +46,17 @@ package l2_tb_pkg;
   function automatic logic [34:0] line_address(int line);
     logic [3:0] select;
     select = line[11:8];
-    return {TAG_HIGH ^ {19'd0, select}, select, line[7:0]};
+    return {TAG_HIGH ^ {line[12], 18'd0, select}, select, line[7:0]};
   endfunction
 
   // Bench line of a line address, or -1 outside the map
   function automatic int line_index(logic [34:0] address);
     logic [3:0] select;
+    logic [22:0] high;
     select = address[11:8];
-    if (address[34:12] != (TAG_HIGH ^ {19'd0, select})) return -1;
-    return int'({select, address[7:0]});
+    high = address[34:12] ^ TAG_HIGH;
+    if (high[21:0] != {18'd0, select}) return -1;
+    return int'({high[22], select, address[7:0]});
   endfunction
 
   function automatic logic [7:0] initial_byte(int line, int index);
@@ -113,6 +116,9 @@ package l2_tb_pkg;
   int core_max_open[8];
   int core_full_mask_pct[8];
   core_command_t core_commands[8][$];
+
+  // Each rise of this count makes every core list its open requests
+  int open_reports;
 
   // CORE RESULTS
   int core_open[8];
