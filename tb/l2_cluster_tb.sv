@@ -620,6 +620,7 @@ module l2_cluster_tb;
     else if (reads_on * requests_off >= reads_off * requests_on)
       fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
                      reads_on, requests_on, reads_off, requests_off));
+    dropped_copy_spill();
   endtask
 
   // Puts the followers of the given slices in receive mode, by one cluster
@@ -1444,6 +1445,119 @@ module l2_cluster_tb;
     for (int slice = 0; slice < 8; slice += 2) set_spill(slice, seed % 2);
     wait_cycles(8000);
     drain("stress");
+  endtask
+
+  // HELD EVENTS AND MOVING LINES
+  // Waits until every core is idle. Fails, and has every core list its open
+  // requests, when none of them completes for limit cycles.
+  task automatic watch_progress(string what, int length, int limit, output bit stalled);
+    int done;
+    int last;
+    int still;
+    stalled = 0;
+    last = -1;
+    still = 0;
+    for (int waited = 0; waited < length && !quiet(); waited++) begin
+      @(posedge clk);
+      done = 0;
+      for (int core = 0; core < 8; core++) done += core_lines[core] + core_stores[core];
+      if (done != last) begin
+        last = done;
+        still = 0;
+      end else if (++still == limit) begin
+        fail($sformatf("%s: no core request completed for %0d cycles, open requests follow", what, limit));
+        open_reports++;
+        wait_cycles(2);
+        stalled = 1;
+        return;
+      end
+    end
+    if (!quiet()) fail($sformatf("%s: requests still open after %0d cycles", what, length));
+  endtask
+
+  task automatic wait_mesh_read(int line, int reads, string what);
+    int waited;
+    waited = 0;
+    while (mesh_reads_of_line[line] == reads && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 500) fail($sformatf("%s: line %0d was not read from the mesh within 500 cycles", what, line));
+  endtask
+
+  // SPILL HELD BEHIND A DROPPED SHARED COPY
+  // Slice 0 evicts a clean shared line into its spill queue, and core 1's
+  // store to that line is ordered first, so its unique probe drops the copy
+  // there without withdrawing the SPILL. The SPILL then waits at the top
+  // behind the store, which the mesh answers late, while two dirty victims
+  // fill the rest of slice 0's spill queue. Core 0 loads a line whose fill
+  // cannot install for want of a spill-queue entry, core 2 loads the same
+  // line, and three mesh snoops follow core 2's probe into slice 0. The
+  // store is swept across the eviction. Every request and snoop must
+  // complete.
+  task automatic dropped_copy_spill();
+    int set;
+    int shared_line;
+    int fill_line;
+    int reads;
+    int checks;
+    bit stalled;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      set = spill_leader(0, trial);
+      shared_line = set;
+      fill_line = set + 256 * 7;
+
+      // One clean shared line, oldest in the set, and three dirty ones
+      mesh_shared_pct = 100;
+      load(0, shared_line, 1);
+      wait_commands(0, "dropped copy set-up");
+      mesh_shared_pct = 0;
+      for (int way = 1; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      wait_commands(0, "dropped copy set-up");
+
+      // Eviction of the shared line against the store
+      reads = mesh_reads_of_line[set + 256 * 4];
+      store(0, set + 256 * 4, 0, 16'hffff);
+      wait_mesh_read(set + 256 * 4, reads, "dropped copy");
+      wait_cycles(8 + 2 * trial);
+      mesh_fill_latency = 200;
+      reads = mesh_reads_of_line[shared_line];
+      store(1, shared_line, 1, 16'hffff);
+      wait_mesh_read(shared_line, reads, "dropped copy");
+      mesh_fill_latency = 12;
+
+      // Two dirty victims, then an own fill that another core probes
+      store(0, set + 256 * 5, 1, 16'hffff);
+      store(0, set + 256 * 6, 2, 16'hffff);
+      wait_cycles(60);
+      reads = mesh_reads_of_line[fill_line];
+      load(0, fill_line);
+      wait_cycles(2);
+      load(2, fill_line);
+      wait_mesh_read(fill_line, reads, "dropped copy");
+
+      // Snoops once the probe has reached slice 0
+      wait_cycles(40);
+      checks = remote_checks;
+      for (int line = 8; line < 11; line++) remote_commands.push_back('{share: line == 9, line: set + 256 * line});
+      watch_progress($sformatf("dropped copy trial %0d", trial), 4000, 1500, stalled);
+      if (stalled) return;
+      wait_snoop_count(checks + 3, $sformatf("dropped copy trial %0d", trial));
+    end
+    drain("dropped copy");
+  endtask
+
+  task automatic wait_snoop_count(int checks, string what);
+    int waited;
+    waited = 0;
+    while (remote_checks < checks && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_checks < checks) fail($sformatf("%s: %0d snoops still open after 1000 cycles", what, checks - remote_checks));
   endtask
 
   // RUN
