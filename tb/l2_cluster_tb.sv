@@ -994,6 +994,7 @@ module l2_cluster_tb;
     end
     drain("same set");
     protocol_cases();
+    dirty_victim_reload();
   endtask
 
   // COUNTEREXAMPLES OF THE PROTOCOL MODELS
@@ -1558,6 +1559,82 @@ module l2_cluster_tb;
       waited++;
     end
     if (remote_checks < checks) fail($sformatf("%s: %0d snoops still open after 1000 cycles", what, checks - remote_checks));
+  endtask
+
+  // DIRTY VICTIM LOADED BY ITS RECEIVER
+  // Five slices each hold four lines of one receive-leader set of a
+  // receiver slice, which holds four dirty lines of its own there. Their
+  // cores store to a fifth line in one cycle, so their victims spill into
+  // the receiver, and the oldest line of the first spiller, X, is dirty.
+  // The receiver's core loads X while the spills arrive, and a sixth core
+  // loads or stores X a little later. The receiver can find X in its own
+  // spill queue and move it back just as the sixth core's probe arrives.
+  // X must end up in one copy that holds every store: a seventh core loads
+  // it and stores to it, and the receiver and the sixth core load it again.
+  // Each set needs 29 lines, so the upper half of the bench's map is used.
+  function automatic int set_line(int set, int select);
+    return set + 256 * (select % 16) + 4096 * (select / 16);
+  endfunction
+
+  task automatic dirty_victim_reload();
+    int receiver;
+    int sixth;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int receiver_delay;
+    int sixth_delay;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      receiver = trial % 8;
+      sixth = (receiver + 1) % 8;
+      seventh = (receiver + 2) % 8;
+      for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+      set = -1;
+      found = 0;
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (leader_kind[receiver][candidate] == 2'd2) begin
+          if (found == trial / 8) set = candidate;
+          found++;
+        end
+      x = set_line(set, 0);
+      receiver_delay = 40 + trial % 6;
+      sixth_delay = 10 + 2 * (trial / 6);
+
+      // Full sets, each with its oldest line dirty
+      for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+      for (int spiller = 0; spiller < 5; spiller++) begin
+        store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+        for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+      end
+      wait_commands(receiver, "dirty victim set-up");
+      for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "dirty victim set-up");
+
+      // Five victims, the receiver's load and the sixth core's request
+      for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+      wait_cycles(receiver_delay);
+      load(receiver, x);
+      wait_cycles(sixth_delay);
+      if (trial % 2 == 0) load(sixth, x);
+      else store(sixth, x, 2, 16'h0ff0);
+      for (int core = 0; core < 8; core++) wait_commands(core, $sformatf("dirty victim trial %0d", trial));
+
+      // One copy with every store
+      load(seventh, x, 1);
+      store(seventh, x, 3, 16'hffff, 1);
+      wait_commands(seventh, "dirty victim check");
+      load(receiver, x, 1);
+      wait_commands(receiver, "dirty victim check");
+      load(sixth, x, 1);
+      wait_commands(sixth, "dirty victim check");
+    end
+    drain("dirty victim");
   endtask
 
   // RUN
