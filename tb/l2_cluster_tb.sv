@@ -620,6 +620,7 @@ module l2_cluster_tb;
     else if (reads_on * requests_off >= reads_off * requests_on)
       fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
                      reads_on, requests_on, reads_off, requests_off));
+    dropped_copy_spill();
   endtask
 
   // Puts the followers of the given slices in receive mode, by one cluster
@@ -993,6 +994,7 @@ module l2_cluster_tb;
     end
     drain("same set");
     protocol_cases();
+    dirty_victim_reload();
   endtask
 
   // COUNTEREXAMPLES OF THE PROTOCOL MODELS
@@ -1633,6 +1635,195 @@ module l2_cluster_tb;
     end
     write_register(8'h10, 32'h1, 0, "CTRL");
     if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
+  endtask
+
+  // HELD EVENTS AND MOVING LINES
+  // Waits until every core is idle. Fails, and has every core list its open
+  // requests, when none of them completes for limit cycles.
+  task automatic watch_progress(string what, int length, int limit, output bit stalled);
+    int done;
+    int last;
+    int still;
+    stalled = 0;
+    last = -1;
+    still = 0;
+    for (int waited = 0; waited < length && !quiet(); waited++) begin
+      @(posedge clk);
+      done = 0;
+      for (int core = 0; core < 8; core++) done += core_lines[core] + core_stores[core];
+      if (done != last) begin
+        last = done;
+        still = 0;
+      end else if (++still == limit) begin
+        fail($sformatf("%s: no core request completed for %0d cycles, open requests follow", what, limit));
+        open_reports++;
+        wait_cycles(2);
+        stalled = 1;
+        return;
+      end
+    end
+    if (!quiet()) fail($sformatf("%s: requests still open after %0d cycles", what, length));
+  endtask
+
+  task automatic wait_mesh_read(int line, int reads, string what);
+    int waited;
+    waited = 0;
+    while (mesh_reads_of_line[line] == reads && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 500) fail($sformatf("%s: line %0d was not read from the mesh within 500 cycles", what, line));
+  endtask
+
+  // SPILL HELD BEHIND A DROPPED SHARED COPY
+  // Slice 0 evicts a clean shared line into its spill queue, and core 1's
+  // store to that line is ordered first, so its unique probe drops the copy
+  // there without withdrawing the SPILL. The SPILL then waits at the top
+  // behind the store, which the mesh answers late, while two dirty victims
+  // fill the rest of slice 0's spill queue. Core 0 loads a line whose fill
+  // cannot install for want of a spill-queue entry, core 2 loads the same
+  // line, and three mesh snoops follow core 2's probe into slice 0. The
+  // store is swept across the eviction. Every request and snoop must
+  // complete.
+  task automatic dropped_copy_spill();
+    int set;
+    int shared_line;
+    int fill_line;
+    int reads;
+    int checks;
+    bit stalled;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      set = spill_leader(0, trial);
+      shared_line = set;
+      fill_line = set + 256 * 7;
+
+      // One clean shared line, oldest in the set, and three dirty ones
+      mesh_shared_pct = 100;
+      load(0, shared_line, 1);
+      wait_commands(0, "dropped copy set-up");
+      mesh_shared_pct = 0;
+      for (int way = 1; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      wait_commands(0, "dropped copy set-up");
+
+      // Eviction of the shared line against the store
+      reads = mesh_reads_of_line[set + 256 * 4];
+      store(0, set + 256 * 4, 0, 16'hffff);
+      wait_mesh_read(set + 256 * 4, reads, "dropped copy");
+      wait_cycles(8 + 2 * trial);
+      mesh_fill_latency = 200;
+      reads = mesh_reads_of_line[shared_line];
+      store(1, shared_line, 1, 16'hffff);
+      wait_mesh_read(shared_line, reads, "dropped copy");
+      mesh_fill_latency = 12;
+
+      // Two dirty victims, then an own fill that another core probes
+      store(0, set + 256 * 5, 1, 16'hffff);
+      store(0, set + 256 * 6, 2, 16'hffff);
+      wait_cycles(60);
+      reads = mesh_reads_of_line[fill_line];
+      load(0, fill_line);
+      wait_cycles(2);
+      load(2, fill_line);
+      wait_mesh_read(fill_line, reads, "dropped copy");
+
+      // Snoops once the probe has reached slice 0
+      wait_cycles(40);
+      checks = remote_checks;
+      for (int line = 8; line < 11; line++) remote_commands.push_back('{share: line == 9, line: set + 256 * line});
+      watch_progress($sformatf("dropped copy trial %0d", trial), 4000, 1500, stalled);
+      if (stalled) return;
+      wait_snoop_count(checks + 3, $sformatf("dropped copy trial %0d", trial));
+    end
+    drain("dropped copy");
+  endtask
+
+  task automatic wait_snoop_count(int checks, string what);
+    int waited;
+    waited = 0;
+    while (remote_checks < checks && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_checks < checks) fail($sformatf("%s: %0d snoops still open after 1000 cycles", what, checks - remote_checks));
+  endtask
+
+  // DIRTY VICTIM LOADED BY ITS RECEIVER
+  // Five slices each hold four lines of one receive-leader set of a
+  // receiver slice, which holds four dirty lines of its own there. Their
+  // cores store to a fifth line in one cycle, so their victims spill into
+  // the receiver, and the oldest line of the first spiller, X, is dirty.
+  // The receiver's core loads X while the spills arrive, and a sixth core
+  // loads or stores X a little later. The receiver can find X in its own
+  // spill queue and move it back just as the sixth core's probe arrives.
+  // X must end up in one copy that holds every store: a seventh core loads
+  // it and stores to it, and the receiver and the sixth core load it again.
+  // Each set needs 29 lines, so the upper half of the bench's map is used.
+  function automatic int set_line(int set, int select);
+    return set + 256 * (select % 16) + 4096 * (select / 16);
+  endfunction
+
+  task automatic dirty_victim_reload();
+    int receiver;
+    int sixth;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int receiver_delay;
+    int sixth_delay;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      receiver = trial % 8;
+      sixth = (receiver + 1) % 8;
+      seventh = (receiver + 2) % 8;
+      for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+      set = -1;
+      found = 0;
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (leader_kind[receiver][candidate] == 2'd2) begin
+          if (found == trial / 8) set = candidate;
+          found++;
+        end
+      x = set_line(set, 0);
+      receiver_delay = 40 + trial % 6;
+      sixth_delay = 10 + 2 * (trial / 6);
+
+      // Full sets, each with its oldest line dirty
+      for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+      for (int spiller = 0; spiller < 5; spiller++) begin
+        store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+        for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+      end
+      wait_commands(receiver, "dirty victim set-up");
+      for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "dirty victim set-up");
+
+      // Five victims, the receiver's load and the sixth core's request
+      for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+      wait_cycles(receiver_delay);
+      load(receiver, x);
+      wait_cycles(sixth_delay);
+      if (trial % 2 == 0) load(sixth, x);
+      else store(sixth, x, 2, 16'h0ff0);
+      for (int core = 0; core < 8; core++) wait_commands(core, $sformatf("dirty victim trial %0d", trial));
+
+      // One copy with every store
+      load(seventh, x, 1);
+      store(seventh, x, 3, 16'hffff, 1);
+      wait_commands(seventh, "dirty victim check");
+      load(receiver, x, 1);
+      wait_commands(receiver, "dirty victim check");
+      load(sixth, x, 1);
+      wait_commands(sixth, "dirty victim check");
+    end
+    drain("dirty victim");
   endtask
 
   // RUN
