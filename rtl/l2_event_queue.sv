@@ -29,7 +29,8 @@ module l2_event_queue (
   output logic [1:0]  head_entry,
   output logic [34:0] head_line,
   input  logic        pop,
-  input  logic        skip            // the oldest event is in L2
+  input  logic        skip,           // the oldest event is in L2
+  input  logic        hold            // the head waits for an own line to install
 );
 
   localparam logic [2:0] EventProbe      = 3'd1;
@@ -82,9 +83,26 @@ module l2_event_queue (
   logic [1:0]    write_pointer;
   logic [1:0]    read_pointer;
   logic [2:0]    count;
+  queued_event_t head;
 
   assign incoming = '{kind: in_type, trans: in_trans, requester: in_target, is_unique: in_unique,
                       miss: in_index, entry: notice_entry, line: in_line};
+
+  // A held head goes to the tail and keeps its credit. The move is decided a
+  // cycle ahead, off the L0 path, and the head is not offered to L0 in the
+  // cycle of the move.
+  logic rotate_armed;
+  logic rotate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_armed <= 1'b0;
+    end else begin
+      rotate_armed <= hold && !skip && (count >= 3'd2) && !rotate;
+    end
+  end
+
+  assign rotate = rotate_armed && !queued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,10 +110,10 @@ module l2_event_queue (
       read_pointer  <= 2'd0;
       count         <= 3'd0;
     end else begin
-      if (queued) begin
+      if (queued || rotate) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (pop) begin
+      if (pop || rotate) begin
         read_pointer <= read_pointer + 2'd1;
       end
       count <= count + {2'd0, queued} - {2'd0, pop};
@@ -105,6 +123,8 @@ module l2_event_queue (
   always_ff @(posedge clk) begin
     if (queued) begin
       slots[write_pointer] <= incoming;
+    end else if (rotate) begin
+      slots[write_pointer] <= head;
     end
   end
 
@@ -112,10 +132,8 @@ module l2_event_queue (
   // L0 takes the oldest event, or the next one while the oldest is in L2. An
   // event from the input register goes straight to L0 when nothing older
   // waits. It is written into the queue as well and leaves it when popped.
-  queued_event_t head;
-
   assign head           = (count == {2'd0, skip}) ? incoming : slots[read_pointer + {1'b0, skip}];
-  assign head_valid     = (count > {2'd0, skip}) || queued;
+  assign head_valid     = ((count > {2'd0, skip}) || queued) && !rotate_armed;
   assign head_type      = head.kind;
   assign head_trans     = head.trans;
   assign head_requester = head.requester;

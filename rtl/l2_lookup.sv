@@ -53,6 +53,7 @@ module l2_lookup (
   input  logic [34:0]                  event_line,
   output logic                         event_pop,
   output logic                         event_in_l2,
+  output logic                         event_hold,      // the head waits for an own line to install
 
   // MISS TABLE
   input  logic [3:0][1:0]              miss_status,
@@ -307,6 +308,10 @@ module l2_lookup (
       end
     end
   end
+
+  // The queue sends a held event to its tail, so the events behind it return
+  // their credits and a SPILL_GO can still free a spill-queue entry
+  assign event_hold = event_meets_fill;
 
   assign issue_open      = ready && !l3_write;
   assign event_ok = issue_open && event_valid && rsp_room && !event_meets_fill

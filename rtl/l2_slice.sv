@@ -339,6 +339,7 @@ module l2_slice #(
   logic [34:0] event_line;
   logic        event_pop;
   logic        event_in_l2;
+  logic        event_hold;
 
   l2_event_queue u_events (
     .clk            (clk),
@@ -364,7 +365,8 @@ module l2_slice #(
     .head_entry     (event_entry),
     .head_line      (event_line),
     .pop            (event_pop),
-    .skip           (event_in_l2)
+    .skip           (event_in_l2),
+    .hold           (event_hold)
   );
 
   // RECEIVE BUFFER
@@ -661,6 +663,7 @@ module l2_slice #(
     .event_line           (event_line),
     .event_pop            (event_pop),
     .event_in_l2          (event_in_l2),
+    .event_hold           (event_hold),
     .miss_status          (miss_status),
     .miss_store           (miss_store),
     .miss_id              (miss_id),
