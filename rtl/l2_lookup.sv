@@ -86,6 +86,7 @@ module l2_lookup (
   input  logic [2:0][1:0]              recv_state,
   input  logic [2:0][1:0]              recv_miss,
   input  logic [2:0][511:0]            recv_data,
+  input  logic [2:0]                   recv_own,
   output logic                         recv_free,        // no fill credit
   output logic                         recv_free_credit,
   output logic                         recv_send,
@@ -297,13 +298,14 @@ module l2_lookup (
   // An own fill that holds all its beats installs, and so serves its miss,
   // before a probe or snoop of its line may take it. Without this, two
   // slices that miss on one line can take it from each other's receive
-  // buffer for ever.
+  // buffer for ever. A line moving in from the spill queue counts as own
+  // from its NOTICE on, because neither queue answers for it during the move.
   logic event_meets_fill;
 
   always_comb begin
     event_meets_fill = 1'b0;
     for (int r = 0; r < 3; r++) begin
-      if ((recv_status[r] == RecvFull) && !recv_spill[r] && (recv_line[r] == event_line) && (event_type != 3'd2)) begin
+      if (recv_own[r] && (recv_line[r] == event_line) && (event_type != 3'd2)) begin
         event_meets_fill = 1'b1;
       end
     end

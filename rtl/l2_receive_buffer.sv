@@ -38,6 +38,7 @@ module l2_receive_buffer #(
   output logic [2:0][3:0]     dest,
   output logic [2:0][3:0]     trans,
   output logic [2:0][511:0]   data,
+  output logic [2:0]          own,            // the line of the slice's own miss is here
   output logic                install_valid,
   output logic [1:0]          install_entry,
 
@@ -46,6 +47,7 @@ module l2_receive_buffer #(
   input  logic                act_free_credit,
   input  logic                act_send,
   input  logic                act_notice_done,
+  input  logic                act_move,
   input  logic [1:0]          act_entry,
   input  logic [3:0]          act_dest,
   input  logic [3:0]          act_trans,
@@ -121,6 +123,7 @@ module l2_receive_buffer #(
       if (r < LINES) begin : g_used
         logic [1:0]  entry_status;
         logic        entry_noticed;
+        logic        entry_moving;
         logic [2:0]  entry_beats;
         logic        entry_spill;
         logic [34:0] entry_line;
@@ -136,11 +139,13 @@ module l2_receive_buffer #(
           if (!rst_n) begin
             entry_status  <= Free;
             entry_noticed <= 1'b0;
+            entry_moving  <= 1'b0;
             entry_beats   <= 3'd0;
           end else begin
             if (taken) begin
               entry_status  <= Wait;
               entry_noticed <= 1'b0;
+              entry_moving  <= 1'b0;
               entry_beats   <= 3'd0;
             end else if (write_entry[r]) begin
               entry_beats <= entry_beats + 3'd1;
@@ -150,6 +155,9 @@ module l2_receive_buffer #(
             end
             if (act_notice_done && (act_entry == 2'(r))) begin
               entry_noticed <= 1'b1;
+            end
+            if (act_move && (act_entry == 2'(r))) begin
+              entry_moving <= 1'b1;
             end
             if ((act_free || act_free_credit) && (act_entry == 2'(r))) begin
               entry_status <= Free;
@@ -190,6 +198,7 @@ module l2_receive_buffer #(
         assign trans[r]       = entry_trans;
         assign state[r]       = entry_state;
         assign dest[r]        = entry_dest;
+        assign own[r]         = !entry_spill && ((entry_status == Full) || ((entry_status == Wait) && entry_moving));
         // An entry counts as full while its last beat is being written, so
         // that the lookup's registered pick sees it a cycle earlier. A fill
         // that waits longer can be taken by the next probe of its line.
@@ -224,6 +233,7 @@ module l2_receive_buffer #(
         assign state[r]       = 2'd0;
         assign dest[r]        = 4'd0;
         assign data[r]        = '0;
+        assign own[r]         = 1'b0;
         assign installable[r] = 1'b0;
       end
     end

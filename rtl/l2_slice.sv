@@ -378,12 +378,14 @@ module l2_slice #(
   logic [2:0][3:0]   recv_dest;
   logic [2:0][3:0]   recv_trans;
   logic [2:0][511:0] recv_data;
+  logic [2:0]        recv_own;
   logic              install_valid;
   logic [1:0]        install_entry;
   logic              recv_free;
   logic              recv_free_credit;
   logic              recv_send;
   logic              recv_notice_done;
+  logic              spill_move;
   logic [1:0]        recv_entry;
   logic [3:0]        recv_act_dest;
   logic [3:0]        recv_act_trans;
@@ -426,12 +428,14 @@ module l2_slice #(
     .dest            (recv_dest),
     .trans           (recv_trans),
     .data            (recv_data),
+    .own             (recv_own),
     .install_valid   (install_valid),
     .install_entry   (install_entry),
     .act_free        (recv_free),
     .act_free_credit (recv_free_credit),
     .act_send        (recv_send),
     .act_notice_done (recv_notice_done),
+    .act_move        (spill_move),
     .act_entry       (recv_entry),
     .act_dest        (recv_act_dest),
     .act_trans       (recv_act_trans),
@@ -506,7 +510,6 @@ module l2_slice #(
   logic             spill_drop;
   logic             spill_forget;
   logic             spill_send;
-  logic             spill_move;
   logic [1:0]       spill_entry;
   logic [3:0]       spill_dest;
   logic [3:0]       spill_trans;
@@ -692,6 +695,7 @@ module l2_slice #(
     .recv_state           (recv_state),
     .recv_miss            (recv_miss),
     .recv_data            (recv_data),
+    .recv_own             (recv_own),
     .recv_free            (recv_free),
     .recv_free_credit     (recv_free_credit),
     .recv_send            (recv_send),
