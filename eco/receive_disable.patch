@@ -1,8 +1,7 @@
 diff --git a/rtl/l2_slice.sv b/rtl/l2_slice.sv
-index f691dd1..e5aa3c1 100644
 --- a/rtl/l2_slice.sv
 +++ b/rtl/l2_slice.sv
-@@ -578,6 +578,7 @@ module l2_slice #(
+@@ -583,6 +583,7 @@
    logic [7:0] victim_set;
    logic       spill_mode;
    logic       spill_en;
@@ -10,7 +9,7 @@ index f691dd1..e5aa3c1 100644
    logic [1:0] rx_mode;
    logic [9:0] policy_counter;
  
-@@ -603,16 +604,19 @@ module l2_slice #(
+@@ -608,16 +609,19 @@
      .cfg_ack        (cfg_ack),
      .cfg_rdata      (cfg_rdata),
      .spill_en       (spill_en),
@@ -32,10 +31,9 @@ index f691dd1..e5aa3c1 100644
    end
  
 diff --git a/rtl/l2_slice_regs.sv b/rtl/l2_slice_regs.sv
-index 59c2635..4cda6b9 100644
 --- a/rtl/l2_slice_regs.sv
 +++ b/rtl/l2_slice_regs.sv
-@@ -9,6 +9,7 @@ module l2_slice_regs (
+@@ -9,6 +9,7 @@
    output logic        cfg_ack,
    output logic [31:0] cfg_rdata,
    output logic        spill_en,
@@ -43,7 +41,7 @@ index 59c2635..4cda6b9 100644
    input  logic [9:0]  policy_counter,
    input  logic [1:0]  rx_mode,
    input  logic        ready
-@@ -21,7 +22,8 @@ module l2_slice_regs (
+@@ -21,7 +22,8 @@
    logic       request_valid;
    logic       request_write;
    logic [1:0] request_addr;
@@ -53,7 +51,7 @@ index 59c2635..4cda6b9 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -32,9 +34,10 @@ module l2_slice_regs (
+@@ -32,9 +34,10 @@
    end
  
    always_ff @(posedge clk) begin
@@ -67,7 +65,7 @@ index 59c2635..4cda6b9 100644
    end
  
    // CTRL
-@@ -46,12 +49,20 @@ module l2_slice_regs (
+@@ -46,12 +49,20 @@
      end
    end
  
@@ -89,7 +87,7 @@ index 59c2635..4cda6b9 100644
        AddrStatus: read_value = {19'd0, ready, rx_mode, policy_counter};
        default:    read_value = 32'd0;
      endcase
-@@ -68,9 +79,9 @@ module l2_slice_regs (
+@@ -68,9 +79,9 @@
      end
    end
  
@@ -102,19 +100,18 @@ index 59c2635..4cda6b9 100644
  
  endmodule
 diff --git a/tb/l2_cluster_tb.sv b/tb/l2_cluster_tb.sv
-index d40acb4..ca20330 100644
 --- a/tb/l2_cluster_tb.sv
 +++ b/tb/l2_cluster_tb.sv
-@@ -617,6 +617,8 @@ module l2_cluster_tb;
-     else if (reads_on * requests_off >= reads_off * requests_on)
+@@ -621,6 +621,8 @@
        fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
                       reads_on, requests_on, reads_off, requests_off));
+     dropped_copy_spill();
 +
 +    receive_disable();
    endtask
  
    // Puts the followers of the given slices in receive mode, by one cluster
-@@ -741,6 +743,95 @@ module l2_cluster_tb;
+@@ -745,6 +747,95 @@
      wait_cycles(8);
    endtask
  
@@ -210,7 +207,7 @@ index d40acb4..ca20330 100644
    // MISS AGAINST AN INCOMING SPILL
    // Slice 4 alone receives, and its core loads the victim that another
    // slice is spilling to it. Depending on the offset, the probe takes the
-@@ -1326,14 +1417,14 @@ module l2_cluster_tb;
+@@ -1331,14 +1422,14 @@
      for (int register = 2; register < 16; register++)
        expect_register(8'(8'h80 + register), 32'h0, 32'hffff_ffff, 0, "unused top register");
  
@@ -229,7 +226,7 @@ index d40acb4..ca20330 100644
        write_register(8'(slice * 16 + 1), 32'hffff_ffff, 0, "STATUS");
        expect_register(8'(slice * 16 + 1), 32'h1000, 32'hffff_f000, 0, "STATUS ignores writes");
        write_register(8'(slice * 16 + 7), 32'hffff_ffff, 0, "unused slice register");
-@@ -1437,7 +1528,7 @@ module l2_cluster_tb;
+@@ -1442,7 +1533,7 @@
  
      // A second rst_n, short, while the sweep of the first would still run.
      // CTRL returns to its reset value.
