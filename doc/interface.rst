@@ -336,6 +336,10 @@ SNOOP_INV and SNOOP_SHARE event:
    * - 2:0
      - 0
 
+A slice may answer events out of their order of arrival. A probe or
+snoop of a line of its own miss that waits in its receive buffer is
+answered after the install, and later events may be answered first.
+
 Data beat tag ``xbar_dout_tag`` (slice to top): [11:8] destination (0 to
 7 a slice, 8 the mesh), [7:4] transaction, [3:2] beat, [1:0] state.
 Data beat tag ``xbar_din_tag`` (top to slice): [7:4] transaction, [3:2]
@@ -413,7 +417,8 @@ Mesh port
    * - ``mesh_in_hdr_credit``
      - out
      - 1
-     - One inbound header credit. The cluster queues four headers.
+     - One inbound header credit. The cluster grants four and returns the
+       credit of every header it takes, FILL or snoop.
    * - ``mesh_in_data_valid``, ``mesh_in_data``, ``mesh_in_data_tag``
      - in
      - 1, 128, 6
@@ -490,9 +495,10 @@ The mesh must:
   same line sees the written data.
 * always return write-back credits, so a write-back never waits on a read.
 * have at most sixteen snoops open, with distinct ids.
-* send no FILL for a line while a snoop of that line that it sent
-  earlier is still open, that is, until the snoop's SNOOP_ANSWER and any
-  data beats have arrived.
+* send no part of a FILL, header or beat, for a line while a snoop of
+  that line that it sent earlier is still open, that is, until the
+  snoop's SNOOP_ANSWER and any data beats have arrived, and send no snoop
+  of a line between the first beat and the header of a FILL of that line.
 * grant at most 31 outstanding credits of each outbound kind.
 
 The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
@@ -611,8 +617,9 @@ Transactions
 
 PROBE (a local miss)
   The slice allocates a miss table entry and sends PROBE. The top orders
-  it only when it can reserve a fill credit of the requester and has an
-  event credit at every slice. It then sends PROBE to the seven other
+  it only when it can reserve a fill credit of the requester, has an
+  event credit at every slice and has two free transaction entries, so at
+  most fifteen probes are open. It then sends PROBE to the seven other
   slices and NOTICE to the requester, in the same cycle. Every slice
   answers, the requester for itself.
 
@@ -742,9 +749,11 @@ Where requests meet
      - The probe is answered from the receive buffer and the install is
        cancelled. This compare and cancel take one cycle.
    * - A probe or snoop meets a returned line of the slice's own miss that
-       holds all four beats
+       holds all four beats, or a line that the requester is moving from
+       its spill queue into its receive buffer
      - The line is installed first and serves the miss, and the probe or
-       snoop then finds it in the arrays. A miss therefore always
+       snoop then finds it in the arrays. Later events of other lines may
+       be answered first. A miss therefore always
        completes once its line has arrived, and two slices that miss on
        one line cannot take it from each other for ever.
    * - Two operations to one set in the lookup pipeline
@@ -757,6 +766,10 @@ Where requests meet
        misses everywhere, and the fill then installs normally. A snoop
        that arrives after the FILL header waits until the fill has been
        delivered, and then finds the line in the requester.
+   * - A snoop and the cluster's probes compete for the transaction table
+     - A probe leaves one entry free, so a snoop is always ordered, even
+       when every open probe waits for a fill that the mesh holds behind a
+       snoop.
    * - A snoop and a write-back of one line
      - The snoop waits until the write-back data has left the mesh port.
    * - Two slices ask for one line

@@ -27,7 +27,9 @@ one outbound line toward the top. The top has one PROBE slot and one SPILL
 slot per slice, the transaction table, the fill-credit counters and
 receiver selection. The mesh has an ordered queue each way, a home that
 serves one transaction per line, and a remote agent that reads shared,
-reads unique, writes and evicts.
+reads unique, writes and evicts. The top moves each snoop out of the
+inbound queue at once into a snoop queue of its own, and a probe is
+ordered only while a second transaction entry is free.
 
 Every step is one atomic rule, and the rules interleave freely. A
 message that its receiver does not expect is an assertion, for example a
@@ -164,8 +166,9 @@ and X is the one line.
 Results
 =======
 
-The runs below were made with rumur 2025.02.02 on two threads. Times are
-those of the verifier alone and exclude generating and compiling it.
+The runs below were made with rumur 2025.02.02, the message runs on one
+thread and the others on two. Times are those of the verifier alone and
+exclude generating and compiling it.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +180,13 @@ those of the verifier alone and exclude generating and compiling it.
      - Result
    * - ``messages_recv2``
      - 3 slices, 1 line, ``RECV_LINES`` 2
-     - 208,851
-     - 36 s
+     - 291,273
+     - 92 s
      - no error
    * - ``messages_recv1``
      - 3 slices, 1 line, ``RECV_LINES`` 1
-     - 201,471
-     - 30 s
+     - 280,203
+     - 69 s
      - no error
    * - ``pipeline_recv1``
      - 1 set, 2 ways, 3 lines, ``RECV_LINES`` 1
@@ -225,3 +228,8 @@ What the models leave out
   are one step per line, credits on the core and mesh links are not
   modelled, and neither are resets, the register port, the policy
   counters or the order of responses inside the core port.
+* A line moved from the spill queue into the receive buffer is never seen
+  half moved, and neither the L0 hold for an own line nor the event
+  queue's move of a held event to its tail is modelled. With one line and
+  two transactions, the message model cannot reach a wait of snoops for
+  table entries or of fills for inbound credits.

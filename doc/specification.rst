@@ -327,9 +327,11 @@ L0 holds an op back in these cases:
 * A probe or snoop that must send a line from the arrays while the
   outbound line slot is still sending is not taken. It stays at the head
   of the event queue and is started again.
-* A probe or snoop of a line that waits in a full receive-buffer entry
-  for the slice's own miss is not taken until that install has started
-  (see Receive buffer).
+* A probe or snoop of a line of the slice's own miss that is in the
+  receive buffer, in a full entry or in an entry that the line is moving
+  into from the spill queue, is not taken until that install has started
+  (see Receive buffer). The event queue moves such an event from its head
+  to its tail, so the events behind it are taken.
 
 No tag or data is forwarded from L3 back to L2, because the set interlock
 makes it unnecessary. The compare with the spill queue, the receive
@@ -474,7 +476,8 @@ line slot, which holds a line read from the arrays for a probe or snoop.
 Beat 0 of such a line goes from the line register straight into the
 output register when the sender is idle and holds a data credit. A line
 moved into the slice's own receive buffer (after its NOTICE hit the spill
-queue) uses the same sender in cycles without a crossbar beat.
+queue) uses the same sender in cycles without a crossbar beat. Probes and
+snoops of that line are held at L0 from the NOTICE until the install.
 
 PROBE and SPILL requests share the crossbar request register and take
 turns when both wait.
@@ -495,6 +498,14 @@ The event queue (``l2_event_queue``) holds four PROBE, NOTICE and snoop
 events for the pipeline. INSTALL and SPILL_GO act in the cycle of their
 capture and never wait in the queue, and their event credits are
 returned at once.
+
+A probe or snoop that L0 holds for an own line (below) moves from the
+head of the queue to its tail and keeps its credit. The move is decided a
+cycle ahead, and the head is not offered to L0 in that cycle. At most one
+event is held for each own line, because the top keeps one open
+transaction a line, so at most ``RECV_LINES`` of the four credits are
+held, and a SPILL_GO that frees a spill-queue entry for the install can
+always reach the slice.
 
 A probe or snoop that finds the line in a full entry of an incoming
 spill is answered from it. A probe sends the line to the requester and
@@ -521,6 +532,12 @@ buffer before either installed it, for ever. The message model had left
 exactly this starvation unchecked (note *Protocol models*, section What
 the models leave out). A NOTICE is not held, since it is the slice's
 own answer.
+
+An entry into which the slice moves a line from its own spill queue
+counts as the slice's own from the NOTICE that hit the spill queue. A
+probe or snoop of the line is held in the same way during the move, when
+neither the leaving spill-queue entry nor the waiting receive-buffer
+entry answers for it.
 
 ``RECV_LINES`` is the sizing parameter. It is set after the first
 synthesis to come nearest 24,000 cells, and it moves slice size more than
@@ -736,7 +753,7 @@ that travels with every event, answer and beat.
 
 A request is ordered only when all of these hold:
 
-* a table entry is free
+* a table entry is free, and for a probe a second one
 * its line has no open transaction, except that a snoop is never held
   behind a probe that is waiting for its mesh fill
 * for a probe or snoop, every slice has an event credit, and for a spill
@@ -745,6 +762,11 @@ A request is ordered only when all of these hold:
   reserved at the order
 * for a spill, the chosen receiver has an unreserved fill credit, which is
   taken at the order
+
+The mesh may hold a fill until its snoop of the line has been answered.
+At most fifteen probes are therefore open, and the entry that they leave
+is taken only by a snoop, spill or write-back, none of which waits for a
+fill, so a snoop always finds an entry.
 
 Every transaction sends at most one mesh header, so the headers wait in
 the table and the mesh port takes one a cycle, round robin. The cluster
@@ -812,9 +834,19 @@ falls in the same cycle as the outbound valids.
 
 A FILL header is taken in the cycle it arrives. It records its state
 against its transaction and releases the fill beats toward the
-requester. Only snoops wait in the inbound header queue, so a fill never
-queues behind a held snoop. A header credit goes back for each FILL taken
-and each snoop ordered, and a data credit for each beat sent on.
+requester. A snoop enters the snoop queue in the cycle it arrives. The
+queue has sixteen entries, one for every snoop that the mesh may have
+open, so it never fills. A header credit goes back for every header
+taken, FILL or snoop, so a snoop that waits for a table entry or for the
+fill of its line holds no credit and never delays a FILL header. The
+oldest snoop is copied into a register of its own one cycle behind the
+queue's read pointer, so that the ordering point's pick starts from
+flops. The ordering point picks no snoop in the cycle after it has
+ordered one, so it never reads the old copy.
+
+Inbound beats wait in an eight-beat queue in arrival order, behind a head
+register. A data credit goes back when a beat leaves the queue for the
+head register, so the cluster holds nine beats.
 
 Register port
 -------------
@@ -869,6 +901,12 @@ are these:
 * A returned line of the slice's own miss that holds all its beats is
   installed before a probe or snoop of the line can take it, so two
   slices that miss on one line cannot take it from each other for ever.
+  A probe or snoop held for that install waits at the tail of the event
+  queue and keeps only its own event credit, so it never stops the
+  SPILL_GO that the install may need.
+* A snoop holds no inbound header credit, and probes leave one
+  transaction entry free, so no FILL waits behind a snoop and every snoop
+  can be ordered without a fill.
 * A mesh snoop is never held behind the cluster's own mesh request, to
   avoid a deadlock with a home that serves one transaction per line. A
   pending upgrade whose copy was invalidated completes as a read for
