@@ -165,7 +165,14 @@ proc clear_column {inst pin_x column lifted out} {
     for {set candidate [expr {$column + $step}]} {($candidate - $pin_x) * $step < 0} {incr candidate $step} {
         if {![column_blocked $inst $candidate $lifted $out]} { return $candidate }
     }
-    error "[$inst getName]: no clear M3 track under the M4 jog from $pin_x to $column"
+
+    # A jog too short for a clear track is lengthened away from the pin, by
+    # at most four tracks.
+    for {set tracks 1} {$tracks <= 4} {incr tracks} {
+        set candidate [expr {$column - $tracks * $step}]
+        if {![column_blocked $inst $candidate $lifted $out]} { return $candidate }
+    }
+    error "[$inst getName]: no clear M3 track under the M4 jog from $pin_x to $column or four tracks beyond"
 }
 
 # Moves the lifted column and its vias to another track under the jog, with
@@ -189,12 +196,19 @@ proc move_column {paths column new_column lifted} {
         set points [path_points $path]
         if {$layer eq "M3" && [llength $points] && [llength [lsearch -all -not -index 0 -exact $points $column]] == 0} {
             set moved [lmap point $points { list $column [lindex $point 1] }]
+        } elseif {$layer eq "M4" && $points eq [list [list $column $lifted]]} {
+            # the router's patch for M4 area at the old via
+            set moved $points
         } elseif {$layer eq "M4" && [list $column $lifted] in $points} {
             if {[llength $points] != 2 || [llength [dict get $path items]] != 2 || [path_via $path] ne ""} {
                 error "M4 jog at ($column, $lifted) that is not a plain wire"
             }
             set ends $points
             if {[lindex $ends 0 0] == $column} { set ends [lreverse $ends] }
+            set near [lindex $ends 0 0]
+            if {($new_column - $near) * ($column - $near) > 0 && abs($new_column - $near) > abs($column - $near)} {
+                set ends [lreplace $ends 1 1 [list $new_column [lindex $ends 1 1]]]
+            }
             dict set path items [list [list point {*}[lindex $ends 0]] [list point {*}[lindex $ends 1]] [list rect {*}$pad]]
             set moved {}
         } elseif {[list $column $far] in $points} {
