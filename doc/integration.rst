@@ -235,7 +235,8 @@ or last register. Hold is checked with a minimum external delay of 0 ps.
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` (chain 36: ``reg_clk``), 10 ns in shift mode
      - 4.0 ns in shift mode
-     - hold only in functional mode
+     - hold only in functional mode. ``scan_en`` has three shift periods
+       in shift mode (section Scan).
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous
      - bounded to 1,350 ps inside the cluster
@@ -301,7 +302,8 @@ are one extraction, linked under each corner's name. The SDC files are
 written by the timer from the final layout, one mode a session, so that
 each port delay names the register pin that it counts from and the files
 read without the sign-off helper that the source constraints use. The
-``shift`` SDC holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks
+``shift`` SDC holds ``test_mode`` at 1, times ``scan_en`` over three shift
+periods and runs both clocks
 at 10 ns.
 
 Every model of A's final cluster has the 3,667 pins, 1,724 setup checks,
@@ -371,7 +373,9 @@ for any length and alone.
 #. Assert ``rst_n`` and ``reg_rst_n``, in either order.
 #. Release them. The core domain leaves reset three ``clk`` cycles after
    the release of ``rst_n`` (two synchronizer flops and the slices'
-   registered copy).
+   registered copy). The register domain leaves reset two ``reg_clk``
+   cycles after the release of ``reg_rst_n`` (two synchronizer flops) and
+   samples ``rp_req`` from the third rising edge.
 #. Each slice sweeps its tags for 256 cycles. ``core_ready`` of each
    slice then rises, followed by ``mesh_ready`` once all eight are ready.
 #. The cluster then grants its credits one a cycle: four request credits
@@ -400,9 +404,11 @@ must do the following:
 * After ready rises, both start from zero credits and use only the
   credits granted afresh.
 * The register requester sees ``rp_error`` for every access during a
-  core-domain reset. After a reset of ``reg_rst_n`` alone it must lower
-  ``rp_req`` before the next access, because the cluster ignores a
-  request until it has seen ``rp_req`` low.
+  core-domain reset. A request that is still high at every ``reg_clk``
+  edge of a reset of ``reg_rst_n`` is ignored until ``rp_req`` has been
+  low. The requester therefore lowers ``rp_req`` during the reset, or at
+  the latest at the first rising edge of ``reg_clk`` after ``reg_rst_n``
+  rises, and may raise its next access from that edge.
 
 Scan
 ====
@@ -410,6 +416,13 @@ Scan
 Scan test sets ``test_mode`` to 1, which bypasses the reset synchronizers
 so that ``rst_n`` and ``reg_rst_n`` act directly, and shifts with
 ``scan_en`` at 1 and both clocks at 10 ns (100 MHz).
+
+``scan_en`` is timed over three shift periods in the shift constraints of
+both levels. The tester changes it only while ``clk`` and ``reg_clk`` are
+stopped, at most 4 ns into a shift period, and gives the next rising edge
+of either clock no earlier than three shift periods (30 ns) after the
+start of that period, both before the capture edge and before the first
+shift edge after it. The scan shift simulation asserts this spacing.
 
 .. list-table::
    :header-rows: 1

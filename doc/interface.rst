@@ -553,8 +553,20 @@ An access to targets 9 to 15 ends with ``rp_error``. While the core
 domain is in reset, a pending access ends with ``rp_error`` and a new one
 is answered at once with ``rp_error``. An access whose acknowledge had
 reached the register side before the core reset was seen ends normally,
-and a write so acknowledged is then undone by the reset. After a reset of the register
-domain alone, the core side ignores a request until it has seen it low.
+and a write so acknowledged is then undone by the reset. The register
+side takes the core domain to be in reset until the fourth rising edge of
+``reg_clk`` after the core domain has left reset, so an access first
+sampled at or before that edge ends with ``rp_error``.
+
+The register domain is in reset from the fall of ``reg_rst_n`` to the
+second rising edge of ``reg_clk`` after its rise (the two stages of its
+synchronizer), and samples ``rp_req`` from the third edge. A request that
+is high at every edge of the reset is taken as held through it and is
+ignored, with ``rp_ack`` low and no access made, until ``rp_req`` has been
+low at an edge. A new access may be raised from the first rising edge of
+``reg_clk`` after ``reg_rst_n`` rises, or earlier if ``rp_req`` was low at
+an edge of the reset. If ``reg_rst_n`` rises within the synchronizer's
+recovery time before an edge, that edge does not count.
 
 Registers
 =========

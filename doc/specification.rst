@@ -136,7 +136,8 @@ Clocks, resets and modes
      - register port, top only
 
 There are two modes. In ``func`` both clocks run at their own periods.
-In ``shift`` both run at 10 ns and ``scan_en`` is 1. Setup is closed at
+In ``shift`` both run at 10 ns and ``scan_en`` is 1 while the chains
+shift, and its changes are timed over three shift periods. Setup is closed at
 SS, 0.63 V, 100 C with 5% OCV and hold also at FF, with 27 ps of
 uncertainty for setup and 8 ps for hold.
 
@@ -183,8 +184,9 @@ transfer while the logic behind it is in reset.
        any new one at once with ``rp_error``.
    * - ``reg_rst_n`` alone
      - The register-port handshake only.
-     - After the reset, the core side ignores a request until it has seen
-       ``rp_req`` low, so a held request is never served twice.
+     - After the reset, the register side ignores a request that was high
+       at every ``reg_clk`` edge of the reset until it has seen ``rp_req``
+       low, so a held request is never served twice.
 
 After ``rst_n`` rises, each slice writes every tag word of both tag
 macros to invalid, one set a cycle, for 256 cycles. During the sweep and
@@ -860,7 +862,9 @@ registers, and keeps ``cfg_wdata`` until the next access. It returns
 ``rp_error`` for targets 9 to 15 and during a core reset. The slice
 number of an access is kept on the ``clk`` side, because a reset of the
 register domain alone can change the held address while a slice access
-is in flight.
+is in flight. After a reset of the register domain, the register side
+starts no access, and gives no error answer, until it has sampled
+``rp_req`` low at an edge of that reset or after it.
 
 ``cl_reset`` holds the two reset synchronizers and the two crossings. The
 top gives each slice its own reset flop at the spine centre, and
@@ -1514,7 +1518,7 @@ that case.
 
 ``xbar_slice_id`` is tied at the top and never changes, but the slice
 registers it like every spine input, so it needs no exception. In the
-layout ``scan_en`` gets ten shift cycles for its own setup, so that its
+layout ``scan_en`` gets ten functional cycles (9.09 ns) for its own setup, so that its
 tree stays free for hold repair of the shift paths. The SRAM delays carry
 a 10% derate instead of 5%, because their only view is typical.
 
