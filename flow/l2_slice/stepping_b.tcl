@@ -23,8 +23,19 @@ set spill_next [driver_of [pin_net $spill_enable D] AO221*]
 set write_ctrl_n [pin_net $spill_next A2]
 set write_ctrl [pin_net $spill_next B2]
 
+# A read's enable is the input of bit 0's AND that no register of the
+# request drives directly.
 set read_bit0 [logic_cell {u_regs.cfg_rdata\[0\]$*}]
-set read_low_address [pin_net [driver_of [pin_net $read_bit0 D] AND3*] B]
+set write_n [pin_net [logic_cell {u_regs.request_write$*}] QN]
+set address_bit1_n [pin_net [logic_cell {u_regs.request_addr\[1\]$*}] QN]
+set read_enable ""
+set read_bit0_next [driver_of [pin_net $read_bit0 D] AND4*]
+foreach input {A B C D} {
+    set net [pin_net $read_bit0_next $input]
+    if {$net eq $write_n || $net eq $address_bit1_n} continue
+    if {[string match NOR2* [[[driver_of $net *] getMaster] getName]]} { lappend read_enable $net }
+}
+if {[llength $read_enable] != 1} { error "bit 0 of the response has [llength $read_enable] read enables" }
 set read_bit1 [logic_cell {u_regs.cfg_rdata\[1\]$*}]
 set read_bit1_next [driver_of [pin_net $read_bit1 D] AND2*]
 set address_bit0_n [pin_net [logic_cell {u_regs.request_addr\[0\]$*}] QN]
@@ -135,12 +146,17 @@ hook $mode_bit0 D [pin_net $allow_follow Y]
 # Bit 1 of the response takes CTRL bit 1 on a read of CTRL, beside the
 # policy counter's bit 1 on a read of STATUS.
 set place [cell_place $read_bit1]
-set read_ctrl [take_spare nand $place {CTRL read}]
-hook $read_ctrl A $read_low_address
-hook $read_ctrl B $address_bit0_n
-hook $read_ctrl Y [new_net read_ctrl_n]
-set read_ctrl_high [take_spare inv $place {CTRL read}]
-hook $read_ctrl_high A [pin_net $read_ctrl Y]
+set read_write [take_spare nand $place {CTRL read}]
+hook $read_write A $read_enable
+hook $read_write B $write_n
+hook $read_write Y [new_net read_n]
+set read_address [take_spare nand $place {CTRL read}]
+hook $read_address A $address_bit1_n
+hook $read_address B $address_bit0_n
+hook $read_address Y [new_net address_ctrl_n]
+set read_ctrl_high [take_spare nor $place {CTRL read}]
+hook $read_ctrl_high A [pin_net $read_write Y]
+hook $read_ctrl_high B [pin_net $read_address Y]
 hook $read_ctrl_high Y [new_net read_ctrl]
 set merge [take_spare aoi $place {response bit 1}]
 hook $merge A1 $read_status_running
