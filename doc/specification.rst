@@ -1822,7 +1822,7 @@ outputs of every link, and the mesh messages. Its partner models of the
 cores and the mesh obey the rules for a falling ready output. The
 ordering point carries its own assertions (see Ordering point).
 
-Every run passes in the simulator on the RTL of commit 806eb04 with
+Every run passes in the simulator on the RTL of commit ccbe413 with
 ``RECV_LINES`` at 3, and prints these figures:
 
 .. list-table::

@@ -18,18 +18,19 @@ l2_cluster,wire_length_um,2.35635e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
-l2_slice,cell_area_um2,6324.26
+l2_slice,cell_area_um2,6269.06
 l2_slice,core_area_um2,54475.5
 l2_slice,die_area_um2,54475.5
-l2_slice,excepted_endpoints,0
-l2_slice,exceptions,2
-l2_slice,hold_slack_ns,0.001495
+l2_slice,excepted_endpoints,19204
+l2_slice,exceptions,3
+l2_slice,hold_slack_ns,0.002286
+l2_slice,multicycles,5
 l2_slice,period_ns,0.909
-l2_slice,power_mw,98.7054
-l2_slice,setup_slack_ns,0.011507
-l2_slice,synth_cells,25505
-l2_slice,timed_endpoints,43540
-l2_slice,wire_length_um,558560
+l2_slice,power_mw,98.9546
+l2_slice,setup_slack_ns,0.006569
+l2_slice,synth_cells,24522
+l2_slice,timed_endpoints,53148
+l2_slice,wire_length_um,539440
 l2_slice_b,bench_line_return_cycles,4
 l2_slice_b,bench_probe_round_trip_cycles,10
 l2_slice_b,bench_remote_return_cycles,6.48
