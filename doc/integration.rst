@@ -162,10 +162,10 @@ register port at the west end. The two clocks are asynchronous.
 
 The latencies below are those of the final layouts with their extracted
 parasitics and the 5% derates of the constraints (early for the shortest,
-late for the longest), from the hand-off's clock reports (cluster:
-layout of run cluster-route-10). At the cluster
-the shortest reaches a slice's clock pin and the longest a register of the
-top. Inside the slice, ``clk`` takes a further 239.3 to 341.4 ps at SS.
+late for the longest), from the hand-off's clock reports of the layouts
+judged by runs slice-signoff-10 and cluster-signoff-8. At the cluster the
+shortest reaches a slice's clock pin and the longest a register of the
+top. Inside the slice, ``clk`` takes a further 283.5 to 380.4 ps at SS.
 The mean arrival is that of the registers from which the port budgets
 count.
 
@@ -177,25 +177,25 @@ count.
      - TT
      - FF
    * - ``clk`` at the cluster, shortest and longest
-     - 648.5, 1,098.6
-     - 457.5, 763.4
-     - 348.0, 577.7
+     - 612.6, 1,124.1
+     - 435.3, 786.7
+     - 333.0, 594.9
    * - ``clk`` mean arrival at the cluster's registers
-     - 995.6
-     - 694.5
-     - 522.5
+     - 1,019.3
+     - 710.1
+     - 533.8
    * - ``clk`` inside the slice, shortest and longest
-     - 239.3, 341.4
-     - 177.5, 249.1
-     - 137.0, 197.7
+     - 283.5, 380.4
+     - 203.5, 276.3
+     - 156.6, 220.9
    * - ``clk`` mean arrival at the slice's registers
-     - 293.3
-     - 211.2
-     - 165.2
+     - 341.5
+     - 246.4
+     - 192.3
    * - ``reg_clk`` mean arrival at the register port
-     - 80.7
-     - 56.0
-     - 42.7
+     - 76.9
+     - 53.7
+     - 41.0
 
 The slice figures are the same in both steppings, whose clock trees are
 the same. Stepping B's cluster figures are in its own hand-off folder.
@@ -246,8 +246,8 @@ Every core and mesh port is registered inside the cluster, so no path runs
 from an input pin to an output pin. Bits 35 to 53 and 60 of
 ``mesh_in_hdr`` belong to no field and have no timing arc.
 
-The cluster is not signed off. The setup and hold misses of the last
-timed layout stand in ``signoff/pending`` and the README.
+The README gives each level's sign-off verdict and slack, with the run
+behind it.
 
 Timing views
 ============
@@ -321,34 +321,39 @@ values are the early and the late table.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 909.3
-     - 678.7
-     - 570.6
+     - 918.6
+     - 694.2
+     - 578.8
    * - ``core_req_valid[0]`` setup, hold
-     - -529.7, 715.2
-     - -397.6, 525.2
-     - -319.2, 414.3
+     - -590.6, 774.9
+     - -432.7, 560.3
+     - -336.2, 436.9
    * - ``mesh_in_data[0]`` setup, hold
-     - -725.5, 859.2
-     - -509.6, 602.7
-     - -384.9, 453.5
+     - -752.0, 914.7
+     - -516.6, 629.9
+     - -381.0, 465.6
    * - ``core_rdata[5]`` clock to output
-     - 1,161.4, 1,199.7
-     - 815.6, 841.9
-     - 618.5, 638.7
+     - 1,184.3, 1,225.4
+     - 833.1, 860.1
+     - 630.9, 651.0
    * - ``mesh_out_data[0]`` clock to output
-     - 1,168.4, 1,199.5
-     - 813.5, 834.2
-     - 610.8, 625.3
+     - 1,230.8, 1,266.6
+     - 854.2, 877.2
+     - 641.1, 657.4
    * - ``rp_rdata[0]`` clock to output from ``reg_clk``
-     - 211.6, 226.6
-     - 143.2, 152.8
-     - 105.3, 111.9
+     - 211.6, 225.9
+     - 142.3, 151.3
+     - 103.9, 110.1
 
-The minimum period of ``clk`` at SS is 0.3 ps longer than the 909 ps
-clock. The layout tool's own report of A's final cluster misses setup at
-SS by 19.6 ps, on the core inputs of slices 0 and 4, and the cluster is
-not signed off.
+The models, the hand-off SPEF of every corner and the slices' views used
+at the top all rest on the layout tool's own extraction, whose wire
+capacitance is about 15% above that of sign-off's extraction. Their
+figures are therefore pessimistic for setup against sign-off's: the
+minimum period of ``clk`` at SS reads 918.6 ps in the model, while
+sign-off's slack check of the same layout meets 909 ps with 1.5 ps to
+spare at SS and holds with 4.7 ps at FF (run cluster-signoff-8). At the
+slices' core pins the difference was measured on an earlier layout as
+about 11 ps of setup (run cluster-flat-2).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
