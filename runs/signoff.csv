@@ -2,19 +2,20 @@ name,figure,value
 l2_cluster,bench_line_return_cycles,4
 l2_cluster,bench_probe_round_trip_cycles,10
 l2_cluster,bench_remote_return_cycles,6.48
-l2_cluster,cell_area_um2,11225.1
+l2_cluster,cell_area_um2,11069.5
 l2_cluster,core_area_um2,630086
 l2_cluster,die_area_um2,630086
-l2_cluster,excepted_endpoints,2247
-l2_cluster,exceptions,18
-l2_cluster,hold_slack_ns,0.005357
-l2_cluster,max_delays_ns,1.35
+l2_cluster,excepted_endpoints,26325
+l2_cluster,exceptions,20
+l2_cluster,hold_slack_ns,0.004702
+l2_cluster,max_delays_ns,31.35
+l2_cluster,multicycles,5
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,808.309
-l2_cluster,setup_slack_ns,0.003885
-l2_cluster,synth_cells,31703
-l2_cluster,timed_endpoints,54011
-l2_cluster,wire_length_um,2.35635e+06
+l2_cluster,power_mw,18.8771
+l2_cluster,setup_slack_ns,0.001494
+l2_cluster,synth_cells,32442
+l2_cluster,timed_endpoints,68117
+l2_cluster,wire_length_um,2.36775e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
