@@ -1826,6 +1826,90 @@ module l2_cluster_tb;
     drain("dirty victim");
   endtask
 
+  // REPLACEMENT AND REQUEST KINDS
+  // Lines of set 240 and 241, which the probe run leaves empty in slice 0
+  int inval_lines [8][$];
+
+  always @(posedge clk)
+    for (int core = 0; core < 8; core++)
+      if (armed && core_ready[core] && core_rsp_valid[core] && core_rsp[64 * core + 62 +: 2] == RSP_INVAL)
+        inval_lines[core].push_back(line_index(core_rsp[64 * core + 6 +: 35]));
+
+  task automatic expect_one_inval(int core, int line, int limit, string what);
+    int waited;
+    waited = 0;
+    while (inval_lines[core].size() == 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (inval_lines[core].size() != 1)
+      fail($sformatf("%s: core %0d got %0d INVALs, expected one for line %0d", what, core, inval_lines[core].size(), line));
+    else if (inval_lines[core][0] != line)
+      fail($sformatf("%s: core %0d got an INVAL of line %0d, expected line %0d", what, core, inval_lines[core][0], line));
+    inval_lines[core].delete();
+  endtask
+
+  // Four fills at priority 2 take ways 0 to 3, and a store hit brings way 0
+  // to priority 0. The fifth line must evict way 1, the lowest way at the
+  // highest priority, and age ways 2 and 3 to priority 3, so the sixth
+  // line evicts way 2. Way 0 stays.
+  task automatic victim_after_store_hit();
+    int reads;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int way = 0; way < 4; way++) load(0, set_line(240, way), 1);
+    wait_commands(0, "replacement set-up");
+    store(0, set_line(240, 0), 1, 16'hffff, 1);
+    wait_commands(0, "replacement store hit");
+    wait_cycles(20);
+    inval_lines[0].delete();
+
+    load(0, set_line(240, 4), 1);
+    wait_commands(0, "replacement fifth line");
+    expect_one_inval(0, set_line(240, 1), 200, "replacement fifth line");
+    load(0, set_line(240, 5), 1);
+    wait_commands(0, "replacement sixth line");
+    expect_one_inval(0, set_line(240, 2), 200, "replacement sixth line");
+
+    reads = mesh_reads;
+    load(0, set_line(240, 0), 1);
+    wait_commands(0, "replacement reload");
+    if (mesh_reads != reads) fail("replacement: the line written by the store hit was evicted");
+    drain("replacement");
+  endtask
+
+  // A store miss asks READ_UNIQUE, and a store hit on S gives up the copy
+  // and asks UPGRADE. Both go out through the first miss entry.
+  task automatic store_request_kinds();
+    int reads;
+    int upgrades;
+    mesh_shared_pct = 0;
+    reads = mesh_reads;
+    upgrades = mesh_upgrades;
+    store(0, set_line(241, 0), 2, 16'h0ff0, 1);
+    wait_commands(0, "store miss");
+    if (mesh_reads - reads != 1 || mesh_upgrades != upgrades)
+      fail($sformatf("store miss: %0d reads and %0d UPGRADEs went to the mesh, expected one READ_UNIQUE",
+                     mesh_reads - reads, mesh_upgrades - upgrades));
+
+    mesh_shared_pct = 100;
+    load(0, set_line(241, 1), 1);
+    wait_commands(0, "shared load");
+    wait_cycles(20);
+    inval_lines[0].delete();
+    reads = mesh_reads;
+    upgrades = mesh_upgrades;
+    store(0, set_line(241, 1), 0, 16'h00ff, 1);
+    wait_commands(0, "store to shared");
+    if (mesh_reads - reads != 1 || mesh_upgrades - upgrades != 1)
+      fail($sformatf("store to shared: %0d reads and %0d UPGRADEs went to the mesh, expected one UPGRADE",
+                     mesh_reads - reads, mesh_upgrades - upgrades));
+    expect_one_inval(0, set_line(241, 1), 200, "store to shared");
+    mesh_shared_pct = 0;
+    drain("store request kinds");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1853,7 +1937,11 @@ module l2_cluster_tb;
 
     case (test)
       "workload": test_workload();
-      "probe":    test_probe();
+      "probe": begin
+        test_probe();
+        victim_after_store_hit();
+        store_request_kinds();
+      end
       "mesh": begin
         test_mesh();
         mesh_credit_cases();
