@@ -1875,7 +1875,11 @@ module l2_cluster_tb;
     reads = mesh_reads;
     load(0, set_line(240, 0), 1);
     wait_commands(0, "replacement reload");
-    if (mesh_reads != reads) fail("replacement: the line written by the store hit was evicted");
+    wait_cycles(40);
+    if (mesh_reads != reads || inval_lines[0].size() != 0)
+      fail($sformatf("replacement: reloading the stored line gave %0d mesh reads and %0d INVALs, expected a local hit",
+                     mesh_reads - reads, inval_lines[0].size()));
+    inval_lines[0].delete();
     drain("replacement");
   endtask
 
