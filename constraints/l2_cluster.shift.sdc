@@ -72,7 +72,3 @@ set_max_delay 1350 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1350 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-
-# scan_en is timed from clk, but the tester changes it for both clocks at
-# once, so its paths to the reg_clk registers get the same three periods.
-set_max_delay 30000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
