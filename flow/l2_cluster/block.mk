@@ -1,5 +1,7 @@
 CLUSTER := $(BUILD)/l2_cluster
-CLUSTER_SDC := constraints/l2_cluster.func.sdc constraints/l2_cluster.shift.sdc
+# Synthesis and every layout stage read the functional constraints only; the
+# shift constraints reach the hand-off and flat timing by their own rules.
+CLUSTER_SDC := constraints/l2_cluster.func.sdc
 CLUSTER_ALL_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_cluster.json"))["files"]))'))
 CLUSTER_COMMON_RTL := rtl/l2_leader_pkg.sv rtl/l2_clock_gate.sv rtl/l2_sync.sv rtl/l2_reset_sync.sv
 CLUSTER_RTL = $(filter-out $(filter-out $(CLUSTER_COMMON_RTL),$(SLICE_RTL)),$(CLUSTER_ALL_RTL))

@@ -1,5 +1,8 @@
 SLICE := $(BUILD)/l2_slice
-SLICE_SDC := constraints/l2_slice.func.sdc constraints/l2_slice.shift.sdc constraints/l2_slice.interfaces.sdc
+# Synthesis and every layout stage read the functional constraints, which
+# source the interface budgets; the shift constraints reach the hand-off by
+# their own rule.
+SLICE_SDC := constraints/l2_slice.func.sdc constraints/l2_slice.interfaces.sdc
 SLICE_RTL ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/l2_slice.json"))["files"]))'))
 SLICE_FLOW = flow/l2_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout.tcl
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE) THREADS=$(THREADS)
