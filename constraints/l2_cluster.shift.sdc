@@ -72,3 +72,10 @@ set_max_delay 1350 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1350 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# scan_en is timed from clk, but the tester changes it for both clocks at
+# once, so its paths into the reg_clk registers get the same three shift
+# periods in place of the crossing bound above. The exception names the
+# port as its start point, which takes precedence over the clock-to-clock
+# bound.
+set_max_delay 30000 -from [get_ports scan_en] -to [get_clocks reg_clk]
