@@ -1914,6 +1914,44 @@ module l2_cluster_tb;
     drain("store request kinds");
   endtask
 
+  // MISS TABLE DEPTH
+  // The mesh holds every fill, so four load misses of core 0 take the four
+  // miss entries and only three of them reach the mesh, one for each fill
+  // credit. A load that hits behind them must still complete, while a fifth
+  // miss waits for a free entry. All five complete once the fills go.
+  task automatic hit_behind_four_misses();
+    int reads;
+    int done;
+    int waited;
+    mesh_shared_pct = 0;
+    load(0, set_line(242, 0), 1);
+    wait_commands(0, "hit behind four misses set-up");
+
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    done = core_lines[0];
+    for (int miss = 0; miss < 4; miss++) load(0, set_line(243 + miss, 0));
+    load(0, set_line(242, 0));
+    load(0, set_line(247, 0));
+    waited = 0;
+    while (core_lines[0] == done && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    if (core_lines[0] - done != 1)
+      fail($sformatf("miss table: with four misses open and the fills held, core 0 completed %0d loads, expected the one hit",
+                     core_lines[0] - done));
+    if (mesh_reads - reads != 3)
+      fail($sformatf("miss table: five misses sent %0d reads while the fills were held, expected one for each of three fill credits",
+                     mesh_reads - reads));
+
+    mesh_fill_hold = 0;
+    wait_commands(0, "hit behind four misses");
+    if (core_lines[0] - done != 6) fail($sformatf("miss table: %0d of six loads completed", core_lines[0] - done));
+    drain("hit behind four misses");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1945,6 +1983,7 @@ module l2_cluster_tb;
         test_probe();
         victim_after_store_hit();
         store_request_kinds();
+        hit_behind_four_misses();
       end
       "mesh": begin
         test_mesh();
