@@ -1952,6 +1952,85 @@ module l2_cluster_tb;
     drain("hit behind four misses");
   endtask
 
+  // REQUEST BEHIND AN INCOMING SPILL
+  // Slice 0 alone receives, and writes its own dirty victims back while the
+  // mesh keeps back its data credits, until an own fill must wait in the
+  // receive buffer for a spill-queue entry. Slice 3 then spills a clean line
+  // into slice 0, where it waits for its install too. Core 0 loads that line
+  // and then a line that it holds. The first load waits while its line is in
+  // the receive buffer, and the hit behind it waits at the head of the
+  // queue, so neither may complete before the data credits return. The line
+  // must then come from slice 0, not from the mesh.
+  task automatic request_behind_spill();
+    int dirty_sets [$];
+    int hit_line;
+    int spill_set;
+    int spilled;
+    int reads;
+    int done;
+    int waited;
+    bit held;
+    power_on();
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    only_receivers(8'h01, 8'h00);
+    set_spill(0, 0);
+
+    // Sets that lead another slice's receive mode, so that misses there
+    // make no other slice a receiver
+    for (int set = 0; set < 256 && dirty_sets.size() < 13; set++)
+      for (int slice = 1; slice < 8; slice++)
+        if (leader_kind[slice][set] == 2'd2) dirty_sets.push_back(set);
+    hit_line = set_line(dirty_sets.pop_back(), 0);
+    foreach (dirty_sets[entry])
+      for (int way = 0; way < 4; way++) store(0, set_line(dirty_sets[entry], way), way, 16'hffff);
+    load(0, hit_line);
+    wait_commands(0, "request behind a spill set-up");
+
+    // Dirty victims until an install waits
+    mesh_data_hold = 1;
+    held = 0;
+    foreach (dirty_sets[entry]) begin
+      load(0, set_line(dirty_sets[entry], 4));
+      waited = 0;
+      while ((core_open[0] != 0 || core_commands[0].size() != 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (core_open[0] != 0) begin
+        $display("INFO request behind a spill: the install of the dirty victim %0d waits", entry + 1);
+        held = 1;
+        break;
+      end
+    end
+    if (!held) fail("request behind a spill: no install of slice 0 waited with the write-back data credits held");
+
+    // Clean victim of slice 3, oldest in its set
+    spill_set = spill_leader(3, 0);
+    spilled = set_line(spill_set, 0);
+    for (int way = 0; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    for (int way = 1; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    load(3, set_line(spill_set, 4), 1);
+    wait_commands(3, "request behind a spill");
+    wait_cycles(60);
+
+    reads = mesh_reads_of_line[spilled];
+    done = core_lines[0] + core_stores[0];
+    load(0, spilled);
+    load(0, hit_line);
+    wait_cycles(300);
+    if (core_lines[0] + core_stores[0] != done)
+      fail($sformatf("request behind a spill: core 0 completed %0d requests while line %0d waited in its receive buffer ahead of them",
+                     core_lines[0] + core_stores[0] - done, spilled));
+
+    mesh_data_hold = 0;
+    wait_commands(0, "request behind a spill");
+    if (mesh_reads_of_line[spilled] != reads)
+      fail($sformatf("request behind a spill: line %0d went to the mesh although it waited in slice 0", spilled));
+    set_spill(0, 1);
+    drain("request behind a spill");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1984,6 +2063,7 @@ module l2_cluster_tb;
         victim_after_store_hit();
         store_request_kinds();
         hit_behind_four_misses();
+        request_behind_spill();
       end
       "mesh": begin
         test_mesh();
