@@ -1914,6 +1914,84 @@ module l2_cluster_tb;
     drain("store request kinds");
   endtask
 
+  // PROBE DURING A MOVE FROM THE OWN SPILL QUEUE
+  // Trials of the dirty-victim case above, with the receiver's sender held.
+  // Before each trial the receiver writes back four dirty lines while the
+  // mesh keeps back its data credits, so the last of them waits in its
+  // spill queue with the sender. A line that the receiver's NOTICE finds in
+  // its own spill queue then waits in the receive buffer for the sender
+  // until the credits return, so the sixth core's probe of X can reach the
+  // receiver during that move. The probe must wait for the install, and X
+  // must still end up in one copy that holds every store.
+  task automatic probe_during_move();
+    int receiver;
+    int sixth;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int stall_sets [$];
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int trial = 10; trial < 16; trial++) begin
+      receiver = trial % 8;
+      sixth = (receiver + 1) % 8;
+      seventh = (receiver + 2) % 8;
+      for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+      set = -1;
+      found = 0;
+      stall_sets.delete();
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (leader_kind[receiver][candidate] == 2'd2) begin
+          if (found == 1) set = candidate;
+          if (found >= 4 && stall_sets.size() < 4) stall_sets.push_back(candidate);
+          found++;
+        end
+      x = set_line(set, 0);
+
+      // Full sets, each with its oldest line dirty
+      for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+      for (int spiller = 0; spiller < 5; spiller++) begin
+        store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+        for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+      end
+      foreach (stall_sets[entry])
+        for (int way = 0; way < 4; way++) store(receiver, set_line(stall_sets[entry], way), way, 16'hffff);
+      wait_commands(receiver, "probe during a move set-up");
+      for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "probe during a move set-up");
+
+      // Receiver's sender held behind its write-backs
+      mesh_data_hold = 1;
+      foreach (stall_sets[entry]) load(receiver, set_line(stall_sets[entry], 4), 1);
+      wait_commands(receiver, "probe during a move write-backs");
+
+      // Five victims, the receiver's load and the sixth core's request
+      for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+      wait_cycles(40 + trial % 6);
+      load(receiver, x);
+      wait_cycles(10 + 2 * (trial / 6));
+      if (trial % 2 == 0) load(sixth, x);
+      else store(sixth, x, 2, 16'h0ff0);
+      wait_cycles(150);
+      mesh_data_hold = 0;
+      for (int core = 0; core < 8; core++) wait_commands(core, $sformatf("probe during a move trial %0d", trial));
+
+      // One copy with every store
+      load(seventh, x, 1);
+      store(seventh, x, 3, 16'hffff, 1);
+      wait_commands(seventh, "probe during a move check");
+      load(receiver, x, 1);
+      wait_commands(receiver, "probe during a move check");
+      load(sixth, x, 1);
+      wait_commands(sixth, "probe during a move check");
+    end
+    drain("probe during a move");
+  endtask
+
   // MISS TABLE DEPTH
   // The mesh holds every fill, so four load misses of core 0 take the four
   // miss entries and only three of them reach the mesh, one for each fill
@@ -2070,7 +2148,10 @@ module l2_cluster_tb;
         mesh_credit_cases();
       end
       "spill":    test_spill();
-      "races":    test_races();
+      "races": begin
+        test_races();
+        probe_during_move();
+      end
       "snoop":    test_snoop();
       "regs":     test_regs();
       "reset": begin
