@@ -2032,13 +2032,14 @@ module l2_cluster_tb;
 
   // REQUEST BEHIND AN INCOMING SPILL
   // Slice 0 alone receives, and writes its own dirty victims back while the
-  // mesh keeps back its data credits, until an own fill must wait in the
+  // mesh keeps back its data credits, until two own fills must wait in the
   // receive buffer for a spill-queue entry. Slice 3 then spills a clean line
-  // into slice 0, where it waits for its install too. Core 0 loads that line
-  // and then a line that it holds. The first load waits while its line is in
-  // the receive buffer, and the hit behind it waits at the head of the
-  // queue, so neither may complete before the data credits return. The line
-  // must then come from slice 0, not from the mesh.
+  // into slice 0, where it takes the last entry and waits for its install
+  // too. Core 0 loads that line and then a line that it holds. The first
+  // load waits while its line is in the receive buffer, and the hit behind
+  // it waits at the head of the queue, so neither may complete before the
+  // data credits return. The line must then come from slice 0, not from the
+  // mesh.
   task automatic request_behind_spill();
     int dirty_sets [$];
     int hit_line;
@@ -2065,7 +2066,7 @@ module l2_cluster_tb;
     load(0, hit_line);
     wait_commands(0, "request behind a spill set-up");
 
-    // Dirty victims until an install waits
+    // Dirty victims until two installs wait
     mesh_data_hold = 1;
     held = 0;
     foreach (dirty_sets[entry]) begin
@@ -2077,7 +2078,9 @@ module l2_cluster_tb;
       end
       if (core_open[0] != 0) begin
         $display("INFO request behind a spill: the install of the dirty victim %0d waits", entry + 1);
-        held = 1;
+        held = entry + 1 < dirty_sets.size();
+        if (held) load(0, set_line(dirty_sets[entry + 1], 4));
+        wait_cycles(200);
         break;
       end
     end
