@@ -1914,6 +1914,204 @@ module l2_cluster_tb;
     drain("store request kinds");
   endtask
 
+  // PROBE DURING A MOVE FROM THE OWN SPILL QUEUE
+  // Trials of the dirty-victim case above, with the receiver's sender held.
+  // Before each trial the receiver writes back four dirty lines while the
+  // mesh keeps back its data credits, so the last of them waits in its
+  // spill queue with the sender. A line that the receiver's NOTICE finds in
+  // its own spill queue then waits in the receive buffer for the sender
+  // until the credits return, so the sixth core's probe of X can reach the
+  // receiver during that move. The probe must wait for the install, and X
+  // must still end up in one copy that holds every store.
+  task automatic probe_during_move();
+    int receiver;
+    int sixth;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int stall_sets [$];
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int trial = 10; trial < 16; trial++) begin
+      receiver = trial % 8;
+      sixth = (receiver + 1) % 8;
+      seventh = (receiver + 2) % 8;
+      for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+      set = -1;
+      found = 0;
+      stall_sets.delete();
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (leader_kind[receiver][candidate] == 2'd2) begin
+          if (found == 1) set = candidate;
+          if (found >= 4 && stall_sets.size() < 4) stall_sets.push_back(candidate);
+          found++;
+        end
+      x = set_line(set, 0);
+
+      // Full sets, each with its oldest line dirty
+      for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+      for (int spiller = 0; spiller < 5; spiller++) begin
+        store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+        for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+      end
+      foreach (stall_sets[entry])
+        for (int way = 0; way < 4; way++) store(receiver, set_line(stall_sets[entry], way), way, 16'hffff);
+      wait_commands(receiver, "probe during a move set-up");
+      for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "probe during a move set-up");
+
+      // Receiver's sender held behind its write-backs
+      mesh_data_hold = 1;
+      foreach (stall_sets[entry]) load(receiver, set_line(stall_sets[entry], 4), 1);
+      wait_commands(receiver, "probe during a move write-backs");
+
+      // Five victims, the receiver's load and the sixth core's request
+      for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+      wait_cycles(40 + trial % 6);
+      load(receiver, x);
+      wait_cycles(10 + 2 * (trial / 6));
+      if (trial % 2 == 0) load(sixth, x);
+      else store(sixth, x, 2, 16'h0ff0);
+      wait_cycles(150);
+      mesh_data_hold = 0;
+      for (int core = 0; core < 8; core++) wait_commands(core, $sformatf("probe during a move trial %0d", trial));
+
+      // One copy with every store
+      load(seventh, x, 1);
+      store(seventh, x, 3, 16'hffff, 1);
+      wait_commands(seventh, "probe during a move check");
+      load(receiver, x, 1);
+      wait_commands(receiver, "probe during a move check");
+      load(sixth, x, 1);
+      wait_commands(sixth, "probe during a move check");
+    end
+    drain("probe during a move");
+  endtask
+
+  // MISS TABLE DEPTH
+  // The mesh holds every fill, so four load misses of core 0 take the four
+  // miss entries and only three of them reach the mesh, one for each fill
+  // credit. A load that hits behind them must still complete, while a fifth
+  // miss waits for a free entry. All five complete once the fills go.
+  task automatic hit_behind_four_misses();
+    int reads;
+    int done;
+    int waited;
+    mesh_shared_pct = 0;
+    load(0, set_line(242, 0), 1);
+    wait_commands(0, "hit behind four misses set-up");
+
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    done = core_lines[0];
+    for (int miss = 0; miss < 4; miss++) load(0, set_line(243 + miss, 0));
+    load(0, set_line(242, 0));
+    load(0, set_line(247, 0));
+    waited = 0;
+    while (core_lines[0] == done && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    if (core_lines[0] - done != 1)
+      fail($sformatf("miss table: with four misses open and the fills held, core 0 completed %0d loads, expected the one hit",
+                     core_lines[0] - done));
+    if (mesh_reads - reads != 3)
+      fail($sformatf("miss table: five misses sent %0d reads while the fills were held, expected one for each of three fill credits",
+                     mesh_reads - reads));
+
+    mesh_fill_hold = 0;
+    wait_commands(0, "hit behind four misses");
+    if (core_lines[0] - done != 6) fail($sformatf("miss table: %0d of six loads completed", core_lines[0] - done));
+    drain("hit behind four misses");
+  endtask
+
+  // REQUEST BEHIND AN INCOMING SPILL
+  // Slice 0 alone receives, and writes its own dirty victims back while the
+  // mesh keeps back its data credits, until two own fills must wait in the
+  // receive buffer for a spill-queue entry. Slice 3 then spills a clean line
+  // into slice 0, where it takes the last entry and waits for its install
+  // too. Core 0 loads that line and then a line that it holds. The first
+  // load waits while its line is in the receive buffer, and the hit behind
+  // it waits at the head of the queue, so neither may complete before the
+  // data credits return. The line must then come from slice 0, not from the
+  // mesh.
+  task automatic request_behind_spill();
+    int dirty_sets [$];
+    int hit_line;
+    int spill_set;
+    int spilled;
+    int reads;
+    int done;
+    int waited;
+    bit held;
+    power_on();
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    only_receivers(8'h01, 8'h00);
+    set_spill(0, 0);
+
+    // Sets that lead another slice's receive mode, so that misses there
+    // make no other slice a receiver
+    for (int set = 0; set < 256 && dirty_sets.size() < 13; set++)
+      for (int slice = 1; slice < 8; slice++)
+        if (leader_kind[slice][set] == 2'd2) dirty_sets.push_back(set);
+    hit_line = set_line(dirty_sets.pop_back(), 0);
+    foreach (dirty_sets[entry])
+      for (int way = 0; way < 4; way++) store(0, set_line(dirty_sets[entry], way), way, 16'hffff);
+    load(0, hit_line);
+    wait_commands(0, "request behind a spill set-up");
+
+    // Dirty victims until two installs wait
+    mesh_data_hold = 1;
+    held = 0;
+    foreach (dirty_sets[entry]) begin
+      load(0, set_line(dirty_sets[entry], 4));
+      waited = 0;
+      while ((core_open[0] != 0 || core_commands[0].size() != 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (core_open[0] != 0) begin
+        $display("INFO request behind a spill: the install of the dirty victim %0d waits", entry + 1);
+        held = entry + 1 < dirty_sets.size();
+        if (held) load(0, set_line(dirty_sets[entry + 1], 4));
+        wait_cycles(200);
+        break;
+      end
+    end
+    if (!held) fail("request behind a spill: no install of slice 0 waited with the write-back data credits held");
+
+    // Clean victim of slice 3, oldest in its set
+    spill_set = spill_leader(3, 0);
+    spilled = set_line(spill_set, 0);
+    for (int way = 0; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    for (int way = 1; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    load(3, set_line(spill_set, 4), 1);
+    wait_commands(3, "request behind a spill");
+    wait_cycles(60);
+
+    reads = mesh_reads_of_line[spilled];
+    done = core_lines[0] + core_stores[0];
+    load(0, spilled);
+    load(0, hit_line);
+    wait_cycles(300);
+    if (core_lines[0] + core_stores[0] != done)
+      fail($sformatf("request behind a spill: core 0 completed %0d requests while line %0d waited in its receive buffer ahead of them",
+                     core_lines[0] + core_stores[0] - done, spilled));
+
+    mesh_data_hold = 0;
+    wait_commands(0, "request behind a spill");
+    if (mesh_reads_of_line[spilled] != reads)
+      fail($sformatf("request behind a spill: line %0d went to the mesh although it waited in slice 0", spilled));
+    set_spill(0, 1);
+    drain("request behind a spill");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1945,13 +2143,18 @@ module l2_cluster_tb;
         test_probe();
         victim_after_store_hit();
         store_request_kinds();
+        hit_behind_four_misses();
+        request_behind_spill();
       end
       "mesh": begin
         test_mesh();
         mesh_credit_cases();
       end
       "spill":    test_spill();
-      "races":    test_races();
+      "races": begin
+        test_races();
+        probe_during_move();
+      end
       "snoop":    test_snoop();
       "regs":     test_regs();
       "reset": begin
