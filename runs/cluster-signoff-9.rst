@@ -32,7 +32,7 @@ What it had judged when this record was written (20:30)
 
 Its DRC had judged 410 of its 1,282 windows in two hours at 3.5 windows
 a minute, about half the rate of cluster-signoff-8 (12 jobs, less beside
-it), so the run can't end before about 00:30, after this session's end.
+it), so the run can't end before about 00:30.
 Routing, LVS, clocks, the timing audit's checks (sdc, constrained,
 exceptions) and levels had no verdict yet. Cluster-signoff-8 passed
 routing, DRC, LVS, clocks, sdc and constrained on the same DEF and GDS.
@@ -49,5 +49,4 @@ Open
 ----
 
 No verdict. A whole run of the cluster needs about three hours with 12
-jobs and little beside it (cluster-signoff-8), and should start at the
-beginning of a session.
+jobs and little beside it (cluster-signoff-8).
