@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+from layout_files import ParseError, _statements, open_text, read_lef
+
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+VIA_PARAMETERS = {"CUTSIZE": 2, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2, "ORIGIN": 2, "OFFSET": 4}
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+# TECHNOLOGY
+# Each layer's clearance to a foreign wire, as the technology LEF gives it.
+# A side keeps the spacing or the end-of-line keep-out's side extension,
+# whichever is wider. A line end keeps the end-to-end spacing or the
+# keep-out's forward and backward extensions. A cut keeps its spacing.
+class Layer:
+    def __init__(self, name, kind, number):
+        self.name = name
+        self.kind = kind
+        self.number = number
+        self.width = 0.0
+        self.spacing = 0.0
+        self.end_to_end = 0.0
+        self.keepout_side = 0.0
+        self.keepout_end = 0.0
+
+    def margins(self, units):
+        side = max(self.spacing, self.keepout_side)
+        end = max(side, self.end_to_end, self.keepout_end)
+        return ceil_units(side, units), ceil_units(end, units)
+
+
+def ceil_units(microns, units):
+    return int(-(-round(microns * units * 1000) // 1000))
+
+
+def read_tech(path):
+    """Routing and cut layers in order, and the fixed vias, from a technology LEF."""
+    layers = {}
+    vias = {}
+    layer = None
+    via = None
+    via_layer = None
+    with open_text(path) as handle:
+        text = handle.read()
+    for raw in text.splitlines():
+        line = raw.split("#", 1)[0].strip()
+        words = line.replace(";", " ; ").replace('"', " ").split()
+        if not words:
+            continue
+        if layer is None and via is None:
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = Layer(words[1], "", len(layers))
+            elif words[0] == "VIA" and len(words) >= 2:
+                via = (words[1], [])
+            continue
+        if layer is not None:
+            if words[0] == "END" and words[1:2] == [layer.name]:
+                if layer.kind in ("ROUTING", "CUT"):
+                    layers[layer.name] = layer
+                layer = None
+            elif words[0] == "TYPE":
+                layer.kind = words[1]
+            elif words[0] == "WIDTH" and len(words) == 3 and not layer.width:
+                layer.width = float(words[1])
+            elif words[0] == "SPACING" and len(words) >= 3 and not layer.spacing:
+                layer.spacing = float(words[1])
+            elif "ENDTOEND" in words:
+                layer.end_to_end = float(words[words.index("ENDTOEND") + 1])
+            elif "EXTENSION" in words:
+                backward, side, forward = (float(value) for value in words[words.index("EXTENSION") + 1:][:3])
+                layer.keepout_side = side
+                layer.keepout_end = max(backward, forward)
+            elif words[0] == "DEFAULT" and layer.kind == "CUT" and not layer.spacing:
+                layer.spacing = float(words[1])
+            continue
+        if words[0] == "END" and words[1:2] == [via[0]]:
+            vias[via[0]] = via[1]
+            via = None
+        elif words[0] == "LAYER":
+            via_layer = words[1]
+        elif words[0] == "RECT":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            via[1].append((via_layer, x0, y0, x1, y1))
+    return layers, vias
+
+
+# DEF
+# Only what this script needs: the die, the components of one master, the
+# generated vias, non-default widths and every net's routing with the block
+# pins it reaches. Statements that it can't read stop it.
+class Design:
+    def __init__(self):
+        self.units = 0
+        self.blocks = []    # (name, x, y, orient)
+        self.vias = {}      # name -> [(layer, x0, y0, x1, y1)] in DEF units
+        self.rules = {}     # non-default rule -> {layer: width}
+        self.nets = []      # (name, {(block, pin)}, [(layer, x0, y0, x1, y1)])
+        self.pins = []      # (name, layer, x0, y0, x1, y1) of the design's own pins
+
+
+def read_design(path, master, layers, tech_vias, default_widths):
+    design = Design()
+    with open_text(path) as handle:
+        text = handle.read()
+    section = None
+    vias = None
+    for number, statement in _statements(text):
+        words = statement.split()
+        where = f"{path}:{number}"
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design.units = int(words[3])
+            elif words[0] in ("COMPONENTS", "VIAS", "NONDEFAULTRULES", "NETS", "SPECIALNETS", "PINS", "BLOCKAGES",
+                              "GROUPS", "REGIONS", "FILLS", "PROPERTYDEFINITIONS", "SCANCHAINS"):
+                section = words[0]
+            continue
+        if section == "COMPONENTS" and len(words) > 2 and words[2] == master:
+            placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+            if not placed:
+                raise ParseError(f"{where}: {words[1]} is not placed")
+            design.blocks.append((words[1], int(placed.group(1)), int(placed.group(2)), placed.group(3)))
+        elif section == "VIAS":
+            design.vias[words[1]] = read_via(where, statement, layers)
+        elif section == "NONDEFAULTRULES":
+            widths = {}
+            for layer, width in re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", statement):
+                widths[layer] = int(width)
+            design.rules[words[1]] = widths
+        elif section in ("NETS", "SPECIALNETS"):
+            if vias is None:
+                vias = {name: [(layer, *(round(value * design.units) for value in box)) for layer, *box in shapes]
+                        for name, shapes in tech_vias.items()}
+                vias.update(design.vias)
+                widths = default_widths(design.units)
+            design.nets.append(read_net(where, statement, section == "SPECIALNETS", vias, design.rules, widths))
+        elif section == "PINS":
+            design.pins.extend(read_pin(where, statement))
+    if not design.units:
+        raise ParseError(f"{path}: no UNITS")
+    return design
+
+
+def read_via(where, statement, layers):
+    """A generated via's shapes around its origin, from rectangles or a via rule."""
+    shapes = [(layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+              for layer, x0, y0, x1, y1 in
+              ((match[0], *(int(value) for value in match[1:])) for match in
+               re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement))]
+    if shapes:
+        return shapes
+    words = statement.split()
+    if "VIARULE" not in words:
+        raise ParseError(f"{where}: via {words[1]} has neither rectangles nor a rule")
+    values = {}
+    for key, count in VIA_PARAMETERS.items():
+        if key in words:
+            start = words.index(key) + 1
+            values[key] = [int(value) for value in words[start:start + count]]
+    bottom, cut, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+    cut_x, cut_y = values["CUTSIZE"]
+    space_x, space_y = values.get("CUTSPACING", (0, 0))
+    rows, columns = values.get("ROWCOL", (1, 1))
+    bottom_x, bottom_y, top_x, top_y = values["ENCLOSURE"]
+    origin_x, origin_y = values.get("ORIGIN", (0, 0))
+    offset = values.get("OFFSET", (0, 0, 0, 0))
+    span_x = columns * cut_x + (columns - 1) * space_x
+    span_y = rows * cut_y + (rows - 1) * space_y
+    left = origin_x - span_x // 2
+    low = origin_y - span_y // 2
+    # An array of cuts counts as one box, which is all that the spacing to a
+    # foreign cut needs and keeps the power grid's long via rows cheap.
+    shapes.append((cut, left, low, left + span_x, low + span_y))
+    for layer, enclose_x, enclose_y, shift_x, shift_y in ((bottom, bottom_x, bottom_y, offset[0], offset[1]),
+                                                         (top, top_x, top_y, offset[2], offset[3])):
+        shapes.append((layer, left - enclose_x + shift_x, low - enclose_y + shift_y,
+                       left + span_x + enclose_x + shift_x, low + span_y + enclose_y + shift_y))
+    return shapes
+
+
+def read_pin(where, statement):
+    name = statement.split()[1]
+    place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+    if not place:
+        return []
+    x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+    shapes = []
+    for layer, x0, y0, x1, y1 in re.findall(
+            r"\+\s+LAYER\s+(\S+)(?:\s+\S+\s+\S+)*?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+            statement):
+        box = orient_box((int(x0), int(y0), int(x1), int(y1)), orient)
+        shapes.append((name, layer, box[0] + x, box[1] + y, box[2] + x, box[3] + y))
+    return shapes
+
+
+def read_net(where, statement, special, vias, rules, widths):
+    """A net's block connections and its routed shapes in DEF units."""
+    head, _, rest = statement.partition("+")
+    name = head.split()[1]
+    connections = set(CONNECTION.findall(head))
+    shapes = []
+    rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", statement)
+    net_widths = dict(widths)
+    if rule:
+        if rule.group(1) not in rules:
+            raise ParseError(f"{where}: net {name} names the unknown rule {rule.group(1)}")
+        net_widths.update(rules[rule.group(1)])
+    for part in re.split(r"\+\s+(?=(?:ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON)\b)", "+ " + rest)[1:]:
+        words = part.replace("(", " ( ").replace(")", " ) ").split()
+        if words[0] in ("RECT", "POLYGON"):
+            numbers = [int(value) for value in re.findall(r"-?\d+", part.split(None, 2)[2])]
+            if not numbers:
+                raise ParseError(f"{where}: net {name}: {words[0]} without points")
+            xs, ys = numbers[0::2], numbers[1::2]
+            shapes.append((words[1], min(xs), min(ys), max(xs), max(ys)))
+            continue
+        body = part.split(None, 2 if words[0] == "SHIELD" else 1)[-1]
+        body = re.split(r"\+\s+(?!SHAPE|MASK)", body)[0]
+        for segment in re.split(r"\bNEW\b", body):
+            read_segment(where, name, segment, special, vias, net_widths, shapes)
+    return name, connections, shapes
+
+
+def read_segment(where, net, segment, special, vias, widths, shapes):
+    words = segment.replace("(", " ( ").replace(")", " ) ").split()
+    if not words:
+        return
+    layer = words[0]
+    index = 1
+    if special:
+        width = int(words[1])
+        index = 2
+    elif layer in widths:
+        width = widths[layer]
+    else:
+        raise ParseError(f"{where}: net {net} is routed on {layer}, which has no width")
+    points = []
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 else None
+            points.append((x, y, extension))
+            index = close + 1
+        elif word == "RECT":
+            dx0, dy0, dx1, dy1 = (int(value) for value in words[index + 2:index + 6])
+            x, y, _ = points[-1]
+            shapes.append((layer, x + min(dx0, dx1), y + min(dy0, dy1), x + max(dx0, dx1), y + max(dy0, dy1)))
+            index += 7
+        elif word in ("+", "SHAPE", "MASK", "VIRTUAL", "TAPER", "STYLE") or word.isdigit():
+            index += 2 if word in ("SHAPE", "MASK", "STYLE") else 1
+        elif word == "TAPERRULE":
+            index += 2
+        else:
+            if not points:
+                raise ParseError(f"{where}: net {net}: via {word} before any point")
+            orient = "N"
+            if index + 1 < len(words) and words[index + 1] in ORIENTATIONS:
+                orient = words[index + 1]
+                index += 1
+            x, y, _ = points[-1]
+            columns = rows = 1
+            step_x = step_y = 0
+            if index + 1 < len(words) and words[index + 1] == "DO":
+                columns, rows = int(words[index + 2]), int(words[index + 4])
+                step_x, step_y = int(words[index + 6]), int(words[index + 7])
+                index += 7
+            for row in range(rows):
+                for column in range(columns):
+                    place_via(where, net, word, x + column * step_x, y + row * step_y, orient, vias, shapes)
+            index += 1
+    # A path's ends reach half its width past the points unless an extension
+    # is given. Special wires take it too, which errs on the wide side.
+    half = width // 2
+    for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
+        start = half if e0 is None else e0
+        end = half if e1 is None else e1
+        if y0 == y1:
+            low, high = (x0 - start, x1 + end) if x0 <= x1 else (x1 - end, x0 + start)
+            shapes.append((layer, low, y0 - half, high, y0 + half))
+        elif x0 == x1:
+            low, high = (y0 - start, y1 + end) if y0 <= y1 else (y1 - end, y0 + start)
+            shapes.append((layer, x0 - half, low, x0 + half, high))
+        else:
+            raise ParseError(f"{where}: net {net} has a diagonal wire")
+
+
+def place_via(where, net, via, x, y, orient, vias, shapes):
+    if via not in vias:
+        raise ParseError(f"{where}: net {net} uses the unknown via {via}")
+    for layer, x0, y0, x1, y1 in vias[via]:
+        if orient != "N":
+            x0, y0, x1, y1 = orient_box((x0, y0, x1, y1), orient)
+        shapes.append((layer, x + x0, y + y0, x + x1, y + y1))
+
+
+# DEF's orientations as rotations and mirrors about the origin
+TURNS = {"N": db.Trans.R0, "S": db.Trans.R180, "E": db.Trans.R270, "W": db.Trans.R90,
+         "FN": db.Trans.M90, "FS": db.Trans.M0, "FE": db.Trans.M45, "FW": db.Trans.M135}
+
+
+def orient_box(box, orient):
+    moved = db.Box(*box).transformed(db.Trans(TURNS[orient], 0, 0))
+    return moved.left, moved.bottom, moved.right, moved.top
+
+
+def to_master(block, width, height):
+    """The transformation from the top's coordinates into the master's."""
+    _, x, y, orient = block
+    placed = db.Trans(TURNS[orient], 0, 0)
+    outline = db.Box(0, 0, width, height).transformed(placed)
+    forward = db.Trans(x - outline.left, y - outline.bottom) * placed
+    return forward.inverted()
+
+
+# GEOMETRY
+# Every shape grows by its layer's side margin across its run and by the
+# end margin along it. A square shape takes the end margin both ways.
+def grown(box, margins):
+    side, end = margins
+    x0, y0, x1, y1 = box
+    if x1 - x0 > y1 - y0:
+        return x0 - end, y0 - side, x1 + end, y1 + side
+    if y1 - y0 > x1 - x0:
+        return x0 - side, y0 - end, x1 + side, y1 + end
+    return x0 - end, y0 - end, x1 + end, y1 + end
+
+
+def layer_margins(layers, units):
+    margins = {}
+    for layer in layers.values():
+        if layer.kind == "ROUTING":
+            margins[layer.name] = layer.margins(units)
+        else:
+            cut = ceil_units(layer.spacing, units)
+            margins[layer.name] = (cut, cut)
+    return margins
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def top_shapes(design, master_lef, margins):
+    """The top's shapes near each block, in the master's coordinates, each with
+    its grown box. A shape of a net on the block's pin of that net, on the
+    pin's layer and over the pin, is the top's own wire into the pin and is left out."""
+    width = round(master_lef.width * design.units)
+    height = round(master_lef.height * design.units)
+    pins = {name: [(layer, *(round(value * design.units) for value in box)) for layer, *box in pin.shapes]
+            for name, pin in master_lef.pins.items()}
+    reach = max(max(margin) for margin in margins.values())
+    exact = {}
+    grown_shapes = {}
+    skipped = 0
+    outline = db.Box(0, 0, width, height)
+    for block in design.blocks:
+        into = to_master(block, width, height)
+        placed = db.Box(0, 0, width, height).transformed(into.inverted()).enlarged(reach, reach)
+        area = (placed.left, placed.bottom, placed.right, placed.top)
+        for net, connections, shapes in design.nets:
+            own_pins = [pin for inst, pin in connections if inst == block[0]]
+            for layer, *box in shapes:
+                if layer not in margins or not overlaps(box, area):
+                    continue
+                mapped = db.Box(*box).transformed(into)
+                plain = (mapped.left, mapped.bottom, mapped.right, mapped.top)
+                near = db.Box(*grown(plain, margins[layer]))
+                if not near.overlaps(outline):
+                    continue
+                if any(pin_layer == layer and touches(plain, pin_box)
+                       for pin in own_pins for pin_layer, *pin_box in pins.get(pin, ())):
+                    skipped += 1
+                    continue
+                if mapped.overlaps(outline):
+                    exact.setdefault(layer, db.Region()).insert(mapped & outline)
+                grown_shapes.setdefault(layer, db.Region()).insert(near & outline)
+    return exact, grown_shapes, skipped, outline
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def own_metal(design, margins, wanted):
+    """The block's own wires, vias and pins on the wanted layers, grown by the margins."""
+    regions = {}
+    for _, _, shapes in design.nets:
+        for layer, *box in shapes:
+            if layer in wanted:
+                regions.setdefault(layer, db.Region()).insert(db.Box(*grown(box, margins[layer])))
+    for _, layer, *box in design.pins:
+        if layer in wanted:
+            regions.setdefault(layer, db.Region()).insert(db.Box(*grown(box, margins[layer])))
+    return regions
+
+
+def read_inputs(args):
+    layers, tech_vias = read_tech(args.lef[0])
+    macros, _ = read_lef(args.lef[1:])
+    if args.master not in macros:
+        raise ParseError(f"no LEF macro {args.master}")
+
+    def default_widths(units):
+        return {layer.name: round(layer.width * units) for layer in layers.values() if layer.kind == "ROUTING"}
+
+    top = read_design(args.def_file, args.master, layers, tech_vias, default_widths)
+    if not top.blocks:
+        raise ParseError(f"{args.def_file}: no component of {args.master}")
+    margins = layer_margins(layers, top.units)
+    if args.top_layer:
+        highest = layers[args.top_layer].number
+        margins = {name: margin for name, margin in margins.items() if layers[name].number <= highest}
+    return layers, tech_vias, macros[args.master], top, margins, default_widths
+
+
+# OBSTRUCTIONS
+# The top's exact shapes, merged over every placement, and apart from them
+# the allowance that they are grown by. The allowance stops the same margins
+# short of the block's own metal, where stepping A's slice already keeps the
+# deck's spacing to the top, so that its own wires never meet an
+# obstruction. Each rectangle is one line: layer and box in DEF units of the
+# block.
+def write_obstructions(args):
+    layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
+    block = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
+    exact, grown_shapes, skipped, _ = top_shapes(top, master, margins)
+    keep = own_metal(block, margins, set(grown_shapes))
+    count = 0
+    with open(args.out + ".new", "w") as out:
+        for layer in sorted(grown_shapes, key=lambda name: layers[name].number):
+            shapes = exact.get(layer, db.Region()).merged()
+            allowance = grown_shapes[layer].merged() - shapes - keep.get(layer, db.Region())
+            for region in (shapes, allowance):
+                for box in rectangles(layer, region):
+                    out.write(f"{layer} {box.left} {box.bottom} {box.right} {box.top}\n")
+                    count += 1
+    os.replace(args.out + ".new", args.out)
+    print(f"{args.out}: {count} obstructions from {len(top.blocks)} placements of {args.master}, "
+          f"{skipped} shapes of the top on the block's own pins left out")
+
+
+def rectangles(layer, region):
+    for polygon in region.each():
+        for trapezoid in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+            box = trapezoid.bbox()
+            if trapezoid.area() != box.area():
+                raise ParseError(f"{layer}: a shape of the top is not rectilinear")
+            yield box
+
+
+# CLEARANCE
+# Each shape of the changed block that stepping A's block did not have must
+# keep its layer's margins to every shape of the top.
+def check_clearance(args):
+    layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
+    before = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
+    after = read_design(args.changed_def, args.master, layers, tech_vias, default_widths)
+    old = {(layer, *box) for _, _, shapes in before.nets for layer, *box in shapes}
+    old |= {(layer, *box) for _, layer, *box in before.pins}
+    new = [(net, layer, *box) for net, _, shapes in after.nets for layer, *box in shapes
+           if (layer, *box) not in old]
+    new += [(name, layer, *box) for name, layer, *box in after.pins if (layer, *box) not in old]
+    _, grown_shapes, _, _ = top_shapes(top, master, margins)
+    grown_shapes = {layer: region.merged() for layer, region in grown_shapes.items()}
+    faults = []
+    for net, layer, *box in new:
+        if layer in grown_shapes and not (grown_shapes[layer] & db.Region(db.Box(*box))).is_empty():
+            faults.append(f"{net} on {layer} at {format_box(box, top.units)} comes within "
+                          f"{margins[layer][0]}/{margins[layer][1]} of the top's wires")
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"FAIL top wire clearance: {len(faults)} of {len(new)} new shapes too near the top's wires")
+        return 1
+    print(f"PASS top wire clearance: {len(new)} new shapes clear of the top's wires in {len(top.blocks)} placements")
+    return 0
+
+
+def format_box(box, units):
+    return "(" + " ".join(f"{value / units:.3f}" for value in box) + ") um"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="The top's wires inside a block's placements, in the block's "
+                                                 "coordinates, as routing obstructions or as a clearance check.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
+    parser.add_argument("--master", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the block's")
+    parser.add_argument("--block-def", required=True, help="the block's routed DEF that the top was built on")
+    parser.add_argument("--top-layer", help="the block's highest routing layer; shapes above it are left out")
+    parser.add_argument("--out", help="obstructions to write")
+    parser.add_argument("--check", dest="changed_def", help="the changed block's DEF to check")
+    args = parser.parse_args()
+    if bool(args.out) == bool(args.changed_def):
+        parser.error("give exactly one of --out and --check")
+    try:
+        if args.out:
+            write_obstructions(args)
+            return 0
+        return check_clearance(args)
+    except (ParseError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

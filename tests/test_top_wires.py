@@ -1,0 +1,139 @@
+import os
+import subprocess
+import sys
+
+import klayout.db as db
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from layout_files import platform_dir, tech_lef  # noqa: E402
+
+# A block of 10 x 5 um with one M5 pin on its south edge, placed N at the
+# origin and FS above it. The top's net n1 runs on M4 at y = 1.0 um across
+# both placements, and net n2 lands on the pin of the first one.
+BLOCK_LEF = """VERSION 5.8 ;
+MACRO blk
+  CLASS BLOCK ;
+  SIZE 10 BY 5 ;
+  PIN a
+    DIRECTION INPUT ;
+    PORT
+      LAYER M5 ;
+        RECT 2.988 0 3.012 0.084 ;
+    END
+  END a
+END blk
+END LIBRARY
+"""
+
+TOP_DEF = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+COMPONENTS 2 ;
+    - u0 blk + FIXED ( 0 0 ) N ;
+    - u1 blk + FIXED ( 0 10000 ) FS ;
+END COMPONENTS
+NETS 2 ;
+    - n1 ( x A ) + USE SIGNAL
+      + ROUTED M4 ( 1000 1000 ) ( 4000 * ) ;
+    - n2 ( u0 a ) + USE SIGNAL
+      + ROUTED M5 ( 3000 42 ) ( 3000 600 ) ;
+END NETS
+END DESIGN
+"""
+
+
+def block_def(wires):
+    nets = "\n".join(f"    - w{index} + USE SIGNAL\n      + ROUTED {wire} ;" for index, wire in enumerate(wires))
+    return f"""VERSION 5.8 ;
+DESIGN blk ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 5000 ) ;
+NETS {len(wires)} ;
+{nets}
+END NETS
+END DESIGN
+"""
+
+
+def run(tmp_path, *args, top=TOP_DEF, block_wires=("M4 ( 6000 3000 ) ( 8000 * )",)):
+    (tmp_path / "blk.lef").write_text(BLOCK_LEF)
+    (tmp_path / "top.def").write_text(top)
+    (tmp_path / "blk.def").write_text(block_def(block_wires))
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_wires.py"),
+                             "--def", str(tmp_path / "top.def"), "--master", "blk",
+                             "--lef", tech_lef(platform_dir()), "--lef", str(tmp_path / "blk.lef"),
+                             "--block-def", str(tmp_path / "blk.def"), *args],
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def obstructions(tmp_path):
+    return [line.split() for line in (tmp_path / "top_wires.txt").read_text().splitlines()]
+
+
+def covered(tmp_path, layer="M4"):
+    region = db.Region()
+    for name, *box in obstructions(tmp_path):
+        if name == layer:
+            region.insert(db.Box(*(int(value) for value in box)))
+    return region.merged()
+
+
+def exactly(*boxes):
+    return db.Region([db.Box(*box) for box in boxes]).merged()
+
+
+def test_wires_mapped_for_both_orientations(tmp_path):
+    status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"))
+    assert status == 0, output
+    # n1 is 24 nm wide with 12 nm ends, grown by 48 nm along and 25 nm across;
+    # in the FS copy it lies at y = 5000 - (10000 - 1000) < 0, outside the block.
+    assert (covered(tmp_path) ^ exactly((1000 - 12 - 48, 1000 - 12 - 25, 4000 + 12 + 48, 1000 + 12 + 25))).is_empty()
+    assert ["M4", "988", "988", "4012", "1012"] in obstructions(tmp_path)
+    assert all(layer == "M4" for layer, *_ in obstructions(tmp_path))
+    assert "1 shapes of the top on the block's own pins left out" in output
+
+
+def test_flipped_copy_lands_mirrored(tmp_path):
+    top = TOP_DEF.replace("( 1000 1000 ) ( 4000 * )", "( 1000 14000 ) ( 4000 * )")
+    status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"), top=top)
+    assert status == 0, output
+    # y = 14000 in the FS copy at y = 10000 is 5000 - 4000 = 1000 in the block
+    assert (covered(tmp_path) ^ exactly((940, 963, 4060, 1037))).is_empty()
+
+
+def test_allowance_trimmed_at_own_metal(tmp_path):
+    # The block's own M4 one track above n1 keeps its margins free of the
+    # allowance, and the top's wire stays whole.
+    status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"),
+                         block_wires=("M4 ( 2000 1048 ) ( 3000 * )",))
+    assert status == 0, output
+    own = exactly((2000 - 12 - 48, 1048 - 12 - 25, 3000 + 12 + 48, 1048 + 12 + 25))
+    assert ((covered(tmp_path) & own) - exactly((988, 988, 4012, 1012))).is_empty()
+    assert (exactly((988, 988, 4012, 1012)) - covered(tmp_path)).is_empty()
+    assert (exactly((3100, 1012, 4000, 1037)) - covered(tmp_path)).is_empty()
+
+
+def test_new_wire_near_top_fails(tmp_path):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 4000 1048 ) ( 5000 * )"]))
+    status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
+    assert status == 1
+    assert "FAIL top wire clearance: 1 of 1 new shapes" in output
+    assert "w1 on M4" in output
+
+
+def test_new_wire_clear_passes(tmp_path):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 5000 1144 ) ( 6000 * )"]))
+    status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
+    assert status == 0, output
+    assert "PASS top wire clearance: 1 new shapes" in output
+
+
+def test_unknown_via_fails(tmp_path):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) NO_SUCH_VIA"]))
+    status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
+    assert status == 1
+    assert "unknown via NO_SUCH_VIA" in output
