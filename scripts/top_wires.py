@@ -30,6 +30,7 @@ class Layer:
         self.end_to_end = 0.0
         self.keepout_side = 0.0
         self.keepout_end = 0.0
+        self.wide_spacing = 0.0
 
     def margins(self, units):
         side = max(self.spacing, self.keepout_side)
@@ -78,6 +79,9 @@ def read_tech(path):
                 backward, side, forward = (float(value) for value in words[words.index("EXTENSION") + 1:][:3])
                 layer.keepout_side = side
                 layer.keepout_end = max(backward, forward)
+            elif words[0] == "WIDTH" and len(words) >= 3 and re.fullmatch(r"[\d.]+", words[2]):
+                # a row of the spacing table
+                layer.wide_spacing = max(layer.wide_spacing, float(words[2]))
             elif words[0] == "DEFAULT" and layer.kind == "CUT" and not layer.spacing:
                 layer.spacing = float(words[1])
             continue
@@ -354,58 +358,66 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def top_shapes(design, master_lef, margins):
+def top_shapes(design, master_lef, margins, block, clearance):
     """The top's shapes near each block, in the master's coordinates, each with
-    its grown box. A shape of a net on the block's pin of that net, on the
-    pin's layer and over the pin, is the top's own wire into the pin and is left out."""
+    its grown box. Where a net of the top ends on one of the block's pins, its
+    shapes on a layer keep clear only of what is not that pin's own net: the
+    pin and the block's wires of the net, grown by the layer's margins, are
+    cut out of them, so that the landing on the pin is left to the pin."""
     width = round(master_lef.width * design.units)
     height = round(master_lef.height * design.units)
-    pins = {name: [(layer, *(round(value * design.units) for value in box)) for layer, *box in pin.shapes]
-            for name, pin in master_lef.pins.items()}
+    landing = pin_metal(master_lef, block, clearance, design.units)
     reach = max(max(margin) for margin in margins.values())
     exact = {}
     grown_shapes = {}
-    skipped = 0
+    cut = 0
     outline = db.Box(0, 0, width, height)
-    for block in design.blocks:
-        into = to_master(block, width, height)
+    for placement in design.blocks:
+        into = to_master(placement, width, height)
         placed = db.Box(0, 0, width, height).transformed(into.inverted()).enlarged(reach, reach)
         area = (placed.left, placed.bottom, placed.right, placed.top)
         for net, connections, shapes in design.nets:
-            own_pins = [pin for inst, pin in connections if inst == block[0]]
+            own_pins = [pin for inst, pin in connections if inst in (placement[0], "*") and pin in landing]
             for layer, *box in shapes:
                 if layer not in margins or not overlaps(box, area):
                     continue
                 mapped = db.Box(*box).transformed(into)
-                plain = (mapped.left, mapped.bottom, mapped.right, mapped.top)
-                near = db.Box(*grown(plain, margins[layer]))
-                if not near.overlaps(outline):
+                near = db.Box(*grown((mapped.left, mapped.bottom, mapped.right, mapped.top), margins[layer])) & outline
+                if near.empty():
                     continue
-                if any(pin_layer == layer and touches(plain, pin_box)
-                       for pin in own_pins for pin_layer, *pin_box in pins.get(pin, ())):
-                    skipped += 1
-                    continue
-                if mapped.overlaps(outline):
-                    exact.setdefault(layer, db.Region()).insert(mapped & outline)
-                grown_shapes.setdefault(layer, db.Region()).insert(near & outline)
-    return exact, grown_shapes, skipped, outline
+                shape = db.Region(mapped & outline) if mapped.overlaps(outline) else db.Region()
+                around = db.Region(near)
+                clear = [landing[pin][layer] for pin in own_pins if layer in landing[pin]]
+                for region in clear:
+                    if not (region & around).is_empty():
+                        shape -= region
+                        around -= region
+                        cut += 1
+                exact.setdefault(layer, db.Region()).insert(shape)
+                grown_shapes.setdefault(layer, db.Region()).insert(around)
+    return exact, grown_shapes, cut, outline
+
+
+def pin_metal(master_lef, block, margins, units):
+    """{pin: {layer: region}}: each pin and the block's own wires of its net, grown by the margins."""
+    margins = {layer: (max(margin), max(margin)) for layer, margin in margins.items()}
+    nets = {}
+    for net, connections, shapes in block.nets:
+        for inst, pin in connections:
+            if inst == "PIN":
+                nets[pin] = shapes
+    landing = {}
+    for name, pin in master_lef.pins.items():
+        boxes = [(layer, *(round(value * units) for value in box)) for layer, *box in pin.shapes]
+        boxes += nets.get(name, [])
+        for layer, *box in boxes:
+            if layer in margins:
+                landing.setdefault(name, {}).setdefault(layer, db.Region()).insert(db.Box(*grown(box, margins[layer])))
+    return {name: {layer: region.merged() for layer, region in layers.items()} for name, layers in landing.items()}
 
 
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
-
-
-def own_metal(design, margins, wanted):
-    """The block's own wires, vias and pins on the wanted layers, grown by the margins."""
-    regions = {}
-    for _, _, shapes in design.nets:
-        for layer, *box in shapes:
-            if layer in wanted:
-                regions.setdefault(layer, db.Region()).insert(db.Box(*grown(box, margins[layer])))
-    for _, layer, *box in design.pins:
-        if layer in wanted:
-            regions.setdefault(layer, db.Region()).insert(db.Box(*grown(box, margins[layer])))
-    return regions
 
 
 def read_inputs(args):
@@ -428,38 +440,38 @@ def read_inputs(args):
 
 
 # OBSTRUCTIONS
-# The top's exact shapes, merged over every placement, and apart from them
-# the allowance that they are grown by. The allowance stops the same margins
-# short of the block's own metal, where stepping A's slice already keeps the
-# deck's spacing to the top, so that its own wires never meet an
-# obstruction. Each rectangle is one line: layer and box in DEF units of the
-# block.
+# The top's exact shapes, each on its own. The router holds new metal to
+# the deck's spacing, end-of-line and corner rules against an obstruction as
+# against a wire. Shapes grown by the margins as well were tried, and they
+# closed every way out of cfg_wdata[1], whose pin the top's wires of other
+# placements surround, so the margins serve the clearance check only. Each
+# rectangle is one line: layer and box in DEF units of the block.
 def write_obstructions(args):
     layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
     block = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
-    exact, grown_shapes, skipped, _ = top_shapes(top, master, margins)
-    keep = own_metal(block, margins, set(grown_shapes))
+    clearance = {}
+    for name, (side, end) in margins.items():
+        layer = layers[name]
+        reach = side + ceil_units(layer.wide_spacing + layer.width, top.units) if layer.kind == "ROUTING" else side
+        clearance[name] = (max(reach, end), max(reach, end))
+    exact, _, skipped, _ = top_shapes(top, master, margins, block, clearance)
     count = 0
     with open(args.out + ".new", "w") as out:
-        for layer in sorted(grown_shapes, key=lambda name: layers[name].number):
-            shapes = exact.get(layer, db.Region()).merged()
-            allowance = grown_shapes[layer].merged() - shapes - keep.get(layer, db.Region())
-            for region in (shapes, allowance):
-                for box in rectangles(layer, region):
-                    out.write(f"{layer} {box.left} {box.bottom} {box.right} {box.top}\n")
-                    count += 1
+        for layer in sorted(exact, key=lambda name: layers[name].number):
+            boxes = set()
+            for shape in exact[layer].each():
+                for piece in shape.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+                    box = piece.bbox()
+                    if piece.area() != box.area():
+                        raise ParseError(f"{layer}: a shape of the top is not rectilinear")
+                    boxes.add((box.left, box.bottom, box.right, box.top))
+            boxes = sorted(boxes)
+            for box in boxes:
+                out.write(f"{layer} {' '.join(str(value) for value in box)}\n")
+            count += len(boxes)
     os.replace(args.out + ".new", args.out)
     print(f"{args.out}: {count} obstructions from {len(top.blocks)} placements of {args.master}, "
-          f"{skipped} shapes of the top on the block's own pins left out")
-
-
-def rectangles(layer, region):
-    for polygon in region.each():
-        for trapezoid in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
-            box = trapezoid.bbox()
-            if trapezoid.area() != box.area():
-                raise ParseError(f"{layer}: a shape of the top is not rectilinear")
-            yield box
+          f"{skipped} shapes of the top cut back at the block's pins of their own net")
 
 
 # CLEARANCE
@@ -474,7 +486,7 @@ def check_clearance(args):
     new = [(net, layer, *box) for net, _, shapes in after.nets for layer, *box in shapes
            if (layer, *box) not in old]
     new += [(name, layer, *box) for name, layer, *box in after.pins if (layer, *box) not in old]
-    _, grown_shapes, _, _ = top_shapes(top, master, margins)
+    _, grown_shapes, _, _ = top_shapes(top, master, margins, before, margins)
     grown_shapes = {layer: region.merged() for layer, region in grown_shapes.items()}
     faults = []
     for net, layer, *box in new:

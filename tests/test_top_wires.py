@@ -89,12 +89,13 @@ def exactly(*boxes):
 def test_wires_mapped_for_both_orientations(tmp_path):
     status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"))
     assert status == 0, output
-    # n1 is 24 nm wide with 12 nm ends, grown by 48 nm along and 25 nm across;
-    # in the FS copy it lies at y = 5000 - (10000 - 1000) < 0, outside the block.
-    assert (covered(tmp_path) ^ exactly((1000 - 12 - 48, 1000 - 12 - 25, 4000 + 12 + 48, 1000 + 12 + 25))).is_empty()
-    assert ["M4", "988", "988", "4012", "1012"] in obstructions(tmp_path)
-    assert all(layer == "M4" for layer, *_ in obstructions(tmp_path))
-    assert "1 shapes of the top on the block's own pins left out" in output
+    # n1 is 24 nm wide with 12 nm ends; in the FS copy it lies at
+    # y = 5000 - (10000 - 1000) < 0, outside the block.
+    assert (covered(tmp_path) ^ exactly((988, 988, 4012, 1012))).is_empty()
+    # n2 lands on the pin of u0: only its part 121 nm beyond the pin stays
+    m5 = covered(tmp_path, "M5")
+    assert (m5 ^ exactly((2988, 84 + 121, 3012, 612))).is_empty()
+    assert "1 shapes of the top cut back at the block's pins of their own net" in output
 
 
 def test_flipped_copy_lands_mirrored(tmp_path):
@@ -102,19 +103,7 @@ def test_flipped_copy_lands_mirrored(tmp_path):
     status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"), top=top)
     assert status == 0, output
     # y = 14000 in the FS copy at y = 10000 is 5000 - 4000 = 1000 in the block
-    assert (covered(tmp_path) ^ exactly((940, 963, 4060, 1037))).is_empty()
-
-
-def test_allowance_trimmed_at_own_metal(tmp_path):
-    # The block's own M4 one track above n1 keeps its margins free of the
-    # allowance, and the top's wire stays whole.
-    status, output = run(tmp_path, "--out", str(tmp_path / "top_wires.txt"),
-                         block_wires=("M4 ( 2000 1048 ) ( 3000 * )",))
-    assert status == 0, output
-    own = exactly((2000 - 12 - 48, 1048 - 12 - 25, 3000 + 12 + 48, 1048 + 12 + 25))
-    assert ((covered(tmp_path) & own) - exactly((988, 988, 4012, 1012))).is_empty()
-    assert (exactly((988, 988, 4012, 1012)) - covered(tmp_path)).is_empty()
-    assert (exactly((3100, 1012, 4000, 1037)) - covered(tmp_path)).is_empty()
+    assert (covered(tmp_path) ^ exactly((988, 988, 4012, 1012))).is_empty()
 
 
 def test_new_wire_near_top_fails(tmp_path):
