@@ -13,6 +13,7 @@ CLUSTER_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=const
 	SLICE_LIB_FAST=$(SLICE_B)/l2_slice_fast.lib SLICE_LIB_TYPICAL=$(SLICE_B)/l2_slice_typical.lib
 
 .PHONY: stepping_b l2_slice_b l2_slice_b-synth l2_slice_b-final l2_slice_b-gds l2_slice_b-views l2_slice_b-equivalence \
+	l2_slice_b-clearance \
 	l2_cluster_b l2_cluster_b-synth l2_cluster_b-final l2_cluster_b-gds l2_cluster_b-views l2_cluster_b-equivalence spare-map
 stepping_b: l2_slice_b l2_cluster_b
 l2_slice_b: l2_slice_b-gds l2_slice_b-views
@@ -21,6 +22,7 @@ l2_slice_b-final: $(SLICE_B)/final.odb
 l2_slice_b-gds: $(SLICE_B)/l2_slice_b.gds
 l2_slice_b-views: $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib
 l2_slice_b-equivalence: $(SLICE_B)/equivalence.pass
+l2_slice_b-clearance: $(SLICE_B)/clearance.pass
 l2_cluster_b: l2_cluster_b-gds l2_cluster_b-views
 l2_cluster_b-synth: $(CLUSTER_B)/synth.v
 l2_cluster_b-final: $(CLUSTER_B)/final.odb
@@ -47,12 +49,32 @@ $(CLUSTER_B)/synth.v: $(CLUSTER_B)/synth.sum
 	grep -E '^(cells|registers|area|worst slack)' $(CLUSTER_B)/synth.log
 
 # SLICE: RECEIVE DISABLE
+# The top of stepping A keeps its wires, some of them inside the slices'
+# outlines, so the slice's change is routed around them. The same script
+# checks every new shape of the slice against them
+# (make l2_slice_b-clearance).
+TOP_WIRES_ARGS = --def $(CLUSTER)/final.def --master l2_slice --top-layer M6 --lef $(TECH_LEF) --lef $(CLUSTER_SLICE_LEF) \
+	--block-def $(SLICE)/final.def
+$(SLICE_B)/top_wires.sum: SUM_INPUTS = $(CLUSTER)/final.def $(CLUSTER_SLICE_LEF) $(SLICE)/final.def \
+	scripts/top_wires.py scripts/layout_files.py
+$(SLICE_B)/top_wires.sum: $(CLUSTER)/final.def $(CLUSTER_SLICE_LEF) $(SLICE)/final.def
+$(SLICE_B)/top_wires.txt: $(SLICE_B)/top_wires.sum
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --out $@
+
 SLICE_B_FINAL := $(addprefix $(SLICE_B)/final.,odb def v spef sdc)
 $(SLICE_B)/final.sum: SUM_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(SLICE_FLOW) flow/stepping_b.tcl \
-	flow/l2_slice/stepping_b.tcl
-$(SLICE_B)/final.sum: $(SLICE)/final.odb
+	flow/l2_slice/stepping_b.tcl $(SLICE_B)/top_wires.txt
+$(SLICE_B)/final.sum: $(SLICE)/final.odb $(SLICE_B)/top_wires.txt
 $(SLICE_B_FINAL) &: $(SLICE_B)/final.sum
-	$(SLICE_B_ENV) STEPPING_A_DB=$(SLICE)/final.odb $(call layout,flow/l2_slice/stepping_b.tcl,$(SLICE_B)/final.log)
+	$(SLICE_B_ENV) STEPPING_A_DB=$(SLICE)/final.odb TOP_WIRES=$(SLICE_B)/top_wires.txt \
+		$(call layout,flow/l2_slice/stepping_b.tcl,$(SLICE_B)/final.log)
+
+$(SLICE_B)/clearance.sum: SUM_INPUTS = $(SLICE_B)/final.def $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.sum: $(SLICE_B)/final.def $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.pass: $(SLICE_B)/clearance.sum
+	rm -f $@
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --check $(SLICE_B)/final.def
+	touch $@
 
 $(SLICE_B)/gds.sum: SUM_INPUTS = $(SLICE_B)/final.def flow/common/stream_gds.py
 $(SLICE_B)/gds.sum: $(SLICE_B)/final.def

@@ -11,6 +11,24 @@ configure_layout
 read_sdc $constraints/l2_slice.func.sdc
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+
+# TOP WIRES
+# Stepping A's top routes through tracks that the slice leaves free, so the
+# top's wires and vias inside the eight outlines, with their clearance, are
+# routing obstructions while the change is routed. They go again before the
+# database is written, because the abstract carries every obstruction of
+# the block.
+set top_wires {}
+set file [open $::env(TOP_WIRES)]
+foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    lassign $line layer x1 y1 x2 y2
+    lappend top_wires [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+}
+close $file
+puts "STEPPING B [llength $top_wires] obstructions from the top's wires"
+set pins_of_a [pin_shapes]
+
 gather_spares
 global_route -start_incremental
 
@@ -163,6 +181,8 @@ global_route -end_incremental
 detailed_route -output_drc $build/final_drc.rpt -droute_end_iter 64 -verbose 0
 check_changed_routes $build/final_drc.rpt
 check_placement
+check_new_pins $pins_of_a $top_wires
+foreach obstruction $top_wires { odb::dbObstruction_destroy $obstruction }
 
 # CHECKS
 check_macros
