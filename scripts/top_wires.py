@@ -108,6 +108,7 @@ class Design:
         self.rules = {}     # non-default rule -> {layer: width}
         self.nets = []      # (name, {(block, pin)}, [(layer, x0, y0, x1, y1)])
         self.pins = []      # (name, layer, x0, y0, x1, y1) of the design's own pins
+        self.special = set()
 
 
 def read_design(path, master, layers, tech_vias, default_widths):
@@ -148,6 +149,8 @@ def read_design(path, master, layers, tech_vias, default_widths):
                 vias.update(design.vias)
                 widths = default_widths(design.units)
             design.nets.append(read_net(where, statement, section == "SPECIALNETS", vias, design.rules, widths))
+            if section == "SPECIALNETS":
+                design.special.add(design.nets[-1][0])
         elif section == "PINS":
             design.pins.extend(read_pin(where, statement))
     if not design.units:
@@ -481,11 +484,7 @@ def check_clearance(args):
     layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
     before = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
     after = read_design(args.changed_def, args.master, layers, tech_vias, default_widths)
-    old = {(layer, *box) for _, _, shapes in before.nets for layer, *box in shapes}
-    old |= {(layer, *box) for _, layer, *box in before.pins}
-    new = [(net, layer, *box) for net, _, shapes in after.nets for layer, *box in shapes
-           if (layer, *box) not in old]
-    new += [(name, layer, *box) for name, layer, *box in after.pins if (layer, *box) not in old]
+    new = new_shapes(before, after)
     _, grown_shapes, _, _ = top_shapes(top, master, margins, before, margins)
     grown_shapes = {layer: region.merged() for layer, region in grown_shapes.items()}
     faults = []
@@ -502,6 +501,60 @@ def check_clearance(args):
     return 0
 
 
+def new_shapes(before, after):
+    """(net, layer, x0, y0, x1, y1) of every shape of the changed block that the earlier one did not have."""
+    old = {(layer, *box) for _, _, shapes in before.nets for layer, *box in shapes}
+    old |= {(layer, *box) for _, layer, *box in before.pins}
+    new = [(net, layer, *box) for net, _, shapes in after.nets for layer, *box in shapes
+           if (layer, *box) not in old]
+    new += [(name, layer, *box) for name, layer, *box in after.pins if (layer, *box) not in old]
+    return new
+
+
+# TOP NETS TO ROUTE AGAIN
+# A net of the top that comes within its layer's spacing of the changed
+# block's new metal, in any placement, is routed again by the top's change.
+# A net that lands on a pin of the new metal's own net is that net. Supply
+# nets stop the script, because the top's change does not route them.
+def write_nets_near(args):
+    layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
+    before = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
+    after = read_design(args.near_def, args.master, layers, tech_vias, default_widths)
+    pins_of = {net: {pin for inst, pin in connections if inst == "PIN"} for net, connections, _ in after.nets}
+    width = round(master.width * top.units)
+    height = round(master.height * top.units)
+    grown_new = {}
+    for net, layer, *box in new_shapes(before, after):
+        if layer not in margins:
+            continue
+        spacing = ceil_units(layers[layer].spacing, top.units)
+        grown_new.setdefault(layer, []).append((db.Box(*box).enlarged(spacing, spacing), pins_of.get(net, set())))
+    hits = []
+    for placement in top.blocks:
+        into = to_master(placement, width, height)
+        placed = db.Box(0, 0, width, height).transformed(into.inverted())
+        area = (placed.left, placed.bottom, placed.right, placed.top)
+        for net, connections, shapes in top.nets:
+            landed = {pin for inst, pin in connections if inst == placement[0]}
+            for layer, *box in shapes:
+                if layer not in grown_new or not overlaps(box, area):
+                    continue
+                mapped = db.Box(*box).transformed(into)
+                for near, pins in grown_new[layer]:
+                    if near.overlaps(mapped) and not pins & landed:
+                        if net in top.special:
+                            raise ParseError(f"supply net {net} comes within the spacing of the new metal "
+                                             f"in {placement[0]} on {layer}")
+                        hits.append((net, placement[0], layer, box))
+                        break
+    nets = sorted({net for net, *_ in hits})
+    with open(args.nets_out + ".new", "w") as out:
+        for net, inst, layer, box in sorted(hits):
+            out.write(f"{net} {inst} {layer} {' '.join(str(value) for value in box)}\n")
+    os.replace(args.nets_out + ".new", args.nets_out)
+    print(f"{args.nets_out}: {len(nets)} nets of the top within spacing of the new metal: {' '.join(nets)}")
+
+
 def format_box(box, units):
     return "(" + " ".join(f"{value / units:.3f}" for value in box) + ") um"
 
@@ -516,12 +569,20 @@ def main():
     parser.add_argument("--top-layer", help="the block's highest routing layer; shapes above it are left out")
     parser.add_argument("--out", help="obstructions to write")
     parser.add_argument("--check", dest="changed_def", help="the changed block's DEF to check")
+    parser.add_argument("--near", dest="near_def", help="the changed block's DEF, whose new metal the top's nets "
+                                                        "must clear (with --nets-out)")
+    parser.add_argument("--nets-out", help="the top's nets to route again")
     args = parser.parse_args()
-    if bool(args.out) == bool(args.changed_def):
-        parser.error("give exactly one of --out and --check")
+    if [bool(args.out), bool(args.changed_def), bool(args.near_def)].count(True) != 1:
+        parser.error("give exactly one of --out, --check and --near")
+    if bool(args.near_def) != bool(args.nets_out):
+        parser.error("--near and --nets-out go together")
     try:
         if args.out:
             write_obstructions(args)
+            return 0
+        if args.near_def:
+            write_nets_near(args)
             return 0
         return check_clearance(args)
     except (ParseError, KeyError, ValueError, IndexError) as error:

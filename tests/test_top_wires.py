@@ -126,3 +126,17 @@ def test_unknown_via_fails(tmp_path):
     status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
     assert status == 1
     assert "unknown via NO_SUCH_VIA" in output
+
+
+def test_top_net_beside_new_wire_is_listed(tmp_path):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 4000 1036 ) ( 5000 * )"]))
+    status, output = run(tmp_path, "--near", str(tmp_path / "changed.def"), "--nets-out", str(tmp_path / "nets.txt"))
+    assert status == 0, output
+    assert (tmp_path / "nets.txt").read_text().split()[:3] == ["n1", "u0", "M4"]
+
+
+def test_top_net_at_spacing_is_not_listed(tmp_path):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 4000 1048 ) ( 5000 * )"]))
+    status, output = run(tmp_path, "--near", str(tmp_path / "changed.def"), "--nets-out", str(tmp_path / "nets.txt"))
+    assert status == 0, output
+    assert (tmp_path / "nets.txt").read_text() == ""
