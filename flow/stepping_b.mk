@@ -4,12 +4,13 @@
 # is the copy that the stepping's patches make.
 STEPPING_B_RTL ?= $(BUILD)/stepping_b/rtl
 SLICE_B := $(BUILD)/l2_slice_b
+SLICE_B_LEF := $(SLICE_B)/l2_slice_b.lef
 CLUSTER_B := $(BUILD)/l2_cluster_b
 SLICE_B_RTL = $(patsubst rtl/%,$(STEPPING_B_RTL)/%,$(SLICE_RTL))
 CLUSTER_B_RTL = $(patsubst rtl/%,$(STEPPING_B_RTL)/%,$(CLUSTER_RTL))
 SLICE_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(SLICE_B) THREADS=$(THREADS)
 CLUSTER_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CONSTRAINTS_DIR=constraints BUILD_DIR=$(CLUSTER_B) \
-	THREADS=$(THREADS) SLICE_LEF=$(SLICE_B)/l2_slice.lef SLICE_LIB_SLOW=$(SLICE_B)/l2_slice_slow.lib \
+	THREADS=$(THREADS) SLICE_LEF=$(SLICE_B_LEF) SLICE_LIB_SLOW=$(SLICE_B)/l2_slice_slow.lib \
 	SLICE_LIB_FAST=$(SLICE_B)/l2_slice_fast.lib SLICE_LIB_TYPICAL=$(SLICE_B)/l2_slice_typical.lib
 
 .PHONY: stepping_b l2_slice_b l2_slice_b-synth l2_slice_b-final l2_slice_b-gds l2_slice_b-views l2_slice_b-equivalence \
@@ -20,7 +21,7 @@ l2_slice_b: l2_slice_b-gds l2_slice_b-views
 l2_slice_b-synth: $(SLICE_B)/synth.v
 l2_slice_b-final: $(SLICE_B)/final.odb
 l2_slice_b-gds: $(SLICE_B)/l2_slice_b.gds
-l2_slice_b-views: $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib
+l2_slice_b-views: $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib
 l2_slice_b-equivalence: $(SLICE_B)/equivalence.pass
 l2_slice_b-clearance: $(SLICE_B)/clearance.pass
 l2_cluster_b: l2_cluster_b-gds l2_cluster_b-views
@@ -40,9 +41,9 @@ $(SLICE_B)/synth.v: $(SLICE_B)/synth.sum
 	grep -E '^(cells|registers|area|worst slack)' $(SLICE_B)/synth.log
 
 $(CLUSTER_B)/synth.v: private SLOW_LIBS += $(SLICE_B)/l2_slice_slow.lib
-$(CLUSTER_B)/synth.v: private CELL_LEFS += $(SLICE_B)/l2_slice.lef
-$(CLUSTER_B)/synth.sum: SUM_INPUTS = $(CLUSTER_B_RTL) tools/synth.tcl $(CLUSTER_SDC) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
-$(CLUSTER_B)/synth.sum: $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef
+$(CLUSTER_B)/synth.v: private CELL_LEFS += $(SLICE_B_LEF)
+$(CLUSTER_B)/synth.sum: SUM_INPUTS = $(CLUSTER_B_RTL) tools/synth.tcl $(CLUSTER_SDC) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B_LEF)
+$(CLUSTER_B)/synth.sum: $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib $(SLICE_B_LEF)
 $(CLUSTER_B)/synth.v: $(CLUSTER_B)/synth.sum
 	rm -rf $(CLUSTER_B)/stages
 	$(call synthesize,l2_cluster,$(CLUSTER_B),constraints/l2_cluster.func.sdc,$(CLUSTER_B_RTL))
@@ -51,7 +52,8 @@ $(CLUSTER_B)/synth.v: $(CLUSTER_B)/synth.sum
 # SLICE: RECEIVE DISABLE
 # The top of stepping A keeps its wires, some of them inside the slices'
 # outlines, so the slice's change is routed around them. The same script
-# checks every new shape of the slice against them
+# checks every new shape of the slice against the wires of stepping B's
+# top, which routes again the few nets of A that the change left too near
 # (make l2_slice_b-clearance).
 TOP_WIRES_ARGS = --def $(CLUSTER)/final.def --master l2_slice --top-layer M6 --lef $(TECH_LEF) --lef $(CLUSTER_SLICE_LEF) \
 	--block-def $(SLICE)/final.def
@@ -69,11 +71,11 @@ $(SLICE_B_FINAL) &: $(SLICE_B)/final.sum
 	$(SLICE_B_ENV) STEPPING_A_DB=$(SLICE)/final.odb TOP_WIRES=$(SLICE_B)/top_wires.txt \
 		$(call layout,flow/l2_slice/stepping_b.tcl,$(SLICE_B)/final.log)
 
-$(SLICE_B)/clearance.sum: SUM_INPUTS = $(SLICE_B)/final.def $(SLICE_B)/top_wires.sum
-$(SLICE_B)/clearance.sum: $(SLICE_B)/final.def $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.sum: SUM_INPUTS = $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.sum: $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B)/top_wires.sum
 $(SLICE_B)/clearance.pass: $(SLICE_B)/clearance.sum
 	rm -f $@
-	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --check $(SLICE_B)/final.def
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS:$(CLUSTER)/final.def=$(CLUSTER_B)/final.def) --check $(SLICE_B)/final.def
 	touch $@
 
 $(SLICE_B)/gds.sum: SUM_INPUTS = $(SLICE_B)/final.def flow/common/stream_gds.py
@@ -83,13 +85,31 @@ $(SLICE_B)/l2_slice_b.gds: $(SLICE_B)/gds.sum
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --cells ,$(SLICE_CELL_GDS)) \
 		--black-box fakeram_256x128 --black-box fakeram_256x64 --out $@ > $(SLICE_B)/gds.log 2>&1
 
-# The top of stepping B is timed and synthesized against these.
+# The top of stepping B is timed and synthesized against these. The views
+# script also writes a merged abstract, l2_slice.lef, which is removed:
+# merged afresh, the new metal's obstructions covered top wires of A.
 $(SLICE_B)/views.sum: SUM_INPUTS = $(SLICE_B)/final.odb $(SLICE_B)/final.spef $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
 $(SLICE_B)/views.sum: $(SLICE_B)/final.odb
-$(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice.lef &: $(SLICE_B)/views.sum
-	$(SLICE_B_ENV) CORNERS=slow VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_slow.log)
-$(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib: $(SLICE_B)/l2_slice_%.lib: $(SLICE_B)/views.sum
+$(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib: $(SLICE_B)/l2_slice_%.lib: \
+	$(SLICE_B)/views.sum
 	$(SLICE_B_ENV) CORNERS=$* VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_$*.log)
+	rm -f $(SLICE_B)/l2_slice.lef
+
+# The abstract is stepping A's, with the change's new shapes added as drawn,
+# because the top of A is routed against A's obstructions and keeps its wires.
+$(SLICE_B)/abstract.sum: SUM_INPUTS = $(CLUSTER_SLICE_LEF) $(SLICE)/final.def $(SLICE_B)/final.def \
+	scripts/stepping_abstract.py scripts/top_wires.py scripts/layout_files.py
+$(SLICE_B)/abstract.sum: $(CLUSTER_SLICE_LEF) $(SLICE)/final.def $(SLICE_B)/final.def
+$(SLICE_B_LEF): $(SLICE_B)/abstract.sum
+	$(PYTHON) scripts/stepping_abstract.py --tech-lef $(TECH_LEF) --lef $(CLUSTER_SLICE_LEF) --master l2_slice \
+		--before $(SLICE)/final.def --after $(SLICE_B)/final.def --out $@
+
+# The top's nets that stepping A routed where the slice's change now has
+# metal. The top's change routes them again.
+$(SLICE_B)/top_reroute.sum: SUM_INPUTS = $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def
+$(SLICE_B)/top_reroute.sum: $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def
+$(SLICE_B)/top_reroute.txt: $(SLICE_B)/top_reroute.sum
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --near $(SLICE_B)/final.def --nets-out $@
 
 # The changed netlist against the patched RTL, as for stepping A, but the
 # spares that the change took stay in the netlist. No synthesis led to this
@@ -110,24 +130,26 @@ kept_spares = $$(awk 'NR > 1 { print "--keep-instance " $$1 }' $(1)/spares_used.
 # it and whose GDS is merged into it.
 CLUSTER_B_FINAL := $(addprefix $(CLUSTER_B)/final.,odb def v spef sdc)
 $(CLUSTER_B)/final.sum: SUM_INPUTS = $(CLUSTER)/final.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
-	$(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib flow/stepping_b.tcl \
-	flow/l2_cluster/stepping_b.tcl
-$(CLUSTER_B)/final.sum: $(CLUSTER)/final.odb $(SLICE_B)/l2_slice.lef $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib
+	$(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib $(SLICE_B)/top_reroute.txt \
+	flow/stepping_b.tcl flow/l2_cluster/stepping_b.tcl
+$(CLUSTER_B)/final.sum: $(CLUSTER)/final.odb $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib \
+	$(SLICE_B)/top_reroute.txt
 $(CLUSTER_B_FINAL) &: $(CLUSTER_B)/final.sum
 	$(CLUSTER_B_ENV) STEPPING_A_DB=$(CLUSTER)/final.odb CLOCK_REFERENCE=$(CLUSTER)/eco_reference.txt \
+		TOP_REROUTE=$(SLICE_B)/top_reroute.txt \
 		$(call layout,flow/l2_cluster/stepping_b.tcl,$(CLUSTER_B)/final.log)
 
 $(CLUSTER_B)/gds.sum: SUM_INPUTS = $(CLUSTER_B)/final.def $(SLICE_B)/l2_slice_b.gds flow/common/stream_gds.py
 $(CLUSTER_B)/gds.sum: $(CLUSTER_B)/final.def $(SLICE_B)/l2_slice_b.gds
 $(CLUSTER_B)/l2_cluster_b.gds: $(CLUSTER_B)/gds.sum
 	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER_B)/final.def --top l2_cluster --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_B)/l2_slice.lef) \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_B_LEF)) \
 		$(addprefix --cells ,$(SLICE_CELL_GDS) $(SLICE_B)/l2_slice_b.gds) --out $@ > $(CLUSTER_B)/gds.log 2>&1
 
 # Views for the chip, one corner a session, each with the views of the
 # stepping B slice of its own corner.
 $(CLUSTER_B)/views.sum: SUM_INPUTS = $(addprefix $(CLUSTER_B)/final.,odb spef sdc) \
-	$(addprefix $(SLICE_B)/,l2_slice.lef l2_slice_slow.lib l2_slice_typical.lib l2_slice_fast.lib) $(CLUSTER_FLOW) \
+	$(SLICE_B_LEF) $(addprefix $(SLICE_B)/,l2_slice_slow.lib l2_slice_typical.lib l2_slice_fast.lib) $(CLUSTER_FLOW) \
 	flow/l2_cluster/views.tcl
 $(CLUSTER_B)/views.sum: $(CLUSTER_B)/final.odb $(SLICE_B)/l2_slice_typical.lib
 $(CLUSTER_B)/l2_cluster_slow.lib $(CLUSTER_B)/l2_cluster.lef &: $(CLUSTER_B)/views.sum

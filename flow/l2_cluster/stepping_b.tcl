@@ -195,6 +195,24 @@ foreach slice {0 1 2 3 4 5 6 7} pick $picks option $options counter $counters {
     hook_priority $slice $gate $inverter $copy
 }
 
+# TOP NETS BESIDE THE SLICE'S NEW METAL
+# Stepping A's top routed these nets where the slice's change now has metal
+# in some placement, so they are routed again with the change. Connecting a
+# pin again marks a net for the incremental router. The clock tree and the
+# supplies keep their wires.
+set rerouted {}
+set file [open $::env(TOP_REROUTE)]
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [lindex $line 0] in $rerouted} continue
+    set net [logic_net [lindex $line 0]]
+    if {[$net getSigType] ne "SIGNAL"} { error "[$net getName] is a [$net getSigType] net beside the slice's new metal" }
+    set iterm [lindex [$net getITerms] 0]
+    hook [$iterm getInst] [[$iterm getMTerm] getName] $net
+    lappend rerouted [lindex $line 0]
+}
+close $file
+puts "STEPPING B [llength $rerouted] nets of the top routed again beside the slice's new metal: $rerouted"
+
 write_spare_listing $build/spares_used.txt
 puts "STEPPING B [llength $::used_spares] spares taken, [clear_changed_wires] nets to route"
 
