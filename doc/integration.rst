@@ -506,8 +506,10 @@ sign-off at the chip. Its whole run (cluster-stepb-5) met setup at SS by
 3.1 ps and hold at FF by 5.2 ps with the base layers of stepping A, and
 failed LVS and the routing check on shorts between the top's wires and
 metal that the slice's change added inside the slice outlines. The
-slice's change will be routed again clear of the top's wires, which
-changes stepping B's slice views and GDS but not its pins or outline.
+slice's change is now routed clear of the top's wires, and the slice's
+abstract of stepping B is stepping A's with the change's new shapes
+added as obstructions, so its pins and outline are A's (run
+cluster-stepb-7).
 
 Estimates
 =========
