@@ -30,7 +30,7 @@ Clocks and resets
      - Core clock, 0.909 ns. Every port except ``rp_*`` is timed to it.
    * - ``reg_clk``
      - cluster
-     - Register port clock, 10 ns, asynchronous to ``clk``.
+     - Register port clock, 10 ns or slower, at any phase to ``clk``.
    * - ``rst_n``
      - cluster, slice
      - Core-domain reset, active low. Asynchronous at the cluster pin. The
@@ -53,7 +53,9 @@ Clocks and resets
      - slice
      - The slice's four chains.
 
-Each reset can be asserted alone.
+Each reset can be asserted alone. Either clock may stop only while its own
+domain is held in reset. While ``clk`` is stopped in reset, every register
+access ends with ``rp_error``.
 
 * ``rst_n`` low clears every core-domain register, the tag arrays (by the
   sweep described below), all queues, buffers, credits and open
@@ -99,7 +101,8 @@ likewise for every other core signal.
    * - ``core_ready``
      - out
      - 1
-     - The slice is out of reset and has finished the tag sweep.
+     - The slice is out of reset and has finished the tag sweep. Rises one
+       cycle after ``xbar_ready`` and falls in the same cycle.
    * - ``core_req_valid``
      - in
      - 1
@@ -143,7 +146,9 @@ Request header ``core_req``:
    * - 61:58
      - request id, returned in the response
    * - 57:42
-     - byte mask of a STORE (bit i enables byte i of the chunk)
+     - byte mask of a STORE (bit i enables byte i of the chunk). A mask of
+       0 is allowed. Such a store gains ownership like any other and
+       changes no byte.
    * - 41
      - reserved, 0
    * - 40:0
@@ -161,9 +166,9 @@ Response header ``core_rsp``:
    * - 63:62
      - type: 1 LOAD_DATA, 2 STORE_ACK, 3 INVAL
    * - 61:58
-     - request id (LOAD_DATA, STORE_ACK)
+     - request id (LOAD_DATA, STORE_ACK), 0 in INVAL
    * - 57:56
-     - chunk index of a LOAD_DATA beat
+     - chunk index of a LOAD_DATA beat, 0 in STORE_ACK and INVAL
    * - 40:6
      - line address (every type)
    * - other
@@ -213,6 +218,7 @@ Every crossbar signal is timed to ``clk`` and registered on both sides.
      - 1
      - The slice is out of reset and has finished its sweep. The top sends
        nothing to the slice and grants it no credit while this is low.
+       ``core_ready`` rises one cycle later and falls in the same cycle.
    * - ``xbar_req_valid``, ``xbar_req``
      - out
      - 1, 64
@@ -325,9 +331,14 @@ SNOOP_INV and SNOOP_SHARE event:
    * - 5:4
      - spill queue entry, when found there
    * - 3
-     - a shared copy was dropped for a unique probe
+     - a shared copy was dropped for a unique probe. The answer is then a
+       miss, and bits 7:6 and 5:4 name where the copy was found.
    * - 2:0
      - 0
+
+A slice may answer events out of their order of arrival. A probe or
+snoop of a line of its own miss that waits in its receive buffer is
+answered after the install, and later events may be answered first.
 
 Data beat tag ``xbar_dout_tag`` (slice to top): [11:8] destination (0 to
 7 a slice, 8 the mesh), [7:4] transaction, [3:2] beat, [1:0] state.
@@ -406,7 +417,8 @@ Mesh port
    * - ``mesh_in_hdr_credit``
      - out
      - 1
-     - One inbound header credit. The cluster queues four headers.
+     - One inbound header credit. The cluster grants four and returns the
+       credit of every header it takes, FILL or snoop.
    * - ``mesh_in_data_valid``, ``mesh_in_data``, ``mesh_in_data_tag``
      - in
      - 1, 128, 6
@@ -466,6 +478,9 @@ Inbound header ``mesh_in_hdr``:
      - SNOOP_SHARE
      - [59:56] snoop id, [34:0] line
 
+Bits outside a type's listed fields are ignored, the line bits of a FILL
+among them.
+
 Inbound data tag ``mesh_in_data_tag``: [5:2] transaction, [1:0] beat.
 
 The mesh must:
@@ -480,14 +495,17 @@ The mesh must:
   same line sees the written data.
 * always return write-back credits, so a write-back never waits on a read.
 * have at most sixteen snoops open, with distinct ids.
-* send no FILL for a line while a snoop of that line that it sent
-  earlier is still open, that is, until the snoop's SNOOP_ANSWER and any
-  data beats have arrived.
+* send no part of a FILL, header or beat, for a line while a snoop of
+  that line that it sent earlier is still open, that is, until the
+  snoop's SNOOP_ANSWER and any data beats have arrived, and send no snoop
+  of a line between the first beat and the header of a FILL of that line.
 * grant at most 31 outstanding credits of each outbound kind.
 
 The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
 before the first of its data beats. Inbound fill beats may arrive before
 their FILL header, and wait in arrival order until it has been taken.
+Beats of different fills may interleave on ``mesh_in_data``, each named by
+its transaction and beat.
 
 Register port
 =============
@@ -533,8 +551,22 @@ The handshake is four-phase on ``reg_clk``: the requester raises
 the requester lowers ``rp_req``, and the cluster lowers ``rp_ack``.
 An access to targets 9 to 15 ends with ``rp_error``. While the core
 domain is in reset, a pending access ends with ``rp_error`` and a new one
-is answered at once with ``rp_error``. After a reset of the register
-domain alone, the core side ignores a request until it has seen it low.
+is answered at once with ``rp_error``. An access whose acknowledge had
+reached the register side before the core reset was seen ends normally,
+and a write so acknowledged is then undone by the reset. The register
+side takes the core domain to be in reset until the fourth rising edge of
+``reg_clk`` after the core domain has left reset, so an access first
+sampled at or before that edge ends with ``rp_error``.
+
+The register domain is in reset from the fall of ``reg_rst_n`` to the
+second rising edge of ``reg_clk`` after its rise (the two stages of its
+synchronizer), and samples ``rp_req`` from the third edge. A request that
+is high at every edge of the reset is taken as held through it and is
+ignored, with ``rp_ack`` low and no access made, until ``rp_req`` has been
+low at an edge. A new access may be raised from the first rising edge of
+``reg_clk`` after ``reg_rst_n`` rises, or earlier if ``rp_req`` was low at
+an edge of the reset. If ``reg_rst_n`` rises within the synchronizer's
+recovery time before an edge, that edge does not count.
 
 Registers
 =========
@@ -597,8 +629,9 @@ Transactions
 
 PROBE (a local miss)
   The slice allocates a miss table entry and sends PROBE. The top orders
-  it only when it can reserve a fill credit of the requester and has an
-  event credit at every slice. It then sends PROBE to the seven other
+  it only when it can reserve a fill credit of the requester, has an
+  event credit at every slice and has two free transaction entries, so at
+  most fifteen probes are open. It then sends PROBE to the seven other
   slices and NOTICE to the requester, in the same cycle. Every slice
   answers, the requester for itself.
 
@@ -728,9 +761,11 @@ Where requests meet
      - The probe is answered from the receive buffer and the install is
        cancelled. This compare and cancel take one cycle.
    * - A probe or snoop meets a returned line of the slice's own miss that
-       holds all four beats
+       holds all four beats, or a line that the requester is moving from
+       its spill queue into its receive buffer
      - The line is installed first and serves the miss, and the probe or
-       snoop then finds it in the arrays. A miss therefore always
+       snoop then finds it in the arrays. Later events of other lines may
+       be answered first. A miss therefore always
        completes once its line has arrived, and two slices that miss on
        one line cannot take it from each other for ever.
    * - Two operations to one set in the lookup pipeline
@@ -743,6 +778,10 @@ Where requests meet
        misses everywhere, and the fill then installs normally. A snoop
        that arrives after the FILL header waits until the fill has been
        delivered, and then finds the line in the requester.
+   * - A snoop and the cluster's probes compete for the transaction table
+     - A probe leaves one entry free, so a snoop is always ordered, even
+       when every open probe waits for a fill that the mesh holds behind a
+       snoop.
    * - A snoop and a write-back of one line
      - The snoop waits until the write-back data has left the mesh port.
    * - Two slices ask for one line

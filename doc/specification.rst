@@ -136,7 +136,8 @@ Clocks, resets and modes
      - register port, top only
 
 There are two modes. In ``func`` both clocks run at their own periods.
-In ``shift`` both run at 10 ns and ``scan_en`` is 1. Setup is closed at
+In ``shift`` both run at 10 ns and ``scan_en`` is 1 while the chains
+shift, and its changes are timed over three shift periods. Setup is closed at
 SS, 0.63 V, 100 C with 5% OCV and hold also at FF, with 27 ps of
 uncertainty for setup and 8 ps for hold.
 
@@ -183,8 +184,9 @@ transfer while the logic behind it is in reset.
        any new one at once with ``rp_error``.
    * - ``reg_rst_n`` alone
      - The register-port handshake only.
-     - After the reset, the core side ignores a request until it has seen
-       ``rp_req`` low, so a held request is never served twice.
+     - After the reset, the register side ignores a request that was high
+       at every ``reg_clk`` edge of the reset until it has seen ``rp_req``
+       low, so a held request is never served twice.
 
 After ``rst_n`` rises, each slice writes every tag word of both tag
 macros to invalid, one set a cycle, for 256 cycles. During the sweep and
@@ -327,9 +329,11 @@ L0 holds an op back in these cases:
 * A probe or snoop that must send a line from the arrays while the
   outbound line slot is still sending is not taken. It stays at the head
   of the event queue and is started again.
-* A probe or snoop of a line that waits in a full receive-buffer entry
-  for the slice's own miss is not taken until that install has started
-  (see Receive buffer).
+* A probe or snoop of a line of the slice's own miss that is in the
+  receive buffer, in a full entry or in an entry that the line is moving
+  into from the spill queue, is not taken until that install has started
+  (see Receive buffer). The event queue moves such an event from its head
+  to its tail, so the events behind it are taken.
 
 No tag or data is forwarded from L3 back to L2, because the set interlock
 makes it unnecessary. The compare with the spill queue, the receive
@@ -474,7 +478,8 @@ line slot, which holds a line read from the arrays for a probe or snoop.
 Beat 0 of such a line goes from the line register straight into the
 output register when the sender is idle and holds a data credit. A line
 moved into the slice's own receive buffer (after its NOTICE hit the spill
-queue) uses the same sender in cycles without a crossbar beat.
+queue) uses the same sender in cycles without a crossbar beat. Probes and
+snoops of that line are held at L0 from the NOTICE until the install.
 
 PROBE and SPILL requests share the crossbar request register and take
 turns when both wait.
@@ -495,6 +500,14 @@ The event queue (``l2_event_queue``) holds four PROBE, NOTICE and snoop
 events for the pipeline. INSTALL and SPILL_GO act in the cycle of their
 capture and never wait in the queue, and their event credits are
 returned at once.
+
+A probe or snoop that L0 holds for an own line (below) moves from the
+head of the queue to its tail and keeps its credit. The move is decided a
+cycle ahead, and the head is not offered to L0 in that cycle. At most one
+event is held for each own line, because the top keeps one open
+transaction a line, so at most ``RECV_LINES`` of the four credits are
+held, and a SPILL_GO that frees a spill-queue entry for the install can
+always reach the slice.
 
 A probe or snoop that finds the line in a full entry of an incoming
 spill is answered from it. A probe sends the line to the requester and
@@ -521,6 +534,12 @@ buffer before either installed it, for ever. The message model had left
 exactly this starvation unchecked (note *Protocol models*, section What
 the models leave out). A NOTICE is not held, since it is the slice's
 own answer.
+
+An entry into which the slice moves a line from its own spill queue
+counts as the slice's own from the NOTICE that hit the spill queue. A
+probe or snoop of the line is held in the same way during the move, when
+neither the leaving spill-queue entry nor the waiting receive-buffer
+entry answers for it.
 
 ``RECV_LINES`` is the sizing parameter. It is set after the first
 synthesis to come nearest 24,000 cells, and it moves slice size more than
@@ -736,7 +755,7 @@ that travels with every event, answer and beat.
 
 A request is ordered only when all of these hold:
 
-* a table entry is free
+* a table entry is free, and for a probe a second one
 * its line has no open transaction, except that a snoop is never held
   behind a probe that is waiting for its mesh fill
 * for a probe or snoop, every slice has an event credit, and for a spill
@@ -745,6 +764,11 @@ A request is ordered only when all of these hold:
   reserved at the order
 * for a spill, the chosen receiver has an unreserved fill credit, which is
   taken at the order
+
+The mesh may hold a fill until its snoop of the line has been answered.
+At most fifteen probes are therefore open, and the entry that they leave
+is taken only by a snoop, spill or write-back, none of which waits for a
+fill, so a snoop always finds an entry.
 
 Every transaction sends at most one mesh header, so the headers wait in
 the table and the mesh port takes one a cycle, round robin. The cluster
@@ -812,9 +836,19 @@ falls in the same cycle as the outbound valids.
 
 A FILL header is taken in the cycle it arrives. It records its state
 against its transaction and releases the fill beats toward the
-requester. Only snoops wait in the inbound header queue, so a fill never
-queues behind a held snoop. A header credit goes back for each FILL taken
-and each snoop ordered, and a data credit for each beat sent on.
+requester. A snoop enters the snoop queue in the cycle it arrives. The
+queue has sixteen entries, one for every snoop that the mesh may have
+open, so it never fills. A header credit goes back for every header
+taken, FILL or snoop, so a snoop that waits for a table entry or for the
+fill of its line holds no credit and never delays a FILL header. The
+oldest snoop is copied into a register of its own one cycle behind the
+queue's read pointer, so that the ordering point's pick starts from
+flops. The ordering point picks no snoop in the cycle after it has
+ordered one, so it never reads the old copy.
+
+Inbound beats wait in an eight-beat queue in arrival order, behind a head
+register. A data credit goes back when a beat leaves the queue for the
+head register, so the cluster holds nine beats.
 
 Register port
 -------------
@@ -828,7 +862,9 @@ registers, and keeps ``cfg_wdata`` until the next access. It returns
 ``rp_error`` for targets 9 to 15 and during a core reset. The slice
 number of an access is kept on the ``clk`` side, because a reset of the
 register domain alone can change the held address while a slice access
-is in flight.
+is in flight. After a reset of the register domain, the register side
+starts no access, and gives no error answer, until it has sampled
+``rp_req`` low at an edge of that reset or after it.
 
 ``cl_reset`` holds the two reset synchronizers and the two crossings. The
 top gives each slice its own reset flop at the spine centre, and
@@ -869,6 +905,12 @@ are these:
 * A returned line of the slice's own miss that holds all its beats is
   installed before a probe or snoop of the line can take it, so two
   slices that miss on one line cannot take it from each other for ever.
+  A probe or snoop held for that install waits at the tail of the event
+  queue and keeps only its own event credit, so it never stops the
+  SPILL_GO that the install may need.
+* A snoop holds no inbound header credit, and probes leave one
+  transaction entry free, so no FILL waits behind a snoop and every snoop
+  can be ordered without a fill.
 * A mesh snoop is never held behind the cluster's own mesh request, to
   avoid a deadlock with a home that serves one transaction per line. A
   pending upgrade whose copy was invalidated completes as a read for
@@ -969,8 +1011,8 @@ Remote hits are limited by four things:
   can be picked. An install also waits for a core line buffer, which a
   core LOAD in L2 or L3 claims until its tags are compared, and in a
   stream of remote hits that adds one or two cycles. With three entries a
-  requester gets one line every 6 cycles at best and every 6.5 in the
-  bench's stream (run remote-hit-rate), and with two entries every 9 at
+  requester gets one line every 6 cycles at best, a little more in the
+  bench's stream (see Verification), and with two entries every 9 at
   best.
 * The miss table sends one PROBE at a time, and the next only after the
   NOTICE of the previous one has been captured (see Miss table). The
@@ -979,9 +1021,8 @@ Remote hits are limited by four things:
   of 6 cycles equals the credit loop's with three entries and binds only
   once that loop is shorter.
 
-The bench reports remote hits as ``FIGURE remote_return_cycles N``, from
-a stream of 200 remote hits of one core on one other slice with
-``RECV_LINES`` at 3. The measured figures are listed under Verification.
+The bench reports remote hits as ``FIGURE remote_return_cycles``. The
+measure is given under Verification.
 
 Floorplan
 =========
@@ -1477,7 +1518,7 @@ that case.
 
 ``xbar_slice_id`` is tied at the top and never changes, but the slice
 registers it like every spine input, so it needs no exception. In the
-layout ``scan_en`` gets ten shift cycles for its own setup, so that its
+layout ``scan_en`` gets ten functional cycles (9.09 ns) for its own setup, so that its
 tree stays free for hold repair of the shift paths. The SRAM delays carry
 a 10% derate instead of 5%, because their only view is typical.
 
@@ -1576,9 +1617,7 @@ chain lengths with three receive lines are not in a run record yet.
 
 A scan-shift simulation traces each chain in the stitched netlist and
 shifts a random pattern through it with ``scan_en`` and ``test_mode``
-high. It passed on a trial slice placement with two receive lines (four
-chains of 2,225 flops) and has not been run on the current slice or on
-the cluster.
+high. ``make checks`` runs it on the final netlists of both levels.
 
 Spare cells
 ===========
@@ -1783,7 +1822,7 @@ outputs of every link, and the mesh messages. Its partner models of the
 cores and the mesh obey the rules for a falling ready output. The
 ordering point carries its own assertions (see Ordering point).
 
-Every run passes in the simulator on the RTL of commit 806eb04 with
+Every run passes in the simulator on the RTL of commit ccbe413 with
 ``RECV_LINES`` at 3, and prints these figures:
 
 .. list-table::
@@ -1807,9 +1846,11 @@ Every run passes in the simulator on the RTL of commit 806eb04 with
      - 6.48
 
 The round trip matches the table under Probe round trip. The remote-hit
-return of 6.48 cycles is set by the fill-credit loop of 19 or 20 cycles
-with three receive lines (see Throughput, and run remote-hit-rate for the
-trace). The bench runs at the default depth only. ``RECV_LINES`` at 1 and
+return is measured on a stream of 200 remote hits of core 0 on slice 1,
+as the cycles from the return of the tenth line to the completion of the
+last request, divided by 190. It is set by the fill-credit loop of 19 or
+20 cycles with three receive lines (see Throughput, and run
+remote-hit-rate for the trace). The bench runs at the default depth only. ``RECV_LINES`` at 1 and
 2 is covered by the message model alone.
 
 Two Murphi models check the protocol, and the note *Protocol models*
@@ -1834,52 +1875,7 @@ unknown after reset, from an all-ones and a random start.
 Status
 ======
 
-The RTL is frozen at commit 806eb04, the last commit that changed
-``rtl/``. The cluster's remaining setup misses at SS were closed or
-narrowed by the layout alone (section Clocking), so no further RTL change
-was called for. From the freeze on, an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit
-message and run record, and CI runs the coverage check at both levels.
-
-What has been run:
-
-* The testbench in every run listed under Verification, with 100% of the
-  lines and branches covered at both levels (two guards excluded with
-  their reasons) and the mutant bars met at both levels, and both
-  protocol models with the results of the note *Protocol models*.
-* The slice through synthesis, placement, clock tree, routing and GDS,
-  and a whole sign-off run that passes every check (run slice-signoff-4).
-* The cluster through synthesis, placement, the clock tree of the
-  section Clocking, routing with a repair on extracted wires, a timing
-  ECO on the routed database, and GDS, with the grid of the section
-  Power grid and IR drop. Sign-off's slack, electrical, IR, grid, macros
-  and placement checks ran on that layout (run cluster-route-5), and its
-  IR check passes at 1.46% on VDD and 1.55% on VSS.
-* A whole sign-off run of the cluster on the earlier layout of d6b3295
-  (run cluster-signoff-4), the first with a DRC verdict: SIGNOFF FAIL,
-  with 23 checks passed, the timing audit among them, and ir, drc,
-  clocks and levels failed. Its IR and levels checks ran without the
-  slice's own sign-off report beside them.
-* The cluster's LEF abstract and Liberty models at SS, TT and FF.
-* Flat timing of the routed cluster of run cluster-route-4 with the
-  slices' netlists and parasitics, the scan shift through every chain of
-  both final netlists, and the four-state simulation after reset on the
-  RTL and on the synthesized netlists.
-
-What is open:
-
-* Setup at SS at the cluster top, -17.4 ps on 28 endpoints, and hold at
-  FF, -2.7 ps on 44 mesh inputs. The mesh input registers are clocked
-  from the east branch of the tree, whose delay is mostly wire, while the
-  mean of the top's registers is behind the gated branches, whose delay
-  is mostly cells, so their skew flips sign between SS and FF (run
-  cluster-route-5).
-* 153 pins over the slew limit at SS on the current layout, on long
-  spine nets and the crossbar's scan enable pins, and 563 clock pins
-  over the 60 ps clock slew limit at TT on the layout of d6b3295.
-* DRC on the layout of d6b3295: the top's via stacks from M5 to M8 break
-  M5.AUX.3 and M6.W.2, and the slice's own layout breaks M4.S.2 and
-  M4.W.3, which the slice's sampled DRC did not reach.
-* Sign-off's routing, LVS, DRC and clocks checks, the timing audit and
-  flat timing on the current layout, and a whole sign-off run of it.
-* The stepping B scripts.
+The README gives the state of every check, with the commit and run behind
+each figure. An RTL change after sign-off needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit message
+and run record, and comes with a testbench test that fails without it.

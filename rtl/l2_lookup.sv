@@ -53,6 +53,7 @@ module l2_lookup (
   input  logic [34:0]                  event_line,
   output logic                         event_pop,
   output logic                         event_in_l2,
+  output logic                         event_hold,      // the head waits for an own line to install
 
   // MISS TABLE
   input  logic [3:0][1:0]              miss_status,
@@ -85,6 +86,7 @@ module l2_lookup (
   input  logic [2:0][1:0]              recv_state,
   input  logic [2:0][1:0]              recv_miss,
   input  logic [2:0][511:0]            recv_data,
+  input  logic [2:0]                   recv_own,
   output logic                         recv_free,        // no fill credit
   output logic                         recv_free_credit,
   output logic                         recv_send,
@@ -296,17 +298,22 @@ module l2_lookup (
   // An own fill that holds all its beats installs, and so serves its miss,
   // before a probe or snoop of its line may take it. Without this, two
   // slices that miss on one line can take it from each other's receive
-  // buffer for ever.
+  // buffer for ever. A line moving in from the spill queue counts as own
+  // from its NOTICE on, because neither queue answers for it during the move.
   logic event_meets_fill;
 
   always_comb begin
     event_meets_fill = 1'b0;
     for (int r = 0; r < 3; r++) begin
-      if ((recv_status[r] == RecvFull) && !recv_spill[r] && (recv_line[r] == event_line) && (event_type != 3'd2)) begin
+      if (recv_own[r] && (recv_line[r] == event_line) && (event_type != 3'd2)) begin
         event_meets_fill = 1'b1;
       end
     end
   end
+
+  // The queue sends a held event to its tail, so the events behind it return
+  // their credits and a SPILL_GO can still free a spill-queue entry
+  assign event_hold = event_meets_fill;
 
   assign issue_open      = ready && !l3_write;
   assign event_ok = issue_open && event_valid && rsp_room && !event_meets_fill

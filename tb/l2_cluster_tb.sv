@@ -620,6 +620,7 @@ module l2_cluster_tb;
     else if (reads_on * requests_off >= reads_off * requests_on)
       fail($sformatf("spill: spilling did not reduce core 0's mesh reads (%0d of %0d with, %0d of %0d without)",
                      reads_on, requests_on, reads_off, requests_off));
+    dropped_copy_spill();
   endtask
 
   // Puts the followers of the given slices in receive mode, by one cluster
@@ -993,6 +994,7 @@ module l2_cluster_tb;
     end
     drain("same set");
     protocol_cases();
+    dirty_victim_reload();
   endtask
 
   // COUNTEREXAMPLES OF THE PROTOCOL MODELS
@@ -1446,6 +1448,384 @@ module l2_cluster_tb;
     drain("stress");
   endtask
 
+  // SNOOPS AHEAD OF FILLS
+  // The mesh sends snoops with the inbound header credits while the fills
+  // it owes are still to come. Every read must get its FILL and every snoop
+  // its SNOOP_ANSWER. A cluster that keeps the credits hangs, which is
+  // reported here, and the next power-on clears it.
+  localparam int ANSWER_CYCLES = 2000;
+
+  task automatic wait_answers(int snoops, int checks, string what);
+    int waited;
+    int loads;
+    waited = 0;
+    while ((!quiet() || remote_checks - checks < snoops) && waited < ANSWER_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (quiet() && remote_checks - checks >= snoops) return;
+    loads = 0;
+    for (int core = 0; core < 8; core++) loads += core_open[core];
+    fail($sformatf("%s: hang, %0d loads and %0d of %0d snoops unanswered after %0d cycles (mesh holds %0d inbound header and %0d data credits, %0d headers and %0d beats queued)",
+                   what, loads, snoops - (remote_checks - checks), snoops, ANSWER_CYCLES, u_mesh.header_credits,
+                   u_mesh.data_credits, u_mesh.header_queue.size(), u_mesh.beat_queue.size()));
+  endtask
+
+  task automatic wait_reads(int reads, int count, string what);
+    int waited;
+    waited = 0;
+    while (mesh_reads - reads < count && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mesh_reads - reads < count) fail($sformatf("%s: %0d of %0d reads reached the mesh", what, mesh_reads - reads, count));
+  endtask
+
+  // Sixteen misses take every transaction entry that probes may hold, and
+  // four snoops of other lines come before any FILL. The snoops go once no
+  // further read has reached the mesh for 100 cycles.
+  task automatic snoops_before_fills();
+    string what;
+    int reads;
+    int checks;
+    what = "mesh: four snoops ahead of sixteen fills";
+    power_on();
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    for (int core = 0; core < 8; core++)
+      for (int miss = 0; miss < 2; miss++) load(core, 512 + 2 * core + miss);
+    wait_reads(reads, 15, what);
+    begin
+      int settled;
+      int seen;
+      settled = 0;
+      seen = mesh_reads;
+      while (settled < 100) begin
+        @(posedge clk);
+        settled = mesh_reads == seen ? settled + 1 : 0;
+        seen = mesh_reads;
+      end
+    end
+    checks = remote_checks;
+    for (int snoop = 0; snoop < 4; snoop++)
+      if (!u_mesh.open_snoop(1088 + snoop, snoop % 2)) fail($sformatf("%s: snoop %0d not queued", what, snoop));
+    mesh_fill_hold = 0;
+    wait_answers(4, checks, what);
+  endtask
+
+  // The FILL header of the first of four reads goes alone. Beats of the
+  // three other fills come ahead of their headers and take every data
+  // credit, then four snoops take the header credits, the first of them
+  // of the line whose beats are still to come.
+  task automatic early_beats_before_snoop();
+    string what;
+    int line [4];
+    int txn [4];
+    int reads;
+    int checks;
+    what = "mesh: early fill beats and a snoop of a line whose beats wait";
+    power_on();
+    mesh_fill_hold = 1;
+    reads = mesh_reads;
+    for (int read = 0; read < 4; read++) begin
+      line[read] = 768 + 20 + read;
+      load(read, line[read]);
+    end
+    wait_reads(reads, 4, what);
+    for (int read = 0; read < 4; read++) txn[read] = u_mesh.open_read(line[read]);
+    checks = remote_checks;
+
+    u_mesh.push_fill_header(line[0]);
+    for (int read = 1; read < 4; read++) u_mesh.push_fill_beats(txn[read], line[read], 0, 4);
+    if (!u_mesh.open_snoop(line[0], 0)) fail($sformatf("%s: snoop of line %0d not queued", what, line[0]));
+    for (int snoop = 0; snoop < 3; snoop++)
+      if (!u_mesh.open_snoop(1104 + snoop, snoop % 2)) fail($sformatf("%s: snoop %0d not queued", what, snoop + 1));
+    for (int read = 1; read < 4; read++) u_mesh.push_fill_header(line[read]);
+    u_mesh.push_fill_beats(txn[0], line[0], 0, 4);
+    mesh_fill_hold = 0;
+    wait_answers(4, checks, what);
+  endtask
+
+  // OUTBOUND CREDITS AT THE LIMIT
+  // The mesh may have 31 credits of each outbound kind outstanding. It
+  // grants them one a cycle with no traffic to use them, and then the
+  // cluster misses, writes back and answers snoops with that many out.
+  task automatic full_outbound_credits();
+    int writebacks;
+    int answers;
+    for (int trial = 0; trial < 2; trial++) begin
+      mesh_header_grant = (trial == 0) ? 31 : 30;
+      mesh_data_grant = (trial == 0) ? 8 : 31;
+      power_on();
+      wait_cycles(50);
+      if (u_mesh.cluster_header_credits != mesh_header_grant || u_mesh.cluster_data_credits != mesh_data_grant)
+        fail($sformatf("mesh: %0d header and %0d data credits outstanding, %0d and %0d granted", u_mesh.cluster_header_credits,
+                       u_mesh.cluster_data_credits, mesh_header_grant, mesh_data_grant));
+      writebacks = mesh_writebacks;
+      answers = mesh_snoop_data;
+      for (int core = 0; core < 8; core++) random_traffic(core, 1024 + 8 * core, 12, 256, 60, 0, 60, 8);
+      remote_snoops(1024, 1024, 30, 30);
+      wait_cycles(1000);
+      drain($sformatf("mesh with %0d header and %0d data credits", mesh_header_grant, mesh_data_grant));
+      $display("INFO mesh with %0d header and %0d data credits: %0d write-backs, %0d snoop answers with data",
+               mesh_header_grant, mesh_data_grant, mesh_writebacks - writebacks, mesh_snoop_data - answers);
+      if (mesh_writebacks == writebacks) fail("mesh: no write-back used the outbound data credits");
+    end
+    mesh_header_grant = 4;
+    mesh_data_grant = 8;
+  endtask
+
+  task automatic mesh_credit_cases();
+    snoops_before_fills();
+    early_beats_before_snoop();
+    full_outbound_credits();
+  endtask
+
+  // REGISTER REQUEST HELD THROUGH A REGISTER RESET
+  // A request still high when reg_rst_n rises is ignored until it has been
+  // seen low, whether or not it was acknowledged before the reset, so
+  // rp_ack must not rise while it stays high. A request raised right after
+  // the reset, with rp_req low during it, is served.
+  localparam int HELD_CYCLES = 16;
+
+  task automatic register_reset(int length);
+    #1.7 reg_rst_n = 0;
+    repeat (length) @(posedge reg_clk);
+    #2.1 reg_rst_n = 1;
+  endtask
+
+  task automatic held_request_resets();
+    bit seen;
+    bit acknowledged;
+    int rises;
+    string what;
+    power_on();
+
+    // Trial 0 is acknowledged before the reset, the others are reset 0 to 2
+    // reg_clk cycles after the request rose
+    for (int trial = 0; trial < 4; trial++) begin
+      u_regs.raise(1, 8'h10, 32'h0);
+      if (trial == 0) u_regs.wait_ack(1, 64, seen);
+      else repeat (trial - 1) @(posedge reg_clk);
+      acknowledged = rp_ack;
+      what = acknowledged ? "acknowledged" : $sformatf("reset %0d reg_clk cycles after rp_req rose", trial - 1);
+      register_reset(2);
+      rises = u_regs.ack_rises;
+      repeat (HELD_CYCLES) @(posedge reg_clk);
+      if (u_regs.ack_rises != rises)
+        fail($sformatf("reset: write of slice 1 CTRL (%s) held through reg_rst_n: rp_ack rose %0d times with rp_req still high",
+                       what, u_regs.ack_rises - rises));
+      u_regs.lower();
+      u_regs.wait_ack(0, 64, seen);
+      if (!seen) fail($sformatf("reset: rp_ack stayed high after the held write (%s) was lowered", what));
+      if (trial == 0) expect_register(8'h10, 32'h0, 32'hffff_ffff, 0, "CTRL after a write held through reg_rst_n");
+      write_register(8'h10, 32'h1, 0, "CTRL");
+    end
+
+    // rp_req low through the reset and raised 0 to 2 reg_clk cycles after it
+    for (int delay = 0; delay < 3; delay++) begin
+      register_reset(2);
+      repeat (delay) @(posedge reg_clk);
+      u_regs.raise(1, 8'h10, {31'h0, delay[0]});
+      u_regs.wait_ack(1, 64, seen);
+      if (!seen) fail($sformatf("reset: write of slice 1 CTRL raised %0d reg_clk cycles after reg_rst_n rose was not acknowledged", delay));
+      u_regs.lower();
+      u_regs.wait_ack(0, 64, seen);
+      expect_register(8'h10, {31'h0, delay[0]}, 32'hffff_ffff, 0, "CTRL written right after reg_rst_n");
+    end
+    write_register(8'h10, 32'h1, 0, "CTRL");
+    if (core_ready != 8'hff || !mesh_ready) fail("reset: reg_rst_n disturbed the core domain");
+  endtask
+
+  // HELD EVENTS AND MOVING LINES
+  // Waits until every core is idle. Fails, and has every core list its open
+  // requests, when none of them completes for limit cycles.
+  task automatic watch_progress(string what, int length, int limit, output bit stalled);
+    int done;
+    int last;
+    int still;
+    stalled = 0;
+    last = -1;
+    still = 0;
+    for (int waited = 0; waited < length && !quiet(); waited++) begin
+      @(posedge clk);
+      done = 0;
+      for (int core = 0; core < 8; core++) done += core_lines[core] + core_stores[core];
+      if (done != last) begin
+        last = done;
+        still = 0;
+      end else if (++still == limit) begin
+        fail($sformatf("%s: no core request completed for %0d cycles, open requests follow", what, limit));
+        open_reports++;
+        wait_cycles(2);
+        stalled = 1;
+        return;
+      end
+    end
+    if (!quiet()) fail($sformatf("%s: requests still open after %0d cycles", what, length));
+  endtask
+
+  task automatic wait_mesh_read(int line, int reads, string what);
+    int waited;
+    waited = 0;
+    while (mesh_reads_of_line[line] == reads && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 500) fail($sformatf("%s: line %0d was not read from the mesh within 500 cycles", what, line));
+  endtask
+
+  // SPILL HELD BEHIND A DROPPED SHARED COPY
+  // Slice 0 evicts a clean shared line into its spill queue, and core 1's
+  // store to that line is ordered first, so its unique probe drops the copy
+  // there without withdrawing the SPILL. The SPILL then waits at the top
+  // behind the store, which the mesh answers late, while two dirty victims
+  // fill the rest of slice 0's spill queue. Core 0 loads a line whose fill
+  // cannot install for want of a spill-queue entry, core 2 loads the same
+  // line, and three mesh snoops follow core 2's probe into slice 0. The
+  // store is swept across the eviction. Every request and snoop must
+  // complete.
+  task automatic dropped_copy_spill();
+    int set;
+    int shared_line;
+    int fill_line;
+    int reads;
+    int checks;
+    bit stalled;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      set = spill_leader(0, trial);
+      shared_line = set;
+      fill_line = set + 256 * 7;
+
+      // One clean shared line, oldest in the set, and three dirty ones
+      mesh_shared_pct = 100;
+      load(0, shared_line, 1);
+      wait_commands(0, "dropped copy set-up");
+      mesh_shared_pct = 0;
+      for (int way = 1; way < 4; way++) store(0, set + 256 * way, way, 16'hffff, 1);
+      wait_commands(0, "dropped copy set-up");
+
+      // Eviction of the shared line against the store
+      reads = mesh_reads_of_line[set + 256 * 4];
+      store(0, set + 256 * 4, 0, 16'hffff);
+      wait_mesh_read(set + 256 * 4, reads, "dropped copy");
+      wait_cycles(8 + 2 * trial);
+      mesh_fill_latency = 200;
+      reads = mesh_reads_of_line[shared_line];
+      store(1, shared_line, 1, 16'hffff);
+      wait_mesh_read(shared_line, reads, "dropped copy");
+      mesh_fill_latency = 12;
+
+      // Two dirty victims, then an own fill that another core probes
+      store(0, set + 256 * 5, 1, 16'hffff);
+      store(0, set + 256 * 6, 2, 16'hffff);
+      wait_cycles(60);
+      reads = mesh_reads_of_line[fill_line];
+      load(0, fill_line);
+      wait_cycles(2);
+      load(2, fill_line);
+      wait_mesh_read(fill_line, reads, "dropped copy");
+
+      // Snoops once the probe has reached slice 0
+      wait_cycles(40);
+      checks = remote_checks;
+      for (int line = 8; line < 11; line++) remote_commands.push_back('{share: line == 9, line: set + 256 * line});
+      watch_progress($sformatf("dropped copy trial %0d", trial), 4000, 1500, stalled);
+      if (stalled) return;
+      wait_snoop_count(checks + 3, $sformatf("dropped copy trial %0d", trial));
+    end
+    drain("dropped copy");
+  endtask
+
+  task automatic wait_snoop_count(int checks, string what);
+    int waited;
+    waited = 0;
+    while (remote_checks < checks && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_checks < checks) fail($sformatf("%s: %0d snoops still open after 1000 cycles", what, checks - remote_checks));
+  endtask
+
+  // DIRTY VICTIM LOADED BY ITS RECEIVER
+  // Five slices each hold four lines of one receive-leader set of a
+  // receiver slice, which holds four dirty lines of its own there. Their
+  // cores store to a fifth line in one cycle, so their victims spill into
+  // the receiver, and the oldest line of the first spiller, X, is dirty.
+  // The receiver's core loads X while the spills arrive, and a sixth core
+  // loads or stores X a little later. The receiver can find X in its own
+  // spill queue and move it back just as the sixth core's probe arrives.
+  // X must end up in one copy that holds every store: a seventh core loads
+  // it and stores to it, and the receiver and the sixth core load it again.
+  // Each set needs 29 lines, so the upper half of the bench's map is used.
+  function automatic int set_line(int set, int select);
+    return set + 256 * (select % 16) + 4096 * (select / 16);
+  endfunction
+
+  task automatic dirty_victim_reload();
+    int receiver;
+    int sixth;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int receiver_delay;
+    int sixth_delay;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      receiver = trial % 8;
+      sixth = (receiver + 1) % 8;
+      seventh = (receiver + 2) % 8;
+      for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+      set = -1;
+      found = 0;
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (leader_kind[receiver][candidate] == 2'd2) begin
+          if (found == trial / 8) set = candidate;
+          found++;
+        end
+      x = set_line(set, 0);
+      receiver_delay = 40 + trial % 6;
+      sixth_delay = 10 + 2 * (trial / 6);
+
+      // Full sets, each with its oldest line dirty
+      for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+      for (int spiller = 0; spiller < 5; spiller++) begin
+        store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+        for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+      end
+      wait_commands(receiver, "dirty victim set-up");
+      for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "dirty victim set-up");
+
+      // Five victims, the receiver's load and the sixth core's request
+      for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+      wait_cycles(receiver_delay);
+      load(receiver, x);
+      wait_cycles(sixth_delay);
+      if (trial % 2 == 0) load(sixth, x);
+      else store(sixth, x, 2, 16'h0ff0);
+      for (int core = 0; core < 8; core++) wait_commands(core, $sformatf("dirty victim trial %0d", trial));
+
+      // One copy with every store
+      load(seventh, x, 1);
+      store(seventh, x, 3, 16'hffff, 1);
+      wait_commands(seventh, "dirty victim check");
+      load(receiver, x, 1);
+      wait_commands(receiver, "dirty victim check");
+      load(sixth, x, 1);
+      wait_commands(sixth, "dirty victim check");
+    end
+    drain("dirty victim");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -1474,12 +1854,18 @@ module l2_cluster_tb;
     case (test)
       "workload": test_workload();
       "probe":    test_probe();
-      "mesh":     test_mesh();
+      "mesh": begin
+        test_mesh();
+        mesh_credit_cases();
+      end
       "spill":    test_spill();
       "races":    test_races();
       "snoop":    test_snoop();
       "regs":     test_regs();
-      "reset":    test_reset();
+      "reset": begin
+        test_reset();
+        held_request_resets();
+      end
       "stress":   test_stress(seed);
       "receiver": test_receiver();
       default:    fail($sformatf("unknown test %s", test));
