@@ -131,7 +131,7 @@ kept_spares = $$(awk 'NR > 1 { print "--keep-instance " $$1 }' $(1)/spares_used.
 CLUSTER_B_FINAL := $(addprefix $(CLUSTER_B)/final.,odb def v spef sdc)
 $(CLUSTER_B)/final.sum: SUM_INPUTS = $(CLUSTER)/final.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
 	$(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib $(SLICE_B)/top_reroute.txt \
-	flow/stepping_b.tcl flow/l2_cluster/stepping_b.tcl
+	flow/stepping_b.tcl flow/l2_cluster/stepping_b.tcl flow/l2_cluster/final.tcl
 $(CLUSTER_B)/final.sum: $(CLUSTER)/final.odb $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_fast.lib \
 	$(SLICE_B)/top_reroute.txt
 $(CLUSTER_B_FINAL) &: $(CLUSTER_B)/final.sum

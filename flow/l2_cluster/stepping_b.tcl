@@ -216,11 +216,49 @@ puts "STEPPING B [llength $rerouted] nets of the top routed again beside the sli
 write_spare_listing $build/spares_used.txt
 puts "STEPPING B [llength $::used_spares] spares taken, [clear_changed_wires] nets to route"
 
+# SLICE PIN ENDS
+# The router takes up stepping A's pin-end mend on nets that it routes near
+# the slices' M5 pins, so the final stage's mend is done again on each such
+# net whose wire the routing changed. Its procs are read from the final
+# stage's script, which would rebuild stepping A if they moved out of it.
+proc source_procs {path} {
+    set file [open $path]
+    set command ""
+    foreach line [split [read $file] \n] {
+        append command $line \n
+        if {![info complete $command]} continue
+        if {[regexp {^\s*proc\s} $command]} { uplevel #0 $command }
+        set command ""
+    }
+    close $file
+}
+source_procs $::env(FLOW_DIR)/l2_cluster/final.tcl
+
+set pin_ends {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [covered_pins [$inst getMaster]] {
+        set net [[$inst findITerm [lindex $pin 0]] getNet]
+        if {$net eq "NULL"} continue
+        lappend pin_ends [list $inst $pin [expr {[$net getWire] eq "NULL" ? "" : [wire_paths $net]}]]
+    }
+}
+
 # ROUTING
 # Only the changed nets are routed again. Cells and fill stay as in A.
 global_route -end_incremental
 detailed_route -output_drc $build/final_drc.rpt -droute_end_iter 64 -verbose 0
 check_changed_routes $build/final_drc.rpt
+
+set mended {}
+foreach entry $pin_ends {
+    lassign $entry inst pin before
+    set net [[$inst findITerm [lindex $pin 0]] getNet]
+    if {[$net getWire] eq "NULL" || [wire_paths $net] eq $before} continue
+    set how [mend_pin $inst {*}$pin]
+    lappend mended "[$inst getName]/[lindex $pin 0] ([$net getName], $how)"
+}
+puts "PIN ENDS [llength $pin_ends] covered pins, [llength $mended] mended again: [join $mended {, }]"
 check_placement
 
 # CHECKS
