@@ -30,7 +30,15 @@ class Layer:
         self.end_to_end = 0.0
         self.keepout_side = 0.0
         self.keepout_end = 0.0
+        self.keepout_width = 0.0
+        self.keepout_backward = 0.0
+        self.keepout_forward = 0.0
+        self.keepout_corners = False
+        self.eol_width = 0.0
+        self.eol_space = 0.0
+        self.eol_within = 0.0
         self.wide_spacing = 0.0
+        self.spacing_rows = []    # (width, spacing)
 
     def margins(self, units):
         side = max(self.spacing, self.keepout_side)
@@ -49,6 +57,7 @@ def read_tech(path):
     layer = None
     via = None
     via_layer = None
+    keepout_open = False
     with open_text(path) as handle:
         text = handle.read()
     for raw in text.splitlines():
@@ -62,6 +71,11 @@ def read_tech(path):
             elif words[0] == "VIA" and len(words) >= 2:
                 via = (words[1], [])
             continue
+        if layer is not None and keepout_open:
+            # the keep-out rule's statement running on
+            layer.keepout_corners |= "CORNERONLY" in words
+            keepout_open = ";" not in words
+            continue
         if layer is not None:
             if words[0] == "END" and words[1:2] == [layer.name]:
                 if layer.kind in ("ROUTING", "CUT"):
@@ -73,15 +87,28 @@ def read_tech(path):
                 layer.width = float(words[1])
             elif words[0] == "SPACING" and len(words) >= 3 and not layer.spacing:
                 layer.spacing = float(words[1])
+            elif "ENDOFLINE" in words:
+                layer.eol_space = float(words[words.index("SPACING") + 1])
+                layer.eol_width = float(words[words.index("ENDOFLINE") + 1])
+                layer.eol_within = float(words[words.index("WITHIN") + 1])
+                if "ENDTOEND" in words:
+                    layer.end_to_end = float(words[words.index("ENDTOEND") + 1])
             elif "ENDTOEND" in words:
                 layer.end_to_end = float(words[words.index("ENDTOEND") + 1])
             elif "EXTENSION" in words:
                 backward, side, forward = (float(value) for value in words[words.index("EXTENSION") + 1:][:3])
                 layer.keepout_side = side
                 layer.keepout_end = max(backward, forward)
+                layer.keepout_backward = backward
+                layer.keepout_forward = forward
+                if "EOLKEEPOUT" in words:
+                    layer.keepout_width = float(words[words.index("EOLKEEPOUT") + 1])
+                layer.keepout_corners = "CORNERONLY" in words
+                keepout_open = ";" not in words
             elif words[0] == "WIDTH" and len(words) >= 3 and re.fullmatch(r"[\d.]+", words[2]):
                 # a row of the spacing table
                 layer.wide_spacing = max(layer.wide_spacing, float(words[2]))
+                layer.spacing_rows.append((float(words[1]), float(words[2])))
             elif words[0] == "DEFAULT" and layer.kind == "CUT" and not layer.spacing:
                 layer.spacing = float(words[1])
             continue
@@ -478,27 +505,274 @@ def write_obstructions(args):
 
 
 # CLEARANCE
-# Each shape of the changed block that stepping A's block did not have must
-# keep its layer's margins to every shape of the top.
+# Each shape that the changed block adds is held to the technology LEF's
+# rules against the top's metal of every other net, in every placement.
+# Plain spacing holds between shapes, and end-of-line spacing and keep-out
+# hold at line ends only. A line end is an edge narrower than the rule's
+# width between two convex corners of a net's merged metal, and the metal of
+# a net that crosses the block's edge is the top's and the block's together.
+# Values are rounded to database units as the router reads the LEF, so the
+# side extension of the M4 and M5 keep-out (24.25 nm) is 24, and a corner on
+# a keep-out's edge lies outside it. Stepping A's cluster passed sign-off's
+# routing check with such corners beside top wires that end 24 nm away. The
+# PARALLELEDGE condition of the M2 and M3 end-of-line rule is not read (the
+# rule is applied everywhere), and corner spacing is not judged.
+class Rules:
+    def __init__(self, layer, units):
+        self.cut = layer.kind == "CUT"
+        self.spacing = dbu(layer.spacing, units)
+        self.rows = [(round(width * units), dbu(spacing, units)) for width, spacing in layer.spacing_rows]
+        self.eol_width = layer.eol_width * units
+        self.eol_space = dbu(layer.eol_space, units)
+        self.eol_within = dbu(layer.eol_within, units)
+        self.end_to_end = dbu(layer.end_to_end, units)
+        self.keepout_width = layer.keepout_width * units
+        self.keepout_backward = dbu(layer.keepout_backward, units)
+        self.keepout_forward = dbu(layer.keepout_forward, units)
+        self.keepout_side = dbu(layer.keepout_side, units)
+        self.keepout_corners = layer.keepout_corners
+        self.reach = max(self.spacing, max((spacing for _, spacing in self.rows), default=0),
+                         self.eol_space + self.eol_within, self.end_to_end + self.eol_within,
+                         self.keepout_forward + self.keepout_side, self.keepout_backward)
+
+    def required(self, a, b):
+        width = max(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1]))
+        spacing = self.spacing
+        for row_width, row_spacing in self.rows:
+            if width >= row_width:
+                spacing = max(spacing, row_spacing)
+        return spacing
+
+
+def dbu(microns, units):
+    """Database units, rounded half away from zero."""
+    return int(microns * units + 0.5)
+
+
+def gap(a, b):
+    """The distance between two boxes, squared, or -1 where they overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    if not dx and not dy and overlaps(a, b):
+        return -1
+    return dx * dx + dy * dy
+
+
+def edges(region, width):
+    """(edge, outward x, outward y, line end) of every edge of a merged region."""
+    found = []
+    for polygon in region.each():
+        points = [(point.x, point.y) for point in polygon.each_point_hull()]
+        count = len(points)
+        for index in range(count):
+            before, start, stop, after = (points[(index + step) % count] for step in (-1, 0, 1, 2))
+            length = abs(stop[0] - start[0]) + abs(stop[1] - start[1])
+            end = length < width and convex(before, start, stop) and convex(start, stop, after)
+            dx, dy = (stop[0] - start[0]) // length, (stop[1] - start[1]) // length
+            found.append((db.Edge(*start, *stop), -dy, dx, end))
+    return found
+
+
+def convex(before, corner, after):
+    """A right turn, which is convex on klayout's clockwise hulls."""
+    ux, uy = corner[0] - before[0], corner[1] - before[1]
+    vx, vy = after[0] - corner[0], after[1] - corner[1]
+    return ux * vy - uy * vx < 0
+
+
+def end_box(end, behind, ahead, aside):
+    """A box from behind a line end to ahead of it, widened beside it."""
+    edge, nx, ny = end
+    x0, x1 = sorted((edge.p1.x, edge.p2.x))
+    y0, y1 = sorted((edge.p1.y, edge.p2.y))
+    if nx:
+        near, far = (x0 - behind * nx, x0 + ahead * nx)
+        return db.Box(min(near, far), y0 - aside, max(near, far), y1 + aside)
+    near, far = (y0 - behind * ny, y0 + ahead * ny)
+    return db.Box(x0 - aside, min(near, far), x1 + aside, max(near, far))
+
+
+def edge_inside(edge, box):
+    """Whether part of an edge lies inside a box, not on its boundary alone."""
+    x0, x1 = sorted((edge.p1.x, edge.p2.x))
+    y0, y1 = sorted((edge.p1.y, edge.p2.y))
+    across = box.left < x0 < box.right if x0 == x1 else x0 < box.right and box.left < x1
+    along = box.bottom < y0 < box.top if y0 == y1 else y0 < box.top and box.bottom < y1
+    return across and along
+
+
+def corners(region):
+    return [(point.x, point.y) for polygon in region.each() for point in polygon.each_point_hull()]
+
+
+def inside(point, box):
+    return box.left < point[0] < box.right and box.bottom < point[1] < box.top
+
+
+def end_faults(rules, ends, other, other_edges, other_corners):
+    """The rules that the line ends of one metal break against another. The
+    spacing rules look for an edge of the other metal that faces the line
+    end, so a wire that runs on beside it is held to the plain spacing."""
+    faults = []
+    for end in ends:
+        facing = [(edge, is_end) for edge, nx, ny, is_end in other_edges if (nx, ny) == (-end[1], -end[2])]
+        if rules.eol_space:
+            ahead = end_box(end, 0, rules.eol_space, rules.eol_within)
+            if any(edge_inside(edge, ahead) for edge, _ in facing):
+                faults.append((end, f"end-of-line spacing {rules.eol_space}"))
+            elif rules.end_to_end:
+                ahead = end_box(end, 0, rules.end_to_end, rules.eol_within)
+                if any(is_end and edge_inside(edge, ahead) for edge, is_end in facing):
+                    faults.append((end, f"end-to-end spacing {rules.end_to_end}"))
+        if rules.keepout_forward or rules.keepout_backward:
+            keepout = end_box(end, rules.keepout_backward, rules.keepout_forward, rules.keepout_side)
+            if rules.keepout_corners:
+                hit = any(inside(point, keepout) for point in other_corners)
+            else:
+                hit = not (other & db.Region(keepout)).is_empty()
+            if hit:
+                faults.append((end, f"end-of-line keep-out {rules.keepout_backward}/{rules.keepout_side}/"
+                                    f"{rules.keepout_forward}"))
+    return faults
+
+
 def check_clearance(args):
     layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
     before = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
     after = read_design(args.changed_def, args.master, layers, tech_vias, default_widths)
     new = new_shapes(before, after)
-    _, grown_shapes, _, _ = top_shapes(top, master, margins, before, margins)
-    grown_shapes = {layer: region.merged() for layer, region in grown_shapes.items()}
-    faults = []
-    for net, layer, *box in new:
-        if layer in grown_shapes and not (grown_shapes[layer] & db.Region(db.Box(*box))).is_empty():
-            faults.append(f"{net} on {layer} at {format_box(box, top.units)} comes within "
-                          f"{margins[layer][0]}/{margins[layer][1]} of the top's wires")
-    for fault in faults[:20]:
-        print(f"FAIL {fault}")
+    units = top.units
+    rules = {name: Rules(layers[name], units) for name in margins}
+    pins_of = {net: {pin for inst, pin in connections if inst == "PIN"} for net, connections, _ in after.nets}
+    net_of_pin = {pin: net for net, pins in pins_of.items() for pin in pins}
+    for name, *_ in after.pins:
+        pins_of.setdefault(net_of_pin.get(name, name), set()).add(name)
+    metal = {}
+    for net, _, shapes in after.nets:
+        for layer, *box in shapes:
+            metal.setdefault((net, layer), []).append(tuple(box))
+    for name, layer, *box in after.pins:
+        metal.setdefault((net_of_pin.get(name, name), layer), []).append(tuple(box))
+
+    # new shapes by layer, in cells of 1 um
+    cell = units
+    grid = {}
+    checked = [(net_of_pin.get(net, net), layer, *box) for net, layer, *box in new if layer in rules]
+    for index, (net, layer, *box) in enumerate(checked):
+        reach = rules[layer].reach
+        for gx in range((box[0] - reach) // cell, (box[2] + reach) // cell + 1):
+            for gy in range((box[1] - reach) // cell, (box[3] + reach) // cell + 1):
+                grid.setdefault((layer, gx, gy), []).append(index)
+
+    # the top's metal near new metal, by placement, net and layer
+    width = round(master.width * units)
+    height = round(master.height * units)
+    near = {}
+    for placement in top.blocks:
+        into = to_master(placement, width, height)
+        placed = db.Box(0, 0, width, height).transformed(into.inverted())
+        area = (placed.left - cell, placed.bottom - cell, placed.right + cell, placed.top + cell)
+        for net, connections, shapes in top.nets:
+            landed = {pin for inst, pin in connections if inst == placement[0]}
+            for layer, *box in shapes:
+                if layer not in rules or not overlaps(box, area):
+                    continue
+                mapped = db.Box(*box).transformed(into)
+                mapped = (mapped.left, mapped.bottom, mapped.right, mapped.top)
+                reach = rules[layer].reach
+                hits = set()
+                for gx in range(mapped[0] // cell, mapped[2] // cell + 1):
+                    for gy in range(mapped[1] // cell, mapped[3] // cell + 1):
+                        for index in grid.get((layer, gx, gy), ()):
+                            shape = checked[index][2:]
+                            if overlaps(grow(shape, reach), mapped):
+                                hits.add(index)
+                if hits:
+                    entry = near.setdefault((placement[0], net, layer), [landed, set(), []])
+                    entry[1] |= hits
+                    entry[2].append(mapped)
+
+    # each new shape against each foreign net's metal near it
+    def block_metal(nets, layer, window):
+        return [box for net in nets for box in metal.get((net, layer), []) if overlaps(box, window)]
+
+    by_place = {}
+    for (inst, top_net, layer), entry in near.items():
+        by_place.setdefault((inst, layer), []).append((top_net, *entry))
+    faults = {}
+    for (inst, layer), entries in by_place.items():
+        rule = rules[layer]
+        for top_net, landed, hits, boxes in entries:
+            by_net = {}
+            for index in hits:
+                net = checked[index][0]
+                if pins_of.get(net, set()) & landed:
+                    continue
+                by_net.setdefault(net, []).append(index)
+            if not by_net:
+                continue
+            window = grow(bounding(boxes), 2 * rule.reach)
+            foreign = db.Region([db.Box(*box) for box in boxes + block_metal(
+                {net_of_pin[pin] for pin in landed if pin in net_of_pin}, layer, window)]).merged()
+            foreign_edges = edges(foreign, rule.eol_width or rule.keepout_width) if not rule.cut else []
+            foreign_ends = [(edge, nx, ny) for edge, nx, ny, end in foreign_edges if end]
+            foreign_corners = corners(foreign)
+            for net, indices in by_net.items():
+                ours = [checked[index][2:] for index in indices]
+                for index, box in zip(indices, ours):
+                    for other in boxes:
+                        distance = gap(box, other)
+                        required = rule.required(box, other)
+                        if distance < required * required:
+                            what = "a short" if distance < 0 else f"spacing {required}"
+                            faults.setdefault(index, set()).add((what, top_net, inst))
+                if rule.cut:
+                    continue
+                window = grow(bounding(ours), 2 * rule.reach)
+                joined = [box for other_net, other_landed, _, other_boxes in entries
+                          if pins_of.get(net, set()) & other_landed for box in other_boxes if overlaps(box, window)]
+                own = db.Region([db.Box(*box) for box in block_metal([net], layer, window) + joined]).merged()
+                fresh = db.Region([db.Box(*box) for box in ours])
+                own_edges = [(edge, nx, ny, end) for edge, nx, ny, end in edges(own, rule.eol_width or rule.keepout_width)
+                             if not (fresh & db.Region(edge.bbox().enlarged(1, 1))).is_empty()]
+                own_ends = [(edge, nx, ny) for edge, nx, ny, end in own_edges if end]
+                own_corners = [point for point in corners(own)
+                               if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in ours)]
+                for end, what in end_faults(rule, own_ends, foreign, foreign_edges, foreign_corners):
+                    for index, box in zip(indices, ours):
+                        if touches(box, bounds(end[0].bbox())):
+                            faults.setdefault(index, set()).add((what + " at the new metal's line end", top_net, inst))
+                near_ends = [end for end in foreign_ends
+                             if end_box(end, rule.reach, rule.reach, rule.reach).overlaps(db.Box(*bounding(ours)))]
+                for end, what in end_faults(rule, near_ends, fresh, own_edges, own_corners):
+                    reach = end_box(end, rule.keepout_backward, max(rule.keepout_forward, rule.eol_space, rule.end_to_end),
+                                    max(rule.keepout_side, rule.eol_within))
+                    for index, box in zip(indices, ours):
+                        if reach.overlaps(db.Box(*box)) or reach.touches(db.Box(*box)):
+                            faults.setdefault(index, set()).add((what + " at the top's line end", top_net, inst))
+
+    for index in sorted(faults, key=lambda index: (checked[index][1], checked[index][0], checked[index][2:])):
+        net, layer, *box = checked[index]
+        reasons = "; ".join(f"{what} to {top_net} in {inst}" for what, top_net, inst in sorted(faults[index]))
+        print(f"FAIL {net} on {layer} at {format_box(box, units)}: {reasons}")
     if faults:
-        print(f"FAIL top wire clearance: {len(faults)} of {len(new)} new shapes too near the top's wires")
+        print(f"FAIL top wire clearance: {len(faults)} of {len(new)} new shapes break the rules against the top's wires")
         return 1
     print(f"PASS top wire clearance: {len(new)} new shapes clear of the top's wires in {len(top.blocks)} placements")
     return 0
+
+
+def grow(box, by):
+    return box[0] - by, box[1] - by, box[2] + by, box[3] + by
+
+
+def bounding(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def bounds(box):
+    return box.left, box.bottom, box.right, box.top
 
 
 def new_shapes(before, after):

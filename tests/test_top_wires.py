@@ -107,7 +107,7 @@ def test_flipped_copy_lands_mirrored(tmp_path):
 
 
 def test_new_wire_near_top_fails(tmp_path):
-    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 4000 1048 ) ( 5000 * )"]))
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", "M4 ( 4000 1046 ) ( 5000 * )"]))
     status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
     assert status == 1
     assert "FAIL top wire clearance: 1 of 1 new shapes" in output
@@ -119,6 +119,44 @@ def test_new_wire_clear_passes(tmp_path):
     status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"))
     assert status == 0, output
     assert "PASS top wire clearance: 1 new shapes" in output
+
+
+def check(tmp_path, wire):
+    (tmp_path / "changed.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )", wire]))
+    return run(tmp_path, "--check", str(tmp_path / "changed.def"))
+
+
+# n1 spans x = 988 to 4012 and y = 988 to 1012 on M4.
+def test_wire_at_spacing_along_top_wire_passes(tmp_path):
+    status, output = check(tmp_path, "M4 ( 2000 1048 ) ( 3000 * )")
+    assert status == 0, output
+
+
+def test_wire_inside_spacing_fails(tmp_path):
+    status, output = check(tmp_path, "M4 ( 2000 1046 ) ( 3000 * )")
+    assert status == 1
+    assert "spacing 24 to n1 in u0" in output
+
+
+# The keep-out's side extension of 24.25 nm is 24 in database units, so a
+# line end one track beside n1's end leaves n1's corner on the keep-out's edge.
+def test_line_end_one_track_beside_top_line_end_passes(tmp_path):
+    status, output = check(tmp_path, "M4 ( 4000 1048 ) ( 5000 * )")
+    assert status == 0, output
+
+
+def test_line_ends_in_line_too_near_fail(tmp_path):
+    status, output = check(tmp_path, "M4 ( 4064 1000 ) ( 5000 * )")
+    assert status == 1
+    assert "end-of-line keep-out 48/24/48" in output
+    status, output = check(tmp_path, "M4 ( 4060 1000 ) ( 5000 * )")
+    assert status == 1
+    assert "end-to-end spacing 40" in output
+
+
+def test_line_ends_in_line_at_keepout_pass(tmp_path):
+    status, output = check(tmp_path, "M4 ( 4072 1000 ) ( 5000 * )")
+    assert status == 0, output
 
 
 def test_unknown_via_fails(tmp_path):
