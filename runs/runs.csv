@@ -49,3 +49,5 @@ slice-stepb-3,e660bc6,l2_slice_b,signoff,3.5,,1.5,,0,54476,
 cluster-signoff-7,aeb1891,l2_cluster,signoff,3.9,,5.4,,0,630086,
 cluster-flat-2,4fce623,l2_cluster,flat,-1.1,-20.3,,,,,
 cluster-stepb-5,d9585fd,l2_cluster_b,signoff,3.1,,5.2,,222,630086,
+cluster-stepb-8,158fa4d,l2_slice_b,stepping_b,-196.1,-219.1,-0.9,,0,30377,
+cluster-stepb-8,158fa4d,l2_cluster_b,stepping_b,-198.4,-6628.4,-4.0,,0,447292,
