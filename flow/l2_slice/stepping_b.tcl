@@ -95,17 +95,23 @@ foreach pin {A B} other {B A} {
 }
 if {$counter_bit1 eq ""} { error "the response's bit 1 does not take the policy counter's bit 1" }
 
+# RESPONSE BIT 1 GATES
+# The read enable carries the reset and comes about 1,075 ps into the cycle
+# at SS, so the response's last two gates take the spares nearest the
+# enable's driver and the register before any other function chooses.
+set merge [take_spare aoi [cell_place [driver_of $read_enable *]] {response bit 1}]
+set response [take_spare nor [cell_place $read_bit1] {response bit 1 reset}]
+
 # WRITE DATA BIT 1
 # A spare flop beside the pin captures cfg_wdata[1] with the request. The
 # pin's inverter is its port buffer. The input delay is 0 ps for hold and
-# the flop's clock comes about 20 ps after the mean, so the bit passes the
-# whole group on its way: a NOR and an AOI22 with their other inputs tied
-# low, a NAND with both inputs joined, and an XOR with one input tied low.
+# the flop's clock comes about 20 ps after the mean, so the bit passes a NOR
+# and an AOI22 with their other inputs tied low and a NAND with both inputs
+# joined. A fourth delay gate missed setup at SS by 23 ps.
 set pin [pin_place {cfg_wdata[1]}]
 set bit [$block findNet {cfg_wdata[1]}]
 set step 0
-foreach {kind inputs use} {inv A {pin buffer} nor A {hold delay} aoi {A1 A2} {hold delay} nand {A B} {hold delay}
-                           xor A {hold delay}} {
+foreach {kind inputs use} {inv A {pin buffer} nor A {hold delay} aoi {A1 A2} {hold delay} nand {A B} {hold delay}} {
     set gate [take_spare $kind $pin "cfg_wdata\[1\] $use"]
     foreach input $inputs {
         hook $gate $input $bit
@@ -162,27 +168,27 @@ hook $mode_bit0 D [pin_net $allow_follow Y]
 
 # READ-BACK
 # Bit 1 of the response takes CTRL bit 1 on a read of CTRL, beside the
-# policy counter's bit 1 on a read of STATUS.
+# policy counter's bit 1 on a read of STATUS. The registered terms of the
+# CTRL read are combined first, so that the late read enable passes only
+# the AOI22 and the reset's NOR.
 set place [cell_place $read_bit1]
-set read_write [take_spare nand $place {CTRL read}]
-hook $read_write A $read_enable
-hook $read_write B $write_n
-hook $read_write Y [new_net read_n]
-set read_address [take_spare nand $place {CTRL read}]
-hook $read_address A $address_bit1_n
-hook $read_address B $address_bit0_n
-hook $read_address Y [new_net address_ctrl_n]
-set read_ctrl_high [take_spare nor $place {CTRL read}]
-hook $read_ctrl_high A [pin_net $read_write Y]
-hook $read_ctrl_high B [pin_net $read_address Y]
-hook $read_ctrl_high Y [new_net read_ctrl]
-set merge [take_spare aoi $place {response bit 1}]
+set ctrl_select [take_spare nand $place {CTRL read}]
+hook $ctrl_select A $write_n
+hook $ctrl_select B $address_bit1_n
+hook $ctrl_select Y [new_net ctrl_select_n]
+set ctrl_value [take_spare nand $place {CTRL read}]
+hook $ctrl_value A $address_bit0_n
+hook $ctrl_value B [pin_net $disabled Y]
+hook $ctrl_value Y [new_net ctrl_value_n]
+set ctrl_ready [take_spare nor $place {CTRL read}]
+hook $ctrl_ready A [pin_net $ctrl_select Y]
+hook $ctrl_ready B [pin_net $ctrl_value Y]
+hook $ctrl_ready Y [new_net read_ctrl_ready]
 hook $merge A1 $read_status_running
 hook $merge A2 $counter_bit1
-hook $merge B1 [pin_net $read_ctrl_high Y]
-hook $merge B2 [pin_net $disabled Y]
+hook $merge B1 $read_enable
+hook $merge B2 [pin_net $ctrl_ready Y]
 hook $merge Y [new_net response_bit1_n]
-set response [take_spare nor $place {response bit 1 reset}]
 hook $response A $reset
 hook $response B [pin_net $merge Y]
 hook $response Y [new_net response_bit1]
