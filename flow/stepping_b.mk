@@ -71,11 +71,12 @@ $(SLICE_B_FINAL) &: $(SLICE_B)/final.sum
 	$(SLICE_B_ENV) STEPPING_A_DB=$(SLICE)/final.odb TOP_WIRES=$(SLICE_B)/top_wires.txt \
 		$(call layout,flow/l2_slice/stepping_b.tcl,$(SLICE_B)/final.log)
 
-$(SLICE_B)/clearance.sum: SUM_INPUTS = $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B)/top_wires.sum
-$(SLICE_B)/clearance.sum: $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.sum: SUM_INPUTS = $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B_LEF) $(SLICE_B)/top_wires.sum
+$(SLICE_B)/clearance.sum: $(SLICE_B)/final.def $(CLUSTER_B)/final.def $(SLICE_B_LEF) $(SLICE_B)/top_wires.sum
 $(SLICE_B)/clearance.pass: $(SLICE_B)/clearance.sum
 	rm -f $@
-	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS:$(CLUSTER)/final.def=$(CLUSTER_B)/final.def) --check $(SLICE_B)/final.def
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS:$(CLUSTER)/final.def=$(CLUSTER_B)/final.def) --check $(SLICE_B)/final.def \
+		--abstract $(SLICE_B_LEF)
 	touch $@
 
 $(SLICE_B)/gds.sum: SUM_INPUTS = $(SLICE_B)/final.def flow/common/stream_gds.py
@@ -97,6 +98,7 @@ $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice
 
 # The abstract is stepping A's, with the change's new shapes added as drawn,
 # because the top of A is routed against A's obstructions and keeps its wires.
+# New metal that continues a pin on its layer is drawn as that pin.
 $(SLICE_B)/abstract.sum: SUM_INPUTS = $(CLUSTER_SLICE_LEF) $(SLICE)/final.def $(SLICE_B)/final.def \
 	scripts/stepping_abstract.py scripts/top_wires.py scripts/layout_files.py
 $(SLICE_B)/abstract.sum: $(CLUSTER_SLICE_LEF) $(SLICE)/final.def $(SLICE_B)/final.def

@@ -5,7 +5,7 @@ import os
 import sys
 
 from layout_files import ParseError, open_text, read_lef
-from top_wires import new_shapes, read_design, read_tech
+from top_wires import new_shapes, read_design, read_tech, touches
 
 
 # The abstract of a metal-only stepping is the earlier stepping's abstract
@@ -29,6 +29,54 @@ def check_pins(lef_pins, before, after):
     if sorted(before.pins) != sorted(after.pins):
         changed = sorted(set(before.pins) ^ set(after.pins))[:5]
         raise ParseError(f"the change moved, added or removed pin shapes: {changed}")
+
+
+# New metal of a pin's own net on the pin's layer that runs on from the pin
+# is written as further shapes of that pin, not as obstructions. A top wire
+# of the same net may lie over it, as over the pin itself, where an
+# obstruction would read as a short.
+def pin_extensions(after, added):
+    """{index into added: pin} of the new shapes that continue a pin on its layer."""
+    net_of_pin = {pin: net for net, connections, _ in after.nets for inst, pin in connections if inst == "PIN"}
+    extensions = {}
+    for name, layer, *box in after.pins:
+        reached = [tuple(box)]
+        candidates = {index: shape[2:] for index, shape in enumerate(added)
+                      if shape[0] == net_of_pin.get(name) and shape[1] == layer and index not in extensions}
+        grown = True
+        while grown:
+            grown = False
+            for index, shape in list(candidates.items()):
+                if any(touches(shape, other) for other in reached):
+                    extensions[index] = name
+                    reached.append(shape)
+                    del candidates[index]
+                    grown = True
+    return extensions
+
+
+def pin_port_end(lines, macro, pin, layer):
+    """The line after which a rectangle on the layer joins the pin's first port."""
+    in_macro = in_pin = in_port = False
+    current = None
+    last = None
+    for number, line in enumerate(lines):
+        words = line.replace(";", " ").split()
+        if words[:2] == ["MACRO", macro]:
+            in_macro = True
+        elif in_macro and words == ["PIN", pin]:
+            in_pin = True
+        elif in_pin and words == ["PORT"]:
+            in_port = True
+        elif in_port and words[:1] == ["LAYER"]:
+            current = words[1]
+        elif in_port and words[:1] == ["RECT"] and current == layer:
+            last = number
+        elif in_port and words == ["END"]:
+            break
+    if last is None:
+        raise ParseError(f"pin {pin} of {macro} has no port on {layer}")
+    return last
 
 
 def obstruction_section(lines, macro):
@@ -79,14 +127,18 @@ def write_abstract(args):
     if unknown:
         raise ParseError(f"new shapes on layers that the technology does not route: {' '.join(unknown)}")
 
+    extended = pin_extensions(after, added)
     with open_text(args.lef) as handle:
         lines = handle.read().split("\n")
     start, end, last = obstruction_section(lines, args.master)
+    inserts = {}
+    for pin, layer, *box in sorted({(pin, *added[index][1:]) for index, pin in extended.items()}):
+        inserts.setdefault(pin_port_end(lines, args.master, pin, layer), []).append(
+            f"        RECT  {' '.join(microns(value, after.units) for value in box)} ;")
     rectangles = {}
-    for _, layer, *box in sorted(set(added)):
+    for _, layer, *box in sorted({shape for index, shape in enumerate(added) if index not in extended}):
         rectangles.setdefault(layer, []).append(
             f"     RECT  {' '.join(microns(value, after.units) for value in box)} ;")
-    inserts = {}
     for layer in sorted(rectangles, key=lambda name: layers[name].number):
         if layer in last:
             inserts.setdefault(last[layer], []).extend(rectangles[layer])
@@ -102,7 +154,8 @@ def write_abstract(args):
     counts = " ".join(f"{layer} {len(rectangles[layer])}" for layer in
                       sorted(rectangles, key=lambda name: layers[name].number))
     print(f"{args.out}: {sum(len(value) for value in rectangles.values())} obstructions added to the abstract "
-          f"of {args.lef} ({counts}), pins as before")
+          f"of {args.lef} ({counts}), {len(extended)} shapes added to pins: "
+          f"{' '.join(sorted(set(extended.values()))) or 'none'}")
 
 
 def main():

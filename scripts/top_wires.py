@@ -517,6 +517,11 @@ def write_obstructions(args):
 # routing check with such corners beside top wires that end 24 nm away. The
 # PARALLELEDGE condition of the M2 and M3 end-of-line rule is not read (the
 # rule is applied everywhere), and corner spacing is not judged.
+#
+# New metal of a pin's own net is one with the top's wires of that net only
+# where the abstract draws it as the pin. Elsewhere the top sees it as an
+# obstruction, so it is held to plain spacing against those wires as well
+# (their end-of-line rules are not judged).
 class Rules:
     def __init__(self, layer, units):
         self.cut = layer.kind == "CUT"
@@ -653,11 +658,24 @@ def check_clearance(args):
             metal.setdefault((net, layer), []).append(tuple(box))
     for name, layer, *box in after.pins:
         metal.setdefault((net_of_pin.get(name, name), layer), []).append(tuple(box))
+    abstract = master
+    if args.abstract:
+        macros, _ = read_lef([args.abstract])
+        if args.master not in macros:
+            raise ParseError(f"{args.abstract}: no macro {args.master}")
+        abstract = macros[args.master]
+    drawn_pins = {}
+    for name, pin in abstract.pins.items():
+        for layer, *box in pin.shapes:
+            drawn_pins.setdefault((net_of_pin.get(name, name), layer), db.Region()).insert(
+                db.Box(*(round(value * units) for value in box)))
 
     # new shapes by layer, in cells of 1 um
     cell = units
     grid = {}
     checked = [(net_of_pin.get(net, net), layer, *box) for net, layer, *box in new if layer in rules]
+    in_pin = [(db.Region(db.Box(*box)) - drawn_pins.get((net, layer), db.Region())).is_empty()
+              for net, layer, *box in checked]
     for index, (net, layer, *box) in enumerate(checked):
         reach = rules[layer].reach
         for gx in range((box[0] - reach) // cell, (box[2] + reach) // cell + 1):
@@ -707,6 +725,13 @@ def check_clearance(args):
             for index in hits:
                 net = checked[index][0]
                 if pins_of.get(net, set()) & landed:
+                    if not in_pin[index]:
+                        for other in boxes:
+                            distance = gap(checked[index][2:], other)
+                            required = rule.required(checked[index][2:], other)
+                            if distance < required * required:
+                                what = "a short" if distance < 0 else f"spacing {required}"
+                                faults.setdefault(index, set()).add((what + " outside the pin", top_net, inst))
                     continue
                 by_net.setdefault(net, []).append(index)
             if not by_net:
@@ -843,6 +868,8 @@ def main():
     parser.add_argument("--top-layer", help="the block's highest routing layer; shapes above it are left out")
     parser.add_argument("--out", help="obstructions to write")
     parser.add_argument("--check", dest="changed_def", help="the changed block's DEF to check")
+    parser.add_argument("--abstract", help="with --check: the changed block's abstract, whose pins the top's wires "
+                                           "of their own net may meet (default: the block's LEF)")
     parser.add_argument("--near", dest="near_def", help="the changed block's DEF, whose new metal the top's nets "
                                                         "must clear (with --nets-out)")
     parser.add_argument("--nets-out", help="the top's nets to route again")

@@ -29,8 +29,10 @@ END LIBRARY
 """
 
 
-def block_def(wires, pin_x=3000):
-    nets = "\n".join(f"    - w{index} + USE SIGNAL\n      + ROUTED {wire} ;" for index, wire in enumerate(wires))
+def block_def(wires, pin_x=3000, pin_wire=None):
+    nets = [f"    - w{index} + USE SIGNAL\n      + ROUTED {wire} ;" for index, wire in enumerate(wires)]
+    if pin_wire:
+        nets.append(f"    - a ( PIN a ) + USE SIGNAL\n      + ROUTED {pin_wire} ;")
     return f"""VERSION 5.8 ;
 DESIGN blk ;
 UNITS DISTANCE MICRONS 1000 ;
@@ -41,17 +43,17 @@ PINS 1 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( {pin_x} 42 ) N ;
 END PINS
-NETS {len(wires)} ;
-{nets}
+NETS {len(nets)} ;
+{chr(10).join(nets)}
 END NETS
 END DESIGN
 """
 
 
-def run(tmp_path, changed_wires, pin_x=3000):
+def run(tmp_path, changed_wires, pin_x=3000, pin_wire=None):
     (tmp_path / "blk.lef").write_text(BLOCK_LEF)
     (tmp_path / "before.def").write_text(block_def(["M4 ( 6000 3000 ) ( 8000 * )"]))
-    (tmp_path / "after.def").write_text(block_def(changed_wires, pin_x))
+    (tmp_path / "after.def").write_text(block_def(changed_wires, pin_x, pin_wire))
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "stepping_abstract.py"),
                              "--tech-lef", tech_lef(platform_dir()), "--lef", str(tmp_path / "blk.lef"),
                              "--master", "blk", "--before", str(tmp_path / "before.def"),
@@ -97,3 +99,28 @@ def test_moved_pin_fails(tmp_path):
     status, output = run(tmp_path, ["M4 ( 6000 3000 ) ( 8000 * )"], pin_x=3048)
     assert status == 1
     assert "the change moved, added or removed pin shapes" in output
+
+
+def pin_rectangles(path):
+    rectangles = []
+    inside = False
+    for line in path.read_text().splitlines():
+        words = line.replace(";", "").split()
+        if words == ["PIN", "a"]:
+            inside = True
+        elif inside and words == ["END", "a"]:
+            break
+        elif inside and words[0] == "RECT":
+            rectangles.append(tuple(float(value) for value in words[1:]))
+    return rectangles
+
+
+def test_pin_metal_past_pin_joins_pin(tmp_path):
+    status, output = run(tmp_path, ["M4 ( 6000 3000 ) ( 8000 * )"],
+                         pin_wire="M5 ( 3000 12 ) ( * 204 ) VIA45 NEW M4 ( 3000 204 ) ( 3500 * )")
+    assert status == 0, output
+    assert pin_rectangles(tmp_path / "out.lef") == [(2.988, 0.0, 3.012, 0.084), (2.988, 0.0, 3.012, 0.216),
+                                                     (2.988, 0.181, 3.012, 0.227)]
+    layers = obstructions(tmp_path / "out.lef")
+    assert "M5" not in layers
+    assert len(layers["M4"]) == 3 and len(layers["V4"]) == 1

@@ -58,10 +58,10 @@ END DESIGN
 """
 
 
-def run(tmp_path, *args, top=TOP_DEF, block_wires=("M4 ( 6000 3000 ) ( 8000 * )",)):
+def run(tmp_path, *args, top=TOP_DEF, block_wires=("M4 ( 6000 3000 ) ( 8000 * )",), block=None):
     (tmp_path / "blk.lef").write_text(BLOCK_LEF)
     (tmp_path / "top.def").write_text(top)
-    (tmp_path / "blk.def").write_text(block_def(block_wires))
+    (tmp_path / "blk.def").write_text(block or block_def(block_wires))
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_wires.py"),
                              "--def", str(tmp_path / "top.def"), "--master", "blk",
                              "--lef", tech_lef(platform_dir()), "--lef", str(tmp_path / "blk.lef"),
@@ -178,3 +178,43 @@ def test_top_net_at_spacing_is_not_listed(tmp_path):
     status, output = run(tmp_path, "--near", str(tmp_path / "changed.def"), "--nets-out", str(tmp_path / "nets.txt"))
     assert status == 0, output
     assert (tmp_path / "nets.txt").read_text() == ""
+
+
+# Net a leaves its pin on M5 up to y = 227 nm and turns onto M4, where n2,
+# the top's wire of the same net, runs on over the pin's track up to 612 nm.
+def pinned_def(pin_wire=None):
+    net = f"    - a ( PIN a ) + USE SIGNAL\n      + ROUTED {pin_wire} ;\n" if pin_wire else ""
+    return f"""VERSION 5.8 ;
+DESIGN blk ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 5000 ) ;
+PINS 1 ;
+    - a + NET a + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 3000 42 ) N ;
+END PINS
+NETS {1 if pin_wire else 0} ;
+{net}END NETS
+END DESIGN
+"""
+
+
+def check_pin_net(tmp_path, *args):
+    (tmp_path / "changed.def").write_text(pinned_def("M5 ( 3000 12 ) ( * 204 ) VIA45 NEW M4 ( 3000 204 ) ( 3500 * )"))
+    status, output = run(tmp_path, "--check", str(tmp_path / "changed.def"), *args, block=pinned_def())
+    return status, output
+
+
+def test_pin_net_past_pin_under_own_top_wire_fails(tmp_path):
+    status, output = check_pin_net(tmp_path)
+    assert status == 1
+    assert "a on M5 at (2.988 0.000 3.012 0.216) um: a short outside the pin to n2 in u0" in output
+    assert "FAIL top wire clearance: 2 of" in output
+
+
+def test_pin_net_past_pin_drawn_as_pin_passes(tmp_path):
+    (tmp_path / "abstract.lef").write_text(BLOCK_LEF.replace(
+        "RECT 2.988 0 3.012 0.084 ;", "RECT 2.988 0 3.012 0.084 ;\n        RECT 2.988 0 3.012 0.227 ;"))
+    status, output = check_pin_net(tmp_path, "--abstract", str(tmp_path / "abstract.lef"))
+    assert status == 0, output
