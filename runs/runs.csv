@@ -51,3 +51,6 @@ cluster-flat-2,4fce623,l2_cluster,flat,-1.1,-20.3,,,,,
 cluster-stepb-5,d9585fd,l2_cluster_b,signoff,3.1,,5.2,,222,630086,
 cluster-stepb-8,158fa4d,l2_slice_b,stepping_b,-196.1,-219.1,-0.9,,0,30377,
 cluster-stepb-8,158fa4d,l2_cluster_b,stepping_b,-198.4,-6628.4,-4.0,,0,447292,
+cluster-stepb-9,fade2a5,l2_slice_b,stepping_b,11.8,0.0,-0.9,,0,30377,
+cluster-stepb-9,fade2a5,l2_slice_b,signoff,6.1,,2.3,,0,,
+cluster-stepb-9,d292a2d,l2_cluster_b,stepping_b,-15.2,-5735.0,-4.0,,0,447292,
