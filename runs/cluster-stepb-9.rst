@@ -148,9 +148,15 @@ Results
    * - Layout tool's setup at SS, cluster
      - -198.4 ps
      - -15.2 ps (A: -10.6 ps)
-   * - Cluster ``[frozen]``, LVS, routing
-     - pass, pass, 3 shorts and 9 keep-outs
-     - running in ``build/sig.b4``, started 19:44 UTC
+   * - Cluster ``[frozen]``
+     - pass, 909 s
+     - pass, 5 of 5 items, 651 s
+   * - Cluster LVS
+     - shorts 0, opens 0 (fails only on the pending row)
+     - 7 of 8 items, 2,684 s (fails only on the pending row ``l2_cluster_b:lvs``, under which nothing fails)
+   * - Cluster routing
+     - 3 M5 shorts and 9 M5 keep-outs at ``cfg_wdata[1]``
+     - no verdict, still running in ``build/sig.b4`` at 20:32 UTC
 
 The cluster's worst path in the layout tool is now the top's own change,
 ``u_order.compare_line[31]`` to ``spare_87_flop`` at -15.2 ps, which the
@@ -160,7 +166,11 @@ are stepping A's ``core_wdata`` inputs into ``u_slice1`` (-10.7 ps).
 Not covered
 -----------
 
-* The cluster's sign-off run had no verdict at the time of writing.
+* The cluster's routing check had no verdict at the time of writing. Its
+  first three strips of 17 um tiles list 0, 0 and 4 markers, the same
+  markers as in cluster-stepb-8. In that run the ``cfg_wdata[1]`` markers
+  first showed in the sixth strip, so whether they are gone is still to
+  be read.
 * The equivalence proof of the slice's changed netlist was not run. The
   read-back's logic was rebuilt from the same function, but no proof has
   judged it.
