@@ -17,9 +17,10 @@ Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
-that make builds at aeb1891 (runs slice-signoff-9 and cluster-signoff-7),
-from which runs slice-stepb-3 and cluster-stepb-4 made stepping B, and on
-the views that ``make handoff`` built from them. A figure that rests on the
+of the RTL of ccbe413, which make builds at f87336b (runs slice-signoff-11
+and cluster-signoff-8), and on the views that ``make handoff`` built from
+them, unless a figure names another run. Stepping B's figures name their
+runs (section Stepping B). A figure that rests on the
 SRAMs' abstract models is an estimate (see Estimates).
 
 Outline and pins
@@ -519,15 +520,19 @@ Both changes take cells of the spare groups placed with stepping A
      - 8
      - cluster-stepb-4
 
-Stepping B's cluster is not signed off, so its views are not fit for
-sign-off at the chip. Its whole run (cluster-stepb-5) met setup at SS by
-3.1 ps and hold at FF by 5.2 ps with the base layers of stepping A, and
-failed LVS and the routing check on shorts between the top's wires and
-metal that the slice's change added inside the slice outlines. The
-slice's change is now routed clear of the top's wires, and the slice's
-abstract of stepping B is stepping A's with the change's new shapes
-added as obstructions, so its pins and outline are A's (run
-cluster-stepb-7).
+Stepping B is not signed off at either level on the layouts of the
+mended RTL, so its views are not fit for sign-off at the chip. On the
+earlier layouts, the whole run of its cluster (cluster-stepb-5) met
+setup at SS by 3.1 ps and hold at FF by 5.2 ps with the base layers of
+stepping A, and failed LVS and the routing check on shorts between the
+top's wires and metal that the slice's change added inside the slice
+outlines. The slice's change is now routed clear of the top's wires,
+and the slice's abstract of stepping B is stepping A's with the change's
+new shapes added as obstructions, except new metal that continues a pin
+on the pin's own layer, which is drawn as part of that pin; its outline
+and pin positions are A's (runs cluster-stepb-7 and cluster-stepb-9).
+The spare counts in the table above are of the earlier layouts and were
+not counted again on the new ones.
 
 Estimates
 =========
@@ -544,8 +549,8 @@ that depends on them is an estimate:
   SRAM, the slices' way mux among them, is an estimate at both corners.
 * The SRAM views carry no power. Sign-off's power run counts each
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
-  requirements' figures. The last power figure, 812 mW for the cluster
-  of which 790 mW in the slices (98.7 mW each), came from run
-  cluster-signoff-2 on an older layout. The IR figures above rest on the
-  same macro estimates. No power run has been made on the layouts handed
-  over.
+  requirements' figures. On the layouts handed over the slice's power run
+  gave 98.95 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-11),
+  and the top's 18.9 mW without the slices (run cluster-signoff-8), so
+  the cluster draws about 810 mW. The IR figures rest on the same macro
+  estimates.
