@@ -34,7 +34,16 @@ Its DRC had judged 410 of its 1,282 windows in two hours at 3.5 windows
 a minute, about half the rate of cluster-signoff-8 (12 jobs, less beside
 it), so the run can't end before about 00:30.
 Routing, LVS, clocks, the timing audit's checks (sdc, constrained,
-exceptions) and levels had no verdict yet. Cluster-signoff-8 passed
+exceptions) and levels had no verdict yet. By 21:20 the audit's checks
+had passed::
+
+    PASS  exceptions   3 of 3 items passed, 14568 s
+    PASS  clocks       16 of 16 items passed, 14570 s
+    PASS  constrained  19 of 19 items passed, 14570 s
+    PASS  sdc          21 of 21 items passed, 14577 s
+
+so the shift bound of ``scan_en`` from the port matches paths on the
+final netlist, as the early run's open row says. Cluster-signoff-8 passed
 routing, DRC, LVS, clocks, sdc and constrained on the same DEF and GDS.
 
 Figures read from the run's own tool logs, ahead of its report: static
