@@ -448,12 +448,13 @@ shift edge after it. The scan shift simulation asserts this spacing.
 
 Lockup latches sit where a chain passes from one clock tree to another.
 The top's chains are stitched again by clock leaf after the tree is
-built, so their lengths follow the layout. In the final netlist of run
-cluster-route-4 the slice chains held 2,392 flops each, chains 32 to 35
-2,731 to 2,732 and chain 36 82, and a shift simulation passed every bit
-through all 37 chains. Neither the lengths nor the shift have been
-checked on the layouts handed over. Stepping B keeps A's chains, because
-the spare flops that it uses were on them from stepping A on.
+built, so their lengths follow the layout. In the final netlists of the
+layouts handed over, the slice chains hold 2,393 flops each, chains 32
+to 35 2,862 to 2,863 and chain 36 84, and a shift simulation of those
+netlists passed every bit through all 4 chains of the slice and all 37
+of the cluster (``make checks CHECK_STAGE=final`` on b075141, see the
+README). Stepping B keeps A's chains, because the spare flops that it
+uses were on them from stepping A on.
 
 Stepping B
 ==========

@@ -495,10 +495,11 @@ The mesh must:
   same line sees the written data.
 * always return write-back credits, so a write-back never waits on a read.
 * have at most sixteen snoops open, with distinct ids.
-* send no part of a FILL, header or beat, for a line while a snoop of
-  that line that it sent earlier is still open, that is, until the
-  snoop's SNOOP_ANSWER and any data beats have arrived, and send no snoop
-  of a line between the first beat and the header of a FILL of that line.
+* send no part of a FILL for a line while a snoop of that line that it
+  sent before the FILL's header and first beat is still open, that is,
+  until the snoop's SNOOP_ANSWER and any data beats have arrived; a FILL
+  once begun is completed. When beats of a FILL precede its header, send
+  no snoop of that line until the header.
 * grant at most 31 outstanding credits of each outbound kind.
 
 The cluster sends a WRITEBACK or SNOOP_ANSWER header at least one cycle
