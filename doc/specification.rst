@@ -1671,12 +1671,17 @@ Return priority at the top
    arbiter with separate grants would have needed five gates each, 40 in
    all, which is why A's arbiter is written around one net.
 
-   On A's final cluster the change took 19 spare gates and 8 spare flops
-   (run cluster-stepb-2). Bit 1 of each counter stands 45 to 80 um from its
-   arbiter, so a spare flop beside the NAND copies it and an AOI22 inverts
-   the copy, and the routed repair had rebuilt three arbiters' grant logic
-   to read the turn register directly, which took an inverter of the new
-   ``return_turn`` each.
+   Bit 1 of each counter stands 45 to 80 um from its arbiter. The gate
+   reads either the counter's own inverted output or a spare flop that
+   copies bit 1 from the counter's D net, which moves the long wire from
+   the output to the D net and loads the counter's D driver with it. For
+   each slice the change tries the counter and every free spare flop
+   within 60 um of that driver, and takes the choice whose worst slack
+   over the eight slices is best. Where the routed repair of A rebuilt an
+   arbiter's grant logic to read the turn register directly, those pins
+   move to the new gate. On A's final cluster the change takes 21 spare
+   gates and 5 spare flops, and three slices read their counter directly
+   (run cluster-stepb-10).
 
    Both classes wait for a slice only while it has a returning line and an
    incoming spill on their way, which hold two of its three receive-buffer

@@ -86,21 +86,27 @@ proc isolate_chain {slice copy} {
     hook $isolator Y $hop
 }
 
+# Without a copy the gate reads the counter's own QN.
 proc hook_priority {slice gate inverter copy} {
     set turn_buffer [lindex $::arbiters $slice]
     set counter [lindex $::counters $slice]
     set turn_n [pin_net $turn_buffer A]
     set readers [turn_readers $turn_buffer]
-    hook $copy D [pin_net $counter D]
-    isolate_chain $slice $copy
+    if {$copy eq ""} {
+        set bit_n [pin_net $counter QN]
+    } else {
+        hook $copy D [pin_net $counter D]
+        isolate_chain $slice $copy
+        set bit_n [pin_net $copy QN]
+    }
     join_inputs $inverter [expr {[string match *_nand [$inverter getName]] ? {A B} : {A}}] $turn_n
     hook $inverter Y [new_net turn_$slice]
     if {[string match *_aoi [$gate getName]]} {
         join_inputs $gate {A1 A2} [pin_net $inverter Y]
-        join_inputs $gate {B1 B2} [pin_net $copy QN]
+        join_inputs $gate {B1 B2} $bit_n
     } else {
         hook $gate A [pin_net $inverter Y]
-        hook $gate B [pin_net $copy QN]
+        hook $gate B $bit_n
     }
     hook $gate Y [new_net return_turn_n_$slice]
     hook $turn_buffer A [pin_net $gate Y]
@@ -134,10 +140,14 @@ proc unhook_priority {saved} {
 
 # CHOICE OF SPARES
 # Every NOR or AOI22 within 40 um of the arbiter's inverter, with the
-# inverter or NAND2 of its own group, is tried with every free flop within
-# 60 um of the counter's D driver whose group still has its XOR2. A try is
-# scored by the worst setup slack at the gate, the inverter, the copy's D
-# and the counter's D, on placement estimates that foretell the extraction. On the cluster of run
+# inverter or NAND2 of its own group, is tried with the counter's own QN
+# and with every free flop within 60 um of the counter's D driver whose
+# group still has its XOR2. A try is scored by the worst setup slack at
+# the gate, the inverter, the copy's D and the counter's D, on placement
+# estimates that foretell the extraction. A copy loads the counter's D
+# driver with its wire: on the layout of cluster-stepb-9 a copy 34 um from
+# an AO32x1 took the counter's D from +62.6 to -8.4 ps and its own D to
+# -15.2 ps at SS, while each counter's QN had about 500 ps to spare. On the cluster of run
 # cluster-stepb-2 these came within -9 to +18 ps of the routed figures,
 # and the plain wire estimate missed wires over 45 um by up to 48 ps. The
 # eight slices then take the choice whose worst score is best.
@@ -161,19 +171,20 @@ foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters counter $counters {
     set tries {}
     foreach pair $gates {
         lassign $pair gate inverter
-        foreach copy $copies {
-            set saved [concat [chain_loads $copy] [pin_nets [concat $gate $inverter $copy [chain_isolator $copy] \
+        foreach copy [concat [list ""] $copies] {
+            set cells [concat $gate $inverter [expr {$copy eq "" ? {} : [list $copy [chain_isolator $copy]]}]]
+            set saved [concat [expr {$copy eq "" ? {} : [chain_loads $copy]}] [pin_nets [concat $cells \
                 [lindex $arbiters $slice] [lmap reader [turn_readers $turn_buffer] {lindex $reader 0}]]]]
             set changed $::changed_nets
             set ::trial_nets [dict create turn_$slice 1 return_turn_n_$slice 1 scan_hop_$slice 1]
             hook_priority $slice $gate $inverter $copy
             estimate_parasitics -placement
-            set score [tcl::mathfunc::min {*}[lmap pin [list [$gate getName]/Y [$inverter getName]/Y [$copy getName]/D [$counter getName]/D] {
-                get_property [get_pins $pin] slack_max
-            }]]
+            set pins [list [$gate getName]/Y [$inverter getName]/Y [$counter getName]/D]
+            if {$copy ne ""} { lappend pins [$copy getName]/D }
+            set score [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] slack_max }]]
             unhook_priority $saved
             set ::changed_nets $changed
-            lappend tries [list [expr {-$score}] [list $gate $inverter $copy]]
+            lappend tries [list [expr {-$score}] [lrange $cells 0 2]]
         }
     }
     if {![llength $tries]} { error "slice $slice has no spares within reach" }
@@ -187,11 +198,14 @@ foreach slice {0 1 2 3 4 5 6 7} pick $picks option $options counter $counters {
     lassign [lindex $option $pick] cost cells
     lassign $cells gate inverter copy
     set turn_buffer [lindex $arbiters $slice]
-    puts [format "STEPPING B slice %d: %s, %s and %s, estimated %.1f ps" $slice [$gate getName] [$inverter getName] [$copy getName] [expr {-$cost}]]
+    puts [format "STEPPING B slice %d: %s, %s and %s, estimated %.1f ps" $slice [$gate getName] [$inverter getName] \
+        [expr {$copy eq "" ? "the counter's own QN" : [$copy getName]}] [expr {-$cost}]]
     claim_spare [lindex [split [$gate getName] _] end] $gate [cell_place $turn_buffer] "slice $slice return_turn inverted"
     claim_spare [lindex [split [$inverter getName] _] end] $inverter [cell_place $turn_buffer] "slice $slice turn"
-    claim_spare flop $copy [cell_place $counter] "slice $slice fill credit bit 1 copy"
-    claim_spare xor [chain_isolator $copy] [cell_place $copy] "slice $slice scan hop of the copy"
+    if {$copy ne ""} {
+        claim_spare flop $copy [cell_place $counter] "slice $slice fill credit bit 1 copy"
+        claim_spare xor [chain_isolator $copy] [cell_place $copy] "slice $slice scan hop of the copy"
+    }
     hook_priority $slice $gate $inverter $copy
 }
 
