@@ -47,6 +47,9 @@ def main():
     parser.add_argument("--remove-instances", action="append", default=[])
     parser.add_argument("--keep-instance", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[],
+                        help="NAME=VALUE held for --reset-cycles ticks at the start of both designs")
+    parser.add_argument("--reset-cycles", default="4")
     parser.add_argument("--threads", default="6")
     parser.add_argument("--wall", default="1800")
     parser.add_argument("--held-bypass", action="store_true",
@@ -96,6 +99,8 @@ def main():
         "coarse_cells: true",
         "clock: [%s]" % ", ".join("'%s'" % clock for clock in args.clock),
         "constants: {%s}" % constants,
+        *(["reset: {%s}" % ", ".join("%s: %s" % tuple(item.split("=")) for item in args.reset),
+           "reset_cycles: %s" % args.reset_cycles] if args.reset else []),
         *(["hints: ['in/stages']"] if args.stages else []),
         "threads: %s" % args.threads,
         "budget_wall_s: %s" % args.wall,
