@@ -169,7 +169,7 @@ $(CLUSTER_B)/equivalence.pass: $(CLUSTER_B)/equivalence.sum
 	$(call equivalence,l2_cluster,$(CLUSTER_B)/final.v,,$(CLUSTER_B)/equivalence,\
 		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(CLUSTER_B)) --constant scan_en=0 \
 		--constant test_mode=0 --held-bypass --clock clk --clock reg_clk --reset rst_n=0 --reset reg_rst_n=0 \
-		--reset-cycles 6,$(CLUSTER_B_RTL))
+		--reset-cycles 6 --wall 2400,$(CLUSTER_B_RTL))
 	touch $@
 
 # SPARE MAP
