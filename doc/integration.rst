@@ -514,26 +514,22 @@ Both changes take cells of the spare groups placed with stepping A
      - ``l2_slice``
      - 16
      - 2
-     - slice-stepb-3
+     - cluster-stepb-9
    * - return priority
      - ``l2_cluster``
-     - 24
-     - 8
-     - cluster-stepb-4
+     - 21
+     - 5
+     - cluster-stepb-10
 
-Stepping B is not signed off at either level on the layouts of the
-mended RTL, so its views are not fit for sign-off at the chip. On the
-earlier layouts, the whole run of its cluster (cluster-stepb-5) met
-setup at SS by 3.1 ps and hold at FF by 5.2 ps with the base layers of
-stepping A, and failed LVS and the routing check on shorts between the
-top's wires and metal that the slice's change added inside the slice
-outlines. The slice's change is now routed clear of the top's wires,
-and the slice's abstract of stepping B is stepping A's with the change's
-new shapes added as obstructions, except new metal that continues a pin
-on the pin's own layer, which is drawn as part of that pin; its outline
-and pin positions are A's (runs cluster-stepb-7 and cluster-stepb-9).
-The spare counts in the table above are of the earlier layouts and were
-not counted again on the new ones.
+The slice of stepping B is signed off on the layouts of the mended RTL
+(SIGNOFF PASS, run slice-stepb-4): setup at SS +6.1 ps and hold at FF
++2.3 ps, with the base layers of stepping A. Its abstract is stepping
+A's with the change's new shapes added as obstructions, except new metal
+that continues a pin on the pin's own layer, which is drawn as part of
+that pin; its outline and pin positions are A's. The cluster of stepping
+B is not signed off: its timing passes sign-off's slack check (setup at
+SS +1.5 ps, hold at FF +5.0 ps, run cluster-stepb-10), and no whole run
+has judged it, so its views are not yet fit for sign-off at the chip.
 
 Estimates
 =========
