@@ -5,13 +5,13 @@ l2_cluster,bench_remote_return_cycles,6.48
 l2_cluster,cell_area_um2,11069.5
 l2_cluster,core_area_um2,630086
 l2_cluster,die_area_um2,630086
-l2_cluster,excepted_endpoints,26325
+l2_cluster,excepted_endpoints,26409
 l2_cluster,exceptions,20
 l2_cluster,hold_slack_ns,0.004702
 l2_cluster,max_delays_ns,31.35
 l2_cluster,multicycles,5
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,18.8771
+l2_cluster,power_mw,810.514
 l2_cluster,setup_slack_ns,0.001494
 l2_cluster,synth_cells,32442
 l2_cluster,timed_endpoints,68117
