@@ -42,7 +42,7 @@ Figures
      - +1.5 ps (``u_order.event_fields[8]`` to ``u_slice0/xbar_evt[8]``),
        +4.7 ps (``mesh_in_data[37]``)
    * - Synthesised cells (top), wire length
-     - 32,442, 2,367,700 um
+     - 32,442, 2,367,750 um
    * - Power at TT
      - 810.5 mW, each slice at the 98.95 mW of its own run
    * - Static IR drop
