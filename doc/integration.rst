@@ -18,10 +18,10 @@ and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
 of the RTL of ccbe413, which make builds at f87336b (runs slice-signoff-11
-and cluster-signoff-8), and on the views that ``make handoff`` built from
-them, unless a figure names another run. Stepping B's figures name their
-runs (section Stepping B). A figure that rests on the
-SRAMs' abstract models is an estimate (see Estimates).
+and cluster-signoff-10, both SIGNOFF PASS), and on the views that
+``make handoff`` built from them, unless a figure names another run.
+Stepping B's figures name their runs (section Stepping B). A figure that
+rests on the SRAMs' abstract models is an estimate (see Estimates).
 
 Outline and pins
 ================
@@ -352,7 +352,7 @@ capacitance is about 15% above that of sign-off's extraction. Their
 figures are therefore pessimistic for setup against sign-off's: the
 minimum period of ``clk`` at SS reads 918.6 ps in the model, while
 sign-off's slack check of the same layout meets 909 ps with 1.5 ps to
-spare at SS and holds with 4.7 ps at FF (run cluster-signoff-8). At the
+spare at SS and holds with 4.7 ps at FF (run cluster-signoff-10). At the
 slices' core pins the difference was measured on an earlier layout as
 about 11 ps of setup (run cluster-flat-2).
 
@@ -548,6 +548,6 @@ that depends on them is an estimate:
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
   requirements' figures. On the layouts handed over the slice's power run
   gave 98.95 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-11),
-  and the top's 18.9 mW without the slices (run cluster-signoff-8), so
-  the cluster draws about 810 mW. The IR figures rest on the same macro
-  estimates.
+  and the cluster's power run, which counts each slice at that figure,
+  gave 810.5 mW (run cluster-signoff-10). The IR figures rest on the same
+  macro estimates.
