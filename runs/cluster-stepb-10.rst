@@ -75,9 +75,27 @@ per-pin routed slack at the changed cells, against the estimates above:
 slice 0 -8.3, 1 +27.2, 2 -16.2, 3 +34.7, 4 +7.3, 5 +11.0, 6 +2.3,
 7 +4.6 ps.
 
+A second ``--only frozen,lvs,routing -j 3`` run on the same layout,
+from 01:22 beside stepping A's whole run, read the pending rows of
+cluster-stepb-8's layout as they then stood::
+
+    PASS  frozen       5 of 5 items passed, 655 s
+    FAIL  lvs          7 of 8 items passed, 2578 s
+            fail pending/*: nothing fails under the pending row l2_cluster_b:lvs: remove the row
+    FAIL  routing      6 of 7 items passed, 6972 s
+            fail pending/*: nothing fails under the pending row l2_cluster_b:routing: remove the row
+    figures: wire_length_um=2.3686e+06
+
+So LVS and routing are clean on this layout, the ``cfg_wdata[1]`` shorts
+and keep-outs of cluster-stepb-8 among them, and both rows are gone.
+
+The project's equivalence proof of the changed cluster, now with both
+resets held low for six ticks, ends INCONCLUSIVE when its 2,400 s
+budget runs out, with 1,310 registers unpaired and 1,785 points not
+compared in full (1,754 and 2,099 on the layout of cluster-stepb-4).
+
 Not covered
 -----------
 
-* Routing, LVS, DRC, ``[frozen]`` and the rest of the whole run were not
-  run on this layout.
-* The project's equivalence proof of the changed cluster was not run.
+* DRC and the rest of the whole run were not run on this layout before
+  this record was written.
