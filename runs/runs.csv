@@ -54,3 +54,10 @@ cluster-stepb-8,158fa4d,l2_cluster_b,stepping_b,-198.4,-6628.4,-4.0,,0,447292,
 cluster-stepb-9,fade2a5,l2_slice_b,stepping_b,11.8,0.0,-0.9,,0,30377,
 cluster-stepb-9,fade2a5,l2_slice_b,signoff,6.1,,2.3,,0,,
 cluster-stepb-9,d292a2d,l2_cluster_b,stepping_b,-15.2,-5735.0,-4.0,,0,447292,
+slice-signoff-11,e87156c,l2_slice,signoff,6.6,,2.3,,0,54476,
+cluster-flat-3,f87336b,l2_cluster,flat,-4.1,-5.1,4.7,,,,
+cluster-signoff-10,bebb779,l2_cluster,signoff,1.5,,4.7,,0,630086,
+slice-stepb-4,6fa7052,l2_slice_b,signoff,6.1,,2.3,,0,54476,
+cluster-stepb-10,57fca02,l2_cluster_b,stepping_b,-16.2,,,,0,,
+cluster-stepb-10,57fca02,l2_cluster_b,signoff,1.5,,5.0,,,630086,
+cluster-stepb-11,219a227,l2_cluster_b,signoff,1.5,,5.0,,0,630086,

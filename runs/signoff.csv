@@ -16,6 +16,23 @@ l2_cluster,setup_slack_ns,0.001494
 l2_cluster,synth_cells,32442
 l2_cluster,timed_endpoints,68117
 l2_cluster,wire_length_um,2.36775e+06
+l2_cluster_b,bench_line_return_cycles,4
+l2_cluster_b,bench_probe_round_trip_cycles,10
+l2_cluster_b,bench_remote_return_cycles,6.48
+l2_cluster_b,cell_area_um2,11069.5
+l2_cluster_b,core_area_um2,630086
+l2_cluster_b,die_area_um2,630086
+l2_cluster_b,excepted_endpoints,26424
+l2_cluster_b,exceptions,20
+l2_cluster_b,hold_slack_ns,0.005011
+l2_cluster_b,max_delays_ns,31.35
+l2_cluster_b,multicycles,5
+l2_cluster_b,period_ns,0.909
+l2_cluster_b,power_mw,810.519
+l2_cluster_b,setup_slack_ns,0.001476
+l2_cluster_b,synth_cells,32654
+l2_cluster_b,timed_endpoints,68135
+l2_cluster_b,wire_length_um,2.36856e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
