@@ -2112,6 +2112,81 @@ module l2_cluster_tb;
     drain("request behind a spill");
   endtask
 
+  // ROUND TRIP FROM EVERY SLICE
+  // The round-trip limit holds for every pair of slices, so each slice in
+  // turn holds lines that the slice before it loads. A probe is an event, and
+  // L0 takes events ahead of core requests, while a local hit that changes no
+  // tag takes only its own L0 slot. The limit must therefore also hold while
+  // the holder's core streams such hits. Those probes start at four offsets
+  // from one of the stream's lines, to meet every slot of its 4-cycle period.
+  localparam int ROUND_TRIP_LIMIT = 10;
+
+  task automatic round_trip_each_slice();
+    int requester;
+    int local_hit;
+    int trip;
+    int quiet_worst;
+    int stream_worst;
+    int returned;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+
+    // Five probe lines and eight stream lines in each slice, the stream
+    // lines hit once so that later hits change no tag
+    for (int holder = 0; holder < 8; holder++) begin
+      for (int probe = 0; probe < 5; probe++) load(holder, set_line(160 + 5 * holder + probe, 0));
+      for (int line = 0; line < 8; line++) load(holder, set_line(64 + line, 1 + holder));
+      for (int line = 0; line < 8; line++) load(holder, set_line(64 + line, 1 + holder));
+    end
+    drain("round trip set-up");
+
+    quiet_worst = 0;
+    stream_worst = 0;
+    for (int holder = 0; holder < 8; holder++) begin
+      requester = (holder + 7) % 8;
+      load(holder, set_line(160 + 5 * holder, 0), 1);
+      wait_commands(holder, "round trip local hit");
+      local_hit = core_last_latency[holder];
+      wait_cycles(20);
+      load(requester, set_line(160 + 5 * holder, 0), 1);
+      wait_commands(requester, "round trip");
+      trip = core_last_latency[requester] - local_hit - INSTALL_CYCLES;
+      if (trip > quiet_worst) quiet_worst = trip;
+      if (trip > ROUND_TRIP_LIMIT)
+        fail($sformatf("round trip: a probe of slice %0d that hit slice %0d took %0d cycles (remote hit %0d, local hit %0d), over the limit of %0d",
+                       requester, holder, trip, core_last_latency[requester], local_hit, ROUND_TRIP_LIMIT));
+      wait_cycles(20);
+
+      core_base[holder] = set_line(64, 1 + holder);
+      core_count[holder] = 8;
+      core_stride[holder] = 1;
+      core_store_pct[holder] = 0;
+      core_max_open[holder] = 16;
+      core_mode[holder] = MODE_STREAM;
+      wait_cycles(40);
+      for (int offset = 0; offset < 4; offset++) begin
+        returned = core_lines[holder];
+        while (core_lines[holder] == returned) @(posedge clk);
+        wait_cycles(offset);
+        load(requester, set_line(160 + 5 * holder + 1 + offset, 0), 1);
+        wait_commands(requester, "round trip beside a hit stream");
+        trip = core_last_latency[requester] - local_hit - INSTALL_CYCLES;
+        if (trip > stream_worst) stream_worst = trip;
+        if (trip > ROUND_TRIP_LIMIT)
+          fail($sformatf("round trip: a probe of slice %0d that hit slice %0d while core %0d streamed hits took %0d cycles (remote hit %0d, local hit %0d), over the limit of %0d",
+                         requester, holder, holder, trip, core_last_latency[requester], local_hit, ROUND_TRIP_LIMIT));
+      end
+      core_mode[holder] = MODE_DIRECTED;
+      wait_commands(holder, "round trip hit stream");
+      wait_cycles(20);
+    end
+    $display("INFO round trip: worst %0d cycles from an idle slice, %0d beside a hit stream", quiet_worst, stream_worst);
+    drain("round trip");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2145,6 +2220,7 @@ module l2_cluster_tb;
         store_request_kinds();
         hit_behind_four_misses();
         request_behind_spill();
+        round_trip_each_slice();
       end
       "mesh": begin
         test_mesh();
