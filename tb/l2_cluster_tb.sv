@@ -2187,6 +2187,90 @@ module l2_cluster_tb;
     drain("round trip");
   endtask
 
+  // MOVE FROM THE LAST SPILL-QUEUE ENTRY
+  // The dirty-victim case of the move check above, with slice 4 as the
+  // receiver. The receiver first writes back six dirty lines while the mesh
+  // keeps back its data credits, so that every spill-queue entry has sent a
+  // line to the mesh. In the trial four write-backs are held again, X lands
+  // in the last entry, and the receiver's NOTICE finds it there and moves it
+  // into the receiver's own receive buffer. The load of X starts 41 cycles
+  // after the five victims, inside the window of 39 to 44 cycles in which a
+  // sweep of that delay put the NOTICE on X in the last entry. The load must
+  // complete with X's data, and X must end up in one copy that holds every
+  // store.
+  task automatic move_from_last_entry();
+    int receiver;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int stall_sets [$];
+    int write_backs [$];
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    receiver = 4;
+    seventh = (receiver + 2) % 8;
+    for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+
+    // Receive-leader sets of the receiver: X's set, four stall sets and six
+    // write-back sets
+    found = 0;
+    for (int candidate = 0; candidate < 256; candidate++)
+      if (leader_kind[receiver][candidate] == 2'd2) begin
+        if (found == 1) set = candidate;
+        if (found >= 5 && found < 9) stall_sets.push_back(candidate);
+        if (found >= 10) write_backs.push_back(candidate);
+        found++;
+      end
+    x = set_line(set, 0);
+
+    // Every entry sends a write-back
+    foreach (write_backs[entry])
+      for (int way = 0; way < 4; way++) store(receiver, set_line(write_backs[entry], 8 + way), way, 16'hffff);
+    wait_commands(receiver, "move from the last entry set-up");
+    mesh_data_hold = 1;
+    foreach (write_backs[entry]) load(receiver, set_line(write_backs[entry], 12), 1);
+    wait_cycles(300);
+    mesh_data_hold = 0;
+    drain("move from the last entry write-backs");
+
+    // Full sets, each with its oldest line dirty
+    for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+    for (int spiller = 0; spiller < 5; spiller++) begin
+      store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+      for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+    end
+    foreach (stall_sets[entry])
+      for (int way = 0; way < 4; way++) store(receiver, set_line(stall_sets[entry], way), way, 16'hffff);
+    wait_commands(receiver, "move from the last entry set-up");
+    for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "move from the last entry set-up");
+
+    // Receiver's sender held behind its write-backs
+    mesh_data_hold = 1;
+    foreach (stall_sets[entry]) load(receiver, set_line(stall_sets[entry], 4), 1);
+    wait_commands(receiver, "move from the last entry write-backs");
+
+    // Five victims and the receiver's load
+    for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+    wait_cycles(41);
+    load(receiver, x);
+    wait_cycles(150);
+    mesh_data_hold = 0;
+    for (int core = 0; core < 8; core++) wait_commands(core, "move from the last entry");
+
+    // One copy with every store
+    load(seventh, x, 1);
+    store(seventh, x, 3, 16'hffff, 1);
+    wait_commands(seventh, "move from the last entry check");
+    load(receiver, x, 1);
+    wait_commands(receiver, "move from the last entry check");
+    drain("move from the last entry");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2230,6 +2314,7 @@ module l2_cluster_tb;
       "races": begin
         test_races();
         probe_during_move();
+        move_from_last_entry();
       end
       "snoop":    test_snoop();
       "regs":     test_regs();
