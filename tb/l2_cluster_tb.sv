@@ -2271,6 +2271,96 @@ module l2_cluster_tb;
     drain("move from the last entry");
   endtask
 
+  // RECEIVER OUT OF EVENT CREDITS
+  // Slice 0 receives, with its own spills off, and two of its own fills wait
+  // for spill-queue entries while the mesh keeps back its data credits. Cores
+  // 5 and 6 load those lines, so their PROBEs wait in slice 0's event queue
+  // and keep two of its four event credits. Four cores then miss on fresh
+  // lines, whose PROBEs take the other two, while slice 3 spills a clean
+  // victim into the last receive-buffer entry of slice 0, and a burst of
+  // misses from five cores follows. The spill must wait for an event credit of
+  // slice 0, so that its event queue never overflows, and every load must
+  // complete once the data credits return.
+  localparam int CREDIT_RELEASE_CYCLES = 1500;
+
+  task automatic receiver_out_of_credits();
+    int sets [$];
+    int dirty_sets [$];
+    int stream_sets [$];
+    int stream_cores [4] = '{1, 2, 4, 7};
+    int burst_cores [5] = '{1, 2, 3, 4, 7};
+    int spill_set;
+    int waiting [$];
+    int waited;
+    power_on();
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    only_receivers(8'h01, 8'h00);
+    set_spill(0, 0);
+
+    // Receive-leader sets of slices 1 to 7, whose misses make no new receiver
+    for (int set = 0; set < 256; set++)
+      for (int slice = 1; slice < 8; slice++)
+        if (leader_kind[slice][set] == 2'd2) sets.push_back(set);
+    for (int entry = 0; entry < 12; entry++) dirty_sets.push_back(sets[entry]);
+    for (int entry = 12; entry < 20; entry++) stream_sets.push_back(sets[entry]);
+
+    // Dirty sets in slice 0 and a full clean set in slice 3
+    foreach (dirty_sets[entry])
+      for (int way = 0; way < 4; way++) store(0, set_line(dirty_sets[entry], way), way, 16'hffff);
+    spill_set = spill_leader(3, 0);
+    for (int way = 0; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    for (int way = 1; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    wait_commands(0, "receiver out of credits set-up");
+    wait_commands(3, "receiver out of credits set-up");
+
+    // Dirty victims until two own fills wait
+    mesh_data_hold = 1;
+    foreach (dirty_sets[entry]) begin
+      load(0, set_line(dirty_sets[entry], 4));
+      waited = 0;
+      while ((core_open[0] != 0 || core_commands[0].size() != 0) && waited < 150) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 150) waiting.push_back(set_line(dirty_sets[entry], 4));
+      if (waiting.size() == 2) break;
+    end
+    if (waiting.size() != 2) begin
+      fail("receiver out of credits: no fill of slice 0 waited with the write-back data credits held");
+      mesh_data_hold = 0;
+      return;
+    end
+    wait_cycles(60);
+
+    // Held PROBEs of the waiting lines
+    load(5, waiting[0]);
+    load(6, waiting[1]);
+    wait_cycles(60);
+
+    // Stream of misses with the spill, then the burst
+    load(3, set_line(spill_set, 4));
+    for (int miss = 0; miss < 8; miss++)
+      foreach (stream_cores[index]) load(stream_cores[index], set_line(stream_sets[miss], 8 + stream_cores[index]));
+    wait_cycles(250);
+    foreach (burst_cores[index]) load(burst_cores[index], set_line(stream_sets[index], 1));
+    wait_cycles(100);
+
+    mesh_data_hold = 0;
+    waited = 0;
+    while (!quiet() && waited < CREDIT_RELEASE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int core = 0; core < 8; core++)
+      if (core_open[core] != 0 || core_commands[core].size() != 0)
+        fail($sformatf("receiver out of credits: core %0d has %0d requests open %0d cycles after the data credits returned",
+                       core, core_open[core] + core_commands[core].size(), CREDIT_RELEASE_CYCLES));
+    if (errors != 0) return;
+    set_spill(0, 1);
+    drain("receiver out of credits");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2305,6 +2395,7 @@ module l2_cluster_tb;
         hit_behind_four_misses();
         request_behind_spill();
         round_trip_each_slice();
+        receiver_out_of_credits();
       end
       "mesh": begin
         test_mesh();
