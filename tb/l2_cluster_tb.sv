@@ -2112,6 +2112,255 @@ module l2_cluster_tb;
     drain("request behind a spill");
   endtask
 
+  // ROUND TRIP FROM EVERY SLICE
+  // The round-trip limit holds for every pair of slices, so each slice in
+  // turn holds lines that the slice before it loads. A probe is an event, and
+  // L0 takes events ahead of core requests, while a local hit that changes no
+  // tag takes only its own L0 slot. The limit must therefore also hold while
+  // the holder's core streams such hits. Those probes start at four offsets
+  // from one of the stream's lines, to meet every slot of its 4-cycle period.
+  localparam int ROUND_TRIP_LIMIT = 10;
+
+  task automatic round_trip_each_slice();
+    int requester;
+    int local_hit;
+    int trip;
+    int quiet_worst;
+    int stream_worst;
+    int returned;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+
+    // Five probe lines and eight stream lines in each slice, the stream
+    // lines hit once so that later hits change no tag
+    for (int holder = 0; holder < 8; holder++) begin
+      for (int probe = 0; probe < 5; probe++) load(holder, set_line(160 + 5 * holder + probe, 0));
+      for (int line = 0; line < 8; line++) load(holder, set_line(64 + line, 1 + holder));
+      for (int line = 0; line < 8; line++) load(holder, set_line(64 + line, 1 + holder));
+    end
+    drain("round trip set-up");
+
+    quiet_worst = 0;
+    stream_worst = 0;
+    for (int holder = 0; holder < 8; holder++) begin
+      requester = (holder + 7) % 8;
+      load(holder, set_line(160 + 5 * holder, 0), 1);
+      wait_commands(holder, "round trip local hit");
+      local_hit = core_last_latency[holder];
+      wait_cycles(20);
+      load(requester, set_line(160 + 5 * holder, 0), 1);
+      wait_commands(requester, "round trip");
+      trip = core_last_latency[requester] - local_hit - INSTALL_CYCLES;
+      if (trip > quiet_worst) quiet_worst = trip;
+      if (trip > ROUND_TRIP_LIMIT)
+        fail($sformatf("round trip: a probe of slice %0d that hit slice %0d took %0d cycles (remote hit %0d, local hit %0d), over the limit of %0d",
+                       requester, holder, trip, core_last_latency[requester], local_hit, ROUND_TRIP_LIMIT));
+      wait_cycles(20);
+
+      core_base[holder] = set_line(64, 1 + holder);
+      core_count[holder] = 8;
+      core_stride[holder] = 1;
+      core_store_pct[holder] = 0;
+      core_max_open[holder] = 16;
+      core_mode[holder] = MODE_STREAM;
+      wait_cycles(40);
+      for (int offset = 0; offset < 4; offset++) begin
+        returned = core_lines[holder];
+        while (core_lines[holder] == returned) @(posedge clk);
+        wait_cycles(offset);
+        load(requester, set_line(160 + 5 * holder + 1 + offset, 0), 1);
+        wait_commands(requester, "round trip beside a hit stream");
+        trip = core_last_latency[requester] - local_hit - INSTALL_CYCLES;
+        if (trip > stream_worst) stream_worst = trip;
+        if (trip > ROUND_TRIP_LIMIT)
+          fail($sformatf("round trip: a probe of slice %0d that hit slice %0d while core %0d streamed hits took %0d cycles (remote hit %0d, local hit %0d), over the limit of %0d",
+                         requester, holder, holder, trip, core_last_latency[requester], local_hit, ROUND_TRIP_LIMIT));
+      end
+      core_mode[holder] = MODE_DIRECTED;
+      wait_commands(holder, "round trip hit stream");
+      wait_cycles(20);
+    end
+    $display("INFO round trip: worst %0d cycles from an idle slice, %0d beside a hit stream", quiet_worst, stream_worst);
+    drain("round trip");
+  endtask
+
+  // MOVE FROM THE LAST SPILL-QUEUE ENTRY
+  // The dirty-victim case of the move check above, with slice 4 as the
+  // receiver. The receiver first writes back six dirty lines while the mesh
+  // keeps back its data credits, so that every spill-queue entry has sent a
+  // line to the mesh. In the trial four write-backs are held again, X lands
+  // in the last entry, and the receiver's NOTICE finds it there and moves it
+  // into the receiver's own receive buffer. The load of X starts 41 cycles
+  // after the five victims, inside the window of 39 to 44 cycles in which a
+  // sweep of that delay put the NOTICE on X in the last entry. The load must
+  // complete with X's data, and X must end up in one copy that holds every
+  // store.
+  task automatic move_from_last_entry();
+    int receiver;
+    int seventh;
+    int spillers [5];
+    int set;
+    int found;
+    int x;
+    int stall_sets [$];
+    int write_backs [$];
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    receiver = 4;
+    seventh = (receiver + 2) % 8;
+    for (int spiller = 0; spiller < 5; spiller++) spillers[spiller] = (receiver + 3 + spiller) % 8;
+
+    // Receive-leader sets of the receiver: X's set, four stall sets and six
+    // write-back sets
+    found = 0;
+    for (int candidate = 0; candidate < 256; candidate++)
+      if (leader_kind[receiver][candidate] == 2'd2) begin
+        if (found == 1) set = candidate;
+        if (found >= 5 && found < 9) stall_sets.push_back(candidate);
+        if (found >= 10) write_backs.push_back(candidate);
+        found++;
+      end
+    x = set_line(set, 0);
+
+    // Every entry sends a write-back
+    foreach (write_backs[entry])
+      for (int way = 0; way < 4; way++) store(receiver, set_line(write_backs[entry], 8 + way), way, 16'hffff);
+    wait_commands(receiver, "move from the last entry set-up");
+    mesh_data_hold = 1;
+    foreach (write_backs[entry]) load(receiver, set_line(write_backs[entry], 12), 1);
+    wait_cycles(300);
+    mesh_data_hold = 0;
+    drain("move from the last entry write-backs");
+
+    // Full sets, each with its oldest line dirty
+    for (int way = 0; way < 4; way++) store(receiver, set_line(set, 25 + way), way, 16'hffff, 1);
+    for (int spiller = 0; spiller < 5; spiller++) begin
+      store(spillers[spiller], set_line(set, 4 * spiller), spiller % 4, 16'hffff, 1);
+      for (int way = 1; way < 4; way++) load(spillers[spiller], set_line(set, 4 * spiller + way), 1);
+    end
+    foreach (stall_sets[entry])
+      for (int way = 0; way < 4; way++) store(receiver, set_line(stall_sets[entry], way), way, 16'hffff);
+    wait_commands(receiver, "move from the last entry set-up");
+    for (int spiller = 0; spiller < 5; spiller++) wait_commands(spillers[spiller], "move from the last entry set-up");
+
+    // Receiver's sender held behind its write-backs
+    mesh_data_hold = 1;
+    foreach (stall_sets[entry]) load(receiver, set_line(stall_sets[entry], 4), 1);
+    wait_commands(receiver, "move from the last entry write-backs");
+
+    // Five victims and the receiver's load
+    for (int spiller = 0; spiller < 5; spiller++) store(spillers[spiller], set_line(set, 20 + spiller), 1, 16'hffff);
+    wait_cycles(41);
+    load(receiver, x);
+    wait_cycles(150);
+    mesh_data_hold = 0;
+    for (int core = 0; core < 8; core++) wait_commands(core, "move from the last entry");
+
+    // One copy with every store
+    load(seventh, x, 1);
+    store(seventh, x, 3, 16'hffff, 1);
+    wait_commands(seventh, "move from the last entry check");
+    load(receiver, x, 1);
+    wait_commands(receiver, "move from the last entry check");
+    drain("move from the last entry");
+  endtask
+
+  // RECEIVER OUT OF EVENT CREDITS
+  // Slice 0 receives, with its own spills off, and two of its own fills wait
+  // for spill-queue entries while the mesh keeps back its data credits. Cores
+  // 5 and 6 load those lines, so their PROBEs wait in slice 0's event queue
+  // and keep two of its four event credits. Four cores then miss on fresh
+  // lines, whose PROBEs take the other two, while slice 3 spills a clean
+  // victim into the last receive-buffer entry of slice 0, and a burst of
+  // misses from five cores follows. The spill must wait for an event credit of
+  // slice 0, so that its event queue never overflows, and every load must
+  // complete once the data credits return.
+  localparam int CREDIT_RELEASE_CYCLES = 1500;
+
+  task automatic receiver_out_of_credits();
+    int sets [$];
+    int dirty_sets [$];
+    int stream_sets [$];
+    int stream_cores [4] = '{1, 2, 4, 7};
+    int burst_cores [5] = '{1, 2, 3, 4, 7};
+    int spill_set;
+    int waiting [$];
+    int waited;
+    power_on();
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    only_receivers(8'h01, 8'h00);
+    set_spill(0, 0);
+
+    // Receive-leader sets of slices 1 to 7, whose misses make no new receiver
+    for (int set = 0; set < 256; set++)
+      for (int slice = 1; slice < 8; slice++)
+        if (leader_kind[slice][set] == 2'd2) sets.push_back(set);
+    for (int entry = 0; entry < 12; entry++) dirty_sets.push_back(sets[entry]);
+    for (int entry = 12; entry < 20; entry++) stream_sets.push_back(sets[entry]);
+
+    // Dirty sets in slice 0 and a full clean set in slice 3
+    foreach (dirty_sets[entry])
+      for (int way = 0; way < 4; way++) store(0, set_line(dirty_sets[entry], way), way, 16'hffff);
+    spill_set = spill_leader(3, 0);
+    for (int way = 0; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    for (int way = 1; way < 4; way++) load(3, set_line(spill_set, way), 1);
+    wait_commands(0, "receiver out of credits set-up");
+    wait_commands(3, "receiver out of credits set-up");
+
+    // Dirty victims until two own fills wait
+    mesh_data_hold = 1;
+    foreach (dirty_sets[entry]) begin
+      load(0, set_line(dirty_sets[entry], 4));
+      waited = 0;
+      while ((core_open[0] != 0 || core_commands[0].size() != 0) && waited < 150) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 150) waiting.push_back(set_line(dirty_sets[entry], 4));
+      if (waiting.size() == 2) break;
+    end
+    if (waiting.size() != 2) begin
+      fail("receiver out of credits: no fill of slice 0 waited with the write-back data credits held");
+      mesh_data_hold = 0;
+      return;
+    end
+    wait_cycles(60);
+
+    // Held PROBEs of the waiting lines
+    load(5, waiting[0]);
+    load(6, waiting[1]);
+    wait_cycles(60);
+
+    // Stream of misses with the spill, then the burst
+    load(3, set_line(spill_set, 4));
+    for (int miss = 0; miss < 8; miss++)
+      foreach (stream_cores[index]) load(stream_cores[index], set_line(stream_sets[miss], 8 + stream_cores[index]));
+    wait_cycles(250);
+    foreach (burst_cores[index]) load(burst_cores[index], set_line(stream_sets[index], 1));
+    wait_cycles(100);
+
+    mesh_data_hold = 0;
+    waited = 0;
+    while (!quiet() && waited < CREDIT_RELEASE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int core = 0; core < 8; core++)
+      if (core_open[core] != 0 || core_commands[core].size() != 0)
+        fail($sformatf("receiver out of credits: core %0d has %0d requests open %0d cycles after the data credits returned",
+                       core, core_open[core] + core_commands[core].size(), CREDIT_RELEASE_CYCLES));
+    if (errors != 0) return;
+    set_spill(0, 1);
+    drain("receiver out of credits");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2145,6 +2394,8 @@ module l2_cluster_tb;
         store_request_kinds();
         hit_behind_four_misses();
         request_behind_spill();
+        round_trip_each_slice();
+        receiver_out_of_credits();
       end
       "mesh": begin
         test_mesh();
@@ -2154,6 +2405,7 @@ module l2_cluster_tb;
       "races": begin
         test_races();
         probe_during_move();
+        move_from_last_entry();
       end
       "snoop":    test_snoop();
       "regs":     test_regs();
