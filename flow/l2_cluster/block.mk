@@ -98,13 +98,40 @@ $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt &: $(CLUSTER)/eco.sum
 	$(CLUSTER_ENV) ECO_START=route ECO_NAME=eco ECO_SPEF_SLOW=$(CLUSTER_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(CLUSTER_ECO_SPEF_FAST) \
 		$(call layout,flow/l2_cluster/eco.tcl,$(CLUSTER)/eco.log)
 
+# SIGN-OFF PARASITICS OF THE ECO
+$(CLUSTER)/eco_parasitics/parasitics/SS.spef $(CLUSTER)/eco_parasitics/parasitics/FF.spef &: $(CLUSTER)/eco.odb
+	signoff run signoff/l2_cluster.toml -D stage=eco -j $(THREADS) --only parasitics \
+		--out $(CLUSTER)/eco_parasitics > $(CLUSTER)/eco_parasitics.log 2>&1 || (tail -n 20 $(CLUSTER)/eco_parasitics.log; false)
+	test -s $(CLUSTER)/eco_parasitics/parasitics/SS.spef -a -s $(CLUSTER)/eco_parasitics/parasitics/FF.spef
+
+# RETIMING ECO
+# The first ECO sees the slices through the flow's views, which read their
+# inputs more kindly than flat timing. This one times the ECO's layout on
+# sign-off's parasitics at both levels, takes off hold buffers that setup
+# now needs and repairs what remains. The clock tree is left as it is.
+# It runs with CLUSTER_RETIME=yes (run cluster-retime-1), and the final
+# stage then starts from it.
+CLUSTER_RETIME ?= no
+CLUSTER_FINAL_START := $(if $(filter yes,$(CLUSTER_RETIME)),retime,eco)
+CLUSTER_RETIME_SPEF := $(addprefix $(CLUSTER)/eco_parasitics/parasitics/,SS.spef FF.spef)
+CLUSTER_RETIME_VIEWS := $(SLICE)/signoff_views/l2_slice_slow.lib $(SLICE)/signoff_views/l2_slice_fast.lib
+$(CLUSTER)/retime.sum: SUM_INPUTS = $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_RETIME_SPEF) \
+	$(CLUSTER_RETIME_VIEWS) $(CLUSTER_SLICE_LEF) $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/l2_cluster/clock_arrival.tcl \
+	flow/l2_cluster/eco.tcl
+$(CLUSTER)/retime.sum: $(CLUSTER)/eco.odb $(CLUSTER_RETIME_SPEF) $(CLUSTER_RETIME_VIEWS)
+$(CLUSTER)/retime.odb $(CLUSTER)/retime_reference.txt &: $(CLUSTER)/retime.sum
+	$(CLUSTER_ENV) SLICE_LIB_SLOW=$(word 1,$(CLUSTER_RETIME_VIEWS)) SLICE_LIB_FAST=$(word 2,$(CLUSTER_RETIME_VIEWS)) \
+		ECO_START=eco ECO_NAME=retime ECO_EAST_TAP=keep ECO_REPAIR="trim setup hold" \
+		ECO_SPEF_SLOW=$(word 1,$(CLUSTER_RETIME_SPEF)) ECO_SPEF_FAST=$(word 2,$(CLUSTER_RETIME_SPEF)) \
+		$(call layout,flow/l2_cluster/eco.tcl,$(CLUSTER)/retime.log)
+
 # FILL, DATABASE, NETLIST, SPEF AND SDC
 CLUSTER_FINAL := $(addprefix $(CLUSTER)/final.,odb def v spef sdc)
-$(CLUSTER)/final.sum: SUM_INPUTS = $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt $(CLUSTER_SDC) $(CLUSTER_FLOW) \
-	flow/l2_cluster/final.tcl
-$(CLUSTER)/final.sum: $(CLUSTER)/eco.odb
+$(CLUSTER)/final.sum: SUM_INPUTS = $(addprefix $(CLUSTER)/$(CLUSTER_FINAL_START),.odb _reference.txt) $(CLUSTER_SDC) \
+	$(CLUSTER_FLOW) flow/l2_cluster/final.tcl
+$(CLUSTER)/final.sum: $(CLUSTER)/$(CLUSTER_FINAL_START).odb
 $(CLUSTER_FINAL) &: $(CLUSTER)/final.sum
-	$(CLUSTER_ENV) FINAL_START=eco $(call layout,flow/l2_cluster/final.tcl,$(CLUSTER)/final.log)
+	$(CLUSTER_ENV) FINAL_START=$(CLUSTER_FINAL_START) $(call layout,flow/l2_cluster/final.tcl,$(CLUSTER)/final.log)
 
 # GDS
 # The routed DEF with the kit's cell layouts and the slice's own GDS merged

@@ -112,6 +112,24 @@ $(SLICE)/l2_slice_fast.lib: $(SLICE)/views.sum
 	$(SLICE_ENV) CORNERS=fast VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_SPEF=$(call view_spef,FF) \
 		$(call layout,flow/l2_slice/views.tcl,$(SLICE)/views_fast.log)
 
+# VIEWS ON SIGN-OFF'S PARASITICS
+# The layout tool's extraction reads the slice's wire capacitance about 15%
+# above sign-off's, so its views put the slice's clock late and read the
+# core inputs' setup about 11 ps more kindly than flat timing (runs
+# cluster-flat-1 and cluster-flat-2). The top's last ECO, its sign-off and
+# the hand-off read these views instead, one corner a session.
+SLICE_SIGNOFF_VIEWS := $(addprefix $(SLICE)/signoff_views/l2_slice_,slow.lib typical.lib fast.lib)
+SLICE_FINAL_SPEF := $(addprefix $(SLICE)/final_parasitics/parasitics/,SS.spef TT.spef FF.spef)
+spef_corner_slow := SS
+spef_corner_typical := TT
+spef_corner_fast := FF
+$(SLICE)/signoff_views.sum: SUM_INPUTS = $(SLICE)/final.odb $(SLICE_FINAL_SPEF) $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
+$(SLICE)/signoff_views.sum: $(SLICE)/final.odb $(SLICE_FINAL_SPEF)
+$(SLICE_SIGNOFF_VIEWS): $(SLICE)/signoff_views/l2_slice_%.lib: $(SLICE)/signoff_views.sum
+	mkdir -p $(@D)
+	$(SLICE_ENV) CORNERS=$* VIEW_STAGE=final VIEW_SPEF=$(SLICE)/final_parasitics/parasitics/$(spef_corner_$*).spef \
+		VIEW_DIR=$(@D) $(call layout,flow/l2_slice/views.tcl,$(@D)/views_$*.log)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. Scan shifts only under
 # scan_en, so the proof holds it at 0, leaves the scan outputs out and drops

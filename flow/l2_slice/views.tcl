@@ -35,11 +35,14 @@ if {[file exists $spef]} {
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -scene $corner -library_name l2_slice_$corner $build/l2_slice_$corner.lib
+set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : $build}]
+file mkdir $view_dir
+write_timing_model -scene $corner -library_name l2_slice_$corner $view_dir/l2_slice_$corner.lib
 
-# The abstract is written once, from the slow session. Its M6 bands must show
-# free, so the routing blockages that kept the slice out of them go first.
-if {$corner eq "slow"} {
+# The abstract is written once, from the slow session of the flow's own
+# views. Its M6 bands must show free, so the routing blockages that kept the
+# slice out of them go first.
+if {$corner eq "slow" && $view_dir eq $build} {
     foreach obstruction [[ord::get_db_block] getObstructions] {
         if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
             odb::dbObstruction_destroy $obstruction
