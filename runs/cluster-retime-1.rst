@@ -96,12 +96,20 @@ asked for them.
 Layout picture: ``runs/cluster-retime-1.png`` (cell rows grey, M6
 orange, from the retimed GDS).
 
+Stepping B's top change, made again on the retimed layout by ``make
+l2_cluster_b CLUSTER_RETIME=yes THREADS=2``, took the same spares as in
+cluster-stepb-10, with estimates within 4 ps of that run's::
+
+    STEPPING B 26 spares taken, 68 nets to route
+    STEPPING B router: 0 violations of the change, 0 of changed nets against the top's wires, 0 of stepping A's wires against them
+
 Not run
 -------
 
 * DRC, LVS, routing, IR and the rest of a whole sign-off run on the
   retimed layout.
-* Stepping B on the retimed layout: its top change, its slice views on
-  sign-off's parasitics and its whole run.
+* Stepping B on the retimed layout beyond the top change: its slice
+  views on sign-off's parasitics, its timing in sign-off and its whole
+  run.
 * The cluster's own timing views and the hand-off still take the slice
   views that the layout tool's extraction gives.
