@@ -61,3 +61,5 @@ slice-stepb-4,6fa7052,l2_slice_b,signoff,6.1,,2.3,,0,54476,
 cluster-stepb-10,57fca02,l2_cluster_b,stepping_b,-16.2,,,,0,,
 cluster-stepb-10,57fca02,l2_cluster_b,signoff,1.5,,5.0,,,630086,
 cluster-stepb-11,219a227,l2_cluster_b,signoff,1.5,,5.0,,0,630086,
+cluster-retime-1,24afd97,l2_cluster,signoff,9.2,,3.5,,,630086,
+cluster-retime-1,24afd97,l2_cluster,flat,5.5,0.0,3.5,,,,
