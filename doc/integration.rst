@@ -354,7 +354,12 @@ minimum period of ``clk`` at SS reads 918.6 ps in the model, while
 sign-off's slack check of the same layout meets 909 ps with 1.5 ps to
 spare at SS and holds with 4.7 ps at FF (run cluster-signoff-10). At the
 slices' core pins the difference was measured on an earlier layout as
-about 11 ps of setup (run cluster-flat-2).
+about 11 ps of setup (run cluster-flat-2). Timed flat, with both levels'
+netlists and sign-off's parasitics, the cluster handed over misses setup
+at SS by 4.1 ps on three slice inputs: slice 0's event input
+``in_line[8]`` from the ordering point, and the core port registers of
+slices 7 and 3 behind ``core_req``. Hold at FF and the shift mode pass
+flat (run cluster-flat-3).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
@@ -527,9 +532,9 @@ The slice of stepping B is signed off on the layouts of the mended RTL
 A's with the change's new shapes added as obstructions, except new metal
 that continues a pin on the pin's own layer, which is drawn as part of
 that pin; its outline and pin positions are A's. The cluster of stepping
-B is not signed off: its timing passes sign-off's slack check (setup at
-SS +1.5 ps, hold at FF +5.0 ps, run cluster-stepb-10), and no whole run
-has judged it, so its views are not yet fit for sign-off at the chip.
+B is signed off too (SIGNOFF PASS, run cluster-stepb-11): setup at SS
++1.5 ps and hold at FF +5.0 ps, with the cells, fill, clock tree, pins
+and outline of stepping A.
 
 Estimates
 =========
