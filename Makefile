@@ -68,7 +68,7 @@ ci-slice-early: l2_slice-place
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/place.def --out $(CI)/l2_slice.early
 
 ci-cluster-early: l2_slice-views l2_cluster-synth
-	signoff run signoff/l2_cluster.toml -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
+	signoff run signoff/l2_cluster.toml -D slice_views=$(SLICE) -j $(SIGNOFF_CORES) --early $(BUILD)/l2_cluster/synth.v --out $(CI)/l2_cluster.early
 
 test:
 	$(PYTHON) -m pytest -q tests model/tests

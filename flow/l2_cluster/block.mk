@@ -80,7 +80,7 @@ $(CLUSTER)/route.odb: $(CLUSTER)/route.sum
 # than in sign-off, by 15 ps at the mesh port's registers (layout of
 # ef1c677). The ECO therefore times the route on sign-off's own SPEF files.
 $(CLUSTER)/route_parasitics/parasitics/SS.spef $(CLUSTER)/route_parasitics/parasitics/FF.spef &: $(CLUSTER)/route.odb
-	signoff run signoff/l2_cluster.toml -D stage=route -j $(THREADS) --only parasitics \
+	signoff run signoff/l2_cluster.toml -D stage=route -D slice_views=$(SLICE) -j $(THREADS) --only parasitics \
 		--out $(CLUSTER)/route_parasitics > $(CLUSTER)/route_parasitics.log 2>&1 || (tail -n 20 $(CLUSTER)/route_parasitics.log; false)
 	test -s $(CLUSTER)/route_parasitics/parasitics/SS.spef -a -s $(CLUSTER)/route_parasitics/parasitics/FF.spef
 
@@ -100,7 +100,7 @@ $(CLUSTER)/eco.odb $(CLUSTER)/eco_reference.txt &: $(CLUSTER)/eco.sum
 
 # SIGN-OFF PARASITICS OF THE ECO
 $(CLUSTER)/eco_parasitics/parasitics/SS.spef $(CLUSTER)/eco_parasitics/parasitics/FF.spef &: $(CLUSTER)/eco.odb
-	signoff run signoff/l2_cluster.toml -D stage=eco -j $(THREADS) --only parasitics \
+	signoff run signoff/l2_cluster.toml -D stage=eco -D slice_views=$(SLICE) -j $(THREADS) --only parasitics \
 		--out $(CLUSTER)/eco_parasitics > $(CLUSTER)/eco_parasitics.log 2>&1 || (tail -n 20 $(CLUSTER)/eco_parasitics.log; false)
 	test -s $(CLUSTER)/eco_parasitics/parasitics/SS.spef -a -s $(CLUSTER)/eco_parasitics/parasitics/FF.spef
 
@@ -109,9 +109,9 @@ $(CLUSTER)/eco_parasitics/parasitics/SS.spef $(CLUSTER)/eco_parasitics/parasitic
 # inputs more kindly than flat timing. This one times the ECO's layout on
 # sign-off's parasitics at both levels, takes off hold buffers that setup
 # now needs and repairs what remains. The clock tree is left as it is.
-# It runs with CLUSTER_RETIME=yes (run cluster-retime-1), and the final
-# stage then starts from it.
-CLUSTER_RETIME ?= no
+# The final stage starts from it (run cluster-retime-1); CLUSTER_RETIME=no
+# leaves it out and makes the layouts of cluster-signoff-10.
+CLUSTER_RETIME ?= yes
 CLUSTER_FINAL_START := $(if $(filter yes,$(CLUSTER_RETIME)),retime,eco)
 CLUSTER_RETIME_SPEF := $(addprefix $(CLUSTER)/eco_parasitics/parasitics/,SS.spef FF.spef)
 CLUSTER_RETIME_VIEWS := $(SLICE)/signoff_views/l2_slice_slow.lib $(SLICE)/signoff_views/l2_slice_fast.lib
