@@ -195,7 +195,11 @@ Rules:
 * An INVAL is never sent ahead of load data that is already queued for the
   core. All responses leave in the order in which the slice produced them.
 * The slice returns one line to its core every four cycles when the core
-  streams hits.
+  streams hits and no event (PROBE, NOTICE or snoop) reaches the slice.
+  An event takes the lookup pipeline ahead of a waiting core request, but
+  after three events in a row a waiting core request goes first, so a
+  stream of events slows the return, at most to one line every five
+  cycles while events arrive every cycle.
 
 Crossbar port (slice to top)
 ============================

@@ -301,12 +301,15 @@ L2 and L3.
 L0 picks one op a cycle in this order: the tag sweep (alone, after
 reset), the head of the event queue, an install from a full
 receive-buffer entry, a miss that must retry, and the head of the core
-request queue. An event captured in the crossbar input register can
-enter L0 in the next cycle when no older event waits, which the probe
-round trip needs. The install and retry candidates are chosen a cycle
-ahead into registers, so their priority encoders stay off the macro
-address path. A choice that has gone stale for that one cycle is held
-off by the set interlock.
+request queue. After three events in a row that each took the slot from
+a waiting install, retry or core request, the next event waits one
+cycle, unless the waiting op is an install in the event's own set, which
+must meet the event first. An event captured in the crossbar input
+register can enter L0 in the next cycle when no older event waits, which
+the probe round trip needs. The install and retry candidates are chosen
+a cycle ahead into registers, so their priority encoders stay off the
+macro address path. A choice that has gone stale for that one cycle is
+held off by the set interlock.
 
 L0 drives the macro pins from three sources: the L3 write when there is
 one, the sweep counter during the sweep, and otherwise the chosen op. A
@@ -989,11 +992,16 @@ Throughput
 ----------
 
 A slice returns one line to its core every four cycles when the core
-streams hits, since four 128-bit beats make a line. The lookup pipeline
-is not the limit. A hit with no tag change takes one L0 slot, and even a
-stream of same-set hits that write their tags starts one op every three
-cycles. The sustained workload has all eight cores streaming local hits
-and prints ``FIGURE line_return_cycles N`` (4.0 is the target).
+streams hits and no event reaches the slice, since four 128-bit beats
+make a line; the lookup pipeline is then not the limit. A hit with no
+tag change takes one L0 slot, and even a stream of same-set hits that
+write their tags starts one op every three cycles. Each event that takes
+the slot that a core request wanted delays that request and the lines
+behind it by a cycle. One core request is in L2 at a time, and the event
+yield under Lookup pipeline lets a waiting request go after three
+events, so events arriving every cycle leave the core one line every
+five cycles. The sustained workload has all eight cores streaming local
+hits and prints ``FIGURE line_return_cycles N`` (4.0 is the target).
 
 Remote hits are limited by four things:
 
