@@ -28,18 +28,18 @@ $(2)/clock_latency_slow.txt $(2)/clock_latency_typical.txt $(2)/clock_latency_fa
 	$(3) LEVEL=$(1) CORNERS=$$* $$(call layout,flow/clock_latency.tcl,$(2)/clock_latency_$$*.log)
 endef
 
-# $(call handoff_rules,PART,LEVEL,BUILD_DIR,GDS,LEF)
+# $(call handoff_rules,PART,LEVEL,BUILD_DIR,GDS,LEF,LIB_DIR)
 define handoff_rules
-$(HANDOFF)/$(1).done: $(4) $(5) $(3)/$(2)_slow.lib $(3)/$(2)_typical.lib $(3)/$(2)_fast.lib \
+$(HANDOFF)/$(1).done: $(4) $(5) $(6)/$(2)_slow.lib $(6)/$(2)_typical.lib $(6)/$(2)_fast.lib \
 		$(3)/final.v $(3)/final.spef $(3)/final_func.sdc $(3)/final_shift.sdc \
 		$(addprefix $(3)/clock_latency_,slow.txt typical.txt fast.txt)
 	rm -rf $(HANDOFF)/$(1) $$@
 	mkdir -p $(HANDOFF)/$(1)
 	ln -f $(4) $(HANDOFF)/$(1)/$(2).gds
 	ln -f $(5) $(HANDOFF)/$(1)/$(2).lef
-	ln -f $(3)/$(2)_slow.lib $(HANDOFF)/$(1)/$(2)_SS.lib
-	ln -f $(3)/$(2)_typical.lib $(HANDOFF)/$(1)/$(2)_TT.lib
-	ln -f $(3)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)_FF.lib
+	ln -f $(6)/$(2)_slow.lib $(HANDOFF)/$(1)/$(2)_SS.lib
+	ln -f $(6)/$(2)_typical.lib $(HANDOFF)/$(1)/$(2)_TT.lib
+	ln -f $(6)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)_FF.lib
 	ln -f $(3)/final.v $(HANDOFF)/$(1)/$(2).v
 	for corner in SS TT FF; do ln -f $(3)/final.spef $(HANDOFF)/$(1)/$(2)_$$$$corner.spef; done
 	ln -f $(3)/final_func.sdc $(HANDOFF)/$(1)/$(2).func.sdc
@@ -60,7 +60,9 @@ $(eval $(call latency_rules,l2_cluster,$(CLUSTER),$(CLUSTER_ENV) SLICE_LIB_TYPIC
 $(eval $(call latency_rules,l2_slice,$(SLICE_B),$(SLICE_B_ENV)))
 $(eval $(call latency_rules,l2_cluster,$(CLUSTER_B),$(CLUSTER_B_ENV)))
 
-$(eval $(call handoff_rules,a/l2_slice,l2_slice,$(SLICE),$(SLICE)/final.gds,$(SLICE)/l2_slice.lef))
-$(eval $(call handoff_rules,a/l2_cluster,l2_cluster,$(CLUSTER),$(CLUSTER)/final.gds,$(CLUSTER)/l2_cluster.lef))
-$(eval $(call handoff_rules,b/l2_slice,l2_slice,$(SLICE_B),$(SLICE_B)/l2_slice_b.gds,$(SLICE_B_LEF)))
-$(eval $(call handoff_rules,b/l2_cluster,l2_cluster,$(CLUSTER_B),$(CLUSTER_B)/l2_cluster_b.gds,$(CLUSTER_B)/l2_cluster.lef))
+# The slices hand over their views on sign-off's parasitics, which the
+# clusters' sign-off runs read.
+$(eval $(call handoff_rules,a/l2_slice,l2_slice,$(SLICE),$(SLICE)/final.gds,$(SLICE)/l2_slice.lef,$(SLICE)/signoff_views))
+$(eval $(call handoff_rules,a/l2_cluster,l2_cluster,$(CLUSTER),$(CLUSTER)/final.gds,$(CLUSTER)/l2_cluster.lef,$(CLUSTER)))
+$(eval $(call handoff_rules,b/l2_slice,l2_slice,$(SLICE_B),$(SLICE_B)/l2_slice_b.gds,$(SLICE_B_LEF),$(SLICE_B)/signoff_views))
+$(eval $(call handoff_rules,b/l2_cluster,l2_cluster,$(CLUSTER_B),$(CLUSTER_B)/l2_cluster_b.gds,$(CLUSTER_B)/l2_cluster.lef,$(CLUSTER_B)))

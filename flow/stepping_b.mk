@@ -21,7 +21,7 @@ l2_slice_b: l2_slice_b-gds l2_slice_b-views
 l2_slice_b-synth: $(SLICE_B)/synth.v
 l2_slice_b-final: $(SLICE_B)/final.odb
 l2_slice_b-gds: $(SLICE_B)/l2_slice_b.gds
-l2_slice_b-views: $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib
+l2_slice_b-views: $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib $(SLICE_B_SIGNOFF_VIEWS)
 l2_slice_b-equivalence: $(SLICE_B)/equivalence.pass
 l2_slice_b-clearance: $(SLICE_B)/clearance.pass
 l2_cluster_b: l2_cluster_b-gds l2_cluster_b-views
@@ -96,6 +96,22 @@ $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice
 	$(SLICE_B_ENV) CORNERS=$* VIEW_STAGE=final $(call layout,flow/l2_slice/views.tcl,$(SLICE_B)/views_$*.log)
 	rm -f $(SLICE_B)/l2_slice.lef
 
+# Views on sign-off's parasitics, as for stepping A, which the cluster's
+# sign-off, its views and the hand-off read. The top's change itself was
+# timed with the views above.
+SLICE_B_SIGNOFF_VIEWS := $(addprefix $(SLICE_B)/signoff_views/l2_slice_,slow.lib typical.lib fast.lib)
+SLICE_B_FINAL_SPEF := $(addprefix $(SLICE_B)/final_parasitics/parasitics/,SS.spef TT.spef FF.spef)
+$(SLICE_B_FINAL_SPEF) &: $(SLICE_B)/final.def $(SLICE_B)/l2_slice_b.gds
+	signoff run signoff/l2_slice_b.toml -j $(THREADS) --only parasitics \
+		--out $(SLICE_B)/final_parasitics > $(SLICE_B)/final_parasitics.log 2>&1 || (tail -n 20 $(SLICE_B)/final_parasitics.log; false)
+	test -s $(SLICE_B)/final_parasitics/parasitics/SS.spef -a -s $(SLICE_B)/final_parasitics/parasitics/FF.spef
+$(SLICE_B)/signoff_views.sum: SUM_INPUTS = $(SLICE_B)/final.odb $(SLICE_B_FINAL_SPEF) $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/views.tcl
+$(SLICE_B)/signoff_views.sum: $(SLICE_B)/final.odb $(SLICE_B_FINAL_SPEF)
+$(SLICE_B_SIGNOFF_VIEWS): $(SLICE_B)/signoff_views/l2_slice_%.lib: $(SLICE_B)/signoff_views.sum
+	mkdir -p $(@D)
+	$(SLICE_B_ENV) CORNERS=$* VIEW_STAGE=final VIEW_SPEF=$(SLICE_B)/final_parasitics/parasitics/$(spef_corner_$*).spef \
+		VIEW_DIR=$(@D) $(call layout,flow/l2_slice/views.tcl,$(@D)/views_$*.log)
+
 # The abstract is stepping A's, with the change's new shapes added as drawn,
 # because the top of A is routed against A's obstructions and keeps its wires.
 # New metal that continues a pin on its layer is drawn as that pin.
@@ -148,16 +164,17 @@ $(CLUSTER_B)/l2_cluster_b.gds: $(CLUSTER_B)/gds.sum
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_B_LEF)) \
 		$(addprefix --cells ,$(SLICE_CELL_GDS) $(SLICE_B)/l2_slice_b.gds) --out $@ > $(CLUSTER_B)/gds.log 2>&1
 
-# Views for the chip, one corner a session, each with the views of the
-# stepping B slice of its own corner.
+# Views for the chip, one corner a session, each with the stepping B
+# slice's view on sign-off's parasitics of its own corner.
+CLUSTER_B_VIEW_ENV = $(CLUSTER_B_ENV) SLICE_LIB_SLOW=$(word 1,$(SLICE_B_SIGNOFF_VIEWS)) \
+	SLICE_LIB_TYPICAL=$(word 2,$(SLICE_B_SIGNOFF_VIEWS)) SLICE_LIB_FAST=$(word 3,$(SLICE_B_SIGNOFF_VIEWS))
 $(CLUSTER_B)/views.sum: SUM_INPUTS = $(addprefix $(CLUSTER_B)/final.,odb spef sdc) \
-	$(SLICE_B_LEF) $(addprefix $(SLICE_B)/,l2_slice_slow.lib l2_slice_typical.lib l2_slice_fast.lib) $(CLUSTER_FLOW) \
-	flow/l2_cluster/views.tcl
-$(CLUSTER_B)/views.sum: $(CLUSTER_B)/final.odb $(SLICE_B)/l2_slice_typical.lib
+	$(SLICE_B_LEF) $(SLICE_B_SIGNOFF_VIEWS) $(CLUSTER_FLOW) flow/l2_cluster/views.tcl
+$(CLUSTER_B)/views.sum: $(CLUSTER_B)/final.odb $(SLICE_B_SIGNOFF_VIEWS)
 $(CLUSTER_B)/l2_cluster_slow.lib $(CLUSTER_B)/l2_cluster.lef &: $(CLUSTER_B)/views.sum
-	$(CLUSTER_B_ENV) CORNERS=slow $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER_B)/views_slow.log)
+	$(CLUSTER_B_VIEW_ENV) CORNERS=slow $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER_B)/views_slow.log)
 $(CLUSTER_B)/l2_cluster_typical.lib $(CLUSTER_B)/l2_cluster_fast.lib: $(CLUSTER_B)/l2_cluster_%.lib: $(CLUSTER_B)/views.sum
-	$(CLUSTER_B_ENV) CORNERS=$* $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER_B)/views_$*.log)
+	$(CLUSTER_B_VIEW_ENV) CORNERS=$* $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER_B)/views_$*.log)
 
 # The proof runs in its own folder and refuses a path through a link, so
 # the slice's view goes by its real path.

@@ -198,12 +198,15 @@ CLUSTER_VIEWS := $(addprefix $(CLUSTER)/,l2_cluster.lef l2_cluster_slow.lib l2_c
 l2_cluster-views: $(CLUSTER_VIEWS)
 l2_cluster-handoff: l2_cluster-gds l2_cluster-views
 
-$(CLUSTER)/views.sum: SUM_INPUTS = $(addprefix $(CLUSTER)/final.,odb spef sdc) $(CLUSTER_SLICE_VIEWS) $(CLUSTER_SLICE_TYPICAL) \
+# A retimed cluster's views read the slices as its last ECO and sign-off do.
+CLUSTER_VIEW_SLICE_LIBS := $(if $(filter yes,$(CLUSTER_RETIME)),$(SLICE_SIGNOFF_VIEWS),\
+	$(CLUSTER_SLICE_SLOW) $(CLUSTER_SLICE_TYPICAL) $(CLUSTER_SLICE_FAST))
+CLUSTER_VIEW_ENV = $(CLUSTER_ENV) SLICE_LIB_SLOW=$(word 1,$(CLUSTER_VIEW_SLICE_LIBS)) \
+	SLICE_LIB_TYPICAL=$(word 2,$(CLUSTER_VIEW_SLICE_LIBS)) SLICE_LIB_FAST=$(word 3,$(CLUSTER_VIEW_SLICE_LIBS))
+$(CLUSTER)/views.sum: SUM_INPUTS = $(addprefix $(CLUSTER)/final.,odb spef sdc) $(CLUSTER_SLICE_LEF) $(CLUSTER_VIEW_SLICE_LIBS) \
 	$(CLUSTER_FLOW) flow/l2_cluster/views.tcl
-$(CLUSTER)/views.sum: $(CLUSTER)/final.odb $(CLUSTER_SLICE_TYPICAL)
+$(CLUSTER)/views.sum: $(CLUSTER)/final.odb $(CLUSTER_VIEW_SLICE_LIBS)
 $(CLUSTER)/l2_cluster_slow.lib $(CLUSTER)/l2_cluster.lef &: $(CLUSTER)/views.sum
-	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=slow \
-		$(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_slow.log)
+	$(CLUSTER_VIEW_ENV) CORNERS=slow $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_slow.log)
 $(CLUSTER)/l2_cluster_typical.lib $(CLUSTER)/l2_cluster_fast.lib: $(CLUSTER)/l2_cluster_%.lib: $(CLUSTER)/views.sum
-	$(CLUSTER_ENV) SLICE_LIB_TYPICAL=$(CLUSTER_SLICE_TYPICAL) CORNERS=$* \
-		$(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_$*.log)
+	$(CLUSTER_VIEW_ENV) CORNERS=$* $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER)/views_$*.log)
