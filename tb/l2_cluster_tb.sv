@@ -2361,6 +2361,77 @@ module l2_cluster_tb;
     drain("receiver out of credits");
   endtask
 
+  // CORE REQUESTS UNDER AN EVENT STORM
+  // L0 takes an event ahead of a waiting core request, but after three events
+  // in a row the request goes first. Cores 0 to 6 miss on fresh lines while
+  // the mesh snoops lines that no slice holds. Together they keep the ordering
+  // point busy, so that slice 7 receives PROBEs and snoops in runs of up to
+  // four, as many as its event credits. Core 7 meanwhile loads lines that it
+  // holds, one at a time, in sets that no event uses, and the spacing steps
+  // through seven values so that the loads meet the runs at every offset. No
+  // load may take longer than its quiet latency and three cycles.
+  localparam int STORM_YIELD = 3;
+
+  function automatic bit storm_running();
+    if (remote_commands.size() != 0) return 1;
+    for (int core = 0; core < 7; core++)
+      if (core_open[core] != 0 || core_commands[core].size() != 0) return 1;
+    return 0;
+  endfunction
+
+  task automatic event_storm();
+    int quiet;
+    int delay;
+    int worst;
+    int loads;
+    int at_limit;
+    int line;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+
+    // Core 7's lines, hit once so that later hits change no tag
+    for (int set = 128; set < 136; set++) load(7, set_line(set, 7));
+    for (int set = 128; set < 136; set++) load(7, set_line(set, 7));
+    wait_commands(7, "event storm set-up");
+
+    // Quiet latency
+    quiet = 0;
+    for (int set = 128; set < 136; set++) begin
+      load(7, set_line(set, 7), 1);
+      wait_commands(7, "event storm quiet hits");
+      if (core_last_latency[7] > quiet) quiet = core_last_latency[7];
+    end
+
+    // Misses and snoops in sets 0 to 127
+    for (int core = 0; core < 7; core++)
+      for (int miss = 0; miss < 16; miss++) load(core, set_line((7 * miss + core) % 128, 8 + core));
+    for (int set = 0; set < 128; set++) remote_commands.push_back({1'b0, 32'(set_line(set, 16))});
+
+    // Lone hits of core 7
+    worst = 0;
+    loads = 0;
+    at_limit = 0;
+    while (storm_running()) begin
+      line = set_line(128 + loads % 8, 7);
+      load(7, line, 1);
+      wait_commands(7, "event storm hits");
+      loads++;
+      delay = core_last_latency[7] - quiet;
+      if (delay > worst) worst = delay;
+      if (delay == STORM_YIELD) at_limit++;
+      if (delay > STORM_YIELD)
+        fail($sformatf("event storm: a LOAD hit of core 7 (line %0d) took %0d cycles, %0d over its quiet latency of %0d, so it waited behind more than %0d events",
+                       line, core_last_latency[7], delay, quiet, STORM_YIELD));
+      wait_cycles(loads % 7);
+    end
+    $display("INFO event storm: %0d LOAD hits of core 7, quiet latency %0d cycles, worst delay %0d, %0d delayed by %0d",
+             loads, quiet, worst, at_limit, STORM_YIELD);
+    drain("event storm");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2387,7 +2458,10 @@ module l2_cluster_tb;
     set_idle();
 
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        event_storm();
+      end
       "probe": begin
         test_probe();
         victim_after_store_hit();
