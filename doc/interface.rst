@@ -197,9 +197,8 @@ Rules:
 * The slice returns one line to its core every four cycles when the core
   streams hits and no event (PROBE, NOTICE or snoop) reaches the slice.
   An event takes the lookup pipeline ahead of a waiting core request, but
-  after three events in a row a waiting core request goes first, so a
-  stream of events slows the return, at most to one line every five
-  cycles while events arrive every cycle.
+  after three events in a row a waiting core request goes first, so
+  events delay a core request by at most three cycles.
 
 Crossbar port (slice to top)
 ============================

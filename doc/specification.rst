@@ -997,11 +997,12 @@ make a line; the lookup pipeline is then not the limit. A hit with no
 tag change takes one L0 slot, and even a stream of same-set hits that
 write their tags starts one op every three cycles. Each event that takes
 the slot that a core request wanted delays that request and the lines
-behind it by a cycle. One core request is in L2 at a time, and the event
-yield under Lookup pipeline lets a waiting request go after three
-events, so events arriving every cycle leave the core one line every
-five cycles. The sustained workload has all eight cores streaming local
-hits and prints ``FIGURE line_return_cycles N`` (4.0 is the target).
+behind it by a cycle, and the event yield under Lookup pipeline bounds
+the delay at three cycles a request. A slice's four event credits come
+back to the top seven cycles after their events enter L0, so a slice
+takes at most four events in a row and at most four in any seven cycles.
+The sustained workload has all eight cores streaming local hits and
+prints ``FIGURE line_return_cycles N`` (4.0 is the target).
 
 Remote hits are limited by four things:
 
