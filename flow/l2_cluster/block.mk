@@ -144,7 +144,15 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final_gds.sum
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SLICE_LEF)) \
 		$(addprefix --cells ,$(SLICE_CELL_GDS) $(CLUSTER_SLICE_GDS)) --out $@ > $(CLUSTER)/final_gds.log 2>&1
 
-# PICTURE
+# PICTURES
+# The placed top from OpenROAD, and the GDS from KLayout with the slices
+# merged (doc/cluster.png): cell rows in grey and M6 in orange.
+.PHONY: l2_cluster-gds-image
+l2_cluster-gds-image: $(CLUSTER)/final_gds.png
+$(CLUSTER)/final_gds.png: $(CLUSTER)/final.gds flow/common/gds_image.py
+	$(PYTHON) flow/common/gds_image.py $< --layer 19/0:#c8c8c8 --layer 60/0:#e08020 \
+		--width 1200 --out $@ > $(CLUSTER)/final_gds_image.log 2>&1
+
 $(CLUSTER)/place.png: $(CLUSTER)/place.odb flow/l2_cluster/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(CLUSTER)) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SLICE_LEF=$(CLUSTER_SLICE_LEF) IMAGE_DEF=$(abspath $(CLUSTER)/place.def) IMAGE_PNG=$(abspath $@) \
