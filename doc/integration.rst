@@ -17,9 +17,10 @@ Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
-of the RTL of ccbe413, which make builds at f87336b (runs slice-signoff-11
-and cluster-signoff-10, both SIGNOFF PASS), and on the views that
-``make handoff`` built from them, unless a figure names another run.
+of the RTL of ccbe413 that make builds at 8928f96, with the cluster's
+retiming ECO (runs slice-signoff-11 and cluster-signoff-11, both SIGNOFF
+PASS), and on the views that ``make handoff`` built from them at
+511bff9, unless a figure names another run.
 Stepping B's figures name their runs (section Stepping B). A figure that
 rests on the SRAMs' abstract models is an estimate (see Estimates).
 
@@ -109,10 +110,10 @@ sign-off's static IR analysis uses from the die size.
 
 The static drop is limited to 2.0% from the bumps to the slice pins, and
 each slice may add 1.0% inside (*Lurio-L2 specification*, section Power
-grid and IR drop). The last IR figures of the cluster are 1.46% on VDD
-and 1.55% on VSS (run cluster-route-5), on a layout older than the one
-handed over. No IR run has been made on the current layouts of either
-stepping.
+grid and IR drop). Sign-off's static analysis of stepping A's cluster
+handed over gives 1.48% on VDD and 1.56% on VSS with the slices' current
+(run cluster-signoff-11), and the slice's own run 0.73% (run
+slice-signoff-11).
 
 The top's use of the slices' M6
 ===============================
@@ -322,44 +323,42 @@ values are the early and the late table.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 918.6
-     - 694.2
-     - 578.8
+     - 920.0
+     - 694.6
+     - 578.2
    * - ``core_req_valid[0]`` setup, hold
-     - -590.6, 774.9
-     - -432.7, 560.3
-     - -336.2, 436.9
+     - -594.2, 777.1
+     - -432.1, 559.1
+     - -332.8, 433.6
    * - ``mesh_in_data[0]`` setup, hold
-     - -752.0, 914.7
+     - -751.9, 914.5
      - -516.6, 629.9
      - -381.0, 465.6
    * - ``core_rdata[5]`` clock to output
-     - 1,184.3, 1,225.4
-     - 833.1, 860.1
-     - 630.9, 651.0
+     - 1,177.5, 1,218.9
+     - 829.5, 856.8
+     - 628.9, 649.3
    * - ``mesh_out_data[0]`` clock to output
-     - 1,230.8, 1,266.6
-     - 854.2, 877.2
-     - 641.1, 657.4
+     - 1,231.1, 1,266.8
+     - 854.4, 877.4
+     - 641.2, 657.5
    * - ``rp_rdata[0]`` clock to output from ``reg_clk``
      - 211.6, 225.9
      - 142.3, 151.3
      - 103.9, 110.1
 
-The models, the hand-off SPEF of every corner and the slices' views used
-at the top all rest on the layout tool's own extraction, whose wire
-capacitance is about 15% above that of sign-off's extraction. Their
-figures are therefore pessimistic for setup against sign-off's: the
-minimum period of ``clk`` at SS reads 918.6 ps in the model, while
-sign-off's slack check of the same layout meets 909 ps with 1.5 ps to
-spare at SS and holds with 4.7 ps at FF (run cluster-signoff-10). At the
-slices' core pins the difference was measured on an earlier layout as
-about 11 ps of setup (run cluster-flat-2). Timed flat, with both levels'
-netlists and sign-off's parasitics, the cluster handed over misses setup
-at SS by 4.1 ps on three slice inputs: slice 0's event input
-``in_line[8]`` from the ordering point, and the core port registers of
-slices 7 and 3 behind ``core_req``. Hold at FF and the shift mode pass
-flat (run cluster-flat-3).
+The slice's models are written on sign-off's parasitics of each
+corner, and the cluster's models load them, as the cluster's last ECO and
+its sign-off do. The cluster's own wires in its models, and the hand-off
+SPEF of both levels, come from the layout tool's extraction, whose wire
+capacitance is about 15% above that of sign-off's extraction, so the
+cluster's figures are pessimistic for setup against sign-off's: the
+minimum period of ``clk`` at SS reads 920.0 ps in the model, while
+sign-off's slack check of the same layout meets 909 ps with 9.2 ps to
+spare at SS and holds with 3.5 ps at FF (run cluster-signoff-11). Timed
+flat, with both levels' netlists and sign-off's parasitics, the cluster
+handed over passes setup by 5.5 ps at SS and hold by 3.5 ps at FF, and
+the shift mode passes (run cluster-flat-4).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
@@ -457,7 +456,7 @@ built, so their lengths follow the layout. In the final netlists of the
 layouts handed over, the slice chains hold 2,393 flops each, chains 32
 to 35 2,862 to 2,863 and chain 36 84, and a shift simulation of those
 netlists passed every bit through all 4 chains of the slice and all 37
-of the cluster (``make checks CHECK_STAGE=final`` on b075141, see the
+of the cluster (``make checks CHECK_STAGE=final`` on 511bff9, see the
 README). Stepping B keeps A's chains, because the spare flops that it
 uses were on them from stepping A on.
 
@@ -532,9 +531,12 @@ The slice of stepping B is signed off on the layouts of the mended RTL
 A's with the change's new shapes added as obstructions, except new metal
 that continues a pin on the pin's own layer, which is drawn as part of
 that pin; its outline and pin positions are A's. The cluster of stepping
-B is signed off too (SIGNOFF PASS, run cluster-stepb-11): setup at SS
-+1.5 ps and hold at FF +5.0 ps, with the cells, fill, clock tree, pins
-and outline of stepping A.
+B was signed off on stepping A's layout before the retiming ECO (SIGNOFF
+PASS, run cluster-stepb-11): setup at SS +1.5 ps and hold at FF +5.0 ps,
+with the cells, fill, clock tree, pins and outline of stepping A. The
+same change on the retimed layout handed over routes clean with the same
+spares (run cluster-retime-1), and its whole sign-off run has not yet
+ended.
 
 Estimates
 =========
@@ -554,5 +556,5 @@ that depends on them is an estimate:
   requirements' figures. On the layouts handed over the slice's power run
   gave 98.95 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-11),
   and the cluster's power run, which counts each slice at that figure,
-  gave 810.5 mW (run cluster-signoff-10). The IR figures rest on the same
+  gave 810.5 mW (run cluster-signoff-11). The IR figures rest on the same
   macro estimates.
