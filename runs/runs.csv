@@ -65,3 +65,4 @@ cluster-retime-1,24afd97,l2_cluster,signoff,9.2,,3.5,,,630086,
 cluster-retime-1,24afd97,l2_cluster,flat,5.5,0.0,3.5,,,,
 cluster-flat-4,511bff9,l2_cluster,flat,5.5,0.0,3.5,,,,
 cluster-signoff-11,8928f96,l2_cluster,signoff,9.2,,3.5,,0,630086,
+cluster-rebuild-1,884292f,l2_cluster,final,,,,,,630086,
