@@ -81,7 +81,7 @@ test:
 # another has failed. Each step writes its output to $(SIGNOFF_LOGS), and the
 # verdicts are printed at the end.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat checks equivalence_b spare_map
+SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks equivalence_b spare_map
 SLICE_SIGNOFF_JOBS ?= 5
 CLUSTER_SIGNOFF_JOBS ?= 13
 CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds
@@ -125,6 +125,9 @@ signoff-l2_cluster_b: $(CLUSTER_B_TARGETS) signoff-l2_slice_b | signoff-l2_clust
 # runs.
 signoff-flat: $(CLUSTER_SIGNOFF_TARGETS) signoff-l2_slice signoff-l2_cluster
 	$(call judged,flat,$(MAKE) --no-print-directory l2_cluster-flat)
+
+signoff-flat_b: $(CLUSTER_B_TARGETS) signoff-l2_slice_b signoff-l2_cluster_b | signoff-flat
+	$(call judged,flat_b,$(MAKE) --no-print-directory l2_cluster_b-flat)
 
 signoff-checks: $(CLUSTER_SIGNOFF_TARGETS) | signoff-flat
 	$(call judged,checks,$(MAKE) --no-print-directory -k checks CHECK_STAGE=final)

@@ -189,6 +189,18 @@ $(CLUSTER_B)/equivalence.pass: $(CLUSTER_B)/equivalence.sum
 		--reset-cycles 6 --wall 2400,$(CLUSTER_B_RTL))
 	touch $@
 
+# FLAT TIMING
+# As for stepping A, from the sign-off runs of both levels of stepping B.
+.PHONY: l2_cluster_b-flat
+l2_cluster_b-flat: $(CLUSTER_B)/flat_timing.txt
+$(CLUSTER_B)/flat_timing.txt: FLAT_DIR = $(CLUSTER_B)/flat
+$(CLUSTER_B)/flat_timing.txt: FLAT_TOP_NETLIST = $(BUILD)/signoff/l2_cluster_b/layout/final.v
+$(CLUSTER_B)/flat_timing.txt: FLAT_TOP_SPEF = $(BUILD)/signoff/l2_cluster_b/parasitics/CORNER.spef
+$(CLUSTER_B)/flat_timing.txt: FLAT_SLICE_NETLIST = $(BUILD)/signoff/l2_slice_b/layout/final.v
+$(CLUSTER_B)/flat_timing.txt: FLAT_SLICE_SPEF = $(BUILD)/signoff/l2_slice_b/parasitics/CORNER.spef
+$(CLUSTER_B)/flat_timing.txt: FORCE
+	$(flat_timing_recipe)
+
 # SPARE MAP
 # Spares from the layouts of A and B, written into the documents. It stops on
 # any cell that B added, removed, moved or resized. SPARE_MAP_LEVELS narrows

@@ -177,26 +177,36 @@ CLUSTER_FLAT_THREADS ?= 4
 CLUSTER_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 # Every run goes ahead after a failure, and a run that leaves no result
-# counts as failed.
+# counts as failed. The recipe reads the target's FLAT_* variables, so that
+# stepping B's cluster is timed by the same one.
+define flat_timing_recipe
+@mkdir -p $(FLAT_DIR)
+@status=0; \
+for run in $(CLUSTER_FLAT_RUNS); do \
+    mode=$${run%_*}; corner=$${run#*_}; \
+    rm -f $(FLAT_DIR)/$$run.summary; \
+    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SDC=constraints/l2_cluster.$$mode.sdc \
+        TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
+        SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) \
+        TOP_CLOCKS=$(CLUSTER_FLAT_CLOCKS) OUT=$(FLAT_DIR) \
+        sta -no_init -threads $(CLUSTER_FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+    if [ ! -s $(FLAT_DIR)/$$run.summary ]; then \
+        echo "FAIL $$mode $$corner: no result, see $(FLAT_DIR)/$$run.log" > $(FLAT_DIR)/$$run.summary; \
+        status=1; \
+    fi; \
+    grep -h '^\(PASS\|FAIL\)' $(FLAT_DIR)/$$run.summary; \
+done; \
+cat $(foreach run,$(CLUSTER_FLAT_RUNS),$(FLAT_DIR)/$(run).summary) > $@; \
+exit $$status
+endef
+
+$(CLUSTER)/flat_timing.txt: FLAT_DIR = $(CLUSTER_FLAT)
+$(CLUSTER)/flat_timing.txt: FLAT_TOP_NETLIST = $(CLUSTER_FLAT_NETLIST)
+$(CLUSTER)/flat_timing.txt: FLAT_TOP_SPEF = $(CLUSTER_FLAT_SPEF)
+$(CLUSTER)/flat_timing.txt: FLAT_SLICE_NETLIST = $(SLICE_FLAT_NETLIST)
+$(CLUSTER)/flat_timing.txt: FLAT_SLICE_SPEF = $(SLICE_FLAT_SPEF)
 $(CLUSTER)/flat_timing.txt: FORCE
-	@mkdir -p $(CLUSTER_FLAT)
-	@status=0; \
-	for run in $(CLUSTER_FLAT_RUNS); do \
-	    mode=$${run%_*}; corner=$${run#*_}; \
-	    rm -f $(CLUSTER_FLAT)/$$run.summary; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SDC=constraints/l2_cluster.$$mode.sdc \
-	        TOP_NETLIST=$(CLUSTER_FLAT_NETLIST) TOP_SPEF=$(subst CORNER,$$corner,$(CLUSTER_FLAT_SPEF)) \
-	        SLICE_NETLIST=$(SLICE_FLAT_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(SLICE_FLAT_SPEF)) \
-	        TOP_CLOCKS=$(CLUSTER_FLAT_CLOCKS) OUT=$(CLUSTER_FLAT) \
-	        sta -no_init -threads $(CLUSTER_FLAT_THREADS) -exit scripts/flat_timing.tcl > $(CLUSTER_FLAT)/$$run.log 2>&1 || status=1; \
-	    if [ ! -s $(CLUSTER_FLAT)/$$run.summary ]; then \
-	        echo "FAIL $$mode $$corner: no result, see $(CLUSTER_FLAT)/$$run.log" > $(CLUSTER_FLAT)/$$run.summary; \
-	        status=1; \
-	    fi; \
-	    grep -h '^\(PASS\|FAIL\)' $(CLUSTER_FLAT)/$$run.summary; \
-	done; \
-	cat $(foreach run,$(CLUSTER_FLAT_RUNS),$(CLUSTER_FLAT)/$(run).summary) > $@; \
-	exit $$status
+	$(flat_timing_recipe)
 
 # VIEWS FOR THE CHIP
 # Abstract and timing models of the final cluster, one corner a session, each
