@@ -531,12 +531,10 @@ The slice of stepping B is signed off on the layouts of the mended RTL
 A's with the change's new shapes added as obstructions, except new metal
 that continues a pin on the pin's own layer, which is drawn as part of
 that pin; its outline and pin positions are A's. The cluster of stepping
-B was signed off on stepping A's layout before the retiming ECO (SIGNOFF
-PASS, run cluster-stepb-11): setup at SS +1.5 ps and hold at FF +5.0 ps,
-with the cells, fill, clock tree, pins and outline of stepping A. The
-same change on the retimed layout handed over routes clean with the same
-spares (run cluster-retime-1), and its whole sign-off run has not yet
-ended.
+B is signed off on the retimed layout of stepping A handed over (SIGNOFF
+PASS, run cluster-stepb-12): setup at SS +2.2 ps and hold at FF +4.6 ps,
+with the cells, fill, clock tree, pins and outline of stepping A, and
+flat timing gives the same figures (run cluster-stepb-flat-1).
 
 Estimates
 =========

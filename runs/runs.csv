@@ -67,3 +67,4 @@ cluster-flat-4,511bff9,l2_cluster,flat,5.5,0.0,3.5,,,,
 cluster-signoff-11,8928f96,l2_cluster,signoff,9.2,,3.5,,0,630086,
 cluster-rebuild-1,884292f,l2_cluster,final,,,,,,630086,
 cluster-stepb-flat-1,48c76b5,l2_cluster_b,flat,2.2,0.0,4.6,,,,
+cluster-stepb-12,884292f,l2_cluster_b,signoff,2.2,,4.6,,0,630086,
