@@ -195,8 +195,8 @@ Rules:
 * An INVAL is never sent ahead of load data that is already queued for the
   core. All responses leave in the order in which the slice produced them.
 * The slice returns one line to its core every four cycles when the core
-  streams hits and no event (PROBE, NOTICE or snoop) reaches the slice.
-  An event takes the lookup pipeline ahead of a waiting core request, but
+  streams hits and no event (PROBE, NOTICE, INSTALL or snoop) reaches the
+  slice. An event takes the lookup pipeline ahead of a waiting core request, but
   after three events in a row a waiting core request goes first, so
   events delay a core request by at most three cycles.
 
