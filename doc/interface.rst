@@ -196,9 +196,12 @@ Rules:
   core. All responses leave in the order in which the slice produced them.
 * The slice returns one line to its core every four cycles when the core
   streams hits and no event (PROBE, NOTICE, INSTALL or snoop) reaches the
-  slice. An event takes the lookup pipeline ahead of a waiting core request, but
-  after three events in a row a waiting core request goes first, so
-  events delay a core request by at most three cycles.
+  slice. An event takes the lookup pipeline ahead of a waiting core
+  request, but the slice counts the cycles in which events keep the
+  request out, by their slots and by the set and tag-write interlocks of
+  the lookup pipeline, and lets the request go by its fourth such cycle.
+  Events therefore delay a core request that nothing else holds back by
+  at most three cycles.
 
 Crossbar port (slice to top)
 ============================

@@ -66,12 +66,18 @@ slice's own probe and the SPILL_GO of its spill, and it delivers data
 beats in any cycle. The core sends one request. The budgets bound the
 state space.
 
-One rule is one clock cycle. L0 chooses events, then installs, then the
-core, and reads the tag and data macros at its closing edge. L2 compares
-the read tag word, chooses the victim and compares the line with the spill
-queue, the receive buffer and the miss table. L3 writes the whole tag
-word and the data, answers, and updates the tables. The only stalls are
-those that the specification states:
+One rule is one clock cycle. L0 chooses an event, an install or the core
+op and reads the tag and data macros at its closing edge. An install
+goes ahead of the core op. When an event and an install or the core op
+could both start, a parameter of the rule picks which one goes first,
+because L0 lets a waiting op pass ready events (*Lurio-L2
+specification*, section Lookup pipeline). The bound of three cycles on
+that wait is not modelled, so the model takes every order of L0 that the
+RTL can take, and more. L2 compares the read tag word, chooses the
+victim and compares the line with the spill queue, the receive buffer
+and the miss table. L3 writes the whole tag word and the data, answers,
+and updates the tables. The only stalls are those that the specification
+states:
 
 * L0 issues no op while an op to the same set is in L2 or L3, and nothing
   while L3 writes.
@@ -80,6 +86,14 @@ those that the specification states:
   miss table waits and is retried.
 * A probe that finds its line in a full receive-buffer entry answers from
   it and cancels the install.
+
+Both orders of a probe and a same-line install of a spilled line are
+reached. When the probe goes first, it takes the line from the full entry
+and cancels the install. When the install goes first, the set interlock
+holds the probe, which then finds the line in the arrays. No reachable
+state offers L0 a NOTICE together with another op, because the one
+receive-buffer entry and the one core request both belong to the
+NOTICE's miss. In this model only probes are passed.
 
 The checks are one copy of every line (slice and environment together),
 an inclusive L1 that holds the latest data, loads and store merges from
@@ -190,8 +204,8 @@ exclude generating and compiling it.
      - no error
    * - ``pipeline_recv1``
      - 1 set, 2 ways, 3 lines, ``RECV_LINES`` 1
-     - 5,268
-     - 2 s
+     - 5,604
+     - 3 s
      - no error
    * - message model with 2 lines
      - 3 slices, ``RECV_LINES`` 1
@@ -200,7 +214,7 @@ exclude generating and compiling it.
      - not decided, left out of ``make all``
    * - pipeline model with 2 requests of each kind
      - ``RECV_LINES`` 2
-     - over 960,000
+     - over 1,100,000
      - stopped at 300 s in the liveness pass
      - not decided, left out of ``make all``
 
@@ -215,6 +229,10 @@ What the models leave out
   example two installs that each saw one free spill-queue entry) are
   unchecked. It holds no shared copies and no snoops, so the upgrade path
   and SNOOP_INV and SNOOP_SHARE in the pipeline are unchecked.
+* The pipeline model lets an event and a waiting op go in either order in
+  every cycle, so the bound of three cycles on a waiting op is not
+  checked. The liveness check cannot show an event or op that is passed
+  for ever.
 * The deadlock check is rumur's liveness, which asks that the idle state
   stays reachable. It finds a lost request or credit, but not a request
   that could be starved for ever. A miss that keeps losing its line to

@@ -301,10 +301,16 @@ L2 and L3.
 L0 picks one op a cycle in this order: the tag sweep (alone, after
 reset), the head of the event queue, an install from a full
 receive-buffer entry, a miss that must retry, and the head of the core
-request queue. After three events in a row that each took the slot from
-a waiting install, retry or core request, the next event waits one
-cycle, unless the waiting op is an install in the event's own set, which
-must meet the event first. An event captured in the crossbar input
+request queue. An event holds back the install, retry or core request
+that would start next, the waiting op, for at most three cycles. The op
+waits for events when nothing else holds it back, so the set interlock,
+the L3 write and the response room of events in L2 and L3 count as
+theirs. An event that starts in cycle c takes that slot, holds its set in
+c + 1 and c + 2, and may write in L3 in c + 2. L0 therefore lets an event
+go ahead in the first cycle that the waiting op loses, and in the second
+and third only when L2 holds no event and the event is in another set.
+The op then starts by its fourth cycle. The count clears when the op
+starts and holds while no op waits. An event captured in the crossbar input
 register can enter L0 in the next cycle when no older event waits, which
 the probe round trip needs. The install and retry candidates are chosen
 a cycle ahead into registers, so their priority encoders stay off the
@@ -522,8 +528,9 @@ for the data of its own miss answers miss, because the line is not here
 yet.
 
 This is the one-cycle ordering loop of the design. A probe and a
-same-line install of a spilled line meet in L0, where the event has
-priority. The probe reaches L2 first, compares with the full entry and
+same-line install of a spilled line meet in L0, where the event goes
+first unless it has already held the install back (Lookup pipeline).
+The probe then reaches L2 first, compares with the full entry and
 takes the line, and the install is cancelled before it can start. An
 install that started a cycle earlier holds the probe at L0 by the set
 interlock, so the probe then finds the line in the arrays.
@@ -995,10 +1002,11 @@ A slice returns one line to its core every four cycles when the core
 streams hits and no event reaches the slice, since four 128-bit beats
 make a line; the lookup pipeline is then not the limit. A hit with no
 tag change takes one L0 slot, and even a stream of same-set hits that
-write their tags starts one op every three cycles. Each event that takes
+write their tags starts one op every three cycles. An event that takes
 the slot that a core request wanted delays that request and the lines
-behind it by a cycle, and the event yield under Lookup pipeline bounds
-the delay at three cycles a request. A slice's four event credits come
+behind it, by up to three cycles in the request's own set, and the
+rule for the waiting op under Lookup pipeline bounds the delay of all events
+together at three cycles a request. A slice's four event credits come
 back to the top seven cycles after their events enter L0, so a slice
 takes at most four events in a row and at most four in any seven cycles.
 The sustained workload has all eight cores streaming local hits and
@@ -1805,7 +1813,9 @@ are chosen by plusarg:
      - Covers
    * - ``+test=workload``
      - all cores streaming local hits, ``line_return_cycles``, activity
-       for power
+       for power, then core hits under an event storm, and core hits and
+       installs behind events of their own set, each within three cycles
+       of its quiet latency
    * - ``+test=probe``
      - uncontended remote probes, ``probe_round_trip_cycles``, remote
        hits

@@ -212,6 +212,7 @@ module l2_lookup (
   logic [3:0][127:0] l3_data;
   logic         l3_uses_buffer;
   logic         l3_install;
+  logic         l3_event;
 
   // L0 CANDIDATES
   logic       rsp_room;
@@ -332,26 +333,73 @@ module l2_lookup (
                    && !set_held(core_line[7:0], l2_valid, l2_line[7:0], l3_valid, l3_set);
 
   // EVENT YIELD
-  // Events may arrive every cycle. After three events in a row with another
-  // op waiting, the next event yields one slot, except to an install in its
-  // own set, which must meet the event first.
+  // An install, retry or core request waits for events when it is ready in
+  // every respect that does not depend on an event in L2 or L3: the set
+  // interlock, the L3 write and the response room held for ops ahead count
+  // only ops that are not events. W is the first such op in L0's order. An
+  // event that goes in cycle c takes that slot, holds W's set in c + 1 and
+  // c + 2 when it is in that set, and may write in L3 in c + 2; an event in
+  // L2 may hold W in c + 1. So an event may go ahead of W in the first cycle
+  // that W loses, and in W's second or third only when L2 holds no event and
+  // the event is not in W's set, since W must still start in its fourth.
+  // wait_count counts the cycles that W loses while no other op starts; it
+  // holds while no op waits and clears when W starts or no op is there.
   logic       event_go;
-  logic       others_ready;
-  logic       event_yield;
-  logic [1:0] event_streak;
+  logic       open_x;
+  logic       rsp_room_x;
+  logic       install_w;
+  logic       retry_w;
+  logic       core_w;
+  logic       op_waits;
+  logic       w_ok;
+  logic [7:0] w_set;
+  logic       event_admit;
+  logic [1:0] wait_count;
 
-  assign others_ready = install_ok || retry_ok || core_ok;
-  assign event_yield  = (event_streak == 2'd3) && others_ready
-                        && !(install_ok && (install_pick_line[7:0] == event_line[7:0]));
-  assign event_go     = event_ok && !event_yield;
+  function automatic logic op_held(input logic [7:0] set, input logic l2_v, input logic l2_e,
+                                   input logic [7:0] l2_set, input logic l3_v, input logic l3_e,
+                                   input logic [7:0] l3_s);
+    return (l2_v && !l2_e && (l2_set == set)) || (l3_v && !l3_e && (l3_s == set));
+  endfunction
+
+  always_comb begin
+    logic [4:0] needed_x;
+    needed_x = 5'd2 + ((l2_valid && !l2_event) ? 5'd2 : 5'd0) + ((l3_valid && !l3_event) ? 5'd2 : 5'd0);
+    rsp_room_x = {1'b0, rsp_free} >= needed_x;
+  end
+
+  assign open_x = ready && !(l3_write && !l3_event);
+
+  assign install_w = open_x && install_pick && !(l2_valid && l2_install) && !(l3_valid && l3_install)
+                     && spill_has_free && rsp_room_x && (!install_pick_load || buffer_room)
+                     && !op_held(install_pick_line[7:0], l2_valid, l2_event, l2_line[7:0],
+                                 l3_valid, l3_event, l3_set);
+
+  assign retry_w = open_x && retry_pick && !(l2_valid && l2_request) && rsp_room_x
+                   && (retry_pick_store || buffer_room)
+                   && !op_held(retry_pick_line[7:0], l2_valid, l2_event, l2_line[7:0],
+                               l3_valid, l3_event, l3_set);
+
+  assign core_w = open_x && core_valid && !(l2_valid && l2_request) && rsp_room_x
+                  && (core_store || buffer_room)
+                  && !op_held(core_line[7:0], l2_valid, l2_event, l2_line[7:0],
+                              l3_valid, l3_event, l3_set);
+
+  assign op_waits = install_w || retry_w || core_w;
+  assign w_ok     = install_w ? install_ok : (retry_w ? retry_ok : core_ok);
+  assign w_set    = install_w ? install_pick_line[7:0] : (retry_w ? retry_pick_line[7:0] : core_line[7:0]);
+
+  assign event_admit = !op_waits || (wait_count == 2'd0)
+                       || ((wait_count != 2'd3) && !(l2_valid && l2_event) && (event_line[7:0] != w_set));
+  assign event_go    = event_ok && event_admit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_streak <= 2'd0;
-    end else if (event_go && others_ready) begin
-      event_streak <= event_streak + {1'b0, event_streak != 2'd3};
-    end else begin
-      event_streak <= 2'd0;
+      wait_count <= 2'd0;
+    end else if (!(install_pick || retry_pick || core_valid) || (op_waits && w_ok && !event_go)) begin
+      wait_count <= 2'd0;
+    end else if (op_waits && !(issue && !event_go)) begin
+      wait_count <= wait_count + {1'b0, wait_count != 2'd3};
     end
   end
 
@@ -1019,6 +1067,7 @@ module l2_lookup (
       l3_outbound    <= 1'b0;
       l3_uses_buffer <= 1'b0;
       l3_install     <= 1'b0;
+      l3_event       <= 1'b0;
     end else begin
       l3_valid       <= l2_valid;
       l3_write       <= l2_live && ((|tag_write) || (|write_quarter));
@@ -1030,6 +1079,7 @@ module l2_lookup (
       l3_outbound    <= l2_live && outbound;
       l3_uses_buffer <= l2_valid && l2_uses_buffer;
       l3_install     <= l2_live && l2_install;
+      l3_event       <= l2_valid && l2_event;
       if (l2_live && (|tag_write)) begin
         l3_tag_data <= new_entry;
       end

@@ -2362,14 +2362,16 @@ module l2_cluster_tb;
   endtask
 
   // CORE REQUESTS UNDER AN EVENT STORM
-  // L0 takes an event ahead of a waiting core request, but after three events
-  // in a row the request goes first. Cores 0 to 6 miss on fresh lines while
-  // the mesh snoops lines that no slice holds. Together they keep the ordering
-  // point busy, so that slice 7 receives PROBEs and snoops in runs of up to
-  // four, as many as its event credits. Core 7 meanwhile loads lines that it
-  // holds, one at a time, in sets that no event uses, and the spacing steps
-  // through seven values so that the loads meet the runs at every offset. No
-  // load may take longer than its quiet latency and three cycles.
+  // L0 takes an event ahead of a waiting core request, but events may hold
+  // the request back for at most three cycles, counting their slots, their
+  // set interlock, their L3 write and the response room they take. Cores 0
+  // to 6 miss on fresh lines while the mesh snoops lines that no slice holds.
+  // Together they keep the ordering point busy, so that slice 7 receives
+  // PROBEs and snoops in runs of up to four, as many as its event credits.
+  // Core 7 meanwhile loads lines that it holds, one at a time, in sets that
+  // no event uses, and the spacing steps through seven values so that the
+  // loads meet the runs at every offset. No load may take longer than its
+  // quiet latency and three cycles.
   localparam int STORM_YIELD = 3;
 
   function automatic bit storm_running();
@@ -2423,13 +2425,230 @@ module l2_cluster_tb;
       if (delay > worst) worst = delay;
       if (delay == STORM_YIELD) at_limit++;
       if (delay > STORM_YIELD)
-        fail($sformatf("event storm: a LOAD hit of core 7 (line %0d) took %0d cycles, %0d over its quiet latency of %0d, so it waited behind more than %0d events",
+        fail($sformatf("event storm: a LOAD hit of core 7 (line %0d) took %0d cycles, %0d over its quiet latency of %0d, so events held it back for more than %0d cycles",
                        line, core_last_latency[7], delay, quiet, STORM_YIELD));
       wait_cycles(loads % 7);
     end
     $display("INFO event storm: %0d LOAD hits of core 7, quiet latency %0d cycles, worst delay %0d, %0d delayed by %0d",
              loads, quiet, worst, at_limit, STORM_YIELD);
     drain("event storm");
+  endtask
+
+  // CORE REQUESTS AND INSTALLS BEHIND EVENTS OF THEIR SET
+  // Events may hold back the install, retry or core request that would start
+  // next for at most three cycles, and their set interlock, L3 write and
+  // response room count as theirs. Every event here is in set 33, so each
+  // one also holds the waiting op's set for two cycles after its slot. Core
+  // 0 loads a line that its slice holds, one load at a time, and each load
+  // must return within its quiet latency and three cycles. Cores 1 to 5 load
+  // five lines each in turn, so that every load misses everywhere and every
+  // fill evicts a line. Their slices do not spill, so the victims are
+  // dropped and an install waits for nothing but events. From the fill's
+  // last beat at the mesh pins to its first LOAD_DATA beat, a miss may then
+  // take at most its quiet figure and three cycles. These lines, core 0's
+  // line and six snoop lines are all 32 lines of the set in the bench's
+  // map. The storms are snoops of lines that no slice holds, which the
+  // ordering point takes close to its limit of one every three cycles, then
+  // the misses of cores 1 to 5, issued in rounds so that their PROBEs reach
+  // slice 0 in runs, and then both together.
+  localparam int SAME_SET = 33;
+  localparam int SAME_SET_YIELD = 3;
+  localparam int SAME_SET_LOADS = 24;
+  localparam int SAME_SET_HANG = 400;   // a wait this long ends the storm
+
+  int same_set_steps [8];
+
+  function automatic int same_set_line(int core, int step);
+    return set_line(SAME_SET, 1 + 5 * (core - 1) + step % 5);
+  endfunction
+
+  task automatic same_set_storm(string what, bit snoops, bit misses, int quiet_hit, int quiet_fill);
+    int hit_line;
+    int line;
+    int issued;
+    int next_load;
+    int loads;
+    int delay;
+    int hits_delayed;
+    int worst_hit;
+    int fills;
+    int fills_delayed;
+    int worst_fill;
+    int worst_miss;
+    int start [8];
+    int fill_end [8];
+    int checked [8];
+    bit late [8];
+    bit hit_late;
+    bit round;
+    bit hung;
+    int snoop_count;
+    int first_cycle;
+    int snoops_before;
+    int reads_before;
+    hit_line = set_line(SAME_SET, 0);
+    for (int core = 1; core <= 5; core++) begin
+      start[core] = -1;
+      checked[core] = 0;
+    end
+    issued = -1;
+    next_load = cycle;
+    loads = 0;
+    hits_delayed = 0;
+    worst_hit = 0;
+    fills = 0;
+    fills_delayed = 0;
+    worst_fill = 0;
+    worst_miss = 0;
+    round = 0;
+    hung = 0;
+    snoop_count = 0;
+    first_cycle = cycle;
+    snoops_before = mesh_snoops;
+    reads_before = mesh_reads;
+
+    while ((issued >= 0 || loads < SAME_SET_LOADS || round) && !hung) begin
+      @(posedge clk);
+
+      // Snoops of lines that no slice holds
+      if (snoops && loads < SAME_SET_LOADS && remote_commands.size() < 2) begin
+        remote_commands.push_back('{share: snoop_count[0], line: set_line(SAME_SET, 26 + snoop_count % 6)});
+        snoop_count++;
+      end
+
+      // Lone hits of core 0. The core issues a load in the cycle of its
+      // command or in the next, so two cycles past the bound it has missed it.
+      if (issued < 0 && loads < SAME_SET_LOADS && cycle >= next_load) begin
+        load(0, hit_line, 1);
+        issued = cycle;
+        hit_late = 0;
+      end else if (issued >= 0 && core_last_answer[0] > issued) begin
+        delay = core_last_latency[0] - quiet_hit;
+        if (delay > worst_hit) worst_hit = delay;
+        if (delay > 0) hits_delayed++;
+        if (delay > SAME_SET_YIELD && !hit_late)
+          fail($sformatf("%s: a LOAD hit of core 0 (line %0d, set %0d) took %0d cycles, %0d over its quiet latency of %0d, so events held it back for more than %0d cycles",
+                         what, hit_line, SAME_SET, core_last_latency[0], delay, quiet_hit, SAME_SET_YIELD));
+        loads++;
+        issued = -1;
+        next_load = cycle + 12 + loads % 8;
+      end else if (issued >= 0 && cycle - issued == quiet_hit + SAME_SET_YIELD + 2) begin
+        fail($sformatf("%s: a LOAD hit of core 0 (line %0d, set %0d) was not answered within %0d cycles, its quiet latency and %0d",
+                       what, hit_line, SAME_SET, quiet_hit + SAME_SET_YIELD, SAME_SET_YIELD));
+        hit_late = 1;
+      end else if (issued >= 0 && cycle - issued == SAME_SET_HANG) begin
+        fail($sformatf("%s: a LOAD hit of core 0 (line %0d, set %0d) was still not answered after %0d cycles",
+                       what, hit_line, SAME_SET, SAME_SET_HANG));
+        hung = 1;
+      end
+
+      // Rounds of misses of cores 1 to 5
+      if (misses && !round && loads < SAME_SET_LOADS) begin
+        for (int core = 1; core <= 5; core++) begin
+          load(core, same_set_line(core, same_set_steps[core]), 1);
+          start[core] = cycle;
+          fill_end[core] = -1;
+          late[core] = 0;
+        end
+        round = 1;
+      end else if (round) begin
+        round = 0;
+        for (int core = 1; core <= 5; core++) begin
+          if (start[core] < 0) continue;
+          line = same_set_line(core, same_set_steps[core]);
+          if (fill_end[core] < 0 && mesh_fill_end[line] > start[core]) fill_end[core] = mesh_fill_end[line];
+          if (core_last_answer[core] > start[core]) begin
+            if (fill_end[core] < 0) begin
+              fail($sformatf("%s: core %0d's LOAD of line %0d was answered without a fill from the mesh", what, core, line));
+            end else begin
+              delay = core_last_answer[core] - fill_end[core] - quiet_fill;
+              if (delay > worst_fill) worst_fill = delay;
+              if (delay > 0) fills_delayed++;
+              if (delay > SAME_SET_YIELD && !late[core])
+                fail($sformatf("%s: core %0d's miss on line %0d (set %0d) was answered %0d cycles after the fill's last beat, %0d over its quiet figure of %0d, so its install waited behind events for more than %0d cycles",
+                               what, core, line, SAME_SET, core_last_answer[core] - fill_end[core], delay, quiet_fill, SAME_SET_YIELD));
+              checked[core]++;
+              fills++;
+            end
+            if (core_last_latency[core] > worst_miss) worst_miss = core_last_latency[core];
+            same_set_steps[core]++;
+            start[core] = -1;
+          end else begin
+            round = 1;
+            if (fill_end[core] >= 0 && cycle - fill_end[core] == quiet_fill + SAME_SET_YIELD + 1) begin
+              fail($sformatf("%s: core %0d's miss on line %0d (set %0d) was not answered within %0d cycles of the fill's last beat, its quiet figure and %0d",
+                             what, core, line, SAME_SET, quiet_fill + SAME_SET_YIELD, SAME_SET_YIELD));
+              late[core] = 1;
+            end else if (fill_end[core] >= 0 && cycle - fill_end[core] == SAME_SET_HANG) begin
+              fail($sformatf("%s: core %0d's miss on line %0d (set %0d) was still not answered %0d cycles after the fill's last beat",
+                             what, core, line, SAME_SET, SAME_SET_HANG));
+              hung = 1;
+            end else if (fill_end[core] < 0 && cycle - start[core] == LOAD_TIMEOUT) begin
+              fail($sformatf("%s: core %0d's miss on line %0d (set %0d) had no fill after %0d cycles", what, core, line, SAME_SET, LOAD_TIMEOUT));
+              hung = 1;
+            end
+          end
+        end
+      end
+    end
+
+    $display("INFO %s: %0d cycles, %0d snoops, %0d mesh reads; %0d LOAD hits of core 0, quiet latency %0d, %0d delayed, worst delay %0d; %0d misses, worst latency %0d, fill to data quiet %0d, %0d delayed, worst delay %0d",
+             what, cycle - first_cycle, mesh_snoops - snoops_before, mesh_reads - reads_before, loads, quiet_hit, hits_delayed,
+             worst_hit, fills, worst_miss, quiet_fill, fills_delayed, worst_fill);
+    if (hung) begin
+      open_reports++;
+    end else begin
+      if (hits_delayed == 0) fail($sformatf("%s: no LOAD hit of core 0 met an event", what));
+      if (misses && snoops && fills_delayed == 0) fail($sformatf("%s: no install of cores 1 to 5 met an event", what));
+      for (int core = 1; core <= 5 && misses; core++)
+        if (checked[core] < 2) fail($sformatf("%s: only %0d misses of core %0d were answered in the storm", what, checked[core], core));
+    end
+    drain(what);
+  endtask
+
+  task automatic same_set_events();
+    int hit_line;
+    int line;
+    int quiet_hit;
+    int quiet_fill;
+    int issued;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+
+    // Core 0's line, hit once so that later hits change no tag, and four
+    // lines of each missing core, which evict nothing yet
+    hit_line = set_line(SAME_SET, 0);
+    load(0, hit_line, 1);
+    load(0, hit_line, 1);
+    for (int core = 1; core <= 5; core++)
+      for (int step = 0; step < 4; step++) load(core, same_set_line(core, step), 1);
+    for (int core = 1; core <= 5; core++) set_spill(core, 0);
+    drain("same-set set-up");
+
+    // Quiet latency of a hit, and of a fill from its last beat
+    quiet_hit = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      load(0, hit_line, 1);
+      wait_commands(0, "same-set quiet hits");
+      if (core_last_latency[0] > quiet_hit) quiet_hit = core_last_latency[0];
+    end
+    quiet_fill = 0;
+    for (int core = 1; core <= 5; core++) begin
+      line = same_set_line(core, 4);
+      issued = cycle;
+      load(core, line, 1);
+      wait_commands(core, "same-set quiet misses");
+      if (mesh_fill_end[line] <= issued) fail($sformatf("same-set quiet misses: core %0d's LOAD of line %0d had no fill from the mesh", core, line));
+      else if (core_last_answer[core] - mesh_fill_end[line] > quiet_fill) quiet_fill = core_last_answer[core] - mesh_fill_end[line];
+      same_set_steps[core] = 5;
+    end
+
+    same_set_storm("same-set snoops", 1, 0, quiet_hit, quiet_fill);
+    same_set_storm("same-set probes", 0, 1, quiet_hit, quiet_fill);
+    same_set_storm("same-set snoops and probes", 1, 1, quiet_hit, quiet_fill);
   endtask
 
   // RUN
@@ -2461,6 +2680,7 @@ module l2_cluster_tb;
       "workload": begin
         test_workload();
         event_storm();
+        same_set_events();
       end
       "probe": begin
         test_probe();

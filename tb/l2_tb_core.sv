@@ -130,6 +130,7 @@ module l2_tb_core #(
           burst_id = id;
           burst_next = chunk;
           core_last_latency[INDEX] = cycle - open_issue[id];
+          core_last_answer[INDEX] = cycle;
         end
         burst_data[128 * chunk +: 128] = core_rdata;
         for (int index = 0; index < 16; index++)

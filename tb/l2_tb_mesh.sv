@@ -92,6 +92,7 @@ module l2_tb_mesh (
   int           fill_line_queue [$];
   logic [127:0] beat_queue [$];
   logic [5:0]   beat_tag_queue [$];
+  int           beat_line_queue [$];
 
   function automatic void discard();
     for (int entry = 0; entry < READS; entry++) read_valid[entry] = 0;
@@ -112,6 +113,7 @@ module l2_tb_mesh (
     fill_line_queue.delete();
     beat_queue.delete();
     beat_tag_queue.delete();
+    beat_line_queue.delete();
     grant_header_due.delete();
     grant_data_due.delete();
     cluster_header_credits = 0;
@@ -399,6 +401,7 @@ module l2_tb_mesh (
     for (int beat = first; beat < first + count; beat++) begin
       beat_queue.push_back(data[128 * beat +: 128]);
       beat_tag_queue.push_back({4'(txn), 2'(beat)});
+      beat_line_queue.push_back(line);
     end
   endfunction
 
@@ -407,6 +410,8 @@ module l2_tb_mesh (
     logic [63:0] header;
     logic [511:0] data;
     int line;
+    int beat_line;
+    logic [5:0] tag;
     bit apart;
     mesh_in_hdr_valid <= 0;
     mesh_in_data_valid <= 0;
@@ -423,6 +428,7 @@ module l2_tb_mesh (
         for (int beat = 0; beat < 4 && !apart; beat++) begin
           beat_queue.push_back(data[128 * beat +: 128]);
           beat_tag_queue.push_back({header[59:56], 2'(beat)});
+          beat_line_queue.push_back(line);
         end
       end
       if (mesh_first_inbound < 0) mesh_first_inbound = cycle;
@@ -433,7 +439,10 @@ module l2_tb_mesh (
     if (data_credits > 0 && beat_queue.size() > 0) begin
       mesh_in_data_valid <= 1;
       mesh_in_data <= beat_queue.pop_front();
-      mesh_in_data_tag <= beat_tag_queue.pop_front();
+      tag = beat_tag_queue.pop_front();
+      mesh_in_data_tag <= tag;
+      beat_line = beat_line_queue.pop_front();
+      if (tag[1:0] == 2'd3) mesh_fill_end[beat_line] = cycle;
       data_credits--;
     end
   endtask

@@ -128,6 +128,7 @@ package l2_tb_pkg;
   int core_l1_reads[8];
   int core_invals[8];
   int core_last_latency[8];
+  int core_last_answer[8];     // cycle of the first LOAD_DATA beat of the latest LOAD
   int core_ready_cycle[8];
   int core_first_request[8];
 
@@ -151,6 +152,7 @@ package l2_tb_pkg;
   int mesh_snoop_hits;
   int mesh_snoop_data;
   int mesh_reads_of_line[NLINES];
+  int mesh_fill_end[NLINES];   // cycle in which the last beat of the line's latest FILL was sent
   int mesh_ready_cycle;
   int mesh_first_inbound = -1;
   int miss_sets[$];

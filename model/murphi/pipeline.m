@@ -554,9 +554,31 @@ begin
   endswitch;
 end;
 
+-- L0: CANDIDATES
+
+function L0Open(): boolean;
+begin
+  return !(SET_INTERLOCK & (stage2.valid | stage3.valid)) & !(stage3.valid & stage3.writeTags) & !outValid;
+end;
+
+function EventReady(): boolean;
+begin
+  return eventCount > 0 & (events[0].kind = EV_PROBE | events[0].kind = EV_NOTICE);
+end;
+
+function InstallReady(e: RecvIdx): boolean;
+begin
+  return recv[e].state = RB_FULL & SpillFree() & !(recv[e].own & missState != MISS_WAIT);
+end;
+
+function OtherReady(): boolean;
+begin
+  return (exists e: RecvIdx do InstallReady(e) endexists) | (coreValid & !coreInFlight);
+end;
+
 -- ONE CLOCK CYCLE
 
-ruleset input: Input; inputLine: Line; deliver: boolean; coreIn: boolean; coreInOp: Op; coreInLine: Line; spillMode: boolean do
+ruleset input: Input; inputLine: Line; deliver: boolean; coreIn: boolean; coreInOp: Op; coreInLine: Line; spillMode: boolean; eventFirst: boolean do
   rule "clock"
     -- inputs that the rest of the cluster may send in this cycle
     (input = IN_NONE -> inputLine = 0) &
@@ -574,7 +596,8 @@ ruleset input: Input; inputLine: Line; deliver: boolean; coreIn: boolean; coreIn
     (input = IN_SPILL_DROP -> spillAsked & spill[spillAskedEntry].mesi != M) &
     (!coreIn -> coreInOp = LOAD & coreInLine = 0) &
     (coreIn -> !coreValid & coreLeft > 0) &
-    (!(stage2.valid & stage2.kind = OP_INSTALL) -> !spillMode)
+    (!(stage2.valid & stage2.kind = OP_INSTALL) -> !spillMode) &
+    (!eventFirst -> L0Open() & EventReady() & OtherReady())
   ==>
   var next2: Stage2; next3: Stage3; ev: Event; issued: boolean; l: Line; done: boolean;
   begin
@@ -586,11 +609,14 @@ ruleset input: Input; inputLine: Line; deliver: boolean; coreIn: boolean; coreIn
     endif;
 
     -- L0 arbitration: events, installs, core
+    -- The event yield lets an install or the core op start ahead of a ready
+    -- event. Its three-cycle bound is left out, so either may go first in
+    -- any cycle in which both could start.
     undefine next2;
     next2.valid := false;
     issued := false;
-    if !(SET_INTERLOCK & (stage2.valid | stage3.valid)) & !(stage3.valid & stage3.writeTags) & !outValid then
-      if eventCount > 0 & (events[0].kind = EV_PROBE | events[0].kind = EV_NOTICE) then
+    if L0Open() then
+      if eventFirst & EventReady() then
         issued := true;
         next2.valid := true;
         next2.line := events[0].line;
@@ -599,8 +625,7 @@ ruleset input: Input; inputLine: Line; deliver: boolean; coreIn: boolean; coreIn
         PopEvent();
       endif;
       for e: RecvIdx do
-        if !issued & recv[e].state = RB_FULL & SpillFree() &
-           !(recv[e].own & missState != MISS_WAIT) then
+        if !issued & InstallReady(e) then
           issued := true;
           next2.valid := true;
           next2.kind := OP_INSTALL;
