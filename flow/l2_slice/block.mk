@@ -55,12 +55,13 @@ $(SLICE)/route.odb: $(SLICE)/route.sum
 # HOLD TRIM
 # Hold buffers that the routed paths no longer need come off the ends that
 # miss setup or nearly do, timed on the stage's own extraction. The routed
-# stage repairs timing only, so the slews are repaired here, last.
+# stage repairs timing only, so the slews are repaired here, last, without
+# moving a wire.
 SLICE_TRIM := $(addprefix $(SLICE)/trim.,odb def v spef)
 $(SLICE)/trim.sum: SUM_INPUTS = $(SLICE)/route.odb $(SLICE_SDC) $(SLICE_FLOW) flow/l2_slice/eco.tcl
 $(SLICE)/trim.sum: $(SLICE)/route.odb
 $(SLICE_TRIM) &: $(SLICE)/trim.sum
-	$(SLICE_ENV) ECO_NAME=trim ECO_START=route ECO_REPAIR="trim shrink design" ECO_EDITS= ECO_SPEF_SLOW= ECO_SPEF_FAST= \
+	$(SLICE_ENV) ECO_NAME=trim ECO_START=route ECO_REPAIR="trim shrink slew" ECO_EDITS= ECO_SPEF_SLOW= ECO_SPEF_FAST= \
 		$(call layout,flow/l2_slice/eco.tcl,$(SLICE)/trim.log)
 
 # FILL, DATABASE, NETLIST, SPEF AND SDC

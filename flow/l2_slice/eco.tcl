@@ -102,6 +102,7 @@ foreach repair $repairs {
             set count [shrink_hold_buffers [setting ECO_TRIM_SETUP_MARGIN 40] [setting ECO_TRIM_HOLD_MARGIN 3]]
             puts "SHRINK $count buffers resized in all"
         }
+        slew {}
         setup { repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_TRIM_HOLD_MARGIN 3] }
         hold { repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN -0.1] }
         none {}
@@ -196,6 +197,35 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$name.v
 extract_parasitics
 write_spef $build/$name.spef
 read_spef $build/$name.spef
+
+# SLEW BY THRESHOLD
+# The routed stage repairs timing only. The driver of a load whose slew
+# is over the limit takes the SLVT cell of its size, which keeps its
+# footprint and pins, so no wire changes and the abstract keeps its metal.
+if {"slew" in $repairs} {
+    set swapped 0
+    sta::redirect_string_begin
+    report_check_types -scenes slow -max_slew -violators
+    set violators [sta::redirect_string_end]
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name_of_pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name_of_pin]] -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            set master [[$inst getMaster] getName]
+            set faster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
+            if {$faster eq $master} continue
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+            puts "SLEW $name_of_pin: [$inst getName] from $master to $faster"
+            incr swapped
+        }
+    }
+    if {$swapped} {
+        write_db $build/$name.odb
+        write_def $build/$name.def
+        write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$name.v
+    }
+}
+
 report_checks -scene slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/${name}_setup.txt
 report_checks -scene fast -path_delay min -group_path_count 10 -digits 1 > $build/${name}_hold.txt
 report_slack_summary $build/${name}_slack.txt
