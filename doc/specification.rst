@@ -1696,7 +1696,9 @@ Return priority at the top
    within 60 um of that driver, and takes the choice whose worst slack
    over the eight slices is best. Where the routed repair of A rebuilt an
    arbiter's grant logic to read the turn register directly, those pins
-   move to the new gate. On A's final cluster the change takes 21 spare
+   move to A's inverter, which then gives the inverse of the new gate.
+   An inverter among them gave ``return_turn`` itself, so its loads move
+   to the new gate, and those paths stay one gate deep as in A. On A's final cluster the change takes 21 spare
    gates and 5 spare flops, and three slices read their counter directly
    (run cluster-stepb-10).
 

@@ -24,12 +24,13 @@ global_route -start_incremental
 
 # RETURN PRIORITY
 # Each output arbiter's return_turn is the turn register's QN through an
-# inverter of A. That inverter stays the driver of return_turn, and in
-# stepping B its input is a NOR of the turn and the QN of a spare flop that
-# copies bit 1 of the slice's fill-credit counter from the counter's own D
-# net. The turn comes from a spare inverter of the register's QN. An AOI22
-# with both inputs of each pair joined serves as the NOR and a NAND2 with
-# its inputs joined as the inverter, so that a group can serve two slices.
+# inverter of A. In stepping B a spare NAND2 of that QN and bit 1 of the
+# slice's fill-credit counter drives return_turn instead, and A's inverter
+# turns it into the arbiter's inverse for the pins that read the QN. Bit 1
+# comes through a spare inverter from the counter's QN, or from the QN of a
+# spare flop that copies it from the counter's own D net. An AOI22 with
+# both pairs on the same two nets serves as the NAND2 and a NOR2 with its
+# inputs joined as the inverter, so that a group can serve two slices.
 set arbiters {}
 set counters {}
 for {set slice 0} {$slice < 8} {incr slice} {
@@ -42,8 +43,10 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 # The layout's repair rebuilt some grant logic to read the turn register's
-# QN, which in A is the inverse of return_turn. Those pins move to the NOR,
-# or they would keep alternating below two credits. The scan input stays.
+# QN, which in A is the inverse of return_turn. An inverter among them gave
+# return_turn itself, so its loads move to the NAND2, which keeps those
+# paths one gate deep as in A. The other pins move to A's inverter. The
+# scan input stays.
 proc turn_readers {turn_buffer} {
     set readers {}
     foreach iterm [[pin_net $turn_buffer A] getITerms] {
@@ -52,6 +55,19 @@ proc turn_readers {turn_buffer} {
         lappend readers [list $inst [[$iterm getMTerm] getName]]
     }
     return $readers
+}
+
+proc inverter_loads {readers} {
+    set loads {}
+    foreach reader $readers {
+        set inst [lindex $reader 0]
+        if {![string match INV* [[$inst getMaster] getName]]} continue
+        foreach iterm [[pin_net $inst Y] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $loads
 }
 
 proc join_inputs {inst pins net} {
@@ -86,12 +102,14 @@ proc isolate_chain {slice copy} {
     hook $isolator Y $hop
 }
 
-# Without a copy the gate reads the counter's own QN.
+# Without a copy the inverter reads the counter's own QN.
 proc hook_priority {slice gate inverter copy} {
     set turn_buffer [lindex $::arbiters $slice]
     set counter [lindex $::counters $slice]
     set turn_n [pin_net $turn_buffer A]
+    set return_turn [pin_net $turn_buffer Y]
     set readers [turn_readers $turn_buffer]
+    set moved [inverter_loads $readers]
     if {$copy eq ""} {
         set bit_n [pin_net $counter QN]
     } else {
@@ -99,19 +117,24 @@ proc hook_priority {slice gate inverter copy} {
         isolate_chain $slice $copy
         set bit_n [pin_net $copy QN]
     }
-    join_inputs $inverter [expr {[string match *_nand [$inverter getName]] ? {A B} : {A}}] $turn_n
-    hook $inverter Y [new_net turn_$slice]
+    join_inputs $inverter [expr {[string match *_nor [$inverter getName]] ? {A B} : {A}}] $bit_n
+    hook $inverter Y [new_net bit_$slice]
+    hook $turn_buffer Y [new_net return_turn_n_$slice]
     if {[string match *_aoi [$gate getName]]} {
-        join_inputs $gate {A1 A2} [pin_net $inverter Y]
-        join_inputs $gate {B1 B2} $bit_n
+        join_inputs $gate {A1 B1} $turn_n
+        join_inputs $gate {A2 B2} [pin_net $inverter Y]
     } else {
-        hook $gate A [pin_net $inverter Y]
-        hook $gate B $bit_n
+        hook $gate A $turn_n
+        hook $gate B [pin_net $inverter Y]
     }
-    hook $gate Y [new_net return_turn_n_$slice]
-    hook $turn_buffer A [pin_net $gate Y]
+    hook $gate Y $return_turn
+    hook $turn_buffer A $return_turn
     foreach reader $readers {
-        hook [lindex $reader 0] [lindex $reader 1] [pin_net $gate Y]
+        if {[string match INV* [[[lindex $reader 0] getMaster] getName]]} continue
+        hook [lindex $reader 0] [lindex $reader 1] [pin_net $turn_buffer Y]
+    }
+    foreach load $moved {
+        hook [lindex $load 0] [lindex $load 1] $return_turn
     }
 }
 
@@ -139,8 +162,8 @@ proc unhook_priority {saved} {
 }
 
 # CHOICE OF SPARES
-# Every NOR or AOI22 within 40 um of the arbiter's inverter, with the
-# inverter or NAND2 of its own group, is tried with the counter's own QN
+# Every NAND2 or AOI22 within 40 um of the arbiter's inverter, with the
+# inverter or NOR2 of its own group, is tried with the counter's own QN
 # and with every free flop within 60 um of the counter's D driver whose
 # group still has its XOR2. A try is scored by the worst setup slack at
 # the gate, the inverter, the copy's D and the counter's D, on placement
@@ -157,7 +180,7 @@ set options {}
 foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters counter $counters {
     set driver [driver_of [pin_net $counter D] *]
     set gates {}
-    foreach {kind partner} {nor inv aoi nand} {
+    foreach {kind partner} {nand inv aoi nor} {
         foreach gate [dict get $::free_spares $kind] {
             if {[distance_to $gate [cell_place $turn_buffer]] > [$block micronsToDbu 40]} continue
             set inverter [$block findInst [regsub {_[a-z]+$} [$gate getName] _$partner]]
@@ -173,10 +196,12 @@ foreach slice {0 1 2 3 4 5 6 7} turn_buffer $arbiters counter $counters {
         lassign $pair gate inverter
         foreach copy [concat [list ""] $copies] {
             set cells [concat $gate $inverter [expr {$copy eq "" ? {} : [list $copy [chain_isolator $copy]]}]]
+            set readers [turn_readers $turn_buffer]
             set saved [concat [expr {$copy eq "" ? {} : [chain_loads $copy]}] [pin_nets [concat $cells \
-                [lindex $arbiters $slice] [lmap reader [turn_readers $turn_buffer] {lindex $reader 0}]]]]
+                [lindex $arbiters $slice] [lmap reader $readers {lindex $reader 0}] \
+                [lmap load [inverter_loads $readers] {lindex $load 0}]]]]
             set changed $::changed_nets
-            set ::trial_nets [dict create turn_$slice 1 return_turn_n_$slice 1 scan_hop_$slice 1]
+            set ::trial_nets [dict create bit_$slice 1 return_turn_n_$slice 1 scan_hop_$slice 1]
             hook_priority $slice $gate $inverter $copy
             estimate_parasitics -placement
             set pins [list [$gate getName]/Y [$inverter getName]/Y [$counter getName]/D]
@@ -200,8 +225,8 @@ foreach slice {0 1 2 3 4 5 6 7} pick $picks option $options counter $counters {
     set turn_buffer [lindex $arbiters $slice]
     puts [format "STEPPING B slice %d: %s, %s and %s, estimated %.1f ps" $slice [$gate getName] [$inverter getName] \
         [expr {$copy eq "" ? "the counter's own QN" : [$copy getName]}] [expr {-$cost}]]
-    claim_spare [lindex [split [$gate getName] _] end] $gate [cell_place $turn_buffer] "slice $slice return_turn inverted"
-    claim_spare [lindex [split [$inverter getName] _] end] $inverter [cell_place $turn_buffer] "slice $slice turn"
+    claim_spare [lindex [split [$gate getName] _] end] $gate [cell_place $turn_buffer] "slice $slice return_turn"
+    claim_spare [lindex [split [$inverter getName] _] end] $inverter [cell_place $turn_buffer] "slice $slice fill credit bit 1"
     if {$copy ne ""} {
         claim_spare flop $copy [cell_place $counter] "slice $slice fill credit bit 1 copy"
         claim_spare xor [chain_isolator $copy] [cell_place $copy] "slice $slice scan hop of the copy"

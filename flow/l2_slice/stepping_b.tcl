@@ -27,6 +27,28 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "STEPPING B [llength $top_wires] obstructions from the top's wires"
+
+# PIN ACCESS
+# Stepping A leaves cfg_wdata[1] without a load, and the top's wires can box
+# the pin in, so that the router reaches it only from outside the die. The
+# obstructions within 0.5 um of the pin go. The top then routes again those
+# of its nets that come too near the new metal, as for any other new wire.
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set pin_box [[$block findBTerm {cfg_wdata[1]}] getBBox]
+set kept {}
+set released 0
+foreach obstruction $top_wires {
+    set box [$obstruction getBBox]
+    if {[$box xMin] < [$pin_box xMax] + $reach && [$pin_box xMin] - $reach < [$box xMax]
+        && [$box yMin] < [$pin_box yMax] + $reach && [$pin_box yMin] - $reach < [$box yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr released
+    } else {
+        lappend kept $obstruction
+    }
+}
+set top_wires $kept
+puts "STEPPING B $released obstructions released around cfg_wdata\[1\]"
 set pins_of_a [pin_shapes]
 
 gather_spares
@@ -41,19 +63,21 @@ set spill_next [driver_of [pin_net $spill_enable D] AO221*]
 set write_ctrl_n [pin_net $spill_next A2]
 set write_ctrl [pin_net $spill_next B2]
 
-# A read's enable is the input of bit 0's AND that no register of the
-# request drives directly.
-set read_bit0 [logic_cell {u_regs.cfg_rdata\[0\]$*}]
+# A read's enable is the request's valid bit, from an inverter that the
+# read logic already has on its register's QN. The response's reset NOR
+# clears it in reset.
 set write_n [pin_net [logic_cell {u_regs.request_write$*}] QN]
 set address_bit1_n [pin_net [logic_cell {u_regs.request_addr\[1\]$*}] QN]
+set valid_n [pin_net [logic_cell {u_regs.request_valid$*}] QN]
 set read_enable ""
-set read_bit0_next [driver_of [pin_net $read_bit0 D] AND4*]
-foreach input {A B C D} {
-    set net [pin_net $read_bit0_next $input]
-    if {$net eq $write_n || $net eq $address_bit1_n} continue
-    if {[string match NOR2* [[[driver_of $net *] getMaster] getName]]} { lappend read_enable $net }
+foreach iterm [$valid_n getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+        set read_enable [pin_net $inst Y]
+        break
+    }
 }
-if {[llength $read_enable] != 1} { error "bit 0 of the response has [llength $read_enable] read enables" }
+if {$read_enable eq ""} { error "no inverter takes the request's valid bit" }
 set read_bit1 [logic_cell {u_regs.cfg_rdata\[1\]$*}]
 set read_bit1_next [driver_of [pin_net $read_bit1 D] AND2*]
 set address_bit0_n [pin_net [logic_cell {u_regs.request_addr\[0\]$*}] QN]
@@ -96,11 +120,12 @@ foreach pin {A B} other {B A} {
 if {$counter_bit1 eq ""} { error "the response's bit 1 does not take the policy counter's bit 1" }
 
 # RESPONSE BIT 1 GATES
-# The read enable carries the reset and comes about 1,075 ps into the cycle
-# at SS, so the response's last two gates take the spares nearest the
-# enable's driver and the register before any other function chooses.
-set merge [take_spare aoi [cell_place [driver_of $read_enable *]] {response bit 1}]
+# The STATUS read's term carries the reset, which comes 545 ps into the
+# cycle, so the response's last two gates take the spares nearest the
+# register before any other function chooses. An AOI22x1 a group away
+# from the NOR missed setup by 34 ps at SS in the layout tool.
 set response [take_spare nor [cell_place $read_bit1] {response bit 1 reset}]
+set merge [take_spare aoi [cell_place $read_bit1] {response bit 1}]
 
 # WRITE DATA BIT 1
 # A spare flop beside the pin captures cfg_wdata[1] with the request. The
