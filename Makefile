@@ -84,7 +84,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks equivalence_b spare_map
 SLICE_SIGNOFF_JOBS ?= 5
 CLUSTER_SIGNOFF_JOBS ?= 13
-CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds
+CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds $(SLICE_SIGNOFF_VIEWS)
 SLICE_B_TARGETS ?= l2_slice_b-gds l2_slice_b-synth
 CLUSTER_B_TARGETS ?= l2_cluster_b-gds l2_cluster_b-synth l2_slice_b-views
 # $(call judged,STEP,COMMAND): the step's output and exit status, read at the end
