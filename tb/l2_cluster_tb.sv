@@ -2651,6 +2651,182 @@ module l2_cluster_tb;
     same_set_storm("same-set snoops and probes", 1, 1, quiet_hit, quiet_fill);
   endtask
 
+  // RETRY BEHIND EVENTS OF ITS SET
+  // A miss whose NOTICE finds its line in the slice looks up again as a
+  // retry, which events may hold back for at most three cycles like any
+  // waiting op. Slice 0 misses first on a dirty line that slice 5 writes back
+  // while the mesh keeps back its data credits, so that PROBE waits at the
+  // ordering point, and then on a line of slice 3, whose PROBE waits for the
+  // first NOTICE. Slice 3 meanwhile spills that line into slice 0, the only
+  // receiver. When the bench grants four data credits, the second NOTICE
+  // finds the spilled line in slice 0 and the miss retries. The quiet figure
+  // runs from the first granted credit to the retry's first LOAD_DATA beat.
+  // In the other trials the mesh snoops, at offsets around the retry's start,
+  // a clean line that slice 0 holds in the retry's set and then a line that
+  // no slice holds in another set. The first snoop's INVAL leaves the
+  // pipeline at the same stage as LOAD_DATA, so it marks at core 0's pins the
+  // L0 slot that the snoop took. Where that INVAL comes no earlier than the
+  // quiet answer, the snoops were ordered after the NOTICE, the retry became
+  // ready as in the quiet trial, and its answer may come at most three cycles
+  // after the quiet figure. Where it comes exactly then, the snoop took the
+  // retry's first cycle, and its set interlock and tag write hold the retry
+  // for the other two while the second snoop waits. At least one trial must
+  // meet that case. Earlier INVALs show a snoop ahead of the NOTICE, which
+  // the rule does not bound.
+  localparam int RETRY_SPILLER = 3;
+  localparam int RETRY_WRITER = 5;
+  localparam int RETRY_YIELD = 3;
+  localparam int RETRY_FIRST_OFFSET = 13;
+  localparam int RETRY_OFFSETS = 7;
+  localparam int RETRY_LIMIT = 300;
+
+  function automatic int receive_leader(int slice, int n);
+    int found;
+    found = 0;
+    for (int set = 0; set < 256; set++)
+      if (leader_kind[slice][set] == 2'd2) begin
+        if (found == n) return set;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // Cycles from the grant to the retry's answer and to the held line's
+  // INVAL at core 0, or -1. No snoop goes with a negative offset.
+  task automatic retry_trial(int trial, int offset, output int answer, output int inval);
+    int set;
+    int written_set;
+    int spilled;
+    int held;
+    int written;
+    int other;
+    int writebacks;
+    int reads;
+    int checks;
+    int start;
+    int waited;
+    logic [1:0] kind;
+    int line;
+    set = spill_leader(RETRY_SPILLER, trial);
+    written_set = receive_leader(RETRY_WRITER, trial);
+    spilled = set_line(set, 0);
+    held = set_line(set, 8);
+    written = set_line(written_set, 0);
+    other = set_line((set + 1) % 256, 14);
+    answer = -1;
+    inval = -1;
+
+    // Held line, and full sets with the victims oldest
+    load(0, held, 1);
+    for (int way = 0; way < 4; way++) load(RETRY_SPILLER, set_line(set, way), 1);
+    for (int way = 1; way < 4; way++) load(RETRY_SPILLER, set_line(set, way), 1);
+    store(RETRY_WRITER, written, 0, 16'hffff, 1);
+    for (int way = 1; way < 4; way++) load(RETRY_WRITER, set_line(written_set, way), 1);
+    wait_commands(0, "retry set-up");
+    wait_commands(RETRY_SPILLER, "retry set-up");
+    wait_commands(RETRY_WRITER, "retry set-up");
+
+    // Write-back held for data credits
+    writebacks = mesh_writebacks;
+    load(RETRY_WRITER, set_line(written_set, 4), 1);
+    waited = 0;
+    while (mesh_writebacks == writebacks && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mesh_writebacks == writebacks) begin
+      fail($sformatf("retry behind events: slice %0d sent no WRITEBACK of line %0d", RETRY_WRITER, written));
+      return;
+    end
+
+    // Two misses of core 0, then the spill
+    load(0, written);
+    load(0, spilled);
+    wait_cycles(30);
+    reads = mesh_reads_of_line[spilled];
+    load(RETRY_SPILLER, set_line(set, 4), 1);
+    wait_commands(RETRY_SPILLER, "retry spill");
+    wait_cycles(40);
+
+    // Grant and snoops, timed from the falling edge so that the models see
+    // them at a known rising edge. Four credits carry the held write-back
+    // alone.
+    checks = remote_checks;
+    @(negedge clk);
+    mesh_data_hold = 0;
+    start = cycle;
+    for (int step = 1; step < RETRY_LIMIT && (answer < 0 || (offset >= 0 && inval < 0)); step++) begin
+      @(negedge clk);
+      if (step == 4) mesh_data_hold = 1;
+      if (step == offset) begin
+        remote_commands.push_back('{share: 1'b0, line: held});
+        remote_commands.push_back('{share: 1'b0, line: other});
+      end
+      if (core_rsp_valid[0]) begin
+        kind = core_rsp[63:62];
+        line = line_index(core_rsp[40:6]);
+        if (kind == RSP_INVAL && line == held && inval < 0) inval = cycle - start;
+        if (kind == RSP_LOAD_DATA && core_rsp[57:56] == 2'd0 && line == spilled && answer < 0) answer = cycle - start;
+      end
+    end
+    if (answer < 0) fail($sformatf("retry behind events: core 0's miss on line %0d was not answered within %0d cycles of the grant", spilled, RETRY_LIMIT));
+    if (offset >= 0 && inval < 0) fail($sformatf("retry behind events: core 0 had no INVAL of line %0d within %0d cycles of the grant", held, RETRY_LIMIT));
+
+    wait_commands(0, "retry behind events");
+    if (offset >= 0) begin
+      wait_snoop_done(checks, "retry behind events");
+      wait_snoop_done(checks + 1, "retry behind events");
+    end
+    if (mesh_reads_of_line[spilled] != reads)
+      fail($sformatf("retry behind events: core 0's miss on line %0d went to the mesh, so its NOTICE did not find the spilled line", spilled));
+  endtask
+
+  task automatic retry_behind_events();
+    int quiet;
+    int answer;
+    int inval;
+    int delay;
+    int worst;
+    int met;
+    int ahead;
+    int first_cycle;
+    mesh_data_hold = 1;
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    only_receivers(8'h01, 8'h00);
+    set_spill(RETRY_WRITER, 0);
+    first_cycle = cycle;
+
+    retry_trial(0, -1, quiet, inval);
+    worst = 0;
+    met = 0;
+    ahead = 0;
+    for (int trial = 0; trial < RETRY_OFFSETS; trial++) begin
+      retry_trial(trial + 1, RETRY_FIRST_OFFSET + trial, answer, inval);
+      if (answer < 0 || inval < 0 || quiet < 0) continue;
+      if (inval < quiet) begin
+        ahead++;
+        continue;
+      end
+      if (inval == quiet) met++;
+      delay = answer - quiet;
+      if (delay > worst) worst = delay;
+      if (delay > RETRY_YIELD)
+        fail($sformatf("retry behind events: with snoops from cycle %0d after the grant, a retry of core 0 answered %0d cycles after the grant, %0d over its quiet figure of %0d, so events held it back for more than %0d cycles",
+                       RETRY_FIRST_OFFSET + trial, answer, delay, quiet, RETRY_YIELD));
+    end
+    $display("INFO retry behind events: %0d cycles, quiet figure %0d, %0d trials with snoops, %0d met the retry in its first cycle, %0d had a snoop ahead of the NOTICE, worst delay %0d",
+             cycle - first_cycle, quiet, RETRY_OFFSETS, met, ahead, worst);
+    if (met == 0) fail("retry behind events: no snoop took the retry's first cycle, so the bound was not tested");
+
+    mesh_data_hold = 0;
+    set_spill(RETRY_WRITER, 1);
+    drain("retry behind events");
+  endtask
+
   // RUN
   string test;
   int seed;
@@ -2681,6 +2857,7 @@ module l2_cluster_tb;
         test_workload();
         event_storm();
         same_set_events();
+        retry_behind_events();
       end
       "probe": begin
         test_probe();
