@@ -1698,9 +1698,10 @@ Return priority at the top
    arbiter's grant logic to read the turn register directly, those pins
    move to A's inverter, which then gives the inverse of the new gate.
    An inverter among them gave ``return_turn`` itself, so its loads move
-   to the new gate, and those paths stay one gate deep as in A. On A's final cluster the change takes 21 spare
-   gates and 5 spare flops, and three slices read their counter directly
-   (run cluster-stepb-10).
+   to the new gate, and those paths stay one gate deep as in A. On A's
+   final cluster the change takes 24 spare gates (the NAND2, the inverter
+   and a copy's XOR2 for each slice) and 8 spare flops, every slice
+   reading a copy (run cluster-stepb-13).
 
    Both classes wait for a slice only while it has a returning line and an
    incoming spill on their way, which hold two of its three receive-buffer
@@ -1739,9 +1740,9 @@ Receive disable in the slice
    spare cells (inverter, NAND2, NOR2, AOI22 and XOR2), the change takes
    two flops and about six gates, within the 30.
 
-   On A's final slice the change took 16 spare gates and 2 spare flops
-   (run slice-stepb-1): seven for the load mux, the reset and the mode
-   outputs, four for the read-back, and five that carry ``cfg_wdata[1]``
+   On A's final slice the change takes 16 spare gates and 2 spare flops
+   (run slice-stepb-5): seven for the load mux, the reset and the mode
+   outputs, five for the read-back, and four that carry ``cfg_wdata[1]``
    to its flop, which needs their delay for hold.
 
 Sources and tests of stepping B
@@ -1815,14 +1816,17 @@ are chosen by plusarg:
      - Covers
    * - ``+test=workload``
      - all cores streaming local hits, ``line_return_cycles``, activity
-       for power, then core hits under an event storm, and core hits and
-       installs behind events of their own set, each within three cycles
-       of its quiet latency
+       for power, then core hits under an event storm, and core hits,
+       installs and a retry behind events of their own set, each within
+       three cycles of its quiet latency
    * - ``+test=probe``
      - uncontended remote probes, ``probe_round_trip_cycles``, remote
        hits
    * - ``+test=mesh``
-     - misses everywhere, fills, upgrades and write-backs
+     - misses everywhere, fills, upgrades and write-backs, the state of
+       each FILL reaching its requester while FILLs of other states
+       overlap, and installs under an event storm within three cycles of
+       their quiet figure
    * - ``+test=spill``
      - spills, receiver selection, the set dueling counters and modes
    * - ``+test=races``

@@ -1581,6 +1581,171 @@ module l2_cluster_tb;
     full_outbound_credits();
   endtask
 
+  // FILL STATES OF OVERLAPPING READS
+  // Every core loads sixteen lines of its own at once, so up to fifteen
+  // probes wait for the mesh, and FILL headers of S and E arrive while the
+  // beats of earlier fills are still on their way. A store to each line
+  // then shows the state that its requester took from its own FILL: a
+  // shared copy asks UPGRADE and an exclusive one asks nothing. A probe
+  // needs a second free entry, so fills only ever name entries 0 to 14, and
+  // each of them must see a fill that met a FILL header of the other state
+  // before its last beat.
+  localparam int OVERLAP_LINES = 16;
+
+  function automatic int overlap_line(int core, int step);
+    return 2048 + 256 * core + 16 * step;
+  endfunction
+
+  task automatic overlapping_fill_states();
+    string what;
+    string counts;
+    int line;
+    int reads [8][OVERLAP_LINES];
+    int upgrades [8][OVERLAP_LINES];
+    bit shared [8][OVERLAP_LINES];
+    int shared_lines;
+    what = "mesh: fill states of overlapping reads";
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 8;
+    mesh_shared_pct = 50;
+    mesh_modified_pct = 0;
+    mesh_fill_overlaps = '{default: 0};
+
+    // Loads
+    for (int step = 0; step < OVERLAP_LINES; step++)
+      for (int core = 0; core < 8; core++) begin
+        reads[core][step] = mesh_reads_of_line[overlap_line(core, step)];
+        load(core, overlap_line(core, step));
+      end
+    drain(what);
+
+    // Stores
+    shared_lines = 0;
+    for (int core = 0; core < 8; core++)
+      for (int step = 0; step < OVERLAP_LINES; step++) begin
+        line = overlap_line(core, step);
+        if (mesh_reads_of_line[line] - reads[core][step] != 1)
+          fail($sformatf("%s: core %0d's LOAD of line %0d gave %0d mesh reads", what, core, line,
+                         mesh_reads_of_line[line] - reads[core][step]));
+        shared[core][step] = mesh_fill_state[line] == MESI_S;
+        shared_lines += int'(shared[core][step]);
+        reads[core][step] = mesh_reads_of_line[line];
+        upgrades[core][step] = mesh_upgrades_of_line[line];
+        store(core, line, step % 4, 16'hffff);
+      end
+    drain(what);
+
+    // States taken
+    for (int core = 0; core < 8; core++)
+      for (int step = 0; step < OVERLAP_LINES; step++) begin
+        line = overlap_line(core, step);
+        if (mesh_reads_of_line[line] - reads[core][step] != int'(shared[core][step]) ||
+            mesh_upgrades_of_line[line] - upgrades[core][step] != int'(shared[core][step]))
+          fail($sformatf("%s: the store of core %0d to line %0d, filled %s, gave %0d mesh reads, %0d of them UPGRADE",
+                         what, core, line, shared[core][step] ? "S" : "E", mesh_reads_of_line[line] - reads[core][step],
+                         mesh_upgrades_of_line[line] - upgrades[core][step]));
+      end
+
+    // Overlaps by table entry
+    counts = "";
+    for (int txn = 0; txn < 16; txn++) counts = {counts, $sformatf(" %0d", mesh_fill_overlaps[txn])};
+    $display("INFO %s: %0d of %0d lines filled S; fills that met another state, by transaction:%s", what, shared_lines,
+             8 * OVERLAP_LINES, counts);
+    for (int txn = 0; txn < 15; txn++)
+      if (mesh_fill_overlaps[txn] == 0)
+        fail($sformatf("%s: no fill of transaction %0d met a FILL header of another state before its last beat", what, txn));
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+  endtask
+
+  // INSTALLS UNDER AN EVENT STORM
+  // Events may hold back the install of a slice's own fill for at most
+  // three cycles, counting their slots, their set interlock, their L3 write
+  // and the response room they take. Cores 0 to 6 miss on fresh lines of
+  // sets 0 to 127 while the mesh snoops lines of those sets that no slice
+  // holds, so that slice 7 receives PROBEs and snoops in runs of up to four.
+  // Core 7 meanwhile misses on fresh lines of sets 128 to 255, one at a
+  // time, and the spacing steps through seven values so that its installs
+  // meet the runs at every offset. No install evicts a line, so it waits
+  // for nothing but events. From the fill's last beat at the mesh pins to
+  // the first LOAD_DATA beat, each miss may take at most its quiet figure
+  // and three cycles.
+  localparam int INSTALL_YIELD = 3;
+
+  function automatic bit cores_busy(int first, int last);
+    for (int core = first; core <= last; core++)
+      if (core_open[core] != 0 || core_commands[core].size() != 0) return 1;
+    return 0;
+  endfunction
+
+  task automatic installs_under_events();
+    string what;
+    int line;
+    int issued;
+    int quiet;
+    int misses;
+    int delay;
+    int delayed;
+    int worst;
+    int first_cycle;
+    what = "installs under an event storm";
+    power_on();
+    mesh_fill_latency = 12;
+    mesh_fill_jitter = 0;
+    mesh_shared_pct = 0;
+    mesh_modified_pct = 0;
+    first_cycle = cycle;
+
+    // Quiet figure
+    quiet = 0;
+    for (int set = 128; set < 136; set++) begin
+      line = set_line(set, 20);
+      issued = cycle;
+      load(7, line, 1);
+      wait_commands(7, what);
+      if (mesh_fill_end[line] <= issued) fail($sformatf("%s: core 7's quiet LOAD of line %0d had no fill from the mesh", what, line));
+      else if (core_last_answer[7] - mesh_fill_end[line] > quiet) quiet = core_last_answer[7] - mesh_fill_end[line];
+    end
+
+    // Storm
+    for (int core = 0; core < 7; core++)
+      for (int miss = 0; miss < 16; miss++) load(core, set_line((7 * miss + core) % 128, 8 + core));
+    for (int set = 0; set < 128; set++) remote_commands.push_back('{share: 1'b0, line: set_line(set, 16)});
+
+    // Misses of core 7
+    misses = 0;
+    delayed = 0;
+    worst = 0;
+    while ((cores_busy(0, 6) || remote_commands.size() != 0) && misses < 120) begin
+      line = set_line(136 + misses, 21);
+      issued = cycle;
+      load(7, line, 1);
+      wait_commands(7, what);
+      misses++;
+      if (mesh_fill_end[line] <= issued) begin
+        fail($sformatf("%s: core 7's LOAD of line %0d had no fill from the mesh", what, line));
+        continue;
+      end
+      delay = core_last_answer[7] - mesh_fill_end[line] - quiet;
+      if (delay > worst) worst = delay;
+      if (delay > 0) delayed++;
+      if (delay > INSTALL_YIELD)
+        fail($sformatf("%s: core 7's miss on line %0d was answered %0d cycles after the fill's last beat, %0d over its quiet figure of %0d, so its install waited behind events for more than %0d cycles",
+                       what, line, core_last_answer[7] - mesh_fill_end[line], delay, quiet, INSTALL_YIELD));
+      wait_cycles(misses % 7);
+    end
+    $display("INFO %s: %0d cycles, quiet figure %0d, %0d misses of core 7, %0d delayed, worst delay %0d", what,
+             cycle - first_cycle, quiet, misses, delayed, worst);
+    if (delayed == 0) fail($sformatf("%s: no install of core 7 met an event", what));
+    drain(what);
+  endtask
+
+  task automatic fill_cases();
+    overlapping_fill_states();
+    installs_under_events();
+  endtask
+
   // REGISTER REQUEST HELD THROUGH A REGISTER RESET
   // A request still high when reg_rst_n rises is ignored until it has been
   // seen low, whether or not it was acknowledged before the reset, so
@@ -2871,6 +3036,7 @@ module l2_cluster_tb;
       "mesh": begin
         test_mesh();
         mesh_credit_cases();
+        fill_cases();
       end
       "spill":    test_spill();
       "races": begin

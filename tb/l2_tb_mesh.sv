@@ -94,6 +94,13 @@ module l2_tb_mesh (
   logic [5:0]   beat_tag_queue [$];
   int           beat_line_queue [$];
 
+  // FILLS UNDER WAY
+  // A fill is under way from its header to its last beat. It is marked when
+  // a FILL header of another state is sent in that time.
+  bit           fill_under_way [16];
+  logic [1:0]   fill_under_way_state [16];
+  bit           fill_met_other [16];
+
   function automatic void discard();
     for (int entry = 0; entry < READS; entry++) read_valid[entry] = 0;
     for (int entry = 0; entry < 16; entry++) begin
@@ -102,6 +109,7 @@ module l2_tb_mesh (
       writeback_valid[entry] = 0;
       snoop_valid[entry] = 0;
       txn_busy[entry] = 0;
+      fill_under_way[entry] = 0;
     end
     for (int line = 0; line < NLINES; line++) home_busy[line] = 0;
     release_line.delete();
@@ -170,7 +178,10 @@ module l2_tb_mesh (
         if (writeback_open_to(line)) fail($sformatf("mesh: read of line %0d left before the write-back data of that line", line));
         txn_busy[txn] = 1;
         mesh_reads++;
-        if (kind == MESH_UPGRADE) mesh_upgrades++;
+        if (kind == MESH_UPGRADE) begin
+          mesh_upgrades++;
+          mesh_upgrades_of_line[line]++;
+        end
         mesh_reads_of_line[line]++;
         miss_sets.push_back(line % 256);
         for (int entry = 0; entry < READS; entry++)
@@ -320,6 +331,7 @@ module l2_tb_mesh (
     for (int entry = 0; entry < READS; entry++) begin
       if (!read_valid[entry] || cycle < read_due[entry] || home_busy[read_line[entry]]) continue;
       state = fill_state(read_kind[entry]);
+      mesh_fill_state[read_line[entry]] = state;
       trace(read_line[entry], $sformatf("mesh queued FILL transaction %0d state %0d data %0128x", read_txn[entry], state,
                                         memory_line(read_line[entry])));
       header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), state, 54'h0});
@@ -380,10 +392,13 @@ module l2_tb_mesh (
   endfunction
 
   function automatic void push_fill_header(int line);
+    logic [1:0] state;
     for (int entry = 0; entry < READS; entry++)
       if (read_valid[entry] && read_line[entry] == line) begin
         trace(line, $sformatf("mesh queued FILL header of transaction %0d alone", read_txn[entry]));
-        header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), fill_state(read_kind[entry]), 54'h0});
+        state = fill_state(read_kind[entry]);
+        mesh_fill_state[line] = state;
+        header_queue.push_back({MESH_FILL, 1'b0, 4'(read_txn[entry]), state, 54'h0});
         fill_queue.push_back('0);
         fill_flag_queue.push_back(1);
         fill_apart_queue.push_back(1);
@@ -406,6 +421,21 @@ module l2_tb_mesh (
   endfunction
 
   // SENDING
+  // A FILL whose beats are queued apart is not followed, since its beats
+  // may go ahead of its header
+  function automatic void fill_header_sent(int txn, logic [1:0] state, bit apart);
+    for (int other = 0; other < 16; other++)
+      if (fill_under_way[other] && fill_under_way_state[other] != state) fill_met_other[other] = 1;
+    fill_under_way[txn] = !apart;
+    fill_under_way_state[txn] = state;
+    fill_met_other[txn] = 0;
+  endfunction
+
+  function automatic void last_beat_sent(int txn);
+    if (fill_under_way[txn] && fill_met_other[txn]) mesh_fill_overlaps[txn]++;
+    fill_under_way[txn] = 0;
+  endfunction
+
   task automatic send();
     logic [63:0] header;
     logic [511:0] data;
@@ -425,6 +455,7 @@ module l2_tb_mesh (
         fill_seen_valid <= 1;
         fill_seen_line <= line;
         txn_busy[header[59:56]] = 0;
+        fill_header_sent(int'(header[59:56]), header[55:54], apart);
         for (int beat = 0; beat < 4 && !apart; beat++) begin
           beat_queue.push_back(data[128 * beat +: 128]);
           beat_tag_queue.push_back({header[59:56], 2'(beat)});
@@ -442,7 +473,10 @@ module l2_tb_mesh (
       tag = beat_tag_queue.pop_front();
       mesh_in_data_tag <= tag;
       beat_line = beat_line_queue.pop_front();
-      if (tag[1:0] == 2'd3) mesh_fill_end[beat_line] = cycle;
+      if (tag[1:0] == 2'd3) begin
+        mesh_fill_end[beat_line] = cycle;
+        last_beat_sent(int'(tag[5:2]));
+      end
       data_credits--;
     end
   endtask

@@ -152,7 +152,10 @@ package l2_tb_pkg;
   int mesh_snoop_hits;
   int mesh_snoop_data;
   int mesh_reads_of_line[NLINES];
+  int mesh_upgrades_of_line[NLINES];
   int mesh_fill_end[NLINES];   // cycle in which the last beat of the line's latest FILL was sent
+  logic [1:0] mesh_fill_state[NLINES];   // state of the line's latest FILL
+  int mesh_fill_overlaps[16];  // by transaction, fills that met a FILL header of another state before their last beat
   int mesh_ready_cycle;
   int mesh_first_inbound = -1;
   int miss_sets[$];
