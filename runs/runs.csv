@@ -68,3 +68,8 @@ cluster-signoff-11,8928f96,l2_cluster,signoff,9.2,,3.5,,0,630086,
 cluster-rebuild-1,884292f,l2_cluster,final,,,,,,630086,
 cluster-stepb-flat-1,48c76b5,l2_cluster_b,flat,2.2,0.0,4.6,,,,
 cluster-stepb-12,884292f,l2_cluster_b,signoff,2.2,,4.6,,0,630086,
+slice-signoff-12,1d23db4,l2_slice,signoff,19.3,,2.1,,0,54476,
+slice-signoff-13,0995e86,l2_slice,signoff,20.1,,2.3,,0,54476,
+cluster-stepb-13,b4193fc,l2_slice_b,stepping_b,0.9,0.0,1.8,,0,,
+cluster-stepb-13,b4193fc,l2_cluster_b,stepping_b,-10.9,-37.7,2.4,,0,,
+cluster-stepb-13,b4193fc,l2_cluster_b,slack,4.1,,1.0,,,,
