@@ -17,10 +17,13 @@ Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
-of the RTL of ccbe413 that make builds at 8928f96, with the cluster's
-retiming ECO (runs slice-signoff-11 and cluster-signoff-11, both SIGNOFF
-PASS), and on the views that ``make handoff`` built from them at
-511bff9, unless a figure names another run.
+of the RTL of cdd2fc8 that make builds at 374c77d, with the slice's flow
+of 0995e86 and the cluster's retiming ECO, and on the views that
+``make handoff`` built from them at 374c77d, unless a figure names another
+run. The slice is signed off on them (SIGNOFF PASS, run slice-signoff-13).
+The cluster's whole run (cluster-signoff-12) ends SIGNOFF FAIL on its
+routing check alone (section The top's use of the slices' M6); its other
+28 checks pass.
 Stepping B's figures name their runs (section Stepping B). A figure that
 rests on the SRAMs' abstract models is an estimate (see Estimates).
 
@@ -69,7 +72,7 @@ cell's input or output.
 That is 3,667 signal pins, 388 to each slice's core port. ``clk`` stands
 on the south edge at x = 741.324 um. The east and west pins lie between
 y = 158.748 and 266.268 um, within the spine, with ``reg_clk`` at
-y = 244.764 um and ``rst_n`` and ``reg_rst_n`` at 236.316 and 236.892 um
+y = 234.78 um and ``rst_n`` and ``reg_rst_n`` at 224.796 and 225.564 um
 on the west edge. The exact shapes are those of the LEF.
 
 Supplies and bumps
@@ -104,16 +107,16 @@ first site is at (21.312, 12.49) um and the last at (1,461.312, 412.49) um.
 The M9 straps are 2 um wide, in VDD and VSS pairs 1 um apart, six pairs to
 each 40 um of width, with one pair centred on each site column, so a pad
 covers three straps of its own net. The LEF has every M9 strap as a pin
-shape of its net (222 of each in A's LEF), and also the M8 straps and the M1
-and M2 rails. ``scripts/bump_sources.py`` writes the feed points that
-sign-off's static IR analysis uses from the die size.
+shape of its net (222 of VDD and 221 of VSS in A's LEF), and also the M8
+straps and the M1 and M2 rails. ``scripts/bump_sources.py`` writes the
+feed points that sign-off's static IR analysis uses from the die size.
 
 The static drop is limited to 2.0% from the bumps to the slice pins, and
 each slice may add 1.0% inside (*Lurio-L2 specification*, section Power
 grid and IR drop). Sign-off's static analysis of stepping A's cluster
 handed over gives 1.48% on VDD and 1.56% on VSS with the slices' current
-(run cluster-signoff-11), and the slice's own run 0.73% (run
-slice-signoff-11).
+(run cluster-signoff-12), and the slice's own run 0.71% (run
+slice-signoff-13).
 
 The top's use of the slices' M6
 ===============================
@@ -122,8 +125,8 @@ The slice routes on M1 to M6 and leaves its M6 free in two horizontal
 bands across its whole width, which its LEF shows without obstruction.
 The top routes on M1 to M7, and uses the bands and M7 over the slices;
 it places no cell over a slice or in a channel. The figures are those of
-the abstract of stepping A's final slice (run slice-stepb-1, measured by
-``make check-m6-share``); stepping B's abstract gives the same.
+the abstract of stepping A's final slice (run slice-signoff-13, measured by
+``make check-m6-share`` on b4193fc); stepping B's abstract gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +138,22 @@ the abstract of stepping A's final slice (run slice-stepb-1, measured by
      - 0 to 32.769
      - 32.769
    * - core side
-     - 132.256 to 151.2
-     - 18.944
+     - 133.28 to 151.2
+     - 17.92
    * - both, as M6 tracks
-     - 808 of 2,363 tracks (34.19%, the requirement being a third)
+     - 792 of 2,363 tracks (33.52%, the requirement being a third)
      -
 
-In A's final cluster the top has 152,942 um of M6 on 3,604 nets over the
-slices' spine-side bands, from 11,676 um over slice 3 to 27,326 um over
-slice 2, and 136 um on 163 nets over the core-side bands. Another 20.5 um
-on 35 nets lies over the slices outside the bands. Sign-off's routing
-check, which judges those pieces against the slices' own wires, has not
-run on this layout. The top's use of M7 over the slices was not measured.
+In A's final cluster the top has 167,222 um of M6 on 3,878 nets over the
+slices' spine-side bands, from 10,939 um over slice 3 to 32,260 um over
+slice 6, and 17.6 um on 175 nets over the core-side bands. Another 17.7 um
+on 26 nets lies over the slices outside the bands. Sign-off's routing
+check, which judges those pieces against the slices' own wires, reports
+no marker on M6 on this layout (run cluster-signoff-12). It fails on M4
+spacing between a top net and each slice's own metal at the slice's core
+edge, at x = 247.26 um in the slice's coordinates, and on one M2 corner
+spacing between two top nets at (493.551, 419.913) um. The top's use of
+M7 over the slices was not measured.
 
 The LEF carries the cluster's own wires on M1 to M9 as obstructions,
 shape by shape, and not as one blockage over the outline. No chip route
@@ -165,9 +172,9 @@ register port at the west end. The two clocks are asynchronous.
 The latencies below are those of the final layouts with their extracted
 parasitics and the 5% derates of the constraints (early for the shortest,
 late for the longest), from the hand-off's clock reports of the layouts
-judged by runs slice-signoff-10 and cluster-signoff-8. At the cluster the
+judged by runs slice-signoff-13 and cluster-signoff-12. At the cluster the
 shortest reaches a slice's clock pin and the longest a register of the
-top. Inside the slice, ``clk`` takes a further 283.5 to 380.4 ps at SS.
+top. Inside the slice, ``clk`` takes a further 284.8 to 386.2 ps at SS.
 The mean arrival is that of the registers from which the port budgets
 count.
 
@@ -179,28 +186,29 @@ count.
      - TT
      - FF
    * - ``clk`` at the cluster, shortest and longest
-     - 612.6, 1,124.1
-     - 435.3, 786.7
-     - 333.0, 594.9
+     - 590.3, 1,131.1
+     - 420.0, 790.0
+     - 322.2, 593.6
    * - ``clk`` mean arrival at the cluster's registers
-     - 1,019.3
-     - 710.1
-     - 533.8
+     - 1,013.5
+     - 705.3
+     - 529.2
    * - ``clk`` inside the slice, shortest and longest
-     - 283.5, 380.4
-     - 203.5, 276.3
-     - 156.6, 220.9
+     - 284.8, 386.2
+     - 203.5, 278.8
+     - 156.5, 220.7
    * - ``clk`` mean arrival at the slice's registers
-     - 341.5
-     - 246.4
-     - 192.3
+     - 338.5
+     - 242.5
+     - 188.2
    * - ``reg_clk`` mean arrival at the register port
-     - 76.9
-     - 53.7
-     - 41.0
+     - 77.4
+     - 53.9
+     - 41.1
 
 The slice figures are the same in both steppings, whose clock trees are
-the same. Stepping B's cluster figures are in its own hand-off folder.
+the same, but for the mean arrival at SS, which reads 338.6 ps in
+stepping B. Stepping B's cluster figures are in its own hand-off folder.
 
 The cores' and the mesh stop's clocks must be balanced against the mean
 arrival at the cluster's registers, from which every port budget below
@@ -323,29 +331,29 @@ values are the early and the late table.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 920.0
-     - 694.6
-     - 578.2
+     - 908.5
+     - 658.1
+     - 538.2
    * - ``core_req_valid[0]`` setup, hold
-     - -594.2, 777.1
-     - -432.1, 559.1
-     - -332.8, 433.6
+     - -601.8, 777.2
+     - -437.4, 560.6
+     - -340.8, 432.9
    * - ``mesh_in_data[0]`` setup, hold
-     - -751.9, 914.5
-     - -516.6, 629.9
-     - -381.0, 465.6
+     - -749.2, 909.7
+     - -517.1, 628.5
+     - -383.9, 466.2
    * - ``core_rdata[5]`` clock to output
-     - 1,177.5, 1,218.9
-     - 829.5, 856.8
-     - 628.9, 649.3
+     - 1,184.8, 1,224.7
+     - 833.5, 860.9
+     - 632.7, 652.7
    * - ``mesh_out_data[0]`` clock to output
-     - 1,231.1, 1,266.8
-     - 854.4, 877.4
-     - 641.2, 657.5
+     - 1,203.1, 1,234.9
+     - 841.3, 862.2
+     - 635.3, 650.3
    * - ``rp_rdata[0]`` clock to output from ``reg_clk``
-     - 211.6, 225.9
-     - 142.3, 151.3
-     - 103.9, 110.1
+     - 220.5, 233.2
+     - 147.9, 156.1
+     - 107.6, 113.4
 
 The slice's models are written on sign-off's parasitics of each
 corner, and the cluster's models load them, as the cluster's last ECO and
@@ -353,12 +361,13 @@ its sign-off do. The cluster's own wires in its models, and the hand-off
 SPEF of both levels, come from the layout tool's extraction, whose wire
 capacitance is about 15% above that of sign-off's extraction, so the
 cluster's figures are pessimistic for setup against sign-off's: the
-minimum period of ``clk`` at SS reads 920.0 ps in the model, while
-sign-off's slack check of the same layout meets 909 ps with 9.2 ps to
-spare at SS and holds with 3.5 ps at FF (run cluster-signoff-11). Timed
-flat, with both levels' netlists and sign-off's parasitics, the cluster
-handed over passes setup by 5.5 ps at SS and hold by 3.5 ps at FF, and
-the shift mode passes (run cluster-flat-4).
+minimum period of ``clk`` at SS reads 908.5 ps in the model, while
+sign-off's slack check of the same layout meets 909 ps with 3.7 ps to
+spare at SS and holds with 0.9 ps at FF (run cluster-signoff-12). The
+cluster handed over has not yet been timed flat, with both levels'
+netlists and sign-off's parasitics. The earlier layout of the RTL of
+ccbe413 passed flat timing in both modes, by 5.5 ps of setup at SS and
+3.5 ps of hold at FF (run cluster-flat-4).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
@@ -453,10 +462,10 @@ shift edge after it. The scan shift simulation asserts this spacing.
 Lockup latches sit where a chain passes from one clock tree to another.
 The top's chains are stitched again by clock leaf after the tree is
 built, so their lengths follow the layout. In the final netlists of the
-layouts handed over, the slice chains hold 2,393 flops each, chains 32
+layouts handed over, the slice chains hold 2,393 or 2,394 flops, chains 32
 to 35 2,862 to 2,863 and chain 36 84, and a shift simulation of those
 netlists passed every bit through all 4 chains of the slice and all 37
-of the cluster (``make checks CHECK_STAGE=final`` on 511bff9, see the
+of the cluster (``make checks CHECK_STAGE=final`` on b4193fc, see the
 README). Stepping B keeps A's chains, because the spare flops that it
 uses were on them from stepping A on.
 
@@ -518,23 +527,29 @@ Both changes take cells of the spare groups placed with stepping A
      - ``l2_slice``
      - 16
      - 2
-     - cluster-stepb-9
+     - slice-stepb-5
    * - return priority
      - ``l2_cluster``
-     - 21
-     - 5
-     - cluster-stepb-10
+     - 24
+     - 8
+     - cluster-stepb-13
 
-The slice of stepping B is signed off on the layouts of the mended RTL
-(SIGNOFF PASS, run slice-stepb-4): setup at SS +6.1 ps and hold at FF
-+2.3 ps, with the base layers of stepping A. Its abstract is stepping
-A's with the change's new shapes added as obstructions, except new metal
-that continues a pin on the pin's own layer, which is drawn as part of
-that pin; its outline and pin positions are A's. The cluster of stepping
-B is signed off on the retimed layout of stepping A handed over (SIGNOFF
-PASS, run cluster-stepb-12): setup at SS +2.2 ps and hold at FF +4.6 ps,
-with the cells, fill, clock tree, pins and outline of stepping A, and
-flat timing gives the same figures (run cluster-stepb-flat-1).
+The slice of stepping B is laid out on the final slice of stepping A
+handed over, with its base layers (run slice-stepb-5). Sign-off's checks
+of slack, base layers and LVS pass it, with setup at SS +10.0 ps and hold
+at FF +2.4 ps, and its whole run is open. On the earlier layouts of the
+RTL of ccbe413 it was signed off (SIGNOFF PASS, run slice-stepb-4) with
+setup at SS +6.1 ps and hold at FF +2.3 ps. Its abstract is stepping A's
+with the change's new shapes added as obstructions, except new metal that
+continues a pin on the pin's own layer, which is drawn as part of that
+pin; its outline and pin positions are A's. The cluster of stepping B is
+laid out on the retimed cluster of stepping A handed over, with the cells,
+fill, clock tree, pins and outline of stepping A (run cluster-stepb-13).
+Sign-off's slack check alone passes it with setup at SS +4.1 ps and hold
+at FF +1.0 ps, and its whole run and its flat timing are open. On the
+earlier layouts it was signed off (SIGNOFF PASS, run cluster-stepb-12)
+with setup at SS +2.2 ps and hold at FF +4.6 ps, and flat timing gave the
+same figures (run cluster-stepb-flat-1).
 
 Estimates
 =========
@@ -552,7 +567,7 @@ that depends on them is an estimate:
 * The SRAM views carry no power. Sign-off's power run counts each
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
   requirements' figures. On the layouts handed over the slice's power run
-  gave 98.95 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-11),
-  and the cluster's power run, which counts each slice at that figure,
-  gave 810.5 mW (run cluster-signoff-11). The IR figures rest on the same
-  macro estimates.
+  gave 98.90 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-13).
+  The cluster's power run, with each slice at the 98.90 mW of its own
+  run, gave 808.7 mW (run cluster-signoff-12). The IR figures rest on the
+  same macro estimates.

@@ -73,3 +73,4 @@ slice-signoff-13,0995e86,l2_slice,signoff,20.1,,2.3,,0,54476,
 cluster-stepb-13,b4193fc,l2_slice_b,stepping_b,0.9,0.0,1.8,,0,,
 cluster-stepb-13,b4193fc,l2_cluster_b,stepping_b,-10.9,-37.7,2.4,,0,,
 cluster-stepb-13,b4193fc,l2_cluster_b,slack,4.1,,1.0,,,,
+cluster-signoff-12,0995e86,l2_cluster,signoff,3.7,,0.9,,0,630086,

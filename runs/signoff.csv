@@ -2,20 +2,20 @@ name,figure,value
 l2_cluster,bench_line_return_cycles,4
 l2_cluster,bench_probe_round_trip_cycles,10
 l2_cluster,bench_remote_return_cycles,6.48
-l2_cluster,cell_area_um2,11069.5
+l2_cluster,cell_area_um2,11485.4
 l2_cluster,core_area_um2,630086
 l2_cluster,die_area_um2,630086
 l2_cluster,excepted_endpoints,26409
 l2_cluster,exceptions,20
-l2_cluster,hold_slack_ns,0.004702
+l2_cluster,hold_slack_ns,0.000942
 l2_cluster,max_delays_ns,31.35
 l2_cluster,multicycles,5
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,810.514
-l2_cluster,setup_slack_ns,0.001494
-l2_cluster,synth_cells,32442
+l2_cluster,power_mw,808.723
+l2_cluster,setup_slack_ns,0.003695
+l2_cluster,synth_cells,32461
 l2_cluster,timed_endpoints,68117
-l2_cluster,wire_length_um,2.36775e+06
+l2_cluster,wire_length_um,2.38551e+06
 l2_cluster_b,bench_line_return_cycles,4
 l2_cluster_b,bench_probe_round_trip_cycles,10
 l2_cluster_b,bench_remote_return_cycles,6.48
@@ -36,19 +36,19 @@ l2_cluster_b,wire_length_um,2.36856e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
-l2_slice,cell_area_um2,6269.06
+l2_slice,cell_area_um2,6324.25
 l2_slice,core_area_um2,54475.5
 l2_slice,die_area_um2,54475.5
-l2_slice,excepted_endpoints,19204
+l2_slice,excepted_endpoints,19206
 l2_slice,exceptions,3
-l2_slice,hold_slack_ns,0.002286
+l2_slice,hold_slack_ns,0.002263
 l2_slice,multicycles,5
 l2_slice,period_ns,0.909
-l2_slice,power_mw,98.9546
-l2_slice,setup_slack_ns,0.006569
-l2_slice,synth_cells,24522
-l2_slice,timed_endpoints,53148
-l2_slice,wire_length_um,539440
+l2_slice,power_mw,98.9006
+l2_slice,setup_slack_ns,0.020053
+l2_slice,synth_cells,25122
+l2_slice,timed_endpoints,53153
+l2_slice,wire_length_um,547182
 l2_slice_b,bench_line_return_cycles,4
 l2_slice_b,bench_probe_round_trip_cycles,10
 l2_slice_b,bench_remote_return_cycles,6.48
