@@ -2845,7 +2845,7 @@ module l2_cluster_tb;
   localparam int RETRY_OFFSETS = 7;
   localparam int RETRY_LIMIT = 300;
 
-  function automatic int receive_leader(int slice, int n);
+  function automatic int retry_receive_set(int slice, int n);
     int found;
     found = 0;
     for (int set = 0; set < 256; set++)
@@ -2873,7 +2873,7 @@ module l2_cluster_tb;
     logic [1:0] kind;
     int line;
     set = spill_leader(RETRY_SPILLER, trial);
-    written_set = receive_leader(RETRY_WRITER, trial);
+    written_set = retry_receive_set(RETRY_WRITER, trial);
     spilled = set_line(set, 0);
     held = set_line(set, 8);
     written = set_line(written_set, 0);
