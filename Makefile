@@ -81,7 +81,7 @@ test:
 # another has failed. Each step writes its output to $(SIGNOFF_LOGS), and the
 # verdicts are printed at the end.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks equivalence_b spare_map
+SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks gaps_b equivalence_b spare_map
 SLICE_SIGNOFF_JOBS ?= 5
 CLUSTER_SIGNOFF_JOBS ?= 13
 CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds $(SLICE_SIGNOFF_VIEWS)
@@ -131,6 +131,10 @@ signoff-flat_b: $(CLUSTER_B_TARGETS) signoff-l2_slice_b signoff-l2_cluster_b | s
 
 signoff-checks: $(CLUSTER_SIGNOFF_TARGETS) | signoff-flat
 	$(call judged,checks,$(MAKE) --no-print-directory -k checks CHECK_STAGE=final)
+
+# Stepping B's gaps at short edges and corners; stepping A's are in checks.
+signoff-gaps_b: $(SLICE_B_TARGETS) $(CLUSTER_B_TARGETS) | signoff-checks
+	$(call judged,gaps_b,$(MAKE) --no-print-directory check-gaps-b)
 
 # The layouts that these read are built by the graph itself, so that no two
 # make runs build one file.

@@ -16,7 +16,8 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE=$(SIMULATE)
 XCHECK_NETLISTS ?= $(BUILD)/l2_cluster/synth.v $(BUILD)/l2_slice/synth.v
 SCAN_NETLISTS = $(LEVEL_DIR)/$(CHECK_STAGE).v $(if $(filter l2_cluster,$(LEVEL)),$(BUILD)/l2_slice/$(SLICE_STAGE).v)
 
-.PHONY: checks check-slvt check-spares check-channels check-m6-share check-reset-x check-reset-x-netlist check-scan
+.PHONY: checks check-slvt check-spares check-channels check-m6-share check-reset-x check-reset-x-netlist check-scan \
+	check-gaps check-gaps-b
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(LEVEL_DIR)/$(CHECK_STAGE).def
@@ -24,6 +25,23 @@ check-slvt:
 check-spares:
 	$(CHECK_ENV) $(PYTHON) scripts/check_spares.py $(LEVEL_DIR)/$(CHECK_STAGE).def \
 	    $(if $(filter l2_cluster,$(LEVEL)),--lef $(SLICE_LEF))
+
+# Gaps at short edges and corners of M1 to M3 over the whole GDS, which the
+# flow's deck does not measure on wires (scripts/gaps.drc). Stepping B's
+# layouts are named l2_slice_b and l2_cluster_b in LEVEL.
+GAPS_THREADS ?= 4
+GAPS_GDS = $(if $(filter %_b,$(LEVEL)),$(LEVEL_DIR)/$(LEVEL).gds,$(LEVEL_DIR)/final.gds)
+check-gaps:
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) scripts/check_gaps.py $(GAPS_GDS) --top $(patsubst %_b,%,$(LEVEL)) --threads $(GAPS_THREADS) \
+	    --report $(CHECK_OUT)/gaps.lyrdb
+
+check-gaps-b:
+	@status=0; \
+	for level in l2_slice_b l2_cluster_b; do \
+	    $(MAKE) --no-print-directory check-gaps LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 check-channels:
 	$(PYTHON) scripts/check_channels.py $(BUILD)/l2_cluster/$(CHECK_STAGE).def --block-lef $(SLICE_LEF)
@@ -56,4 +74,9 @@ checks:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-m6-share M6_VIEW=$(SLICE_LEF) || status=1; \
+	if [ "$(CHECK_STAGE)" = final ]; then \
+	    for level in l2_slice l2_cluster; do \
+	        $(MAKE) --no-print-directory check-gaps LEVEL=$$level || status=1; \
+	    done; \
+	fi; \
 	exit $$status
