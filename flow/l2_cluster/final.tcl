@@ -178,6 +178,11 @@ proc clear_column {inst pin_x column lifted out} {
 # Moves the lifted column and its vias to another track under the jog, with
 # the end of the horizontal wire that meets its far end. The jog keeps a
 # patch of the old via's M4 pad at its end, for the minimum area of M4.
+# Where the new track lies along that far wire, the wire keeps its old end
+# too, as a piece from the new via to the old place with the old via's pad
+# on it, so that its metal only grows: a far wire on M2 that ended at the
+# new via instead came within 19.7 nm of another net's corner there (M2
+# corner spacing, 20 nm).
 proc move_column {paths column new_column lifted} {
     foreach box [[[ord::get_db_tech] findVia VIA34] getBoxes] {
         if {[[$box getTechLayer] getName] eq "M4"} { set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
@@ -191,7 +196,8 @@ proc move_column {paths column new_column lifted} {
         }
     }
     if {$far eq ""} { error "no M3 wire from the lifted via at ($column, $lifted)" }
-    lmap path $paths {
+    set stubs {}
+    set paths [lmap path $paths {
         set layer [layer_name $path]
         set points [path_points $path]
         if {$layer eq "M3" && [llength $points] && [llength [lsearch -all -not -index 0 -exact $points $column]] == 0} {
@@ -214,6 +220,10 @@ proc move_column {paths column new_column lifted} {
         } elseif {[list $column $far] in $points} {
             if {$layer ni {M2 M4}} { error "$layer wire at the far end ($column, $far) of the M3 column" }
             set moved [list [list $column $far]]
+            set others [lmap point $points { if {[lindex $point 0] == $column} continue; lindex $point 0 }]
+            if {[llength [lmap other $others { if {($other - $column) * ($new_column - $column) > 0} { set other } else continue }]]} {
+                lappend stubs [list $path $layer]
+            }
         } else {
             set moved {}
         }
@@ -223,7 +233,21 @@ proc move_column {paths column new_column lifted} {
             }]
         }
         set path
+    }]
+
+    # The old end of each far wire that the new via shortened
+    foreach stub $stubs {
+        lassign $stub path layer
+        set via [dict get {M2 VIA23 M4 VIA34} $layer]
+        set vias [lmap other $paths { if {[path_via $other] eq ""} continue; path_via $other }]
+        if {$via ni $vias} { error "far end ($column, $far) of the M3 column on $layer without a $via" }
+        foreach box [[[ord::get_db_tech] findVia $via] getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer} { set far_pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        lappend paths [dict create layer [dict get $path layer] type [dict get $path type] rule [dict get $path rule] \
+            items [list [list point $new_column $far] [list point $column $far] [list rect {*}$far_pad]]]
     }
+    return $paths
 }
 
 proc mend_pin {inst pin_name pin_box obstruction} {
