@@ -44,7 +44,7 @@ l2_slice,exceptions,3
 l2_slice,hold_slack_ns,0.002263
 l2_slice,multicycles,5
 l2_slice,period_ns,0.909
-l2_slice,power_mw,98.9006
+l2_slice,power_mw,98.464
 l2_slice,setup_slack_ns,0.020053
 l2_slice,synth_cells,25122
 l2_slice,timed_endpoints,53153
