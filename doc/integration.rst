@@ -20,10 +20,12 @@ The layout figures below were measured on the final layouts of stepping A
 of the RTL of cdd2fc8 that make builds at 374c77d, with the slice's flow
 of 0995e86 and the cluster's retiming ECO, and on the views that
 ``make handoff`` built from them at 374c77d, unless a figure names another
-run. The slice is signed off on them (SIGNOFF PASS, run slice-signoff-13).
-The cluster's whole run (cluster-signoff-12) ends SIGNOFF FAIL on its
-routing check alone (section The top's use of the slices' M6); its other
-28 checks pass.
+run. At ec7bc2a make builds the same slice and the same cluster but for
+one M2 wire piece of 54 nm that the final stage's pin mend keeps (run
+cluster-signoff-13). The slice is signed off on them (SIGNOFF PASS, runs
+slice-signoff-13 and slice-signoff-14). The cluster's whole run
+(cluster-signoff-13) ends SIGNOFF OPEN on its routing check alone
+(section The top's use of the slices' M6); its other 28 checks pass.
 Stepping B's figures name their runs (section Stepping B). A figure that
 rests on the SRAMs' abstract models is an estimate (see Estimates).
 
@@ -114,9 +116,9 @@ feed points that sign-off's static IR analysis uses from the die size.
 The static drop is limited to 2.0% from the bumps to the slice pins, and
 each slice may add 1.0% inside (*Lurio-L2 specification*, section Power
 grid and IR drop). Sign-off's static analysis of stepping A's cluster
-handed over gives 1.48% on VDD and 1.56% on VSS with the slices' current
-(run cluster-signoff-12), and the slice's own run 0.71% (run
-slice-signoff-13).
+handed over gives 1.47% on VDD and 1.55% on VSS with the slices' current
+(run cluster-signoff-13), and the slice's own run 0.69% (run
+slice-signoff-14).
 
 The top's use of the slices' M6
 ===============================
@@ -149,11 +151,16 @@ slices' spine-side bands, from 10,939 um over slice 3 to 32,260 um over
 slice 6, and 17.6 um on 175 nets over the core-side bands. Another 17.7 um
 on 26 nets lies over the slices outside the bands. Sign-off's routing
 check, which judges those pieces against the slices' own wires, reports
-no marker on M6 on this layout (run cluster-signoff-12). It fails on M4
+no marker on M6 on this layout (run cluster-signoff-13). It fails on M4
 spacing between a top net and each slice's own metal at the slice's core
-edge, at x = 247.26 um in the slice's coordinates, and on one M2 corner
-spacing between two top nets at (493.551, 419.913) um. The top's use of
-M7 over the slices was not measured.
+edge, at x = 247.26 um in the slice's coordinates. The top's use of M7
+over the slices was not measured.
+
+The project's check of gaps at short edges and corners of M1 to M3
+(``make check-gaps``) finds M3.S.2 markers at the ends of the supply via
+arrays' M3 pads, 34 nm tall, at 18 or 24 nm from signal wires on the next
+track, where the rule asks 25 nm: 9,099 in the slice's cell and 1,218 in
+the top's (10,317 in all, run cluster-signoff-13).
 
 The LEF carries the cluster's own wires on M1 to M9 as obstructions,
 shape by shape, and not as one blockage over the outline. No chip route
@@ -567,7 +574,8 @@ that depends on them is an estimate:
 * The SRAM views carry no power. Sign-off's power run counts each
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
   requirements' figures. On the layouts handed over the slice's power run
-  gave 98.90 mW, 90.1 mW of it the SRAMs' figures (run slice-signoff-13).
-  The cluster's power run, with each slice at the 98.90 mW of its own
-  run, gave 808.7 mW (run cluster-signoff-12). The IR figures rest on the
+  gave 98.46 mW on the current bench's workload run, 90.1 mW of it the
+  SRAMs' figures (run slice-signoff-14).
+  The cluster's power run, with each slice at the 98.46 mW of its own
+  run, gave 803.9 mW (run cluster-signoff-13). The IR figures rest on the
   same macro estimates.

@@ -11,7 +11,7 @@ l2_cluster,hold_slack_ns,0.000942
 l2_cluster,max_delays_ns,31.35
 l2_cluster,multicycles,5
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,808.723
+l2_cluster,power_mw,803.915
 l2_cluster,setup_slack_ns,0.003695
 l2_cluster,synth_cells,32461
 l2_cluster,timed_endpoints,68117

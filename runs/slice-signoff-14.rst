@@ -51,7 +51,7 @@ Result
      - 98.46 mW, 0.69%
    * - Clock slew at TT, port registers from the mean
      - 29.4 ps, 31.7 ps
-     - 29.4 ps, 31.9 ps
+     - 29.4 ps, 31.7 ps
    * - Mutants caught, all and control
      - 28 of 30, 19 of 20
      - 29 of 30, 20 of 20
