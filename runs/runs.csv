@@ -75,3 +75,5 @@ cluster-stepb-13,b4193fc,l2_cluster_b,stepping_b,-10.9,-37.7,2.4,,0,,
 cluster-stepb-13,b4193fc,l2_cluster_b,slack,4.1,,1.0,,,,
 cluster-signoff-12,0995e86,l2_cluster,signoff,3.7,,0.9,,0,630086,
 slice-stepb-5,ea94d91,l2_slice_b,signoff,10.0,,2.4,,0,54476,
+slice-signoff-14,ed744e6,l2_slice,signoff,20.1,,2.3,,0,54476,
+cluster-signoff-13,ec7bc2a,l2_cluster,signoff,3.7,,0.9,,0,630086,
