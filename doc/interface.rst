@@ -766,7 +766,9 @@ Where requests meet
        same line's install of a spilled line from the receive buffer would
        start
      - The probe is answered from the receive buffer and the install is
-       cancelled. This compare and cancel take one cycle.
+       cancelled, unless another event has already held the install back;
+       then the install starts and the probe finds the line in the arrays.
+       This compare and cancel take one cycle.
    * - A probe or snoop meets a returned line of the slice's own miss that
        holds all four beats, or a line that the requester is moving from
        its spill queue into its receive buffer

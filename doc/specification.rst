@@ -529,7 +529,8 @@ yet.
 
 This is the one-cycle ordering loop of the design. A probe and a
 same-line install of a spilled line meet in L0, where the event goes
-first unless it has already held the install back (Lookup pipeline).
+first unless an event has already held the install back (Lookup
+pipeline).
 The probe then reaches L2 first, compares with the full entry and
 takes the line, and the install is cancelled before it can start. An
 install that started a cycle earlier holds the probe at L0 by the set
