@@ -8,6 +8,8 @@ set file [open $build/${start}_reference.txt]
 set ::clock_reference_pin [string trim [read $file]]
 close $file
 load_stage $start
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+release_supply_pads
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -156,6 +158,65 @@ proc column_blocked {inst column lifted out} {
     return 0
 }
 
+# Top metal that a mend puts inside a slice must keep the technology's
+# spacing from the slice's own metal on M4 and M5: 24 nm side to side, or
+# 72 nm where either shape is wider than 24 nm, 48 nm ahead of a line end
+# (its keep-out reaches 24.25 nm aside) and 40 nm corner to corner. Shapes
+# that overlap a box in skip (the pin's own obstruction) are passed over.
+proc check_clear {inst pin_name layer_name box along {skip {}}} {
+    set tech [ord::get_db_tech]
+    set micron [$tech getDbUnitsPerMicron]
+    set width [[$tech findLayer $layer_name] getWidth]
+    set ahead [expr {round(0.048 * $micron)}]
+    set aside [expr {round(0.02425 * $micron)}]
+    set corner [expr {round(0.040 * $micron)}]
+    lassign $box x1 y1 x2 y2
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne $layer_name} continue
+        lassign [placed_box $inst $obstruction] ox1 oy1 ox2 oy2
+        set passed 0
+        foreach other $skip {
+            lassign $other sx1 sy1 sx2 sy2
+            if {$ox1 < $sx2 && $sx1 < $ox2 && $oy1 < $sy2 && $sy1 < $oy2} { set passed 1 }
+        }
+        if {$passed} continue
+        set wide [expr {min($ox2 - $ox1, $oy2 - $oy1) > $width}]
+        set spacing [expr {round(($wide ? 0.072 : 0.024) * $micron)}]
+        set gap_x [expr {max($ox1 - $x2, $x1 - $ox2)}]
+        set gap_y [expr {max($oy1 - $y2, $y1 - $oy2)}]
+        lassign [expr {$along eq "x" ? [list $gap_x $gap_y] : [list $gap_y $gap_x]}] end side
+        if {$end < 0 && $side < 0} {
+            set clear 0
+        } elseif {$end < 0} {
+            set clear [expr {$side >= $spacing}]
+        } elseif {$side < 0} {
+            set clear [expr {$end >= max($spacing, $ahead)}]
+        } else {
+            set distance [expr {hypot($end, $side)}]
+            set clear [expr {($end >= $ahead || $side > $aside) && $distance >= max($spacing, $corner)}]
+        }
+        if {!$clear} {
+            error "[$inst getName]/$pin_name: top $layer_name ($x1 $y1 $x2 $y2) too near the slice's $layer_name ($ox1 $oy1 $ox2 $oy2)"
+        }
+    }
+}
+
+# The M4 of a via in a pin: the jog from the pin's via to the M3 column,
+# with the pads of both vias.
+proc check_jog {inst pin_name xs lifted} {
+    set tech [ord::get_db_tech]
+    set reach 0
+    foreach via {VIA34 VIA45} {
+        foreach box [[$tech findVia $via] getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M4"} { set reach [expr {max($reach, -[$box xMin])}] }
+        }
+    }
+    set half [expr {[[$tech findLayer M4] getWidth] / 2}]
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {$lifted - $half}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {$lifted + $half}]]
+    check_clear $inst $pin_name M4 $box x
+}
+
 # A blocked column moves to the nearest clear M3 track under the M4 jog, so
 # that the jog keeps its shape and only its via to M3 moves.
 proc clear_column {inst pin_x column lifted out} {
@@ -286,6 +347,21 @@ proc mend_pin {inst pin_name pin_box obstruction} {
             }
         }
         if {$ys eq ""} {
+            # A via that lands inside the pin from above leaves the pin as
+            # the net's only M5 there, which needs no mend.
+            foreach path $paths {
+                set via [path_via $path]
+                if {$via eq "" || [layer_name $path] ni {M4 M5}} continue
+                lassign [lindex [path_points $path] end] vx vy
+                foreach box [[[ord::get_db_tech] findVia $via] getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "M5"} continue
+                    set bx1 [expr {$vx + [$box xMin]}]
+                    set by1 [expr {$vy + [$box yMin]}]
+                    set bx2 [expr {$vx + [$box xMax]}]
+                    set by2 [expr {$vy + [$box yMax]}]
+                    if {$bx1 >= $x1 && $bx2 <= $x2 && $by1 >= min($y1, $y2) && $by2 <= max($y1, $y2)} { return "" }
+                }
+            }
             error "[$inst getName]/$pin_name: no M5 wire joins the pin"
         }
         set low [tcl::mathfunc::min {*}$ys]
@@ -298,6 +374,8 @@ proc mend_pin {inst pin_name pin_box obstruction} {
             lappend paths [dict create layer $layer type ROUTED rule {} items [list \
                 [list point $x $high] [list point $x [expr {max($y1, $y2) + $reach}]]]]
         }
+        check_clear $inst $pin_name M5 [list $x1 [expr {min($y1, $y2) - $keep_out}] $x2 [expr {max($y1, $y2) + $keep_out}]] y \
+            [list [list $x1 $y1 $x2 $y2]]
         write_wire_paths $net $paths
         return "through"
     }
@@ -390,8 +468,10 @@ proc mend_pin {inst pin_name pin_box obstruction} {
         if {$new_column != $column} {
             set paths [move_column $paths $column $new_column $lifted]
             set how "via in pin, M3 from $column to $new_column"
+            lappend column $new_column
         }
     }
+    check_jog $inst $pin_name [list $x {*}$column] $lifted
     write_wire_paths $net $paths
     return $how
 }

@@ -91,3 +91,8 @@ foreach inst [$block getInsts] {
 }
 pdngen
 foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
+
+# M3 PADS
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+raise_supply_pads
+guard_supply_pads

@@ -12,6 +12,8 @@ set file [open $::env(CLOCK_REFERENCE)]
 set ::clock_reference_pin [string trim [read $file]]
 close $file
 read_db $::env(STEPPING_A_DB)
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+guard_supply_pads
 read_sdc $constraints/l2_cluster.func.sdc
 set_layers
 set_propagated_clock [all_clocks]
@@ -287,6 +289,7 @@ foreach inst [$block getInsts] {
 # Only the changed nets are routed again. Cells and fill stay as in A.
 global_route -end_incremental
 detailed_route -output_drc $build/final_drc.rpt -droute_end_iter 64 -verbose 0
+release_supply_pads
 check_changed_routes $build/final_drc.rpt
 
 set mended {}

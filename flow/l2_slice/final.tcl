@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/common/checks.tcl
 set ::clock_tree_built 1
 load_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "route"}]
 set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+release_supply_pads
 
 # FILL
 # Fill of every threshold, since each fills gaps beside its own implant.

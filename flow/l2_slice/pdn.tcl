@@ -61,3 +61,8 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "RAIL ENDS removed $removed vias from M4 to M5 at the macros' rail ends"
+
+# M3 PADS
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+raise_supply_pads
+guard_supply_pads

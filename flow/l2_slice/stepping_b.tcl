@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/stepping_b.tcl
 # resized here, and the clock tree is left alone.
 set ::clock_tree_built 1
 read_db $::env(STEPPING_A_DB)
+source $::env(FLOW_DIR)/common/supply_pads.tcl
+guard_supply_pads
 configure_layout
 read_sdc $constraints/l2_slice.func.sdc
 set_wire_rc -clock -layer M5
@@ -226,6 +228,7 @@ puts "STEPPING B [llength $::used_spares] spares taken, [clear_changed_wires] ne
 # Only the changed nets are routed again. Cells and fill stay as in A.
 global_route -end_incremental
 detailed_route -output_drc $build/final_drc.rpt -droute_end_iter 64 -verbose 0
+release_supply_pads
 check_changed_routes $build/final_drc.rpt
 check_placement
 check_new_pins $pins_of_a $top_wires
