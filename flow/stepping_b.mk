@@ -21,7 +21,8 @@ l2_slice_b: l2_slice_b-gds l2_slice_b-views
 l2_slice_b-synth: $(SLICE_B)/synth.v
 l2_slice_b-final: $(SLICE_B)/final.odb
 l2_slice_b-gds: $(SLICE_B)/l2_slice_b.gds
-l2_slice_b-views: $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib $(SLICE_B_SIGNOFF_VIEWS)
+l2_slice_b-views: $(SLICE_B_LEF) $(SLICE_B)/l2_slice_slow.lib $(SLICE_B)/l2_slice_typical.lib $(SLICE_B)/l2_slice_fast.lib \
+	$(addprefix $(SLICE_B)/signoff_views/l2_slice_,slow.lib typical.lib fast.lib)
 l2_slice_b-equivalence: $(SLICE_B)/equivalence.pass
 l2_slice_b-clearance: $(SLICE_B)/clearance.pass
 l2_cluster_b: l2_cluster_b-gds l2_cluster_b-views

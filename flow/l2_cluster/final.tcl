@@ -311,6 +311,40 @@ proc move_column {paths column new_column lifted} {
     return $paths
 }
 
+# A pin that the net reaches by a via inside it, with no M5 wire, has the
+# pin as the net's only M5 there and needs no mend: a via from M6 that the
+# router put there, or a via in the pin that an earlier mend made. The M4 of
+# such a via and the jog from it are checked again.
+proc via_inside {inst pin_name paths pin} {
+    lassign $pin x1 y1 x2 y2
+    set tech [ord::get_db_tech]
+    set inside 0
+    foreach path $paths {
+        set via [path_via $path]
+        if {$via eq "" || [layer_name $path] ni {M4 M5}} continue
+        lassign [lindex [path_points $path] end] vx vy
+        foreach box [[$tech findVia $via] getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M5"} continue
+            if {$vx + [$box xMin] >= $x1 && $vx + [$box xMax] <= $x2
+                && $vy + [$box yMin] >= min($y1, $y2) && $vy + [$box yMax] <= max($y1, $y2)} {
+                set inside 1
+                if {$via eq "VIA45"} {
+                    set xs [list $vx]
+                    foreach other $paths {
+                        if {[layer_name $other] ne "M4"} continue
+                        set points [path_points $other]
+                        if {[llength $points] && [lsearch -exact -index 1 $points $vy] >= 0 && [lsearch -exact -index 0 $points $vx] >= 0} {
+                            lappend xs {*}[lmap point $points { lindex $point 0 }]
+                        }
+                    }
+                    check_jog $inst $pin_name $xs $vy
+                }
+            }
+        }
+    }
+    return $inside
+}
+
 proc mend_pin {inst pin_name pin_box obstruction} {
     set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL"} return
@@ -347,21 +381,7 @@ proc mend_pin {inst pin_name pin_box obstruction} {
             }
         }
         if {$ys eq ""} {
-            # A via that lands inside the pin from above leaves the pin as
-            # the net's only M5 there, which needs no mend.
-            foreach path $paths {
-                set via [path_via $path]
-                if {$via eq "" || [layer_name $path] ni {M4 M5}} continue
-                lassign [lindex [path_points $path] end] vx vy
-                foreach box [[[ord::get_db_tech] findVia $via] getBoxes] {
-                    if {[[$box getTechLayer] getName] ne "M5"} continue
-                    set bx1 [expr {$vx + [$box xMin]}]
-                    set by1 [expr {$vy + [$box yMin]}]
-                    set bx2 [expr {$vx + [$box xMax]}]
-                    set by2 [expr {$vy + [$box yMax]}]
-                    if {$bx1 >= $x1 && $bx2 <= $x2 && $by1 >= min($y1, $y2) && $by2 <= max($y1, $y2)} { return "" }
-                }
-            }
+            if {[via_inside $inst $pin_name $paths [list $x1 $y1 $x2 $y2]]} { return "" }
             error "[$inst getName]/$pin_name: no M5 wire joins the pin"
         }
         set low [tcl::mathfunc::min {*}$ys]
@@ -404,6 +424,7 @@ proc mend_pin {inst pin_name pin_box obstruction} {
         }
         lappend kept $path
     }
+    if {[llength $foot] == 0 && [via_inside $inst $pin_name $paths [list $x1 $y1 $x2 $y2]]} { return "" }
     if {[llength $foot] != 1} {
         error "[$inst getName]/$pin_name: [llength $foot] M5 wires from outside join the pin, where one is expected"
     }

@@ -81,7 +81,7 @@ foreach iterm [$valid_n getITerms] {
 }
 if {$read_enable eq ""} { error "no inverter takes the request's valid bit" }
 set read_bit1 [logic_cell {u_regs.cfg_rdata\[1\]$*}]
-set read_bit1_next [driver_of [pin_net $read_bit1 D] AND2*]
+set read_status [pin_net $read_bit1 D]
 set address_bit0_n [pin_net [logic_cell {u_regs.request_addr\[0\]$*}] QN]
 
 set mode_bit0 [logic_cell {xbar_rx_mode\[0\]$*}]
@@ -106,43 +106,58 @@ while {!$inverted} {
     set reset [pin_net $stage A]
 }
 
-# The response's bit 1 is the policy counter's bit 1 and the read of STATUS,
-# which already holds the running state. Synthesis puts them on either pin
-# of the AND2, so the counter's side is found by its register.
-set counter_bit1_n [pin_net [logic_cell {u_policy.counter\[1\]$*}] QN]
-set counter_bit1 ""
-foreach pin {A B} other {B A} {
-    set net [pin_net $read_bit1_next $pin]
-    set source [driver_of $net *]
-    if {[string match INV* [[$source getMaster] getName]] && [pin_net $source A] eq $counter_bit1_n} {
-        set counter_bit1 $net
-        set read_status_running [pin_net $read_bit1_next $other]
+# In stepping A the response's bit 1 is the policy counter's bit 1 on a
+# read of STATUS, gated by the running state. Where the timing repair left
+# that cone ending in a NOR2 with the reset on one input, the CTRL read
+# joins the STATUS term at the NOR2's other input, so the reset keeps its
+# single gate. Otherwise the cone's output enters both inputs of one AND of
+# an AOI22, and a NOR adds the reset.
+proc from_reset_port {net} {
+    for {set stage 0} {$stage < 16} {incr stage} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] rst_n] >= 0} { return 1 }
+        set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }]
+        if {[llength $drivers] != 1} { return 0 }
+        set driver [lindex $drivers 0]
+        if {![string match {BUF*} [[$driver getMaster] getName]] && ![string match {INV*} [[$driver getMaster] getName]]} { return 0 }
+        set net [pin_net $driver A]
+    }
+    return 0
+}
+set status_gate [driver_of $read_status *]
+set reset_input ""
+if {[string match NOR2* [[$status_gate getMaster] getName]]} {
+    foreach pin {A B} {
+        if {[from_reset_port [pin_net $status_gate $pin]]} { set reset_input $pin }
     }
 }
-if {$counter_bit1 eq ""} { error "the response's bit 1 does not take the policy counter's bit 1" }
 
 # RESPONSE BIT 1 GATES
 # The STATUS read's term carries the reset, which comes 545 ps into the
 # cycle, so the response's last two gates take the spares nearest the
 # register before any other function chooses. An AOI22x1 a group away
 # from the NOR missed setup by 34 ps at SS in the layout tool.
-set response [take_spare nor [cell_place $read_bit1] {response bit 1 reset}]
-set merge [take_spare aoi [cell_place $read_bit1] {response bit 1}]
+if {$reset_input ne ""} {
+    set status_input [expr {$reset_input eq "A" ? "B" : "A"}]
+    set merge [take_spare aoi [cell_place $read_bit1] {response bit 1}]
+    set status_term [take_spare inv [cell_place $read_bit1] {response bit 1 STATUS term}]
+} else {
+    set response [take_spare nor [cell_place $read_bit1] {response bit 1 reset}]
+    set merge [take_spare aoi [cell_place $read_bit1] {response bit 1}]
+}
 
 # WRITE DATA BIT 1
 # A spare flop beside the pin captures cfg_wdata[1] with the request. The
 # pin's inverter is its port buffer. The input delay is 0 ps for hold and
 # the flop's clock comes about 20 ps after the mean, so the bit passes a NOR
-# and an AOI22 with their other inputs tied low and a NAND with both inputs
-# joined. A fourth delay gate missed setup at SS by 23 ps.
+# and an XOR with their other inputs tied low. An XOR so held is a slow
+# buffer at FF (about 19 ps). In the layout tool the gates that took the
+# XOR's place before missed hold at FF by 0.9 to 3.1 ps.
 set pin [pin_place {cfg_wdata[1]}]
 set bit [$block findNet {cfg_wdata[1]}]
 set step 0
-foreach {kind inputs use} {inv A {pin buffer} nor A {hold delay} aoi {A1 A2} {hold delay} nand {A B} {hold delay}} {
+foreach {kind use} {inv {pin buffer} nor {hold delay} xor {hold delay}} {
     set gate [take_spare $kind $pin "cfg_wdata\[1\] $use"]
-    foreach input $inputs {
-        hook $gate $input $bit
-    }
+    hook $gate A $bit
     set bit [new_net request_rx_disable_[incr step]]
     hook $gate Y $bit
 }
@@ -211,15 +226,26 @@ set ctrl_ready [take_spare nor $place {CTRL read}]
 hook $ctrl_ready A [pin_net $ctrl_select Y]
 hook $ctrl_ready B [pin_net $ctrl_value Y]
 hook $ctrl_ready Y [new_net read_ctrl_ready]
-hook $merge A1 $read_status_running
-hook $merge A2 $counter_bit1
+if {$reset_input ne ""} {
+    hook $status_term A [pin_net $status_gate $status_input]
+    hook $status_term Y [new_net read_status_term]
+    set status [pin_net $status_term Y]
+} else {
+    set status $read_status
+}
+hook $merge A1 $status
+hook $merge A2 $status
 hook $merge B1 $read_enable
 hook $merge B2 [pin_net $ctrl_ready Y]
 hook $merge Y [new_net response_bit1_n]
-hook $response A $reset
-hook $response B [pin_net $merge Y]
-hook $response Y [new_net response_bit1]
-hook $read_bit1 D [pin_net $response Y]
+if {$reset_input ne ""} {
+    hook $status_gate $status_input [pin_net $merge Y]
+} else {
+    hook $response A $reset
+    hook $response B [pin_net $merge Y]
+    hook $response Y [new_net response_bit1]
+    hook $read_bit1 D [pin_net $response Y]
+}
 
 write_spare_listing $build/spares_used.txt
 puts "STEPPING B [llength $::used_spares] spares taken, [clear_changed_wires] nets to route"
