@@ -182,14 +182,30 @@ package l2_tb_pkg;
   // Every byte keeps the writes that a load may still return. A write w is
   // dead for a load that starts at t0 when a write issued at or after w
   // completed has itself completed by t0. In-flight stores have done = INF.
-  localparam int HISTORY = 16;
+  // Only a byte written since the last reset has a history in the pool, and
+  // any other byte holds its value from that reset.
+  //
+  // A history is pruned whenever it reaches PRUNE_AT writes, and it grows
+  // past that while more of them are live. Overlapping stores stay live
+  // until a store issued after them completes, so seven cores with four
+  // requests each on one line, whose loads wait about 400 cycles, can keep
+  // more than 16 writes of one byte live.
+  localparam int PRUNE_AT = 16;
+
+  typedef struct packed {
+    logic [7:0] value;
+    int         issue;
+    int         done;
+    int         store;   // serial of a core store, -1 for other writes
+  } score_write_t;
+
+  typedef score_write_t score_list_t [$];
 
   logic [7:0] memory [NBYTES];
-  byte unsigned score_count [NBYTES];
-  logic [7:0] score_value [NBYTES][HISTORY];
-  int score_issue [NBYTES][HISTORY];
-  int score_done [NBYTES][HISTORY];
-  int score_store [NBYTES][HISTORY];
+  logic [7:0] score_start [NBYTES];   // value at the last reset
+  int score_start_cycle;
+  int score_slot [NBYTES];            // pool index of a written byte, else -1
+  score_list_t score_pool [$];
   int store_serial;
 
   // Open read windows, which keep the writes they may return
@@ -211,13 +227,10 @@ package l2_tb_pkg;
   endfunction
 
   function automatic void score_reset(int now);
-    for (int address = 0; address < NBYTES; address++) begin
-      score_count[address] = 1;
-      score_value[address][0] = memory[address];
-      score_issue[address][0] = now - 2;
-      score_done[address][0] = now - 1;
-      score_store[address][0] = -1;
-    end
+    score_start = memory;
+    score_start_cycle = now;
+    for (int address = 0; address < NBYTES; address++) score_slot[address] = -1;
+    score_pool.delete();
   endfunction
 
   function automatic void memory_reset();
@@ -227,43 +240,37 @@ package l2_tb_pkg;
     score_reset(0);
   endfunction
 
-  function automatic bit killed(int address, int entry, int start);
-    for (int other = 0; other < score_count[address]; other++)
-      if (other != entry && score_issue[address][other] >= score_done[address][entry] && score_done[address][other] <= start)
+  function automatic bit killed(int slot, int entry, int start);
+    for (int other = 0; other < score_pool[slot].size(); other++)
+      if (other != entry && score_pool[slot][other].issue >= score_pool[slot][entry].done && score_pool[slot][other].done <= start)
         return 1;
     return 0;
   endfunction
 
+  // A write killed at the horizon is dead for every open and later read.
+  // Whatever kills a write also kills each write that it kills, so removing
+  // killed writes one at a time keeps every live one.
   function automatic void prune(int address);
-    int kept;
+    int slot;
     int limit;
-    kept = 0;
+    int entry;
+    slot = score_slot[address];
     limit = horizon(address / 64);
-    for (int entry = 0; entry < score_count[address]; entry++) begin
-      if (!killed(address, entry, limit) || score_count[address] == 1) begin
-        score_value[address][kept] = score_value[address][entry];
-        score_issue[address][kept] = score_issue[address][entry];
-        score_done[address][kept] = score_done[address][entry];
-        score_store[address][kept] = score_store[address][entry];
-        kept++;
-      end
-    end
-    score_count[address] = byte'(kept);
+    entry = 0;
+    while (entry < score_pool[slot].size())
+      if (score_pool[slot].size() > 1 && killed(slot, entry, limit)) score_pool[slot].delete(entry);
+      else entry++;
   endfunction
 
+  // The first write of a byte since the reset opens its history with the
+  // value from the reset
   function automatic void add_write(int address, logic [7:0] value, int issue, int done, int store);
-    int entry;
-    if (score_count[address] == HISTORY) prune(address);
-    if (score_count[address] == HISTORY) begin
-      fail($sformatf("scoreboard history of byte %0d of line %0d is full", address % 64, address / 64));
-      return;
+    if (score_slot[address] < 0) begin
+      score_slot[address] = score_pool.size();
+      score_pool.push_back('{'{value: score_start[address], issue: score_start_cycle - 2, done: score_start_cycle - 1, store: -1}});
     end
-    entry = score_count[address];
-    score_value[address][entry] = value;
-    score_issue[address][entry] = issue;
-    score_done[address][entry] = done;
-    score_store[address][entry] = store;
-    score_count[address]++;
+    if (score_pool[score_slot[address]].size() >= PRUNE_AT) prune(address);
+    score_pool[score_slot[address]].push_back('{value: value, issue: issue, done: done, store: store});
   endfunction
 
   function automatic int store_issued(int line, int chunk, logic [15:0] mask, logic [127:0] data, int now);
@@ -274,12 +281,12 @@ package l2_tb_pkg;
   endfunction
 
   function automatic void store_done(int store, int line, int chunk, logic [15:0] mask, int now);
-    int address;
+    int slot;
     for (int index = 0; index < 16; index++) begin
-      if (!mask[index]) continue;
-      address = line * 64 + chunk * 16 + index;
-      for (int entry = 0; entry < score_count[address]; entry++)
-        if (score_store[address][entry] == store) score_done[address][entry] = now;
+      slot = score_slot[line * 64 + chunk * 16 + index];
+      if (!mask[index] || slot < 0) continue;
+      for (int entry = 0; entry < score_pool[slot].size(); entry++)
+        if (score_pool[slot][entry].store == store) score_pool[slot][entry].done = now;
     end
   endfunction
 
@@ -290,27 +297,29 @@ package l2_tb_pkg;
 
   // Whether a read that started at start and returned at finish may see value
   function automatic bit allowed(int line, int index, logic [7:0] value, int start, int finish);
-    int address;
-    address = line * 64 + index;
-    for (int entry = 0; entry < score_count[address]; entry++)
-      if (score_value[address][entry] == value && score_issue[address][entry] < finish && !killed(address, entry, start))
+    int slot;
+    slot = score_slot[line * 64 + index];
+    if (slot < 0) return value == score_start[line * 64 + index];
+    for (int entry = 0; entry < score_pool[slot].size(); entry++)
+      if (score_pool[slot][entry].value == value && score_pool[slot][entry].issue < finish && !killed(slot, entry, start))
         return 1;
     return 0;
   endfunction
 
   // Latest cycle at which value stopped being allowed, or -1 if it never was
   function automatic int died_at(int line, int index, logic [7:0] value);
-    int address;
+    int slot;
     int latest;
     int first;
-    address = line * 64 + index;
+    slot = score_slot[line * 64 + index];
+    if (slot < 0) return (value == score_start[line * 64 + index]) ? INF : -1;
     latest = -1;
-    for (int entry = 0; entry < score_count[address]; entry++) begin
-      if (score_value[address][entry] != value) continue;
+    for (int entry = 0; entry < score_pool[slot].size(); entry++) begin
+      if (score_pool[slot][entry].value != value) continue;
       first = INF;
-      for (int other = 0; other < score_count[address]; other++)
-        if (other != entry && score_issue[address][other] >= score_done[address][entry] && score_done[address][other] < first)
-          first = score_done[address][other];
+      for (int other = 0; other < score_pool[slot].size(); other++)
+        if (other != entry && score_pool[slot][other].issue >= score_pool[slot][entry].done && score_pool[slot][other].done < first)
+          first = score_pool[slot][other].done;
       if (first > latest) latest = first;
     end
     return latest;
@@ -318,13 +327,14 @@ package l2_tb_pkg;
 
   // Newest completed value, for messages
   function automatic logic [7:0] newest(int line, int index);
-    int address;
+    int slot;
     int best;
-    address = line * 64 + index;
+    slot = score_slot[line * 64 + index];
+    if (slot < 0) return score_start[line * 64 + index];
     best = 0;
-    for (int entry = 1; entry < score_count[address]; entry++)
-      if (score_done[address][entry] != INF && score_done[address][entry] >= score_done[address][best]) best = entry;
-    return score_value[address][best];
+    for (int entry = 1; entry < score_pool[slot].size(); entry++)
+      if (score_pool[slot][entry].done != INF && score_pool[slot][entry].done >= score_pool[slot][best].done) best = entry;
+    return score_pool[slot][best].value;
   endfunction
 
   // Checks a line against the coherence order and returns the number of bad bytes
