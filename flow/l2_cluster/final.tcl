@@ -162,8 +162,10 @@ proc column_blocked {inst column lifted out} {
 # spacing from the slice's own metal on M4 and M5: 24 nm side to side, or
 # 72 nm where either shape is wider than 24 nm, 48 nm ahead of a line end
 # (its keep-out reaches 24.25 nm aside) and 40 nm corner to corner. Shapes
-# that overlap a box in skip (the pin's own obstruction) are passed over.
-proc check_clear {inst pin_name layer_name box along {skip {}}} {
+# that lie wholly inside a box in skip (the pin itself), or with touching
+# set that touch it, are passed over. Returns the first shape that comes too
+# near, or nothing.
+proc too_near {inst layer_name box along {skip {}} {touching 0}} {
     set tech [ord::get_db_tech]
     set micron [$tech getDbUnitsPerMicron]
     set width [[$tech findLayer $layer_name] getWidth]
@@ -177,7 +179,8 @@ proc check_clear {inst pin_name layer_name box along {skip {}}} {
         set passed 0
         foreach other $skip {
             lassign $other sx1 sy1 sx2 sy2
-            if {$ox1 < $sx2 && $sx1 < $ox2 && $oy1 < $sy2 && $sy1 < $oy2} { set passed 1 }
+            if {$ox1 >= $sx1 && $ox2 <= $sx2 && $oy1 >= $sy1 && $oy2 <= $sy2} { set passed 1 }
+            if {$touching && $ox1 <= $sx2 && $sx1 <= $ox2 && $oy1 <= $sy2 && $sy1 <= $oy2} { set passed 1 }
         }
         if {$passed} continue
         set wide [expr {min($ox2 - $ox1, $oy2 - $oy1) > $width}]
@@ -195,9 +198,15 @@ proc check_clear {inst pin_name layer_name box along {skip {}}} {
             set distance [expr {hypot($end, $side)}]
             set clear [expr {($end >= $ahead || $side > $aside) && $distance >= max($spacing, $corner)}]
         }
-        if {!$clear} {
-            error "[$inst getName]/$pin_name: top $layer_name ($x1 $y1 $x2 $y2) too near the slice's $layer_name ($ox1 $oy1 $ox2 $oy2)"
-        }
+        if {!$clear} { return [list $ox1 $oy1 $ox2 $oy2] }
+    }
+    return ""
+}
+
+proc check_clear {inst pin_name layer_name box along {skip {}} {touching 0}} {
+    set near [too_near $inst $layer_name $box $along $skip $touching]
+    if {$near ne ""} {
+        error "[$inst getName]/$pin_name: top $layer_name ($box) too near the slice's $layer_name ($near)"
     }
 }
 
@@ -366,7 +375,9 @@ proc mend_pin {inst pin_name pin_box obstruction} {
         # The obstruction ends in the pin. The wire is carried on through the
         # pin and 60 nm past both of its ends, each piece from an end of the
         # wire there, since the wiring check takes overlapping pieces for an
-        # open.
+        # open. Where the slice's metal beyond the pin's inner end leaves no
+        # room for that piece, the wire ends exactly at the pin's inner end,
+        # so that its metal there is the pin's own.
         set layer [[ord::get_db_tech] findLayer M5]
         set reach [expr {$keep_out - [$layer getWidth] / 2}]
         set ys {}
@@ -386,18 +397,38 @@ proc mend_pin {inst pin_name pin_box obstruction} {
         }
         set low [tcl::mathfunc::min {*}$ys]
         set high [tcl::mathfunc::max {*}$ys]
-        if {$low > min($y1, $y2) - $reach} {
-            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
-                [list point $x $low] [list point $x [expr {min($y1, $y2) - $reach}]]]]
+        set pin [list $x1 [expr {min($y1, $y2)}] $x2 [expr {max($y1, $y2)}]]
+        set reach_low $reach
+        set reach_high $reach
+        set how "through"
+        if {$out > 0} {
+            set piece [list $x1 [expr {$inner - $keep_out}] $x2 $inner]
+        } else {
+            set piece [list $x1 $inner $x2 [expr {$inner + $keep_out}]]
         }
-        if {$high < max($y1, $y2) + $reach} {
-            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
-                [list point $x $high] [list point $x [expr {max($y1, $y2) + $reach}]]]]
+        if {[too_near $inst M5 $piece y [list $pin]] ne ""} {
+            if {$out > 0} { set reach_low [expr {-[$layer getWidth] / 2}] } else { set reach_high [expr {-[$layer getWidth] / 2}] }
+            set how "through to the pin's inner end"
+        } else {
+            check_clear $inst $pin_name M5 $piece y [list $pin]
         }
-        check_clear $inst $pin_name M5 [list $x1 [expr {min($y1, $y2) - $keep_out}] $x2 [expr {max($y1, $y2) + $keep_out}]] y \
-            [list [list $x1 $y1 $x2 $y2]]
+        # Outside the slice, the slice's shapes that reach the pin are the
+        # pin's own concern.
+        if {$out > 0} {
+            check_clear $inst $pin_name M5 [list $x1 $outer $x2 [expr {$outer + $keep_out}]] y [list $pin] 1
+        } else {
+            check_clear $inst $pin_name M5 [list $x1 [expr {$outer - $keep_out}] $x2 $outer] y [list $pin] 1
+        }
+        if {$low > min($y1, $y2) - $reach_low} {
+            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
+                [list point $x $low] [list point $x [expr {min($y1, $y2) - $reach_low}]]]]
+        }
+        if {$high < max($y1, $y2) + $reach_high} {
+            lappend paths [dict create layer $layer type ROUTED rule {} items [list \
+                [list point $x $high] [list point $x [expr {max($y1, $y2) + $reach_high}]]]]
+        }
         write_wire_paths $net $paths
-        return "through"
+        return $how
     }
 
     # The obstruction runs on past the pin's inner end, so no M5 wire can
