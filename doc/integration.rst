@@ -17,17 +17,21 @@ Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
 The layout figures below were measured on the final layouts of stepping A
-of the RTL of cdd2fc8 that make builds at 374c77d, with the slice's flow
+of the RTL of cdd2fc8 that make built at 374c77d, with the slice's flow
 of 0995e86 and the cluster's retiming ECO, and on the views that
 ``make handoff`` built from them at 374c77d, unless a figure names another
-run. At ec7bc2a make builds the same slice and the same cluster but for
-one M2 wire piece of 54 nm that the final stage's pin mend keeps (run
-cluster-signoff-13). The slice is signed off on them (SIGNOFF PASS, runs
-slice-signoff-13 and slice-signoff-14). The cluster's whole run
-(cluster-signoff-13) ends SIGNOFF OPEN on its routing check alone
-(section The top's use of the slices' M6); its other 28 checks pass.
-Stepping B's figures name their runs (section Stepping B). A figure that
-rests on the SRAMs' abstract models is an estimate (see Estimates).
+run. Make no longer builds those layouts. At 49069f5 it builds both
+levels with every supply via's M3 pad raised to 40 nm, the slice's exact
+M4 in its abstract near the pins that the top joins by a via inside
+them, and the cluster's pin mends checked against the slice's metal. The
+slice of 49069f5 is signed off (SIGNOFF PASS, run slice-signoff-15); the
+cluster's whole run on the layout of 4906741 (cluster-signoff-14) failed
+on routing at seven ``scan_out[2]`` pins, which 49069f5 mends, and no
+whole run has judged the cluster of 49069f5. ``make handoff`` has not
+been run on these layouts, so the views and the figures drawn from them
+below are those of 374c77d. Stepping B's figures name their runs
+(section Stepping B). A figure that rests on the SRAMs' abstract models
+is an estimate (see Estimates).
 
 Outline and pins
 ================
@@ -151,16 +155,15 @@ slices' spine-side bands, from 10,939 um over slice 3 to 32,260 um over
 slice 6, and 17.6 um on 175 nets over the core-side bands. Another 17.7 um
 on 26 nets lies over the slices outside the bands. Sign-off's routing
 check, which judges those pieces against the slices' own wires, reports
-no marker on M6 on this layout (run cluster-signoff-13). It fails on M4
-spacing between a top net and each slice's own metal at the slice's core
-edge, at x = 247.26 um in the slice's coordinates. The top's use of M7
-over the slices was not measured.
+no marker on M6 on this layout (run cluster-signoff-13). On the layout
+of 49069f5 it reports no marker on any layer (routing check alone, after
+cluster-signoff-14). The top's use of M7 over the slices was not
+measured.
 
 The project's check of gaps at short edges and corners of M1 to M3
-(``make check-gaps``) finds M3.S.2 markers at the ends of the supply via
-arrays' M3 pads, 34 nm tall, at 18 or 24 nm from signal wires on the next
-track, where the rule asks 25 nm: 9,099 in the slice's cell and 1,218 in
-the top's (10,317 in all, run cluster-signoff-13).
+(``make check-gaps``) finds no marker in the GDS of either level at
+49069f5. On the layouts of ec7bc2a it found 10,317 M3.S.2 markers at the
+ends of the supply via arrays' M3 pads, which were 34 nm tall.
 
 The LEF carries the cluster's own wires on M1 to M9 as obstructions,
 shape by shape, and not as one blockage over the outline. No chip route
@@ -532,31 +535,31 @@ Both changes take cells of the spare groups placed with stepping A
      - Run
    * - receive disable
      - ``l2_slice``
-     - 16
+     - 15
      - 2
-     - slice-stepb-5
+     - slice-stepb-6
    * - return priority
      - ``l2_cluster``
      - 24
      - 8
-     - cluster-stepb-13
+     - the layout of 457cfd6
 
-The slice of stepping B is laid out on the final slice of stepping A
-handed over, with its base layers (run slice-stepb-5). Sign-off's checks
-of slack, base layers and LVS pass it, with setup at SS +10.0 ps and hold
-at FF +2.4 ps, and its whole run is open. On the earlier layouts of the
-RTL of ccbe413 it was signed off (SIGNOFF PASS, run slice-stepb-4) with
-setup at SS +6.1 ps and hold at FF +2.3 ps. Its abstract is stepping A's
-with the change's new shapes added as obstructions, except new metal that
-continues a pin on the pin's own layer, which is drawn as part of that
-pin; its outline and pin positions are A's. The cluster of stepping B is
-laid out on the retimed cluster of stepping A handed over, with the cells,
-fill, clock tree, pins and outline of stepping A (run cluster-stepb-13).
-Sign-off's slack check alone passes it with setup at SS +4.1 ps and hold
-at FF +1.0 ps, and its whole run and its flat timing are open. On the
-earlier layouts it was signed off (SIGNOFF PASS, run cluster-stepb-12)
-with setup at SS +2.2 ps and hold at FF +4.6 ps, and flat timing gave the
-same figures (run cluster-stepb-flat-1).
+The slice of stepping B is laid out on the final slice of stepping A of
+49069f5, with its base layers. Sign-off's checks of slack, base layers, LVS and coverage pass it, with
+setup at SS +1.0 ps and hold at FF +0.5 ps (run slice-stepb-6). On the earlier layouts
+of the RTL of ccbe413 it was signed off (SIGNOFF PASS, run slice-stepb-4)
+with setup at SS +6.1 ps and hold at FF +2.3 ps. Its abstract is stepping
+A's with the change's new shapes added as obstructions, except new metal
+that continues a pin on the pin's own layer, which is drawn as part of
+that pin; its outline and pin positions are A's. The cluster of stepping
+B is laid out on the retimed cluster of stepping A, with the cells, fill,
+clock tree, pins and outline of stepping A. On the layout of 457cfd6
+sign-off's slack check alone passes it with setup at SS +10.3 ps and hold
+at FF +3.4 ps; its whole run, its flat timing and the project's
+equivalence proof are open. On the earlier layouts it was signed off
+(SIGNOFF PASS, run cluster-stepb-12) with setup at SS +2.2 ps and hold at
+FF +4.6 ps, and flat timing gave the same figures (run
+cluster-stepb-flat-1).
 
 Estimates
 =========
@@ -573,9 +576,9 @@ that depends on them is an estimate:
   SRAM, the slices' way mux among them, is an estimate at both corners.
 * The SRAM views carry no power. Sign-off's power run counts each
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
-  requirements' figures. On the layouts handed over the slice's power run
-  gave 98.46 mW on the current bench's workload run, 90.1 mW of it the
-  SRAMs' figures (run slice-signoff-14).
-  The cluster's power run, with each slice at the 98.46 mW of its own
-  run, gave 803.9 mW (run cluster-signoff-13). The IR figures rest on the
-  same macro estimates.
+  requirements' figures. On the slice of 49069f5 the power run gave
+  98.54 mW on the current bench's workload run, 90.1 mW of it the SRAMs'
+  figures (run slice-signoff-15). The cluster's power run on the layouts
+  of ec7bc2a, with each slice at its own run's 98.46 mW, gave 803.9 mW
+  (run cluster-signoff-13); no run has measured it with the slices on the
+  new layouts. The IR figures rest on the same macro estimates.

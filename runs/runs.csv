@@ -77,3 +77,5 @@ cluster-signoff-12,0995e86,l2_cluster,signoff,3.7,,0.9,,0,630086,
 slice-stepb-5,ea94d91,l2_slice_b,signoff,10.0,,2.4,,0,54476,
 slice-signoff-14,ed744e6,l2_slice,signoff,20.1,,2.3,,0,54476,
 cluster-signoff-13,ec7bc2a,l2_cluster,signoff,3.7,,0.9,,0,630086,
+cluster-signoff-14,4906741,l2_cluster,signoff,10.8,,3.4,,0,630086,
+slice-signoff-15,0fe433b,l2_slice,signoff,1.9,,2.4,,0,54476,

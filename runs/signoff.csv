@@ -36,19 +36,19 @@ l2_cluster_b,wire_length_um,2.36856e+06
 l2_slice,bench_line_return_cycles,4
 l2_slice,bench_probe_round_trip_cycles,10
 l2_slice,bench_remote_return_cycles,6.48
-l2_slice,cell_area_um2,6324.25
+l2_slice,cell_area_um2,6333.3
 l2_slice,core_area_um2,54475.5
 l2_slice,die_area_um2,54475.5
 l2_slice,excepted_endpoints,19206
 l2_slice,exceptions,3
-l2_slice,hold_slack_ns,0.002263
+l2_slice,hold_slack_ns,0.002377
 l2_slice,multicycles,5
 l2_slice,period_ns,0.909
-l2_slice,power_mw,98.464
-l2_slice,setup_slack_ns,0.020053
+l2_slice,power_mw,98.5378
+l2_slice,setup_slack_ns,0.00189
 l2_slice,synth_cells,25122
 l2_slice,timed_endpoints,53153
-l2_slice,wire_length_um,547182
+l2_slice,wire_length_um,534641
 l2_slice_b,bench_line_return_cycles,4
 l2_slice_b,bench_probe_round_trip_cycles,10
 l2_slice_b,bench_remote_return_cycles,6.48
