@@ -545,8 +545,8 @@ Both changes take cells of the spare groups placed with stepping A
      - the layout of 457cfd6
 
 The slice of stepping B is laid out on the final slice of stepping A of
-49069f5, with its base layers. Sign-off's checks of slack, base layers, LVS and coverage pass it, with
-setup at SS +1.0 ps and hold at FF +0.5 ps (run slice-stepb-6). On the earlier layouts
+49069f5, with its base layers. It is signed off (SIGNOFF PASS, run slice-stepb-6) with setup at SS
++1.0 ps and hold at FF +0.5 ps. On the earlier layouts
 of the RTL of ccbe413 it was signed off (SIGNOFF PASS, run slice-stepb-4)
 with setup at SS +6.1 ps and hold at FF +2.3 ps. Its abstract is stepping
 A's with the change's new shapes added as obstructions, except new metal

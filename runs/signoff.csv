@@ -52,16 +52,16 @@ l2_slice,wire_length_um,534641
 l2_slice_b,bench_line_return_cycles,4
 l2_slice_b,bench_probe_round_trip_cycles,10
 l2_slice_b,bench_remote_return_cycles,6.48
-l2_slice_b,cell_area_um2,6324.25
+l2_slice_b,cell_area_um2,6333.3
 l2_slice_b,core_area_um2,54475.5
 l2_slice_b,die_area_um2,54475.5
 l2_slice_b,excepted_endpoints,19206
 l2_slice_b,exceptions,3
-l2_slice_b,hold_slack_ns,0.00237
+l2_slice_b,hold_slack_ns,0.000503
 l2_slice_b,multicycles,5
 l2_slice_b,period_ns,0.909
-l2_slice_b,power_mw,98.4649
-l2_slice_b,setup_slack_ns,0.01
+l2_slice_b,power_mw,98.5392
+l2_slice_b,setup_slack_ns,0.00097
 l2_slice_b,synth_cells,25045
 l2_slice_b,timed_endpoints,53157
-l2_slice_b,wire_length_um,547719
+l2_slice_b,wire_length_um,535171
