@@ -80,3 +80,4 @@ cluster-signoff-13,ec7bc2a,l2_cluster,signoff,3.7,,0.9,,0,630086,
 cluster-signoff-14,4906741,l2_cluster,signoff,10.8,,3.4,,0,630086,
 slice-signoff-15,0fe433b,l2_slice,signoff,1.9,,2.4,,0,54476,
 slice-stepb-6,49069f5,l2_slice_b,signoff,1.0,,0.5,,0,54476,
+cluster-flat-5,5ae69a3,l2_cluster,flat,7.5,,3.4,,,,
