@@ -178,14 +178,17 @@ $(CLUSTER_B)/l2_cluster_typical.lib $(CLUSTER_B)/l2_cluster_fast.lib: $(CLUSTER_
 	$(CLUSTER_B_VIEW_ENV) CORNERS=$* $(call layout,flow/l2_cluster/views.tcl,$(CLUSTER_B)/views_$*.log)
 
 # The proof runs in its own folder and refuses a path through a link, so
-# the slice's view goes by its real path.
+# the slice's view goes by its real path. The clock tree's copies of clock
+# gates and the change's spare flops that copy a counter bit are folded
+# into their originals first, because the proof pairs no register behind a
+# copied gate and no copied register, and runs out of time.
 $(CLUSTER_B)/equivalence.pass: SLOW_LIBS += $(realpath $(SLICE_B)/l2_slice_slow.lib)
 $(CLUSTER_B)/equivalence.sum: SUM_INPUTS = $(CLUSTER_B)/final.v $(CLUSTER_B_RTL) $(SLICE_B)/l2_slice_slow.lib tools/equivalence.py
 $(CLUSTER_B)/equivalence.sum: $(CLUSTER_B)/final.v $(BUILD)/stepping_b/sources.done $(SLICE_B)/l2_slice_slow.lib
 $(CLUSTER_B)/equivalence.pass: $(CLUSTER_B)/equivalence.sum
 	rm -f $@
 	$(call equivalence,l2_cluster,$(CLUSTER_B)/final.v,,$(CLUSTER_B)/equivalence,\
-		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(CLUSTER_B)) --constant scan_en=0 \
+		--remove-port scan_out --remove-instances spare_ $(call kept_spares,$(CLUSTER_B)) --merge-copies --constant scan_en=0 \
 		--constant test_mode=0 --held-bypass --clock clk --clock reg_clk --reset rst_n=0 --reset reg_rst_n=0 \
 		--reset-cycles 6 --wall 2400,$(CLUSTER_B_RTL))
 	touch $@
