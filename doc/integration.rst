@@ -16,22 +16,19 @@ and base layers, and the same views apart from their timing figures.
 Port meanings, encodings and protocol rules are in *Lurio-L2 interfaces*,
 and the derivations of the sizes below in *Lurio-L2 specification*.
 
-The layout figures below were measured on the final layouts of stepping A
-of the RTL of cdd2fc8 that make built at 374c77d, with the slice's flow
-of 0995e86 and the cluster's retiming ECO, and on the views that
-``make handoff`` built from them at 374c77d, unless a figure names another
-run. Make no longer builds those layouts. At 49069f5 it builds both
-levels with every supply via's M3 pad raised to 40 nm, the slice's exact
-M4 in its abstract near the pins that the top joins by a via inside
-them, and the cluster's pin mends checked against the slice's metal. The
-slice of 49069f5 is signed off (SIGNOFF PASS, run slice-signoff-15); the
-cluster's whole run on the layout of 4906741 (cluster-signoff-14) failed
-on routing at seven ``scan_out[2]`` pins, which 49069f5 mends, and no
-whole run has judged the cluster of 49069f5. ``make handoff`` has not
-been run on these layouts, so the views and the figures drawn from them
-below are those of 374c77d. Stepping B's figures name their runs
-(section Stepping B). A figure that rests on the SRAMs' abstract models
-is an estimate (see Estimates).
+The figures below are those of the final layouts of the RTL of cdd2fc8
+that make builds at 49069f5, with the cluster's retiming ECO, and of the
+views that ``make handoff`` built from them at aa3275f, unless a figure
+names another run or layout. In these layouts every supply via's M3 pad
+is 40 nm tall, the slice's abstract carries its exact M4 near the pins
+that the top joins by a via inside them, and the cluster's pin mends are
+checked against the slice's metal. The slice of 49069f5 is signed off
+(SIGNOFF PASS, run slice-signoff-15); the cluster's whole run on the
+layout of 4906741 (cluster-signoff-14) failed on routing at seven
+``scan_out[2]`` pins, which 49069f5 mends, and no whole run has judged
+the cluster of 49069f5. Stepping B's figures name their runs (section
+Stepping B). A figure that rests on the SRAMs' abstract models is an
+estimate (see Estimates).
 
 Outline and pins
 ================
@@ -78,7 +75,7 @@ cell's input or output.
 That is 3,667 signal pins, 388 to each slice's core port. ``clk`` stands
 on the south edge at x = 741.324 um. The east and west pins lie between
 y = 158.748 and 266.268 um, within the spine, with ``reg_clk`` at
-y = 234.78 um and ``rst_n`` and ``reg_rst_n`` at 224.796 and 225.564 um
+y = 244.956 um and ``rst_n`` and ``reg_rst_n`` at 231.9 and 235.164 um
 on the west edge. The exact shapes are those of the LEF.
 
 Supplies and bumps
@@ -119,10 +116,11 @@ feed points that sign-off's static IR analysis uses from the die size.
 
 The static drop is limited to 2.0% from the bumps to the slice pins, and
 each slice may add 1.0% inside (*Lurio-L2 specification*, section Power
-grid and IR drop). Sign-off's static analysis of stepping A's cluster
-handed over gives 1.47% on VDD and 1.55% on VSS with the slices' current
-(run cluster-signoff-13), and the slice's own run 0.69% (run
-slice-signoff-14).
+grid and IR drop). Sign-off's static analysis gives 0.72% inside the
+slice (run slice-signoff-15). With the slices' current, the cluster's
+grid gave 1.47% on VDD and 1.55% on VSS on the layout of ec7bc2a (run
+cluster-signoff-13), and no run has measured it with the slices'
+current on the layout of 49069f5.
 
 The top's use of the slices' M6
 ===============================
@@ -131,8 +129,8 @@ The slice routes on M1 to M6 and leaves its M6 free in two horizontal
 bands across its whole width, which its LEF shows without obstruction.
 The top routes on M1 to M7, and uses the bands and M7 over the slices;
 it places no cell over a slice or in a channel. The figures are those of
-the abstract of stepping A's final slice (run slice-signoff-13, measured by
-``make check-m6-share`` on b4193fc); stepping B's abstract gives the same.
+the slice's abstract in the hand-off, as ``make check-m6-share`` measures
+it, and stepping B's abstract gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +148,18 @@ the abstract of stepping A's final slice (run slice-signoff-13, measured by
      - 792 of 2,363 tracks (33.52%, the requirement being a third)
      -
 
-In A's final cluster the top has 167,222 um of M6 on 3,878 nets over the
-slices' spine-side bands, from 10,939 um over slice 3 to 32,260 um over
-slice 6, and 17.6 um on 175 nets over the core-side bands. Another 17.7 um
-on 26 nets lies over the slices outside the bands. Sign-off's routing
-check, which judges those pieces against the slices' own wires, reports
-no marker on M6 on this layout (run cluster-signoff-13). On the layout
-of 49069f5 it reports no marker on any layer (routing check alone, after
-cluster-signoff-14). The top's use of M7 over the slices was not
-measured.
+In the cluster that make built at 374c77d the top had 167,222 um of M6
+on 3,878 nets over the slices' spine-side bands, from 10,939 um over
+slice 3 to 32,260 um over slice 6, and 17.6 um on 175 nets over the
+core-side bands. Another 17.7 um on 26 nets lay over the slices outside
+the bands. These lengths have not been measured on the layout of
+49069f5. On that layout sign-off's routing check alone, which judges
+those pieces against the slices' own wires, reports no marker on any
+layer. The top's use of M7 over the slices was not measured.
 
 The project's check of gaps at short edges and corners of M1 to M3
 (``make check-gaps``) finds no marker in the GDS of either level at
-49069f5. On the layouts of ec7bc2a it found 10,317 M3.S.2 markers at the
-ends of the supply via arrays' M3 pads, which were 34 nm tall.
+49069f5.
 
 The LEF carries the cluster's own wires on M1 to M9 as obstructions,
 shape by shape, and not as one blockage over the outline. No chip route
@@ -179,14 +175,13 @@ the spine's centre, where the slice tree and the trees of the top's
 registers start. ``reg_clk`` enters on the west edge and feeds only the
 register port at the west end. The two clocks are asynchronous.
 
-The latencies below are those of the final layouts with their extracted
-parasitics and the 5% derates of the constraints (early for the shortest,
-late for the longest), from the hand-off's clock reports of the layouts
-judged by runs slice-signoff-13 and cluster-signoff-12. At the cluster the
-shortest reaches a slice's clock pin and the longest a register of the
-top. Inside the slice, ``clk`` takes a further 284.8 to 386.2 ps at SS.
-The mean arrival is that of the registers from which the port budgets
-count.
+The latencies below are those of the rising clock edge on the final
+layouts with their extracted parasitics and the 5% derates of the
+constraints (early for the shortest, late for the longest), from the
+hand-off's clock reports. At the cluster the shortest reaches a slice's
+clock pin and the longest a register of the top. Inside the slice,
+``clk`` takes a further 273.5 to 370.7 ps at SS. The mean arrival is
+that of the registers from which the port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -196,29 +191,29 @@ count.
      - TT
      - FF
    * - ``clk`` at the cluster, shortest and longest
-     - 590.3, 1,131.1
-     - 420.0, 790.0
-     - 322.2, 593.6
+     - 615.4, 1,106.1
+     - 436.2, 771.7
+     - 333.8, 581.3
    * - ``clk`` mean arrival at the cluster's registers
-     - 1,013.5
-     - 705.3
-     - 529.2
+     - 995.6
+     - 695.5
+     - 524.7
    * - ``clk`` inside the slice, shortest and longest
-     - 284.8, 386.2
-     - 203.5, 278.8
-     - 156.5, 220.7
+     - 273.5, 370.7
+     - 193.7, 269.3
+     - 148.3, 210.8
    * - ``clk`` mean arrival at the slice's registers
-     - 338.5
-     - 242.5
-     - 188.2
+     - 328.5
+     - 236.0
+     - 183.6
    * - ``reg_clk`` mean arrival at the register port
-     - 77.4
-     - 53.9
-     - 41.1
+     - 78.8
+     - 54.9
+     - 41.7
 
 The slice figures are the same in both steppings, whose clock trees are
-the same, but for the mean arrival at SS, which reads 338.6 ps in
-stepping B. Stepping B's cluster figures are in its own hand-off folder.
+the same. Stepping B's cluster figures are in its own hand-off folder and
+differ from A's by at most 0.2 ps.
 
 The cores' and the mesh stop's clocks must be balanced against the mean
 arrival at the cluster's registers, from which every port budget below
@@ -263,8 +258,10 @@ or last register. Hold is checked with a minimum external delay of 0 ps.
      - removal not checked
 
 Every core and mesh port is registered inside the cluster, so no path runs
-from an input pin to an output pin. Bits 35 to 53 and 60 of
-``mesh_in_hdr`` belong to no field and have no timing arc.
+from an input pin to an output pin. Bits that the cluster neither reads
+nor drives from a register have no timing arc: bits 35 to 53 and 60 of
+``mesh_in_hdr`` and ``mesh_out_hdr``, which belong to no field, and bits
+62, 41 and 3 to 0 of each slice's request in ``core_req``.
 
 The README gives each level's sign-off verdict and slack, with the run
 behind it.
@@ -326,12 +323,12 @@ read without the sign-off helper that the source constraints use. The
 periods and runs both clocks
 at 10 ns.
 
-Every model of A's final cluster has the 3,667 pins, 1,724 setup checks,
-1,757 hold checks and 1,816 clock-to-output arcs, each arc with an early
-and a late table. The values below are the first entry of each table, at
-the smallest slew and load. Setup values are negative because every arc
-counts from the clock pin through the clock tree. The two clock-to-output
-values are the early and the late table.
+Every cluster model of both steppings has the 3,667 pins, 1,724 setup
+checks, 1,757 hold checks and 1,816 clock-to-output arcs, each arc with
+an early and a late table. The values below are the first entry of each
+rise table, at the smallest slew and load. Setup values are negative
+because every arc counts from the clock pin through the clock tree. The
+two clock-to-output values are the early and the late table.
 
 .. list-table::
    :header-rows: 1
@@ -341,43 +338,48 @@ values are the early and the late table.
      - TT
      - FF
    * - ``clk`` minimum period
-     - 908.5
-     - 658.1
-     - 538.2
+     - 898.4
+     - 650.8
+     - 533.3
    * - ``core_req_valid[0]`` setup, hold
-     - -601.8, 777.2
-     - -437.4, 560.6
-     - -340.8, 432.9
+     - -584.3, 764.1
+     - -424.2, 550.3
+     - -330.1, 424.2
    * - ``mesh_in_data[0]`` setup, hold
-     - -749.2, 909.7
-     - -517.1, 628.5
-     - -383.9, 466.2
+     - -701.6, 865.1
+     - -483.9, 596.2
+     - -355.1, 443.7
    * - ``core_rdata[5]`` clock to output
-     - 1,184.8, 1,224.7
-     - 833.5, 860.9
-     - 632.7, 652.7
+     - 1,226.0, 1,268.0
+     - 855.8, 884.1
+     - 645.0, 665.3
    * - ``mesh_out_data[0]`` clock to output
-     - 1,203.1, 1,234.9
-     - 841.3, 862.2
-     - 635.3, 650.3
+     - 1,145.2, 1,171.6
+     - 800.4, 818.2
+     - 602.8, 615.8
    * - ``rp_rdata[0]`` clock to output from ``reg_clk``
-     - 220.5, 233.2
-     - 147.9, 156.1
-     - 107.6, 113.4
+     - 207.2, 222.3
+     - 140.2, 149.6
+     - 102.8, 109.3
 
-The slice's models are written on sign-off's parasitics of each
-corner, and the cluster's models load them, as the cluster's last ECO and
-its sign-off do. The cluster's own wires in its models, and the hand-off
+The slice's models are written on sign-off's parasitics of each corner,
+and the cluster's models load them, as the cluster's last ECO and its
+sign-off do. The cluster's own wires in its models, and the hand-off
 SPEF of both levels, come from the layout tool's extraction, whose wire
 capacitance is about 15% above that of sign-off's extraction, so the
-cluster's figures are pessimistic for setup against sign-off's: the
-minimum period of ``clk`` at SS reads 908.5 ps in the model, while
-sign-off's slack check of the same layout meets 909 ps with 3.7 ps to
-spare at SS and holds with 0.9 ps at FF (run cluster-signoff-12). The
-cluster handed over has not yet been timed flat, with both levels'
-netlists and sign-off's parasitics. The earlier layout of the RTL of
-ccbe413 passed flat timing in both modes, by 5.5 ps of setup at SS and
-3.5 ps of hold at FF (run cluster-flat-4).
+cluster's models are pessimistic for setup against sign-off's timing.
+The minimum period of ``clk`` at SS reads 898.4 ps in A's model and
+933.2 ps in stepping B's, 24.2 ps over the 909 ps clock. B's figure is
+set by the path from ``spare_147_flop``, the change's copy of slice 3's
+fill-credit bit, to ``u_xbar.g_source[7].tag_ahead[0]``, which the
+layout tool's own timing of B's final cluster misses by the same 24.2
+ps. A chip timer that checks minimum periods will therefore flag the
+cluster's ``clk`` pin with B's SS model. Flat timing of both levels,
+with their netlists and sign-off's parasitics, passes in both modes.
+Stepping A meets setup at SS by 7.5 ps and hold at FF by 3.4 ps (run
+cluster-flat-5, on the cluster of 4906741, which differs from that of
+49069f5 only in the M5 of the seven ``scan_out[2]`` pins' wires), and
+stepping B by 7.1 and 3.0 ps (run cluster-stepb-flat-2).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
@@ -475,7 +477,7 @@ built, so their lengths follow the layout. In the final netlists of the
 layouts handed over, the slice chains hold 2,393 or 2,394 flops, chains 32
 to 35 2,862 to 2,863 and chain 36 84, and a shift simulation of those
 netlists passed every bit through all 4 chains of the slice and all 37
-of the cluster (``make checks CHECK_STAGE=final`` on b4193fc, see the
+of the cluster (``make checks CHECK_STAGE=final`` on 49069f5, see the
 README). Stepping B keeps A's chains, because the spare flops that it
 uses were on them from stepping A on.
 
@@ -542,24 +544,22 @@ Both changes take cells of the spare groups placed with stepping A
      - ``l2_cluster``
      - 24
      - 8
-     - the layout of 457cfd6
+     - the layout of 49069f5
 
 The slice of stepping B is laid out on the final slice of stepping A of
-49069f5, with its base layers. It is signed off (SIGNOFF PASS, run slice-stepb-6) with setup at SS
-+1.0 ps and hold at FF +0.5 ps. On the earlier layouts
-of the RTL of ccbe413 it was signed off (SIGNOFF PASS, run slice-stepb-4)
-with setup at SS +6.1 ps and hold at FF +2.3 ps. Its abstract is stepping
-A's with the change's new shapes added as obstructions, except new metal
-that continues a pin on the pin's own layer, which is drawn as part of
-that pin; its outline and pin positions are A's. The cluster of stepping
-B is laid out on the retimed cluster of stepping A, with the cells, fill,
-clock tree, pins and outline of stepping A. On the layout of 457cfd6
-sign-off's slack check alone passes it with setup at SS +10.3 ps and hold
-at FF +3.4 ps; its whole run, its flat timing and the project's
-equivalence proof are open. On the earlier layouts it was signed off
-(SIGNOFF PASS, run cluster-stepb-12) with setup at SS +2.2 ps and hold at
-FF +4.6 ps, and flat timing gave the same figures (run
-cluster-stepb-flat-1).
+49069f5, with its base layers. It is signed off (SIGNOFF PASS, run
+slice-stepb-6) with setup at SS +1.0 ps and hold at FF +0.5 ps. Its
+abstract is stepping A's with the change's new shapes added as
+obstructions, except new metal that continues a pin on the pin's own
+layer, which is drawn as part of that pin; its outline and pin positions
+are A's. The cluster of stepping B is laid out on the retimed cluster of
+stepping A of 49069f5, with the cells, fill, clock tree, pins and
+outline of stepping A. It passes flat timing (section Timing views), and
+the project's equivalence proof of it against the patched RTL is
+EQUIVALENT (at 9a639bc). No whole sign-off run has judged it. On the
+layout of 457cfd6, which differs from it only in the M5 of the seven
+``scan_out[2]`` pins' wires, sign-off's slack check alone passes it with
+setup at SS +10.3 ps and hold at FF +3.4 ps.
 
 Estimates
 =========
