@@ -2,20 +2,20 @@ name,figure,value
 l2_cluster,bench_line_return_cycles,4
 l2_cluster,bench_probe_round_trip_cycles,10
 l2_cluster,bench_remote_return_cycles,6.48
-l2_cluster,cell_area_um2,11485.4
+l2_cluster,cell_area_um2,11634.6
 l2_cluster,core_area_um2,630086
 l2_cluster,die_area_um2,630086
 l2_cluster,excepted_endpoints,26409
 l2_cluster,exceptions,20
-l2_cluster,hold_slack_ns,0.000942
+l2_cluster,hold_slack_ns,0.003367
 l2_cluster,max_delays_ns,31.35
 l2_cluster,multicycles,5
 l2_cluster,period_ns,0.909
-l2_cluster,power_mw,803.915
-l2_cluster,setup_slack_ns,0.003695
-l2_cluster,synth_cells,32461
+l2_cluster,power_mw,804.885
+l2_cluster,setup_slack_ns,0.010841
+l2_cluster,synth_cells,32656
 l2_cluster,timed_endpoints,68117
-l2_cluster,wire_length_um,2.38551e+06
+l2_cluster,wire_length_um,2.38171e+06
 l2_cluster_b,bench_line_return_cycles,4
 l2_cluster_b,bench_probe_round_trip_cycles,10
 l2_cluster_b,bench_remote_return_cycles,6.48
