@@ -23,10 +23,8 @@ names another run or layout. In these layouts every supply via's M3 pad
 is 40 nm tall, the slice's abstract carries its exact M4 near the pins
 that the top joins by a via inside them, and the cluster's pin mends are
 checked against the slice's metal. The slice of 49069f5 is signed off
-(SIGNOFF PASS, run slice-signoff-15); the cluster's whole run on the
-layout of 4906741 (cluster-signoff-14) failed on routing at seven
-``scan_out[2]`` pins, which 49069f5 mends, and no whole run has judged
-the cluster of 49069f5. Stepping B's figures name their runs (section
+(SIGNOFF PASS, run slice-signoff-15), and so is the cluster (SIGNOFF
+PASS, run cluster-signoff-15). Stepping B's figures name their runs (section
 Stepping B). A figure that rests on the SRAMs' abstract models is an
 estimate (see Estimates).
 
@@ -117,10 +115,8 @@ feed points that sign-off's static IR analysis uses from the die size.
 The static drop is limited to 2.0% from the bumps to the slice pins, and
 each slice may add 1.0% inside (*Lurio-L2 specification*, section Power
 grid and IR drop). Sign-off's static analysis gives 0.72% inside the
-slice (run slice-signoff-15). With the slices' current, the cluster's
-grid gave 1.47% on VDD and 1.55% on VSS on the layout of ec7bc2a (run
-cluster-signoff-13), and no run has measured it with the slices'
-current on the layout of 49069f5.
+slice (run slice-signoff-15), and 1.47% on VDD and 1.55% on VSS at the
+cluster with the slices' current (run cluster-signoff-15).
 
 The top's use of the slices' M6
 ===============================
@@ -153,9 +149,9 @@ on 3,878 nets over the slices' spine-side bands, from 10,939 um over
 slice 3 to 32,260 um over slice 6, and 17.6 um on 175 nets over the
 core-side bands. Another 17.7 um on 26 nets lay over the slices outside
 the bands. These lengths have not been measured on the layout of
-49069f5. On that layout sign-off's routing check alone, which judges
-those pieces against the slices' own wires, reports no marker on any
-layer. The top's use of M7 over the slices was not measured.
+49069f5. On that layout sign-off's routing check, which judges those
+pieces against the slices' own wires, reports no marker on any layer
+(run cluster-signoff-15). The top's use of M7 over the slices was not measured.
 
 The project's check of gaps at short edges and corners of M1 to M3
 (``make check-gaps``) finds no marker in the GDS of either level at
@@ -377,9 +373,10 @@ ps. A chip timer that checks minimum periods will therefore flag the
 cluster's ``clk`` pin with B's SS model. Flat timing of both levels,
 with their netlists and sign-off's parasitics, passes in both modes.
 Stepping A meets setup at SS by 7.5 ps and hold at FF by 3.4 ps (run
-cluster-flat-5, on the cluster of 4906741, which differs from that of
-49069f5 only in the M5 of the seven ``scan_out[2]`` pins' wires), and
-stepping B by 7.1 and 3.0 ps (run cluster-stepb-flat-2).
+cluster-flat-6, on the netlist and parasitics of cluster-signoff-15),
+against +10.8 ps and +3.4 ps in sign-off's slack check through the
+slices' views, and stepping B by 7.1 and 3.0 ps (run
+cluster-stepb-flat-2).
 
 The models are of functional mode, and the chip's constraints must carry
 what they leave out:
@@ -578,7 +575,5 @@ that depends on them is an estimate:
   ``fakeram_256x128`` at 2.0 mW and each ``fakeram_256x64`` at 1.2 mW, the
   requirements' figures. On the slice of 49069f5 the power run gave
   98.54 mW on the current bench's workload run, 90.1 mW of it the SRAMs'
-  figures (run slice-signoff-15). The cluster's power run on the layouts
-  of ec7bc2a, with each slice at its own run's 98.46 mW, gave 803.9 mW
-  (run cluster-signoff-13); no run has measured it with the slices on the
-  new layouts. The IR figures rest on the same macro estimates.
+  figures (run slice-signoff-15). The cluster's power run, with each
+  slice at its own run's figure, gave 804.9 mW (run cluster-signoff-15). The IR figures rest on the same macro estimates.
