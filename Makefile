@@ -81,7 +81,7 @@ test:
 # another has failed. Each step writes its output to $(SIGNOFF_LOGS), and the
 # verdicts are printed at the end.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks gaps_b equivalence_b spare_map
+SIGNOFF_STEPS := l2_slice l2_cluster l2_slice_b l2_cluster_b flat flat_b checks gaps_b equivalence_b clearance_b spare_map
 SLICE_SIGNOFF_JOBS ?= 5
 CLUSTER_SIGNOFF_JOBS ?= 13
 CLUSTER_SIGNOFF_TARGETS ?= l2_cluster-gds $(SLICE_SIGNOFF_VIEWS)
@@ -140,6 +140,10 @@ signoff-gaps_b: $(SLICE_B_TARGETS) $(CLUSTER_B_TARGETS) | signoff-checks
 # make runs build one file.
 signoff-equivalence_b: l2_slice_b-final l2_cluster_b-final
 	$(call judged,equivalence_b,$(MAKE) --no-print-directory -k l2_slice_b-equivalence l2_cluster_b-equivalence)
+
+# The slice's new metal against the wires of stepping B's top.
+signoff-clearance_b: l2_slice_b-views l2_cluster_b-final
+	$(call judged,clearance_b,$(MAKE) --no-print-directory l2_slice_b-clearance)
 
 signoff-spare_map: l2_slice_b-final l2_cluster_b-final
 	$(call judged,spare_map,$(MAKE) --no-print-directory spare-map)

@@ -124,11 +124,12 @@ $(SLICE_B_LEF): $(SLICE_B)/abstract.sum
 		--before $(SLICE)/final.def --after $(SLICE_B)/final.def --out $@
 
 # The top's nets that stepping A routed where the slice's change now has
-# metal. The top's change routes them again.
-$(SLICE_B)/top_reroute.sum: SUM_INPUTS = $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def
-$(SLICE_B)/top_reroute.sum: $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def
+# metal, the metal of a pin's own net included where the abstract does not
+# draw it as the pin. The top's change routes them again.
+$(SLICE_B)/top_reroute.sum: SUM_INPUTS = $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def $(SLICE_B_LEF)
+$(SLICE_B)/top_reroute.sum: $(SLICE_B)/top_wires.sum $(SLICE_B)/final.def $(SLICE_B_LEF)
 $(SLICE_B)/top_reroute.txt: $(SLICE_B)/top_reroute.sum
-	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --near $(SLICE_B)/final.def --nets-out $@
+	$(PYTHON) scripts/top_wires.py $(TOP_WIRES_ARGS) --near $(SLICE_B)/final.def --abstract $(SLICE_B_LEF) --nets-out $@
 
 # The changed netlist against the patched RTL, as for stepping A, but the
 # spares that the change took stay in the netlist. No synthesis led to this

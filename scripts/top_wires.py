@@ -813,13 +813,26 @@ def new_shapes(before, after):
 # TOP NETS TO ROUTE AGAIN
 # A net of the top that comes within its layer's spacing of the changed
 # block's new metal, in any placement, is routed again by the top's change.
-# A net that lands on a pin of the new metal's own net is that net. Supply
-# nets stop the script, because the top's change does not route them.
+# A net that lands on a pin of the new metal's own net may meet that metal
+# only where the abstract draws it as the pin, as the clearance check
+# holds; elsewhere the top sees an obstruction. Supply nets stop the
+# script, because the top's change does not route them.
 def write_nets_near(args):
     layers, tech_vias, master, top, margins, default_widths = read_inputs(args)
     before = read_design(args.block_def, args.master, layers, tech_vias, default_widths)
     after = read_design(args.near_def, args.master, layers, tech_vias, default_widths)
     pins_of = {net: {pin for inst, pin in connections if inst == "PIN"} for net, connections, _ in after.nets}
+    abstract = master
+    if args.abstract:
+        macros, _ = read_lef([args.abstract])
+        if args.master not in macros:
+            raise ParseError(f"{args.abstract}: no macro {args.master}")
+        abstract = macros[args.master]
+    drawn_pins = {}
+    for name, pin in abstract.pins.items():
+        for layer, *box in pin.shapes:
+            drawn_pins.setdefault((name, layer), db.Region()).insert(
+                db.Box(*(round(value * top.units) for value in box)))
     width = round(master.width * top.units)
     height = round(master.height * top.units)
     grown_new = {}
@@ -827,7 +840,10 @@ def write_nets_near(args):
         if layer not in margins:
             continue
         spacing = ceil_units(layers[layer].spacing, top.units)
-        grown_new.setdefault(layer, []).append((db.Box(*box).enlarged(spacing, spacing), pins_of.get(net, set())))
+        shape = db.Region(db.Box(*box))
+        pins = {pin for pin in pins_of.get(net, set()) | ({net} if (net, layer) in drawn_pins else set())
+                if (shape - drawn_pins.get((pin, layer), db.Region())).is_empty()}
+        grown_new.setdefault(layer, []).append((db.Box(*box).enlarged(spacing, spacing), pins))
     hits = []
     for placement in top.blocks:
         into = to_master(placement, width, height)
@@ -868,8 +884,8 @@ def main():
     parser.add_argument("--top-layer", help="the block's highest routing layer; shapes above it are left out")
     parser.add_argument("--out", help="obstructions to write")
     parser.add_argument("--check", dest="changed_def", help="the changed block's DEF to check")
-    parser.add_argument("--abstract", help="with --check: the changed block's abstract, whose pins the top's wires "
-                                           "of their own net may meet (default: the block's LEF)")
+    parser.add_argument("--abstract", help="with --check or --near: the changed block's abstract, whose pins the "
+                                           "top's wires of their own net may meet (default: the block's LEF)")
     parser.add_argument("--near", dest="near_def", help="the changed block's DEF, whose new metal the top's nets "
                                                         "must clear (with --nets-out)")
     parser.add_argument("--nets-out", help="the top's nets to route again")

@@ -218,3 +218,25 @@ def test_pin_net_past_pin_drawn_as_pin_passes(tmp_path):
         "RECT 2.988 0 3.012 0.084 ;", "RECT 2.988 0 3.012 0.084 ;\n        RECT 2.988 0 3.012 0.227 ;"))
     status, output = check_pin_net(tmp_path, "--abstract", str(tmp_path / "abstract.lef"))
     assert status == 0, output
+
+
+def near_pin_net(tmp_path, *args):
+    (tmp_path / "changed.def").write_text(pinned_def("M5 ( 3000 12 ) ( * 204 ) VIA45 NEW M4 ( 3000 204 ) ( 3500 * )"))
+    status, output = run(tmp_path, "--near", str(tmp_path / "changed.def"), "--nets-out", str(tmp_path / "nets.txt"),
+                         *args, block=pinned_def())
+    return status, output, (tmp_path / "nets.txt").read_text() if status == 0 else ""
+
+
+def test_top_net_over_own_pin_net_past_pin_is_listed(tmp_path):
+    status, output, nets = near_pin_net(tmp_path)
+    assert status == 0, output
+    assert {line.split()[0] for line in nets.splitlines()} == {"n2"}
+
+
+def test_top_net_over_own_pin_net_drawn_as_pin_is_not_listed(tmp_path):
+    (tmp_path / "abstract.lef").write_text(BLOCK_LEF.replace(
+        "RECT 2.988 0 3.012 0.084 ;", "RECT 2.988 0 3.012 0.084 ;\n        RECT 2.988 0 3.012 0.227 ;\n"
+        "      LAYER M4 ;\n        RECT 2.988 0.192 3.512 0.216 ;"))
+    status, output, nets = near_pin_net(tmp_path, "--abstract", str(tmp_path / "abstract.lef"))
+    assert status == 0, output
+    assert "n2" not in nets.split()
