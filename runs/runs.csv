@@ -84,3 +84,4 @@ cluster-flat-5,5ae69a3,l2_cluster,flat,7.5,,3.4,,,,
 cluster-stepb-flat-2,5ae69a3,l2_cluster_b,flat,7.1,,3.0,,,,
 cluster-signoff-15,5df55f9,l2_cluster,signoff,10.8,,3.4,,0,630086,
 cluster-flat-6,87e2499,l2_cluster,flat,7.5,,3.4,,,,
+cluster-stepb-14,d2436cd,l2_cluster_b,signoff,10.5,,3.0,,0,630086,
