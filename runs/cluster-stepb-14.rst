@@ -66,10 +66,18 @@ lands on a pin of the new metal's own net. The project's clearance check
 (``make l2_slice_b-clearance``), which holds such metal to the drawn pin,
 finds the same three shapes, but it was not part of ``make signoff``.
 
-Fix
----
+Fix, and what is still open
+---------------------------
 
 The list now holds a pin's own net to the drawn pin as the clearance
 check does, so ``net10147`` is routed again beside ``net5681``, and
-``make signoff`` runs the clearance check. The sign-off figures of this
-run are not recorded in ``runs/signoff.csv``.
+``make signoff`` runs the clearance check. This is not yet a mend. On
+the rebuilt top (14:56 on 2026-12-27, at e764e20) the router routed
+``net10147`` again from scratch and took the same way into the pin, on
+M3 through the slice's new metal, reporting no violation, and the
+clearance check still finds the same three shapes. The likely mend lies
+in stepping B's slice, which should keep the top-wire obstructions of
+nets that land on other pins when it frees ``cfg_wdata[1]``, so that
+``scan_in[0]`` keeps its track. That needs both stepping B levels laid
+out and signed off again. The sign-off figures of this run are not
+recorded in ``runs/signoff.csv``.
