@@ -54,9 +54,10 @@ Cause
 The short lies where the top's ``net10147`` reaches ``scan_in[0]`` of
 slice 3. Stepping A's top enters the slice there on M3 at x = 3.969 um in
 the slice's coordinates, 0.24 um past the edge, and joins the M5 pin from
-inside. Stepping B's slice change released the top-wire obstructions
-within 0.5 um of ``cfg_wdata[1]``, and its router moved the M3 of
-``scan_in[0]`` from x = 4.005 to 3.969 um, onto that track. The two are
+inside. Stepping B's slice change is routed against obstructions
+of the top's wires, which leave out the top's wires of a pin's own net
+near that pin, and its router moved the M3 of ``scan_in[0]`` from
+x = 4.005 to 3.969 um, onto that track. The two are
 one node through the pin, so LVS and DRC pass, but the abstract draws
 the slice's wire as an obstruction, and the routing check judges the
 top's wire against it.
@@ -76,8 +77,10 @@ the rebuilt top (14:56 on 2026-12-27, at e764e20) the router routed
 ``net10147`` again from scratch and took the same way into the pin, on
 M3 through the slice's new metal, reporting no violation, and the
 clearance check still finds the same three shapes. The likely mend lies
-in stepping B's slice, which should keep the top-wire obstructions of
-nets that land on other pins when it frees ``cfg_wdata[1]``, so that
-``scan_in[0]`` keeps its track. That needs both stepping B levels laid
-out and signed off again. The sign-off figures of this run are not
+in stepping B's slice. Its obstructions from the top's wires are cut
+back around each pin for the top's wires of that pin's own net, so the
+slice's router may take their tracks, while the abstract then draws the
+slice's metal there as an obstruction to the top. Stepping B's slice
+should keep those obstructions outside the drawn pin. That needs both
+stepping B levels laid out and signed off again. The sign-off figures of this run are not
 recorded in ``runs/signoff.csv``.
