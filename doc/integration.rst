@@ -553,10 +553,12 @@ are A's. The cluster of stepping B is laid out on the retimed cluster of
 stepping A of 49069f5, with the cells, fill, clock tree, pins and
 outline of stepping A. It passes flat timing (section Timing views), and
 the project's equivalence proof of it against the patched RTL is
-EQUIVALENT (at 9a639bc). No whole sign-off run has judged it. On the
-layout of 457cfd6, which differs from it only in the M5 of the seven
-``scan_out[2]`` pins' wires, sign-off's slack check alone passes it with
-setup at SS +10.3 ps and hold at FF +3.4 ps.
+EQUIVALENT (at 9a639bc). It is not signed off: its whole run
+(cluster-stepb-14) fails on one M3 short, where the top's wire to
+``scan_in[0]`` of slice 3 enters the slice on the track that stepping
+B's slice now uses for its own wire of that net. The other checks of
+that run pass, with setup at SS +10.5 ps and hold at FF +3.0 ps. The
+README lists what is open.
 
 Estimates
 =========
