@@ -73,7 +73,7 @@ Fix, and what is still open
 The list now holds a pin's own net to the drawn pin as the clearance
 check does, so ``net10147`` is routed again beside ``net5681``, and
 ``make signoff`` runs the clearance check. This is not yet a mend. On
-the rebuilt top (14:56 on 2026-12-27, at e764e20) the router routed
+the rebuilt top (14:56 on 2026-12-27, at 98f5f01) the router routed
 ``net10147`` again from scratch and took the same way into the pin, on
 M3 through the slice's new metal, reporting no violation, and the
 clearance check still finds the same three shapes. The likely mend lies
